@@ -1,0 +1,366 @@
+Interface
+=========
+
+This page gives what is seen at the ports of ``cqp_top`` and of the hardened
+partition ``cqp_part``, the formats that cross them, the configuration registers, and the
+outcome wherever two requests can meet on one address or resource. The sizes
+and codes are in the package ``cqp_pkg``. Everything here is enough to write
+a testbench from. The plan (see *CQ rewrite placement unit: plan*) explains
+why the design is built this way.
+
+Top-level ports
+---------------
+
+All ``ig_``, ``fr_``, ``dr_`` and ``st_`` signals are on ``core_clk``. Every
+output is driven straight from a flip-flop.
+
+============== ===== ====== ===========================================================
+Port           Width Dir    Meaning
+============== ===== ====== ===========================================================
+core_clk       1     in     Core clock, 140 MHz
+wclk           1     in     Write clock, 20 to 44 MHz, may stop
+rclk0..rclk3   1     in     Recovered clock of read group 0 to 3, 20 to 44 MHz, may stop
+rst_n          1     in     Asynchronous reset of the whole block, active low
+write_stop     1     in     Asynchronous, high while the tape is stopped
+sig_lost       4     in     Asynchronous, bit p high while read group p has no signal
+ig_valid       1     in     Ingress beat valid
+ig_data        64    in     Ingress beat
+ig_ready       1     out    Ingress beat accepted when high together with ig_valid
+fr_valid       1     out    Fetch request, one cycle per request
+fr_pair        3     out    Channel pair of the request (channels 2k and 2k+1)
+fr_full        2     out    Bit h set when half h (0 even, 1 odd channel) carries a CQ
+fr_id0, fr_id1 16    out    CQ identity of the even and odd half (0 for an empty half)
+dr_valid       1     out    Data-set release, one cycle per release
+dr_slot        3     out    Released slot
+dr_gen         4     out    Generation of the released slot
+st_open        8     out    Bit s set while slot s is open
+st_err_valid   1     out    Write error, one cycle per CQ
+st_err_id      16    out    Identity of the CQ that failed for the third time
+st_wclk_up     1     out    The write domain is in service
+st_rclk_up     4     out    Read group p is in service
+st_queue       9     out    Rewrite queue entries
+st_proto_err   1     out    Sticky: an ingress beat broke the stream format
+ws_sym         144   out    Write symbol of channel c in bits 9c+8 to 9c, on wclk
+rb0_sym..      44    in     Read-back symbol of channel 4p+k in bits 11k+10 to 11k,
+rb3_sym                     on rclk p
+scan_en        1     in     Scan shift enable
+scan_mode      1     in     Scan mode, holds every reset and stop flag inactive
+scan_in        27    in     Scan chain inputs
+scan_out       27    out    Scan chain outputs
+============== ===== ====== ===========================================================
+
+Scan chains 0 to 2 belong to the top (two on core_clk, one on wclk). Chains
+3 + 6p to 8 + 6p pass straight through partition p: four on core_clk, one on
+wclk, one on rclk p. A chain never mixes clocks.
+
+Partition ports
+---------------
+
+The partition is placed four times. Its north ports face the top, its south
+ports go straight to die pins. Signals are on core_clk unless the table names
+another clock. ``desc_t``, ``fail_t`` and the other types are in ``cqp_pkg``.
+
+============== ===== ==== ======= =================================================
+Port           Width Dir  Clock   Meaning
+============== ===== ==== ======= =================================================
+core_clk       1     in           Core clock
+core_rst_n     1     in   async   Core reset after the top's synchronizer
+wclk           1     in           Write clock
+wclk_rst_n     1     in   async   Write-domain reset after the top's synchronizer
+wclk_clear_n   1     in   async   Clears the wclk side of the FIFO crossings, from a
+                                  core_clk flop of the top
+rclk           1     in           Recovered clock of this read group (south)
+sig_lost       1     in   async   Signal loss of this read group (south)
+place_valid    1     in           A placed descriptor for this partition
+place_channel  2     in           Its channel within the partition
+place_desc     32    in           The descriptor (``desc_t``)
+store_ready    1     out          The descriptor store has room for one more set
+set_written    1     in           The oldest placed set counts as written
+written_set    10    in           Its set number, with set_written
+cut            1     in           Write stop: drop placed sets and clear the FIFOs
+beat_valid     1     in           An ingress beat of a pair answer for this partition
+beat_first     1     in           It is the first (identity) beat
+beat_pair      1     in           Pair within the partition (0: channels 0 and 1)
+beat_data      64    in           The beat
+cfg_threshold  8     in           C1 threshold register
+cfg_session    3     in           Session register
+pass_valid     1     out          The head result verifies its log entry
+pass_id        16    out          Its CQ identity
+pass_grant     1     in           The top takes the pass in this cycle
+fail_valid     1     out          A log entry has failed
+fail_data      30    out          The fail (``fail_t``)
+fail_ready     1     in           The top takes the fail in this cycle
+rclk_up        1     out          The read group is in service
+frame_start    1     in   wclk    A set starts in this cycle
+frame_counted  1     in   wclk    With frame_start: the set reads the FIFOs
+fifo_ready     1     out  wclk    Every FIFO of the partition holds a whole CQ
+ws_sym         36    out  wclk    Write symbols of channels 0 to 3 (south)
+rb_sym         44    in   rclk    Read-back symbols of channels 0 to 3 (south)
+scan_en        1     in           Scan shift enable
+scan_mode      1     in           Scan mode
+scan_in        6     in           Chains 0 to 3 core_clk, 4 wclk, 5 rclk
+scan_out       6     out          Chain outputs
+============== ===== ==== ======= =================================================
+
+``pass_valid``, ``pass_id``, ``fail_valid`` and ``fail_data`` come from
+flip-flops. ``pass_grant`` and ``fail_ready`` are decided by the top in the
+same cycle, and the partition acts on them at the next edge. A pass stays in
+the result FIFO until it is granted, and a fail stays in its log entry until it
+is taken.
+
+Ingress stream
+--------------
+
+A beat moves when ``ig_valid`` and ``ig_ready`` are both high at a rising edge
+of ``core_clk``. The first beat of every packet gives its type in bits 63 to 60.
+
+========== ================================================= =================
+Type       Fields of the first beat                          Length in beats
+========== ================================================= =================
+1 (pair)   58:56 pair, 31:16 odd identity, 15:0 even identity 33
+2 (write)  55:48 register address, 31:0 value                 1
+3 (open)   58:56 slot                                         1
+4 (close)  58:56 slot                                         1
+========== ================================================= =================
+
+A pair packet answers the oldest unanswered fetch request. Data beat i
+(i = 0 to 31) holds word i of the even channel's CQ in bits 31 to 0 and word i
+of the odd channel's CQ in bits 63 to 32. The words of an empty half are
+ignored. Byte j of word i is payload byte 4i + j, in bits 8j+7 to 8j. Other
+packet types may come between pair packets, never inside one. A pair packet
+with no request outstanding, a pair number other than the oldest request's, an
+identity that differs from the request's, or an unknown type sets
+``st_proto_err``. A pair packet is then still taken whole (33 beats), and an
+unknown beat is taken alone.
+
+``ig_ready`` is low while the core is in reset and for one cycle after, and low
+while an open command waits for the bitmap pipeline (at most 34 cycles). It is
+high otherwise, also during a write stop, when the answers to requests issued
+before the stop are taken and dropped.
+
+Fetch requests
+--------------
+
+The block issues one request for each channel pair of each set in which at
+least one half carries a CQ. Requests come in placement order, at most one a
+cycle, and are answered in the same order. Room in both write FIFOs of the pair
+is guaranteed by construction (see the plan, *Write FIFO occupancy*), so a
+request has no back-pressure. After a write stop, the answers to requests
+issued before it still arrive and are dropped by count.
+
+Configuration registers
+-----------------------
+
+Written by type-2 packets; a write to another address sets ``st_proto_err``.
+The registers are read only by the core. A new value applies to the next
+decision that reads it.
+
+======== ========= ===== ========================================================
+Address  Name      Reset Meaning
+======== ========= ===== ========================================================
+0x01     offset    4     Channel offset of a rewrite, 4 bits, modulo 16
+0x02     distance  4     Least number of sets between a fail and its rewrite, 6 bits
+0x03     threshold 8     Largest C1 correction count that still verifies, 8 bits
+0x04     session   0     Session number written into headers, 3 bits
+======== ========= ===== ========================================================
+
+The buffer manager writes a new session number after every ``rst_n``. Every
+read-back result whose session differs from the register is dropped, so frames
+written before the reset can never match entries made after it.
+
+Data-set slots
+--------------
+
+A CQ identity is slot (bits 15 to 13), generation (12 to 9) and index (8 to 0).
+
+======== ============================================================================
+Command  Outcome
+======== ============================================================================
+open     Slot free: the generation rises by one, its 32 bitmap words are cleared,
+         its counts are cleared, ``st_open`` is set and the slot joins the end of the
+         fetch order. Slot closed with CQs still outstanding: the open waits and is
+         carried out in the cycle after the last one resolves. Slot open:
+         ``st_proto_err`` and no change.
+close    Slot open: no more CQs are fetched from it, ``st_open`` clears, its queued
+         rewrites are dropped when they reach the window, and its results and fails
+         are dropped. Slot not open: no change.
+======== ============================================================================
+
+A slot is released when its verified count reaches 512: ``dr_valid`` pulses
+with the slot and generation, ``st_open`` clears and the slot is free. A CQ is
+outstanding from its first placement until it verifies, fails for the third
+time, or is dropped because its slot was closed.
+
+Write symbols
+-------------
+
+``ws_sym`` changes on the rising edge of ``wclk``. A symbol is a control flag
+(bit 8) and a byte. While the write domain is in reset every symbol is 0.
+Each set lasts 140 wclk cycles on all 16 channels together, and each channel
+writes one frame in it:
+
+========== ======= ============================================================
+Symbols    Control Content
+========== ======= ============================================================
+0 to 3     1       Sync mark 0x1C, 0x3C, 0x5C, 0x7C
+4 to 11    0       Header bytes H0 to H7
+12 to 139  0       Payload bytes 0 to 127, randomized
+========== ======= ============================================================
+
+======== ==================================================================
+Byte     Content
+======== ==================================================================
+H0       Set number, bits 7 to 0
+H1       Session (7:5), full (4), attempt (3:2), set number bits 9 and 8 (1:0)
+H2, H3   CQ identity bits 7 to 0, then 15 to 8
+H4       Channel number (3:0), upper bits 0
+H5       0
+H6, H7   CRC-16 over H0 to H5, high byte first
+======== ==================================================================
+
+The CRC uses the polynomial 0x1021, starts at 0xFFFF, takes each byte most
+significant bit first, and is neither reflected nor inverted (``crc16_byte`` in
+the package). The randomizer is a 7-bit register s, set to 0x7F before payload
+byte 0 of every frame. For each payload bit, most significant bit first, the
+output bit o = s[6] xor s[5] is XORed into the bit and s becomes {s[5:0], o}.
+
+A frame with full = 0 is a filler frame: its payload is 128 randomized zero
+bytes. An empty slot of a counted set gives a filler frame with its own
+descriptor's set, session and attempt and an identity of 0. A set that is not
+counted writes filler frames with every header field 0 but the channel.
+
+Read-back symbols
+-----------------
+
+A read-back symbol is valid (bit 10), control flag (9), status flag (8) and a
+byte, sampled on the rising edge of its group's rclk. The read PHY delivers
+for each frame its sync mark as one or more control symbols, the eight header
+bytes, any number of payload bytes, and then four status symbols that carry the
+C1 correction count of codewords 0 to 3. Symbols with valid low are ignored.
+The verify unit of a channel takes the first data symbol after a control symbol
+as H0. The frame gives a result when its fourth status symbol arrives. A
+control symbol at any point starts a new frame, so a frame cut short gives no
+result.
+
+A result is kept only when its CRC is right, its full bit is 1 and its channel
+field is the channel's own. Its C1 figure is the largest of the four counts. It
+then crosses into core_clk and is resolved against the channel's log:
+
+================================================ =================================
+Result against the oldest log entry              Outcome
+================================================ =================================
+session differs from the register                result dropped
+log empty                                        result dropped
+set number earlier than the entry's              result dropped
+same set number, same identity, C1 <= threshold  entry verifies (pass)
+same set number, same identity, C1 > threshold   entry fails
+same set number, other identity                  result dropped
+set number later than the entry's                entry fails as skipped, the result
+                                                 is compared again with the next entry
+================================================ =================================
+
+Set numbers are 10 bits and compared modulo 1024: a is later than b when
+(a - b) mod 1024 lies in 1 to 511.
+
+Write and read timing
+---------------------
+
+A set counts as written at the first wclk edge after the edge that launched its
+last symbol. Only then do the descriptors of its full slots enter the logs. When
+set n counts as written, every log entry of set n - LOG_DEPTH or earlier fails
+as aged, and then the full slots of set n are logged. So a channel holds at most
+LOG_DEPTH entries, one for each set in which it carried a CQ.
+
+A stop of the write domain cuts the set in progress and every placed set that
+does not yet count as written. Cut sets are placed again before any new set,
+with the same CQs, attempts and slot order, and with new set numbers that no cut
+set used.
+
+Results, fails and the bitmap
+-----------------------------
+
+A pass reaches the bitmap write at most 8 core cycles after it leaves its
+partition's result FIFO. Results from several partitions that hit one bitmap
+word (slot and index bits 8 to 4) are taken in one cycle and merged into one
+read-modify-write. An operation reads the value written by every earlier
+operation on its word, including the two whose writes are still in flight.
+The slot's verified count rises by the number of bits that change from 0 to 1,
+so a second pass of one CQ changes nothing. A pass whose slot is not open, or
+whose generation is not the slot's, is dropped.
+
+A fail of attempt 0 or 1 enters the rewrite queue with the attempt raised by
+one, the target channel (channel + offset) mod 16 and the earliest set
+(set + distance) mod 1024. A fail of attempt 2 is a write error (``st_err_valid``)
+and is not queued. A fail whose slot is not open, or whose generation differs,
+is dropped.
+
+Every placed CQ holds one unit of the queue's 256 entries from placement until
+it resolves. A new CQ is placed only while the queued rewrites and these units
+together leave one free, and a rewrite placed from the queue keeps its unit. A
+fail therefore always finds room in the queue.
+
+Placement
+---------
+
+When set n counts as written, set n + 2 is placed, one channel a cycle from
+channel 0 to 15. Each channel takes, in this order of preference:
+
+1. the oldest of the 16 oldest queued rewrites whose target is the channel and
+   whose earliest set is not later than the set being placed,
+2. the next new CQ of the oldest open slot that still has CQs to fetch, if the
+   queue has a free unit,
+3. nothing (an empty slot).
+
+Rewrites for one target channel therefore leave the queue in the order they
+entered it. A rewrite and a new CQ never share a slot: the rewrite wins.
+
+Collisions and their outcome
+----------------------------
+
+=========================================================== =========================================
+Requests that meet                                          Outcome
+=========================================================== =========================================
+Passes of one bitmap word from up to four partitions        one merged read-modify-write
+Passes of one word in consecutive cycles                    each sees the previous ones' bits
+A clear of a word and a pass of it                          the clears of an open run before any
+                                                            pass is granted; a pass of the old
+                                                            generation is dropped
+Enqueue and dequeue of the rewrite queue in one cycle       both happen; the dequeue sees the queue
+                                                            as it was before the enqueue
+A rewrite and a new CQ for one slot                         the rewrite takes the slot
+Open of a slot with its old generation in flight            the open waits until none is left
+A result for an entry that ages out in the same cycle       the entry fails as aged; the result is
+                                                            then compared with the next entry
+Fails from several sources in one partition                 one a cycle, in the order they arose
+Fails from several partitions                               one a cycle, in turn
+Results from several partitions for different words         one word a cycle, in turn
+=========================================================== =========================================
+
+Resets
+------
+
+======================= =============================== ============================================
+Reset                   Clears                          Back in service
+======================= =============================== ============================================
+rst_n low               everything                      core: ig_ready high 3 core cycles after
+                                                        rst_n rises; wclk and each rclk domain:
+                                                        within 16 of its cycles after rst_n rises
+write_stop high         the write domain (frame timer,  sync mark of the first frame within 16 wclk
+                        formatters, FIFO read sides),   cycles after write_stop falls
+                        placed sets (cut), the FIFOs
+sig_lost[p] high        read group p's verify units     frame search within 16 rclk cycles after
+                        and its result FIFO             sig_lost[p] falls
+======================= =============================== ============================================
+
+Each input asserts its reset asynchronously. The minimum pulse is 10 ns for
+each of them. A shorter pulse is caught too as long as the flip-flops' own
+pulse-width limit is met, because the stop flag that it sets holds the domain
+in reset until the core has finished its flush. The flush takes at most 20 core
+cycles, so a stop of 50 core cycles is over before the domain is released.
+
+No port accepts a transfer while the logic behind it is in reset: ``ig_ready``
+is low during core reset, ``ws_sym`` is 0 during a write-domain reset, and
+read-back symbols are ignored while their group is in reset. Logs, the rewrite
+queue, the slots and the bitmap keep their content through a write stop or a
+signal loss. A result already in the result FIFO when its group stops is
+dropped, and its entry later fails as skipped or aged.
