@@ -1,0 +1,846 @@
+CQ rewrite placement unit: plan
+===============================
+
+The CQ rewrite placement unit sits between the data-set buffer manager and the
+16 write and read channels of the tape formatter. For each CQ set it decides
+which codeword quad (CQ) goes into each of the 16 slots, fetches those CQs,
+frames them and writes them on all channels in step. It then checks what the
+read heads return, rewrites each CQ that failed on another channel a few sets
+later, and releases a data set once all 512 of its CQs have verified. A CQ
+that fails three times is reported as a write error.
+
+The unit sustains one symbol per channel per write clock at 44 MHz (704 MB/s
+over 16 channels) with a 140 MHz core clock. Ports, formats, registers and
+the outcome of every collision are given in *Interface*. This page explains
+how the design works and derives its sizes and budgets. The test plan is in
+*Verification plan* and the model-checked protocol in *Protocol models*.
+
+Levels and units
+----------------
+
+There are two levels. The channel partition ``cqp_part`` is hardened once and
+placed four times (``u_part0`` to ``u_part3``). Partition p serves channels
+4p to 4p+3 and read group p. The top ``cqp_top`` holds the shared logic and
+the four partitions. The cell figures are synthesized estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 54 12
+
+   * - Level
+     - Unit
+     - Job
+     - Cells
+   * - cqp_part
+     - entry (``cqp_entry``)
+     - takes the beats of its two channel pairs, writes descriptor and data
+       words into the FIFOs, counts whole CQs, holds the descriptors of the
+       two placed sets not yet written
+     - 1,200
+   * -
+     - write FIFO x4 (``cqp_write_fifo``)
+     - 2-port 256x32 SRAM, write address on core_clk, read address on wclk,
+       CQ count crossing
+     - 800
+   * -
+     - formatter x4 (``cqp_formatter``)
+     - wclk: sync mark, header with CRC-16, randomized payload, filler frames
+     - 2,400
+   * -
+     - verify x4 (``cqp_verify``)
+     - rclk: frame search, header capture and CRC check, C1 count capture,
+       staging copy of the result
+     - 3,200
+   * -
+     - result FIFO and log match (``cqp_result_fifo``, ``cqp_log_match``)
+     - eight results from rclk into core_clk, head resolved against the logs,
+       log aging, pass and fail ports
+     - 1,200
+   * -
+     - written log x4 (``cqp_log``)
+     - LOG_DEPTH entries in flip-flops, one per set in which the channel
+       carried a CQ
+     - 5,000
+   * -
+     - read stop (``cqp_read_stop``)
+     - rclk stop flag, flush, rclk reset synchronizer, scan
+     - 600
+   * - cqp_top
+     - ingress (``cqp_ingress``)
+     - registered ready with a two-entry skid buffer, packet decode, request
+       FIFO of 16, steering of beats, discard count after a write stop
+     - 2,000
+   * -
+     - configuration and status (``cqp_config``)
+     - offset, distance, threshold and session registers, status outputs
+     - 1,500
+   * -
+     - data-set slots (``cqp_slots``)
+     - eight slots with state, generation, fetch index, verified and
+       outstanding counts, fetch order, release
+     - 1,500
+   * -
+     - placement (``cqp_placement``)
+     - set counter, records of placed and cut sets, choice of each slot,
+       units of the rewrite queue, fetch requests
+     - 3,500
+   * -
+     - rewrite queue (``cqp_rewrite_queue``, ``cqp_fail_arbiter``)
+     - 1-port 256x32 SRAM as a FIFO behind a window of its 16 oldest entries
+       in flip-flops, fail arbitration
+     - 1,800
+   * -
+     - residency (``cqp_residency``)
+     - grants passes, merges up to four, read-modify-write of the 2-port
+       256x16 bitmap with forwarding, verified counts
+     - 2,500
+   * -
+     - frame timer (``cqp_frame_timer``)
+     - wclk: set cycle count, frame start for all 16 channels, completed-set
+       count
+     - 400
+   * -
+     - write stop and resets (``cqp_write_stop``)
+     - write stop flag and flush, core and wclk reset synchronizers, scan
+     - 1,400
+
+The partition rows add to 14,400 synthesized cells, and clock, hold and repair
+buffers bring a partition near its 16,000 placed cells. The top rows already
+add to 14,600, so we expect the top's logic to place about 10% above its
+14,000 estimate.
+
+Memories
+--------
+
+================ =================================== ======================= ==============================
+Memory           Macro                               Count                   Ports
+================ =================================== ======================= ==============================
+write FIFO       RM_IHPSG13_2P_256x32_c2_bm_bist     16, four per partition  A writes on core_clk, B reads
+                                                                             on wclk
+rewrite queue    RM_IHPSG13_1P_256x32_c2_bm_bist     1, top                  core_clk
+residency bitmap RM_IHPSG13_2P_256x16_c2_bm_bist     1, top                  A reads, B writes, core_clk
+================ =================================== ======================= ==============================
+
+Each macro is used only through its wrapper (``cqp_sram_2p_256x32``,
+``cqp_sram_1p_256x32``, ``cqp_sram_2p_256x16``), which ties the BIST inputs
+off, ties A_DLY and B_DLY to 1 and drives the bit mask. The bitmap is 2-port so
+that one read-modify-write can start every core cycle. Read data appears 5.0
+to 5.4 ns after the clock at the slow corner, so it always goes straight into a
+flip-flop. All signal pins of these macros lie on one long edge, which the
+floorplan turns towards the logic that uses it.
+
+Formats in brief
+----------------
+
+A CQ is named by a 16-bit identity: data-set slot (3 bits), the slot's
+generation (4 bits) and its index in the data set (9 bits). The generation
+rises each time a slot is opened, and anything that carries an old generation
+is dropped.
+
+The buffer manager sends CQs in pairs, because a FIFO write port takes 32 bits
+a cycle and the ingress stream brings 64. Pair k is channels 2k and 2k+1, so a
+pair always lies in one partition. A pair answer is one identity beat and 32
+data beats (see *Interface*, "Ingress stream").
+
+Every slot of every placed set puts one descriptor word (``desc_t``) into its
+channel's FIFO, an empty slot too. The descriptor holds the session, the full
+bit, the attempt count, the 10-bit set number and the identity. A full slot
+follows it with the CQ's 32 payload words.
+
+Each channel writes one 140-symbol frame per set: four sync symbols, an 8-byte
+header (set number, session, full bit, attempt, identity, channel and a CRC-16)
+and 128 randomized payload bytes. One set therefore lasts 140 wclk cycles,
+which is 445.45 core cycles at 44 MHz. The read PHY returns each frame as
+11-bit symbols followed by four status symbols carrying the C1 correction
+counts. Set numbers wrap at 1024 and are compared modulo 1024. The exact
+layouts are in *Interface*, "Write symbols" and "Read-back symbols".
+
+Operation
+---------
+
+Placement
+~~~~~~~~~
+
+The placement engine fills set n+2 while set n is written. When set n counts
+as written, it places set n+2 one channel a cycle, channel 0 first, and each
+slot takes the first of:
+
+1. the oldest entry of the rewrite queue's window that targets this channel
+   and whose earliest set is not later than the set being placed,
+2. the next new CQ of the oldest open slot that still has CQs to fetch, if
+   the rewrite queue has a free unit (see below),
+3. nothing, which gives an empty slot and a filler frame.
+
+The window holds the queue's 16 oldest entries in flip-flops, so rewrites for
+one target channel leave in the order they entered while other channels are
+not held up behind them. Each descriptor goes to its partition on the
+``place_*`` ports, and after each pair the engine issues one fetch request
+(``fr_*``) if either half carries a CQ. Placement of a set waits until each
+partition's descriptor store has room (``store_ready``). After a core reset or
+a restart of the write domain the engine places two sets at once to fill the
+pipeline.
+
+The engine keeps a record of the placed sets that are not yet written, which
+are the set in progress and the one after it. When the write domain stops, both
+are cut, and after the restart they are placed again before any new set, with
+the same CQs, attempts and slot order. They get new set numbers, because the
+set counter only counts up.
+
+Every CQ in flight holds one *unit* of the rewrite queue's 256 entries. A new
+CQ takes a unit when it is placed and keeps it until it resolves. A pass, a
+write error or a drop frees the unit, and a fail turns it into a queue entry.
+A rewrite taken from the queue keeps its unit. A new CQ is placed only while
+queued entries and units together stay below 256, so a fail always finds room
+in the queue (see "Rewrite queue occupancy" below). Empty slots take no unit.
+
+Writing
+~~~~~~~
+
+The entry writes each placed set into the FIFOs in placement order. For a pair
+with both halves empty it writes the two descriptor words at once. Otherwise it
+waits for the pair's identity beat, writes both descriptor words and then the
+32 data beats into the full halves. After the last word of a CQ (or the
+descriptor of an empty slot) it raises that FIFO's CQ count, a 3-bit Gray
+count that the wclk side synchronizes. A FIFO is ready when the synchronized
+count differs from the count of CQs taken on the wclk side, and
+``fifo_ready`` is high when all four FIFOs of the partition are ready.
+
+The frame timer in the top starts each set on all 16 channels in the same
+wclk cycle. A set is counted only when all four partitions report
+``fifo_ready``, so no set starts reading a CQ whose payload has not fully
+arrived. Otherwise the set is written as uncounted filler frames. In a counted
+set each formatter reads its descriptor, checks its set number, and writes the
+sync mark, the header with its CRC and the randomized payload, or a filler
+frame for an empty slot.
+
+A set counts as written at the first wclk edge after the one that launched its
+last symbol. The frame timer then raises its completed-set count (4-bit Gray),
+which the core synchronizes. The core passes ``set_written`` to the
+partitions, which move the set's full descriptors from the store into the
+logs. No FIFO needs a read pointer back to the core, because the core runs
+at most two sets ahead (see "Write FIFO occupancy").
+
+Read-back
+~~~~~~~~~
+
+The verify unit of each channel runs on its group's rclk. It searches for a
+control symbol, takes the next eight data symbols as the header, checks the
+CRC and waits for the four status symbols. A frame cut short by a new control
+symbol gives no result. A result is kept only when its CRC is right, its full
+bit is set and its channel field is the channel's own. Its C1 figure is the
+largest of the four counts.
+
+A finished result is first copied into staging flip-flops, which a signal loss
+does not clear, together with a valid bit, which it does clear. At the next
+rclk edge the staged result is written into the result FIFO slot at the write
+pointer, and the Gray write pointer advances only if the valid bit is still
+set. Because that slot is not yet visible to the core, a signal loss at any
+instant publishes either a whole, correct result or nothing. The result FIFO
+holds eight results for the four channels and takes one write per rclk cycle.
+
+Log match
+~~~~~~~~~
+
+The log match compares the head of the result FIFO with the oldest log entry of
+the result's channel, following the table in *Interface*, "Read-back symbols".
+A result of another session, an earlier set or another identity is dropped. A
+matching result passes or fails its entry on the C1 threshold. A result for a
+later set fails the entry as skipped and is compared again with the next one.
+All of this happens while the result is still at the head of the FIFO, so the
+top sees a result only once it has matched or been dropped. A result with a bad
+header CRC never gets this far, so it cannot skip an entry that verified.
+
+When set n counts as written, every entry of set n - LOG_DEPTH or earlier
+fails as aged, and then the full slots of set n are logged. A channel carries
+at most one CQ per set, so LOG_DEPTH entries per channel always suffice and a
+log does not push entries out.
+
+Example: channel 3 has entries for sets 120, 121 and 123 (it was empty in set
+122). The frame of set 120 comes back with a bad header CRC and is dropped.
+The result for set 121 then finds entry 120 at the head, fails it as skipped
+and passes entry 121. Set 123 passes in turn, and only the CQ of entry 120 is
+rewritten.
+
+Rewrites and write errors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fail leaves its log entry only when the fail arbiter takes it, one fail a
+cycle over the four partitions in turn. A fail of attempt 0 or 1 enters the
+rewrite queue with its attempt raised by one, the target channel (channel +
+offset) mod 16 and the earliest set (set + distance) mod 1024. A fail of
+attempt 2 is a write error on ``st_err_*``. Its data set is then never
+released, and the buffer manager closes the slot. Fails and rewrites of a
+closed slot, or of an old generation, are dropped.
+
+Example with the reset configuration (offset 4, distance 4, threshold 8): CQ
+0x4A25 (slot 2, generation 5, index 37) is written on channel 6 in set 300 and
+reads back with a C1 count of 11. The fail enters the queue for channel 10,
+attempt 1, earliest set 304. If it is the oldest eligible entry for channel 10
+when set 305 is placed, it is written there with attempt 1 in its header.
+
+Residency and release
+~~~~~~~~~~~~~~~~~~~~~
+
+The residency unit grants passes to the partitions in turn. Every other
+partition whose head pass hits the same bitmap word is granted in the same
+cycle, and up to four passes are merged into one read-modify-write. The word
+address is the slot and index bits 8 to 4, and the bit is index bits 3 to 0,
+so CQ 0x4A25 of the example sets bit 5 of word 66.
+
+============ ===============================================================
+Stage        Work
+============ ===============================================================
+S1           the bitmap word is read on port A
+S2           read data is registered (it arrives 5.0 to 5.4 ns after the edge)
+S3           merge with the passes, forward from the two operations still in
+             flight (youngest first), write on port B, count bits that
+             change from 0 to 1
+S4           the slot's verified count rises, release at 512
+============ ===============================================================
+
+A slot's verified count rises only by the bits that change from 0 to 1, so a
+second pass of one CQ changes nothing. At 512 the slot is released on
+``dr_*``. Opening a slot clears its 32 bitmap words through the same pipeline,
+ahead of any pass. A slot opens again only when no CQ of its old generation is
+left in the queue, the logs or the placed sets, because a stale rewrite could
+otherwise set a bit of the new data set.
+
+Clocks and resets
+-----------------
+
+============= ===================================== ================================ =================================================
+Clock         Source                                Period                           Logic
+============= ===================================== ================================ =================================================
+core_clk      formatter clock generator             7.14 ns                          placement, queue, residency, slots, FIFO write
+                                                                                     sides, logs, log match, stop flags
+wclk          write-channel synthesizer, one pin    22.72 to 50 ns, stops at tape    frame timer, FIFO read sides, formatters
+                                                    stops
+rclk0..rclk3  read group 0 to 3, one pin each       22.72 to 50 ns, stops on signal  verify units and result FIFO write side of one
+                                                    loss                             partition
+============= ===================================== ================================ =================================================
+
+All six clocks are mutually asynchronous. The modes are ``func`` and
+``shift``. In ``shift`` every clock pin runs at 25 MHz, ``scan_en`` and
+``scan_mode`` are 1, and ``scan_mode`` holds all reset synchronizer outputs
+and stop flags inactive. Clock gates take ``scan_en`` as their test
+enable, and no scan chain mixes clocks.
+
+Resets and stop flags
+~~~~~~~~~~~~~~~~~~~~~
+
+Each domain has one reset synchronizer (``cqp_reset_sync``), and all
+resets assert asynchronously.
+
+============ ================ =============================================== ================================
+Reset        Synchronizer in  Input                                           Drives
+============ ================ =============================================== ================================
+core_rst_n   top, core_clk    ``rst_n``                                       every core flip-flop of the top
+                                                                              and of all four partitions
+wclk_rst_n   top, wclk        ``rst_n`` and not the write stop flag           frame timer, wclk side of every
+                                                                              partition
+rclk reset   partition, rclk  ``core_rst_n`` and not the partition's read     verify units, rclk side of the
+                              stop flag                                       result FIFO
+============ ================ =============================================== ================================
+
+A stop flag is a core_clk flip-flop with an asynchronous set. The write stop
+flag is set by ``write_stop`` high or ``rst_n`` low, and the read stop flag of
+partition p by ``sig_lost[p]`` high or ``core_rst_n`` low. Only the core
+clears a flag, once its flush is done and it sees the input low again. A short
+pulse is therefore always caught, and a stopped domain stays in reset until
+the core is ready for it.
+
+The flip-flops of the crossings are not reset by a stop: the CQ counts and
+their synchronizers, the wclk read addresses, the completed-set count and its
+synchronizer, and the result FIFO pointers, storage and synchronizers. Their
+asynchronous clear comes from a core_clk flip-flop (``wclk_clear_n`` at the
+top, ``rclk_clear_n`` in the partition), which is low during core reset and
+is pulsed low by the flush only after the core has stopped reading. The clear
+is released asynchronously to wclk or rclk, but at that time the stop flag
+holds the domain in reset, so the D input of each cleared flip-flop already
+equals its reset value and nothing can go metastable.
+
+Flush
+~~~~~
+
+The write flush runs in the top on core_clk:
+
+1. the synchronized stop flag is seen,
+2. wait 4 cycles, so the last completed-set increment reaches the core and is
+   processed,
+3. pulse ``cut`` to the partitions, mark the placed sets as cut, and load the
+   ingress discard count with the number of requests still unanswered,
+4. hold ``wclk_clear_n`` low for 2 cycles,
+5. hold until ``write_stop`` is seen low, then clear the flag.
+
+Steps 1 to 4 take at most 20 core cycles. The flush does not wait for the
+answers to old fetch requests. They arrive in order and are dropped by the
+discard count, also after the restart, with ``ig_ready`` high. After a core
+reset the flush starts at step 4, because reset sets the flags.
+
+The read flush in each partition has the same shape: it stops reading the
+result FIFO, waits 4 cycles, clears both sides of the result FIFO with
+``rclk_clear_n``, and clears the flag once ``sig_lost[p]`` is seen low.
+Results still in the FIFO are dropped, and their entries later fail as
+skipped or aged. Logs, the queue, the slots and the bitmap keep their content
+through any stop.
+
+Crossings
+~~~~~~~~~
+
+=========================== ================= =================================================
+Crossing                    Direction         Method
+=========================== ================= =================================================
+write FIFO words            core_clk to wclk  2-port SRAM, read only after the CQ count shows a
+                                              whole CQ
+CQ count, one per FIFO      core_clk to wclk  3-bit Gray, two-flop synchronizer
+completed-set count         wclk to core_clk  4-bit Gray, two-flop synchronizer
+result FIFO write pointer   rclk to core_clk  Gray, two-flop synchronizer, storage read only
+                                              behind it
+result FIFO read pointer    core_clk to rclk  Gray, two-flop synchronizer
+stop flags                  to core_clk       asynchronous set, two-flop synchronizer
+domain resets               to wclk, rclk     one reset synchronizer per domain
+crossing clears             core_clk to wclk, asynchronous clear while the domain is in reset
+                            rclk
+=========================== ================= =================================================
+
+No configuration crosses into wclk or rclk. The session travels in each
+descriptor, and the C1 threshold is applied on the core side.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The minimum pulse of ``rst_n``, ``write_stop`` and each ``sig_lost[p]`` is
+10 ns. The input only has to clear the core reset synchronizer or set a stop
+flag. Everything behind it is then held in reset by the synchronized reset
+(until the second core edge after ``rst_n`` rises) or by the stop flag (until
+the flush is done), and all pipelines are cleared asynchronously, so no clock,
+pipeline or handshake depends on how long the input stays asserted. The kit's
+flip-flops need at most 4.1 ns on their asynchronous pins at the slowest input
+slew in their tables (2.5 ns), and under 1 ns at the slews we build, which
+leaves more than a factor of two.
+
+The resulting internal resets are longer:
+
+=============== =============================================================
+Reset           Length at the flip-flops
+=============== =============================================================
+core_rst_n      the input pulse plus one to two core cycles
+wclk_rst_n      from the flag's set to the end of the flush (at least 10 core
+                cycles), plus two wclk edges
+rclk reset      as wclk_rst_n, with the read flush and rclk edges
+crossing clear  ``wclk_clear_n`` and ``rclk_clear_n`` low for 2 core cycles
+                (14.3 ns)
+=============== =============================================================
+
+Back in service
+~~~~~~~~~~~~~~~
+
+The counts below are for a 44 MHz wclk or rclk, where core cycles weigh most.
+The core part is at most 4 core cycles (28.6 ns, under 2 wclk cycles) when the
+flush is already done, and up to 21 core cycles (150 ns, 7 wclk cycles) when
+the input falls during the flush. The reset synchronizer adds up to three
+edges of the domain's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 14 16 10
+
+   * - Event
+     - Core part
+     - Synchronizer
+     - First activity
+     - Total
+   * - ``rst_n`` rises, core
+     - 2 edges, then ``ig_ready`` low one more cycle
+     -
+     -
+     - 3 core cycles
+   * - ``rst_n`` rises, wclk
+     - about 6 core cycles (2)
+     - 3
+     - sync mark after 2
+     - 7
+   * - ``write_stop`` falls
+     - up to 4 core cycles (2)
+     - 3
+     - sync mark after 2
+     - 7
+   * - ``write_stop`` falls during the flush
+     - up to 21 core cycles (7)
+     - 3
+     - sync mark after 2
+     - 12
+   * - ``sig_lost[p]`` falls
+     - up to 4 core cycles (2)
+     - 3
+     - frame search at once
+     - 5
+   * - ``sig_lost[p]`` falls during the flush
+     - up to 21 core cycles (7)
+     - 3
+     - frame search at once
+     - 10
+
+Figures in parentheses are wclk or rclk cycles. Each domain is back in service
+within 16 of its own cycles, which the reset tests measure from the fall of the
+input. The first frame after a wclk release is always an uncounted filler set,
+since all FIFOs were cleared. Counted sets follow once the sets placed again
+have been fetched.
+
+Floorplan
+---------
+
+Each size here rests on the estimated average cell area below and is derived
+again from the first placement.
+
+Outline
+~~~~~~~
+
+The block outline is a 1.6 to 1 rectangle. The four partitions stand in a row
+along the south edge, 20 um apart with ``u_part0`` at the west end, and the
+top's logic and its two macros fill a strip along the north edge. The
+partitions start at 56% utilization, counted as standard cells and macros over
+the partition's area.
+
+We estimate the average placed cell area from the partition's mix. Most of its
+area is in scan flip-flops (``sg13g2_sdfrbpq_1`` is 63.5 um² and
+``sg13g2_sdfrbp_1`` 68.9 um²). We count about 3,800 of them at LOG_DEPTH 16:
+1,900 in the logs, 500 in the result FIFO and staging, 420 each in the
+formatters and the verify units, 260 in the descriptor stores and 300
+elsewhere.
+
+========================================= ====== ============= ===========
+Cells of one partition                    Count  Each (um²)    Area (um²)
+========================================= ====== ============= ===========
+scan flip-flops                           3,800  64            243,200
+delay cells on FIFO inputs (2 x 208)      416    14.5          6,040
+clock gates                               70     30.8          2,160
+other logic, buffers and repair           11,714 10            117,140
+total                                     16,000 23.0 average  368,540
+========================================= ====== ============= ===========
+
+The partition is as wide as a FIFO macro plus a routing strip on each side, and
+its height follows from the utilization:
+
+* width: 702.83 um of macro plus 41.2 um on each side, 1,636 sites of 0.48 um,
+  so 785.28 um,
+* area: 368,540 um² of cells and 4 x 702.83 x 136.97 = 385,067 um² of macros,
+  753,607 um² in all, which at 56% needs 1,345,700 um²,
+* height: 1,345,700 / 785.28 = 1,713.7 um, rounded to 453 rows of 3.78 um,
+  so 1,712.34 um (56.0%).
+
+The block is then 4 x 785.28 + 3 x 20 + 2 x 10 = 3,221.12 um wide, with 10 um
+kept free at each edge, and 3,221.12 / 1.6 = 2,013.20 um high. The strip
+above the partitions is 2,013.20 - 10 - 1,712.34 - 10 = 280.86 um high. It
+holds the top's 14,000 cells at the same average (322,000 um²) and its two
+macros (107,010 um²), 47.7% of its area, which leaves room for the clock
+trunks, the repeaters to the partition pins and a 5 um halo along each
+partition edge.
+
+A 765 um partition, just wide enough for the macro and 31 um strips, would
+need to be 1,759 um high at this cell area and would leave a strip of only
+185 um, too thin for the 137 um bitmap macro and the top's logic at 74%. The
+765 um width fits only while the average cell area stays below about
+21.7 um². At 785.28 um the outline holds up to about 23.9 um². Each um² of
+average cell area adds 36 um to the partition height, and each step of
+LOG_DEPTH adds about 19 um (112 flip-flops and their read multiplexers per
+partition).
+
+Partition bands
+~~~~~~~~~~~~~~~
+
+From north to south, a partition holds a core band, the FIFO of channel 0 with
+its pins facing south, band A, the FIFO of channel 1 with its pins facing
+north, then the FIFOs of channels 2 and 3 around band B in the same way, and a
+south band. FIFOs 1 and 2 stand back to back. Each macro edge with pins faces
+a logic band, so only the ingress beats, the write symbols and the results have
+to pass beside a macro.
+
+============ ====== ========== ========================================================= ============
+Band         Rows   Height     Contents                                                  Cells (um²)
+============ ====== ========== ========================================================= ============
+core         169    638.8 um   entry, descriptor stores, logs, log match, result FIFO    212,000
+                               read side, north pins
+FIFO 0       38     143.6 um   macro (R0, pins south) and its halo
+band A       29     109.6 um   both sides of FIFOs 0 and 1, formatters of channels 0     34,000
+                               and 1, their delay cells
+FIFO 1, 2    76     287.3 um   macros back to back (MX and R0)
+band B       29     109.6 um   as band A for channels 2 and 3                            34,000
+FIFO 3       38     143.6 um   macro (MX, pins north) and its halo
+south        74     279.7 um   symbol output flops, read-back capture, verify units,     88,800
+                               result FIFO write side, read stop, south pins
+============ ====== ========== ========================================================= ============
+
+The bands are sized for about 40% cell density each. About 190 signals run
+north to south beside the macros: the 64-bit beat bus and its controls to bands
+A and B (68), the 36 write symbols to the south band, the result FIFO's read
+data and pointers (47), and FIFO controls, wclk controls, resets and scan
+(about 40). The macros block Metal1 to Metal4, so these signals use Metal2 and
+Metal4 in the two 41.2 um strips, which hold 85 tracks per layer and side, 340
+in all.
+
+Pins
+~~~~
+
+================================ ==================================================================
+Edge                             Pins
+================================ ==================================================================
+block north                      core_clk, wclk, rst_n, write_stop, ig_*, fr_*, dr_*, st_*, scan_*
+block south, under partition p   rclk p, sig_lost[p], ws_sym of channels 4p to 4p+3, rb p symbols
+partition north (199 pins)       clocks, core and wclk resets, crossing clear, placement, beats,
+                                 configuration, pass and fail ports, frame start, fifo_ready, scan
+partition south (82 pins)        rclk, sig_lost, ws_sym (36), rb_sym (44)
+================================ ==================================================================
+
+Each partition's south pins lie straight above the block pins they connect to.
+The top's north pins sit on either side of the two macros, which stand side by
+side at the middle of the strip's north edge with their pins facing south,
+between the ingress and the residency logic.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+The partitions route on Metal1 to Metal5. Their power grid is Metal1 rails on
+the rows, horizontal Metal5 straps that also cross the macros and connect to
+their Metal4 supply pins, and vertical TopMetal1 straps, which are the
+partition's supply pins. The top routes up to TopMetal1 in the strip and the
+channels and adds TopMetal1 straps there. TopMetal2 straps carry the chip's
+supply over the whole block and connect to the TopMetal1 straps below them.
+
+The static drop on each rail is limited to 3% of the supply. The drops of the
+two levels add along the path from TopMetal2 to a cell's rail, so the budget is
+split: 2% inside a partition, from its TopMetal1 pins to its Metal1 rails, and
+1% at the top, on TopMetal2 and TopMetal1 down to the partition pins. Most of
+the resistance is in the fine layers of the partition, which is why it gets the
+larger share. The strap pitch is set in the floorplan to meet these shares
+with the workload's activity.
+
+The 20 um channels between partitions (25 um at most) carry the top's
+TopMetal1 straps and a few repeaters. No signal crosses a partition.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The core_clk and wclk trunks run along the strip and reach each partition's
+north pin at one latency, and each partition's tree starts there. wclk drives
+16 FIFO read ports and 144 write symbol flops in four partitions from one pin,
+and its trees are built to one insertion. rclk p enters partition p at its
+south edge and stays in the south band, with a short tree (see
+"Clock insertion and skew").
+
+Budgets
+-------
+
+Sustained write and ingress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 44 MHz a set lasts 140 / 44 MHz = 3.18 us, which is 445.45 core cycles.
+With every slot full, a set needs 8 pair answers of 33 beats, 264 beats, so the
+ingress is busy 264 / 445.45 = 593 per mille against the 625 per mille (5 of 8
+cycles) allowed. The 14 beats a set left below the limit carry configuration
+and slot commands. A slower wclk lowers the figure.
+
+The answers for set n+2 must be in the FIFOs before set n+2 starts, one set
+after the requests go out. From the count of set n reaching the core (3
+cycles), the first request takes 2 cycles, the last beat needs about 2 cycles
+to be written and counted, and the CQ count needs about 4 wclk cycles (13 core
+cycles) to become ``fifo_ready`` at the frame timer. That leaves 425 core
+cycles from the first request to the last beat, of which 264 carry data. The
+buffer manager's latency, its gaps, other packets and any open stall (at most
+34 cycles) must fit in the remaining 161 cycles, or the set is written as
+filler and the bandwidth is lost.
+
+Write FIFO occupancy
+~~~~~~~~~~~~~~~~~~~~
+
+The entry writes only sets that are in the descriptor store, and the store
+holds two sets per channel. A set leaves the store when it counts as written,
+which is after the formatter has read all of its words. A channel carries one
+slot per set, at most 33 words (the descriptor and 32 data words). So a FIFO
+holds at most 2 x 33 = 66 words of 256, and the write address cannot overtake
+the read address. This is why the core needs no read pointer back
+from wclk, and why fetch requests need no back-pressure. Uncounted filler sets
+read nothing and add nothing, because a set leaves the store only after a
+counted write.
+
+Rewrite queue occupancy
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Let Q be the number of queued rewrites and U the number of units held. Each
+change keeps Q + U at or below 256:
+
+========================================= =========== =========== ===============
+Event                                     Change of Q Change of U Change of Q + U
+========================================= =========== =========== ===============
+new CQ placed, only while Q + U < 256     0           +1          +1
+fail of attempt 0 or 1 queued             +1          -1          0
+rewrite placed from the queue             -1          +1          0
+pass, write error or drop                 0           -1          -1
+========================================= =========== =========== ===============
+
+A queue entry is made only by turning a unit into one, so Q never exceeds 256.
+The SRAM alone holds 256 entries, so a fail always finds room whatever the
+window holds.
+
+In normal operation U is the number of CQs in flight, about 16 channels times
+the sets from placement to read-back. With a write-to-read distance of 5 sets,
+that is about 16 x (2 + 5 + 1) = 128 units, so the rule does not bind. At
+LOG_DEPTH 16 the logs and stores could hold 16 x 18 = 288 CQs, more than the
+queue, and this is where the rule matters.
+
+Example: the read-back is lost on all four groups for 40 sets. No result
+arrives, so nothing passes. New CQs are placed until Q + U reaches 256, then
+new CQs stop. From the 16th set after the loss, each written set ages its 16
+oldest entries, and these fails enter the queue, each in place of its unit. Once
+they are eligible (after the distance) they are placed again from the window,
+so rewrites keep flowing while no new CQ is placed. A CQ that ages out a third
+time becomes a write error and frees its unit. Nothing is ever dropped for
+lack of room. When the signal returns, passes free units and new CQs resume.
+
+Log coverage
+~~~~~~~~~~~~
+
+An entry of set m enters the log when set m counts as written and ages when set
+m + LOG_DEPTH does, so it waits LOG_DEPTH set times (50.9 us at 44 MHz and
+LOG_DEPTH 16). If the read head trails the write head by d sets, the frame of
+set m has been read d sets after it counted as written, and its result reaches
+the log match after the read-back latency L (the PHY, the status symbols, the
+crossing and the wait at the head of the result FIFO). It is in time when
+d + L / T_set < LOG_DEPTH. We keep one set of margin for the crossing of the
+completed-set count and for read frames drifting against write sets. So
+LOG_DEPTH sets cover a write-to-read distance of LOG_DEPTH - 1 sets less the
+read-back latency, 15 sets less L at LOG_DEPTH 16. A CQ read later than that
+fails as aged and is rewritten, so a deeper head distance costs throughput, not
+correctness.
+
+Result FIFO
+~~~~~~~~~~~
+
+A channel gives at most one result per frame, so a partition gets at most four
+results per set. A result waits at the head only for the fails of the entries
+it skips, at most 15, and the arbiter takes a fail from each partition at
+least every 4 cycles. So the head leaves within about 60 cycles, and four
+results need at most 240 of the 445 cycles of a set. Eight entries hold two
+sets of results.
+
+Result to bitmap
+~~~~~~~~~~~~~~~~
+
+A pass leaves the result FIFO at the grant edge. S1 presents the address to
+port A at the next edge, S2 registers the read data, S3 registers the merged
+word, and port B writes it at the fourth edge. So a pass reaches the bitmap 4
+core cycles after it leaves its partition's FIFO, against the 8 allowed, with
+no stall once granted. An assertion in the residency unit checks this. Skips
+are resolved before the grant and do not count against it.
+
+SRAM hold
+~~~~~~~~~
+
+At the slow corner the macros want 0.9 to 1.1 ns of hold on their inputs at
+ordinary slews (data 1.03 to 1.09 ns, address up to 1.02 ns), and more at slow
+slews, while a flip-flop launches in well under that. Each driven macro input
+therefore gets two delay cells (``sg13g2_dlygate4sd3_1``, 0.54 to 0.7 ns each
+at the slow corner), and the inputs are driven with sharp edges. The driven
+inputs are:
+
+=================== ========================================= ======
+Macro               Inputs                                    Count
+=================== ========================================= ======
+write FIFO          A: MEN, WEN, ADDR 8, DIN 32. B: MEN, REN,   52 x 16
+                    ADDR 8
+rewrite queue       MEN, WEN, REN, ADDR 8, DIN 32             43
+residency bitmap    A: MEN, REN, ADDR 8. B: MEN, WEN, ADDR 8,  36
+                    DIN 16
+total                                                         911
+=================== ========================================= ======
+
+That is about 1,820 delay cells, 416 in each partition (placed in bands A and
+B beside the pins) and 158 at the top. Hold is also checked at the fast
+corner, where the macros want about 0.5 to 0.65 ns.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are 5.1 ns of insertion on core_clk and wclk with 0.8 ns of skew,
+and 3.0 ns on rclk with 0.6 ns of skew.
+
+The north ports are timed from the mean arrival of core_clk at their
+registers, so the core_clk insertion itself does not load them. Inputs have
+7.14 - 3.2 - 0.21 = 3.73 ns, which leaves about 3.4 ns from the pin to the
+first flip-flop after its setup. Outputs have 7.14 - 2.9 - 0.21 = 4.03 ns for
+the clock-to-output delay and the wire to the pin, which is why every output
+comes straight from a flip-flop.
+
+The south ports are timed at the clock pin, so insertion counts. For
+``ws_sym`` the wclk insertion, the clock-to-output delay and the wire must stay
+within 22.72 - 9.1 - 0.5 = 13.1 ns at the slow corner, and be at least
+1.05 ns at the fast corner. The trunk from the north pin to the south
+bands gives that minimum with room. The output flip-flops of all 16 channels
+sit on one wclk tree level, so the symbols leave together.
+
+Read-back data may change 2.0 ns after rclk at the pin. The capture flip-flop
+in the south band sees its clock after the rclk insertion L and the data after
+2.0 ns plus the pin-to-flop delay (about 0.1 ns). With 5% derating and 50 ps of
+hold uncertainty, hold needs 1.05 L below about 2.05 ns, so L at most 1.95 ns
+at the slow corner. We build the rclk tree near 1.5 ns and treat 1.8 ns as its
+limit. A 3.0 ns tree would fail by about 1.1 ns and need delay on all 44 inputs
+of the partition. Setup is easy: data is valid 11.4 ns after rclk, which leaves
+more than 10 ns of a 22.72 ns period. Note that the partition's timing run
+counts these inputs from its register clock and cannot show this hold
+problem. Only the top's flat timing does.
+
+Core reset release
+~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` is released by one synchronizer at the top and must reach every
+core flip-flop of the top and the four partitions within one 7.14 ns cycle, at
+the reset recovery check of the next edge. Removal must hold at the fast corner
+at the same edge.
+
+Suppose the synchronizer were clocked near the root. The farthest partition
+flip-flops see the same edge only after the full insertion (up to 5.1 ns at the
+slow corner, about half of that at the fast one). At the fast corner the
+release would then reach their reset pins before their edge of the same cycle,
+and removal would fail. We therefore take the synchronizer's clock late in the
+tree, at the insertion of the latest core flip-flop. Removal then holds with
+the synchronizer's clock-to-output delay. For recovery, the capture clock is at
+most 0.8 ns (the skew) earlier than the launch, which leaves 7.14 - 0.21 - 0.8
+- 0.2 (recovery) - 0.4 (clock-to-output) = 5.5 ns for the reset tree, about 5.3
+ns after derating. We split that into 2.0 ns at the top, from the synchronizer
+to the four partition pins across the strip, and 3.3 ns inside a partition,
+from its north pin to its farthest flip-flop.
+
+The wclk reset has the same structure with a 22.72 ns period and is not
+critical. The rclk reset stays in the south band.
+
+Summary
+~~~~~~~
+
+============================== ===================================== ==========================
+Item                           Planned                               Limit
+============================== ===================================== ==========================
+ingress busy                   593 per mille                         625 per mille
+write FIFO occupancy           66 words                              256 words
+rewrite queue                  Q + U at most 256                     256 entries
+log coverage                   15 sets less L                        LOG_DEPTH 12 to 24
+result to bitmap               4 core cycles                         8 core cycles
+core reset release             5.3 ns tree, one cycle                7.14 ns
+rclk insertion                 about 1.5 ns                          1.8 ns (hold at the pin)
+core_clk and wclk insertion    pending the clock tree                5.1 ns, 0.8 ns skew
+back in service                12 cycles at most                     16 cycles
+static drop                    2% partition, 1% top                  3% per rail
+partition                      785.28 x 1,712.34 um, 56.0%           56% at start
+block outline                  3,221.12 x 2,013.20 um                1.6 to 1
+============================== ===================================== ==========================
+
+Sizing
+------
+
+``LOG_DEPTH`` in ``cqp_pkg`` sets the size of the block. It is 16 now. After
+the first placement it is set to the depth that brings the placed cells of all
+levels nearest 78,000, and it is never overridden at an instance, so the
+hardened partition and its RTL always agree. Each step changes the block by
+about 900 placed cells (228 per partition) and the partition height by about
+19 um. This outline has room for about two more steps, and a larger change
+means that the outline is derived again. The figure is pending until the
+first placed cell count exists.
