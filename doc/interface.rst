@@ -213,7 +213,7 @@ Byte     Content
 H0       Set number, bits 7 to 0
 H1       Session (7:5), full (4), attempt (3:2), set number bits 9 and 8 (1:0)
 H2, H3   CQ identity bits 7 to 0, then 15 to 8
-H4       Channel number (3:0), upper bits 0
+H4       Channel within its partition (1:0), upper bits 0
 H5       0
 H6, H7   CRC-16 over H0 to H5, high byte first
 ======== ==================================================================
@@ -243,7 +243,11 @@ control symbol at any point starts a new frame, so a frame cut short gives no
 result.
 
 A result is kept only when its CRC is right, its full bit is 1 and its channel
-field is the channel's own. Its C1 figure is the largest of the four counts. It
+field is the channel's own position in its read group. A status symbol before
+the eighth header byte drops the frame, and data symbols between status symbols
+are ignored. The result FIFO holds seven results. A result that finds it full is
+dropped, and its entry later fails as skipped or aged. This cannot happen at one
+frame per channel per set. Its C1 figure is the largest of the four counts. It
 then crosses into core_clk and is resolved against the channel's log:
 
 ================================================ =================================
