@@ -1,0 +1,39 @@
+# Channel partition: settings of every layout step and the design read
+source flow/lib/common.tcl
+
+set top cqp_part
+set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macros [list $fifo_master]
+
+# Floorplan
+set die_width 765.0
+set side_channel 31.0
+set site_width 0.48
+set row_height 3.78
+set target_utilization 0.56
+set placement_growth 0.10
+set pin_halo 7.56
+set back_halo 3.78
+set back_to_back_gap 3.78
+
+# Units of each band; the rows of a band follow the area of its units
+set band_units(north) {u_entry.* u_log* u_read_stop.*}
+set band_units(a) {u_fifo0.* u_fifo1.* u_formatter0.* u_formatter1.*}
+set band_units(b) {u_fifo2.* u_fifo3.* u_formatter2.* u_formatter3.*}
+set band_units(south) {u_verify* u_result_fifo.*}
+
+# Pins
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+
+# Routing and power
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set grid_pin_layer TopMetal1
+
+# Scan chains: index, clock port
+set scan_chains {{0 core_clk} {1 core_clk} {2 core_clk} {3 core_clk} {4 wclk} {5 rclk}}
+
+read_design $top $macros {} [env_or NETLIST build/$top/synth/$top.v] [env_or DATABASE ""]
+read_constraints [env_or SDC constraints/$top.func.sdc]
+set_thread_count [env_or THREADS 8]

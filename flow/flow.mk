@@ -1,0 +1,88 @@
+# Layout of each level: floorplan, power grid and placement, pictures, checks and the partition's views
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+STDCELL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export PLATFORM_DIR STDCELL_DIR SRAM_DIR
+
+# The router is named in tools/tools.mk; the open tool runs the same scripts
+PNR ?= openroad -no_init -exit
+VIEWER ?= openroad -no_init -exit
+LAYOUT_THREADS ?= 8
+
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+
+LAYOUT_MACROS_cqp_part := RM_IHPSG13_2P_256x32_c2_bm_bist
+LAYOUT_MACROS_cqp_top := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+PART_VIEWS := $(BUILD)/cqp_part/views/cqp_part.lef $(BUILD)/cqp_part/views/cqp_part_slow.lib $(BUILD)/cqp_part/views/cqp_part_fast.lib
+LAYOUT_NEEDS_cqp_top := $(PART_VIEWS)
+
+layout_lefs = $(STDCELL_DIR)/lef/sg13g2_tech.lef $(STDCELL_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(LAYOUT_MACROS_$(1)),$(SRAM_DIR)/lef/$(macro).lef) \
+	$(if $(filter cqp_top,$(1)),$(BUILD)/cqp_part/views/cqp_part.lef)
+
+# One step of the router: level, script, database in, log name
+layout_step = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout THREADS=$(LAYOUT_THREADS) \
+	NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=constraints/$(1).func.sdc DATABASE=$(3) \
+	$(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/layout/$(4).log 2>&1 \
+	|| { tail -n 25 $(BUILD)/$(1)/layout/$(4).log; exit 1; }
+
+define layout_level
+.PHONY: floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
+
+$(BUILD)/$(1)/layout/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).func.sdc constraints/$(1).sdc \
+		$(wildcard flow/$(1)/*.tcl) $(FLOW_LIBRARY) $(LAYOUT_NEEDS_$(1))
+	mkdir -p $(BUILD)/$(1)/layout
+	$(call layout_step,$(1),floorplan,,1_floorplan)
+	grep "^floorplan:" $(BUILD)/$(1)/layout/1_floorplan.log
+
+# The step writes its database before its final checks, so a failed check leaves it
+# for inspection, and the stamp marks a clean run
+$(BUILD)/$(1)/layout/2_place.done: $(BUILD)/$(1)/layout/1_floorplan.odb
+	rm -f $$@
+	$(call layout_step,$(1),place,$(BUILD)/$(1)/layout/1_floorplan.odb,2_place)
+	cat $(BUILD)/$(1)/layout/2_place.rpt
+	cp $(BUILD)/$(1)/layout/2_place.def $(BUILD)/$(1)/layout/placed.def
+	touch $$@
+
+floorplan-$(1): $(BUILD)/$(1)/layout/1_floorplan.odb
+
+place-$(1): $(BUILD)/$(1)/layout/2_place.done
+
+picture-$(1): $(BUILD)/$(1)/layout/2_place.done
+	for stage in 1_floorplan 2_place; do \
+		QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call layout_lefs,$(1))" \
+		PICTURE_DEF=$(BUILD)/$(1)/layout/$$$$stage.def PICTURE_PNG=$(BUILD)/$(1)/layout/$$$$stage.png \
+		$(VIEWER) scripts/layout_picture.tcl > $(BUILD)/$(1)/layout/$$$$stage.picture.log 2>&1 \
+		|| { tail -n 10 $(BUILD)/$(1)/layout/$$$$stage.picture.log; exit 1; }; \
+	done
+	ls $(BUILD)/$(1)/layout/*.png
+
+check-floorplan-$(1): $(BUILD)/$(1)/layout/2_place.done
+	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/layout/2_place.def CHECK_LEFS="$(call layout_lefs,$(1))" \
+		$(VIEWER) scripts/check_floorplan.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
+
+# Views of the placed partition for the top: an abstract, and a timing model a corner,
+# each corner in a session of its own
+.PHONY: views-cqp_part
+views-cqp_part: $(PART_VIEWS)
+
+$(PART_VIEWS) &: $(BUILD)/cqp_part/layout/2_place.done flow/cqp_part/views.tcl
+	mkdir -p $(BUILD)/cqp_part/views
+	for corner in slow fast; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/cqp_part/views \
+		$(call layout_step,cqp_part,views,$(BUILD)/cqp_part/layout/2_place.odb,views_$$corner); \
+	done
+
+# The floorplan check must reject a layout that breaks its rules
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@if CHECK_LEVEL=cqp_part CHECK_DEF=tests/cases/check_floorplan/bad_part.def \
+		CHECK_LEFS="$(call layout_lefs,cqp_part)" CHECK_SETUP=tests/cases/check_floorplan/bad_setup.tcl \
+		$(VIEWER) scripts/check_floorplan.tcl; then \
+		echo "check_floorplan passed a bad layout"; exit 1; \
+	else \
+		echo "check_floorplan rejected the bad layout, as it must"; \
+	fi

@@ -1,0 +1,343 @@
+# Holds a placed level and its flow settings to the floorplan and scan targets
+# Environment: CHECK_LEVEL, CHECK_DEF, CHECK_LEFS, and CHECK_SETUP (default flow/LEVEL/setup.tcl)
+set level $::env(CHECK_LEVEL)
+set setup_file [expr {[info exists ::env(CHECK_SETUP)] ? $::env(CHECK_SETUP) : "flow/$level/setup.tcl"}]
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults 0
+set passes 0
+
+proc judge {ok text} {
+  global faults passes
+  if {$ok} {
+    incr passes
+    puts "pass  $text"
+  } else {
+    incr faults
+    puts "FAIL  $text"
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Targets of each level
+if {$level eq "cqp_part"} {
+  set utilization_range {55.0 57.0}
+  set top_layer Metal5
+  set grid_layer TopMetal1
+  set south_ports {rclk sig_lost ws_sym* rb_sym*}
+  set fifo_orient {R0 MX R0 MX}
+  set chain_clocks {core_clk core_clk core_clk core_clk wclk rclk}
+} else {
+  set utilization_range {}
+  set top_layer TopMetal1
+  set grid_layer TopMetal2
+  set south_ports {rclk* sig_lost* ws_sym* rb*_sym*}
+  set fifo_orient {}
+  set chain_clocks {core_clk core_clk wclk}
+}
+set pin_halo 7.5
+set back_halo 3.7
+
+# Flow settings, as the level's setup file gives them
+set settings [open $setup_file]
+set setup_text [read $settings]
+close $settings
+foreach name {min_routing_layer max_routing_layer grid_pin_layer} {
+  if {![regexp -line "^set $name (\\S+)" $setup_text -> setting($name)]} {
+    set setting($name) none
+  }
+}
+set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set lowest [lsearch $layer_order $setting(min_routing_layer)]
+set highest [lsearch $layer_order $setting(max_routing_layer)]
+judge [expr {$lowest >= 0 && $highest == [lsearch $layer_order $top_layer] && $lowest <= $highest}] \
+  "routing layers $setting(min_routing_layer) to $setting(max_routing_layer), at most Metal1 to $top_layer"
+judge [expr {$setting(grid_pin_layer) eq $grid_layer}] "supply pins on $setting(grid_pin_layer), expected $grid_layer"
+
+# Ports: signal pins on the allowed layers and on their edge
+set wrong_side {}
+set wrong_layer {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set south 0
+  foreach pattern $south_ports {
+    if {[string match $pattern $name]} {
+      set south 1
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$layer ne $grid_layer} {
+          lappend wrong_layer "$name on $layer"
+        }
+        continue
+      }
+      if {[lsearch $layer_order $layer] > [lsearch $layer_order $top_layer]} {
+        lappend wrong_layer "$name on $layer"
+      }
+      if {$south && [$box yMin] != [$die yMin]} {
+        lappend wrong_side "$name (south)"
+      }
+      if {!$south && [$box yMax] != [$die yMax]} {
+        lappend wrong_side "$name (north)"
+      }
+    }
+  }
+}
+judge [expr {[llength $wrong_side] == 0}] "pins on their edge [lrange $wrong_side 0 5]"
+judge [expr {[llength $wrong_layer] == 0}] "pins on allowed layers [lrange $wrong_layer 0 5]"
+
+# Utilization: standard cells and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+set cells {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![string match *fill* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+if {[llength $utilization_range] == 2} {
+  lassign $utilization_range low high
+  judge [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.2f%% within %.0f%% to %.0f%%" $utilization $low $high]
+}
+set unplaced 0
+foreach inst $cells {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+judge [expr {$unplaced == 0}] "every cell placed ($unplaced unplaced)"
+
+# Macros: orientation, pins towards a logic band, keep-outs
+# A macro's pins lie on its south edge in R0 and MY and on its north edge in MX and R180.
+set fifos {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist" && [regexp {(\d+)} [$inst getName] -> channel]} {
+    lappend fifos [list $channel $inst]
+  }
+}
+if {[llength $fifo_orient] > 0} {
+  judge [expr {[llength $fifos] == 4}] "four FIFO macros ([llength $fifos] found)"
+  set previous_top ""
+  foreach entry [lsort -integer -index 0 $fifos] {
+    lassign $entry channel inst
+    set orient [$inst getOrient]
+    judge [expr {$orient eq [lindex $fifo_orient $channel]}] \
+      "FIFO $channel orientation $orient, expected [lindex $fifo_orient $channel]"
+    set box [$inst getBBox]
+    if {$previous_top ne ""} {
+      judge [expr {[$box yMax] <= $previous_top}] "FIFO $channel lies south of FIFO [expr {$channel - 1}]"
+    }
+    set previous_top [$box yMin]
+
+    # Keep-out: the macro's rows across the core, its halos on both edges
+    set pins_north [expr {$orient in {MX R180}}]
+    set below [expr {$pins_north ? $back_halo : $pin_halo}]
+    set above [expr {$pins_north ? $pin_halo : $back_halo}]
+    set keep_y0 [expr {[um [$box yMin]] - $below}]
+    set keep_y1 [expr {[um [$box yMax]] + $above}]
+    set intruders 0
+    set facing 0
+    if {$pins_north} {
+      set band_y0 [um [$box yMax]]
+      set band_y1 [expr {[um [$box yMax]] + 30.0}]
+    } else {
+      set band_y0 [expr {[um [$box yMin]] - 30.0}]
+      set band_y1 [um [$box yMin]]
+    }
+    foreach cell $cells {
+      set cell_box [$cell getBBox]
+      set y0 [um [$cell_box yMin]]
+      set y1 [um [$cell_box yMax]]
+      if {$y1 > $keep_y0 && $y0 < $keep_y1} {
+        incr intruders
+      }
+      if {$y1 > $band_y0 && $y0 < $band_y1} {
+        incr facing
+      }
+    }
+    judge [expr {$intruders == 0}] "no cell within the keep-out of FIFO $channel and its side channels ($intruders)"
+    judge [expr {$facing > 0}] "FIFO $channel pins face a logic band ($facing cells within 30 um of its pin edge)"
+  }
+}
+
+# Top outline: 1.6 to 1, partitions in a row on the south edge, SRAMs north of them
+if {$level eq "cqp_top"} {
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  judge [expr {abs($ratio - 1.6) < 0.01}] [format "outline %.3f to 1, expected 1.6" $ratio]
+  set parts {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "cqp_part"} {
+      lappend parts [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  judge [expr {[llength $parts] == 4}] "four partitions ([llength $parts] found)"
+  set previous ""
+  set part_top 0
+  foreach entry [lsort -integer -index 0 $parts] {
+    set box [[lindex $entry 1] getBBox]
+    judge [expr {[um [expr {[$box yMin] - [$core yMin]}]] < 1.0}] "[[lindex $entry 1] getName] on the south edge of the core"
+    if {$previous ne ""} {
+      set gap [um [expr {[$box xMin] - [$previous xMax]}]]
+      judge [expr {$gap >= 19.9 && $gap <= 25.0}] [format "channel of %.2f um before %s, at most 25" $gap [[lindex $entry 1] getName]]
+    }
+    set previous $box
+    set part_top [expr {max($part_top, [$box yMax])}]
+  }
+  foreach inst $macros {
+    if {[string match RM_* [[$inst getMaster] getName]]} {
+      judge [expr {[[$inst getBBox] yMin] >= $part_top}] "[$inst getName] in the north strip"
+    }
+  }
+}
+
+# Scan chains: from scan_in to scan_out, through buffers, each on one clock
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        foreach input [[$candidate getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+            set next $input
+          }
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# Output net of a buffer, inverter or delay cell whose input this is; repair may put them on a chain
+proc repeater_output {iterm} {
+  if {![$iterm isInputSignal]} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  if {![regexp {_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      return [$output getNet]
+    }
+  }
+  return ""
+}
+
+proc next_in_chain {net} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [$iterm getInst]
+      }
+      set through [repeater_output $iterm]
+      if {$through ne ""} {
+        lappend pending $through
+      }
+    }
+  }
+  return ""
+}
+
+proc reaches_port {net port} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set through [repeater_output $iterm]
+      if {$through ne ""} {
+        lappend pending $through
+      }
+    }
+  }
+  return 0
+}
+
+set scan_flops 0
+foreach inst $cells {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set chained 0
+set index 0
+foreach expected $chain_clocks {
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set clocks {}
+  set length 0
+  set last ""
+  set net [expr {$in_port eq "NULL" ? "NULL" : [$in_port getNet]}]
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set flop [next_in_chain $net]
+    if {$flop eq ""} {
+      break
+    }
+    set clock [clock_port [$flop findITerm CLK]]
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
+    incr length
+    set last $flop
+    set net [[$flop findITerm Q] getNet]
+  }
+  set closed [expr {$last ne "" && [reaches_port $net "scan_out\[$index\]"]}]
+  judge [expr {$closed && $length > 0}] "chain $index runs from scan_in to scan_out ($length flops)"
+  judge [expr {$clocks eq [list $expected]}] "chain $index on one clock, $expected (found: $clocks)"
+  judge [expr {$last eq "" || ![string match *stage1* [$last getName]]}] "chain $index does not end on a first synchronizer stage"
+  incr chained $length
+  incr index
+}
+if {[llength $chain_clocks] > 0} {
+  judge [expr {$chained == $scan_flops}] "every scan flop on a chain ($chained of $scan_flops)"
+  set enable [$block findBTerm scan_en]
+  set enable_loads [expr {$enable eq "NULL" ? -1 : [llength [[$enable getNet] getITerms]]}]
+  judge [expr {$enable_loads > 0 && $enable_loads <= 16}] "scan_en drives a buffer tree ($enable_loads loads at the port)"
+}
+
+puts "check_floorplan $level: $passes passed, $faults failed"
+if {$faults > 0} {
+  exit 1
+}
