@@ -1,0 +1,65 @@
+# Synthesis, equivalence and early sign-off of each level
+
+PDK_ROOT ?= /opt/pdk
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PART_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# The router and the viewer that flow/flow.mk calls
+PNR := laypnr -exit
+
+# RTL of a level, as its design description lists it
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) equiv-cqp_part cells
+
+# Synthesis
+define synth_level
+$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl designs/$(1).json constraints/$(1).sdc constraints/$(1).func.sdc $(call design_files,$(1))
+	mkdir -p $(BUILD)/$(1)/synth
+	gatesyn tools/synth.tcl $(1) $(BUILD)/$(1)/synth constraints/$(1).func.sdc $(call design_files,$(1)) \
+		> $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(BUILD)/$(1)/synth/synth.log
+	awk -f tools/cell_report.awk $(1) $(BUILD)/$(1)/synth/cell_usage.txt > $(BUILD)/$(1)/synth/cells.txt
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# The top's netlist takes the partition's views when the layout has written them
+$(BUILD)/cqp_top/synth/cqp_top.v: $(wildcard $(BUILD)/cqp_part/views/cqp_part_slow.lib)
+
+# The top holds four copies of the partition
+cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
+	@for level in $(LEVELS); do cat $(BUILD)/$$level/synth/cells.txt; echo; done
+	@awk '$$2 == "all" { total += ($$1 == "cqp_part" ? 4 : 1) * $$3 } END { print "all levels, four partitions:", total, "cells" }' \
+		$(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/cells.txt)
+
+# Equivalence of the partition's netlist with its RTL. EQCHECK_NETLIST names the
+# layout's last netlist; eqcheck refuses links and inputs in its own folder, so it
+# runs in the real build folder with copies one folder below.
+EQCHECK_NETLIST ?= $(BUILD)/cqp_part/synth/cqp_part.v
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck/cqp_part
+
+equiv-cqp_part: $(EQCHECK_NETLIST) $(BUILD)/cqp_part/synth/cqp_part.v tools/eqcheck/cqp_part.yaml
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	cp $(STDCELL_SLOW) $(foreach macro,$(PART_MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(EQCHECK_DIR)/in/
+	cp -r $(BUILD)/cqp_part/synth/stages $(EQCHECK_DIR)/in/stages
+	gatesyn ref --top cqp_part --lib $(STDCELL_SLOW) \
+		$(foreach macro,$(PART_MACROS),--lib $(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+		--remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v \
+		$(call design_files,cqp_part) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/drop_ports.py scan_out < $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
+	cp tools/eqcheck/cqp_part.yaml $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		tail -n 15 eqcheck.log; [ $$status -eq 0 ] || { echo "eqcheck exit $$status: not proved"; exit 1; }
+
+# Early sign-off of the constraints: the placed DEF where the layout has one, else the netlist
+EARLY_cqp_part ?= $(firstword $(wildcard $(BUILD)/cqp_part/layout/2_place.def) $(BUILD)/cqp_part/synth/cqp_part.v)
+EARLY_cqp_top ?= $(BUILD)/cqp_top/synth/cqp_top.v
+
+define early_level
+early-$(1): $(BUILD)/$(1)/synth/$(1).v
+	signoff run signoff/$(1).toml -j 8 --early $$(EARLY_$(1)) --out $(BUILD)/signoff/$(1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
