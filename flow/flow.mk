@@ -14,10 +14,10 @@ FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
 
 LAYOUT_MACROS_cqp_part := RM_IHPSG13_2P_256x32_c2_bm_bist
 LAYOUT_MACROS_cqp_top := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
-PART_VIEWS := $(BUILD)/cqp_part/views/cqp_part.lef $(BUILD)/cqp_part/views/cqp_part_slow.lib $(BUILD)/cqp_part/views/cqp_part_fast.lib
+PART_VIEWS := $(BUILD)/cqp_part/views/cqp_part.lef $(foreach corner,slow typ fast,$(BUILD)/cqp_part/views/cqp_part_$(corner).lib)
 LAYOUT_NEEDS_cqp_top := $(PART_VIEWS)
 
-layout_lefs = $(STDCELL_DIR)/lef/sg13g2_tech.lef $(STDCELL_DIR)/lef/sg13g2_stdcell.lef \
+layout_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(LAYOUT_MACROS_$(1)),$(SRAM_DIR)/lef/$(macro).lef) \
 	$(if $(filter cqp_top,$(1)),$(BUILD)/cqp_part/views/cqp_part.lef)
 
@@ -71,7 +71,7 @@ views-cqp_part: $(PART_VIEWS)
 
 $(PART_VIEWS) &: $(BUILD)/cqp_part/layout/2_place.done flow/cqp_part/views.tcl
 	mkdir -p $(BUILD)/cqp_part/views
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/cqp_part/views \
 		$(call layout_step,cqp_part,views,$(BUILD)/cqp_part/layout/2_place.odb,views_$$corner); \
 	done

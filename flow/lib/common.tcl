@@ -16,8 +16,8 @@ proc layout_dir {} {
 
 # Kit views: LEF for a new design, Liberty at the slow and fast corners
 proc read_kit_lefs {macros} {
-  read_lef $::env(STDCELL_DIR)/lef/sg13g2_tech.lef
-  read_lef $::env(STDCELL_DIR)/lef/sg13g2_stdcell.lef
+  read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+  read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
   foreach macro $macros {
     read_lef $::env(SRAM_DIR)/lef/$macro.lef
   }
@@ -27,8 +27,8 @@ proc read_kit_lefs {macros} {
 # loaded the fast view takes the slow clock-to-output
 proc read_kit_libs {macros {extra_libs {}}} {
   set corners [env_or VIEW_CORNER {slow fast}]
-  array set stdcell_lib {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
-  array set macro_lib {slow slow_1p08V_125C fast fast_1p32V_m55C}
+  array set stdcell_lib {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C}
+  array set macro_lib {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
   define_corners {*}$corners
   foreach corner $corners {
     read_liberty -corner $corner $::env(STDCELL_DIR)/lib/$stdcell_lib($corner).lib

@@ -1,0 +1,18 @@
+# CQ rewrite placement unit: build, test and sign-off
+
+SHELL := /bin/bash
+BUILD := build
+LEVELS := cqp_part cqp_top
+
+.PHONY: all
+all: signoff
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk
+
+# Landing checks (the README's test command)
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
