@@ -1,0 +1,207 @@
+Verification
+============
+
+The block is verified at its top-level ports by a self-checking testbench,
+``cqp_tb`` in ``tb/``. It was written from *Interface* and the plan, without
+reference to the RTL of the units, and it never reaches inside ``dut``. Around
+the design stand the models of the parts of the drive that it talks to, and a
+transaction-level reference model of the whole block checks every outcome seen at
+the ports.
+
+Testbench
+---------
+
+=============================== =============================================================
+File                            Contents
+=============================== =============================================================
+``tb/cqp_tb.sv``                Clocks, resets, the design, port checks, the runs and the
+                                watchdog
+``tb/cqp_tb_pkg.sv``            Frame functions, the tape, stimulus controls and the reference
+                                model
+``tb/cqp_tb_buffer_manager.sv`` Buffer manager on core_clk
+``tb/cqp_tb_write_phy.sv``      Write PHY and tape on wclk
+``tb/cqp_tb_read_phy.sv``       Read PHY of one read group on its own rclk (four instances)
+``tb/stop_restart.py``          Runs the stop-restart simulation for several seeds and writes
+                                its report
+``tb/bench.mk``                 Make targets
+=============================== =============================================================
+
+core_clk runs at the period given by ``+period_ns`` (7.14 ns). wclk and the four
+rclk run at 22.72 ns (44 MHz) unless a run changes them, each from its own random
+phase, so all six domains are asynchronous. wclk and each rclk can stop.
+
+The buffer manager answers every fetch request in order with a 33-beat pair
+packet. Payload word i of a CQ is a hash of its identity and i, so any answer can
+be rebuilt from the request and any frame checked from its header. It sends
+configuration, open and close packets between pair packets, can pause
+``ig_valid`` at random or for a fixed time after a header beat, and can delay its
+answers. By default it reopens a released slot and closes a slot that reports a
+write error.
+
+The write PHY samples ``ws_sym`` on every wclk edge and checks each frame:
+sync mark, header bytes and CRC, channel field, randomized payload against the
+hash of the identity (randomized zeros for a filler), all 16 channels in step,
+and no idle symbol between frames. Every frame, complete or cut, goes onto the
+tape of its channel.
+
+Each read PHY plays its group's four channels back from the tape a set number of
+frames behind the write head, half a set out of phase with the set boundary. It
+sends one to four sync symbols, the eight header bytes, a random number of
+payload bytes and four status symbols, with random idle symbols in between, and
+drives them 3 ns after its rclk edge. It can inject faults per frame: a high C1
+count, a bad CRC, a corrupted set field (bad CRC), a skipped frame, and a signal
+loss that stops its clock with ``sig_lost`` high.
+
+Reference model
+---------------
+
+The model follows every CQ from its first placement to its end and mirrors the
+block's state: configuration registers, the eight slots with their generation,
+fetch order and verified bits, one log per channel, and the queued rewrites per
+target channel. It takes its inputs from the ports: packets as they are accepted,
+sets as the write PHY sees them counted, results as the read PHY delivers their
+fourth status symbol, and releases and write errors. Events are processed in time
+order 450 ns behind the ports, with the latencies at the ports allowed for, so a
+result and a set count that arrive close together are seen in both orders.
+
+A set counts as written when the write PHY has captured its 140th symbol, which is
+the edge given in *Interface*, "Write and read timing". The model then checks the
+placement of each slot, ages the logs by set number and logs the full slots. Each
+result is resolved against the log of its channel by the table in *Interface*,
+"Read-back symbols", so the model knows for every entry whether it verifies,
+fails, fails as skipped or aged, or is dropped.
+
+Where the exact cycle of an event cannot be told from the ports, the model
+records the outcome as undecided and checks what must hold either way. This
+happens when a result arrives within 350 ns of the aging of its entry, within
+400 ns before a signal loss of its group, from a frame that starts before the
+group is back in service, or with a C1 count between an old and a new threshold
+just after a change. An undecided CQ must later be rewritten with its attempt
+raised by one, be named by a write error, or be released with its slot.
+
+Checks
+------
+
+================================= ==================================================================
+Check                             Rule
+================================= ==================================================================
+Frame format                      Sync, header, CRC-16, channel field, randomizer and payload of
+                                  every frame; uncounted sets carry only the channel
+Set numbers                       Every counted or cut set is later than the previous one, so a cut
+                                  set's number is never reused
+Session                           Every counted set carries the session register
+New CQs                           Placed in index order from the oldest open slot with CQs left
+Rewrites                          On channel (failing channel + offset) mod 16, no earlier than
+                                  the failing set + distance, attempt raised by one
+Rewrite order                     Per target channel in the order of the fails; an eligible rewrite
+                                  among the 16 oldest takes its slot before a new CQ or an empty
+                                  slot (only where its position in the queue is certain)
+Empty slots                       None while an open slot has CQs to fetch and fewer than 200
+                                  units are held
+Cut sets                          Placed again first, with the same CQs, attempts and slot order
+Write errors                      Only for a third failure, and always within 5 us of it
+Releases                          Only when all 512 CQs of the slot's generation verified, and
+                                  within 600 ns of the sampling of the last pass
+No CQ lost                        At the end every CQ is verified, a write error, or dropped with
+                                  its slot, and the rewrite queue is empty
+Ingress                           ``ig_ready`` low in core reset, high exactly 3 cycles after
+                                  ``rst_n`` rises, low at most 34 cycles for an open; requests
+                                  name no identity in an empty half; ``st_proto_err`` only after
+                                  a malformed beat
+Write domain                      ``ws_sym`` is 0 during a write stop or core reset; the first sync
+                                  mark comes within 16 wclk cycles of the release; ``st_wclk_up``
+                                  low during a stop
+Read groups                       ``st_rclk_up`` drops for every signal loss and rises within 16
+                                  rclk cycles of the release; frames that start after that give
+                                  results
+Status                            ``st_open`` agrees with the model whenever it has settled;
+                                  ``st_queue`` stays within 256
+================================= ==================================================================
+
+The bound of 8 core cycles from the result FIFO to the bitmap cannot be seen at
+the ports, so it is asserted in the RTL. At the ports the bench bounds the time
+from the rclk edge that samples the last pass's fourth status symbol to
+``dr_valid`` at 600 ns, which leaves room for the crossing and for arbitration,
+and prints the longest one seen (150 to 220 ns on the RTL).
+
+Runs
+----
+
+Each run is started with ``+test=NAME`` and an optional ``+seed=N``. Design review
+cases are named by their number in the design review.
+
+================ ======================================================================= ====================
+Run              Drives and checks                                                       Covers
+================ ======================================================================= ====================
+``workload``     Every slot of every set full at 44 MHz wclk and rclk, two slots open    Sustained write,
+                 and reopened on release. Prints ``FIGURE write_symbols_permille``       ingress budget
+                 over 30 sets (must be 1000) and ``FIGURE ingress_busy_permille``
+                 (must be at most 625). Its activity is the one used for power
+``rewrite``      High C1, bad CRC and skipped frames at random, a whole set failing,     R1, R2, R5
+                 one corrupted set field with a bad CRC, offset 5 and distance 3;
+                 the last rewrites leave empty slots between CQs on a channel
+``errors``       Two CQs fail every attempt: third failure, write error, close of the    R14, write errors
+                 slot and an open that waits for its old generation, then a full data
+                 set of the new generation
+``aging``        Read-back 18 sets behind for 22 sets: entries age out of full logs,     Log overflow,
+                 units run short and new CQs stop, then read-back returns to 3 sets      aging, units
+``bitmap``       Four read groups at different rclk periods with no payload or idle      R3
+                 symbols, so the passes of one bitmap word from all groups drift
+                 through every distance
+``config``       Offset, distance and threshold changed while fails are injected,        Configuration
+                 then a write to an unknown register, an unknown beat type and an        registers, protocol
+                 open of an open slot, each with ``st_proto_err``, and core resets       errors
+                 that clear it
+``reset_core``   ``rst_n`` alone in mid-traffic, then six 10 ns pulses across the        Resets, session
+                 boundary of a set, each followed by a session write in the first
+                 cycle. Frames of earlier sessions are read back with high C1 and
+                 must be dropped by session. The first reset is 10 ns long from
+                 the simulator's start state
+``reset_write``  ``write_stop`` alone with wclk stopped (300 and 50 core cycles),        R8, R9, R11, R13,
+                 10 ns pulses just before and one edge after the edge that counts a      50-cycle stop,
+                 set, 5 and 10 ns pulses in each of eight core cycles after a set        cut frame read back
+                 boundary, and a stop with pair answers and requests in flight.
+                 Read-back at 2 sets plays the cut frames back
+``reset_read``   ``sig_lost`` alone with rclk stopped for each group, pulses at each     Signal loss,
+                 2 ns step across the rclk edge that writes a result, and all six        resets together
+                 resets together at 10 ns
+``tape_stop``    All read groups lost for 22 sets with distance 40, so every log fills   R12, R15, full queue
+                 and ages into the queue until it holds 256, then a tape stop of 400
+                 core cycles, then the groups return
+``late``         ``ig_valid`` pausing 700 cycles after header beats, then shorter        Late payload, R10
+                 pauses at random, then a write stop whose first answers come 300
+                 cycles late
+``stop_restart`` 40,000 core cycles of the workload with wclk and each rclk stopping     Stop-restart
+                 at random for 50 to 2,000 core cycles with their reset asserted         simulation
+================ ======================================================================= ====================
+
+Every run but ``workload`` ends by draining: no new slots are opened and every
+open slot must be released. ``config`` then goes on to its protocol errors.
+``workload`` ends by closing its slots, after which their CQs count as dropped.
+
+Running
+-------
+
+``make bench`` builds the bench with Verilator and runs all twelve runs with
+seed 1, ``make bench-NAME`` runs one, and ``make stop-restart`` runs
+``stop_restart`` for the seeds in ``tests/cases/stop_restart_seeds.txt`` and writes
+``build/bench/stop_restart/stop_restart.rst``. Logs are in ``build/bench/``.
+``+trace`` prints every counted set and every rewrite, and ``+limit_ns=N`` moves
+the watchdog from its default of 700 us.
+
+The twelve runs take about 14 s together when they pass, the longest
+(``reset_write``) about 2 s. The sign-off command builds and runs the same bench.
+The bench also runs in the four-state simulator (see ``tools/``) with the same
+file list, and there it also checks that no control output and no write symbol
+is unknown after reset.
+
+Limits
+------
+
+- The position of a rewrite in the queue is only known for fails of one channel.
+  Fails of several channels that arise within 800 ns of each other are ordered by
+  arbitration, so the check that an eligible rewrite takes its slot is made only
+  when the rewrite is certainly among the oldest 12.
+- ``st_queue`` is checked only against its bound and for 0 at the end.
+- A start from random flip-flop and memory state is not part of these runs. The
+  sign-off command's gate-level runs start from random states.

@@ -1,0 +1,798 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of cqp_top
+module cqp_tb;
+
+  import cqp_pkg::*;
+  import cqp_tb_pkg::*;
+
+  logic core_clk = 1'b0;
+  logic wclk = 1'b0;
+  logic [PARTS-1:0] rclk;
+  logic rst_n = 1'b0;
+  logic write_stop = 1'b0;
+  logic [PARTS-1:0] sig_lost;
+  logic [PARTS-1:0] sig_lost_extra = '0;
+  logic [PARTS-1:0] sig_lost_phy;
+  logic ig_valid;
+  logic [63:0] ig_data;
+  logic ig_ready;
+  logic fr_valid;
+  logic [2:0] fr_pair;
+  logic [1:0] fr_full;
+  logic [15:0] fr_id0;
+  logic [15:0] fr_id1;
+  logic dr_valid;
+  logic [2:0] dr_slot;
+  logic [3:0] dr_gen;
+  logic [7:0] st_open;
+  logic st_err_valid;
+  logic [15:0] st_err_id;
+  logic st_wclk_up;
+  logic [3:0] st_rclk_up;
+  logic [8:0] st_queue;
+  logic st_proto_err;
+  logic [143:0] ws_sym;
+  logic [43:0] rb_sym [PARTS];
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [26:0] scan_in = '0;
+  logic [26:0] scan_out;
+
+  assign sig_lost = sig_lost_phy | sig_lost_extra;
+
+  cqp_top dut (
+    .core_clk(core_clk),
+    .wclk(wclk),
+    .rclk0(rclk[0]),
+    .rclk1(rclk[1]),
+    .rclk2(rclk[2]),
+    .rclk3(rclk[3]),
+    .rst_n(rst_n),
+    .write_stop(write_stop),
+    .sig_lost(sig_lost),
+    .ig_valid(ig_valid),
+    .ig_data(ig_data),
+    .ig_ready(ig_ready),
+    .fr_valid(fr_valid),
+    .fr_pair(fr_pair),
+    .fr_full(fr_full),
+    .fr_id0(fr_id0),
+    .fr_id1(fr_id1),
+    .dr_valid(dr_valid),
+    .dr_slot(dr_slot),
+    .dr_gen(dr_gen),
+    .st_open(st_open),
+    .st_err_valid(st_err_valid),
+    .st_err_id(st_err_id),
+    .st_wclk_up(st_wclk_up),
+    .st_rclk_up(st_rclk_up),
+    .st_queue(st_queue),
+    .st_proto_err(st_proto_err),
+    .ws_sym(ws_sym),
+    .rb0_sym(rb_sym[0]),
+    .rb1_sym(rb_sym[1]),
+    .rb2_sym(rb_sym[2]),
+    .rb3_sym(rb_sym[3]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  cqp_tb_buffer_manager u_buffer_manager (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .ig_valid(ig_valid),
+    .ig_data(ig_data),
+    .ig_ready(ig_ready),
+    .fr_valid(fr_valid),
+    .fr_pair(fr_pair),
+    .fr_full(fr_full),
+    .fr_id0(fr_id0),
+    .fr_id1(fr_id1),
+    .dr_valid(dr_valid),
+    .dr_slot(dr_slot),
+    .dr_gen(dr_gen),
+    .st_err_valid(st_err_valid),
+    .st_err_id(st_err_id)
+  );
+
+  cqp_tb_write_phy u_write_phy (
+    .wclk(wclk),
+    .rst_n(rst_n),
+    .write_stop(write_stop),
+    .ws_sym(ws_sym)
+  );
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_read
+    cqp_tb_read_phy #(.GROUP(p)) u_read_phy (
+      .core_clk(core_clk),
+      .rst_n(rst_n),
+      .rclk_up(st_rclk_up[p]),
+      .lost_extra(sig_lost_extra[p]),
+      .rclk(rclk[p]),
+      .sig_lost(sig_lost_phy[p]),
+      .rb_sym(rb_sym[p])
+    );
+  end
+
+  // Clocks
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period_ns = period;
+    end
+    forever begin
+      #(core_period_ns * 0.5ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(1.0ns * real'($urandom_range(2200)) / 100.0);
+    forever begin
+      #(wclk_period_ns * 0.5ns);
+      if (!wclk_stopped) begin
+        wclk = ~wclk;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Port checks
+  //--------------------------------------------------------------------------
+
+  bit checks_on;
+  bit unknown_reported;
+  bit proto_err_expected;
+  int reset_edges = -1;
+  bit reset_mid_cycle;
+  int stop_low_cycles;
+  real wclk_fall_ns = -1.0e9;
+  bit wclk_up_watch;
+  int queue_max;
+
+  real reset_fall_ns;
+
+  always @(posedge rst_n) begin
+    reset_edges = 0;
+  end
+
+  bit reset_settled;
+
+  // The sequence may lower rst_n in the time step of a clock edge, so judge ig_ready just after
+  always @(negedge rst_n) begin
+    reset_fall_ns = $realtime;
+    #(0.5ns);
+    reset_settled = !rst_n;
+  end
+
+  always @(posedge rst_n) begin
+    reset_settled = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    model_tick();
+    if (checks_on) begin
+      // Core reset and ig_ready
+      if (!rst_n && ig_ready && reset_settled) begin
+        bench_fail("ig_ready high during core reset");
+      end
+      if (rst_n && reset_edges >= 0) begin
+        reset_edges++;
+        if (ig_ready) begin
+          if (reset_mid_cycle && reset_edges - 1 != 3 || reset_edges - 1 < 2 || reset_edges - 1 > 4) begin
+            bench_fail($sformatf("ig_ready high %0d core cycles after rst_n rose, expected 3", reset_edges - 1));
+          end
+          reset_edges = -1;
+        end else if (reset_edges > 40) begin
+          bench_fail("ig_ready still low 40 cycles after rst_n rose");
+          reset_edges = -1;
+        end
+      end
+
+      // No control output unknown once the core is out of reset
+      if (rst_n && reset_edges < 0 && !unknown_reported) begin
+        if ($isunknown({ig_ready, fr_valid, dr_valid, st_err_valid, st_open, st_wclk_up, st_rclk_up,
+                        st_queue, st_proto_err})
+            || fr_valid && $isunknown({fr_pair, fr_full, fr_id0, fr_id1})
+            || dr_valid && $isunknown({dr_slot, dr_gen}) || st_err_valid && $isunknown(st_err_id)) begin
+          bench_fail($sformatf("unknown control output: ready %b fr %b/%b/%b dr %b st_err %b open %b up %b/%b queue %b proto %b",
+                               ig_ready, fr_valid, fr_pair, fr_full, dr_valid, st_err_valid, st_open,
+                               st_wclk_up, st_rclk_up, st_queue, st_proto_err));
+          unknown_reported = 1'b1;
+        end
+      end
+
+      // Sticky protocol error only when one was sent
+      if (st_proto_err && !proto_err_expected && rst_n) begin
+        bench_fail("st_proto_err set although the stream was well formed");
+        proto_err_expected = 1'b1;
+      end
+
+      // Queue size
+      if (rst_n && int'(st_queue) > QUEUE_ENTRIES) begin
+        bench_fail($sformatf("st_queue %0d beyond the queue", st_queue));
+      end
+      if (int'(st_queue) > queue_max) begin
+        queue_max = int'(st_queue);
+      end
+
+      // Write domain in service
+      if (write_stop) begin
+        stop_low_cycles++;
+        if (stop_low_cycles > 8 && st_wclk_up) begin
+          bench_fail("st_wclk_up high during a write stop");
+          stop_low_cycles = -1000000;
+        end
+      end else begin
+        stop_low_cycles = 0;
+      end
+      if (wclk_up_watch && st_wclk_up && $realtime - wclk_fall_ns > 2.0 * core_period_ns) begin
+        wclk_up_watch = 1'b0;
+        if ($realtime - wclk_fall_ns > 16.0 * wclk_period_ns + 3.0 * core_period_ns) begin
+          bench_fail($sformatf("st_wclk_up rose %0.1f ns after write_stop fell", $realtime - wclk_fall_ns));
+        end
+      end
+
+      // Slot status against the model, once the model has settled
+      if (rst_n && u_buffer_manager.cycle % 32 == 0) begin
+        check_open_status();
+      end
+    end
+  end
+
+  int open_mismatch [SLOTS];
+
+  function automatic void check_open_status();
+    foreach (events[i]) begin
+      if (events[i].kind == EV_CONFIG || events[i].kind == EV_RELEASE) begin
+        return;
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      bit expected;
+      if ($realtime - slot_changed_ns[s] < 3000.0 || slot_open_pending[s]) begin
+        continue;
+      end
+      expected = slot_state[s] == SLOT_OPEN;
+      if (st_open[s] != expected) begin
+        open_mismatch[s]++;
+        if (open_mismatch[s] == 3) begin
+          bench_fail($sformatf("st_open[%0d] is %0d for 64 cycles, slot is %s", s, st_open[s],
+                               expected ? "open" : "not open"));
+          slot_changed_ns[s] = $realtime;
+        end
+      end else begin
+        open_mismatch[s] = 0;
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Sequence tasks
+  //--------------------------------------------------------------------------
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_sets(int count);
+    int target;
+    target = u_write_phy.counted_sets + count;
+    while (u_write_phy.counted_sets < target) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Waits until channel 0 has captured the given symbol of the current set
+  task automatic wait_position(int symbol);
+    do begin
+      @(posedge wclk);
+      #(0.1ns);
+    end while (write_position != symbol);
+  endtask
+
+  function automatic logic [63:0] write_command(logic [7:0] address, logic [31:0] value);
+    logic [63:0] beat;
+    beat = '0;
+    beat[63:60] = BEAT_WRITE;
+    beat[55:48] = address;
+    beat[31:0] = value;
+    return beat;
+  endfunction
+
+  function automatic logic [63:0] slot_command(logic [3:0] kind, int slot);
+    logic [63:0] beat;
+    beat = '0;
+    beat[63:60] = kind;
+    beat[58:56] = 3'(slot);
+    return beat;
+  endfunction
+
+  function automatic void configure(int new_offset, int new_distance, int new_threshold);
+    command_queue.push_back(write_command(REG_OFFSET, 32'(new_offset)));
+    command_queue.push_back(write_command(REG_DISTANCE, 32'(new_distance)));
+    command_queue.push_back(write_command(REG_THRESHOLD, 32'(new_threshold)));
+  endfunction
+
+  // A new session after every core reset, then the slots
+  function automatic void start_session(int slots);
+    session_counter = session_counter % 7 + 1;
+    command_queue.push_back(write_command(REG_SESSION, 32'(session_counter)));
+    for (int s = 0; s < slots; s++) begin
+      command_queue.push_back(slot_command(BEAT_OPEN, s));
+    end
+  endfunction
+
+  task automatic core_reset(real length_ns, int slots, bit mid_cycle = 1'b0);
+    model_core_reset();
+    command_queue.delete();
+    rst_n = 1'b0;
+    #(length_ns * 1.0ns);
+    if (mid_cycle) begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.5ns);
+    end
+    rst_n = 1'b1;
+    proto_err_expected = 1'b0;
+    start_session(slots);
+  endtask
+
+  // Reset released half a core cycle after an edge, so the ready count is exact
+  task automatic core_reset_mid_cycle(real length_ns, int slots);
+    reset_mid_cycle = 1'b1;
+    core_reset(length_ns, slots, 1'b1);
+  endtask
+
+  task automatic write_stop_pulse(real length_ns, bit stop_clock);
+    write_stop = 1'b1;
+    if (stop_clock) begin
+      #(2.0ns * wclk_period_ns);
+      wclk_stopped = 1'b1;
+      #(length_ns * 1.0ns - 4.0ns * wclk_period_ns);
+      wclk_stopped = 1'b0;
+      #(2.0ns * wclk_period_ns);
+    end else begin
+      #(length_ns * 1.0ns);
+    end
+    write_stop = 1'b0;
+    wclk_fall_ns = $realtime;
+    wclk_up_watch = length_ns >= 50.0 * core_period_ns;
+  endtask
+
+  task automatic lose_signal(int group, int core_cycles_lost);
+    signal_loss_at_result[group] = 1'b0;
+    signal_loss_ns[group] = int'(real'(core_cycles_lost) * core_period_ns);
+    while (signal_loss_ns[group] != 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // No new data sets, then wait for every open slot to be released
+  task automatic drain(int max_sets);
+    int limit;
+    auto_reopen = 1'b0;
+    open_allowed = 1'b0;
+    limit = u_write_phy.counted_sets + max_sets;
+    while (u_write_phy.counted_sets < limit) begin
+      core_cycles(64);
+      if (model_busy() == 0 && open_slots() == 0 && events.size() == 0) begin
+        break;
+      end
+    end
+    if (model_busy() != 0 || open_slots() != 0) begin
+      bench_fail($sformatf("not drained after %0d sets: %0d CQs busy, %0d slots open", max_sets,
+                           model_busy(), open_slots()));
+    end else if (st_queue != '0) begin
+      bench_fail($sformatf("st_queue is %0d with every CQ resolved", st_queue));
+    end
+  endtask
+
+  // Closes every open slot: what is still outstanding is dropped with it
+  task automatic close_all();
+    auto_reopen = 1'b0;
+    open_allowed = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (st_open[s] || slot_state[s] == SLOT_OPEN) begin
+        command_queue.push_back(slot_command(BEAT_CLOSE, s));
+      end
+    end
+    core_cycles(200);
+  endtask
+
+  task automatic finish_run();
+    core_cycles(int'(2.0 * PROCESS_DELAY_NS / core_period_ns) + 200);
+    model_final_checks();
+    $display("bench: %0d frames checked, %0d counted sets, %0d filler sets, %0d fetch requests, %0d beats, queue peak %0d, longest ig_ready low %0d cycles",
+             u_write_phy.frames_checked, u_write_phy.counted_sets, u_write_phy.filler_sets,
+             u_buffer_manager.requests_issued, u_buffer_manager.beats_accepted, queue_max,
+             u_buffer_manager.ready_low_longest);
+    for (int p = 0; p < PARTS; p++) begin
+      $display("bench: read group %0d played %0d frames, %0d results, %0d frames skipped", p,
+               read_frames_played[p], read_results[p], read_frames_skipped[p]);
+    end
+    $display("FIGURE cycles %0d", u_buffer_manager.cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+  //--------------------------------------------------------------------------
+
+  // Sustained: every slot of every set carries a new CQ
+  task automatic run_workload();
+    start_session(2);
+    wait_sets(4);
+    u_write_phy.measure_sets = 30;
+    u_write_phy.measure_request = 1'b1;
+    while (!u_write_phy.measure_done) begin
+      u_buffer_manager.window_open = u_write_phy.measuring;
+      @(posedge core_clk);
+    end
+    u_buffer_manager.window_open = 1'b0;
+    begin
+      longint busy;
+      busy = u_buffer_manager.window_beats * 1000 / u_buffer_manager.window_cycles;
+      $display("FIGURE write_symbols_permille %0d", u_write_phy.write_permille);
+      $display("FIGURE ingress_busy_permille %0d", busy);
+      if (u_write_phy.write_permille != 1000) begin
+        bench_fail($sformatf("write symbols %0d per mille, expected 1000", u_write_phy.write_permille));
+      end
+      if (busy > 625) begin
+        bench_fail($sformatf("ingress busy %0d per mille, limit 625", busy));
+      end
+    end
+    wait_sets(8);
+    close_all();
+  endtask
+
+  // Fails of every kind on one data set, with offset 5 and distance 3
+  task automatic run_rewrite();
+    configure(5, 3, 8);
+    start_session(1);
+    read_distance = '{3, 3, 3, 3};
+    fault_c1_permille = 30;
+    fault_crc_permille = 10;
+    fault_skip_permille = 10;
+    wait_sets(6);
+    fail_set_number = last_set + 6;
+    corrupt_set_channel = 5;
+    corrupt_set_number = last_set + 10;
+    wait_sets(14);
+    fault_c1_permille = 0;
+    fault_crc_permille = 0;
+    fault_skip_permille = 0;
+    drain(80);
+  endtask
+
+  // Third failure, write error, close and reopen of the slot
+  task automatic run_errors();
+    logic [15:0] victim;
+    configure(4, 1, 8);
+    start_session(1);
+    read_distance = '{2, 2, 2, 2};
+    while (slot_gen[0] < 0) begin
+      core_cycles(16);
+    end
+    victim = {3'd0, 4'(slot_gen[0]), 9'd60};
+    fail_always[victim] = 1'b1;
+    fail_always[victim + 16'd37] = 1'b1;
+    fault_c1_permille = 20;
+    while (!slot_error[0]) begin
+      core_cycles(64);
+    end
+    close_on_error = 1'b0;
+    command_queue.push_back(slot_command(BEAT_OPEN, 0));
+    fail_always.delete();
+    fault_c1_permille = 0;
+    drain(80);
+  endtask
+
+  // Read-back far behind the write head: entries age out, units run short
+  task automatic run_aging();
+    configure(4, 2, 8);
+    start_session(1);
+    read_distance = '{3, 3, 3, 3};
+    wait_sets(4);
+    read_distance = '{18, 18, 18, 18};
+    wait_sets(22);
+    read_distance = '{3, 3, 3, 3};
+    drain(80);
+  endtask
+
+  // Passes of one bitmap word from all groups at drifting distances
+  task automatic run_bitmap();
+    rclk_period_ns = '{22.72, 23.1, 22.4, 25.0};
+    read_payload_max = 0;
+    read_idle_permille = 0;
+    start_session(1);
+    drain(80);
+  endtask
+
+  // Configuration packets, then protocol errors and a reset that clears them
+  task automatic run_config();
+    start_session(1);
+    fault_c1_permille = 30;
+    wait_sets(6);
+    configure(9, 6, 20);
+    wait_sets(8);
+    configure(15, 2, 3);
+    wait_sets(8);
+    configure(4, 4, 8);
+    fault_c1_permille = 0;
+    drain(80);
+
+    proto_err_expected = 1'b1;
+    command_queue.push_back(write_command(8'h07, 32'h1));
+    core_cycles(20);
+    if (!st_proto_err) begin
+      bench_fail("write to an unknown register did not set st_proto_err");
+    end
+    core_reset_mid_cycle(20.0, 0);
+    core_cycles(10);
+    if (st_proto_err) begin
+      bench_fail("st_proto_err not cleared by rst_n");
+    end
+    proto_err_expected = 1'b1;
+    command_queue.push_back(64'h7000_0000_0000_0000);
+    core_cycles(20);
+    if (!st_proto_err) begin
+      bench_fail("a beat of unknown type did not set st_proto_err");
+    end
+    core_reset_mid_cycle(10.0, 1);
+    command_queue.push_back(slot_command(BEAT_OPEN, 0));
+    proto_err_expected = 1'b1;
+    core_cycles(60);
+    if (!st_proto_err) begin
+      bench_fail("open of an open slot did not set st_proto_err");
+    end
+    close_all();
+  endtask
+
+  // Core resets alone, mid-traffic, at the minimum length and at every phase of a set boundary
+  task automatic run_reset_core();
+    fail_old_session = 1'b1;
+    start_session(1);
+    wait_sets(5);
+    core_reset_mid_cycle(200.0, 1);
+    wait_sets(4);
+    for (int k = 0; k < 6; k++) begin
+      wait_position(SET_CYCLES - 1);
+      #((real'(k) * 0.5 * core_period_ns + 1.0) * 1.0ns);
+      reset_mid_cycle = 1'b0;
+      core_reset(10.0, 1);
+      wait_sets(3);
+    end
+    wait_sets(2);
+    drain(80);
+  endtask
+
+  // Write stops: long and short, at each phase of the completed-set transfer
+  task automatic run_reset_write();
+    start_session(2);
+    read_distance = '{2, 2, 2, 2};
+    wait_sets(4);
+
+    // Alone, mid-traffic, clock stopped
+    core_cycles(40);
+    write_stop_pulse(300.0 * core_period_ns, 1'b1);
+    wait_sets(3);
+    write_stop_pulse(50.0 * core_period_ns, 1'b1);
+    wait_sets(3);
+
+    // Just before and one edge after the edge that counts a set (R13)
+    wait_position(SET_CYCLES - 1);
+    #(wclk_period_ns * 0.25ns);
+    write_stop_pulse(10.0, 1'b0);
+    wait_sets(3);
+    wait_position(0);
+    #(wclk_period_ns * 0.25ns);
+    write_stop_pulse(10.0, 1'b0);
+    wait_sets(3);
+
+    // Short pulses in each core cycle of the count's crossing (R8, R11)
+    for (int k = 0; k < 8; k++) begin
+      wait_position(0);
+      #((real'(k) * core_period_ns + 0.3) * 1.0ns);
+      write_stop_pulse(k % 2 == 0 ? 10.0 : 5.0, 1'b0);
+      wait_sets(2);
+    end
+
+    // Pair answers and requests in flight (R9)
+    wait_position(2);
+    #(core_period_ns * 30.0ns);
+    write_stop_pulse(80.0 * core_period_ns, 1'b1);
+    wait_sets(3);
+    drain(90);
+  endtask
+
+  // Signal loss: alone, short pulses, at a result write, and all resets together
+  task automatic run_reset_read();
+    start_session(1);
+    read_distance = '{3, 3, 3, 3};
+    wait_sets(4);
+    for (int p = 0; p < PARTS; p++) begin
+      lose_signal(p, 100 + 300 * p);
+      core_cycles(100);
+    end
+    wait_sets(2);
+
+    // Short pulses at the rclk edge of a result write
+    for (int k = 0; k < 12; k++) begin
+      int p;
+      p = k % PARTS;
+      signal_loss_at_result[p] = 1'b1;
+      signal_loss_delay_ns[p] = real'(k) * 2.0;
+      signal_loss_ns[p] = k % 3 == 0 ? 10 : 70 * int'(core_period_ns);
+      while (signal_loss_ns[p] != 0) begin
+        @(posedge core_clk);
+      end
+      core_cycles(300);
+    end
+    wait_sets(2);
+
+    // Every reset together at its minimum length
+    core_cycles(17);
+    #(1.3ns);
+    fork
+      begin
+        write_stop = 1'b1;
+        #(10.0ns);
+        write_stop = 1'b0;
+      end
+      begin
+        sig_lost_extra = '1;
+        #(10.0ns);
+        sig_lost_extra = '0;
+      end
+      begin
+        reset_mid_cycle = 1'b0;
+        core_reset(10.0, 1);
+      end
+    join
+    wait_sets(2);
+    for (int p = 0; p < PARTS; p++) begin
+      sig_lost_extra[p] = 1'b1;
+      #(10.0ns);
+      sig_lost_extra[p] = 1'b0;
+      core_cycles(50);
+    end
+    drain(80);
+  endtask
+
+  // Every log full, queue near full, then a tape stop (R12, R15); rewrites at distance 40
+  task automatic run_tape_stop();
+    configure(4, 40, 8);
+    start_session(1);
+    read_distance = '{2, 2, 2, 2};
+    wait_sets(3);
+    for (int p = 0; p < PARTS; p++) begin
+      read_enable[p] = 1'b0;
+      sig_lost_extra[p] = 1'b1;
+    end
+    wait_sets(22);
+    write_stop_pulse(400.0 * core_period_ns, 1'b1);
+    wait_sets(4);
+    for (int p = 0; p < PARTS; p++) begin
+      sig_lost_extra[p] = 1'b0;
+      read_enable[p] = 1'b1;
+    end
+    core_cycles(400);
+    command_queue.push_back(write_command(REG_DISTANCE, 32'd4));
+    drain(120);
+  endtask
+
+  // Late payload: ig_valid pauses after the header, and late answers after a restart (R10)
+  task automatic run_late();
+    start_session(1);
+    wait_sets(4);
+    header_pause_cycles = 700;
+    header_pause_count = 3;
+    wait_sets(4);
+    header_pause_cycles = 60;
+    header_pause_count = 20;
+    pause_permille = 100;
+    wait_sets(4);
+    pause_permille = 0;
+    answer_delay_cycles = 300;
+    write_stop_pulse(100.0 * core_period_ns, 1'b1);
+    wait_sets(2);
+    answer_delay_cycles = 0;
+    wait_sets(2);
+    drain(90);
+  endtask
+
+  // The stop-restart simulation: sustained traffic, random clock stops with their resets
+  task automatic run_stop_restart();
+    longint end_cycle;
+    start_session(2);
+    end_cycle = u_buffer_manager.cycle + 40000;
+    fork
+      begin
+        while (u_buffer_manager.cycle < end_cycle) begin
+          core_cycles(rand_range(300, 2500));
+          if (u_buffer_manager.cycle < end_cycle - 2500) begin
+            write_stop_pulse(real'(rand_range(50, 2000)) * core_period_ns, 1'b1);
+          end
+        end
+      end
+      begin
+        while (u_buffer_manager.cycle < end_cycle) begin
+          int p;
+          core_cycles(rand_range(200, 2000));
+          p = rand_range(0, PARTS - 1);
+          if (u_buffer_manager.cycle < end_cycle - 2500) begin
+            signal_loss_at_result[p] = 1'b0;
+            signal_loss_ns[p] = int'(real'(rand_range(50, 2000)) * core_period_ns);
+          end
+        end
+      end
+    join
+    drain(80);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Main sequence and watchdog
+  //--------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    make_scramble_mask();
+    close_on_error = 1'b1;
+    model_init();
+    $display("bench: run %s, seed %0d", test_name, seed);
+
+    // Reset at its minimum length for the reset runs, from whatever state the flops start in
+    if (test_name == "reset_core") begin
+      rst_n = 1'b1;
+      #(50.0ns);
+      rst_n = 1'b0;
+      #(10.0ns);
+    end else begin
+      #(100.0ns);
+    end
+    checks_on = 1'b1;
+    rst_n = 1'b1;
+
+    case (test_name)
+      "workload": run_workload();
+      "rewrite": run_rewrite();
+      "errors": run_errors();
+      "aging": run_aging();
+      "bitmap": run_bitmap();
+      "config": run_config();
+      "reset_core": run_reset_core();
+      "reset_write": run_reset_write();
+      "reset_read": run_reset_read();
+      "tape_stop": run_tape_stop();
+      "late": run_late();
+      "stop_restart": run_stop_restart();
+      default: bench_fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    real limit_ns;
+    limit_ns = 700.0e3;
+    void'($value$plusargs("limit_ns=%f", limit_ns));
+    #(limit_ns * 1.0ns);
+    bench_fail($sformatf("watchdog: run %s not finished after %0.0f ns", test_name, limit_ns));
+    model_final_checks();
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
