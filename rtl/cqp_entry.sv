@@ -78,14 +78,16 @@ module cqp_entry
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       beat_valid_q <= 1'b0;
+      beat_first_q <= 1'b0;
+      beat_pair_q <= 1'b0;
     end else begin
       beat_valid_q <= beat_valid;
+      beat_first_q <= beat_first;
+      beat_pair_q <= beat_pair;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    beat_first_q <= beat_first;
-    beat_pair_q <= beat_pair;
     beat_data_q <= beat_data;
   end
 

@@ -127,11 +127,20 @@ module cqp_formatter
     end
   end
 
+  // An uncounted set reads nothing, so the macro output is not a descriptor then and its
+  // full bit must not reach the read enable
+  always_ff @(posedge wclk or negedge wclk_rst_n) begin
+    if (!wclk_rst_n) begin
+      desc_full <= 1'b0;
+    end else if (active && symbol == 8'd0) begin
+      desc_full <= counted && read_desc.full;
+    end
+  end
+
   // Descriptor and payload words, straight from the macro
   always_ff @(posedge wclk) begin
     if (active && symbol == 8'd0) begin
       word <= read_desc;
-      desc_full <= read_desc.full;
     end else if (payload_load) begin
       word <= fifo_read_data;
     end

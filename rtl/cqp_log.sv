@@ -86,7 +86,9 @@ module cqp_log
   end
 
   // The log match ages a channel before it pushes, so a push never finds the ring full
-  assert property (@(posedge core_clk) push |-> (count < COUNT_BITS'(LOG_DEPTH) || pop));
-  assert property (@(posedge core_clk) pop |-> head_valid);
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) push |-> (count < COUNT_BITS'(LOG_DEPTH) || pop));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) pop |-> head_valid);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -87,11 +87,11 @@ module cqp_log_match
         aged[channel] <= log_valid[channel] && !set_after(log_head[channel].set, age_limit);
       end
       compared <= result_valid;
-      compared_channel <= result.channel;
-      compared_drop <= drop;
-      compared_pass <= !drop && same_set && !c1_over;
-      compared_fail <= !drop && same_set && c1_over;
-      compared_skip <= !drop && later;
+      compared_channel <= result_valid ? result.channel : '0;
+      compared_drop <= result_valid && drop;
+      compared_pass <= result_valid && !drop && same_set && !c1_over;
+      compared_fail <= result_valid && !drop && same_set && c1_over;
+      compared_skip <= result_valid && !drop && later;
     end
   end
 
@@ -189,6 +189,8 @@ module cqp_log_match
   end
 
   // A second written set before the first is logged would be lost
-  assert property (@(posedge core_clk) set_written |-> !log_request);
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) set_written |-> !log_request);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -56,14 +56,16 @@ module cqp_verify
   always_ff @(posedge rclk or negedge rclk_rst_n) begin
     if (!rclk_rst_n) begin
       symbol_valid <= 1'b0;
+      symbol_control <= 1'b0;
+      symbol_status <= 1'b0;
     end else begin
       symbol_valid <= rb_sym[10];
+      symbol_control <= rb_sym[9];
+      symbol_status <= rb_sym[8];
     end
   end
 
   always_ff @(posedge rclk) begin
-    symbol_control <= rb_sym[9];
-    symbol_status <= rb_sym[8];
     symbol_byte <= rb_sym[7:0];
   end
 
