@@ -761,6 +761,9 @@ module cqp_tb;
       rst_n = 1'b0;
       #(10.0ns);
     end else begin
+      rst_n = 1'b1;
+      #(0.1ns);
+      rst_n = 1'b0;
       #(100.0ns);
     end
     checks_on = 1'b1;

@@ -166,7 +166,7 @@ package cqp_tb_pkg;
   bit auto_reopen = 1'b1;
   bit close_on_error = 1'b0;
   bit open_allowed = 1'b1;
-  logic [2:0] session_counter;
+  logic [2:0] session_counter = '0;
 
   // Read PHY
   int read_distance [PARTS] = '{4, 4, 4, 4};

@@ -19,6 +19,8 @@ module cqp_tb_write_phy
   int filler_sets;
   int counted_sets;
   bit unknown_reported;
+  bit reset_released;
+  bit reset_fell;
 
   // Restart timing
   real stop_rise_ns;
@@ -64,9 +66,12 @@ module cqp_tb_write_phy
 
   always @(negedge rst_n) begin
     reset_low_seen = 1'b1;
+    reset_fell = 1'b1;
   end
 
+  // Symbols are judged for unknown bits only once a reset has acted
   always @(posedge rst_n) begin
+    reset_released = reset_released || reset_fell;
     if (!write_stop) begin
       restart_watch = 1'b1;
       restart_edges = 0;
@@ -152,7 +157,7 @@ module cqp_tb_write_phy
     end else begin
       stop_handled = 1'b0;
       complete = 1'b1;
-      if ($isunknown(ws_sym) && !unknown_reported) begin
+      if (reset_released && $isunknown(ws_sym) && !unknown_reported) begin
         bench_fail($sformatf("ws_sym has unknown bits: %036h", ws_sym));
         unknown_reported = 1'b1;
       end
