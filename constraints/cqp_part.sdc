@@ -41,15 +41,15 @@ set core_outputs [get_ports {store_ready rclk_up}]
 set_output_delay {*}[dict get $mean core_clk] -max 4.0 $core_outputs
 set_output_delay {*}[dict get $mean core_clk] -min 0.0 $core_outputs
 
-# The top answers pass_valid and fail_valid with pass_grant and fail_ready in
-# the same cycle. The round trip gives 1.5 ns to the partition on the way out,
-# 3.0 ns to the top's arbitration and the rest to the partition on the way in.
+# The top registers pass_grant and fail_ready, so the handshake is two
+# flop-to-flop transfers. The results leave 3.1 ns at the top for its grant
+# decision across all four partitions.
 set results [get_ports {pass_valid pass_id* fail_valid fail_data*}]
-set_output_delay {*}[dict get $mean core_clk] -max 5.6 $results
+set_output_delay {*}[dict get $mean core_clk] -max 4.0 $results
 set_output_delay {*}[dict get $mean core_clk] -min 0.0 $results
 
 set grants [get_ports {pass_grant fail_ready}]
-set_input_delay {*}[dict get $mean core_clk] -max 4.5 $grants
+set_input_delay {*}[dict get $mean core_clk] -max 2.5 $grants
 set_input_delay {*}[dict get $mean core_clk] -min 0.0 $grants
 
 # Frame timer, north edge

@@ -14,6 +14,9 @@ Top-level ports
 All ``ig_``, ``fr_``, ``dr_`` and ``st_`` signals are on ``core_clk``. Every
 output is driven straight from a flip-flop.
 
+Outputs that carry data with a valid bit (``fr_*``, ``dr_*``, ``st_err_id``)
+read 0 until their first event.
+
 ============== ===== ====== ===========================================================
 Port           Width Dir    Meaning
 ============== ===== ====== ===========================================================
@@ -102,11 +105,14 @@ scan_in        6     in           Chains 0 to 3 core_clk, 4 wclk, 5 rclk
 scan_out       6     out          Chain outputs
 ============== ===== ==== ======= =================================================
 
-``pass_valid``, ``pass_id``, ``fail_valid`` and ``fail_data`` come from
-flip-flops. ``pass_grant`` and ``fail_ready`` are decided by the top in the
-same cycle, and the partition acts on them at the next edge. A pass stays in
-the result FIFO until it is granted, and a fail stays in its log entry until it
-is taken.
+Every output of the partition comes from a flip-flop, and so do
+``pass_grant`` and ``fail_ready``, which the top decides from ``pass_valid``,
+``pass_id`` and ``fail_valid`` and registers. A grant or a take is high for
+one cycle, and the partition pops the pass or the fail at the end of that
+cycle. Because ``pass_valid`` and ``fail_valid`` still show the popped item in
+that cycle, the top grants or takes nothing from the same partition in the
+cycle after a grant or a take. A pass stays in the result FIFO until it is
+granted, and a fail stays in its log entry until it is taken.
 
 Ingress stream
 --------------
@@ -179,7 +185,7 @@ Command  Outcome
 open     Slot free: the generation rises by one, its 32 bitmap words are cleared,
          its counts are cleared, ``st_open`` is set and the slot joins the end of the
          fetch order. Slot closed with CQs still outstanding: the open waits and is
-         carried out in the cycle after the last one resolves. Slot open:
+         carried out within 6 cycles after the last one resolves. Slot open:
          ``st_proto_err`` and no change.
 close    Slot open: no more CQs are fetched from it, ``st_open`` clears, its queued
          rewrites are dropped when they reach the window, and its results and fails
@@ -283,8 +289,8 @@ set used.
 Results, fails and the bitmap
 -----------------------------
 
-A pass reaches the bitmap write at most 8 core cycles after it leaves its
-partition's result FIFO. Results from several partitions that hit one bitmap
+A pass reaches the bitmap write 3 core cycles after it leaves its partition's
+result FIFO (the limit is 8). Results from several partitions that hit one bitmap
 word (slot and index bits 8 to 4) are taken in one cycle and merged into one
 read-modify-write. An operation reads the value written by every earlier
 operation on its word, including the two whose writes are still in flight.
@@ -315,8 +321,13 @@ channel 0 to 15. Each channel takes, in this order of preference:
    queue has a free unit,
 3. nothing (an empty slot).
 
-Rewrites for one target channel therefore leave the queue in the order they
-entered it. A rewrite and a new CQ never share a slot: the rewrite wins.
+The 16 oldest are counted for each channel after the channels before it in the
+same set have taken theirs. A set is placed only once the queue holds its
+oldest entries in flip-flops (31 of them, or all when fewer are queued), so a
+new CQ never passes an eligible rewrite. Rewrites for one target channel leave
+the queue in the order they entered it, as long as the offset and distance
+registers are not written in between. A rewrite and a new CQ never share a
+slot: the rewrite wins.
 
 Collisions and their outcome
 ----------------------------
@@ -335,7 +346,7 @@ A rewrite and a new CQ for one slot                         the rewrite takes th
 Open of a slot with its old generation in flight            the open waits until none is left
 A result for an entry that ages out in the same cycle       the entry fails as aged; the result is
                                                             then compared with the next entry
-Fails from several sources in one partition                 one a cycle, in the order they arose
+Fails from several sources in one partition                 one a cycle; aged fails channel by channel
 Fails from several partitions                               one a cycle, in turn
 Results from several partitions for different words         one word a cycle, in turn
 =========================================================== =========================================

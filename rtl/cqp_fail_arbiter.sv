@@ -24,20 +24,22 @@ module cqp_fail_arbiter
   output logic [ID_BITS-1:0]    st_err_id
 );
 
-  // Round robin
-  logic [1:0] pointer;
-  logic [1:0] chosen;
-  logic       found;
+  // Round robin. The take leaves on a flop in the next cycle, when the partition pops the
+  // fail, so a partition taken in this cycle is left out of the next choice.
+  logic [PARTS-1:0] available;
+  logic [1:0]       pointer;
+  logic [1:0]       chosen;
+  logic             found;
+
+  assign available = fail_valid & ~fail_ready;
 
   always_comb begin
     logic [1:0] index;
-    fail_ready = '0;
     chosen = pointer;
     found = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
       index = pointer + 2'(k);
-      if (!found && fail_valid[index]) begin
-        fail_ready[index] = 1'b1;
+      if (!found && available[index]) begin
         chosen = index;
         found = 1'b1;
       end
@@ -52,8 +54,12 @@ module cqp_fail_arbiter
     if (!rst_n) begin
       pointer <= '0;
       taken <= 1'b0;
+      fail_ready <= '0;
     end else begin
       taken <= found;
+      for (int p = 0; p < PARTS; p++) begin
+        fail_ready[p] <= found && chosen == 2'(p);
+      end
       if (found) begin
         pointer <= chosen + 2'd1;
       end
@@ -61,8 +67,10 @@ module cqp_fail_arbiter
   end
 
   always_ff @(posedge clk) begin
-    fail <= fail_data[chosen];
-    fail_part <= chosen;
+    if (found) begin
+      fail <= fail_data[chosen];
+      fail_part <= chosen;
+    end
   end
 
   // Sorting: write error, drop, or rewrite
@@ -94,7 +102,13 @@ module cqp_fail_arbiter
     enqueue_entry.attempt <= fail.attempt + 2'd1;
     enqueue_entry.id <= fail.id;
     resolve_slot <= fail.id.slot;
-    if (taken && write_error) begin
+  end
+
+  // The port reads 0 until the first write error
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_err_id <= '0;
+    end else if (taken && write_error) begin
       st_err_id <= fail.id;
     end
   end

@@ -224,13 +224,23 @@ module cqp_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (answer) begin
-      packet_part <= oldest.pair[2:1];
-      packet_pair <= oldest.pair[0];
+  // Packet steering, reset so that the beat ports are known before the first answer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_part <= '0;
+      packet_pair <= 1'b0;
+      beat_pair <= 1'b0;
+    end else begin
+      if (answer) begin
+        packet_part <= oldest.pair[2:1];
+        packet_pair <= oldest.pair[0];
+      end
+      beat_pair <= answer ? oldest.pair[0] : packet_pair;
     end
+  end
+
+  always_ff @(posedge clk) begin
     beat_first <= !in_packet;
-    beat_pair <= answer ? oldest.pair[0] : packet_pair;
     beat_data <= head;
     config_address <= head[55:48];
     config_value <= head[7:0];

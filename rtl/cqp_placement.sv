@@ -42,6 +42,7 @@ module cqp_placement
   input  logic                        take_valid,
   input  logic [1:0]                  take_attempt,
   input  cq_id_t                      take_id,
+  input  logic                        window_ready,
 
   input  logic                        candidate_valid,
   input  cq_id_t                      candidate_id,
@@ -149,8 +150,9 @@ module cqp_placement
     end
   end
 
+  // A new set also waits for the rewrite queue to bring its oldest entries into the window
   assign start = state == IDLE && !halt && store_all_ready && !written_now
-                 && (start_resend || !record_used[start_record]);
+                 && (start_resend || (!record_used[start_record] && window_ready));
 
   // Sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -219,8 +221,12 @@ module cqp_placement
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
+  // Reset, because written_set copies the oldest record whether or not it was used
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_set[0] <= '0;
+      record_set[1] <= '0;
+    end else if (state == PREPARE) begin
       record_set[record] <= next_set;
     end
   end
@@ -246,7 +252,19 @@ module cqp_placement
   logic        rotated_live;
   logic        new_ok;
 
-  assign rotated = record_entry[record][0];
+  // Copy of the head of the record being sent, so that the record select stays off the
+  // descriptor path. A record shifts only while it is sent, so the copy follows position 1 then.
+  // In IDLE it follows the record that a start would take.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      rotated <= record_entry[start_record][0];
+    end else if (state == SEND) begin
+      rotated <= record_entry[record][1];
+    end else begin
+      rotated <= record_entry[record][0];
+    end
+  end
+
   assign rotated_live = rotated.full && slot_open[rotated.id.slot] && slot_gen[rotated.id.slot] == rotated.id.gen;
   assign new_ok = state == SEND && !resend && !suppress && !take_valid && candidate_valid && !units_full;
   assign take_new = new_ok;
@@ -339,7 +357,16 @@ module cqp_placement
     place_desc.attempt <= chosen.attempt;
     place_desc.set <= current_set;
     place_desc.id <= chosen.id;
-    if (channel[0]) begin
+  end
+
+  // Request ports read 0 until the first request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fr_pair <= '0;
+      fr_full <= '0;
+      fr_id0 <= '0;
+      fr_id1 <= '0;
+    end else if (channel[0]) begin
       fr_pair <= channel[3:1];
       fr_full <= {chosen.full, place_desc.full};
       fr_id0 <= place_desc.id;

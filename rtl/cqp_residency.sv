@@ -1,9 +1,10 @@
 // Residency bitmap: grant, merge and read-modify-write of the verify passes
 //
-// Each cycle we grant the round-robin choice among the four partition heads, together with
-// every other head on the same bitmap word, and merge them into one operation. The operation
-// reads port A, registers the read data, ORs in its bits and writes port B, four edges after
-// the grant. Because the two operations ahead of it have not yet landed when it reads, their
+// Each cycle we choose the round-robin head among the four partitions, together with every
+// other head on the same bitmap word, and merge them into one operation. The grant leaves on a
+// flop in the next cycle, when the partition pops the pass, so a partition granted in this cycle
+// is left out of the next choice. The operation reads port A, registers the read data, ORs in
+// its bits and writes port B, three edges after the pop. Because the two operations ahead of it have not yet landed when it reads, their
 // results are forwarded, the younger first. The clears of an open use the same pipeline and
 // hold off every grant until the last of the 32 words has been issued.
 module cqp_residency
@@ -30,12 +31,14 @@ module cqp_residency
   output logic [2:0]                   event_set_bits
 );
 
-  // Grant edge to bitmap write edge
-  localparam int PASS_LATENCY = 4;
+  // Pop edge to bitmap write edge
+  localparam int PASS_LATENCY = 3;
   localparam int SLOT_WORDS = CQS_PER_SET / 16;
 
   // Grant
   logic [PARTS-1:0][7:0] head_word;
+  logic [PARTS-1:0]      available;
+  logic [PARTS-1:0]      grant_next;
   logic [PARTS-1:0]      primary;
   logic [1:0]            primary_index;
   logic [1:0]            pointer;
@@ -50,6 +53,9 @@ module cqp_residency
 
   assign grant_enable = !clearing && !clear_request;
 
+  // A head granted in this cycle is still shown until the edge that pops it
+  assign available = pass_valid & ~pass_grant;
+
   always_comb begin
     logic found;
     logic [1:0] index;
@@ -58,7 +64,7 @@ module cqp_residency
     found = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
       index = pointer + 2'(k);
-      if (!found && pass_valid[index]) begin
+      if (!found && available[index]) begin
         primary[index] = 1'b1;
         primary_index = index;
         found = 1'b1;
@@ -75,15 +81,19 @@ module cqp_residency
           joins = 1'b1;
         end
       end
-      pass_grant[p] = grant_enable && pass_valid[p] && (primary[p] || joins);
+      grant_next[p] = grant_enable && available[p] && (primary[p] || joins);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
-    end else if (pass_grant != '0) begin
-      pointer <= primary_index + 2'd1;
+      pass_grant <= '0;
+    end else begin
+      pass_grant <= grant_next;
+      if (grant_next != '0) begin
+        pointer <= primary_index + 2'd1;
+      end
     end
   end
 
@@ -123,9 +133,9 @@ module cqp_residency
       s1_clear <= 1'b0;
       s1_grant <= '0;
     end else begin
-      s1_valid <= clearing || pass_grant != '0;
+      s1_valid <= clearing || grant_next != '0;
       s1_clear <= clearing;
-      s1_grant <= pass_grant;
+      s1_grant <= grant_next;
     end
   end
 
@@ -330,9 +340,9 @@ module cqp_residency
     event_set_bits <= set_bits;
   end
 
-  // Result latency: a granted pass writes its word PASS_LATENCY edges later, within the
+  // Result latency: a popped pass writes its word PASS_LATENCY edges after the pop, within the
   // specification's bound of eight core cycles. A reset in between clears the pipeline, so the
-  // check needs the reset high at every edge since the grant.
+  // check needs the reset high at every edge since the grant decision.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTS; p++) begin

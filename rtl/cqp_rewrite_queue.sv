@@ -1,10 +1,11 @@
-// Rewrite queue: an SRAM FIFO behind a window of its 16 oldest entries in flops
+// Rewrite queue: an SRAM FIFO behind 32 of its oldest entries in flops
 //
-// Entries keep their age order in the window, the oldest at position 0. While a set is
-// placed the window is frozen, and each cycle the oldest eligible entry for the channel being
-// placed is taken, which leaves a bubble. Between sets one bubble a cycle is squeezed out,
-// entries of closed slots are dropped, and the SRAM refills position 15. A fail goes straight
-// to position 15 when the SRAM part is empty and nothing is in flight from it.
+// Entries keep their age order in the flops, the oldest at position 0, and the lowest bubble
+// is squeezed out every cycle, also while a set is placed. A take or a drop leaves at most one
+// bubble a cycle, so there is never more than one, and the 16 oldest entries are always the
+// valid ones among positions 0 to 16. Holding 32 lets every channel of a set choose from the
+// 16 oldest that the channels before it left. The SRAM refills the tail between sets, and a
+// fail goes straight to the tail when the SRAM part is empty and nothing is in flight from it.
 module cqp_rewrite_queue
   import cqp_pkg::*;
 (
@@ -23,6 +24,7 @@ module cqp_rewrite_queue
   output logic                   take_valid,
   output logic [1:0]             take_attempt,
   output cq_id_t                 take_id,
+  output logic                   window_ready,
 
   input  logic [SLOTS-1:0]       slot_open,
   input  logic [SLOTS-1:0][3:0]  slot_gen,
@@ -33,18 +35,26 @@ module cqp_rewrite_queue
   output logic [8:0]             queued
 );
 
-  // Window
-  rewrite_t           entry [WINDOW];
-  logic [WINDOW-1:0]  valid;
-  logic [WINDOW-1:0]  eligible;
-  logic [WINDOW-1:0]  bubble;
-  logic [WINDOW-1:0]  stale;
-  logic [WINDOW-1:0]  drop;
-  logic [WINDOW-1:0]  match;
-  logic [WINDOW-1:0]  take;
-  logic [WINDOW-1:0]  kept;
-  logic [WINDOW-1:0]  valid_next;
-  logic [WINDOW-1:0]  entry_load;
+  // The 16 oldest, plus one set's worth of takes behind them
+  localparam int HELD = 2 * WINDOW;
+
+  // Held entries
+  rewrite_t           entry [HELD];
+  logic [HELD-1:0]    valid;
+  logic [HELD-1:0]    eligible;
+  logic [HELD-1:0]    bubble;
+  logic [HELD-1:0]    stale;
+  logic [HELD-1:0]    drop;
+  logic [HELD-1:0]    candidate;
+  logic [HELD-1:0]    match;
+  logic [HELD-1:0]    take;
+  logic [HELD-1:0]    kept;
+  logic [HELD-1:0]    shifted;
+  logic [HELD-1:0]    insert_at;
+  logic [HELD-1:0]    valid_next;
+  logic [HELD-1:0]    entry_load;
+  logic [HELD-1:0]    entry_insert;
+  logic               any_drop;
   logic               insert;
   rewrite_t           insert_entry;
 
@@ -59,38 +69,86 @@ module cqp_rewrite_queue
   rewrite_t           read_entry;
   logic [31:0]        sram_read_data;
   logic               direct;
+  logic               fetch_idle;
 
-  // Lowest bubble and everything above it moves down one place
+  // Lowest bubble and everything above it moves down one place. Each flag has its own tree,
+  // because a chain through 32 positions would not fit the cycle.
+  for (genvar i = 0; i < HELD; i++) begin : g_bubble
+    assign bubble[i] = !(&valid[i:0]);
+  end
+
+  // Entries of closed slots, the oldest first, never while a set is placed. The slot is looked
+  // up a cycle ahead and the flag moves with its entry, so a drop comes one cycle after the
+  // close. That is safe because a slot cannot open again while it has entries queued. A new
+  // entry starts unflagged, and a drop waits for a cycle without an insert.
+  logic [HELD-1:0] closed_here;
+  logic [HELD-1:0] closed;
+
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < WINDOW; i++) begin
-      seen = seen || !valid[i];
-      bubble[i] = seen;
+    for (int i = 0; i < HELD; i++) begin
+      closed_here[i] = !slot_open[entry[i].id.slot];
     end
   end
 
-  // Entries of closed slots
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed <= '0;
+    end else begin
+      for (int i = 0; i < HELD; i++) begin
+        if (entry_insert[i]) begin
+          closed[i] <= 1'b0;
+        end else if (i < HELD - 1 && bubble[i]) begin
+          closed[i] <= closed_here[i + 1];
+        end else begin
+          closed[i] <= closed_here[i];
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < HELD; i++) begin : g_drop
+    assign stale[i] = valid[i] && closed[i];
+    if (i == 0) begin : g_first
+      assign drop[i] = !freeze && !insert && stale[i];
+    end else begin : g_next
+      assign drop[i] = !freeze && !insert && stale[i] && !(|stale[i-1:0]);
+    end
+  end
+
+  assign any_drop = drop != '0;
+
+  // The 16 oldest: position 16 joins them while a bubble sits below it
   always_comb begin
-    logic found;
-    found = 1'b0;
-    for (int i = 0; i < WINDOW; i++) begin
-      stale[i] = valid[i] && !slot_open[entry[i].id.slot];
-      drop[i] = !freeze && !found && stale[i];
-      found = found || stale[i];
+    for (int i = 0; i < HELD; i++) begin
+      if (i < WINDOW) begin
+        candidate[i] = valid[i] && eligible[i];
+      end else if (i == WINDOW) begin
+        candidate[i] = valid[i] && eligible[i] && !(&valid[WINDOW-1:0]);
+      end else begin
+        candidate[i] = 1'b0;
+      end
     end
   end
 
   // Selection for the channel being placed, oldest first
   always_comb begin
-    logic found;
-    found = 1'b0;
+    for (int i = 0; i < HELD; i++) begin
+      match[i] = select_enable && candidate[i] && entry[i].target == select_channel;
+    end
+  end
+
+  for (genvar i = 0; i < HELD; i++) begin : g_take
+    if (i == 0) begin : g_first
+      assign take[i] = match[i];
+    end else begin : g_next
+      assign take[i] = match[i] && !(|match[i-1:0]);
+    end
+  end
+
+  always_comb begin
     take_attempt = '0;
     take_id = '0;
-    for (int i = 0; i < WINDOW; i++) begin
-      match[i] = select_enable && valid[i] && eligible[i] && entry[i].target == select_channel;
-      take[i] = match[i] && !found;
-      found = found || match[i];
+    for (int i = 0; i < HELD; i++) begin
       if (take[i]) begin
         take_attempt = take_attempt | entry[i].attempt;
         take_id = take_id | entry[i].id;
@@ -100,24 +158,60 @@ module cqp_rewrite_queue
 
   assign take_valid = match != '0;
 
-  // Refill of position 15
-  assign direct = enqueue_valid && !freeze && bubble[WINDOW-1] && stored == '0 && !read_pending && !read_held;
-  assign insert = !freeze && bubble[WINDOW-1] && (read_held || direct);
-  assign insert_entry = read_held ? read_entry : enqueue_entry;
-
   assign kept = valid & ~drop & ~take;
 
+  // Compaction
   always_comb begin
-    for (int i = 0; i < WINDOW; i++) begin
-      if (freeze || !bubble[i]) begin
-        valid_next[i] = kept[i];
-        entry_load[i] = 1'b0;
-      end else if (i == WINDOW - 1) begin
-        valid_next[i] = insert;
-        entry_load[i] = insert;
+    for (int i = 0; i < HELD; i++) begin
+      if (!bubble[i]) begin
+        shifted[i] = kept[i];
+      end else if (i == HELD - 1) begin
+        shifted[i] = 1'b0;
       end else begin
-        valid_next[i] = kept[i + 1];
-        entry_load[i] = valid[i + 1];
+        shifted[i] = kept[i + 1];
+      end
+    end
+  end
+
+  // A new entry goes just above the last one. With at most one bubble the shift leaves the
+  // entries packed from position 0, so that place is the count of held entries, kept in a
+  // register. Takes and drops never come with an insert.
+  logic [5:0] held_count;
+
+  always_comb begin
+    for (int i = 0; i < HELD; i++) begin
+      insert_at[i] = held_count == 6'(i);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_count <= '0;
+    end else if (insert) begin
+      held_count <= held_count + 6'd1;
+    end else if (take_valid || any_drop) begin
+      held_count <= held_count - 6'd1;
+    end
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  held_count_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    $countones(valid) == 32'(held_count));
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign fetch_idle = stored == '0 && !read_pending && !read_held;
+  assign direct = enqueue_valid && !freeze && bubble[HELD-1] && fetch_idle;
+  assign insert = !freeze && bubble[HELD-1] && (read_held || direct);
+  assign insert_entry = read_held ? read_entry : enqueue_entry;
+
+  always_comb begin
+    for (int i = 0; i < HELD; i++) begin
+      entry_insert[i] = insert && insert_at[i];
+      valid_next[i] = shifted[i] || entry_insert[i];
+      if (i == HELD - 1) begin
+        entry_load[i] = entry_insert[i];
+      end else begin
+        entry_load[i] = entry_insert[i] || (bubble[i] && valid[i + 1]);
       end
     end
   end
@@ -130,8 +224,8 @@ module cqp_rewrite_queue
     end
   end
 
-  // Window entries, each on its own gated clock
-  for (genvar i = 0; i < WINDOW; i++) begin : g_entry
+  // Held entries, each on its own gated clock
+  for (genvar i = 0; i < HELD; i++) begin : g_entry
     logic entry_clk;
 
     cqp_clock_gate u_gate (
@@ -143,41 +237,64 @@ module cqp_rewrite_queue
 
     rewrite_t data;
 
-    if (i == WINDOW - 1) begin : g_top
+    if (i == HELD - 1) begin : g_top
       always_ff @(posedge entry_clk) begin
         data <= insert_entry;
       end
     end else begin : g_shift
       always_ff @(posedge entry_clk) begin
-        data <= entry[i + 1];
+        if (entry_insert[i]) begin
+          data <= insert_entry;
+        end else begin
+          data <= entry[i + 1];
+        end
       end
     end
 
     assign entry[i] = data;
   end
 
-  // Eligibility for the set about to be placed
+  // Eligibility for the set about to be placed, moved along with its entry. Each entry is
+  // compared where it stands and only the result follows the shift, which keeps the compare
+  // off the bubble chain.
+  logic [HELD-1:0] eligible_here;
+
+  always_comb begin
+    for (int i = 0; i < HELD; i++) begin
+      eligible_here[i] = !set_after(entry[i].ready_set, prepare_set) && slot_open[entry[i].id.slot];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible <= '0;
-    end else if (prepare) begin
-      for (int i = 0; i < WINDOW; i++) begin
-        eligible[i] <= !set_after(entry[i].ready_set, prepare_set) && slot_open[entry[i].id.slot];
+    end else begin
+      for (int i = 0; i < HELD; i++) begin
+        if (entry_insert[i]) begin
+          eligible[i] <= 1'b0;
+        end else if (i < HELD - 1 && bubble[i]) begin
+          eligible[i] <= prepare ? eligible_here[i + 1] : eligible[i + 1];
+        end else begin
+          eligible[i] <= prepare ? eligible_here[i] : eligible[i];
+        end
       end
     end
   end
+
+  // A set is placed only when the held entries cover every choice it can make
+  assign window_ready = !any_drop && (valid[HELD-1] || &valid[HELD-2:0] || fetch_idle);
 
   // Drops of closed slots, one a cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_valid <= 1'b0;
     end else begin
-      drop_valid <= drop != '0;
+      drop_valid <= any_drop;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < WINDOW; i++) begin
+    for (int i = 0; i < HELD; i++) begin
       if (drop[i]) begin
         drop_slot <= entry[i].id.slot;
         drop_matched <= entry[i].id.gen == slot_gen[entry[i].id.slot];
@@ -236,12 +353,16 @@ module cqp_rewrite_queue
     read_entry <= sram_read_data;
   end
 
-  // Entries held, for st_queue
+  // Entries held, for st_queue, one cycle behind the takes to keep the selection off the adder
+  logic took;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      took <= 1'b0;
       queued <= '0;
     end else begin
-      queued <= queued + 9'(enqueue_valid) - 9'(take_valid) - 9'(drop != '0);
+      took <= take_valid;
+      queued <= queued + 9'(enqueue_valid) - 9'(took) - 9'(drop_valid);
     end
   end
 

@@ -88,6 +88,7 @@ module cqp_slots
   logic [SLOTS-1:0] free_now;
   logic [2:0] open_slot;
   logic [2:0] start_slot;
+  logic       starting;
 
   assign command_open = command_valid && !command_close;
   assign open_free = !slot_open[command_slot] && !opening[command_slot] && !closed[command_slot];
@@ -107,8 +108,23 @@ module cqp_slots
     end
   end
 
-  assign pending_start = pending_found && !open_busy && !open_start;
-  assign start_slot = open_start ? command_slot : pending_slot;
+  // The waiting open is found a cycle ahead. Nothing can undo the find in that cycle, because
+  // only a start clears a waiting open and a start holds every other off with open_busy.
+  logic       pending_ready;
+  logic [2:0] pending_ready_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_ready <= 1'b0;
+      pending_ready_slot <= '0;
+    end else begin
+      pending_ready <= pending_found;
+      pending_ready_slot <= pending_slot;
+    end
+  end
+
+  assign pending_start = pending_ready && !open_busy && !open_start;
+  assign start_slot = open_start ? command_slot : pending_ready_slot;
 
   // Resolution events of this cycle
   logic             took;
@@ -126,8 +142,38 @@ module cqp_slots
     took_slot <= head_slot;
   end
 
+  // A closed slot is drained a cycle after its count reaches zero, to keep the count compare
+  // off the open. Its count cannot rise again, because a closed slot is never fetched from.
+  logic [SLOTS-1:0] drained;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        drained[s] <= closed[s] && outstanding[s] == '0 && !(took && took_slot == 3'(s));
+      end
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_free
-    assign free_now[s] = closed[s] && outstanding[s] == '0 && !(took && took_slot == 3'(s));
+    assign free_now[s] = closed[s] && drained[s];
+  end
+
+  // Resolutions of each slot, added up a cycle before they reach its count
+  logic [SLOTS-1:0][2:0] resolved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolved <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        resolved[s] <= ((event_valid && event_slot == 3'(s)) ? event_matched : 3'd0)
+                       + 3'(resolve_valid && resolve_slot == 3'(s))
+                       + 3'(queue_drop_valid && queue_drop_slot == 3'(s))
+                       + 3'(resend_drop_valid && resend_drop_slot == 3'(s));
+      end
+    end
   end
 
   // Slot state
@@ -143,6 +189,7 @@ module cqp_slots
       head_index <= '0;
       open_busy <= 1'b0;
       open_slot <= '0;
+      starting <= 1'b0;
       dr_valid <= 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         verified[s] <= '0;
@@ -161,13 +208,8 @@ module cqp_slots
 
       // Counts
       for (int s = 0; s < SLOTS; s++) begin
-        logic [2:0] resolved;
         logic [9:0] sum;
-        resolved = (event_valid && event_slot == 3'(s)) ? event_matched : 3'd0;
-        resolved = resolved + 3'(resolve_valid && resolve_slot == 3'(s))
-                   + 3'(queue_drop_valid && queue_drop_slot == 3'(s))
-                   + 3'(resend_drop_valid && resend_drop_slot == 3'(s));
-        outstanding[s] <= outstanding[s] + 10'(took && took_slot == 3'(s)) - 10'(resolved);
+        outstanding[s] <= outstanding[s] + 10'(took && took_slot == 3'(s)) - 10'(resolved[s]);
         sum = verified[s] + 10'(event_set_bits);
         if (event_valid && event_slot == 3'(s) && slot_open[s]) begin
           verified[s] <= sum;
@@ -201,15 +243,20 @@ module cqp_slots
         pending[command_slot] <= 1'b1;
       end
 
-      // Start of an open: new generation, counts cleared, bitmap words cleared
+      // Start of an open: new generation, counts cleared, bitmap words cleared. The slot is
+      // taken in this cycle and its state changes in the next, off the command decode.
+      starting <= 1'b0;
       if (open_start || pending_start) begin
         open_busy <= 1'b1;
         open_slot <= start_slot;
-        opening[start_slot] <= 1'b1;
-        closed[start_slot] <= 1'b0;
-        pending[start_slot] <= 1'b0;
-        slot_gen[start_slot] <= slot_gen[start_slot] + 4'd1;
-        verified[start_slot] <= '0;
+        starting <= 1'b1;
+      end
+      if (starting) begin
+        opening[open_slot] <= 1'b1;
+        closed[open_slot] <= 1'b0;
+        pending[open_slot] <= 1'b0;
+        slot_gen[open_slot] <= slot_gen[open_slot] + 4'd1;
+        verified[open_slot] <= '0;
       end
 
       // End of an open: the slot joins the fetch order as its youngest member

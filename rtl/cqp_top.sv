@@ -246,6 +246,7 @@ module cqp_top
   logic                take_valid;
   logic [1:0]          take_attempt;
   cq_id_t              take_id;
+  logic                window_ready;
   logic                fail_unit;
   logic                enqueue_valid;
   rewrite_t            enqueue_entry;
@@ -279,6 +280,7 @@ module cqp_top
     .take_valid(take_valid),
     .take_attempt(take_attempt),
     .take_id(take_id),
+    .window_ready(window_ready),
     .candidate_valid(candidate_valid),
     .candidate_id(candidate_id),
     .take_new(take_new),
@@ -307,6 +309,7 @@ module cqp_top
     .take_valid(take_valid),
     .take_attempt(take_attempt),
     .take_id(take_id),
+    .window_ready(window_ready),
     .slot_open(st_open),
     .slot_gen(slot_gen),
     .drop_valid(queue_drop_valid),
