@@ -63,3 +63,20 @@ early-$(1): $(BUILD)/$(1)/synth/$(1).v
 	signoff run signoff/$(1).toml -j 8 --early $$(EARLY_$(1)) --out $(BUILD)/signoff/$(1).early
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
+
+# Four-state simulation of the bench: no control output may be unknown once a
+# reset has acted, and every check of the run must pass
+FOURSTATE_RUNS ?= workload reset_core
+FOURSTATE_DIR = $(BUILD)/fourstate
+
+.PHONY: fourstate
+fourstate: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	mkdir -p $(FOURSTATE_DIR)
+	printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(FOURSTATE_DIR)/files.f
+	@failed=0; for run in $(FOURSTATE_RUNS); do \
+		poppy sim -f $(FOURSTATE_DIR)/files.f --top cqp_tb --seed 1 --threads 4 --timescale 1ns/1ps \
+			+test=$$run +period_ns=7.14 > $(FOURSTATE_DIR)/$$run.log 2>&1; \
+		last=$$(grep -E 'BENCH (PASS|FAIL)' $(FOURSTATE_DIR)/$$run.log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ]; then echo "pass  four-state $$run"; \
+		else echo "FAIL  four-state $$run: $$(grep -m 1 'BENCH FAIL' $(FOURSTATE_DIR)/$$run.log)"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
