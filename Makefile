@@ -7,9 +7,9 @@ LEVELS := cqp_part cqp_top
 .PHONY: all
 all: signoff
 
+include tb/bench.mk
 include tools/tools.mk
 include flow/flow.mk
-include tb/bench.mk
 include model/model.mk
 
 # Landing checks (the README's test command)
