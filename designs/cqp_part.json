@@ -83,11 +83,22 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rewrite",
+      "+test=errors",
+      "+test=aging",
+      "+test=bitmap",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_write",
+      "+test=reset_read",
+      "+test=tape_stop",
+      "+test=late",
+      "+test=stop_restart"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/cqp_ref_pkg.sv",
+  "model": "tb/cqp_tb_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
