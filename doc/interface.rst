@@ -327,7 +327,10 @@ oldest entries in flip-flops (31 of them, or all when fewer are queued), so a
 new CQ never passes an eligible rewrite. Rewrites for one target channel leave
 the queue in the order they entered it, as long as the offset and distance
 registers are not written in between. A rewrite and a new CQ never share a
-slot: the rewrite wins.
+slot: the rewrite wins. Eligibility for a set is taken in the cycle before its
+placement starts, so a slot closed in that cycle can still have one rewrite
+placed in the set. Queued rewrites of a closed slot are dropped one at a time
+between sets, and ``st_queue`` falls as they go.
 
 Collisions and their outcome
 ----------------------------

@@ -63,15 +63,23 @@ module cqp_ingress
   logic [63:0] head;
   logic        head_valid;
 
+  // The type field has its own copy of the read pointer, so that the decode does not wait for
+  // the buffers of the 64-bit select.
+  logic       skid_read_type;
+  logic [7:0] head_type;
+
   assign accept = ig_valid && ig_ready;
   assign head = skid[skid_read];
+  assign head_type = skid_read_type ? skid[1][63:56] : skid[0][63:56];
   assign head_valid = skid_count != '0;
 
+  // The entry at the write pointer is free whenever ig_ready is high, so it takes ig_data in
+  // every such cycle. That keeps ig_valid, which arrives late, off the data enables.
   always_ff @(posedge clk) begin
-    if (accept && !skid_write) begin
+    if (ig_ready && !skid_write) begin
       skid[0] <= ig_data;
     end
-    if (accept && skid_write) begin
+    if (ig_ready && skid_write) begin
       skid[1] <= ig_data;
     end
   end
@@ -129,7 +137,7 @@ module cqp_ingress
   logic       answer;
   logic       mismatch;
 
-  assign beat_type = head[63:60];
+  assign beat_type = head_type[7:4];
   assign in_packet = beats_left != '0;
   assign waiting = open_wait || (command_valid && !command_close);
   assign pop = head_valid && !waiting;
@@ -140,9 +148,24 @@ module cqp_ingress
   assign first_unknown = pop && !in_packet && !first_pair && !first_write && !first_command;
   assign answer = first_pair && discard == '0 && request_count != '0;
   assign request_pop = answer;
-  assign mismatch = head[58:56] != oldest.pair || head[31:16] != oldest.id1 || head[15:0] != oldest.id0;
+  assign mismatch = head_type[2:0] != oldest.pair || head[31:16] != oldest.id1 || head[15:0] != oldest.id0;
 
   assign open_wait_next = (open_wait && open_busy) || (command_valid && !command_close && command_accept);
+
+  // Counts are worked out from registers for each outcome, so that the beat decode only picks
+  // one. At a cut every outstanding request joins the discard count, and a pair packet that
+  // starts in the same cycle takes one off, either as a discard or as an answer.
+  logic [6:0] discard_less;
+  logic [6:0] cut_discard;
+  logic [6:0] cut_discard_less;
+  logic [4:0] request_more;
+  logic [4:0] request_less;
+
+  assign discard_less = discard - 7'd1;
+  assign cut_discard = discard + 7'(request_count);
+  assign cut_discard_less = cut_discard - 7'd1;
+  assign request_more = request_count + 5'd1;
+  assign request_less = request_count - 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,6 +173,7 @@ module cqp_ingress
       skid_count <= '0;
       skid_write <= 1'b0;
       skid_read <= 1'b0;
+      skid_read_type <= 1'b0;
       beats_left <= '0;
       forward <= 1'b0;
       open_wait <= 1'b0;
@@ -170,6 +194,7 @@ module cqp_ingress
       end
       if (pop) begin
         skid_read <= !skid_read;
+        skid_read_type <= !skid_read_type;
       end
 
       // Packets
@@ -196,12 +221,20 @@ module cqp_ingress
       if (request_pop) begin
         request_read <= request_read + 4'd1;
       end
-      request_count <= request_count + 5'(fr_valid) - 5'(request_pop);
+      if (fr_valid && !request_pop) begin
+        request_count <= request_more;
+      end else if (!fr_valid && request_pop) begin
+        request_count <= request_less;
+      end
       if (first_pair && discard != '0) begin
-        discard <= discard - 7'd1;
+        discard <= discard_less;
       end
       if (cut) begin
-        discard <= discard - 7'(first_pair && discard != '0) + 7'(request_count) - 7'(request_pop);
+        if (first_pair && (discard != '0 || request_count != '0)) begin
+          discard <= cut_discard_less;
+        end else begin
+          discard <= cut_discard;
+        end
         request_read <= request_write;
         request_count <= '0;
       end

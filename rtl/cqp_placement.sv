@@ -35,10 +35,10 @@ module cqp_placement
   input  logic [SESSION_BITS-1:0]     session,
 
   output logic                        window_freeze,
-  output logic                        window_prepare,
   output logic [SET_BITS-1:0]         prepare_set,
   output logic                        select_enable,
   output logic [3:0]                  select_channel,
+  output logic [3:0]                  compare_channel,
   input  logic                        take_valid,
   input  logic [1:0]                  take_attempt,
   input  cq_id_t                      take_id,
@@ -231,10 +231,44 @@ module cqp_placement
     end
   end
 
-  // Window control
+  // Window control. The freeze comes from its own flop, set with the entry into PREPARE and
+  // cleared with the step into GAP, because it fans out to every held entry of the queue.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_freeze <= 1'b0;
+    end else begin
+      window_freeze <= start || state == PREPARE || (state == SEND && channel != 4'(CHANNELS - 1));
+    end
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  window_freeze_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    window_freeze == (state == PREPARE || state == SEND));
+  /* verilator lint_on SYNCASYNCNET */
+
+  // The queue compares targets two channels ahead of the selection: with channel 0 outside
+  // placement, channel 1 in PREPARE and channel c + 2 in SEND. The channel comes from a flop
+  // because it fans out to every compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_channel <= '0;
+    end else if (start) begin
+      compare_channel <= 4'd1;
+    end else if (state == PREPARE) begin
+      compare_channel <= 4'd2;
+    end else if (state == SEND && channel != 4'(CHANNELS - 1)) begin
+      compare_channel <= channel + 4'd3;
+    end else begin
+      compare_channel <= '0;
+    end
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  compare_channel_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    compare_channel == (state == PREPARE ? 4'd1 : (state == SEND ? channel + 4'd2 : 4'd0)));
+  /* verilator lint_on SYNCASYNCNET */
+
   assign suppress = halt || aborted;
-  assign window_freeze = state == PREPARE || state == SEND;
-  assign window_prepare = state == PREPARE && !resend;
   assign prepare_set = next_set;
   assign select_enable = state == SEND && !resend && !suppress;
   assign select_channel = channel;

@@ -146,7 +146,6 @@ module cqp_residency
 
   // Merge of the granted heads into one word operation
   logic [7:0]       s1_word;
-  logic [2:0]       s1_slot;
   logic [PARTS-1:0] s1_gen_match;
   logic [15:0]      s1_mask;
   logic [2:0]       s1_passes;
@@ -161,18 +160,18 @@ module cqp_residency
     end
   end
 
-  assign s1_slot = s1_word[7:5];
-
+  // The heads granted in one cycle share their word, so each one looks up the slot of its own
+  // identity, which keeps the merge of the words off the generation compare
   always_comb begin
     s1_mask = '0;
     s1_passes = '0;
     s1_matched = '0;
     for (int p = 0; p < PARTS; p++) begin
-      s1_gen_match[p] = s1_grant[p] && s1_id[p][12:9] == slot_gen[s1_slot];
+      s1_gen_match[p] = s1_grant[p] && s1_id[p][12:9] == slot_gen[s1_id[p][15:13]];
       s1_passes = s1_passes + 3'(s1_grant[p]);
       s1_matched = s1_matched + 3'(s1_gen_match[p]);
       // Passes of a slot that is not open leave the bitmap alone
-      if (s1_gen_match[p] && slot_open[s1_slot]) begin
+      if (s1_gen_match[p] && slot_open[s1_id[p][15:13]]) begin
         s1_mask[s1_id[p][3:0]] = 1'b1;
       end
     end

@@ -239,10 +239,10 @@ module cqp_top
   logic                set_written;
   logic [SET_BITS-1:0] written_set;
   logic                window_freeze;
-  logic                window_prepare;
   logic [SET_BITS-1:0] prepare_set;
   logic                select_enable;
   logic [3:0]          select_channel;
+  logic [3:0]          compare_channel;
   logic                take_valid;
   logic [1:0]          take_attempt;
   cq_id_t              take_id;
@@ -273,10 +273,10 @@ module cqp_top
     .fr_id1(fr_id1),
     .session(cfg_session),
     .window_freeze(window_freeze),
-    .window_prepare(window_prepare),
     .prepare_set(prepare_set),
     .select_enable(select_enable),
     .select_channel(select_channel),
+    .compare_channel(compare_channel),
     .take_valid(take_valid),
     .take_attempt(take_attempt),
     .take_id(take_id),
@@ -302,10 +302,10 @@ module cqp_top
     .enqueue_valid(enqueue_valid),
     .enqueue_entry(enqueue_entry),
     .freeze(window_freeze),
-    .prepare(window_prepare),
     .prepare_set(prepare_set),
     .select_enable(select_enable),
     .select_channel(select_channel),
+    .compare_channel(compare_channel),
     .take_valid(take_valid),
     .take_attempt(take_attempt),
     .take_id(take_id),
