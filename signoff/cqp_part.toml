@@ -54,19 +54,19 @@ input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "pass_grant"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "fail_ready"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "pass_*"
-output_ns = [0.0, 5.6]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "fail_*"
-output_ns = [0.0, 5.6]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "store_ready"
@@ -110,6 +110,13 @@ load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The top's memories, which the top's bench around this partition needs
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # Crossings between core_clk, wclk and rclk
 [[crossing]]
