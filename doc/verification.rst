@@ -50,7 +50,8 @@ sends one to four sync symbols, the eight header bytes, a random number of
 payload bytes and four status symbols, with random idle symbols in between, and
 drives them 3 ns after its rclk edge. It can inject faults per frame: a high C1
 count, a bad CRC, a corrupted set field (bad CRC), a skipped frame, and a signal
-loss that stops its clock with ``sig_lost`` high.
+loss that stops its clock with ``sig_lost`` high. A high C1 count can also be given
+to every frame of one CQ or of one channel.
 
 Reference model
 ---------------
@@ -140,9 +141,15 @@ Run              Drives and checks                                              
 ``rewrite``      High C1, bad CRC and skipped frames at random, a whole set failing,     R1, R2, R5
                  one corrupted set field with a bad CRC, offset 5 and distance 3;
                  the last rewrites leave empty slots between CQs on a channel
-``errors``       Two CQs fail every attempt: third failure, write error, close of the    R14, write errors
-                 slot and an open that waits for its old generation, then a full data
-                 set of the new generation
+``errors``       Slot 5 alone. Two CQs fail every attempt: third failure, write error,   R14, write errors,
+                 close of the slot and an open that waits for its old generation, then   log entries
+                 a full data set of the new generation. That generation is made even:
+                 from an even first generation the slot is closed with CQs outstanding
+                 and opened once more before the victims. Then, in slots 1 to 3, every
+                 frame of channel 14 fails with offset 0 and distance 16, so the
+                 channel carries 16 sets each of attempts 0, 1 and 2, and a third
+                 attempt fails from every entry of its log. Each must be a write
+                 error and never a rewrite
 ``aging``        Read-back 18 sets behind for 22 sets: entries age out of full logs,     Log overflow,
                  units run short and new CQs stop, then read-back returns to 3 sets      aging, units
 ``bitmap``       Four read groups at different rclk periods with no payload or idle      R3
@@ -157,7 +164,8 @@ Run              Drives and checks                                              
                  cycle. Frames of earlier sessions are read back with high C1 and
                  must be dropped by session. The first reset is 10 ns long from
                  the simulator's start state
-``reset_write``  ``write_stop`` alone with wclk stopped (300 and 50 core cycles),        R8, R9, R11, R13,
+``reset_write``  ``write_stop`` alone with wclk stopped (300 and 50 core cycles), and    R8, R9, R11, R13,
+                 for 300 core cycles with wclk running, when ``ws_sym`` must stay 0
                  10 ns pulses just before and one edge after the edge that counts a      50-cycle stop,
                  set, 5 and 10 ns pulses in each of eight core cycles after a set        cut frame read back
                  boundary, and a stop with pair answers and requests in flight.
@@ -177,6 +185,8 @@ Run              Drives and checks                                              
 
 Every run but ``workload`` ends by draining: no new slots are opened and every
 open slot must be released. ``config`` then goes on to its protocol errors.
+``errors`` first closes the three slots of its last phase, which hold the write
+errors of channel 14, and then checks that the rewrite queue is empty.
 ``workload`` ends by closing its slots, after which their CQs count as dropped.
 
 Running
@@ -189,8 +199,9 @@ seed 1, ``make bench-NAME`` runs one, and ``make stop-restart`` runs
 ``+trace`` prints every counted set and every rewrite, and ``+limit_ns=N`` moves
 the watchdog from its default of 700 us.
 
-The twelve runs take about 14 s together when they pass, the longest
-(``reset_write``) about 2 s. The sign-off command builds and runs the same bench.
+The twelve runs take about 18 s together when they pass, the longest
+(``reset_write`` and ``errors``) about 2.5 s. The sign-off command builds and runs
+the same bench.
 The bench also runs in the four-state simulator (see ``tools/``) with the same
 file list, and there it also checks that no control output and no write symbol
 is unknown after reset.

@@ -152,6 +152,8 @@ module cqp_tb;
   bit wclk_up_watch;
   int queue_max;
 
+  localparam int ERROR_SLOT = 5;
+
   real reset_fall_ns;
 
   always @(posedge rst_n) begin
@@ -471,27 +473,58 @@ module cqp_tb;
     drain(80);
   endtask
 
-  // Third failure, write error, close and reopen of the slot
+  // Third failure, write error, close and reopen of the slot, then attempt-2 fails on one channel
   task automatic run_errors();
     logic [15:0] victim;
+    int first_gen;
     configure(4, 1, 8);
-    start_session(1);
+    start_session(0);
+    command_queue.push_back(slot_command(BEAT_OPEN, ERROR_SLOT));
     read_distance = '{2, 2, 2, 2};
-    while (slot_gen[0] < 0) begin
+    while (slot_gen[ERROR_SLOT] < 0) begin
       core_cycles(16);
     end
-    victim = {3'd0, 4'(slot_gen[0]), 9'd60};
+
+    // The generation after the victims' must verify in full, and we want it even, so that
+    // bit 0 of the generation takes both values in a release. From an even first generation
+    // the slot is closed with CQs outstanding and opened again, and that open must wait.
+    first_gen = slot_gen[ERROR_SLOT];
+    if (first_gen % 2 == 0) begin
+      wait_sets(2);
+      command_queue.push_back(slot_command(BEAT_CLOSE, ERROR_SLOT));
+      command_queue.push_back(slot_command(BEAT_OPEN, ERROR_SLOT));
+      while (slot_gen[ERROR_SLOT] == first_gen) begin
+        core_cycles(16);
+      end
+    end
+
+    victim = {3'(ERROR_SLOT), 4'(slot_gen[ERROR_SLOT]), 9'd60};
+    bench_note($sformatf("slot %0d: victims in generation %0d, first generation %0d", ERROR_SLOT,
+                         slot_gen[ERROR_SLOT], first_gen));
     fail_always[victim] = 1'b1;
     fail_always[victim + 16'd37] = 1'b1;
     fault_c1_permille = 20;
-    while (!slot_error[0]) begin
+    while (!slot_error[ERROR_SLOT]) begin
       core_cycles(64);
     end
     close_on_error = 1'b0;
-    command_queue.push_back(slot_command(BEAT_OPEN, 0));
+    command_queue.push_back(slot_command(BEAT_OPEN, ERROR_SLOT));
     fail_always.delete();
     fault_c1_permille = 0;
     drain(80);
+
+    // Every frame of channel 14 fails, with offset 0 and distance 16. The channel then carries
+    // 16 sets of attempt 0, 16 of attempt 1 and 16 of attempt 2 in turn, so a CQ on its
+    // third attempt fails from every entry of the channel's log.
+    configure(0, 16, 8);
+    for (int s = 1; s <= 3; s++) begin
+      command_queue.push_back(slot_command(BEAT_OPEN, s));
+    end
+    failing_channel = 14;
+    wait_sets(3 * 16 + 6);
+    failing_channel = -1;
+    close_all();
+    drain(8);
   endtask
 
   // Read-back far behind the write head: entries age out, units run short
@@ -584,6 +617,10 @@ module cqp_tb;
     write_stop_pulse(300.0 * core_period_ns, 1'b1);
     wait_sets(3);
     write_stop_pulse(50.0 * core_period_ns, 1'b1);
+    wait_sets(3);
+
+    // Long, with wclk running: the write domain stays in reset while write_stop is high
+    write_stop_pulse(300.0 * core_period_ns, 1'b0);
     wait_sets(3);
 
     // Just before and one edge after the edge that counts a set (R13)

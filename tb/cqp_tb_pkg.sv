@@ -186,6 +186,7 @@ package cqp_tb_pkg;
   int fault_skip_permille;
   int fault_corrupt_set_permille;
   bit fail_always [logic [15:0]];
+  int failing_channel = -1;
   int fail_set_number = -1;
   int corrupt_set_channel = -1;
   int corrupt_set_number = -1;

@@ -94,7 +94,8 @@ module cqp_tb_read_phy
         read_frames_skipped[GROUP]++;
         return;
       end
-      if (fail_always.exists(header_id(h)) || int'(header_set(h)) == fail_set_number) begin
+      if (fail_always.exists(header_id(h)) || int'(header_set(h)) == fail_set_number
+          || c == failing_channel) begin
         bad_c1 = 1'b1;
       end
       if (fault_c1_permille > 0 && $urandom_range(999) < fault_c1_permille) begin
