@@ -216,3 +216,33 @@ Limits
 - ``st_queue`` is checked only against its bound and for 0 at the end.
 - A start from random flip-flop and memory state is not part of these runs. The
   sign-off command's gate-level runs start from random states.
+- The bench does not check the RTL's own assertions, because it is built
+  without Verilator's ``--assert``.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant draw of the top catches 26 of 30 mutants over all modules
+and 19 of 20 in control logic, and that of the partition 28 and 18. The bars
+are met. The mutants that survive, and why no test at the ports catches them:
+
+================================================ ============================================
+Mutant                                           Reason
+================================================ ============================================
+write stop flag cleared while write_stop is high The input's own asynchronous set holds the
+                                                 flag while it is high, so only the release
+                                                 moves, by a few core cycles, inside the
+                                                 16-cycle bound
+read-group flush wait and clear pulse            The flush is specified only as at most 20
+                                                 core cycles, and a result that is certainly
+                                                 in the result FIFO at a stop cannot be timed
+                                                 from the ports
+formatter payload read compare, bit 5 stuck      Changes the compare only for positions 160 to
+                                                 165, which a 140-symbol set never reaches
+entry writes a descriptor before its answer      A set starts only once every FIFO holds a
+                                                 whole CQ, so the frames are the same
+log match set subtract and age enable            Not analysed yet
+scan_mode in the write-side clear                Scan mode is not simulated by the bench; the
+                                                 scan shift check covers the chains
+write FIFO take                                  Not analysed yet
+================================================ ============================================
