@@ -81,8 +81,12 @@ module cqp_tb_buffer_manager
     end
   end
 
+  // Outputs are judged only once a reset has acted, since flops start at random
+  bit reset_acted;
+
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_acted = 1'b1;
       requests.delete();
       answering = 1'b0;
       presented = 1'b0;
@@ -91,7 +95,7 @@ module cqp_tb_buffer_manager
       ready_low_run = 0;
       ig_valid <= 1'b0;
       ig_data <= '0;
-    end else begin
+    end else if (reset_acted) begin
       cycle++;
       if (window_open) begin
         window_cycles++;
