@@ -33,12 +33,12 @@ verdict() {
 }
 
 step lock signoff lock
-step function-top verdict function-top signoff/cqp_top.toml --only lock,design,bench,mutants
+step function-top verdict function-top signoff/cqp_top.toml --only lock,design,bench,coverage,mutants
 step function-part verdict function-part signoff/cqp_part.toml --only lock,design
 step synth-part make synth-cqp_part
 step place-part make place-cqp_part
 step floorplan-part make check-floorplan-cqp_part
-step eqcheck-part make equiv-cqp_part
+step equiv-part make equiv-cqp_part
 step synth-top make synth-cqp_top
 step early-part make early-cqp_part
 step early-top make early-cqp_top
