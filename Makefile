@@ -11,6 +11,7 @@ include tb/bench.mk
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 # Landing checks (the README's test command)
 .PHONY: ci

@@ -1,0 +1,89 @@
+# Project checks that the sign-off command does not make: flat timing, clock trees,
+# scan shift, the floorplan targets and the four-state run
+
+CHECKS_DIR = $(BUILD)/checks
+TIMER ?= sta -no_init -exit
+PYTHON ?= python3
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TIMING_CORNERS ?= slow fast
+CLOCK_CORNERS ?= slow typ fast
+CHECK_MODES ?= func shift
+
+# Routed databases that the checks read; CHECK_NEEDS= runs them on what is there
+CHECK_NEEDS ?= $(BUILD)/cqp_part/layout/5_route.done $(BUILD)/cqp_top/layout/5_route.done
+
+.PHONY: own-checks flat-timing clock-report test-scan-shift $(addprefix scan-shift-,$(LEVELS))
+
+own-checks: flat-timing clock-report scan-shift-cqp_part scan-shift-cqp_top test-scan-shift \
+		check-floorplan-cqp_part fourstate
+
+# One session a corner and a mode, each with its own log; every session runs
+# before the target fails, so one log shows all misses
+define timer_sessions
+	mkdir -p $(CHECKS_DIR)
+	@failed=0; for mode in $(CHECK_MODES); do for corner in $(2); do \
+		log=$(CHECKS_DIR)/$(1)_$${mode}_$${corner}.log; \
+		FLAT_LEVEL=cqp_top FLAT_MODE=$$mode FLAT_CORNER=$$corner BUILD=$(BUILD) \
+			$(TIMER) scripts/$(1).tcl > $$log 2>&1; status=$$?; \
+		grep -v '^Warning' $$log | sed -n '/^input build/p;/^clock /,$$p'; \
+		if [ $$status -ne 0 ]; then failed=$$((failed + 1)); \
+			grep -q '^$(1): FAIL' $$log || { echo "$(1): FAIL, the timer stopped ($$log)"; tail -n 5 $$log; }; fi; \
+		echo; \
+	done; done; [ $$failed -eq 0 ]
+endef
+
+flat-timing: $(CHECK_NEEDS)
+	$(call timer_sessions,flat_timing,$(TIMING_CORNERS))
+
+clock-report: $(CHECK_NEEDS)
+	$(call timer_sessions,clock_report,$(CLOCK_CORNERS))
+
+# Scan shift
+# The chain list is read from the placed netlist, right after stitching, and the
+# shift runs on the routed one, so a chain that a later step broke or reordered fails.
+SCAN_NETLISTS_cqp_part = cqp_part
+SCAN_NETLISTS_cqp_top = cqp_top cqp_part
+SCAN_CLOCKS_cqp_part = core_clk wclk rclk
+SCAN_CLOCKS_cqp_top = core_clk wclk rclk0 rclk1 rclk2 rclk3
+SCAN_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+SCAN_CELL_MODELS = tb/models/sg13g2_slgcp_1.v
+
+scan_netlists = $(foreach level,$(SCAN_NETLISTS_$(1)),--netlist $(BUILD)/$(level)/layout/$(2).v)
+
+define scan_level
+scan-shift-$(1): $(CHECK_NEEDS)
+	mkdir -p $(CHECKS_DIR)/scan_$(1)
+	$(PYTHON) scripts/liberty_cells.py --liberty $(SCAN_LIBERTY) \
+		$(foreach macro,$(SCAN_MACROS),--macro-liberty $(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
+		$(foreach model,$(SCAN_CELL_MODELS),--skip $(basename $(notdir $(model)))) \
+		--out $(CHECKS_DIR)/scan_$(1)/cells.v $(foreach level,$(SCAN_NETLISTS_$(1)),$(BUILD)/$(level)/layout/final.v)
+	$(PYTHON) scripts/scan_shift.py chains --top $(1) $(call scan_netlists,$(1),2_place) \
+		--liberty $(SCAN_LIBERTY) --flow-log $(BUILD)/$(1)/layout/2_place.log --out $(CHECKS_DIR)/scan_$(1)/chains.txt
+	$(PYTHON) scripts/scan_shift.py shift --top $(1) $(call scan_netlists,$(1),final) \
+		--liberty $(SCAN_LIBERTY) --chains $(CHECKS_DIR)/scan_$(1)/chains.txt \
+		--models $(CHECKS_DIR)/scan_$(1)/cells.v $(addprefix --extra-model ,$(SCAN_CELL_MODELS)) \
+		$(addprefix --clock ,$(SCAN_CLOCKS_$(1))) --work $(CHECKS_DIR)/scan_$(1)/shift
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_level,$(level))))
+
+# The shift must reject a chain list with two flops swapped (chain and positions in the case file)
+SCAN_SWAP_CASE = tests/cases/scan_shift/swap_cqp_part.txt
+
+test-scan-shift: scan-shift-cqp_part
+	@read chain first second < $(SCAN_SWAP_CASE); \
+	awk -v chain=$$chain -v first=$$first -v second=$$second \
+		'$$1 == chain && $$2 == first { $$2 = second; print; next } $$1 == chain && $$2 == second { $$2 = first; print; next } { print }' \
+		$(CHECKS_DIR)/scan_cqp_part/chains.txt > $(CHECKS_DIR)/scan_cqp_part/chains_swapped.txt; \
+	$(PYTHON) scripts/scan_shift.py shift --top cqp_part $(call scan_netlists,cqp_part,final) \
+		--liberty $(SCAN_LIBERTY) --chains $(CHECKS_DIR)/scan_cqp_part/chains_swapped.txt \
+		--models $(CHECKS_DIR)/scan_cqp_part/cells.v $(addprefix --extra-model ,$(SCAN_CELL_MODELS)) \
+		$(addprefix --clock ,$(SCAN_CLOCKS_cqp_part)) --work $(CHECKS_DIR)/scan_cqp_part/swapped \
+		> $(CHECKS_DIR)/scan_cqp_part/swapped.log 2>&1; status=$$?; \
+	grep '^FAIL' $(CHECKS_DIR)/scan_cqp_part/swapped.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL chain $$chain position $$first " $(CHECKS_DIR)/scan_cqp_part/swapped.log \
+			&& grep -q "^FAIL chain $$chain position $$second " $(CHECKS_DIR)/scan_cqp_part/swapped.log; then \
+		echo "scan shift rejected the swapped chain list, as it must"; \
+	else \
+		echo "scan shift passed a chain list with positions $$first and $$second of chain $$chain swapped"; exit 1; \
+	fi

@@ -1,0 +1,125 @@
+# Flat view of a level and every partition placed in it, at one corner and in one mode
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    error "missing input $path"
+  }
+  puts [format "input %-58s %s" $path [clock format [file mtime $path] -format "%Y-%m-%d %H:%M:%S" -gmt 1]]
+  return $path
+}
+
+set level [env_or FLAT_LEVEL cqp_top]
+set corner [env_or FLAT_CORNER slow]
+set mode [env_or FLAT_MODE func]
+set build [env_or BUILD build]
+set constraints [env_or CONSTRAINTS constraints]
+set pdk_ref [env_or PDK_REF $::env(PDK_ROOT)/ihp-sg13g2/libs.ref]
+
+# Partitions that each level places, by module name
+set partitions(cqp_top) {cqp_part}
+set partitions(cqp_part) {}
+if {![info exists partitions($level)]} {
+  error "unknown level $level"
+}
+
+# Routed netlist and parasitics of a level, as the layout flow writes them
+proc level_netlist {name} {
+  return [need_file [env_or NETLIST_$name $::build/$name/layout/final.v]]
+}
+
+proc level_parasitics {name} {
+  return [need_file [env_or SPEF_$name $::build/$name/layout/final.spef]]
+}
+
+# Libraries of the corner
+array set stdcell_lib {
+  slow sg13g2_stdcell_slow_1p08V_125C
+  typ sg13g2_stdcell_typ_1p20V_25C
+  fast sg13g2_stdcell_fast_1p32V_m40C
+}
+array set macro_lib {
+  slow slow_1p08V_125C
+  typ typ_1p20V_25C
+  fast fast_1p32V_m55C
+}
+if {![info exists stdcell_lib($corner)]} {
+  error "unknown corner $corner"
+}
+
+set netlists [list [level_netlist $level]]
+foreach partition $partitions($level) {
+  lappend netlists [level_netlist $partition]
+}
+
+# SRAM masters are taken from the netlists, so a new macro needs no edit here
+set sram_masters {}
+foreach netlist $netlists {
+  set stream [open $netlist]
+  foreach master [regexp -all -inline {RM_IHPSG13_\w+} [read $stream]] {
+    if {$master ni $sram_masters} {
+      lappend sram_masters $master
+    }
+  }
+  close $stream
+}
+
+read_liberty [need_file $pdk_ref/sg13g2_stdcell/lib/$stdcell_lib($corner).lib]
+foreach master $sram_masters {
+  read_liberty [need_file $pdk_ref/sg13g2_sram/lib/${master}_$macro_lib($corner).lib]
+}
+
+# The router reads the kit's LEFs before it links; the timer needs none
+if {[info commands read_lef] ne ""} {
+  read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+  read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $pdk_ref/sg13g2_sram/lef/$master.lef
+  }
+}
+
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+link_design $level
+
+# Parasitics of each level; a partition's are read once for every copy
+read_spef [level_parasitics $level]
+set partition_instances {}
+foreach partition $partitions($level) {
+  set spef [level_parasitics $partition]
+  foreach instance [get_cells * -filter "ref_name == $partition"] {
+    set name [get_full_name $instance]
+    read_spef -path $name $spef
+    lappend partition_instances $name
+  }
+  if {![llength $partition_instances]} {
+    error "$level places no $partition"
+  }
+}
+
+# The port budgets in the SDC count from the propagated tree
+set ::clock_tree_built 1
+read_sdc [need_file $constraints/$level.$mode.sdc]
+if {[file exists $constraints/$level.flat.sdc]} {
+  read_sdc $constraints/$level.flat.sdc
+}
+set_propagated_clock [all_clocks]
+
+# Instance of a pin or cell name: a partition copy, or the level itself
+proc owner_of {name} {
+  foreach instance $::partition_instances {
+    if {[string match "$instance/*" $name]} {
+      return $instance
+    }
+  }
+  return $::level
+}
+
+puts "flat: $level with [llength $partition_instances] partitions, corner $corner, mode $mode"
