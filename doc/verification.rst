@@ -216,9 +216,8 @@ Limits
 - ``st_queue`` is checked only against its bound and for 0 at the end.
 - A start from random flip-flop and memory state is not part of these runs. The
   sign-off command's gate-level runs start from random states, and the bench
-  judges no output before a reset has acted. ``reset_core`` runs the design from
-  its start state for 50 ns before its first reset, so an RTL assertion can fire
-  there on a state that no reset has set (seen on seed 3 with random flops).
+  judges no output before a reset has acted. ``reset_core`` applies its first reset
+  at its minimum length of 10 ns straight from the start state.
 - The bench does not check the RTL's own assertions, because it is built
   without Verilator's ``--assert``.
 

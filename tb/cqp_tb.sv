@@ -794,7 +794,7 @@ module cqp_tb;
     // Reset at its minimum length for the reset runs, from whatever state the flops start in
     if (test_name == "reset_core") begin
       rst_n = 1'b1;
-      #(50.0ns);
+      #(0.1ns);
       rst_n = 1'b0;
       #(10.0ns);
     end else begin
