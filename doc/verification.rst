@@ -224,21 +224,37 @@ Limits
 Surviving mutants
 -----------------
 
-The sign-off mutant draw of the top catches 26 of 30 mutants over all modules
-and 19 of 20 in control logic, and that of the partition 28 and 18. The bars
-are met. The mutants that survive, and why no test at the ports catches them:
+The sign-off mutant draw of the top catches 25 of 30 mutants over all modules
+and 19 of 20 in control logic, and that of the partition 28 and 18. The top's
+draw over all modules is one short of its bar of 26. The partition's figures
+are from its last draw, which was not run again. The mutants that survive in
+either draw, and why no test at the ports catches them:
 
 ================================================ ============================================
 Mutant                                           Reason
 ================================================ ============================================
+placement gap count not cleared at the end of    Equivalent in functional mode. The gap count
+a set                                            leaves the gap at 0 after its four cycles
+                                                 and only a reset or the gap changes it, so
+                                                 the clear never changes its value. Only a
+                                                 scan load could leave another value
+read-group flush wait shortened                  The count of the wait is loaded from a
+                                                 free-running value, so the wait lasts 1 or 2
+                                                 cycles instead of 4. The core stops
+                                                 resolving results when the stop is seen,
+                                                 and the clear drops whatever the FIFO holds
+                                                 either way. Only the release moves, 2 or 3
+                                                 core cycles earlier, and *Interface* gives
+                                                 back in service only as an upper bound
+read-group clear pulse of 1 cycle instead of 2   The clear acts asynchronously on both sides
+                                                 of the result FIFO while the read domain is
+                                                 in reset, so one cycle clears the same
+                                                 flip-flops. The length matters only for the
+                                                 pulse-width limit of the cells
 write stop flag cleared while write_stop is high The input's own asynchronous set holds the
                                                  flag while it is high, so only the release
                                                  moves, by a few core cycles, inside the
                                                  16-cycle bound
-read-group flush wait and clear pulse            The flush is specified only as at most 20
-                                                 core cycles, and a result that is certainly
-                                                 in the result FIFO at a stop cannot be timed
-                                                 from the ports
 formatter payload read compare, bit 5 stuck      Changes the compare only for positions 160 to
                                                  165, which a 140-symbol set never reaches
 entry writes a descriptor before its answer      A set starts only once every FIFO holds a
@@ -248,3 +264,8 @@ scan_mode in the write-side clear                Scan mode is not simulated by t
                                                  scan shift check covers the chains
 write FIFO take                                  Not analysed yet
 ================================================ ============================================
+
+With the shortened flush wait in the sign-off's bench binary, ``reset_read``
+reports the same ``st_rclk_up`` timing in rclk cycles as without it. A check
+that catches it would need a lower bound on the release time, which the
+specification does not give, so none is added.
