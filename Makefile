@@ -17,3 +17,16 @@ include scripts/checks.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Both levels from the RTL to GDS, the sign-off command on each, then the
+# project's own checks; every step runs, and the target fails if any did
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) gds-cqp_part views-cqp_part || failed="$$failed layout-cqp_part"; \
+	signoff run signoff/cqp_part.toml -j 8 || failed="$$failed signoff-cqp_part"; \
+	$(MAKE) gds-cqp_top || failed="$$failed layout-cqp_top"; \
+	signoff run signoff/cqp_top.toml -j 8 || failed="$$failed signoff-cqp_top"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) stop-restart || failed="$$failed stop-restart"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
