@@ -16,10 +16,18 @@ LAYOUT_MACROS_cqp_part := RM_IHPSG13_2P_256x32_c2_bm_bist
 LAYOUT_MACROS_cqp_top := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 PART_VIEWS := $(BUILD)/cqp_part/views/cqp_part.lef $(foreach corner,slow typ fast,$(BUILD)/cqp_part/views/cqp_part_$(corner).lib)
 LAYOUT_NEEDS_cqp_top := $(PART_VIEWS)
+GDS_NEEDS_cqp_top := $(BUILD)/cqp_part/views/cqp_part.gds
+GDS_BLOCKS_cqp_top := --block cqp_part
+PYTHON_EXE ?= python3
 
 layout_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(LAYOUT_MACROS_$(1)),$(SRAM_DIR)/lef/$(macro).lef) \
 	$(if $(filter cqp_top,$(1)),$(BUILD)/cqp_part/views/cqp_part.lef)
+
+# Drawn layouts that the GDS merge takes for the cells of a level
+layout_gds = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(LAYOUT_MACROS_$(1)),$(SRAM_DIR)/gds/$(macro).gds) \
+	$(GDS_NEEDS_$(1))
 
 # One step of the router: level, script, database in, log name
 layout_step = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout THREADS=$(LAYOUT_THREADS) \
@@ -28,29 +36,53 @@ layout_step = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout THREADS=$(LAYOUT_THREAD
 	|| { tail -n 25 $(BUILD)/$(1)/layout/$(4).log; exit 1; }
 
 define layout_level
-.PHONY: floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) picture-$(1) check-floorplan-$(1)
 
 $(BUILD)/$(1)/layout/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).func.sdc constraints/$(1).sdc \
-		$(wildcard flow/$(1)/*.tcl) $(FLOW_LIBRARY) $(LAYOUT_NEEDS_$(1))
+		$(addprefix flow/$(1)/,setup.tcl floorplan.tcl pdn.tcl scan.tcl) $(FLOW_LIBRARY) $(LAYOUT_NEEDS_$(1))
 	mkdir -p $(BUILD)/$(1)/layout
 	$(call layout_step,$(1),floorplan,,1_floorplan)
 	grep "^floorplan:" $(BUILD)/$(1)/layout/1_floorplan.log
 
 # The step writes its database before its final checks, so a failed check leaves it
 # for inspection, and the stamp marks a clean run
-$(BUILD)/$(1)/layout/2_place.done: $(BUILD)/$(1)/layout/1_floorplan.odb
+$(BUILD)/$(1)/layout/2_place.done: $(BUILD)/$(1)/layout/1_floorplan.odb flow/$(1)/place.tcl
 	rm -f $$@
 	$(call layout_step,$(1),place,$(BUILD)/$(1)/layout/1_floorplan.odb,2_place)
 	cat $(BUILD)/$(1)/layout/2_place.rpt
 	cp $(BUILD)/$(1)/layout/2_place.def $(BUILD)/$(1)/layout/placed.def
 	touch $$@
 
+$(BUILD)/$(1)/layout/3_cts.done: $(BUILD)/$(1)/layout/2_place.done flow/$(1)/clock.tcl
+	rm -f $$@
+	$(call layout_step,$(1),clock,$(BUILD)/$(1)/layout/2_place.odb,3_cts)
+	cat $(BUILD)/$(1)/layout/3_cts.rpt
+	touch $$@
+
+$(BUILD)/$(1)/layout/5_route.done: $(BUILD)/$(1)/layout/3_cts.done flow/$(1)/route.tcl
+	rm -f $$@
+	$(call layout_step,$(1),route,$(BUILD)/$(1)/layout/3_cts.odb,5_route)
+	cat $(BUILD)/$(1)/layout/5_route.rpt
+	touch $$@
+
+$(BUILD)/$(1)/layout/final.gds: $(BUILD)/$(1)/layout/5_route.done scripts/merge_gds.py $(GDS_NEEDS_$(1))
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/$(1)/layout/final.def --map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(call layout_lefs,$(1)) --gds $(call layout_gds,$(1)) $(GDS_BLOCKS_$(1)) --out $$@ \
+		> $(BUILD)/$(1)/layout/gds.log 2>&1 || { tail -n 10 $(BUILD)/$(1)/layout/gds.log; rm -f $$@; exit 1; }
+	cat $(BUILD)/$(1)/layout/gds.log
+
 floorplan-$(1): $(BUILD)/$(1)/layout/1_floorplan.odb
 
 place-$(1): $(BUILD)/$(1)/layout/2_place.done
 
+cts-$(1): $(BUILD)/$(1)/layout/3_cts.done
+
+route-$(1): $(BUILD)/$(1)/layout/5_route.done
+
+gds-$(1): $(BUILD)/$(1)/layout/final.gds
+
 picture-$(1): $(BUILD)/$(1)/layout/2_place.done
-	for stage in 1_floorplan 2_place; do \
+	for stage in 1_floorplan 2_place $(if $(wildcard $(BUILD)/$(1)/layout/final.def),final); do \
 		QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call layout_lefs,$(1))" \
 		PICTURE_DEF=$(BUILD)/$(1)/layout/$$$$stage.def PICTURE_PNG=$(BUILD)/$(1)/layout/$$$$stage.png \
 		$(VIEWER) scripts/layout_picture.tcl > $(BUILD)/$(1)/layout/$$$$stage.picture.log 2>&1 \
@@ -64,17 +96,22 @@ check-floorplan-$(1): $(BUILD)/$(1)/layout/2_place.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
-# Views of the placed partition for the top: an abstract, and a timing model a corner,
-# each corner in a session of its own
+# Views of the routed partition for the top: an abstract, a timing model a corner,
+# each corner in a session of its own, and the GDS
 .PHONY: views-cqp_part
-views-cqp_part: $(PART_VIEWS)
+views-cqp_part: $(PART_VIEWS) $(BUILD)/cqp_part/views/cqp_part.gds
 
-$(PART_VIEWS) &: $(BUILD)/cqp_part/layout/2_place.done flow/cqp_part/views.tcl
+$(PART_VIEWS) &: $(BUILD)/cqp_part/layout/5_route.done flow/cqp_part/views.tcl $(FLOW_LIBRARY) \
+		constraints/cqp_part.sdc constraints/cqp_part.func.sdc
 	mkdir -p $(BUILD)/cqp_part/views
 	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/cqp_part/views \
-		$(call layout_step,cqp_part,views,$(BUILD)/cqp_part/layout/2_place.odb,views_$$corner); \
+		$(call layout_step,cqp_part,views,$(BUILD)/cqp_part/layout/final.odb,views_$$corner); \
 	done
+
+$(BUILD)/cqp_part/views/cqp_part.gds: $(BUILD)/cqp_part/layout/final.gds
+	mkdir -p $(BUILD)/cqp_part/views
+	cp $< $@
 
 # The floorplan check must reject a layout that breaks its rules
 .PHONY: test-check-floorplan

@@ -198,7 +198,8 @@ if {$level eq "cqp_top"} {
   set part_top 0
   foreach entry [lsort -integer -index 0 $parts] {
     set box [[lindex $entry 1] getBBox]
-    judge [expr {[um [expr {[$box yMin] - [$core yMin]}]] < 1.0}] "[[lindex $entry 1] getName] on the south edge of the core"
+    # The rows under the partitions hold the south ports' buffers, four at most
+    judge [expr {[um [expr {[$box yMin] - [$core yMin]}]] < 4 * 3.78 + 0.01}] "[[lindex $entry 1] getName] on the south edge of the core"
     if {$previous ne ""} {
       set gap [um [expr {[$box xMin] - [$previous xMax]}]]
       judge [expr {$gap >= 19.9 && $gap <= 25.0}] [format "channel of %.2f um before %s, at most 25" $gap [[lindex $entry 1] getName]]

@@ -157,8 +157,10 @@ puts [format "floorplan: %d driven macro inputs, hold delay room %.0f um2 in ban
   $driven_inputs [expr {2 * $driven_inputs * $delay_area}] \
   [expr {($band_top(a) - $band_bottom(a) + $band_top(b) - $band_bottom(b)) * $core_width}]]
 
-# The read group's flops and the write symbol output flops stay in the south band, near
-# their pins, which keeps the rclk tree short and the symbol wires out of the macro stack
+# The south band's units, the read group's flops and the write symbol output flops stay in
+# the south band, near their pins, which keeps the rclk tree short and the symbol wires out of
+# the macro stack. The whole of each unit is held there, its logic too, because cells of no
+# group may not stand in the band and would be pushed across FIFO 3.
 set south_region [odb::dbRegion_create [ord::get_db_block] south_band]
 $south_region setRegionType INCLUSIVE
 odb::dbBox_create $south_region [expr {round($core_x0 * $dbu)}] [expr {round($band_bottom(south) * $dbu)}] \
@@ -166,25 +168,33 @@ odb::dbBox_create $south_region [expr {round($core_x0 * $dbu)}] [expr {round($ba
 set south_group [odb::dbGroup_create $south_region south_flops]
 set south_count 0
 foreach inst [[ord::get_db_block] getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
+  set held 0
+  foreach pattern $band_units(south) {
+    if {[string match $pattern [$inst getName]]} {
+      set held 1
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
   set output [$inst findITerm Q]
-  set drives_symbol 0
   if {$output ne "NULL" && [$output getNet] ne "NULL"} {
     foreach bterm [[$output getNet] getBTerms] {
       if {[string match ws_sym* [$bterm getName]]} {
-        set drives_symbol 1
+        set held 1
       }
     }
   }
-  if {$drives_symbol || [clock_source $clock_pin] eq "rclk"} {
+  if {$clock_pin ne "NULL" && [clock_source $clock_pin] eq "rclk"} {
+    set held 1
+  }
+  if {$held} {
     $south_group addInst $inst
     incr south_count
   }
 }
-puts "floorplan: $south_count flops held in the south band"
+puts "floorplan: $south_count cells held in the south band"
 
 # Pins: clocks at the middle of their edge, buses grouped, the rest where placement wants them
 set die_top $die_height

@@ -3,7 +3,7 @@ source flow/cqp_part/setup.tcl
 source flow/lib/scan.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use $dont_use_cells
 
 # A first placement gives the flops' places for the chains
 global_placement -timing_driven -density 0.65
@@ -11,6 +11,20 @@ set scan_step stitch
 source flow/cqp_part/scan.tcl
 
 global_placement -timing_driven -density 0.65 -incremental
+
+# The south band's fence has done its work once global placement has put its units there.
+# It comes down before any repair, because cells of no group may not stand inside it, and
+# the buffers that repair, the clock tree and hold repair add would be pushed north across FIFO 3.
+set block [ord::get_db_block]
+set south_group [$block findGroup south_flops]
+foreach inst [$south_group getInsts] {
+  $south_group removeInst $inst
+}
+odb::dbGroup_destroy $south_group
+odb::dbRegion_destroy [$block findRegion south_band]
+
+# Every port gets a buffer of its own, as sign-off asks of a port that switches
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

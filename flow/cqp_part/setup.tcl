@@ -30,6 +30,22 @@ set pin_layers_horizontal {Metal3}
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set grid_pin_layer TopMetal1
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Clock trees and repair
+# The kit's Liberty caps every fanout at 8, clock nets included, so no leaf cluster is larger.
+# The hold margin covers the SRAM inputs, whose hold at the slow corner is near 1.1 ns.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60.0
+set clock_max_sink_slew 0.18
+set clock_max_skew 0.3
+set hold_margin 0.1
+
+# Routing capacity and fill
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan chains: index, clock port
 set scan_chains {{0 core_clk} {1 core_clk} {2 core_clk} {3 core_clk} {4 wclk} {5 rclk}}

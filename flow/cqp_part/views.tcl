@@ -1,4 +1,4 @@
-# Views of the placed partition for the top: abstract and one corner's timing model
+# Views of the routed partition for the top: abstract and one corner's timing model
 set view_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 file mkdir $view_dir/sdc_$corner
@@ -18,8 +18,12 @@ foreach source [glob constraints/cqp_part*.sdc] {
 }
 set ::env(SDC) $view_dir/sdc_$corner/cqp_part.func.sdc
 
+# Port delays count from the mean clock arrival, so the wires are read before the
+# constraints, and again after them so that the loads that these set are timed
 source flow/cqp_part/setup.tcl
-estimate_parasitics -placement
+read_spef -corner $corner [layout_dir]/final.spef
+read_constraints_with_trees $::env(SDC)
+read_spef -corner $corner [layout_dir]/final.spef
 write_timing_model -corner $corner -library_name cqp_part_$corner $view_dir/cqp_part_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/cqp_part.lef

@@ -25,39 +25,59 @@ set core_y1 [expr {$core_y0 + $rows * $row_height}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 make_layer_tracks TopMetal2
-puts [format "floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um, strip %.2f um high" \
-  $die_width $die_height $part_width $part_height [expr {$core_y1 - $core_y0 - $part_height}]]
 
-# Partitions on the south edge of the core, north pins up
+# Partitions near the south edge of the core, north pins up. The rows under them hold the
+# buffers and the rclk tree cells of the south ports, and the one next to the partitions is
+# cut away with the halo.
+set part_y [expr {$core_y0 + $port_rows * $row_height}]
+puts [format "floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um, strip %.2f um high" \
+  $die_width $die_height $part_width $part_height [expr {$core_y1 - $part_y - $part_height}]]
 set x [expr {($die_width - $row_width) / 2.0}]
 foreach part $parts {
-  place_macro_at $part $x $core_y0 R0
+  place_macro_at $part $x $part_y R0
   set x [expr {$x + $part_width + $part_gap}]
 }
 
-# SRAMs at the north edge of the strip, pins south towards the top's logic, either side of the
-# middle: the rewrite queue by the placement engine, the bitmap by the residency unit
-set middle [expr {$die_width / 2.0}]
+# SRAMs at the north edge of the strip, pins south towards the top's logic: the rewrite queue
+# over the channel between partitions 0 and 1, the bitmap over the one between 2 and 3.
+# Side by side in the middle they left the east-west wires of the whole strip only the rows
+# under them, and global routing overflowed there.
 set queue [lindex [macros_of $queue_master] 0]
 set bitmap [lindex [macros_of $bitmap_master] 0]
 set pin_exclusions {}
-foreach {inst side} [list $queue west $bitmap east] {
+foreach {inst left right} [list $queue [lindex $parts 0] [lindex $parts 1] $bitmap [lindex $parts 2] [lindex $parts 3]] {
   set master [$inst getMaster]
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
-  if {$side eq "west"} {
-    set x0 [expr {$site_width * round(($middle - $macro_gap / 2.0 - $width) / $site_width)}]
-  } else {
-    set x0 [expr {$site_width * round(($middle + $macro_gap / 2.0) / $site_width)}]
-  }
+  set channel [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2.0 / $dbu}]
+  set x0 [expr {$site_width * round(($channel - $width / 2.0) / $site_width)}]
   set y0 [expr {$core_y1 - $row_height * ceil($height / $row_height)}]
   place_macro_at $inst $x0 $y0 R0
   placement_keepout [expr {$x0 - $pin_halo}] [expr {$y0 - $pin_halo}] [expr {$x0 + $width + $pin_halo}] $core_y1
   lappend pin_exclusions -exclude [format "top:%.2f-%.2f" [expr {$x0 - $pin_halo}] [expr {$x0 + $width + $pin_halo}]]
 }
+set middle [expr {$die_width / 2.0}]
 
 # No rows under the partitions, in the channels between them or under the SRAMs
 cut_rows -halo_width_x [expr {$part_gap / 2.0 + $site_width}] -halo_width_y 1.0
+
+# cut_rows also takes away the port rows below the partitions, so these are made again over
+# the core's width, all but the one next to the partitions
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite CoreSite]] ne "NULL"} {
+    break
+  }
+}
+for {set row 0} {$row < $port_rows - 1} {incr row} {
+  odb::dbRow_create $block port_row_$row $site [expr {round($core_x0 * $dbu)}] \
+    [expr {round(($core_y0 + $row * $row_height) * $dbu)}] [expr {$row % 2 ? "MX" : "R0"}] \
+    HORIZONTAL $sites [expr {round($site_width * $dbu)}]
+}
+
+# The port rows are kept free during global placement, which would otherwise spread the
+# strip's logic into them and draw its wires down the channels. Placement opens them for
+# the port buffers.
+placement_keepout $core_x0 $core_y0 $core_x1 $part_y
 
 source flow/cqp_top/scan.tcl
 

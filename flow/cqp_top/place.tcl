@@ -3,16 +3,31 @@ source flow/cqp_top/setup.tcl
 source flow/lib/scan.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use $dont_use_cells
 
-# A first placement gives the flops' places for the chains
-global_placement -timing_driven -density 0.65
+# A first placement gives the flops' places for the chains.
+# The strip is half full, but the two SRAMs in its middle leave the east-west wires of the
+# rewrite queue and the residency unit only the rows under them, so the placer spreads the
+# cells near the strip's own density and weighs routing.
+global_placement -timing_driven -routability_driven -density $placement_density
 set scan_step stitch
 source flow/cqp_top/scan.tcl
 
-global_placement -timing_driven -density 0.65 -incremental
+global_placement -timing_driven -routability_driven -density $placement_density -incremental
+
+# Every port gets a buffer of its own, as sign-off asks of a port that switches. Those of the
+# south ports stand in the rows under the partitions, which open now.
+set block [ord::get_db_block]
+set part_bottom [[[$block findInst u_part0] getBBox] yMin]
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $part_bottom} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+buffer_ports
+buffer_block_outputs cqp_part sg13g2_buf_4
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $load_margin -slew_margin $load_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -11,10 +11,11 @@ set part_views [env_or PART_VIEWS build/cqp_part/views]
 set aspect_ratio 1.6
 set edge_margin 10.0
 set part_gap 20.0
+set port_rows 3
 set site_width 0.48
 set row_height 3.78
-set macro_gap 40.0
 set pin_halo 7.56
+set placement_density 0.55
 
 # Pins
 set pin_layers_vertical {Metal2 Metal4}
@@ -24,6 +25,35 @@ set pin_layers_horizontal {Metal3}
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set grid_pin_layer TopMetal2
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Clock trees and repair
+# The kit's Liberty caps every fanout at 8, clock nets included, so no leaf cluster is larger.
+# The hold margin covers the SRAM inputs, whose hold at the slow corner is near 1.1 ns.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60.0
+set clock_max_sink_slew 0.18
+set clock_max_skew 0.3
+set hold_margin 0.1
+
+# Reset synchronizers whose clock is delayed until their release meets removal at the
+# fast corner: clock pins, and the stage that launches the release
+set late_synchronizers {
+  {u_core_reset.stage*/CLK u_core_reset.stage2*}
+  {u_write_stop.u_wclk_reset.stage*/CLK u_write_stop.u_wclk_reset.stage2*}
+}
+set delay_buffer sg13g2_buf_2
+set removal_margin 0.1
+
+# The partitions' outputs drive long nets across the strip, and the router's estimate
+# of their load falls about 2% short of extraction, so repairs keep 10% of each limit in hand
+set load_margin 10
+
+# Routing capacity and fill
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan chains of the top's own flops: index, clock port
 set scan_chains {{0 core_clk} {1 core_clk} {2 wclk}}

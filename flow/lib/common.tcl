@@ -25,8 +25,12 @@ proc read_kit_lefs {macros} {
 
 # A session that writes a timing view loads its one corner alone, since with both
 # loaded the fast view takes the slow clock-to-output
+proc loaded_corners {} {
+  return [env_or VIEW_CORNER {slow fast}]
+}
+
 proc read_kit_libs {macros {extra_libs {}}} {
-  set corners [env_or VIEW_CORNER {slow fast}]
+  set corners [loaded_corners]
   array set stdcell_lib {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C}
   array set macro_lib {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
   define_corners {*}$corners
@@ -129,14 +133,18 @@ proc place_macro_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Area of the standard cells in square microns
+proc is_fill {master} {
+  return [string match sg13g2_fill_* [$master getName]]
+}
+
+# Area of the standard cells in square microns, fill left out
 proc standard_cell_area {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [is_fill $master]} {
       continue
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -164,13 +172,39 @@ proc core_area {} {
   return [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 }
 
-# Utilization, cell count and slow-corner slack of each clock
+# Worst slack, total negative slack and failing ends of each clock at one corner
+proc slack_by_clock {delay corner} {
+  set figures [dict create]
+  foreach clock [all_clocks] {
+    dict set figures [get_name $clock] [list "" 0.0 0]
+  }
+  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 -endpoint_path_count 1]
+  foreach path $paths {
+    set clock [get_property $path endpoint_clock]
+    if {$clock eq "" || $clock eq "NULL"} {
+      continue
+    }
+    lassign [dict get $figures [get_name $clock]] worst total ends
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr ends
+    }
+    dict set figures [get_name $clock] [list $worst $total $ends]
+  }
+  return $figures
+}
+
+# Utilization, cell count, and setup and hold slack of each clock at each loaded corner
 proc report_stage {name} {
   set dir [layout_dir]
   set report [open $dir/$name.rpt w]
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && ![string match *fill* [[$inst getMaster] getName]]} {
+    if {![[$inst getMaster] isBlock] && ![is_fill [$inst getMaster]]} {
       incr cells
     }
   }
@@ -178,35 +212,22 @@ proc report_stage {name} {
   puts $report [format "utilization_pct %.2f" $utilization]
   puts $report "placed_cells $cells"
   puts $report [format "cell_area_um2 %.0f" [standard_cell_area]]
-  foreach clock [all_clocks] {
-    set worst([get_name $clock]) ""
-    set total([get_name $clock]) 0.0
-    set ends([get_name $clock]) 0
-  }
-  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1]
-  foreach path $paths {
-    set clock [get_property $path endpoint_clock]
-    if {$clock eq "" || $clock eq "NULL"} {
-      continue
+  foreach corner [loaded_corners] {
+    foreach {delay check} {max setup min hold} {
+      if {$check eq "setup" && $corner eq "fast"} {
+        continue
+      }
+      dict for {clock figures} [slack_by_clock $delay $corner] {
+        lassign $figures worst total ends
+        if {$worst eq ""} {
+          puts $report "${check}_wns_${clock}_${corner}_ns none"
+          continue
+        }
+        puts $report [format "%s_wns_%s_%s_ns %.3f" $check $clock $corner $worst]
+        puts $report [format "%s_tns_%s_%s_ns %.3f" $check $clock $corner $total]
+        puts $report "${check}_failing_ends_${clock}_${corner} $ends"
+      }
     }
-    set clock_name [get_name $clock]
-    set slack [get_property $path slack]
-    if {$worst($clock_name) eq "" || $slack < $worst($clock_name)} {
-      set worst($clock_name) $slack
-    }
-    if {$slack < 0} {
-      set total($clock_name) [expr {$total($clock_name) + $slack}]
-      incr ends($clock_name)
-    }
-  }
-  foreach clock_name [lsort [array names worst]] {
-    if {$worst($clock_name) eq ""} {
-      puts $report "wns_${clock_name}_ns none"
-      continue
-    }
-    puts $report [format "wns_%s_ns %.3f" $clock_name $worst($clock_name)]
-    puts $report [format "tns_%s_ns %.3f" $clock_name $total($clock_name)]
-    puts $report "failing_ends_$clock_name $ends($clock_name)"
   }
   close $report
   puts [exec cat $dir/$name.rpt]
@@ -218,12 +239,35 @@ proc check_level_clean {} {
   set block [ord::get_db_block]
   set faults {}
 
+  # check_setup counts an endpoint that only a set_max_delay bounds (a synchronizer's first
+  # stage behind an asynchronous input) as unconstrained. Such an endpoint is accepted
+  # when a timed path with a finite slack ends on it, and named in the log.
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
   set text [sta::redirect_string_end]
-  set unconstrained [regexp -all -line {^\s+\S} $text]
-  if {[regexp {unconstrained endpoints} $text] || $unconstrained > 0} {
-    lappend faults "unconstrained endpoints:\n$text"
+  set unconstrained {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    set bounded 0
+    if {$pin ne ""} {
+      foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+          set bounded 1
+        }
+      }
+    }
+    if {$bounded} {
+      puts "check: $pin_name is bounded by a path delay exception alone"
+    } else {
+      lappend unconstrained $pin_name
+    }
+  }
+  if {[llength $unconstrained] > 0} {
+    lappend faults "unconstrained endpoints: [join $unconstrained {, }]"
   }
 
   set core [$block getCoreArea]
@@ -272,4 +316,125 @@ proc check_level_clean {} {
     error "check: [llength $faults] faults"
   }
   puts "check: constraints, macros and supplies clean"
+}
+
+# Constraints again once the trees stand, so that port delays count from the registers'
+# mean clock arrival at each corner and the clocks are propagated
+proc read_constraints_with_trees {sdc} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Insertion and skew of each clock at each loaded corner
+proc report_clock_trees {name} {
+  set dir [layout_dir]
+  set report [open $dir/$name.clocks.rpt w]
+  foreach corner [loaded_corners] {
+    foreach clock [all_clocks] {
+      puts $report "corner $corner clock [get_name $clock]"
+      sta::redirect_string_begin
+      report_clock_latency -clock $clock -corner $corner -digits 3
+      report_clock_skew -clock $clock -corner $corner -digits 3
+      puts $report [sta::redirect_string_end]
+    }
+  }
+  close $report
+}
+
+# Delays a reset synchronizer's clock, one buffer at a time in front of its clock pins,
+# until the release that it launches meets hold and removal with the margin at the fast corner
+proc delay_synchronizer_clock {clock_pins launch_cells buffer margin {limit 40}} {
+  set pins [get_pins $clock_pins]
+  set launch [get_cells $launch_cells]
+  if {[llength $pins] == 0 || [llength $launch] == 0} {
+    error "clock: no synchronizer matches $clock_pins"
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} [lindex [split $launch_cells .] 0] _]
+  set added 0
+  while 1 {
+    estimate_parasitics -placement
+    set paths [find_timing_paths -from $launch -path_delay min -corner fast -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "clock: no timed path from $launch_cells"
+    }
+    set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+    if {$slack >= $margin || $added >= $limit} {
+      break
+    }
+    insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    incr added
+  }
+  puts [format "clock: %s released with %.3f ns of hold and removal slack at the fast corner, %d delay buffers" \
+    $launch_cells $slack $added]
+}
+
+# Antenna diodes beside the north pins of a hardened block, whose abstract hides the gates
+# behind its inputs: one beside each input pin, and one beside each gate that an output drives.
+# Its south pins go straight to die pins over a few microns and need none.
+proc protect_block_pins {master diode} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $diode]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[lindex [$iterm getAvgXY] 2] < $middle} {
+        continue
+      }
+      set targets {}
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend targets $iterm
+      } else {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        set cell [odb::dbInst_create $block $diode_master block_antenna_$count]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  puts "antenna: $count diodes beside the pins of $master"
+}
+
+# A buffer beside each output pin of a hardened block. The block's model limits the load
+# that its pins may drive, and repair leaves a net that a block drives as it stands.
+proc buffer_block_outputs {master buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set name [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+      incr count
+    }
+  }
+  puts "buffers: $count at the output pins of $master"
 }
