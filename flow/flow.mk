@@ -1,5 +1,6 @@
 # Layout of each level: floorplan, power grid and placement, pictures, checks and the partition's views
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 STDCELL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
