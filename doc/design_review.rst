@@ -26,7 +26,7 @@ layout run that covers the case.
      - serious
      - A result with a bad header CRC is dropped and never skips. A match
        needs a good CRC and the same set number and identity.
-     - review_stream
+     - rewrite
    * - R2
      - Channel 6 is empty in set 200 and carries Y and Z in 201 and 202. The
        formatter writes Y as set 200, and from then on every CQ of the
@@ -35,7 +35,7 @@ layout run that covers the case.
      - Every slot of every set writes a descriptor word with its set number,
        empty slots too. The formatter checks the set number and writes a
        filler frame for an empty slot.
-     - review_stream
+     - rewrite
    * - R3
      - A bitmap read at edge E is written at E+3. An operation on the same
        word at E+2 misses a write in flight, and one at E+3 reads undefined
@@ -43,14 +43,14 @@ layout run that covers the case.
      - minor
      - The merge compares its word with every operation whose write lands at
        or after its read and takes the youngest match.
-     - review_stream
+     - bitmap, protocol model (residency)
    * - R4
      - Skipped entries resolved one a cycle after the pop make a pass late by
        up to LOG_DEPTH - 1 cycles, past the 8-cycle bound.
      - minor
      - Skips are resolved while the result is at the head of the result
        FIFO, before it is granted.
-     - log_aging
+     - aging, latency assertion of the residency (every run)
    * - R5
      - With offset 0 and a whole set failing, strict queue order serves four
        targets of one partition per set. Sixteen fails take four sets while
@@ -59,21 +59,21 @@ layout run that covers the case.
      - The 16 oldest entries are held in flip-flops, and each slot takes the
        oldest eligible entry for its channel, which keeps the order per
        target channel.
-     - review_stream
+     - rewrite
    * - R6
      - A data set whose CQs are all placed stays open until the last one
        verifies, so taking new CQs from the oldest open data set leaves slots
        empty for several sets.
      - minor
      - New CQs come from the oldest open slot that still has CQs to fetch.
-     - slots
+     - workload (new-CQ rule checked in every run)
    * - R7
      - Descriptors reach the partition two sets before they are written, so
        a log that also held them would cover two sets less.
      - minor
      - Placed sets wait in a two-set store outside the log. The coverage is
        derived in the plan.
-     - log_aging
+     - aging
    * - R8
      - A write stop clears the completed-set count from 37 to 0 in one step,
        and the core samples 26 in passing, so 53 sets appear written. The
@@ -81,7 +81,7 @@ layout run that covers the case.
      - serious
      - Crossing flip-flops are outside the stop reset. The core clears them
        on both sides only after it has stopped reading them.
-     - review_stop
+     - reset_write
    * - R9
      - wclk stops while pair 3 of a set is at beat 17 and pairs 4 to 7 are
        unanswered. The rest of the answers arrive after the flush, so
@@ -90,7 +90,7 @@ layout run that covers the case.
      - The ingress counts the unanswered requests at the stop and takes and
        drops their beats with ``ig_ready`` high (the flush no longer waits
        for them, see S5).
-     - review_stop
+     - reset_write
    * - R10
      - After a wclk release the frame timer restarts with empty FIFOs, and a
        CQ that arrives near a frame start can be written in either set while
@@ -98,7 +98,7 @@ layout run that covers the case.
      - serious
      - A set is counted only when every FIFO is ready, and filler sets are
        written until then (ready means a whole CQ, see S1).
-     - review_stop
+     - late
    * - R11
      - A 5 ns ``write_stop`` pulse can slip through a two-flop synchronizer,
        and the wclk side restarts mid-CQ against an unchanged core. A missed
@@ -107,7 +107,7 @@ layout run that covers the case.
      - A stop flag on the core side is set asynchronously by the input and
        cleared by the core after its flush. The domain's reset is
        ``rst_n`` or that flag.
-     - review_stop
+     - reset_write
    * - R12
      - With the read heads LOG_DEPTH sets behind, a tape stop gives 16 x 16
        skipped fails and up to 48 cut CQs, 304 against 256 queue entries. A
@@ -116,7 +116,7 @@ layout run that covers the case.
      - Cut sets are placed again from the placement records and never
        queued. Every CQ in flight holds a unit of the queue (see S4), so a
        fail always has room.
-     - review_full, protocol model
+     - tape_stop, protocol model
    * - R13
      - If a set counts as written at the edge that launches its last symbol,
        a stop before the PHY takes that symbol turns a cut into 16 fails with
@@ -124,20 +124,20 @@ layout run that covers the case.
      - minor
      - A set counts as written one wclk edge after its last symbol has left
        the output flip-flops, in the RTL and the reference model alike.
-     - review_stop
+     - reset_write
    * - R14
      - A 2-bit generation repeats after four opens, so a stale rewrite of an
        aborted slot can set a bit of the new data set and release it early.
      - minor
      - The generation is 4 bits, and a slot opens again only when no CQ of
        its old generation is left.
-     - slots, protocol model
+     - errors, protocol model
    * - R15
      - The queue capacity from the sizes: 304 entries needed at LOG_DEPTH 16
        and 384 at 21, against 256.
      - serious
      - As R12. LOG_DEPTH stays near 16.
-     - review_full, protocol model
+     - tape_stop, protocol model
    * - R16
      - The partition rows add to 14,400, not 16,000. Sizing from the
        synthesized count would push LOG_DEPTH to about 21, while buffers add
@@ -173,7 +173,7 @@ layout run that covers the case.
      - serious
      - A FIFO is ready only when it holds a whole CQ, counted by a Gray CQ
        count that the core raises after the last word.
-     - second_review
+     - late
    * - S2
      - A signal loss while a result is being written into the result FIFO
        leaves a half-written result behind an advanced pointer, and a fail
@@ -182,7 +182,7 @@ layout run that covers the case.
      - The result is staged in flip-flops that the stop does not clear, with
        a valid bit that it does. The pointer advances only if the bit is
        still set.
-     - second_review
+     - reset_read
    * - S3
      - After a core reset the logs start again, and frames of the previous
        run still on the tape can match new entries and verify new CQs.
@@ -190,25 +190,25 @@ layout run that covers the case.
      - A 3-bit session number, written by the buffer manager after each
        ``rst_n``, is carried in every header. Results of another session are
        dropped.
-     - second_review
+     - reset_core
    * - S4
      - With the queue full and a log full, a fail has nowhere to go, and a
        log that pushes its oldest entry out loses it.
      - serious
      - Every placed CQ holds a unit of the queue until it resolves, and new
        CQs stop at 256. Logs age by set number and never push an entry out.
-     - review_full, protocol model
+     - tape_stop, aging, protocol model
    * - S5
      - A write-stop flush that waits for the answers of old requests can hold
        wclk in reset far beyond 16 cycles after ``write_stop`` falls.
      - serious
      - The flush takes at most 20 core cycles and does not wait. The old
        answers are dropped by count after the restart.
-     - second_review, stop_restart
+     - reset_write, stop_restart
    * - S6
      - A set cut by a stop is placed again with its old number, and the cut
        frame on the tape can be taken as its result.
      - serious
      - Sets placed again take new set numbers, because the set counter never
        goes back.
-     - second_review, protocol model
+     - reset_write, protocol model
