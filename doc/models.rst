@@ -129,6 +129,14 @@ g - 1), and the two written at the previous two edges (granted at g - 2 and
 g - 3). The write at g + 1 is the one that collides with the read, and the
 model gives that read undefined data. The youngest match wins.
 
+Note that the RTL's residency pipeline is one stage shorter than this model:
+it writes port B straight from the merge, so its read meets two writes still
+in flight and it forwards from two operations. The model therefore proves the
+rule (forward from every operation whose write lands at or after the read) at
+the timing of the plan, not the RTL's own timing. The RTL's timing is covered
+by the bench run ``bitmap``, which drives passes on one word at every distance,
+and by the latency assertion, not by a model run.
+
 Checks of the residency model:
 
 ====================================== ==========================================

@@ -726,12 +726,16 @@ sets of results.
 Result to bitmap
 ~~~~~~~~~~~~~~~~
 
-A pass leaves the result FIFO at the grant edge. S1 presents the address to
-port A at the next edge, S2 registers the read data, S3 registers the merged
-word, and port B writes it at the fourth edge. So a pass reaches the bitmap 4
-core cycles after it leaves its partition's FIFO, against the 8 allowed, with
-no stall once granted. An assertion in the residency unit checks this. Skips
-are resolved before the grant and do not count against it.
+The top decides a grant from the partitions' flop outputs and registers it,
+and the partition pops the pass at the end of the cycle in which the grant is
+high. S1 presents the address to port A at the decision edge, S2 registers the
+read data, and S3 merges and writes port B directly, so a pass reaches the
+bitmap 3 core cycles after it leaves its partition's FIFO, against the 8
+allowed, with no stall once granted. An assertion in the residency unit checks
+this. Because port B is written straight from the merge, the read of a later
+operation can meet two writes still in flight, so S3 forwards from exactly two
+earlier operations. Skips are resolved before the grant and do not count
+against it.
 
 SRAM hold
 ~~~~~~~~~
@@ -823,10 +827,10 @@ ingress busy                   593 per mille                         625 per mil
 write FIFO occupancy           66 words                              256 words
 rewrite queue                  Q + U at most 256                     256 entries
 log coverage                   15 sets less L                        LOG_DEPTH 12 to 24
-result to bitmap               4 core cycles                         8 core cycles
+result to bitmap               3 core cycles after the pop           8 core cycles
 core reset release             5.3 ns tree, one cycle                7.14 ns
 rclk insertion                 about 1.5 ns                          1.8 ns (hold at the pin)
-core_clk and wclk insertion    pending the clock tree                5.1 ns, 0.8 ns skew
+core_clk and wclk insertion    2.37 and 1.83 ns at the slow corner   5.1 ns, 0.8 ns skew
 back in service                12 cycles at most                     16 cycles
 static drop                    2% partition, 1% top                  3% per rail
 partition                      785.28 x 1,712.34 um, 56.0%           56% at start
@@ -836,11 +840,21 @@ block outline                  3,221.12 x 2,013.20 um                1.6 to 1
 Sizing
 ------
 
-``LOG_DEPTH`` in ``cqp_pkg`` sets the size of the block. It is 16 now. After
-the first placement it is set to the depth that brings the placed cells of all
-levels nearest 78,000, and it is never overridden at an instance, so the
-hardened partition and its RTL always agree. Each step changes the block by
-about 900 placed cells (228 per partition) and the partition height by about
-19 um. This outline has room for about two more steps, and a larger change
-means that the outline is derived again. The figure is pending until the
-first placed cell count exists.
+``LOG_DEPTH`` in ``cqp_pkg`` sets the size of the block, and it is never
+overridden at an instance, so the hardened partition and its RTL always agree.
+Each step changes the block by about 1,000 placed cells (about 250 per
+partition) and the partition height by about 19 um.
+
+We keep it at 16. At the first routing (runs part-2 and top-2) a partition
+holds 16,398 placed cells, which is the 16,000 of the estimate, and the top
+21,834, so all levels together hold 87,426. The top is over its estimate of
+14,000 because its rewrite queue keeps 32 entries in flip-flops and its take
+selection is pipelined two channels ahead, which the log depth does not
+change. Even LOG_DEPTH 12 would leave about 83,400 cells, so the planned size
+of the block is corrected to about 87,400 placed cells rather than the log
+being cut.
+
+The outline came out smaller than the estimate above: the partition is 765 by
+1,693.44 um at 55.9% utilization at placement, since the average placed cell
+is 22.6 um2 rather than 23.0, and the block is 3,140 by 1,962.5 um with a
+north strip of 249.5 um.
