@@ -1,0 +1,17 @@
+name,figure,value
+cqp_part,bench_cycles,20144
+cqp_part,bench_ingress_busy_permille,592
+cqp_part,bench_write_symbols_permille,1000
+cqp_part,cell_area_um2,360784
+cqp_part,core_area_um2,1.28747e+06
+cqp_part,die_area_um2,1.29548e+06
+cqp_part,excepted_endpoints,416
+cqp_part,exceptions,10
+cqp_part,hold_slack_ns,0.068017
+cqp_part,max_delays_ns,12
+cqp_part,period_ns,7.14
+cqp_part,power_mw,9.22074
+cqp_part,setup_slack_ns,0.277843
+cqp_part,synth_cells,11112
+cqp_part,timed_endpoints,16210
+cqp_part,wire_length_um,1.16366e+06
