@@ -845,13 +845,13 @@ overridden at an instance, so the hardened partition and its RTL always agree.
 Each step changes the block by about 1,000 placed cells (about 250 per
 partition) and the partition height by about 19 um.
 
-We keep it at 16. At the first routing (runs part-2 and top-2) a partition
+We keep it at 16. At the first routing (runs part-2 and top-3) a partition
 holds 16,398 placed cells, which is the 16,000 of the estimate, and the top
-21,834, so all levels together hold 87,426. The top is over its estimate of
+21,729, so all levels together hold 87,321. The top is over its estimate of
 14,000 because its rewrite queue keeps 32 entries in flip-flops and its take
 selection is pipelined two channels ahead, which the log depth does not
 change. Even LOG_DEPTH 12 would leave about 83,400 cells, so the planned size
-of the block is corrected to about 87,400 placed cells rather than the log
+of the block is corrected to about 87,300 placed cells rather than the log
 being cut.
 
 The outline came out smaller than the estimate above: the partition is 765 by

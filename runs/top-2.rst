@@ -27,3 +27,23 @@ FIFOs: the top's constraints time a partition only through its view, which has
 no path between its clocks, so the partition's own rclk crossing bounds were
 missing. They are now read for the flat run only, and it passes with +0.774 ns
 setup and +0.114 ns hold at the slow corner.
+
+top-3 followed from the same RTL. Repair leaves a net that a block drives as it
+is, so each partition output now gets a buffer beside its pin (372 buffers),
+which clears the capacitance item. The two SRAMs had stood side by side in the
+middle of the strip and crowded the routing under them (12,356 tracks of
+overflow at global routing); they now stand over the channels between
+partitions 0 and 1 and between 2 and 3, which left 7,593 tracks with no gcell
+edge short of tracks, and detailed routing closed with no violation. The GDS
+merge had dropped the partition's instances where the partition and the bitmap
+memory hold cells of the same name with different content; it now keeps the
+partition's names and renames the memory's copies.
+
+============================ ========= =========
+top, slow corner             top-2     top-3
+============================ ========= =========
+core_clk WNS at placement    +0.519 ns +0.332 ns
+core_clk WNS after routing   +0.774 ns +1.144 ns
+global-route overflow        8,918     7,593
+placed cells                 21,834    21,729
+============================ ========= =========
