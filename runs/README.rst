@@ -23,7 +23,7 @@ top-2s    cqp_top  d759d3d   sign-off      +0.582   0        +0.057    -        
 top-3     cqp_top  58d5d4d   placement     +0.332   0        -0.164    -         -     19,484   93.3%
 top-3     cqp_top  58d5d4d   clock tree    +0.973   0        +0.101    -         -     20,488   93.6%
 top-3     cqp_top  58d5d4d   routing       +1.144   0        +0.091    7,593     0     21,729   93.8%
-TOP3S_ROW
+top-3s    cqp_top  58d5d4d   sign-off      +0.880   0        +0.078    -         0     21,729   93.8%
 ========= ======== ========= ============= ======== ======== ========= ========= ===== ======== =======
 
 The top's utilization counts the four partitions as macros. The sign-off rows
@@ -44,4 +44,5 @@ part-2 and top-3 are built from the sources of commit 58d5d4d; the commits
 after it change the documents, the sign-off records and a default path in
 ``flow/flow.mk``, not the RTL, the constraints, the testbench or the layout
 steps. part-2s passed every check
-of the sign-off command (``signoff/reports/cqp_part.txt``).
+of the sign-off command (``signoff/reports/cqp_part.txt``), and top-3s every
+check but mutants (``signoff/reports/cqp_top.txt``).

@@ -26,9 +26,10 @@ every corner, and every figure below is within its target.
 
 The block is **not signed off**. The partition's whole run of the sign-off
 command gives SIGNOFF PASS (run part-2s). The top's whole run does not pass:
-its mutant check catches 25 of 30 mutants over all modules, one short of the
-bar of 26 (signoff/pending and *Verification plan*, "Surviving mutants"), and
-its last whole run is named below with its verdict. The stop-restart
+its last whole run (top-3s, signoff/reports/cqp_top.txt) ends SIGNOFF OPEN
+with every check passed but mutants, which catches 25 of 30 mutants over all
+modules, one short of the bar of 26 (signoff/pending and *Verification plan*,
+"Surviving mutants"). The stop-restart
 simulation passes on every seed (doc/stop_restart_report.rst).
 
 ## Targets and results
@@ -38,23 +39,23 @@ each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk 140 MHz, setup at slow with OCV | slack >= 0 | partition +0.278 ns, top +TOP_SETUP ns, flat +1.220 ns | part-2s, top-3s, flat |
-| hold at fast | slack >= 0 | partition +0.068 ns, top +TOP_HOLD ns, flat +0.054 ns | part-2s, top-3s, flat |
+| core_clk 140 MHz, setup at slow with OCV | slack >= 0 | partition +0.278 ns, top +0.880 ns, flat +1.220 ns | part-2s, top-3s, flat |
+| hold at fast | slack >= 0 | partition +0.068 ns, top +0.078 ns, flat +0.054 ns | part-2s, top-3s, flat |
 | wclk and rclk at 44 MHz | slack >= 0 | partition wclk +1.236 ns, rclk +0.376 ns; top wclk +3.04 ns | part-2, top-3 |
 | recovery and removal, both corners | slack >= 0 | recovery +1.143 ns (slow), removal +0.292 ns (fast) | flat |
 | core reset release | one 7.14 ns cycle | reaches every core flop of the top and the four partitions, recovery +1.143 ns | flat |
 | insertion core_clk, wclk | 5.1 ns | 2.22 ns, 1.87 ns (slow) | clock report |
 | insertion rclk | 3.0 ns (plan 1.8) | 1.02 ns (slow) | clock report |
 | skew core_clk, wclk, rclk | 0.8, 0.8, 0.6 ns | 0.49, 0.44, 0.08 ns | clock report |
-| static IR drop | 2% partition, 1% top | 0.056%, TOP_IR% | part-2s, top-3s |
+| static IR drop | 2% partition, 1% top | 0.056%, 0.115% | part-2s, top-3s |
 | sustained write | 1000 per mille | 1000 | bench workload |
 | ingress busy | at most 625 per mille | 592 | bench workload |
 | stop-restart simulation | every CQ as the model says | 5 of 5 seeds pass | stop_restart |
 | partition utilization at placement | 56% | 55.7% | part-2 |
 | outline | 1.6 to 1 | 3,140 x 1,962.5 um | top-3 |
 | cells | about 78,000 placed | 87,321 placed (16,398 a partition, 21,729 top) | part-2, top-3 |
-| coverage | 90% lines and branches | 99.3%, 99.2% | part-2s |
-| mutants | 26 of 30, 14 of 20 | partition 28, 18; top 25, 19 | part-2s, top-3s |
+| coverage | 90% lines and branches | 99.4%, 99.2% | top-3s |
+| mutants | 26 of 30, 14 of 20 | partition 28, 18; top 25, 19 (open) | part-2s, top-3s |
 
 Flat timing and the clock report are `make flat-timing` and `make
 clock-report` on the routed databases of part-2 and top-3. LOG_DEPTH is 16;
