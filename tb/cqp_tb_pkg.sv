@@ -422,7 +422,9 @@ package cqp_tb_pkg;
     post_event(ev);
   endfunction
 
-  function automatic void model_result(int channel, logic [63:0] header, int c1_max);
+  // A result that is unsure (its frame started before the group was back in
+  // service) may be dropped by the design
+  function automatic void model_result(int channel, logic [63:0] header, int c1_max, bit unsure);
     model_event ev;
     ev = new();
     ev.kind = EV_RESULT;
@@ -430,7 +432,7 @@ package cqp_tb_pkg;
     ev.channel = channel;
     ev.header = header;
     ev.c1_max = c1_max;
-    ev.maybe_dropped = 1'b0;
+    ev.maybe_dropped = unsure;
     post_event(ev);
   endfunction
 
@@ -442,18 +444,6 @@ package cqp_tb_pkg;
         events[i].maybe_dropped = 1'b1;
       end
     end
-  endfunction
-
-  function automatic void model_result_unsure(int channel, logic [63:0] header, int c1_max);
-    model_event ev;
-    ev = new();
-    ev.kind = EV_RESULT;
-    ev.time_ns = $realtime + RESULT_LATENCY_NS;
-    ev.channel = channel;
-    ev.header = header;
-    ev.c1_max = c1_max;
-    ev.maybe_dropped = 1'b1;
-    post_event(ev);
   endfunction
 
   function automatic void model_set_written(logic [63:0] frames [CHANNELS]);

@@ -201,11 +201,7 @@ module cqp_tb_read_phy
         if (rst_n && !sig_lost && !lost_extra && !lost_active) begin
           read_results[GROUP]++;
           result_edge_ns = $realtime;
-          if (unsure) begin
-            model_result_unsure(GROUP * PART_CHANNELS + k, sent_header[k], sent_c1[k]);
-          end else begin
-            model_result(GROUP * PART_CHANNELS + k, sent_header[k], sent_c1[k]);
-          end
+          model_result(GROUP * PART_CHANNELS + k, sent_header[k], sent_c1[k], unsure);
         end
       end
     end
