@@ -1,4 +1,4 @@
-# Layout of each level: floorplan, power grid and placement, pictures, checks and the partition's views
+# Layout of each level: floorplan, power grid, placement, clock trees, routing and ECO, pictures, checks and the partition's views
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -37,7 +37,7 @@ layout_step = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout THREADS=$(LAYOUT_THREAD
 	|| { tail -n 25 $(BUILD)/$(1)/layout/$(4).log; exit 1; }
 
 define layout_level
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) picture-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) gds-$(1) picture-$(1) check-floorplan-$(1)
 
 $(BUILD)/$(1)/layout/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).func.sdc constraints/$(1).sdc \
 		$(addprefix flow/$(1)/,setup.tcl floorplan.tcl pdn.tcl scan.tcl) $(FLOW_LIBRARY) $(LAYOUT_NEEDS_$(1))
@@ -66,7 +66,15 @@ $(BUILD)/$(1)/layout/5_route.done: $(BUILD)/$(1)/layout/3_cts.done flow/$(1)/rou
 	cat $(BUILD)/$(1)/layout/5_route.rpt
 	touch $$@
 
-$(BUILD)/$(1)/layout/final.gds: $(BUILD)/$(1)/layout/5_route.done scripts/merge_gds.py $(GDS_NEEDS_$(1))
+# The ECO round writes the final database; its log says when nothing was left to repair
+$(BUILD)/$(1)/layout/6_eco.done: $(BUILD)/$(1)/layout/5_route.done flow/$(1)/eco.tcl
+	rm -f $$@
+	$(call layout_step,$(1),eco,$(BUILD)/$(1)/layout/5_route.odb,6_eco)
+	grep "^eco:" $(BUILD)/$(1)/layout/6_eco.log
+	cat $(BUILD)/$(1)/layout/6_eco.rpt
+	touch $$@
+
+$(BUILD)/$(1)/layout/final.gds: $(BUILD)/$(1)/layout/6_eco.done scripts/merge_gds.py $(GDS_NEEDS_$(1))
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/$(1)/layout/final.def --map $(PLATFORM_DIR)/sg13g2.map \
 		--lef $(call layout_lefs,$(1)) --gds $(call layout_gds,$(1)) $(GDS_BLOCKS_$(1)) --out $$@ \
 		> $(BUILD)/$(1)/layout/gds.log 2>&1 || { tail -n 10 $(BUILD)/$(1)/layout/gds.log; rm -f $$@; exit 1; }
@@ -79,6 +87,8 @@ place-$(1): $(BUILD)/$(1)/layout/2_place.done
 cts-$(1): $(BUILD)/$(1)/layout/3_cts.done
 
 route-$(1): $(BUILD)/$(1)/layout/5_route.done
+
+eco-$(1): $(BUILD)/$(1)/layout/6_eco.done
 
 gds-$(1): $(BUILD)/$(1)/layout/final.gds
 
@@ -102,7 +112,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 .PHONY: views-cqp_part
 views-cqp_part: $(PART_VIEWS) $(BUILD)/cqp_part/views/cqp_part.gds
 
-$(PART_VIEWS) &: $(BUILD)/cqp_part/layout/5_route.done flow/cqp_part/views.tcl $(FLOW_LIBRARY) \
+$(PART_VIEWS) &: $(BUILD)/cqp_part/layout/6_eco.done flow/cqp_part/views.tcl $(FLOW_LIBRARY) \
 		constraints/cqp_part.sdc constraints/cqp_part.func.sdc
 	mkdir -p $(BUILD)/cqp_part/views
 	for corner in slow typ fast; do \

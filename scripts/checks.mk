@@ -10,7 +10,7 @@ CLOCK_CORNERS ?= slow typ fast
 CHECK_MODES ?= func shift
 
 # Routed databases that the checks read; CHECK_NEEDS= runs them on what is there
-CHECK_NEEDS ?= $(BUILD)/cqp_part/layout/5_route.done $(BUILD)/cqp_top/layout/5_route.done
+CHECK_NEEDS ?= $(BUILD)/cqp_part/layout/6_eco.done $(BUILD)/cqp_top/layout/6_eco.done
 
 .PHONY: own-checks flat-timing clock-report test-scan-shift $(addprefix scan-shift-,$(LEVELS))
 

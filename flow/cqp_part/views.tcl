@@ -18,12 +18,8 @@ foreach source [glob constraints/cqp_part*.sdc] {
 }
 set ::env(SDC) $view_dir/sdc_$corner/cqp_part.func.sdc
 
-# Port delays count from the mean clock arrival, so the wires are read before the
-# constraints, and again after them so that the loads that these set are timed
 source flow/cqp_part/setup.tcl
-read_spef -corner $corner [layout_dir]/final.spef
-read_constraints_with_trees $::env(SDC)
-read_spef -corner $corner [layout_dir]/final.spef
+read_routed_parasitics [layout_dir]/final.spef $::env(SDC)
 write_timing_model -corner $corner -library_name cqp_part_$corner $view_dir/cqp_part_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/cqp_part.lef

@@ -34,30 +34,9 @@ estimate_parasitics -global_routing
 report_stage 4_groute
 save_stage 4_groute
 
-# Detailed route
-detailed_route -output_drc $dir/5_route.drc.rpt -verbose 1
-check_antennas -report_file $dir/5_route.antenna.rpt
-
-# Fill takes only the plain fill cells, since the decap cells break Metal1 spacing
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -check_only -output_drc $dir/5_route.drc.rpt
-
-# The database and DEF are written before extraction, which would drop the router's patches
-write_db $dir/final.odb
-write_def $dir/final.def
-write_verilog $dir/final.v
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $dir/final.spef
-foreach corner [loaded_corners] {
-  read_spef -corner $corner $dir/final.spef
-}
-read_constraints_with_trees [env_or SDC constraints/$top.func.sdc]
-foreach corner [loaded_corners] {
-  read_spef -corner $corner $dir/final.spef
-}
+# Detailed route and fill, then the routed stage and its extraction
+route_and_fill 5_route $fill_cells
+write_routed_stage 5_route [env_or SDC constraints/$top.func.sdc]
 report_stage 5_route
 report_clock_trees 5_route
 check_level_clean

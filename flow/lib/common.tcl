@@ -438,3 +438,77 @@ proc buffer_block_outputs {master buffer} {
   }
   puts "buffers: $count at the output pins of $master"
 }
+
+# Detailed route of a level whose global routes stand, then its fill
+proc route_and_fill {name fill_cells} {
+  set dir [layout_dir]
+  detailed_route -output_drc $dir/$name.drc.rpt -verbose 1
+  check_antennas -report_file $dir/$name.antenna.rpt
+
+  # Fill takes only the plain fill cells, since the decap cells break Metal1 spacing
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -check_only -output_drc $dir/$name.drc.rpt
+}
+
+# Database, DEF and netlist of a routed stage, then its extraction, read at every loaded corner
+proc write_routed_stage {name sdc} {
+  set dir [layout_dir]
+
+  # The database and DEF are written before extraction, which would drop the router's patches
+  write_db $dir/$name.odb
+  write_def $dir/$name.def
+  write_verilog $dir/$name.v
+
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $dir/$name.spef
+  read_routed_parasitics $dir/$name.spef $sdc
+}
+
+# Port delays count from the mean clock arrival, so the wires are read before the
+# constraints, and again after them so that the loads that these set are timed
+proc read_routed_parasitics {spef sdc} {
+  foreach corner [loaded_corners] {
+    read_spef -corner $corner $spef
+  }
+  read_constraints_with_trees $sdc
+  foreach corner [loaded_corners] {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Ends that miss setup or hold at any loaded corner, and pins over a slew, load or fanout limit
+proc routed_violations {} {
+  set count 0
+  foreach corner [loaded_corners] {
+    foreach delay {max min} {
+      dict for {clock figures} [slack_by_clock $delay $corner] {
+        incr count [lindex $figures 2]
+      }
+    }
+  }
+  incr count [sta::max_slew_violation_count]
+  incr count [sta::max_capacitance_violation_count]
+  incr count [sta::max_fanout_violation_count]
+  return $count
+}
+
+# ECO round on a routed level: repairs against its extracted wires, the edits routed
+# incrementally, then fill again. Nothing changes where nothing is left to repair.
+proc repair_routed_level {fill_cells hold_margin repair_design_args} {
+  set violations [routed_violations]
+  if {$violations == 0} {
+    puts "eco: nothing left to repair"
+    return
+  }
+  puts "eco: $violations ends or pins to repair"
+  remove_fillers
+  global_route -start_incremental
+  repair_design {*}$repair_design_args
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  route_and_fill 6_eco $fill_cells
+}
