@@ -44,3 +44,8 @@ ir_drop_pct = 2.0              # of the 3% budget; the top keeps 1%
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at the specification's 56% starting utilization: 765 x 1,693 um
+[[goal]]
+figure = "die_area_um2"
+max = 1.30e6

@@ -89,3 +89,8 @@ min = 1000
 [[goal]]
 figure = "bench_ingress_busy_permille"
 max = 625
+
+# Outline of four 56% partitions in a row with channels of at most 25 um, 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 6.23e6
