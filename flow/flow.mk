@@ -19,6 +19,8 @@ PART_VIEWS := $(BUILD)/cqp_part/views/cqp_part.lef $(foreach corner,slow typ fas
 LAYOUT_NEEDS_cqp_top := $(PART_VIEWS)
 GDS_NEEDS_cqp_top := $(BUILD)/cqp_part/views/cqp_part.gds
 GDS_BLOCKS_cqp_top := --block cqp_part
+CROSS_AXIS_cqp_part := north_south
+CROSS_AXIS_cqp_top := west_east
 PYTHON_EXE ?= python3
 
 layout_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -37,7 +39,7 @@ layout_step = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout THREADS=$(LAYOUT_THREAD
 	|| { tail -n 25 $(BUILD)/$(1)/layout/$(4).log; exit 1; }
 
 define layout_level
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) gds-$(1) picture-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) gds-$(1) picture-$(1) crossings-$(1) check-floorplan-$(1)
 
 $(BUILD)/$(1)/layout/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).func.sdc constraints/$(1).sdc \
 		$(addprefix flow/$(1)/,setup.tcl floorplan.tcl pdn.tcl scan.tcl) $(FLOW_LIBRARY) $(LAYOUT_NEEDS_$(1))
@@ -100,6 +102,11 @@ picture-$(1): $(BUILD)/$(1)/layout/2_place.done
 		|| { tail -n 10 $(BUILD)/$(1)/layout/$$$$stage.picture.log; exit 1; }; \
 	done
 	ls $(BUILD)/$(1)/layout/*.png
+
+# Nets that pass each SRAM, counted on the global routes' placement
+crossings-$(1): $(BUILD)/$(1)/layout/5_route.done
+	CROSS_AXIS=$(CROSS_AXIS_$(1)) CROSS_DEF=$(BUILD)/$(1)/layout/4_groute.def CROSS_LEFS="$(call layout_lefs,$(1))" \
+		$(VIEWER) scripts/crossing_nets.tcl | grep -A 6 "^crossing:"
 
 check-floorplan-$(1): $(BUILD)/$(1)/layout/2_place.done
 	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/layout/2_place.def CHECK_LEFS="$(call layout_lefs,$(1))" \

@@ -6,10 +6,10 @@ set_dont_use $dont_use_cells
 set sdc [env_or SDC constraints/$top.func.sdc]
 read_routed_parasitics [layout_dir]/5_route.spef $sdc
 
-repair_routed_level $fill_cells $hold_margin {}
+repair_routed_level $fill_cells $eco_hold_margin {}
 
 write_routed_stage final $sdc
 report_stage 6_eco
 report_clock_trees 6_eco
-puts "eco: [routed_violations] ends or pins left"
+puts "eco: [routed_violations $eco_hold_margin] ends or pins left"
 check_level_clean

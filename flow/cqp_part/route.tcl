@@ -7,10 +7,31 @@ read_constraints_with_trees [env_or SDC constraints/$top.func.sdc]
 set dir [layout_dir]
 
 # Global route
-# Metal2 is kept least full because the detailed router slows most where it crowds
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Metal2 over the logic bands: the bands lie below, between and above the FIFO macros,
+# inside the column's width less a margin of about one gcell. A region's cut applies on
+# top of its layer's own.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set band_cut [expr {1.0 - (1.0 - $band_metal2_adjustment) / (1.0 - [dict get $layer_adjustments Metal2])}]
+set edges [list [expr {[$core yMin] / double($dbu)}]]
+foreach fifo [lsort -real -index 1 [lmap inst [macros_of $fifo_master] {list $inst [[$inst getBBox] yMin]}]] {
+  set box [[lindex $fifo 0] getBBox]
+  set band_x0 [expr {[$box xMin] / double($dbu) + $channel_margin}]
+  set band_x1 [expr {[$box xMax] / double($dbu) - $channel_margin}]
+  lappend edges [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
+lappend edges [expr {[$core yMax] / double($dbu)}]
+foreach {band_y0 band_y1} $edges {
+  if {$band_y1 - $band_y0 > $back_to_back_gap + 2 * $pin_halo} {
+    puts [format "route: Metal2 cut by %.2f over %.1f to %.1f um" $band_cut $band_y0 $band_y1]
+    set_global_routing_region_adjustment [list $band_x0 $band_y0 $band_x1 $band_y1] -layer Metal2 -adjustment $band_cut
+  }
+}
+file delete $dir/4_groute.congestion.rpt
 global_route -congestion_report_file $dir/4_groute.congestion.rpt -verbose
 
 # Repair on global routes, whose edits are routed again incrementally

@@ -42,8 +42,18 @@ set clock_max_sink_slew 0.18
 set clock_max_skew 0.3
 set hold_margin 0.1
 
+# ECO
+# Hold is repaired to a small margin, because the flow's extraction can read fast-corner
+# hold some 15 ps better than the sign-off's
+set eco_hold_margin 0.03
+
 # Routing capacity and fill
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps 35% of its tracks over the logic bands, where the detailed router needs room
+# at the cells' pins. The side channels beside the FIFO column hold no cells and carry every
+# net that crosses a macro, so there it keeps 85%, as Metal4 does.
+set layer_adjustments {Metal2 0.15 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set band_metal2_adjustment 0.65
+set channel_margin 9.0
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -39,18 +39,22 @@ foreach part $parts {
 }
 
 # SRAMs at the north edge of the strip, pins south towards the top's logic: the rewrite queue
-# over the channel between partitions 0 and 1, the bitmap over the one between 2 and 3.
-# Side by side in the middle they left the east-west wires of the whole strip only the rows
-# under them, and global routing overflowed there.
+# at the west end over partition 0, the bitmap at the east end over partition 3. Each blocks
+# Metal1 to Metal4 over its width and the strip's height, so no east-west wire must pass
+# under it. Over the channels between partitions, the wires of the strip crowded the rows
+# under the rewrite queue, and global routing overflowed there.
 set queue [lindex [macros_of $queue_master] 0]
 set bitmap [lindex [macros_of $bitmap_master] 0]
 set pin_exclusions {}
-foreach {inst left right} [list $queue [lindex $parts 0] [lindex $parts 1] $bitmap [lindex $parts 2] [lindex $parts 3]] {
+foreach {inst part side} [list $queue [lindex $parts 0] west $bitmap [lindex $parts 3] east] {
   set master [$inst getMaster]
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
-  set channel [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2.0 / $dbu}]
-  set x0 [expr {$site_width * round(($channel - $width / 2.0) / $site_width)}]
+  if {$side eq "west"} {
+    set x0 [expr {$site_width * ceil([[$part getBBox] xMin] / double($dbu) / $site_width)}]
+  } else {
+    set x0 [expr {$site_width * floor(([[$part getBBox] xMax] / double($dbu) - $width) / $site_width)}]
+  }
   set y0 [expr {$core_y1 - $row_height * ceil($height / $row_height)}]
   place_macro_at $inst $x0 $y0 R0
   placement_keepout [expr {$x0 - $pin_halo}] [expr {$y0 - $pin_halo}] [expr {$x0 + $width + $pin_halo}] $core_y1

@@ -17,6 +17,7 @@ check_placement -verbose
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete $dir/4_groute.congestion.rpt
 global_route -congestion_report_file $dir/4_groute.congestion.rpt -verbose
 
 # Repair on global routes, whose edits are routed again incrementally

@@ -37,6 +37,11 @@ set clock_max_sink_slew 0.18
 set clock_max_skew 0.3
 set hold_margin 0.1
 
+# ECO
+# Hold is repaired to a small margin, because the flow's extraction can read fast-corner
+# hold some 15 ps better than the sign-off's
+set eco_hold_margin 0.03
+
 # Reset synchronizers whose clock is delayed until their release meets removal at the
 # fast corner: clock pins, and the stage that launches the release
 set late_synchronizers {
@@ -51,7 +56,9 @@ set removal_margin 0.1
 set load_margin 10
 
 # Routing capacity and fill
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3 and Metal5 carry every east-west wire of the strip, which is 242 um high, so Metal3
+# keeps three quarters of its tracks. Metal2 keeps half, for the cells' pins.
+set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -478,13 +478,15 @@ proc read_routed_parasitics {spef sdc} {
   }
 }
 
-# Ends that miss setup or hold at any loaded corner, and pins over a slew, load or fanout limit
-proc routed_violations {} {
+# Ends that miss setup, or hold with a margin, at any loaded corner, and pins over a
+# slew, load or fanout limit
+proc routed_violations {hold_margin} {
   set count 0
   foreach corner [loaded_corners] {
-    foreach delay {max min} {
-      dict for {clock figures} [slack_by_clock $delay $corner] {
-        incr count [lindex $figures 2]
+    foreach {delay margin} [list max 0.0 min $hold_margin] {
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
+          -group_path_count 1000000 -endpoint_path_count 1] {
+        incr count
       }
     }
   }
@@ -497,7 +499,7 @@ proc routed_violations {} {
 # ECO round on a routed level: repairs against its extracted wires, the edits routed
 # incrementally, then fill again. Nothing changes where nothing is left to repair.
 proc repair_routed_level {fill_cells hold_margin repair_design_args} {
-  set violations [routed_violations]
+  set violations [routed_violations $hold_margin]
   if {$violations == 0} {
     puts "eco: nothing left to repair"
     return
