@@ -12,14 +12,15 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Landing checks (the README's test command)
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
 
-# Both levels from the RTL to GDS, the sign-off command on each, then the
-# project's own checks; every step runs, and the target fails if any did
+# Both levels from the RTL to GDS, the sign-off command on each, the project's
+# own checks, then the hand-off views; every step runs, and the target fails if any did
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -29,4 +30,5 @@ signoff:
 	signoff run signoff/cqp_top.toml -j 8 || failed="$$failed signoff-cqp_top"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) stop-restart || failed="$$failed stop-restart"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

@@ -1,0 +1,88 @@
+# Hand-off views of both levels with their manifest, and the floorplan picture of the top
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(CHECKS_DIR)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+
+# Copies: file of the hand-off folder, its source and the target that makes the source.
+# The kit has one extraction rule set, so each corner's SPEF is the same extraction.
+HANDOFF_COPIES := \
+	cqp_part/cqp_part.gds:$(BUILD)/cqp_part/layout/final.gds:gds-cqp_part \
+	cqp_part/cqp_part.lef:$(BUILD)/cqp_part/views/cqp_part.lef:views-cqp_part \
+	$(foreach corner,$(HANDOFF_CORNERS),cqp_part/cqp_part_$(corner).lib:$(BUILD)/cqp_part/views/cqp_part_$(corner).lib:views-cqp_part) \
+	cqp_part/cqp_part.v:$(BUILD)/cqp_part/layout/final.v:gds-cqp_part \
+	cqp_top/cqp_top.gds:$(BUILD)/cqp_top/layout/final.gds:gds-cqp_top \
+	cqp_top/cqp_top.v:$(BUILD)/cqp_top/layout/final.v:gds-cqp_top \
+	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).spef:$(BUILD)/$(level)/layout/final.spef:gds-$(level))) \
+	stop_restart_report.rst:$(BENCH_DIR)/stop_restart/stop_restart.rst:stop-restart
+
+copy_field = $(word $(2),$(subst :, ,$(1)))
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level).$(mode).sdc))
+HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call copy_field,$(copy),1)) $(HANDOFF_SDCS)
+
+.PHONY: handoff test-handoff-sdc floorplan-picture
+
+handoff: views-cqp_part gds-cqp_top $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) \
+		$(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_LOGS)/$(notdir $(sdc)).read.done) test-handoff-sdc
+	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
+		$(foreach copy,$(HANDOFF_COPIES),--entry $(call copy_field,$(copy),1) $(call copy_field,$(copy),3)) \
+		$(foreach sdc,$(HANDOFF_SDCS),--entry $(sdc) handoff) \
+		--note "The kit has one extraction rule set, so the three SPEF files of a level hold the same extraction." \
+		--note "Each SDC was written by the timer from the routed database, with the slow, typical and fast corners loaded, and sources no other file." \
+		--note "Its driving cells name the slow standard-cell library, so a session that reads it must load that library." \
+		--note "Each SDC was read back alone on the netlist beside it with no warning or error, and was written back with the same commands."
+	cat $(HANDOFF)/MANIFEST.txt
+
+# Copies of the built views. Files that the layout writes beside its GDS also wait for
+# the GDS, so that a rebuilt layout is taken whole.
+define handoff_copy
+$(HANDOFF)/$(1): $(2) $(if $(findstring /layout/,$(2)),$(dir $(2))final.gds)
+	mkdir -p $$(@D)
+	cp $(2) $$@
+endef
+$(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call copy_field,$(copy),1),$(call copy_field,$(copy),2))))
+
+# The report is the one that make stop-restart writes
+$(BENCH_DIR)/stop_restart/stop_restart.rst: $(BENCH_BIN) tb/stop_restart.py tests/cases/stop_restart_seeds.txt
+	$(MAKE) stop-restart || { rm -f $@; exit 1; }
+
+# Stand-alone constraints, written by the timer once the constraints are read on the routed design
+HANDOFF_SDC_NEEDS_cqp_top := $(PART_VIEWS)
+HANDOFF_READ_LIBS_cqp_top := $(HANDOFF)/cqp_part/cqp_part_CORNER.lib
+HANDOFF_READ_NEEDS_cqp_top := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cqp_part/cqp_part_$(corner).lib)
+
+# Reads an SDC alone on a level's hand-off netlist: level, SDC, log name. Any warning
+# fails it, since the timer only warns about an object that it can't find.
+sdc_read_back = CHECK_LEVEL=$(1) CHECK_SDC=$(2) CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_REWRITTEN=$(3).sdc \
+	CHECK_LIBS="$(HANDOFF_READ_LIBS_$(1))" $(TIMER) scripts/check_sdc.tcl > $(3).log 2>&1 \
+	&& ! grep -E '^(Warning|Error)' $(3).log
+
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2).sdc: $(BUILD)/$(1)/layout/final.gds $(HANDOFF_SDC_NEEDS_$(1)) flow/handoff.tcl \
+		flow/$(1)/setup.tcl $(FLOW_LIBRARY) constraints/$(1).$(2).sdc constraints/$(1).sdc
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	LEVEL=$(1) MODE=$(2) HANDOFF_SDC=$$@ DATABASE=$(BUILD)/$(1)/layout/final.odb LAYOUT_DIR=$(BUILD)/$(1)/layout \
+		THREADS=4 $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1).$(2).write.log 2>&1 \
+		|| { tail -n 15 $(HANDOFF_LOGS)/$(1).$(2).write.log; rm -f $$@; exit 1; }
+
+$(HANDOFF_LOGS)/$(1).$(2).sdc.read.done: $(HANDOFF)/$(1)/$(1).$(2).sdc $(HANDOFF)/$(1)/$(1).v \
+		scripts/check_sdc.tcl $(HANDOFF_READ_NEEDS_$(1))
+	rm -f $$@
+	$(call sdc_read_back,$(1),$(HANDOFF)/$(1)/$(1).$(2).sdc,$(HANDOFF_LOGS)/$(1).$(2).read) \
+		|| { tail -n 20 $(HANDOFF_LOGS)/$(1).$(2).read.log; exit 1; }
+	grep "^check_sdc" $(HANDOFF_LOGS)/$(1).$(2).read.log
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# The read-back must reject a copy that names a pin the netlist lacks
+test-handoff-sdc: $(HANDOFF)/cqp_part/cqp_part.func.sdc $(HANDOFF)/cqp_part/cqp_part.v scripts/check_sdc.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	sed '0,/get_pins {/s/get_pins {/get_pins {missing_/' $< > $(HANDOFF_LOGS)/broken.func.sdc
+	@if $(call sdc_read_back,cqp_part,$(HANDOFF_LOGS)/broken.func.sdc,$(HANDOFF_LOGS)/broken.read); then \
+		echo "the SDC read-back passed a copy that names a missing pin"; exit 1; \
+	else \
+		grep -m 2 -E '^(Warning|Error|FAIL)' $(HANDOFF_LOGS)/broken.read.log; \
+		echo "the SDC read-back rejected the broken copy, as it must"; \
+	fi
