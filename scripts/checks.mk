@@ -67,11 +67,12 @@ scan-shift-$(1): $(CHECK_NEEDS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_level,$(level))))
 
-# The shift must reject a chain list with two flops swapped (chain and positions in the case file)
+# The shift must reject a chain list with two flops swapped (chain and positions in the
+# case file, which the faults of the sign-off configuration also plant into the netlist)
 SCAN_SWAP_CASE = tests/cases/scan_shift/swap_cqp_part.txt
 
 test-scan-shift: scan-shift-cqp_part
-	@read chain first second < $(SCAN_SWAP_CASE); \
+	@read chain first second <<< "$$(grep -v '^#' $(SCAN_SWAP_CASE))"; \
 	awk -v chain=$$chain -v first=$$first -v second=$$second \
 		'$$1 == chain && $$2 == first { $$2 = second; print; next } $$1 == chain && $$2 == second { $$2 = first; print; next } { print }' \
 		$(CHECKS_DIR)/scan_cqp_part/chains.txt > $(CHECKS_DIR)/scan_cqp_part/chains_swapped.txt; \

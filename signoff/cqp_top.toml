@@ -125,3 +125,22 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# Bad inputs of the project's own checks, each planted in a copy of the project and its build
+[[fault]]
+name = "hold_cells_plain"
+build = "python3 scripts/plant_fault.py master --case tests/cases/flat_timing/plain_hold_cells.txt --netlist build/cqp_top/layout/final.v"
+command = "make flat-timing CHECK_NEEDS= CHECK_MODES=func TIMING_CORNERS=fast"
+says = "FAIL hold on core_clk"
+
+[[fault]]
+name = "wclk_branch_delayed"
+build = "python3 scripts/plant_fault.py master --case tests/cases/clock_report/slow_wclk_branch.txt --netlist build/cqp_top/layout/final.v"
+command = "make clock-report CHECK_NEEDS= CHECK_MODES=func CLOCK_CORNERS=slow"
+says = "FAIL wclk skew"
+
+[[fault]]
+name = "proto_err_unknown"
+patch = "tests/cases/fourstate/proto_err_no_reset.patch"
+command = "make fourstate"
+says = "unknown control output"

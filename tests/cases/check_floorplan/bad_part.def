@@ -1,3 +1,4 @@
+# Deliberate test fault: a partition layout that breaks the floorplan rules (FIFO order and orientation, keep-outs, pin edges and layers, chains)
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
