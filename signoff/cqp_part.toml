@@ -159,15 +159,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
 
-# Bad inputs of the project's own checks, each planted in a copy of the project and its build
+# Bad inputs of the project's own checks, each planted in a copy of the project and its build.
+# needs lists the large built files that the check reads, which a large build copies only if named.
 [[fault]]
 name = "scan_chain_reordered"
 build = "python3 scripts/plant_fault.py scan --case tests/cases/scan_shift/swap_cqp_part.txt --top cqp_part --placed build/cqp_part/layout/2_place.v --netlist build/cqp_part/layout/final.v --liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 command = "make scan-shift-cqp_part CHECK_NEEDS="
+needs = ["build/cqp_part/layout/2_place.v", "build/cqp_part/layout/final.v"]
 says = "FAIL chain 2 "
 
 [[fault]]
 name = "floorplan_broken"
 build = "cp tests/cases/check_floorplan/bad_part.def build/cqp_part/layout/2_place.def"
 command = "make -o build/cqp_part/layout/2_place.done check-floorplan-cqp_part"
+needs = ["build/cqp_part/layout/2_place.def"]
 says = "FAIL  FIFO 1 orientation"

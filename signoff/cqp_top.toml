@@ -126,17 +126,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
 
-# Bad inputs of the project's own checks, each planted in a copy of the project and its build
+# Bad inputs of the project's own checks, each planted in a copy of the project and its build.
+# needs lists the large built files that the check reads, which a large build copies only if named.
 [[fault]]
 name = "hold_cells_plain"
 build = "python3 scripts/plant_fault.py master --case tests/cases/flat_timing/plain_hold_cells.txt --netlist build/cqp_top/layout/final.v"
 command = "make flat-timing CHECK_NEEDS= CHECK_MODES=func TIMING_CORNERS=fast"
+needs = ["build/cqp_top/layout/final.v", "build/cqp_top/layout/final.spef", "build/cqp_part/layout/final.v", "build/cqp_part/layout/final.spef"]
 says = "FAIL hold on core_clk"
 
 [[fault]]
 name = "wclk_branch_delayed"
 build = "python3 scripts/plant_fault.py master --case tests/cases/clock_report/slow_wclk_branch.txt --netlist build/cqp_top/layout/final.v"
 command = "make clock-report CHECK_NEEDS= CHECK_MODES=func CLOCK_CORNERS=slow"
+needs = ["build/cqp_top/layout/final.v", "build/cqp_top/layout/final.spef", "build/cqp_part/layout/final.v", "build/cqp_part/layout/final.spef"]
 says = "FAIL wclk skew"
 
 [[fault]]
