@@ -76,16 +76,22 @@ $(HANDOFF_LOGS)/$(1).$(2).sdc.read.done: $(HANDOFF)/$(1)/$(1).$(2).sdc $(HANDOFF
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
-# The read-back must reject a copy that names a pin the netlist lacks
+# The read-back must reject a copy that names a pin the netlist lacks, one that sources a
+# file, and one with a second load on a port, which overrides the first without a warning
+# and shows only once written back
 test-handoff-sdc: $(HANDOFF)/cqp_part/cqp_part.func.sdc $(HANDOFF)/cqp_part/cqp_part.v scripts/check_sdc.tcl
 	mkdir -p $(HANDOFF_LOGS)
-	sed '0,/get_pins {/s/get_pins {/get_pins {missing_/' $< > $(HANDOFF_LOGS)/broken.func.sdc
-	@if $(call sdc_read_back,cqp_part,$(HANDOFF_LOGS)/broken.func.sdc,$(HANDOFF_LOGS)/broken.read); then \
-		echo "the SDC read-back passed a copy that names a missing pin"; exit 1; \
-	else \
-		grep -m 2 -E '^(Warning|Error|FAIL)' $(HANDOFF_LOGS)/broken.read.log; \
-		echo "the SDC read-back rejected the broken copy, as it must"; \
-	fi
+	sed '0,/get_pins {/s/get_pins {/get_pins {missing_/' $< > $(HANDOFF_LOGS)/missing_pin.sdc
+	{ echo 'source /dev/null'; cat $<; } > $(HANDOFF_LOGS)/sources_file.sdc
+	{ cat $<; echo 'set_load -pin_load 0.0200 [get_ports {fifo_ready}]'; } > $(HANDOFF_LOGS)/second_load.sdc
+	@failed=0; for broken in missing_pin sources_file second_load; do \
+		if $(call sdc_read_back,cqp_part,$(HANDOFF_LOGS)/$$broken.sdc,$(HANDOFF_LOGS)/$$broken.read); then \
+			echo "the SDC read-back passed the broken copy $$broken"; failed=1; \
+		else \
+			grep -m 2 -E '^(Warning|Error|FAIL)' $(HANDOFF_LOGS)/$$broken.read.log; \
+			echo "the SDC read-back rejected the broken copy $$broken, as it must"; \
+		fi; \
+	done; [ $$failed -eq 0 ]
 
 # Floorplan of the top for the documents: partitions, the north strip, its memories and
 # placed cells, with the straps and the fill left out
