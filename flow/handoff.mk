@@ -93,21 +93,12 @@ test-handoff-sdc: $(HANDOFF)/cqp_part/cqp_part.func.sdc $(HANDOFF)/cqp_part/cqp_
 		fi; \
 	done; [ $$failed -eq 0 ]
 
-# Floorplan of the top for the documents: partitions, the north strip, its memories and
-# placed cells, with the straps and the fill left out
+# Floorplan of the top for the documents, from the merged GDS: placed cells by their
+# active area, the SRAMs and the partitions, with the metals and the fill left out
 FLOORPLAN_PNG := $(BUILD)/cqp_top/layout/floorplan.png
-FLOORPLAN_WIDTH := 800
-FLOORPLAN_SHRINK := 4
-IMAGE_TOOL ?= magick
 
 floorplan-picture: $(FLOORPLAN_PNG)
 
-$(FLOORPLAN_PNG): $(BUILD)/cqp_top/layout/final.gds scripts/floorplan_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call layout_lefs,cqp_top)" PICTURE_DEF=$(BUILD)/cqp_top/layout/final.def \
-		PICTURE_PNG=$(basename $@)_large.png PICTURE_LABELS=$(basename $@)_labels.txt \
-		PICTURE_WIDTH=$$(( $(FLOORPLAN_WIDTH) * $(FLOORPLAN_SHRINK) )) PICTURE_SHRINK=$(FLOORPLAN_SHRINK) \
-		$(VIEWER) scripts/floorplan_picture.tcl > $(basename $@).log 2>&1 || { tail -n 10 $(basename $@).log; exit 1; }
-	labels=(); while read -r offset text; do labels+=(-annotate "$$offset" "$$text"); done < $(basename $@)_labels.txt; \
-	$(IMAGE_TOOL) $(basename $@)_large.png -filter Box -resize $(FLOORPLAN_WIDTH)x -gravity center \
-		-font DejaVu-Sans-Bold -pointsize 12 -fill white -undercolor '#000000a0' "$${labels[@]}" $@
+$(FLOORPLAN_PNG): $(BUILD)/cqp_top/layout/final.gds scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --gds $< --out $@ --width 800
 	ls -l $@
