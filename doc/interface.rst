@@ -363,18 +363,20 @@ Reset                   Clears                          Back in service
 rst_n low               everything                      core: ig_ready high 3 core cycles after
                                                         rst_n rises; wclk and each rclk domain:
                                                         within 16 of its cycles after rst_n rises
-write_stop high         the write domain (frame timer,  sync mark of the first frame within 16 wclk
-                        formatters, FIFO read sides),   cycles after write_stop falls
+write_stop high         the write domain (frame timer,  in the window given below
+                        formatters, FIFO read sides),
                         placed sets (cut), the FIFOs
-sig_lost[p] high        read group p's verify units     frame search within 16 rclk cycles after
-                        and its result FIFO             sig_lost[p] falls
+sig_lost[p] high        read group p's verify units     in the window given below
+                        and its result FIFO
 ======================= =============================== ============================================
 
 Each input asserts its reset asynchronously. The minimum pulse is 10 ns for
 each of them. A shorter pulse is caught too as long as the flip-flops' own
 pulse-width limit is met, because the stop flag that it sets holds the domain
-in reset until the core has finished its flush. The flush takes at most 20 core
-cycles, so a stop of 50 core cycles is over before the domain is released.
+in reset until the core has finished its flush. The flush clears the flag no
+earlier than the 11th core cycle after ``write_stop`` rises (the 10th for
+``sig_lost[p]``), so a stop of 50 core cycles is over before the domain is
+released.
 
 No port accepts a transfer while the logic behind it is in reset: ``ig_ready``
 is low during core reset, ``ws_sym`` is 0 during a write-domain reset, and
@@ -382,3 +384,43 @@ read-back symbols are ignored while their group is in reset. Logs, the rewrite
 queue, the slots and the bitmap keep their content through a write stop or a
 signal loss. A result already in the result FIFO when its group stops is
 dropped, and its entry later fails as skipped or aged.
+
+Return from a stop
+~~~~~~~~~~~~~~~~~~
+
+The windows below hold for a stop that begins while its domain is in service
+(``st_wclk_up`` or ``st_rclk_up[p]`` high) and ends with no core reset and no
+scan mode before its release. Edges are counted from the first ``core_clk``
+edge after the input changes, so "the 3rd edge" comes 2 to 3 core cycles after
+it. Where a window gives two edges, the earlier is what the RTL does and the
+later allows for a two-flop synchronizer whose first flop misses the edge
+because its input changed just before it. The stop flag is cleared at one
+core_clk edge, the release. It comes at the 3rd or 4th edge after the input
+falls, or at the 11th or 12th after ``write_stop`` rose (10th or 11th after
+``sig_lost[p]`` rose) if that is later, since the flush must finish first.
+
+=========================== ==================================================================
+Event                       Edge that launches it
+=========================== ==================================================================
+``st_wclk_up`` falls        3rd or 4th core_clk edge after ``write_stop`` rises
+``st_wclk_up`` rises        7th or 8th core_clk edge after ``write_stop`` falls, or the 15th or
+                            16th after it rose if that is later
+first sync mark             4th or 5th wclk edge after the release
+``st_rclk_up[p]`` falls     4th or 5th core_clk edge after ``sig_lost[p]`` rises
+``st_rclk_up[p]`` rises     7th or 8th core_clk edge after ``sig_lost[p]`` falls, or the 14th or
+                            15th after it rose if that is later
+read group p in service     its verify units leave reset at the 2nd or 3rd rclk edge after the
+                            release and take read-back symbols from the next edge on
+=========================== ==================================================================
+
+For example, after a long stop at 140 MHz and a 44 MHz ``wclk``, the release
+comes 14 to 29 ns after ``write_stop`` falls and the first sync mark leaves
+82 to 142 ns after it, on the 4th to 7th wclk edge. After a 10 ns pulse the
+flush decides, and the first sync mark leaves 140 to 199 ns after the rise.
+
+Note that ``st_rclk_up[p]`` does not wait for the read group's own reset
+synchronizer. It rises 4 core cycles (29 ns) after the release, while the
+verify units take symbols only from the 3rd or 4th rclk edge after it, which
+is up to 200 ns at a 20 MHz ``rclk``. A frame whose sync symbols all come in
+the first 3 rclk cycles after ``st_rclk_up[p]`` rises can therefore be missed,
+and its entry later fails as skipped or aged.

@@ -372,7 +372,7 @@ The write flush runs in the top on core_clk:
 4. hold ``wclk_clear_n`` low for 2 cycles,
 5. hold until ``write_stop`` is seen low, then clear the flag.
 
-Steps 1 to 4 take at most 20 core cycles. The flush does not wait for the
+Steps 1 to 4 take 10 core cycles. The flush does not wait for the
 answers to old fetch requests. They arrive in order and are dropped by the
 discard count, also after the restart, with ``ig_ready`` high. After a core
 reset the flush starts at step 4, because reset sets the flags.
@@ -435,55 +435,49 @@ crossing clear  ``wclk_clear_n`` and ``rclk_clear_n`` low for 2 core cycles
 Back in service
 ~~~~~~~~~~~~~~~
 
-The counts below are for a 44 MHz wclk or rclk, where core cycles weigh most.
-The core part is at most 4 core cycles (28.6 ns, under 2 wclk cycles) when the
-flush is already done, and up to 21 core cycles (150 ns, 7 wclk cycles) when
-the input falls during the flush. The reset synchronizer adds up to three
-edges of the domain's clock.
+The flush is a fixed sequence of core_clk edges, so the return to service can
+be counted exactly. We call the first core edge after the input changes edge
+1. A synchronizer whose first flop misses its edge adds one edge to everything
+after it, which *Interface* allows for.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 14 16 10
+Write stop. ``write_stop`` sets the flag at once, the flag synchronizer shows
+it after edge 2, and at edge 3 the flush leaves RUN, so ``st_wclk_up`` is
+launched low at edge 3. The wait takes edges 4 to 7, ``cut`` is high from edge
+7 to edge 8, ``wclk_clear_n`` is low from edge 8 to edge 10, and the flush
+holds from edge 11 on. It clears the flag at the first edge in HOLD at which
+the synchronized ``write_stop`` is low, which is the 3rd edge after the input
+falls. That edge is the release. The flush then waits 3 edges for the flag
+synchronizer to show the cleared flag, and ``st_wclk_up`` rises 4 edges after
+the release, at edge 15 from the rise at the earliest or at edge 7 from the
+fall.
 
-   * - Event
-     - Core part
-     - Synchronizer
-     - First activity
-     - Total
-   * - ``rst_n`` rises, core
-     - 2 edges, then ``ig_ready`` low one more cycle
-     -
-     -
-     - 3 core cycles
-   * - ``rst_n`` rises, wclk
-     - about 6 core cycles (2)
-     - 3
-     - sync mark after 2
-     - 7
-   * - ``write_stop`` falls
-     - up to 4 core cycles (2)
-     - 3
-     - sync mark after 2
-     - 7
-   * - ``write_stop`` falls during the flush
-     - up to 21 core cycles (7)
-     - 3
-     - sync mark after 2
-     - 12
-   * - ``sig_lost[p]`` falls
-     - up to 4 core cycles (2)
-     - 3
-     - frame search at once
-     - 5
-   * - ``sig_lost[p]`` falls during the flush
-     - up to 21 core cycles (7)
-     - 3
-     - frame search at once
-     - 10
+The release lifts the input of the wclk reset synchronizer, which lets the
+domain go at the 2nd wclk edge after it. The frame timer starts a set at the
+3rd edge, and the formatters launch sync symbol 0 at the 4th.
 
-Figures in parentheses are wclk or rclk cycles. Each domain is back in service
-within 16 of its own cycles, which the reset tests measure from the fall of the
-input. The first frame after a wclk release is always an uncounted filler set,
+Signal loss. The read flush has no cut. ``sig_lost[p]`` sets the flag, the
+flush leaves RUN at edge 3, so ``rclk_up`` is launched low at edge 3 and the
+top's flop ``st_rclk_up[p]`` at edge 4. The wait takes edges 4 to 7,
+``rclk_clear_n`` is low from edge 7 to edge 9, and the release is the first
+edge from edge 10 on at which the synchronized ``sig_lost[p]`` is low, again
+the 3rd edge after the fall at the earliest. ``rclk_up`` rises 3 edges after
+the release and ``st_rclk_up[p]`` 4, at edge 14 from the rise or edge 7 from
+the fall. The rclk reset synchronizer lets the verify units go at the 2nd rclk
+edge after the release. ``st_rclk_up[p]`` does not wait for that, which can
+cost the first frame after a release at a slow rclk.
+
+After a core reset the flush starts at its clear, and both releases come at the
+5th core edge after ``rst_n`` rises, with ``st_wclk_up`` and ``st_rclk_up`` at
+the 9th.
+
+In the domain's own cycles at 44 MHz, the longest return is that of a 10 ns
+pulse: the release is up to 12 core cycles (86 ns) after the rise and the
+first sync mark up to 5 wclk edges after that, 199 ns or 9 wclk cycles after
+the rise. After a long stop the first sync mark leaves on the 4th to 7th wclk
+edge after the fall, and the verify units of a read group take symbols from
+the 3rd to 6th rclk edge after it. Each domain is therefore back in service
+within 9 of its own cycles, inside the 16 that the reset tests allow after a
+reset. The first frame after a wclk release is always an uncounted filler set,
 since all FIFOs were cleared. Counted sets follow once the sets placed again
 have been fetched.
 
@@ -831,7 +825,7 @@ result to bitmap               3 core cycles after the pop           8 core cycl
 core reset release             5.3 ns tree, one cycle                7.14 ns
 rclk insertion                 about 1.5 ns                          1.8 ns (hold at the pin)
 core_clk and wclk insertion    2.37 and 1.83 ns at the slow corner   5.1 ns, 0.8 ns skew
-back in service                12 cycles at most                     16 cycles
+back in service                9 cycles at most                      16 cycles
 static drop                    2% partition, 1% top                  3% per rail
 partition                      785.28 x 1,712.34 um, 56.0%           56% at start
 block outline                  3,221.12 x 2,013.20 um                1.6 to 1

@@ -109,15 +109,30 @@ Ingress                           ``ig_ready`` low in core reset, high exactly 3
                                   ``rst_n`` rises, low at most 34 cycles for an open; requests
                                   name no identity in an empty half; ``st_proto_err`` only after
                                   a malformed beat
-Write domain                      ``ws_sym`` is 0 during a write stop or core reset; the first sync
-                                  mark comes within 16 wclk cycles of the release; ``st_wclk_up``
-                                  low during a stop
-Read groups                       ``st_rclk_up`` drops for every signal loss and rises within 16
-                                  rclk cycles of the release; frames that start after that give
-                                  results
+Write domain                      ``ws_sym`` is 0 during a write stop or core reset and
+                                  ``st_wclk_up`` low during a stop. After a stop, ``st_wclk_up``
+                                  falls and rises and the first sync mark leaves inside the
+                                  windows of *Interface*, "Return from a stop", where too early
+                                  fails as well as too late. After a reset the first sync mark
+                                  comes within 16 wclk cycles
+Read groups                       ``st_rclk_up`` drops for every signal loss. After a loss it
+                                  falls and rises inside the windows of *Interface*, "Return from
+                                  a stop", and otherwise rises within 16 rclk cycles of the
+                                  release. Frames that start more than 17 rclk cycles after the
+                                  fall of ``sig_lost`` (or 23 core cycles after its rise, if
+                                  later) give results
 Status                            ``st_open`` agrees with the model whenever it has settled;
                                   ``st_queue`` stays within 256
 ================================= ==================================================================
+
+The return windows are judged for every stop that finds its domain in service
+and sees neither a core reset nor scan mode before its release, which *Interface*
+gives as their condition. The bench counts core_clk and wclk edges from the
+edges of the design's own inputs, and an input that changes in the time step of
+a core edge takes that edge as its first, so the second edge of each window
+covers either order. A stop that starts during a flush or a reset, or that a
+reset interrupts, keeps only the bounds above. Each run prints how many stops it
+judged and how many it did not.
 
 The bound of 8 core cycles from the result FIFO to the bitmap cannot be seen at
 the ports, so it is asserted in the RTL. At the ports the bench bounds the time
@@ -220,6 +235,12 @@ Limits
   at its minimum length of 10 ns straight from the start state.
 - The bench does not check the RTL's own assertions, because it is built
   without Verilator's ``--assert``.
+- The return windows after ``rst_n`` are not judged exactly, only the bound of
+  16 cycles.
+- Results from frames that start in the first 17 rclk cycles after a signal
+  loss are treated as undecided, so the bench does not check whether the first
+  frames after ``st_rclk_up`` rises give results (see *Interface*, "Return from
+  a stop").
 
 Surviving mutants
 -----------------

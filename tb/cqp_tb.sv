@@ -272,6 +272,220 @@ module cqp_tb;
   endfunction
 
   //--------------------------------------------------------------------------
+  // Release windows
+  //--------------------------------------------------------------------------
+
+  // A stop's return to service is judged in core_clk edges from the edges of its input, as
+  // Interface gives it. Domain PARTS is the write domain, the others are the read groups.
+  localparam int WRITE_DOMAIN = PARTS;
+  localparam int HISTORY = 256;
+  localparam int UP_AFTER_FALL = 7;
+
+  int core_edges;
+  real core_edge_ns [HISTORY];
+  int wclk_edges;
+  real wclk_edge_ns [HISTORY];
+
+  bit window_armed [PARTS + 1];
+  bit window_down [PARTS + 1];
+  bit window_fell [PARTS + 1];
+  int window_rise [PARTS + 1];
+  int window_fall [PARTS + 1];
+  int windows_checked [PARTS + 1];
+  int windows_skipped [PARTS + 1];
+  bit mark_armed;
+  int marks_checked;
+
+  function automatic bit in_service(int domain);
+    return domain == WRITE_DOMAIN ? st_wclk_up : st_rclk_up[domain];
+  endfunction
+
+  function automatic string service_name(int domain);
+    return domain == WRITE_DOMAIN ? "st_wclk_up" : $sformatf("st_rclk_up[%0d]", domain);
+  endfunction
+
+  function automatic int down_edges(int domain);
+    return domain == WRITE_DOMAIN ? 3 : 4;
+  endfunction
+
+  function automatic int up_after_rise(int domain);
+    return domain == WRITE_DOMAIN ? 15 : 14;
+  endfunction
+
+  // The first core_clk edge at or after the present time. An input that changes in the time
+  // step of an edge may be sampled there or at the next edge, and the windows allow both.
+  function automatic int next_core_edge();
+    if (core_edges > 0 && core_edge_ns[core_edges % HISTORY] >= $realtime - 0.001) begin
+      return core_edges;
+    end
+    return core_edges + 1;
+  endfunction
+
+  function automatic real core_edge_time(int index);
+    if (index > core_edges) begin
+      return 1.0e18;
+    end
+    if (index <= core_edges - HISTORY + 1) begin
+      return -1.0e18;
+    end
+    return core_edge_ns[index % HISTORY];
+  endfunction
+
+  // wclk edges later than the given time, up to the last one recorded
+  function automatic int wclk_edges_after(real when_ns);
+    int count;
+    count = 0;
+    for (int i = wclk_edges; i > 0 && i > wclk_edges - HISTORY + 1; i--) begin
+      if (wclk_edge_ns[i % HISTORY] <= when_ns) begin
+        break;
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void window_skip(int domain);
+    if (window_armed[domain] || domain == WRITE_DOMAIN && mark_armed) begin
+      windows_skipped[domain]++;
+    end
+    window_armed[domain] = 1'b0;
+    if (domain == WRITE_DOMAIN) begin
+      mark_armed = 1'b0;
+    end
+  endfunction
+
+  // Only a stop that finds its domain in service, with no reset or scan mode before its
+  // release, has the windows below
+  function automatic void stop_rose(int domain);
+    window_skip(domain);
+    window_fell[domain] = 1'b0;
+    if (checks_on && rst_n && !scan_mode && in_service(domain)) begin
+      window_armed[domain] = 1'b1;
+      window_down[domain] = 1'b0;
+      window_rise[domain] = next_core_edge();
+      if (domain == WRITE_DOMAIN) begin
+        mark_armed = 1'b1;
+      end
+    end else if (checks_on) begin
+      windows_skipped[domain]++;
+    end
+  endfunction
+
+  function automatic void stop_fell(int domain);
+    if (window_armed[domain] || domain == WRITE_DOMAIN && mark_armed) begin
+      window_fell[domain] = 1'b1;
+      window_fall[domain] = next_core_edge();
+    end
+  endfunction
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_window
+    always @(posedge sig_lost[p]) stop_rose(p);
+    always @(negedge sig_lost[p]) stop_fell(p);
+  end
+
+  always @(posedge write_stop) stop_rose(WRITE_DOMAIN);
+  always @(negedge write_stop) stop_fell(WRITE_DOMAIN);
+
+  always @(negedge rst_n or posedge scan_mode) begin
+    for (int d = 0; d <= WRITE_DOMAIN; d++) begin
+      window_skip(d);
+    end
+  end
+
+  // Sampled at an edge, a status output shows what the previous edge launched
+  function automatic void judge_window(int domain);
+    int from_rise;
+    int from_fall;
+    bit up;
+    bit late;
+    if (!window_armed[domain]) begin
+      return;
+    end
+    up = in_service(domain);
+    from_rise = core_edges - window_rise[domain] + 1;
+    if (!window_down[domain]) begin
+      if (!up) begin
+        window_down[domain] = 1'b1;
+        if (from_rise < down_edges(domain) || from_rise > down_edges(domain) + 1) begin
+          bench_fail($sformatf("%s fell %0d core cycles after its stop rose, expected %0d or %0d",
+                               service_name(domain), from_rise, down_edges(domain), down_edges(domain) + 1));
+        end
+      end else if (from_rise > down_edges(domain) + 1) begin
+        bench_fail($sformatf("%s still high %0d core cycles after its stop rose", service_name(domain), from_rise));
+        window_armed[domain] = 1'b0;
+        windows_checked[domain]++;
+      end
+      return;
+    end
+    if (!window_fell[domain]) begin
+      if (up) begin
+        bench_fail($sformatf("%s rose while its stop is still high", service_name(domain)));
+        window_armed[domain] = 1'b0;
+        windows_checked[domain]++;
+      end
+      return;
+    end
+    from_fall = core_edges - window_fall[domain] + 1;
+    late = from_rise > up_after_rise(domain) + 1 && from_fall > UP_AFTER_FALL + 1;
+    if (up) begin
+      if (from_rise < up_after_rise(domain) || from_fall < UP_AFTER_FALL || late) begin
+        bench_fail($sformatf("%s rose %0d core cycles after its stop rose and %0d after it fell, expected %0d or %0d after the rise or %0d or %0d after the fall, whichever is later",
+                             service_name(domain), from_rise, from_fall, up_after_rise(domain),
+                             up_after_rise(domain) + 1, UP_AFTER_FALL, UP_AFTER_FALL + 1));
+      end
+      window_armed[domain] = 1'b0;
+      windows_checked[domain]++;
+    end else if (late) begin
+      bench_fail($sformatf("%s still low %0d core cycles after its stop fell", service_name(domain), from_fall));
+      window_armed[domain] = 1'b0;
+      windows_checked[domain]++;
+    end
+  endfunction
+
+  // The first sync mark leaves on the fourth or fifth wclk edge after the core edge that clears
+  // the stop flag, which is the 11th or 12th after the rise or the 3rd or 4th after the fall
+  function automatic void judge_mark();
+    real early_ns;
+    real late_ns;
+    int after_early;
+    int after_late;
+    early_ns = core_edge_time(window_rise[WRITE_DOMAIN] + 10 > window_fall[WRITE_DOMAIN] + 2
+                              ? window_rise[WRITE_DOMAIN] + 10 : window_fall[WRITE_DOMAIN] + 2);
+    late_ns = core_edge_time(window_rise[WRITE_DOMAIN] + 11 > window_fall[WRITE_DOMAIN] + 3
+                             ? window_rise[WRITE_DOMAIN] + 11 : window_fall[WRITE_DOMAIN] + 3);
+    after_early = early_ns > 1.0e17 ? 0 : wclk_edges_after(early_ns - 0.001);
+    after_late = late_ns > 1.0e17 ? 0 : wclk_edges_after(late_ns + 0.001);
+    if (ws_sym[8:0] == {1'b1, SYNC_BYTE0}) begin
+      if (after_early < 4 || after_late > 5) begin
+        bench_fail($sformatf("first sync mark after a write stop left %0d wclk edges after the earliest release and %0d after the latest, expected at least 4 and at most 5",
+                             after_early, after_late));
+      end
+      mark_armed = 1'b0;
+      marks_checked++;
+    end else if (late_ns < $realtime && after_late >= 5) begin
+      bench_fail("no sync mark 5 wclk edges after the latest release of a write stop");
+      mark_armed = 1'b0;
+      marks_checked++;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int d = 0; d <= WRITE_DOMAIN; d++) begin
+      judge_window(d);
+    end
+    core_edges++;
+    core_edge_ns[core_edges % HISTORY] = $realtime;
+  end
+
+  always @(posedge wclk) begin
+    if (mark_armed && window_fell[WRITE_DOMAIN]) begin
+      judge_mark();
+    end
+    wclk_edges++;
+    wclk_edge_ns[wclk_edges % HISTORY] = $realtime;
+  end
+
+  //--------------------------------------------------------------------------
   // Sequence tasks
   //--------------------------------------------------------------------------
 
@@ -414,6 +628,10 @@ module cqp_tb;
       $display("bench: read group %0d played %0d frames, %0d results, %0d frames skipped", p,
                read_frames_played[p], read_results[p], read_frames_skipped[p]);
     end
+    $display("bench: release windows judged: write domain %0d (%0d sync marks), read groups %0d %0d %0d %0d; not judged %0d, %0d %0d %0d %0d",
+             windows_checked[WRITE_DOMAIN], marks_checked, windows_checked[0], windows_checked[1],
+             windows_checked[2], windows_checked[3], windows_skipped[WRITE_DOMAIN], windows_skipped[0],
+             windows_skipped[1], windows_skipped[2], windows_skipped[3]);
     $display("FIGURE cycles %0d", u_buffer_manager.cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
