@@ -47,7 +47,8 @@ ws_sym         144   out    Write symbol of channel c in bits 9c+8 to 9c, on wcl
 rb0_sym..      44    in     Read-back symbol of channel 4p+k in bits 11k+10 to 11k,
 rb3_sym                     on rclk p
 scan_en        1     in     Scan shift enable
-scan_mode      1     in     Scan mode, holds every reset and stop flag inactive
+scan_mode      1     in     Scan mode, holds every reset and stop flag inactive (see
+                            *Scan mode*)
 scan_in        27    in     Scan chain inputs
 scan_out       27    out    Scan chain outputs
 ============== ===== ====== ===========================================================
@@ -424,3 +425,22 @@ verify units take symbols only from the 3rd or 4th rclk edge after it, which
 is up to 200 ns at a 20 MHz ``rclk``. A frame whose sync symbols all come in
 the first 3 rclk cycles after ``st_rclk_up[p]`` rises can therefore be missed,
 and its entry later fails as skipped or aged.
+
+Scan mode
+~~~~~~~~~
+
+``scan_mode`` high bypasses every reset synchronizer and holds both kinds of
+stop flag inactive, so neither ``rst_n``, ``write_stop`` nor ``sig_lost`` acts
+on the design while it is high. The crossing clears ``wclk_clear_n`` and
+``rclk_clear_n`` are held inactive at the flip-flops too. Outside scan shift
+the block then works as in function: with ``scan_en`` low, the core is never
+reset, ``st_wclk_up`` and every ``st_rclk_up`` stay high and the frames go on
+uncut whatever the three inputs do. ``scan_en`` opens every clock gate of the
+block, so it must be low whenever the design is not shifting.
+
+``scan_mode`` must rise only while every domain is in service (``rst_n``
+high, ``st_wclk_up`` and every ``st_rclk_up`` high). A flush that is under way
+when scan mode starts no longer clears the crossings, and the domain that it
+stopped leaves reset at once. When ``scan_mode`` falls with one of the three
+inputs active, that input acts from then on as if it had just been asserted.
+In the RTL ``scan_out`` reads 0, because the chains are stitched in layout.

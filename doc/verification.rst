@@ -121,6 +121,10 @@ Read groups                       ``st_rclk_up`` drops for every signal loss. Af
                                   release. Frames that start more than 17 rclk cycles after the
                                   fall of ``sig_lost`` (or 23 core cycles after its rise, if
                                   later) give results
+Scan mode                         With ``scan_mode`` high and ``scan_en`` low, ``rst_n`` low and
+                                  ``write_stop`` and every ``sig_lost`` high at the design change
+                                  nothing: ``st_wclk_up`` and every ``st_rclk_up`` stay high, and
+                                  the frames, the model and the ingress checks go on as before
 Status                            ``st_open`` agrees with the model whenever it has settled;
                                   ``st_queue`` stays within 256
 ================================= ==================================================================
@@ -133,6 +137,12 @@ a core edge takes that edge as its first, so the second edge of each window
 covers either order. A stop that starts during a flush or a reset, or that a
 reset interrupts, keeps only the bounds above. Each run prints how many stops it
 judged and how many it did not.
+
+The scan phase drives ``rst_n``, ``write_stop`` and ``sig_lost`` into the design
+alone, while the buffer manager, the PHYs and the model see their own copies
+stay inactive. Any reset or stop that reached the design would therefore show as
+a cut frame, a lost slot or a ready stall besides the check on the status
+outputs.
 
 The bound of 8 core cycles from the result FIFO to the bitmap cannot be seen at
 the ports, so it is asserted in the RTL. At the ports the bench bounds the time
@@ -186,8 +196,10 @@ Run              Drives and checks                                              
                  boundary, and a stop with pair answers and requests in flight.
                  Read-back at 2 sets plays the cut frames back
 ``reset_read``   ``sig_lost`` alone with rclk stopped for each group, pulses at each     Signal loss,
-                 2 ns step across the rclk edge that writes a result, and all six        resets together
-                 resets together at 10 ns
+                 2 ns step across the rclk edge that writes a result, and all six        resets together,
+                 resets together at 10 ns. Then scan mode in mid-traffic: for 60 core    scan mode
+                 cycles ``rst_n`` is low and ``write_stop`` and every ``sig_lost`` high
+                 at the design only
 ``tape_stop``    All read groups lost for 22 sets with distance 40, so every log fills   R12, R15, full queue
                  and ages into the queue until it holds 256, then a tape stop of 400
                  core cycles, then the groups return
@@ -236,7 +248,8 @@ Limits
 - The bench does not check the RTL's own assertions, because it is built
   without Verilator's ``--assert``.
 - The return windows after ``rst_n`` are not judged exactly, only the bound of
-  16 cycles.
+  16 cycles. Scan shift is not simulated here; the scan phase checks only the
+  bypass of resets and stops with ``scan_en`` low.
 - Results from frames that start in the first 17 rclk cycles after a signal
   loss are treated as undecided, so the bench does not check whether the first
   frames after ``st_rclk_up`` rises give results (see *Interface*, "Return from

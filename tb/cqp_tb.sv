@@ -38,7 +38,14 @@ module cqp_tb;
   logic [26:0] scan_in = '0;
   logic [26:0] scan_out;
 
-  assign sig_lost = sig_lost_phy | sig_lost_extra;
+  // The scan phase drives resets and stops into the design alone, behind the bench's models
+  logic scan_hold = 1'b0;
+  logic dut_rst_n;
+  logic dut_write_stop;
+
+  assign dut_rst_n = rst_n && !scan_hold;
+  assign dut_write_stop = write_stop || scan_hold;
+  assign sig_lost = sig_lost_phy | sig_lost_extra | {PARTS{scan_hold}};
 
   cqp_top dut (
     .core_clk(core_clk),
@@ -47,8 +54,8 @@ module cqp_tb;
     .rclk1(rclk[1]),
     .rclk2(rclk[2]),
     .rclk3(rclk[3]),
-    .rst_n(rst_n),
-    .write_stop(write_stop),
+    .rst_n(dut_rst_n),
+    .write_stop(dut_write_stop),
     .sig_lost(sig_lost),
     .ig_valid(ig_valid),
     .ig_data(ig_data),
@@ -359,7 +366,7 @@ module cqp_tb;
   function automatic void stop_rose(int domain);
     window_skip(domain);
     window_fell[domain] = 1'b0;
-    if (checks_on && rst_n && !scan_mode && in_service(domain)) begin
+    if (checks_on && dut_rst_n && !scan_mode && in_service(domain)) begin
       window_armed[domain] = 1'b1;
       window_down[domain] = 1'b0;
       window_rise[domain] = next_core_edge();
@@ -383,10 +390,10 @@ module cqp_tb;
     always @(negedge sig_lost[p]) stop_fell(p);
   end
 
-  always @(posedge write_stop) stop_rose(WRITE_DOMAIN);
-  always @(negedge write_stop) stop_fell(WRITE_DOMAIN);
+  always @(posedge dut_write_stop) stop_rose(WRITE_DOMAIN);
+  always @(negedge dut_write_stop) stop_fell(WRITE_DOMAIN);
 
-  always @(negedge rst_n or posedge scan_mode) begin
+  always @(negedge dut_rst_n or posedge scan_mode) begin
     for (int d = 0; d <= WRITE_DOMAIN; d++) begin
       window_skip(d);
     end
@@ -483,6 +490,17 @@ module cqp_tb;
     end
     wclk_edges++;
     wclk_edge_ns[wclk_edges % HISTORY] = $realtime;
+  end
+
+  // Scan mode holds every reset and stop flag inactive, so no domain leaves service
+  bit scan_check;
+
+  always @(posedge core_clk) begin
+    if (scan_check && (!st_wclk_up || st_rclk_up != '1)) begin
+      bench_fail($sformatf("in scan mode a reset or stop reached the design: st_wclk_up %b st_rclk_up %b",
+                           st_wclk_up, st_rclk_up));
+      scan_check = 1'b0;
+    end
   end
 
   //--------------------------------------------------------------------------
@@ -918,6 +936,20 @@ module cqp_tb;
       sig_lost_extra[p] = 1'b0;
       core_cycles(50);
     end
+
+    // Scan mode in mid-traffic: rst_n, write_stop and every sig_lost reach the design for
+    // 60 core cycles and must change nothing, so the run goes on as if they had not come
+    wait_sets(1);
+    scan_mode = 1'b1;
+    core_cycles(4);
+    scan_check = 1'b1;
+    #(1.3ns);
+    scan_hold = 1'b1;
+    core_cycles(60);
+    scan_hold = 1'b0;
+    core_cycles(20);
+    scan_check = 1'b0;
+    scan_mode = 1'b0;
     drain(80);
   endtask
 
