@@ -176,7 +176,9 @@ Run              Drives and checks                                              
                  attempt fails from every entry of its log. Each must be a write
                  error and never a rewrite
 ``aging``        Read-back 18 sets behind for 22 sets: entries age out of full logs,     Log overflow,
-                 units run short and new CQs stop, then read-back returns to 3 sets      aging, units
+                 units run short and new CQs stop. Then 16 sets (``LOG_DEPTH``) behind   aging, units
+                 for 6 sets, where every result comes half a set before its entry
+                 ages and must still verify, then read-back returns to 3 sets
 ``bitmap``       Four read groups at different rclk periods with no payload or idle      R3
                  symbols, so the passes of one bitmap word from all groups drift
                  through every distance

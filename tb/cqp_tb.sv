@@ -771,6 +771,10 @@ module cqp_tb;
     wait_sets(4);
     read_distance = '{18, 18, 18, 18};
     wait_sets(22);
+
+    // LOG_DEPTH sets behind, so each result arrives half a set before its entry ages
+    read_distance = '{LOG_DEPTH, LOG_DEPTH, LOG_DEPTH, LOG_DEPTH};
+    wait_sets(6);
     read_distance = '{3, 3, 3, 3};
     drain(80);
   endtask
