@@ -249,6 +249,10 @@ Limits
   at its minimum length of 10 ns straight from the start state.
 - The bench does not check the RTL's own assertions, because it is built
   without Verilator's ``--assert``.
+- Set numbers stay below 256 in every run, whose longest writes about 120 sets,
+  so bits 8 and 9 of a set number and the wrap at 1024 are never seen at the
+  ports. Reaching them takes 256 sets after a reset, about 0.8 ms of simulated
+  time at 44 MHz, which is beyond the bench's time budget.
 - The return windows after ``rst_n`` are not judged exactly, only the bound of
   16 cycles. Scan shift is not simulated here; the scan phase checks only the
   bypass of resets and stops with ``scan_en`` low.
@@ -260,48 +264,103 @@ Limits
 Surviving mutants
 -----------------
 
-The sign-off mutant draw of the top catches 25 of 30 mutants over all modules
-and 19 of 20 in control logic, and that of the partition 28 and 18. The top's
-draw over all modules is one short of its bar of 26. The partition's figures
-are from its last draw, which was not run again. The mutants that survive in
-either draw, and why no test at the ports catches them:
+The sign-off mutant draw of the top catches 27 of 30 mutants over all modules
+and 19 of 20 in control logic, against bars of 26 and 14. That of the
+partition catches 28 of 30 and 19 of 20, since the ``LOG_DEPTH`` phase of
+``aging`` now catches an age limit that loads in every cycle. Both draws were
+run on the present bench with ``signoff run ... --only bench,mutants``.
+
+Three rounds of work went into the top's bar over all modules:
+
+======= ================================================================ ==============
+Round   Change                                                           Top, caught
+======= ================================================================ ==============
+1       ``errors`` moved to slot 5, closes and reopens it with CQs       26 of 30 on an
+        outstanding and fails every frame of one channel through all     earlier RTL's
+        three attempts; ``reset_write`` holds ``write_stop`` with wclk   draw
+        running
+2       No new test. Survivors 9, 13 and 108 of the present draw were    25 of 30,
+        analysed as changing nothing that the specification then bounded 19 of 20
+        at the ports
+3       The return windows of *Interface*, "Return from a stop", judged  27 of 30,
+        at both edges; the scan phase of ``reset_read``; the             19 of 20
+        ``LOG_DEPTH`` phase of ``aging``
+======= ================================================================ ==============
+
+The third round catches survivor 9 (read-group flush wait shortened) in
+``reset_read``, where a 10 ns signal loss brings ``st_rclk_up[0]`` back 12
+core cycles after the rise instead of 14, and survivor 16 (write stop flag
+cleared while ``write_stop`` is high) in ``late``, where ``st_wclk_up`` is still
+low 9 core cycles after the fall. The mutants that still survive in either
+draw, and why no test at the ports catches them:
 
 ================================================ ============================================
 Mutant                                           Reason
 ================================================ ============================================
 placement gap count not cleared at the end of    Equivalent in functional mode. The gap count
-a set                                            leaves the gap at 0 after its four cycles
+a set (top 13)                                   leaves the gap at 0 after its four cycles
                                                  and only a reset or the gap changes it, so
                                                  the clear never changes its value. Only a
                                                  scan load could leave another value
-read-group flush wait shortened                  The count of the wait is loaded from a
-                                                 free-running value, so the wait lasts 1 or 2
-                                                 cycles instead of 4. The core stops
-                                                 resolving results when the stop is seen,
-                                                 and the clear drops whatever the FIFO holds
-                                                 either way. Only the release moves, 2 or 3
-                                                 core cycles earlier, and *Interface* gives
-                                                 back in service only as an upper bound
 read-group clear pulse of 1 cycle instead of 2   The clear acts asynchronously on both sides
-                                                 of the result FIFO while the read domain is
+(top 108)                                        of the result FIFO while the read domain is
                                                  in reset, so one cycle clears the same
                                                  flip-flops. The length matters only for the
                                                  pulse-width limit of the cells
-write stop flag cleared while write_stop is high The input's own asynchronous set holds the
-                                                 flag while it is high, so only the release
-                                                 moves, by a few core cycles, inside the
-                                                 16-cycle bound
 formatter payload read compare, bit 5 stuck      Changes the compare only for positions 160 to
-                                                 165, which a 140-symbol set never reaches
-entry writes a descriptor before its answer      A set starts only once every FIFO holds a
-                                                 whole CQ, so the frames are the same
-log match set subtract and age enable            Not analysed yet
-scan_mode in the write-side clear                Scan mode is not simulated by the bench; the
-                                                 scan shift check covers the chains
-write FIFO take                                  Not analysed yet
+(top 28)                                         165, which a 140-symbol set never reaches
+entry writes a descriptor before its answer      The descriptor words reach the FIFO earlier,
+(top 30)                                         but the CQ is committed only after its last
+                                                 data beat, so a set starts with the same
+                                                 FIFO content and the frames are the same
+log match set order, bit 8 of the result's set   Changes the order test only for a result
+stuck at 0 (partition 2)                         whose set number has bit 8 set, so the first
+                                                 256 sets after a reset are untouched. No run
+                                                 writes that many sets (see Limits)
+scan_mode in the partition's write-side clear    Matters only when a write flush pulses
+(partition 12)                                   ``wclk_clear_n`` inside scan mode, that is
+                                                 when scan mode starts during a stop, which
+                                                 *Interface*, "Scan mode", rules out. The scan
+                                                 phase starts it with every domain in service
+write FIFO take inverted (partition 99)          The taken count then steps on every wclk edge
+                                                 but the one of a take. A false ready of
+                                                 channel 2 is masked by channel 3, whose CQ
+                                                 commits in the same cycle, because a set is
+                                                 counted only when all FIFOs are ready. A false
+                                                 not-ready leaves a set uncounted, which
+                                                 *Interface* allows. Only the sustained
+                                                 throughput of ``workload`` is specified, and
+                                                 there the free-running count never meets the
+                                                 CQ count at a set boundary
 ================================================ ============================================
 
-With the shortened flush wait in the sign-off's bench binary, ``reset_read``
-reports the same ``st_rclk_up`` timing in rclk cycles as without it. A check
-that catches it would need a lower bound on the release time, which the
-specification does not give, so none is added.
+The take mutant does show at the ports as lost sets. With the take inverted in
+channel 2 of every partition, in a scratch copy of the RTL, every run still
+passes, and ``workload`` writes its 44 counted sets as before, but ``reset_write``
+writes 56 filler sets instead of 15, ``late`` 31 instead of 20 and
+``stop_restart`` 21 instead of 15. A check that catches it needs a rule for when a
+set must be counted after a restart, which *Interface* does not give.
+
+Each new check was seen to fail once on a scratch copy of the RTL, built with
+``make bench-build`` and ``BENCH_RTL`` set to the copy, in a build folder of its
+own, and not kept:
+
+================================================ ============================================
+Change in the copy                               Result
+================================================ ============================================
+read flush wait loaded with 1 instead of 3       ``reset_read`` fails at every short signal
+                                                 loss: ``st_rclk_up[0] rose 12 core cycles
+                                                 after its stop rose and 11 after it fell,
+                                                 expected 14 or 15 after the rise or 7 or 8
+                                                 after the fall, whichever is later``
+write stop flag cleared in HOLD whatever the     ``reset_write``, ``late``, ``tape_stop`` and
+synchronized ``write_stop`` shows                ``stop_restart`` fail: ``st_wclk_up still low
+                                                 9 core cycles after its stop fell`` and ``no
+                                                 sync mark 5 wclk edges after the latest
+                                                 release of a write stop``
+write stop flag set without ``scan_mode``        ``reset_read`` fails in its scan phase: ``in
+                                                 scan mode a reset or stop reached the
+                                                 design``, then with wrong payload bytes
+age limit loaded in every cycle                  ``aging`` fails in its ``LOG_DEPTH`` phase: a
+                                                 verified CQ is placed again as a rewrite
+================================================ ============================================
