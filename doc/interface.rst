@@ -121,14 +121,14 @@ Ingress stream
 A beat moves when ``ig_valid`` and ``ig_ready`` are both high at a rising edge
 of ``core_clk``. The first beat of every packet gives its type in bits 63 to 60.
 
-========== ================================================= =================
-Type       Fields of the first beat                          Length in beats
-========== ================================================= =================
+========== ================================================== =================
+Type       Fields of the first beat                           Length in beats
+========== ================================================== =================
 1 (pair)   58:56 pair, 31:16 odd identity, 15:0 even identity 33
 2 (write)  55:48 register address, 31:0 value                 1
 3 (open)   58:56 slot                                         1
 4 (close)  58:56 slot                                         1
-========== ================================================= =================
+========== ================================================== =================
 
 A pair packet answers the oldest unanswered fetch request. Data beat i
 (i = 0 to 31) holds word i of the even channel's CQ in bits 31 to 0 and word i
