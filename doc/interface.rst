@@ -375,7 +375,7 @@ Each input asserts its reset asynchronously. The minimum pulse is 10 ns for
 each of them. A shorter pulse is caught too as long as the flip-flops' own
 pulse-width limit is met, because the stop flag that it sets holds the domain
 in reset until the core has finished its flush. The flush clears the flag no
-earlier than the 11th core cycle after ``write_stop`` rises (the 10th for
+earlier than the 11th core_clk edge after ``write_stop`` rises (the 10th for
 ``sig_lost[p]``), so a stop of 50 core cycles is over before the domain is
 released.
 
@@ -423,8 +423,8 @@ Note that ``st_rclk_up[p]`` does not wait for the read group's own reset
 synchronizer. It rises 4 core cycles (29 ns) after the release, while the
 verify units take symbols only from the 3rd or 4th rclk edge after it, which
 is up to 200 ns at a 20 MHz ``rclk``. A frame whose sync symbols all come in
-the first 3 rclk cycles after ``st_rclk_up[p]`` rises can therefore be missed,
-and its entry later fails as skipped or aged.
+about the first 3 rclk cycles after ``st_rclk_up[p]`` rises can therefore be
+missed, and its entry later fails as skipped or aged.
 
 Scan mode
 ~~~~~~~~~

@@ -436,9 +436,9 @@ Back in service
 ~~~~~~~~~~~~~~~
 
 The flush is a fixed sequence of core_clk edges, so the return to service can
-be counted exactly. We call the first core edge after the input changes edge
-1. A synchronizer whose first flop misses its edge adds one edge to everything
-after it, which *Interface* allows for.
+be counted exactly. We number the core edges from the first one after the
+input changes, which is edge 1. A synchronizer whose first flop misses its
+edge adds one edge to everything after it, which *Interface* allows for.
 
 Write stop. ``write_stop`` sets the flag at once, the flag synchronizer shows
 it after edge 2, and at edge 3 the flush leaves RUN, so ``st_wclk_up`` is
