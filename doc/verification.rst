@@ -136,7 +136,10 @@ edges of the design's own inputs, and an input that changes in the time step of
 a core edge takes that edge as its first, so the second edge of each window
 covers either order. A stop that starts during a flush or a reset, or that a
 reset interrupts, keeps only the bounds above. Each run prints how many stops it
-judged and how many it did not.
+judged and how many it did not. With seed 1 the twelve runs judge 30 write stops
+with their first sync marks and 57 signal losses, and leave out 2 write stops
+and 8 signal losses, those of the resets together and of the scan phase in
+``reset_read``.
 
 The scan phase drives ``rst_n``, ``write_stop`` and ``sig_lost`` into the design
 alone, while the buffer manager, the PHYs and the model see their own copies
