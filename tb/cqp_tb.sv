@@ -282,8 +282,8 @@ module cqp_tb;
   // Release windows
   //--------------------------------------------------------------------------
 
-  // A stop's return to service is judged in core_clk edges from the edges of its input, as
-  // Interface gives it. Domain PARTS is the write domain, the others are the read groups.
+  // A stop's return to service is judged in core_clk edges from the edges of its input.
+  // Domain PARTS is the write domain, the others are the read groups.
   localparam int WRITE_DOMAIN = PARTS;
   localparam int HISTORY = 256;
   localparam int UP_AFTER_FALL = 7;
