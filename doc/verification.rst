@@ -109,15 +109,43 @@ Ingress                           ``ig_ready`` low in core reset, high exactly 3
                                   ``rst_n`` rises, low at most 34 cycles for an open; requests
                                   name no identity in an empty half; ``st_proto_err`` only after
                                   a malformed beat
-Write domain                      ``ws_sym`` is 0 during a write stop or core reset; the first sync
-                                  mark comes within 16 wclk cycles of the release; ``st_wclk_up``
-                                  low during a stop
-Read groups                       ``st_rclk_up`` drops for every signal loss and rises within 16
-                                  rclk cycles of the release; frames that start after that give
-                                  results
+Write domain                      ``ws_sym`` is 0 during a write stop or core reset and
+                                  ``st_wclk_up`` low during a stop. After a stop, ``st_wclk_up``
+                                  falls and rises and the first sync mark leaves inside the
+                                  windows of *Interface*, "Return from a stop", where too early
+                                  fails as well as too late. After a reset the first sync mark
+                                  comes within 16 wclk cycles
+Read groups                       ``st_rclk_up`` drops for every signal loss. After a loss it
+                                  falls and rises inside the windows of *Interface*, "Return from
+                                  a stop", and otherwise rises within 16 rclk cycles of the
+                                  release. Frames that start more than 17 rclk cycles after the
+                                  fall of ``sig_lost`` (or 23 core cycles after its rise, if
+                                  later) give results
+Scan mode                         With ``scan_mode`` high and ``scan_en`` low, ``rst_n`` low and
+                                  ``write_stop`` and every ``sig_lost`` high at the design change
+                                  nothing: ``st_wclk_up`` and every ``st_rclk_up`` stay high, and
+                                  the frames, the model and the ingress checks go on as before
 Status                            ``st_open`` agrees with the model whenever it has settled;
                                   ``st_queue`` stays within 256
 ================================= ==================================================================
+
+The return windows are judged for every stop that finds its domain in service
+and sees neither a core reset nor scan mode before its release, which *Interface*
+gives as their condition. The bench counts core_clk and wclk edges from the
+edges of the design's own inputs, and an input that changes in the time step of
+a core edge takes that edge as its first, so the second edge of each window
+covers either order. A stop that starts during a flush or a reset, or that a
+reset interrupts, keeps only the bounds above. Each run prints how many stops it
+judged and how many it did not. With seed 1 the twelve runs judge 30 write stops
+with their first sync marks and 57 signal losses, and leave out 2 write stops
+and 8 signal losses, those of the resets together and of the scan phase in
+``reset_read``.
+
+The scan phase drives ``rst_n``, ``write_stop`` and ``sig_lost`` into the design
+alone, while the buffer manager, the PHYs and the model see their own copies
+stay inactive. Any reset or stop that reached the design would therefore show as
+a cut frame, a lost slot or a ready stall besides the check on the status
+outputs.
 
 The bound of 8 core cycles from the result FIFO to the bitmap cannot be seen at
 the ports, so it is asserted in the RTL. At the ports the bench bounds the time
@@ -151,7 +179,9 @@ Run              Drives and checks                                              
                  attempt fails from every entry of its log. Each must be a write
                  error and never a rewrite
 ``aging``        Read-back 18 sets behind for 22 sets: entries age out of full logs,     Log overflow,
-                 units run short and new CQs stop, then read-back returns to 3 sets      aging, units
+                 units run short and new CQs stop. Then 16 sets (``LOG_DEPTH``) behind   aging, units
+                 for 6 sets, where every result comes half a set before its entry
+                 ages and must still verify, then read-back returns to 3 sets
 ``bitmap``       Four read groups at different rclk periods with no payload or idle      R3
                  symbols, so the passes of one bitmap word from all groups drift
                  through every distance
@@ -171,8 +201,10 @@ Run              Drives and checks                                              
                  boundary, and a stop with pair answers and requests in flight.
                  Read-back at 2 sets plays the cut frames back
 ``reset_read``   ``sig_lost`` alone with rclk stopped for each group, pulses at each     Signal loss,
-                 2 ns step across the rclk edge that writes a result, and all six        resets together
-                 resets together at 10 ns
+                 2 ns step across the rclk edge that writes a result, and all six        resets together,
+                 resets together at 10 ns. Then scan mode in mid-traffic: for 60 core    scan mode
+                 cycles ``rst_n`` is low and ``write_stop`` and every ``sig_lost`` high
+                 at the design only
 ``tape_stop``    All read groups lost for 22 sets with distance 40, so every log fills   R12, R15, full queue
                  and ages into the queue until it holds 256, then a tape stop of 400
                  core cycles, then the groups return
@@ -220,52 +252,118 @@ Limits
   at its minimum length of 10 ns straight from the start state.
 - The bench does not check the RTL's own assertions, because it is built
   without Verilator's ``--assert``.
+- Set numbers stay below 256 in every run, whose longest writes about 120 sets,
+  so bits 8 and 9 of a set number and the wrap at 1024 are never seen at the
+  ports. Reaching them takes 256 sets after a reset, about 0.8 ms of simulated
+  time at 44 MHz, which is beyond the bench's time budget.
+- The return windows after ``rst_n`` are not judged exactly, only the bound of
+  16 cycles. Scan shift is not simulated here; the scan phase checks only the
+  bypass of resets and stops with ``scan_en`` low.
+- Results from frames that start in the first 17 rclk cycles after a signal
+  loss are treated as undecided, so the bench does not check whether the first
+  frames after ``st_rclk_up`` rises give results (see *Interface*, "Return from
+  a stop").
 
 Surviving mutants
 -----------------
 
-The sign-off mutant draw of the top catches 25 of 30 mutants over all modules
-and 19 of 20 in control logic, and that of the partition 28 and 18. The top's
-draw over all modules is one short of its bar of 26. The partition's figures
-are from its last draw, which was not run again. The mutants that survive in
-either draw, and why no test at the ports catches them:
+The sign-off mutant draw of the top catches 27 of 30 mutants over all modules
+and 19 of 20 in control logic, against bars of 26 and 14. That of the
+partition catches 28 of 30 and 19 of 20, since the ``LOG_DEPTH`` phase of
+``aging`` now catches an age limit that loads in every cycle. Both draws were
+run on the present bench with ``signoff run ... --only bench,mutants``.
+
+Three rounds of work went into the top's bar over all modules:
+
+======= ================================================================ ==============
+Round   Change                                                           Top, caught
+======= ================================================================ ==============
+1       ``errors`` moved to slot 5, closes and reopens it with CQs       26 of 30 on an
+        outstanding and fails every frame of one channel through all     earlier RTL's
+        three attempts; ``reset_write`` holds ``write_stop`` with wclk   draw
+        running
+2       No new test. Survivors 9, 13 and 108 of the present draw were    25 of 30,
+        analysed as changing nothing that the specification then bounded 19 of 20
+        at the ports
+3       The return windows of *Interface*, "Return from a stop", judged  27 of 30,
+        at both edges; the scan phase of ``reset_read``; the             19 of 20
+        ``LOG_DEPTH`` phase of ``aging``
+======= ================================================================ ==============
+
+The third round catches survivor 9 (read-group flush wait shortened) in
+``reset_read``, where a 10 ns signal loss brings ``st_rclk_up[0]`` back 12
+core cycles after the rise instead of 14, and survivor 16 (write stop flag
+cleared while ``write_stop`` is high) in ``late``, where ``st_wclk_up`` is still
+low 9 core cycles after the fall. The mutants that still survive in either
+draw, and why no test at the ports catches them:
 
 ================================================ ============================================
 Mutant                                           Reason
 ================================================ ============================================
 placement gap count not cleared at the end of    Equivalent in functional mode. The gap count
-a set                                            leaves the gap at 0 after its four cycles
+a set (top 13)                                   leaves the gap at 0 after its four cycles
                                                  and only a reset or the gap changes it, so
                                                  the clear never changes its value. Only a
                                                  scan load could leave another value
-read-group flush wait shortened                  The count of the wait is loaded from a
-                                                 free-running value, so the wait lasts 1 or 2
-                                                 cycles instead of 4. The core stops
-                                                 resolving results when the stop is seen,
-                                                 and the clear drops whatever the FIFO holds
-                                                 either way. Only the release moves, 2 or 3
-                                                 core cycles earlier, and *Interface* gives
-                                                 back in service only as an upper bound
 read-group clear pulse of 1 cycle instead of 2   The clear acts asynchronously on both sides
-                                                 of the result FIFO while the read domain is
+(top 108)                                        of the result FIFO while the read domain is
                                                  in reset, so one cycle clears the same
                                                  flip-flops. The length matters only for the
                                                  pulse-width limit of the cells
-write stop flag cleared while write_stop is high The input's own asynchronous set holds the
-                                                 flag while it is high, so only the release
-                                                 moves, by a few core cycles, inside the
-                                                 16-cycle bound
 formatter payload read compare, bit 5 stuck      Changes the compare only for positions 160 to
-                                                 165, which a 140-symbol set never reaches
-entry writes a descriptor before its answer      A set starts only once every FIFO holds a
-                                                 whole CQ, so the frames are the same
-log match set subtract and age enable            Not analysed yet
-scan_mode in the write-side clear                Scan mode is not simulated by the bench; the
-                                                 scan shift check covers the chains
-write FIFO take                                  Not analysed yet
+(top 28)                                         165, which a 140-symbol set never reaches
+entry writes a descriptor before its answer      The descriptor words reach the FIFO earlier,
+(top 30)                                         but the CQ is committed only after its last
+                                                 data beat, so a set starts with the same
+                                                 FIFO content and the frames are the same
+log match set order, bit 8 of the result's set   Changes the order test only for a result
+stuck at 0 (partition 2)                         whose set number has bit 8 set, so the first
+                                                 256 sets after a reset are untouched. No run
+                                                 writes that many sets (see Limits)
+scan_mode in the partition's write-side clear    Matters only when a write flush pulses
+(partition 12)                                   ``wclk_clear_n`` inside scan mode, that is
+                                                 when scan mode starts during a stop, which
+                                                 *Interface*, "Scan mode", rules out. The scan
+                                                 phase starts it with every domain in service
+write FIFO take inverted (partition 99)          The taken count then steps on every wclk edge
+                                                 but the one of a take. A false ready of
+                                                 channel 2 is masked by channel 3, whose CQ
+                                                 commits in the same cycle, because a set is
+                                                 counted only when all FIFOs are ready. A false
+                                                 not-ready leaves a set uncounted, which
+                                                 *Interface* allows. Only the sustained
+                                                 throughput of ``workload`` is specified, and
+                                                 there the free-running count never meets the
+                                                 CQ count at a set boundary
 ================================================ ============================================
 
-With the shortened flush wait in the sign-off's bench binary, ``reset_read``
-reports the same ``st_rclk_up`` timing in rclk cycles as without it. A check
-that catches it would need a lower bound on the release time, which the
-specification does not give, so none is added.
+The take mutant does show at the ports as lost sets. With the take inverted in
+channel 2 of every partition, in a scratch copy of the RTL, every run still
+passes, and ``workload`` writes its 44 counted sets as before, but ``reset_write``
+writes 56 filler sets instead of 15, ``late`` 31 instead of 20 and
+``stop_restart`` 21 instead of 15. A check that catches it needs a rule for when a
+set must be counted after a restart, which *Interface* does not give.
+
+Each new check was seen to fail once on a scratch copy of the RTL, built with
+``make bench-build`` and ``BENCH_RTL`` set to the copy, in a build folder of its
+own, and not kept:
+
+================================================ ============================================
+Change in the copy                               Result
+================================================ ============================================
+read flush wait loaded with 1 instead of 3       ``reset_read`` fails at every short signal
+                                                 loss: ``st_rclk_up[0] rose 12 core cycles
+                                                 after its stop rose and 11 after it fell,
+                                                 expected 14 or 15 after the rise or 7 or 8
+                                                 after the fall, whichever is later``
+write stop flag cleared in HOLD whatever the     ``reset_write``, ``late``, ``tape_stop`` and
+synchronized ``write_stop`` shows                ``stop_restart`` fail: ``st_wclk_up still low
+                                                 9 core cycles after its stop fell`` and ``no
+                                                 sync mark 5 wclk edges after the latest
+                                                 release of a write stop``
+write stop flag set without ``scan_mode``        ``reset_read`` fails in its scan phase: ``in
+                                                 scan mode a reset or stop reached the
+                                                 design``, then with wrong payload bytes
+age limit loaded in every cycle                  ``aging`` fails in its ``LOG_DEPTH`` phase: a
+                                                 verified CQ is placed again as a rewrite
+================================================ ============================================
