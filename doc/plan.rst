@@ -565,13 +565,17 @@ south        74     279.7 um   symbol output flops, read-back capture, verify un
                                result FIFO write side, read stop, south pins
 ============ ====== ========== ========================================================= ============
 
-The bands are sized for about 40% cell density each. About 190 signals run
-north to south beside the macros: the 64-bit beat bus and its controls to bands
-A and B (68), the 36 write symbols to the south band, the result FIFO's read
-data and pointers (47), and FIFO controls, wclk controls, resets and scan
-(about 40). The macros block Metal1 to Metal4, so these signals use Metal2 and
-Metal4 in the two 41.2 um strips, which hold 85 tracks per layer and side, 340
-in all.
+The bands are sized for about 40% cell density each. The connections that must
+pass a FIFO, counted through buffers by ``make crossings-cqp_part`` on the
+placed partition, are 157 at FIFO 0, 143 at FIFO 1, 111 at FIFO 2 and 101 at
+FIFO 3. Most are the 32 write-data bits of each FIFO further south, whose
+multiplexers stand next to the entry, the result FIFO's read data to the log
+match, and nine symbol and control bits of each formatter to the south band.
+The router finds no track over a macro, whose Metal4 is blocked in part and
+Metal2 nearly in full, so all of them run on Metal2 and Metal4 in the two
+31 um side channels, about 65 tracks per layer and side. Global routing keeps
+85% of those tracks and derates Metal2 to 35% only over the logic bands, where
+the cells' pins need room.
 
 Pins
 ~~~~
@@ -587,9 +591,14 @@ partition south (82 pins)        rclk, sig_lost, ws_sym (36), rb_sym (44)
 ================================ ==================================================================
 
 Each partition's south pins lie straight above the block pins they connect to.
-The top's north pins sit on either side of the two macros, which stand side by
-side at the middle of the strip's north edge with their pins facing south,
-between the ingress and the residency logic.
+The two SRAMs of the top stand at the north edge of the strip with their pins
+facing south, the rewrite queue at the west end above partition 0 and the
+bitmap at the east end above partition 3. Each blocks Metal1 to Metal4 over
+its 417 or 420 um width and half the strip's height, so at the ends no
+east-west wire has to pass under one. Over the channels between partitions,
+333 connections passed the rewrite queue and 226 the bitmap, and global
+routing overflowed under the queue. The top's north pins sit between the two
+SRAMs.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~

@@ -2,35 +2,51 @@ Runs
 ====
 
 Each row is one run of the layout flow or of the sign-off command that decided
-something. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and the
-specification's uncertainty, hold at the fast corner. Overflow is the global
-router's count of tracks over capacity; DRC is the detailed router's count. The
-records beside this file give the cause and the fix where a run changed the plan.
+something. Slack is core_clk's at the slow corner (1.08 V, 125 C) with 5%
+derates and the specification's uncertainty, hold core_clk's at the fast
+corner. Overflow is the global router's count of tracks over capacity; DRC is
+the detailed router's count. Cells and cell area count the standard cells
+without fill, and the die area is the outline's. The records beside this file
+give the cause and the fix where a run changed the plan.
 
-========= ======== ========= ============= ======== ======== ========= ========= ===== ======== =======
-Run       Level    Commit    Stage         WNS (ns) TNS (ns) Hold (ns) Overflow  DRC   Cells    Util
-========= ======== ========= ============= ======== ======== ========= ========= ===== ======== =======
-part-1    cqp_part 00a284c   placement     -0.477   -30.0    not run   not run   -     14,926   55.9%
-part-2    cqp_part 58d5d4d   placement     -0.236   -0.303   -0.162    -         -     14,654   55.7%
-part-2    cqp_part 58d5d4d   clock tree    +0.590   0        +0.100    -         -     16,205   57.7%
-part-2    cqp_part 58d5d4d   routing       +0.939   0        +0.054    1,864     0     16,398   57.9%
-part-2s   cqp_part 58d5d4d   sign-off      +0.278   0        +0.068    -         0     16,398   57.9%
-top-1     cqp_top  00a284c   placement     +0.273   0        not run   not run   -     12,021   91.7%
-top-2     cqp_top  d759d3d   placement     +0.519   0        -0.164    -         -     19,173   93.2%
-top-2     cqp_top  d759d3d   clock tree    +0.849   0        +0.100    -         -     20,597   93.6%
-top-2     cqp_top  d759d3d   routing       +0.774   0        +0.069    8,918     0     21,834   93.8%
-top-2s    cqp_top  d759d3d   sign-off      +0.582   0        +0.057    -         0     21,834   93.8%
-top-3     cqp_top  58d5d4d   placement     +0.332   0        -0.164    -         -     19,484   93.3%
-top-3     cqp_top  58d5d4d   clock tree    +0.973   0        +0.101    -         -     20,488   93.6%
-top-3     cqp_top  58d5d4d   routing       +1.144   0        +0.091    7,593     0     21,729   93.8%
-top-3s    cqp_top  58d5d4d   sign-off      +0.880   0        +0.078    -         0     21,729   93.8%
-========= ======== ========= ============= ======== ======== ========= ========= ===== ======== =======
+======= ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
+Run     Level    Commit  Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC Cells  Cell area (um2) Die (mm2)    Util
+======= ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
+part-1  cqp_part 00a284c placement  -0.477   -30.0    not run   not run  -   14,926 not recorded    not recorded 55.9%
+part-2  cqp_part 58d5d4d placement  -0.236   -0.303   -0.162    -        -   14,654 331,915         1.296        55.7%
+part-2  cqp_part 58d5d4d clock tree +0.590   0        +0.100    -        -   16,205 358,295         1.296        57.7%
+part-2  cqp_part 58d5d4d routing    +0.939   0        +0.054    1,864    0   16,398 360,784         1.296        57.9%
+part-2s cqp_part 58d5d4d sign-off   +0.278   0        +0.068    -        0   16,398 360,784         1.296        57.9%
+part-2e cqp_part 9d5075c ECO        +0.939   0        +0.054    -        0   16,398 360,784         1.296        57.9%
+part-3  cqp_part 62882da routing    +0.906   0        +0.054    0        0   16,380 360,353         1.296        57.9%
+part-3  cqp_part 62882da ECO        +0.905   0        +0.079    -        0   16,429 360,721         1.296        57.9%
+part-3s cqp_part 62882da sign-off   +0.395   0        +0.083    -        0   16,429 360,721         1.296        57.9%
+top-1   cqp_top  00a284c placement  +0.273   0        not run   not run  -   12,021 not recorded    not recorded 91.7%
+top-2   cqp_top  d759d3d placement  +0.519   0        -0.164    -        -   19,173 not recorded    not recorded 93.2%
+top-2   cqp_top  d759d3d clock tree +0.849   0        +0.100    -        -   20,597 not recorded    not recorded 93.6%
+top-2   cqp_top  d759d3d routing    +0.774   0        +0.069    8,918    0   21,834 not recorded    not recorded 93.8%
+top-2s  cqp_top  d759d3d sign-off   +0.582   0        +0.057    -        0   21,834 not recorded    6.162        93.8%
+top-3   cqp_top  58d5d4d placement  +0.332   0        -0.164    -        -   19,484 378,959         6.162        93.3%
+top-3   cqp_top  58d5d4d clock tree +0.973   0        +0.101    -        -   20,488 398,034         6.162        93.6%
+top-3   cqp_top  58d5d4d routing    +1.144   0        +0.091    7,593    0   21,729 406,333         6.162        93.8%
+top-3s  cqp_top  58d5d4d sign-off   +0.880   0        +0.078    -        0   21,729 406,333         6.162        93.8%
+top-3e  cqp_top  9d5075c ECO        +1.144   0        +0.091    -        0   21,729 406,333         6.162        93.8%
+top-4   cqp_top  62882da placement  +0.519   0        -0.190    -        -   19,520 379,358         6.162        93.3%
+top-4   cqp_top  62882da clock tree +1.371   0        +0.100    -        -   20,544 398,959         6.162        93.6%
+top-4   cqp_top  62882da routing    +1.230   0        +0.088    14       0   21,566 405,088         6.162        93.7%
+top-4   cqp_top  62882da ECO        +1.230   0        +0.088    -        0   21,566 405,088         6.162        93.7%
+top-4s  cqp_top  62882da sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+======= ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
 
 The top's utilization counts the four partitions as macros. The sign-off rows
 come from the whole runs of the sign-off command, which extracts its own
-parasitics; the others come from the flow's reports on its own estimates.
-Overflow at global routing was left to the detailed router, which ended with no
-violation at both levels.
+parasitics; the others come from the flow's reports on its own extraction or
+estimates. Up to part-2 and top-3, overflow at global routing was left to the
+detailed router; from part-3 and top-4 the partition's global route has none
+and the top's 14 tracks are single tracks beside the strap vias (``top-4.rst``).
+The ``e`` rows ran the ECO stage on the sources of part-2 and top-3 and gave
+the same layouts byte for byte. At part-3's routing the wclk output
+``ws_sym[11]`` held at exactly 0 ps, which its ECO stage repaired.
 
 Records:
 
@@ -39,6 +55,9 @@ Records:
 - ``part-2.rst``: the partition to routing and its first whole sign-off run.
 - ``top-2.rst``: the top's timing in synthesis, its routing and its whole run,
   and top-3, the layout that followed.
+- ``part-3.rst``: the shared route procedures and the ECO stage, and the
+  partition's side channels at the cause of its overflow.
+- ``top-4.rst``: the top's SRAMs at the ends of the strip.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d; the commits
 after it change the documents, the sign-off records and a default path in
