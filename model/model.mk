@@ -9,8 +9,8 @@ MODEL_CFLAGS := -O2 -mcx16
 
 .PHONY: model model-variants
 
-# Generate, compile and run one model; a time-out, an error or a missing
-# summary fails the target
+# Generate, compile and run one model; a time-out, an error (a cover that is
+# never hit counts as one) or a missing summary fails the target
 define model_run
 	@mkdir -p $(dir $(2))
 	rumur $(RUMUR_FLAGS) --output $(2).c $(1)
@@ -43,6 +43,8 @@ model-variants:
 	$(call model_variant,open_without_wait,protocol,-e 's/^  OPEN_WAITS: true;/  OPEN_WAITS: false;/',slot reopened while its old generation is in flight)
 	$(call model_variant,distance_change,protocol,-e 's/^  DISTANCE_FIXED: true;/  DISTANCE_FIXED: false;/' -e 's/^  DISTANCE: 3;/  DISTANCE: 5;/',rewrite overtakes an older one)
 	$(call model_variant,fail_waits_for_room,protocol,-e 's/^  UNITS: true;/  UNITS: false;/' -e 's/^  FAIL_WAITS_FOR_ROOM: false;/  FAIL_WAITS_FOR_ROOM: true;/' -e 's/^  QUEUE: 2;/  QUEUE: 1;/' -e 's/^  SLOTS: 2;/  SLOTS: 1;/' -e 's/^  DISTANCE: 3;/  DISTANCE: 5;/' -e 's/^  CLOSES: true;/  CLOSES: false;/',deadlock)
-	$(call model_variant,two_forward_sources,residency,-e 's/^  FORWARD_SOURCES: 3;/  FORWARD_SOURCES: 2;/',merge uses read data that collided)
-	$(call model_variant,passes_before_clears,residency,-e 's/^  CLEAR_FIRST: true;/  CLEAR_FIRST: false;/',bitmap word differs from the OR)
-	$(call model_variant,count_without_recheck,residency,-e 's/^  RECHECK_AT_COUNT: true;/  RECHECK_AT_COUNT: false;/',verified count differs from the bits set)
+	$(call model_variant,two_forward_sources,residency,-e 's/^  RESULT_STAGES: 0;/  RESULT_STAGES: 1;/',merge uses read data that collided)
+	$(call model_variant,one_forward_source,residency,-e 's/^  FORWARD_SOURCES: 2;/  FORWARD_SOURCES: 1;/',merge uses read data that collided)
+	$(call model_variant,no_younger_forward,residency,-e 's/^  FORWARD_YOUNGEST: true;/  FORWARD_YOUNGEST: false;/',a write loses an earlier write of its word)
+	$(call model_variant,passes_before_clears,residency,-e 's/^  HOLD_FOR_CLEARS: true;/  HOLD_FOR_CLEARS: false;/',bitmap word differs from the OR)
+	$(call model_variant,count_without_recheck,residency,-e 's/^  RECHECK_AT_COUNT: true;/  RECHECK_AT_COUNT: false;/',release of a slot that is not open)
