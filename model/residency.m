@@ -1,13 +1,10 @@
 -- Residency read-modify-write pipeline and slot control, one rule per core clock edge
 --
--- Two partitions present passes of one data-set slot whose bitmap is two
--- words of two bits. A grant is registered at its decision edge, the pass is
--- popped at the next edge, and every head on the granted word is merged into
--- one operation. Port A samples the word one edge after the pop, the read data
--- is registered at the next, and the merge writes port B combinationally one
--- edge later, forwarding from the two operations ahead. The slot counts the
--- new bits one edge after the write. An open clears the words through the
--- same pipeline while grants are held, and the slot opens after its last clear.
+-- Two partitions present passes of one data-set slot whose bitmap is two words
+-- of two bits. The registers follow the RTL edge by edge, from the registered
+-- grant and the pop to the merge that writes port B, forwarding from the two
+-- operations ahead, and the count one edge later. An open clears the words
+-- through the same pipeline while grants are held.
 
 const
   PARTS: 2;
@@ -45,7 +42,7 @@ type
 
   kind_t: enum { PASS_OP, CLEAR_OP };
 
-  -- Stage 1: the granted heads as registered, before their words are merged
+  -- Stage 1, the granted heads before their words are merged
   granted_t: record
     valid: boolean;
     clearing: boolean;
@@ -54,8 +51,8 @@ type
     id: array [part_t] of head_t;
   end;
 
-  -- expect and age are checker fields: the OR of the accepted passes of the
-  -- word up to this operation, and the edges since the pop
+  -- Checker fields expect (the OR of the passes taken on the word up to this
+  -- operation) and age (edges since the pop)
   op_t: record
     valid: boolean;
     kind: kind_t;
@@ -101,7 +98,7 @@ type
     released: boolean;
   end;
 
-  -- 0: no new pass, else 1 + address and generation
+  -- 0 for no new pass, else 1 + address and generation
   choice_t: 0..WORDS * GEN_MOD;
   command_t: enum { NONE, OPEN_SLOT, CLOSE_SLOT };
 
@@ -318,7 +315,7 @@ ruleset c0: choice_t; c1: choice_t; command: command_t do
       end;
     end;
 
-    -- Round-robin check: a head passed over once wins the next enabled choice
+    -- Round-robin check
     for p: part_t do
       if grant_next[p] then
         passed_over[p] := false;
