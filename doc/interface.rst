@@ -193,9 +193,10 @@ close    Slot open: no more CQs are fetched from it, ``st_open`` clears, its que
 ======== ============================================================================
 
 A slot is released when its verified count reaches 512: ``dr_valid`` pulses
-with the slot and generation, ``st_open`` clears and the slot is free. A CQ is
-outstanding from its first placement until it verifies, fails for the third
-time, or is dropped because its slot was closed.
+with the slot and generation and ``st_open`` clears. The slot is free once none
+of its CQs is outstanding, and an open that comes before that waits as for a
+closed slot. A CQ is outstanding from its first placement until it verifies,
+fails for the third time, or is dropped because its slot was closed.
 
 Write symbols
 -------------

@@ -283,27 +283,65 @@ Residency and release
 
 The residency unit grants passes to the partitions in turn. Every other
 partition whose head pass hits the same bitmap word is granted in the same
-cycle, and up to four passes are merged into one read-modify-write. The word
-address is the slot and index bits 8 to 4, and the bit is index bits 3 to 0,
-so CQ 0x4A25 of the example sets bit 5 of word 66.
+cycle, and up to four passes are merged into one read-modify-write. One
+operation enters the pipeline each cycle and none stalls. The word address is
+the slot and index bits 8 to 4, and the bit is index bits 3 to 0, so CQ 0x4A25
+of the example sets bit 5 of word 66.
 
-============ ===============================================================
-Stage        Work
-============ ===============================================================
-S1           the bitmap word is read on port A
-S2           read data is registered (it arrives 5.0 to 5.4 ns after the edge)
-S3           merge with the passes, forward from the two operations still in
-             flight (youngest first), write on port B, count bits that
-             change from 0 to 1
-S4           the slot's verified count rises, release at 512
-============ ===============================================================
+For an operation whose grant is registered at edge D, each stage below is the
+cycle that starts at the edge given:
+
+======= ======= ==============================================================
+Stage   Starts  Work
+======= ======= ==============================================================
+S1      D       the granted words are merged, and each pass sets its bit only
+                if its slot is open in its generation; the partition pops the
+                pass at D + 1
+S2      D + 1   the word is on port A, which samples it at D + 2
+S3      D + 2   the read data arrives 5.0 to 5.4 ns after D + 2 and is
+                registered at D + 3, together with the compares of the word
+                with the two operations ahead
+S4      D + 3   merge with the passes, forwarding from a matching operation
+                ahead (the younger first), port B write at D + 4, count of
+                the bits that change from 0 to 1
+count   D + 4   the slot's verified count rises by those bits at D + 5 if the
+                slot is still open, release at 512
+======= ======= ==============================================================
+
+The read at D + 2 misses the writes at D + 2 and D + 3, which belong to the
+two operations granted just before, so S4 forwards from exactly these two. The
+write at D + 2 lands on the edge of the read, where the macro gives undefined
+data, and the older compare covers it. The operation three ahead writes at
+D + 1, before the read. A partition pops its pass at D + 1 and can show the
+next one from D + 2, so its next grant is registered at D + 3 at the earliest.
+While grants are enabled, a head waits for at most one grant of each other
+partition.
 
 A slot's verified count rises only by the bits that change from 0 to 1, so a
 second pass of one CQ changes nothing. At 512 the slot is released on
-``dr_*``. Opening a slot clears its 32 bitmap words through the same pipeline,
-ahead of any pass. A slot opens again only when no CQ of its old generation is
-left in the queue, the logs or the placed sets, because a stale rewrite could
-otherwise set a bit of the new data set.
+``dr_*``, and a close in the same cycle does not undo the release. A pass
+taken while its slot is open still writes its bit if the slot closes before
+its count, and then counts nothing. The count checks only that the slot is
+open, not the generation, because a slot cannot close and open again in the
+four edges from a pass's look-up to its count. A pass that S1 drops still
+writes its word back unchanged.
+
+Opening a slot clears its 32 bitmap words through the same pipeline, ahead of
+any pass. With the open taken at edge C, the generation rises and the counts
+clear at C + 1, the clears enter S1 at C + 2 to C + 33 and the slot opens at
+C + 34. Grants are held from C + 1 until the slot is open, because S1 ORs a
+clear's word with the words granted in its cycle. A pass granted with a clear
+would send the clear to another word and leave a bit of the old generation in
+the new data set. The last clears are still in the pipeline when the slot
+opens. The first pass is granted at C + 35 at the earliest and its read meets
+the write of the last clear, which the older compare covers, so no count adds
+a bit before the words are clear. Passes of the old generation can still be in
+flight when an open starts. S1 drops those that reach it after the close, and
+those taken before it write ahead of the clears and count nothing.
+
+A slot opens again only when no CQ of its old generation is left in the queue,
+the logs or the placed sets, because a stale rewrite could otherwise set a bit
+of the new data set.
 
 Clocks and resets
 -----------------
@@ -728,14 +766,12 @@ Result to bitmap
 
 The top decides a grant from the partitions' flop outputs and registers it,
 and the partition pops the pass at the end of the cycle in which the grant is
-high. S1 presents the address to port A at the decision edge, S2 registers the
-read data, and S3 merges and writes port B directly, so a pass reaches the
-bitmap 3 core cycles after it leaves its partition's FIFO, against the 8
-allowed, with no stall once granted. An assertion in the residency unit checks
-this. Because port B is written straight from the merge, the read of a later
-operation can meet two writes still in flight, so S3 forwards from exactly two
-earlier operations. Skips are resolved before the grant and do not count
-against it.
+high. Port A samples the word one edge after the pop, the read data is
+registered at the next edge, and S4 merges and writes port B directly, so a
+pass reaches the bitmap 3 core cycles after it leaves its partition's FIFO,
+against the 8 allowed, with no stall once granted. An assertion in the
+residency unit checks this. Skips are resolved before the grant and do not
+count against it.
 
 SRAM hold
 ~~~~~~~~~
