@@ -3,12 +3,13 @@ Protocol models
 
 The verify, rewrite and release protocol and the residency read-modify-write
 are the parts of this block where requests meet, so both are model-checked
-in Murphi before their RTL is written. ``model/protocol.m`` holds the messages
-between placement, the partitions' logs, the fail arbiter, the rewrite queue
-and the data-set slots. ``model/residency.m`` holds the residency pipeline
-cycle by cycle. Both are as small as they can be while requests still collide,
-and both run with Rumur (Debian package ``rumur``), whose generated C is
-compiled with ``-O2 -mcx16`` and run on four threads:
+in Murphi. ``model/protocol.m`` holds the messages between placement, the
+partitions' logs, the fail arbiter, the rewrite queue and the data-set slots.
+``model/residency.m`` holds the residency pipeline and the slot control cycle
+by cycle, at the timing of the RTL. Both are as small as they can be while
+requests still collide, and both run with Rumur (Debian package ``rumur``),
+whose generated C is compiled with ``-O2 -mcx16`` and run on four threads
+unless ``MODEL_THREADS`` says otherwise:
 
 .. code-block:: sh
 
@@ -16,7 +17,9 @@ compiled with ``-O2 -mcx16`` and run on four threads:
    make model-variants    # each fix switched off, each must fail as listed
 
 Neither runs in CI. Logs go to ``build/model/``. A model that does not finish,
-reports an error or prints no summary fails the target.
+reports an error or prints no summary fails the target. Rumur counts a cover
+that is never hit as an error, so the covers of the residency model show that
+the cases its checks are meant for do occur.
 
 In both models a message or operation that the receiving state does not expect
 stops the run with an assertion, and every idle field (an empty log entry,
@@ -105,71 +108,126 @@ Residency model
 
 Two partitions present passes to one data-set slot, whose bitmap is two words
 of two bits. Partition p passes the CQs of bit p, so a merged operation can
-carry both bits of a word. One rule is one rising edge of core_clk. The
-environment chooses in each cycle whether each partition presents a new pass
-(word and generation) and whether the buffer manager opens or closes the slot.
+carry both bits of a word. One rule is one rising edge of core_clk. The model
+keeps the registers of ``cqp_residency`` and the slot's registers of
+``cqp_slots`` and moves them as the RTL does, at the timing given in *CQ
+rewrite placement unit: plan*, "Residency and release":
 
-An operation granted at edge g moves as follows:
+====================== ==========================================================
+Part                   As modelled
+====================== ==========================================================
+grant                  decided from the heads that are valid and not granted in
+                       this cycle, held from the start of an open until the slot
+                       is open, registered with the heads' words and generations
+pop                    one edge after the grant, and an empty head register can
+                       load a new pass from the next edge
+S1                     the OR of the clear's word and the granted words, and the
+                       look-up of each pass in the slot's state and generation
+S2                     port A samples the word at the edge that ends S2, and
+                       gives undefined data if port B writes the word then
+S3                     the read data and the compares with the operation in S4
+                       and the one written at the edge before are registered
+                       at the edge that ends S3
+S4                     the merge, the younger match first, and the port B write
+                       at the edge that ends S4
+count                  the bits that changed, registered at the write and added
+                       at the next edge while the slot is open
+slot control           start of an open, generation and count cleared one edge
+                       later, one clear a cycle, open one edge after the last
+                       clear, release to closed, drain, a waiting open
+====================== ==========================================================
 
-======= ===================================================================
-Edge    Step
-======= ===================================================================
-g       grant: the clears of an open first, else every head on the word of
-        the round-robin winner, merged into one operation (S1)
-g + 1   port A samples the address (S2)
-g + 2   the read data is registered (S3)
-g + 3   the merged word is registered in the result register
-g + 4   port B writes the word, the verified count adds the bits that went
-        from 0 to 1, and the slot is released at the full count
-======= ===================================================================
+The environment chooses in each cycle whether each partition with an empty
+head loads a pass (word and generation) and whether the buffer manager opens
+or closes the slot. Passes of the slot's generation arrive while it is open
+or closed, each CQ once and one of them twice. One pass of the generation
+before may arrive at any time.
 
-The read at g + 1 misses every write at g + 1 or later, so the merge must
-forward from three operations: the one in the result register (granted at
-g - 1), and the two written at the previous two edges (granted at g - 2 and
-g - 3). The write at g + 1 is the one that collides with the read, and the
-model gives that read undefined data. The youngest match wins.
+=============================== ======= ============================================
+Size                            Value   Why
+=============================== ======= ============================================
+partitions                      2       passes of one word merge, and passes of one
+                                        word follow each other one and two cycles
+                                        apart
+bitmap words                    2       a clear can meet a pass of another word
+bits per word                   2       a merged operation sets both
+generations                     3       a pass of the generation before never
+                                        matches the generation after an open
+clears per open                 2       one per word
+=============================== ======= ============================================
 
-Note that the RTL's residency pipeline is one stage shorter than this model:
-it writes port B straight from the merge, so its read meets two writes still
-in flight and it forwards from two operations. The model therefore proves the
-rule (forward from every operation whose write lands at or after the read) at
-the timing of the plan, not the RTL's own timing. The RTL's timing is covered
-by the bench run ``bitmap``, which drives passes on one word at every distance,
-and by the latency assertion, not by a model run.
+The constants that the variants change are ``RESULT_STAGES`` (0, or 1 for
+the result register ahead of port B that the plan first had),
+``FORWARD_SOURCES`` (2), ``FORWARD_YOUNGEST``, ``HOLD_FOR_CLEARS`` and
+``RECHECK_AT_COUNT``.
 
 Checks of the residency model:
 
 ====================================== ==========================================
 Check                                  Meaning
 ====================================== ==========================================
-bitmap word                            every word written equals the OR of all
-                                       passes of the slot's generation granted on
-                                       that word so far
+read-modify-write                      every pass writes its word as it stands
+                                       with its own bits added, and every clear
+                                       writes zero, so no write is lost and the
+                                       writes of a word land in grant order
 collision                              a merge never uses read data that collided
                                        with a write of its word
-verified count                         after each counted write the count equals
-                                       the bits set, and never exceeds the data set
+bitmap word                            every write of a clear, or of an operation
+                                       that set a bit, equals the OR of all passes
+                                       of the slot's generation taken on that
+                                       word so far
+verified count                         after each count that adds a bit the count
+                                       equals the bits set, and it never exceeds
+                                       the data set
 release                                exactly once per generation, at the full
                                        count, only while the slot is open; an open
                                        slot never holds a full count
-latency                                every granted pass is written at most 8
-                                       cycles after its grant (4 in this design)
+latency                                every pass is written at most 8 cycles
+                                       after its pop (3 in this design)
+round robin                            a head passed over once wins the next
+                                       choice in which grants are enabled
 ====================================== ==========================================
+
+Eleven covers must each be hit: merges of two passes, forwarding from the
+operation one ahead and from the one two ahead, a read at the write of its
+word, the first pass after an open reading at the write of the last clear, a
+pass of the generation before, a pass that waits at its head through the
+clears, an open that starts with a pass of the old generation in flight, a
+pass written after its slot closed, a count that adds nothing and a close in
+the cycle of a release.
+
+The model needed some decisions of its own. A pass that S1 drops writes its
+word back unchanged, and it can write back bits of the old generation that
+the word's clear has not yet removed. The bitmap word check therefore leaves
+it to the read-modify-write check. A count that adds nothing can also come
+while the last clears are still in flight after the slot has opened, so the
+verified count is compared with the bits set only at counts that add a bit.
+A closed slot drains one edge after it closes, as if nothing were outstanding.
+That is the shortest time to a reopen the slot unit allows, and it lets opens
+start with passes of the old generation still in flight.
 
 Results
 -------
 
-Runs of ``make model`` with four threads:
+Runs of ``make model`` with two threads (``MODEL_THREADS=2``) on a shared
+machine:
 
 =========== =========== ============= ========
 Model       States      Rules fired   Time
 =========== =========== ============= ========
-protocol    4,198,149   22,807,672    166 s
-residency   5,923,633   112,271,103   152 s
+protocol    4,198,149   22,807,672    250 s
+residency   3,888,036   13,086,282    139 s
 =========== =========== ============= ========
 
-Both report no error, and the whole target takes about 5.5 minutes. The
-protocol's time includes about 80 s for its two liveness properties.
+Both report no error and every cover of the residency model is hit. The whole
+target took 6 minutes 48 seconds, and the protocol's time includes its two
+liveness properties. The residency model found no counterexample at the built
+timing. ``make model-variants`` took 2 minutes 49 seconds with two threads.
+
+The residency model with that result register and three compares
+(``RESULT_STAGES`` 1, ``FORWARD_SOURCES`` 3) was run once by hand. It reports
+no error in 8,852,466 states and 29,592,024 rules fired, but it took 326 s
+with two threads, so it is not part of ``make model``.
 
 Each fix was switched off once to see its check fail. ``make model-variants``
 builds each variant from the model with one constant changed and passes only
@@ -190,14 +248,26 @@ fail_waits_for_room       the plan's first rule: a fail waits in     deadlock: t
                           its log while the queue is full (one slot, waits for a placement, placement waits
                           queue of one, distance 5, no close)        for the written set, and that waits for
                                                                      the fail
-two_forward_sources       the merge compares only the result         ``merge uses read data that collided``:
-                          register and one written result            an operation three cycles behind another
-                                                                     on its word
-passes_before_clears      a pass is granted ahead of a pending       ``bitmap word differs from the OR``: the
-                          clear                                      clear wipes a bit of the new generation
-count_without_recheck     the count adds without checking the        ``verified count differs from the bits
-                          slot's state and generation again          set``: a pass granted before a close and
-                                                                     reopen counts for the new generation
+two_forward_sources       the plan's first result register ahead of  ``merge uses read data that collided``:
+                          B, with the two compares of the built      the first pass after an open reads at the
+                          design                                     write of the first clear, three
+                                                                     operations ahead
+one_forward_source        the compare with the operation two ahead   ``merge uses read data that collided``:
+                          removed                                    two operations on a word two cycles
+                                                                     apart, the second reads at the first
+                                                                     one's write
+no_younger_forward        the compare with the operation one ahead   ``a write loses an earlier write of its
+                          removed                                    word``: of three operations on a word,
+                                                                     the last merges the first one's data
+                                                                     and drops the bit of the one just ahead
+passes_before_clears      grants are not held during the clears of   ``bitmap word differs from the OR``: a
+                          an open                                    pass granted in the cycle of the first
+                                                                     clear sends it to the other word, and a
+                                                                     bit of the old generation stays set
+count_without_recheck     the count adds without checking that the   ``release of a slot that is not open``:
+                          slot is still open                         the last passes of a data set are taken
+                                                                     before a close and release the closed
+                                                                     slot
 ========================= ========================================== =========================================
 
 Rules decided
@@ -235,29 +305,20 @@ specification.
    numbers (from the oldest log entry to the newest placed set) must span
    less than half of the 10-bit range, so 250 stops in a row without a
    counted set between them are the limit.
-10. The merge forwards from every operation whose write lands at or after
-    its read, youngest first. Their number is the distance in edges from read
-    to write: three with the timing modelled here (the result register and the
-    two words written at the previous two edges), two if port B is written
-    straight from the merge. A read at the edge of a write to the same word
-    gives undefined data, and the oldest of these sources covers it.
-11. All clears of an open are granted before any pass. Grants stop for those
-    cycles.
-12. The count and the release check the slot's state and generation again at
-    the write. A pass whose slot was closed or reopened after its grant still
-    writes its bit (a later clear removes it) but counts nothing.
-13. A slot is released only by an operation that set at least one bit, so a
-    second pass of a full data set releases nothing.
-14. A close in the cycle of a release has no effect, and the release stands.
+10. The residency rules are given in *CQ rewrite placement unit: plan*,
+    "Residency and release": the two forwarding compares at the built timing,
+    the grant hold during the clears, the open one edge after the last clear,
+    the count only while the slot is open, and the release that a close in
+    the same cycle does not undo.
 
 Findings
 --------
 
-The plan's merge compared with the two previous results while its write data
-is registered after the merge, three edges after the read. The model shows
-that an operation granted three cycles after another on the same word then
-reads that word in the very edge of its write, so a third source is needed
-unless the write comes straight from the merge (rule 10).
+With a result register ahead of port B, as the plan first had it, the write
+lands three edges after the read, and an operation granted three cycles after
+another on the same word reads that word in the very edge of its write. Two
+compares were then too few. The RTL writes port B straight from the merge, and at its timing
+the two compares suffice and each of them is needed.
 
 The log push (rule 1) and the order per target channel (rule 8) were not
 stated before. A write of the distance register between two fails of one
@@ -267,10 +328,17 @@ With the plan's first queue rule, a fail that waits for room blocks the next
 set, and with it the placement that would have emptied the queue. The
 reservations remove both this deadlock and the lost fail.
 
-A close followed by a reopen within four cycles of a grant counted the old
-pass for the new generation until the count checked the slot again (rule 12).
-This case is reachable only if the outstanding count falls at the grant, which
-rule 5 avoids as well.
+At the built timing the grant hold during the clears matters for a reason
+other than order: S1 ORs a clear's word with the granted words, so a pass in a
+clear's cycle would misdirect the clear. A pass of a slot that is not open
+leaves the bitmap alone, so passes granted during the clears would otherwise
+do no harm. The count needs only the slot's open state, because a reopen
+takes at least the cycles of its clears, so a slot cannot close and open again
+between a pass's look-up and its count. This holds even with the model's two
+clears. Without that check the last passes of a data set that
+was closed meanwhile release it. Writing the slot control showed that a
+released slot stays closed until none of its CQs is outstanding, as
+*Interface*, "Data-set slots" gives it.
 
 What the models leave out
 -------------------------
@@ -288,12 +356,20 @@ break goes unseen in the main run. The variant ``fail_waits_for_room``
 therefore runs without closes.
 
 The residency model has one slot, so clears of one slot never meet passes of
-another. A CQ never passes from two partitions in one cycle (the protocol model
-shows that a CQ has one copy in flight). In each generation every CQ passes
-once and one of them twice, and one pass of the generation before may arrive
-while the clears are issued. The verified count is added in the write cycle
-rather than in a stage of its own. Fairness of the grant is not checked,
-because Rumur's liveness pass took the run past five minutes.
+another, and an open never waits for another slot's open. It has two
+partitions, so a merge carries at most two passes and the round-robin check
+covers only two heads. Its two words take two clears, so its opens are far
+shorter than the RTL's 32 cycles of clears, which only brings a reopen closer
+to the passes of the old generation. A CQ never passes from two partitions
+in one cycle (the protocol model shows that a CQ has one copy in flight). In
+each generation every CQ passes once and one of them twice, and one pass of
+the generation before may arrive at any time. A pass two generations old
+never arrives. The outstanding count, the fetch order, the pass counts that
+resolve CQs and ``dr_gen`` are left out, and a closed slot drains one edge
+after its close. Open commands that the slot unit rejects (an open of an open
+slot) are not issued, and a reset only starts the model. Liveness of the grant
+is checked only in the bounded form of the round-robin check, and no liveness
+property was run on this model.
 
 Cases for the testbench
 -----------------------
@@ -321,11 +397,16 @@ Distance change                fail two CQs of one channel in consecutive       
                                                                                 offset and distance are unchanged
 Forwarding distance            passes to one bitmap word from two partitions,   every word holds the OR of its passes, the
                                granted together and 1, 2, 3 and 4 cycles        count rises once per new bit, one release
-                               apart                                            at 512
-Close and reopen in the pipe   grant a pass of a slot, close the slot in the    the new generation starts with a count of 0
-(unit)                         next cycle and reopen it within four cycles      and clear words; no release
-Pass during the clears (unit)  present a pass of the new generation while the   the pass is granted after the last clear and
-                               clears of an open are pending                    its bit stays set
+                               apart (1 and 2 use the two compares)             at 512
+Close behind the last pass     grant the last passes of a data set and close    their bits are written, the count does not
+(unit)                         the slot in the next cycle, then reopen it       reach 512, no release; the new generation
+                                                                                starts with a count of 0 and clear words
+Pass during the clears (unit)  keep a pass of the old generation at a head,     no grant until the slot is open (35 cycles
+                               on a word other than the one being cleared,      after the open is taken); every word of the
+                               while the clears of an open are issued           new generation reads clear
+First pass after an open       keep a pass of the new generation at a head      granted 35 cycles after the open is taken,
+(unit)                         while the slot opens                             its read meets the last clear's write, its
+                                                                                bit is set and the count is 1
 Duplicate pass at full count   present a second pass of the last CQ of a data   one release only, the count stays at 512
                                set right behind the pass that completes it
 ============================== ================================================ ==============================================
