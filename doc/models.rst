@@ -185,7 +185,9 @@ release                                exactly once per generation, at the full
 latency                                every pass is written at most 8 cycles
                                        after its pop (3 in this design)
 round robin                            a head passed over once wins the next
-                                       choice in which grants are enabled
+                                       choice in which grants are enabled (the
+                                       two-partition form of the plan's bound
+                                       of four choices)
 ====================================== ==========================================
 
 Eleven covers must each be hit: merges of two passes, forwarding from the

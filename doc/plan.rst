@@ -314,8 +314,8 @@ write at D + 2 lands on the edge of the read, where the macro gives undefined
 data, and the older compare covers it. The operation three ahead writes at
 D + 1, before the read. A partition pops its pass at D + 1 and can show the
 next one from D + 2, so its next grant is registered at D + 3 at the earliest.
-While grants are enabled, a head waits for at most one grant of each other
-partition.
+While grants are enabled, a head is granted within four choices, because each
+choice that passes it over moves the round-robin pointer closer to it.
 
 A slot's verified count rises only by the bits that change from 0 to 1, so a
 second pass of one CQ changes nothing. At 512 the slot is released on
