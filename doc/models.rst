@@ -211,20 +211,20 @@ start with passes of the old generation still in flight.
 Results
 -------
 
-Runs of ``make model`` with two threads (``MODEL_THREADS=2``) on a shared
-machine:
+Two runs of ``make model`` with two threads (``MODEL_THREADS=2``) on a shared
+machine gave:
 
-=========== =========== ============= ========
+=========== =========== ============= ==============
 Model       States      Rules fired   Time
-=========== =========== ============= ========
-protocol    4,198,149   22,807,672    250 s
-residency   3,888,036   13,086,282    139 s
-=========== =========== ============= ========
+=========== =========== ============= ==============
+protocol    4,198,149   22,807,672    250 and 254 s
+residency   3,888,036   13,086,282    139 and 147 s
+=========== =========== ============= ==============
 
 Both report no error and every cover of the residency model is hit. The whole
-target took 6 minutes 48 seconds, and the protocol's time includes its two
+target took about 7 minutes, and the protocol's time includes its two
 liveness properties. The residency model found no counterexample at the built
-timing. ``make model-variants`` took 2 minutes 49 seconds with two threads.
+timing. ``make model-variants`` took 2.5 to 3 minutes with two threads.
 
 The residency model with that result register and three compares
 (``RESULT_STAGES`` 1, ``FORWARD_SOURCES`` 3) was run once by hand. It reports
