@@ -406,9 +406,10 @@ Close behind the last pass     grant the last passes of a data set and close    
 Pass during the clears (unit)  keep a pass of the old generation at a head,     no grant until the slot is open (35 cycles
                                on a word other than the one being cleared,      after the open is taken); every word of the
                                while the clears of an open are issued           new generation reads clear
-First pass after an open       keep a pass of the new generation at a head      granted 35 cycles after the open is taken,
-(unit)                         while the slot opens                             its read meets the last clear's write, its
-                                                                                bit is set and the count is 1
+First pass after an open       set bits of the slot's last word, then keep a    granted 35 cycles after the open is taken,
+(unit)                         pass of the new generation for that word (index  its read meets the last clear's write, its
+                               496 to 511) at a head while the slot opens       word holds only its own bit and the count
+                                                                                is 1
 Duplicate pass at full count   present a second pass of the last CQ of a data   one release only, the count stays at 512
                                set right behind the pass that completes it
 ============================== ================================================ ==============================================

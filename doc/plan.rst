@@ -333,9 +333,9 @@ C + 34. Grants are held from C + 1 until the slot is open, because S1 ORs a
 clear's word with the words granted in its cycle. A pass granted with a clear
 would send the clear to another word and leave a bit of the old generation in
 the new data set. The last clears are still in the pipeline when the slot
-opens. The first pass is granted at C + 35 at the earliest and its read meets
-the write of the last clear, which the older compare covers, so no count adds
-a bit before the words are clear. Passes of the old generation can still be in
+opens. The first pass is granted at C + 35 at the earliest and reads at the
+edge of the last clear's write. If it is on that word, the older compare
+covers it, so no count adds a bit before the words are clear. Passes of the old generation can still be in
 flight when an open starts. S1 drops those that reach it after the close, and
 those taken before it write ahead of the clears and count nothing.
 
