@@ -6,37 +6,111 @@ the formatter. The block ``cqp_top`` contains four placements of the hardened
 channel partition ``cqp_part`` and the shared logic above them. It connects on
 its north edge to the data-set buffer manager and the formatter's clock and
 reset, and on its south edge to the 16 write channels and the four read groups.
-The ports are listed in *Interface*, and the design and its budgets in *CQ
-rewrite placement unit: plan*.
-
-Status
-------
-
-No layout of either level exists yet, so every layout and sign-off figure
-(outline, clock insertion, slack, drop, cell counts) is pending. The figures
-below are the plan's. They will be replaced by the measured ones from the
-sign-off runs, and nothing here should be read as a result.
+The ports and their behaviour are given in *Interface*, and the design and its
+budgets in *CQ rewrite placement unit: plan*. The figures below come from the
+release run named in *Release 1.0*.
 
 Views delivered
 ---------------
 
-================================ ========== ==================================================
-View                             Level      Content
-================================ ========== ==================================================
-GDS                              cqp_part   the hardened partition, placed four times in the
-                                            top
-LEF                              cqp_part   abstract with pins, blockages and supply pins
-Liberty                          cqp_part   one model per corner: slow (1.08 V, 125 C), fast
-                                            (1.32 V, -40 C) and typical (1.2 V, 25 C)
-SDC                              cqp_part   one file per mode, ``func`` and ``shift``
-GDS                              cqp_top    the whole block with the partitions merged
-netlist                          cqp_top    Verilog of the top, with the partitions as cells
-SDC and SPEF                     cqp_top    per mode and per corner
-stop-restart report              cqp_top    the 40,000-cycle simulation with random stops of
-                                            wclk and each rclk, against the reference model
-================================ ========== ==================================================
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+databases, with a manifest (``MANIFEST.txt``) that gives each file's size,
+checksum, the make target and the commit that made it.
 
-The Makefile builds each view from a clean checkout of the repository.
+=================================== ========= ===================================================
+File                                Level     Content
+=================================== ========= ===================================================
+``cqp_part.gds``                    cqp_part  the hardened partition
+``cqp_part.lef``                    cqp_part  abstract: pins, blockages on Metal1 to Metal5,
+                                              supply pins on TopMetal1
+``cqp_part_slow.lib``, ``_typ``,    cqp_part  timing model per corner, each written in a session
+``_fast``                                     with that corner alone
+``cqp_part.v``                      cqp_part  routed gate netlist
+``cqp_part_slow.spef``, ...         cqp_part  extracted parasitics, one file per corner
+``cqp_part.func.sdc``, ``.shift``   cqp_part  constraints per mode
+``cqp_top.gds``                     cqp_top   the whole block, partitions merged
+``cqp_top.v``                       cqp_top   routed gate netlist, partitions as instances
+``cqp_top_slow.spef``, ...          cqp_top   extracted parasitics of the top, one per corner
+``cqp_top.func.sdc``, ``.shift``    cqp_top   constraints per mode
+``stop_restart_report.rst``         cqp_top   the stop-restart simulation of five seeds
+=================================== ========= ===================================================
+
+Each SDC is written by the timer from the routed database after the project's
+constraints are read, so it sources no other file and holds the resolved clock
+references. It was read back alone on the netlist beside it with no warning.
+Its ``set_driving_cell`` lines name the slow standard-cell library, so a
+session that reads it must load that library. The kit has one extraction rule
+set, so the three SPEF files of a level hold the same extraction, and the
+corner changes only the cells' delays.
+
+Outline and placement
+---------------------
+
+================================ ===================================================
+Item                             Value
+================================ ===================================================
+block outline                    3,140 x 1,962.5 um (6.162 mm2), 1.6 to 1
+partition outline                765 x 1,693.44 um (1.296 mm2)
+partitions                       ``u_part0`` to ``u_part3`` at x = 10, 795, 1,580 and
+                                 2,365 um, y = 18 um, R0, 20 um channels
+north strip                      y = 1,711.4 to 1,952.1 um, the top's logic and its
+                                 two SRAMs
+rewrite queue SRAM               x = 10.1 to 426.7 um at the strip's north edge
+bitmap SRAM                      x = 2,709.6 to 3,129.6 um at the strip's north edge
+================================ ===================================================
+
+Inside a partition the four write FIFOs stand in a column between logic bands,
+as the plan's *Partition bands* shows. The picture in the README shows the
+floorplan of the release.
+
+Pins and layers
+---------------
+
+======================== ====== =============================================================
+Edge                     Pins   Signals and layers
+======================== ====== =============================================================
+north                    212    core_clk, wclk, rst_n, write_stop, ig_*, fr_*, dr_*, st_*,
+                                scan_*, on Metal2 (153) and Metal4 (59), between the two SRAMs
+south, under partition p 82     rclk p, sig_lost[p], ws_sym of channels 4p to 4p+3 (36),
+                                rb p symbols (44), on Metal2 and Metal4, within partition p's
+                                width
+======================== ====== =============================================================
+
+``core_clk`` enters on Metal4 240 um west of the north edge's middle and
+``wclk`` 480 um east of it. The PHYs should stand south of the block in channel
+order from west to east. The block routes signals on Metal2 to TopMetal1 and
+leaves TopMetal2 to the chip's supply. Over the partitions the top uses only
+TopMetal1, for its straps. No chip signal may cross the block on Metal1 to
+TopMetal1.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. The SRAMs' array supply is joined to
+VDD inside. The block's supply pins are horizontal TopMetal2 straps over the
+whole width, x = 9.6 to 3,130.1 um:
+
+========= ======================================================================
+Net       Straps
+========= ======================================================================
+VDD       25 straps 5 um wide at y = 62.86 + 75.6 k um (k = 0 to 24), and a 2 um
+          strap at y = 9 to 11 um
+VSS       26 straps 5 um wide at y = 25.06 + 75.6 k um (k = 0 to 25), and a 2 um
+          strap at y = 13 to 15 um
+========= ======================================================================
+
+TopMetal2 is the kit's top metal, so the chip's TopMetal2 grid joins these
+straps where they reach the block's west and east edges, at the same pitch and
+offsets, or runs its own straps over the block on exactly these tracks. Below
+them the top has TopMetal1 straps in the strip and in the channels, and each
+partition has its own grid of TopMetal1 straps (its supply pins) and Metal5
+straps over its SRAMs.
+
+The specification limits the static drop to 3% of the supply on each rail,
+2% within a partition and 1% in the top's grid. The sign-off runs found
+0.058% in a partition and 0.093% at the top, with ideal supplies on every
+TopMetal1 pin of the partition and every TopMetal2 strap of the top. The drop
+of the chip's grid up to the straps is outside these figures.
 
 Clocks
 ------
@@ -54,11 +128,26 @@ rclk0..rclk3  recovered clock of read group 0 to 3  20 to 44 MHz     each stops 
 All clocks are asynchronous to each other, and the block synchronizes every
 crossing itself. In scan shift every clock pin runs at 25 MHz.
 
+The clock trees were measured on the routed block by ``make clock-report``,
+from each pin to every register clock pin, the partitions' included. Insertion
+is the latest arrival, skew the spread of arrivals.
+
+============= ======= =============== =============== =============== =============
+Clock         Sinks   Slow            Typical         Fast            Limit
+============= ======= =============== =============== =============== =============
+core_clk      13,782  2.304 / 0.577   1.474 / 0.366   0.995 / 0.240   5.1 / 0.8 ns
+wclk          1,509   1.769 / 0.453   1.109 / 0.261   0.743 / 0.162   5.1 / 0.8 ns
+rclk p        822     1.016 / 0.079   0.649 / 0.054   0.439 / 0.033   3.0 / 0.6 ns
+============= ======= =============== =============== =============== =============
+
+Each entry is insertion / skew in ns. The four read groups have the same
+figures, since each rclk tree lies inside its partition.
+
 A wclk or rclk may stop and start again at any time while its stop input
 (``write_stop`` or ``sig_lost[p]``) is high, because its domain is then held in
 reset. It must be free of runt pulses at all times, and within 20 to 44 MHz
-whenever its stop input is low. A clock that simply stops with its stop input
-low stalls its domain without losing anything, but it leaves the write or read
+whenever its stop input is low. A clock that stops with its stop input low
+stalls its domain without losing anything, but it leaves the write or read
 PHY in mid-frame.
 
 Resets and stops
@@ -66,27 +155,35 @@ Resets and stops
 
 ``rst_n``, ``write_stop`` and ``sig_lost[3:0]`` are asynchronous and need no
 timing relation to any clock. Each must be glitch-free, because even a short
-pulse is taken as a full reset or stop. Each input is synchronized
-inside the block.
+pulse is taken as a full reset or stop. The minimum pulse is 10 ns for each.
+The stop flag that a pulse sets holds the domain in reset until the core has
+finished its flush, so a pulse of 10 ns and one of any length end the same
+way.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 44 38
+======================= ============================================== ==========================================
+Input                   What the block does                            Back in service
+======================= ============================================== ==========================================
+``rst_n`` low           resets everything, slots become free, all      ``ig_ready`` high 3 core cycles after
+                        data sets in flight are lost                   ``rst_n`` rises, the wclk and rclk domains
+                                                                       within 16 of their own cycles
+``write_stop`` high     cuts the set being written and every placed    first sync mark on the 4th or 5th wclk
+                        set not yet written, clears the write FIFOs,   edge after the release, which comes 3 or
+                        keeps logs, queue and slots                    4 core cycles after the fall, or 11 or 12
+                                                                       after the rise if later
+``sig_lost[p]`` high    drops the unresolved results of read group p,  verify units take symbols from the 3rd or
+                        keeps its logs                                 4th rclk edge after the release
+======================= ============================================== ==========================================
 
-   * - Input
-     - What the block does
-     - Back in service
-   * - ``rst_n`` low
-     - resets everything, slots become free, all data sets in flight are lost
-     - ``ig_ready`` high 3 core cycles after ``rst_n`` rises, and the wclk and
-       rclk domains within 16 of their own cycles
-   * - ``write_stop`` high
-     - cuts the set being written and the one placed after it, clears the
-       write FIFOs, keeps logs, queue and slots
-     - first frame within 16 wclk cycles after ``write_stop`` falls
-   * - ``sig_lost[p]`` high
-     - drops the unresolved results of read group p, keeps its logs
-     - frame search within 16 rclk cycles after ``sig_lost[p]`` falls
+*Interface*, "Return from a stop", gives each edge of these sequences, with
+the synchronizers' uncertainty. Note that ``st_rclk_up[p]`` rises before the
+read group's own reset synchronizer has released it, by up to 200 ns at a
+20 MHz rclk, so a frame that starts in that time can be missed and is then
+rewritten.
+
+The resets may overlap in any order. Where a core reset comes before a stop's
+release, the domain is back within 16 of its cycles after the last release,
+as for ``rst_n``. ``scan_mode`` bypasses every reset and stop flag and must
+rise only while every domain is in service.
 
 The buffer manager has these duties:
 
@@ -104,121 +201,114 @@ The buffer manager has these duties:
 * Fetch requests have no back-pressure. The buffer manager must take a request
   in any cycle and hold up to 16 unanswered ones.
 * To keep the 704 MB/s rate, the answers to one set's requests must all be in
-  within about 425 core cycles of its first request, which leaves 161 cycles
-  beside the 264 data beats (see the plan, "Sustained write and ingress"). A
-  set that is late is written as filler, which costs bandwidth but nothing
-  else.
+  within about 425 core cycles of its first request (the plan, "Sustained
+  write and ingress"). A set that is late is written as filler, which costs
+  bandwidth but nothing else.
 * It keeps every CQ of a data set until the release (``dr_valid``), because a
   rewrite or a set placed again after a stop fetches the same CQ again.
 * On a write error (``st_err_valid``) it closes the slot. Its data set is never
   released.
 
-The verify result of a CQ reaches the residency bitmap within 8 core cycles of
-leaving its partition's result FIFO (4 in this design), as the buffer
-manager's credit accounting assumes.
+A verify result reaches the residency bitmap within 8 core cycles of leaving
+its partition's result FIFO, as the buffer manager's credit accounting
+assumes. *Interface* gives the bound that this sets at the ports.
 
-Pins
-----
+Timing at the pins
+------------------
 
-The block is a 1.6 to 1 rectangle, planned at 3,221.12 by 2,013.20 um. The
-partitions stand in a row along the south edge, ``u_part0`` at the west end.
+The north ports are timed on core_clk from the mean arrival of the clock at
+the block's port registers, which lies between the tree's earliest and latest
+arrival (1.73 and 2.30 ns after the pin at the slow corner). The hand-off SDC
+names the register clock pin that each port's delay counts from. The chip team
+should balance the buffer manager's clock to that arrival. The
+south ports are timed against the clock at the block's own pin.
 
-======================== ======= =======================================================================
-Edge                     Signals Pins
-======================== ======= =======================================================================
-north                    212     core_clk, wclk, rst_n, write_stop, ig_* (66), fr_* (38), dr_* (8),
-                                 st_* (40), scan_* (56)
-south, under partition p 82      rclk p, sig_lost[p], ws_sym of channels 4p to 4p+3 (36), rb p symbols
-                                 (44)
-======================== ======= =======================================================================
+=============================== ========= ===============================================
+Ports                           Clock     Budget outside the block
+=============================== ========= ===============================================
+ig_valid, ig_data               core_clk  input delay 0 to 3.2 ns
+ig_ready, fr_*, dr_*, st_*      core_clk  output delay 0 to 2.9 ns, every output from a
+                                          flip-flop
+ws_sym                          wclk      9.1 ns setup and 1.0 ns hold at the write PHY's
+                                          wclk edge, counted from the block's wclk pin
+rb0_sym to rb3_sym              rclk p    valid from 2.0 to 11.4 ns after rclk p at the
+                                          block's pin
+rst_n, write_stop, sig_lost     none      asynchronous, 10 ns minimum pulse
+=============================== ========= ===============================================
 
-The south pins of partition p lie straight below it, so each write channel's
-symbols and each read group's inputs leave close together. The PHYs should be
-placed south of the block in channel order from west to east.
+The write PHY's wclk edge is assumed to coincide with wclk at the block's pin,
+so any difference between the two must be taken from the 9.1 and 1.0 ns. The
+read-back inputs rely on the short rclk tree inside the block (1.0 ns at the
+slow corner): data that changes earlier than 2.0 ns after the rclk pin fails
+hold.
 
-Power
------
+The partition's constraints take their budgets from the top's:
 
-The block has one supply, VDD and VSS, and the array supply of the SRAMs is
-joined to VDD inside. The chip's supply reaches the block on TopMetal2, whose
-straps run over the whole block and form its supply pins. Below them the top
-has TopMetal1 straps in its strip and channels, and each partition has its own
-grid on TopMetal1 and Metal5. The block itself routes signals up to TopMetal1
-only, so TopMetal2 is left to the chip grid.
-
-The static drop inside the block is limited to 3% of the supply on each rail,
-2% within a partition and 1% in the top's grid down to the partition pins. The
-drop of the chip's grid up to the block's TopMetal2 straps is outside this
-budget.
+=============================== ================== ==================================================
+Partition ports                 Budget             Derivation
+=============================== ================== ==================================================
+north core inputs, grants       input 0 to 2.5 ns  the top launches each from a flip-flop: 0.6 ns of
+                                                   clock to output, up to 1.5 mm of buffered route
+                                                   and 0.5 ns of margin
+results, store_ready, rclk_up   output 0 to 4.0 ns leaves 3.1 ns at the top for its grant decision
+                                                   across the four partitions
+frame inputs (wclk)             input 0 to 4.0 ns  from the top's frame timer
+fifo_ready (wclk)               output 0 to 8.0 ns synchronized at the top
+ws_sym                          -1.0 to 12.4 ns    the top's 9.1 ns setup grows by the wclk trunk
+                                against the pin    (at most 3.1 ns) and 0.2 ns of route; the 1.0 ns
+                                                   hold stays
+rb_sym                          1.8 to 11.7 ns     the top's 2.0 to 11.4 ns widens by 0.3 ns of
+                                against the pin    data route and 0.2 ns of rclk route
+scan_in, scan_out               0 to 2.0 ns        on the chain's clock
+=============================== ================== ==================================================
 
 Scan
 ----
 
 The block has 27 scan chains, and no chain mixes clocks.
 
-================== ========== ============================
-Chains             Clock      Where
-================== ========== ============================
-0, 1               core_clk   top
-2                  wclk       top
-3 + 6p to 6 + 6p   core_clk   partition p
-7 + 6p             wclk       partition p
-8 + 6p             rclk p     partition p
-================== ========== ============================
+================== ========== ============ ==============
+Chains             Clock      Where        Flops
+================== ========== ============ ==============
+0, 1               core_clk   top          1,874, 1,873
+2                  wclk       top          17
+3 + 6p to 6 + 6p   core_clk   partition p  626 each
+7 + 6p             wclk       partition p  369
+8 + 6p             rclk p     partition p  822
+================== ========== ============ ==============
 
 In the ``shift`` mode every clock pin runs at 25 MHz and ``scan_en`` and
 ``scan_mode`` are 1. ``scan_mode`` holds every reset and stop flag inactive,
 also during capture, and the clock gates take ``scan_en`` as their test
-enable. The SRAMs are not on the chains, and their BIST inputs are tied off
-inside the block, so the memories have no test access from outside. The chain
-lengths are pending, and test patterns are not part of the delivery.
+enable, so ``scan_en`` must be low outside shift. The SRAMs are not on the
+chains, and their BIST inputs are tied off inside the block, so the memories
+have no test access from outside. ``make own-checks`` shifts a pattern through
+every chain of the routed netlists. Test patterns are not part of the
+delivery.
 
-Timing at the pins
-------------------
+Signed off, and what was not checked
+------------------------------------
 
-The north ports are timed on core_clk from the mean arrival of the clock at
-the block's port registers. The chip team should therefore balance the buffer
-manager's clock to that arrival, which the sign-off report gives as the
-block's core_clk latency (at most 5.1 ns). The south ports are timed against
-the clock at the block's own pin.
+The sign-off command judged both levels at the slow (1.08 V, 125 C), typical
+(1.2 V, 25 C) and fast (1.32 V, -40 C) corners in the ``func`` and ``shift``
+modes, with extracted parasitics and 5% on-chip variation, and ran DRC and LVS
+on the GDS with the kit's decks. The project's own checks add flat timing of
+the top with its four partitions, the clock trees, the scan shift and the
+four-state runs. The release's verdicts and figures are in *Release 1.0*.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 12 60
+These were not checked, or rest on a model that is less than the silicon:
 
-   * - Ports
-     - Clock
-     - Budget outside the block
-   * - ig_valid, ig_data
-     - core_clk
-     - input delay 0 to 3.2 ns
-   * - ig_ready, fr_*, dr_*, st_*
-     - core_clk
-     - output delay 0 to 2.9 ns, every output from a flip-flop
-   * - ws_sym
-     - wclk
-     - 9.1 ns setup and 1.0 ns hold at the write PHY's wclk edge, counted from
-       the block's wclk pin
-   * - rb0_sym to rb3_sym
-     - rclk p
-     - valid from 2.0 to 11.4 ns after rclk p at the block's pin
-   * - rst_n, write_stop, sig_lost
-     - none
-     - asynchronous, 10 ns minimum pulse
-
-The write PHY's wclk edge is assumed to coincide with wclk at the block's pin.
-Any difference between the two must be taken from the 9.1 and 1.0 ns by the
-chip team. The rclk inputs rely on a short rclk tree inside the block (about
-1.5 ns), so data that changes earlier than 2.0 ns after the rclk pin will fail
-hold.
-
-Open items
-----------
-
-* All layout and sign-off figures, including the clock latencies that the
-  north budgets refer to, are pending until the layout runs exist.
-* ``LOG_DEPTH`` is 16 now. It is set from the first placed cell count, and
-  the outline and the partition size may change with it.
-* The top's scan chains 0 to 2 are not yet stitched.
-* The views listed above and the stop-restart report have not been built
-  yet.
+* The static drop is computed with ideal supplies on the block's straps. No
+  bump or chip-grid model was given, so the figures hold only up to the
+  straps.
+* The SRAMs are the kit's. DRC and LVS take them as black boxes, and their
+  timing comes from the kit's Liberty at each corner.
+* The three SPEF files of a level hold one extraction; the kit gives no RC
+  corners, and the sign-off scales the capacitance itself.
+* Power (52.4 mW for the block, 9.22 mW in each partition) comes from a
+  workload run without cell delays, so glitch power is left out. It is an
+  estimate.
+* Antenna diodes were checked by the router and the sign-off's antenna check,
+  not with a stricter copy of the kit's antenna deck.
+* Dynamic drop, electromigration of the signal wires and crosstalk were not
+  analysed.
