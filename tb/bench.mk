@@ -24,14 +24,15 @@ BENCH_BIN := $(BENCH_DIR)/obj/cqp_tb
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 		-j $(BENCH_THREADS) --top-module cqp_tb -Mdir $(BENCH_DIR)/obj -o cqp_tb \
 		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 bench-build: $(BENCH_BIN)
 
-# A run passes when its last line, ahead of the simulator's own report, is BENCH PASS
+# A run passes when its last line, ahead of the simulator's own report, is BENCH PASS.
+# Assertions are compiled in, and a failed one stops the run with an %Error line.
 BENCH_RUN = \
 	start=$$(date +%s%N); \
 	$(BENCH_BIN) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
@@ -40,7 +41,7 @@ BENCH_RUN = \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
 		echo "pass  $$run  ($$ms ms)"; \
 	else \
-		echo "FAIL  $$run  ($$ms ms): $$(grep -m 1 'BENCH FAIL' $(BENCH_DIR)/$$run.log)"; failed=$$((failed + 1)); \
+		echo "FAIL  $$run  ($$ms ms): $$(grep -m 1 -E 'BENCH FAIL|%Error' $(BENCH_DIR)/$$run.log)"; failed=$$((failed + 1)); \
 	fi
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
