@@ -65,7 +65,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 # Four-state simulation of the bench: no control output may be unknown once a
-# reset has acted, and every check of the run must pass
+# reset has acted, and every check of the run must pass. poppy keeps assertions
+# on, reports a failed one as an ERROR line and runs on to the end, so a run
+# passes only when poppy also exits 0.
 FOURSTATE_RUNS ?= workload reset_core
 FOURSTATE_DIR = $(BUILD)/fourstate
 
@@ -75,8 +77,8 @@ fourstate: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 	printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(FOURSTATE_DIR)/files.f
 	@failed=0; for run in $(FOURSTATE_RUNS); do \
 		poppy sim -f $(FOURSTATE_DIR)/files.f --top cqp_tb --seed 1 --threads 4 --timescale 1ns/1ps \
-			+test=$$run +period_ns=7.14 > $(FOURSTATE_DIR)/$$run.log 2>&1; \
+			+test=$$run +period_ns=7.14 > $(FOURSTATE_DIR)/$$run.log 2>&1; status=$$?; \
 		last=$$(grep -E 'BENCH (PASS|FAIL)' $(FOURSTATE_DIR)/$$run.log | tail -n 1); \
-		if [ "$$last" = "BENCH PASS" ]; then echo "pass  four-state $$run"; \
-		else echo "FAIL  four-state $$run: $$(grep -m 1 'BENCH FAIL' $(FOURSTATE_DIR)/$$run.log)"; failed=$$((failed + 1)); fi; \
+		if [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ]; then echo "pass  four-state $$run"; \
+		else echo "FAIL  four-state $$run (exit $$status): $$(grep -m 1 -E 'BENCH FAIL|^ERROR' $(FOURSTATE_DIR)/$$run.log)"; failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
