@@ -85,6 +85,7 @@
       "tb/cqp_tb_buffer_manager.sv",
       "tb/cqp_tb_write_phy.sv",
       "tb/cqp_tb_read_phy.sv",
+      "tb/cqp_tb_latency.sv",
       "tb/cqp_tb.sv"
     ],
     "inc": [],

@@ -17,7 +17,7 @@ BENCH_MODELS := tb/models/sg13g2_slgcp_1.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_FILES := tb/cqp_tb_pkg.sv tb/cqp_tb_buffer_manager.sv tb/cqp_tb_write_phy.sv \
-	tb/cqp_tb_read_phy.sv tb/cqp_tb.sv
+	tb/cqp_tb_read_phy.sv tb/cqp_tb_latency.sv tb/cqp_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/cqp_tb
 
 .PHONY: bench bench-build stop-restart $(addprefix bench-,$(BENCH_RUNS))

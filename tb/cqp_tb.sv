@@ -104,6 +104,8 @@ module cqp_tb;
     .ws_sym(ws_sym)
   );
 
+  cqp_tb_latency u_latency (.*);
+
   for (genvar p = 0; p < PARTS; p++) begin : g_read
     cqp_tb_read_phy #(.GROUP(p)) u_read_phy (
       .core_clk(core_clk),
