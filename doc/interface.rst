@@ -309,6 +309,42 @@ it resolves. A new CQ is placed only while the queued rewrites and these units
 together leave one free, and a rewrite placed from the queue keeps its unit. A
 fail therefore always finds room in the queue.
 
+Release latency
+---------------
+
+A data set is released within a bounded time of the read-back of the CQ that
+completes it, as long as that result meets no contention. We count from the rclk
+edge that samples the fourth status symbol of its frame to the core_clk edge
+that drives ``dr_valid``. In the RTL the release comes after more than 3 rclk
+cycles and 10 core cycles, and within 3 rclk cycles and 11 core cycles. The core
+part starts at the third rclk edge after that symbol, so a slower rclk only
+lengthens the rclk part. In silicon the result's synchronizer can take one more
+core cycle to resolve, so the bound there is 3 rclk cycles and 12 core cycles:
+
+============= ============= ===============
+rclk          core_clk      Bound
+============= ============= ===============
+44 MHz        140 MHz       153.9 ns
+20 MHz        140 MHz       235.7 ns
+============= ============= ===============
+
+The buffer manager may count on the limit of 8 core cycles from the result FIFO
+to the bitmap instead, which allows 5 core cycles more at the ports.
+
+A result meets contention when something else holds it up on its way, which can
+only happen before it leaves its result FIFO:
+
+- another result of its read group is ahead of it in the staging register, in
+  the result FIFO or at the log match,
+- a fail of its partition is being taken (aged, skipped or over the threshold),
+  or a written set is being logged there,
+- a pass of another partition for another bitmap word is available in the same
+  cycle or still waiting for its grant,
+- an open is clearing its bitmap words, which holds every grant.
+
+Each of these delays the result by whole cycles. Once granted, a pass never
+waits.
+
 Placement
 ---------
 

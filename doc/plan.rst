@@ -737,6 +737,37 @@ operation can meet two writes still in flight, so S3 forwards from exactly two
 earlier operations. Skips are resolved before the grant and do not count
 against it.
 
+Seen from the ports, the result of the CQ that completes a data set takes the
+path below to ``dr_valid``. R0 is the rclk edge that samples its fourth status
+symbol, and C1 is the first core_clk edge after R3.
+
+========= ======================================================================
+Edge      Work
+========= ======================================================================
+R0        the verify unit's input register takes the fourth status symbol
+R1        the frame is done: result valid, result held
+R2        the channel pick moves it into the staging register
+R3        it is written into the slot at the write pointer, and the Gray write
+          pointer moves on
+C1        first synchronizer flop, 0 to 1 core cycle after R3 (one more if it
+          goes metastable)
+C2        second synchronizer flop
+C3        head register of the result FIFO
+C4        the log match registers its comparison with the log entry
+C5        ``pass_valid``
+C6        the top decides and registers the grant
+C7        pop, when the pass leaves the result FIFO
+C10       bitmap write, 3 edges after the pop
+C11       the verified count reaches 512 and ``dr_valid`` is driven
+========= ======================================================================
+
+From R3 to C11 there are 10 core cycles plus the 0 to 1 before C1, and R0 to R3
+is 3 rclk cycles. Contention adds whole cycles before C7 only. The sums are the
+figures in *Interface*, "Release latency". Note that the bitmap write comes 8
+core cycles after the result has crossed into core_clk (C2), so if the limit of
+8 were counted from the crossing rather than from the pop, it would be met with
+no cycle to spare.
+
 SRAM hold
 ~~~~~~~~~
 

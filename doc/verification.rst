@@ -21,6 +21,7 @@ File                            Contents
 ``tb/cqp_tb_buffer_manager.sv`` Buffer manager on core_clk
 ``tb/cqp_tb_write_phy.sv``      Write PHY and tape on wclk
 ``tb/cqp_tb_read_phy.sv``       Read PHY of one read group on its own rclk (four instances)
+``tb/cqp_tb_latency.sv``        Release latency at the ports
 ``tb/stop_restart.py``          Runs the stop-restart simulation for several seeds and writes
                                 its report
 ``tb/bench.mk``                 Make targets
@@ -103,6 +104,9 @@ Cut sets                          Placed again first, with the same CQs, attempt
 Write errors                      Only for a third failure, and always within 5 us of it
 Releases                          Only when all 512 CQs of the slot's generation verified, and
                                   within 600 ns of the sampling of the last pass
+Release latency                   Never sooner than the pipeline allows, and within the bound of
+                                  *Interface*, "Release latency", when the last result met no
+                                  contention (see below)
 No CQ lost                        At the end every CQ is verified, a write error, or dropped with
                                   its slot, and the rewrite queue is empty
 Ingress                           ``ig_ready`` low in core reset, high exactly 3 cycles after
@@ -120,10 +124,119 @@ Status                            ``st_open`` agrees with the model whenever it 
 ================================= ==================================================================
 
 The bound of 8 core cycles from the result FIFO to the bitmap cannot be seen at
-the ports, so it is asserted in the RTL. At the ports the bench bounds the time
-from the rclk edge that samples the last pass's fourth status symbol to
-``dr_valid`` at 600 ns, which leaves room for the crossing and for arbitration,
-and prints the longest one seen (150 to 220 ns on the RTL).
+the ports, so it is asserted in the RTL, and the bench checks the whole path from
+the read-back port to ``dr_valid`` against the figure it leads to.
+
+Release latency
+---------------
+
+``cqp_tb_latency`` decodes the four read-back ports as the verify unit does and
+keeps every result that the block will take (right CRC, full bit, channel
+field), with the rclk edge that sampled its fourth status symbol. For each
+release it asks the reference model for the last pass that completed the slot,
+which is the latest first pass of the slot's 512 CQs at the ports, and measures
+from that edge to the core_clk edge that drove ``dr_valid``. The core period is
+measured at core_clk, and the rclk part is the third rclk edge after the symbol
+as the port shows it, so the check follows the clock periods of each run.
+
+Every release whose last pass the model decided must come more than 10 core
+cycles after that third rclk edge, because contention only adds. A release whose
+last result met no contention must come within 11 core cycles of it. The model
+may leave a CQ of the slot undecided (see above), and the release is then not
+judged. Contention is taken from the ports with a margin:
+
+=================================== ====================================================
+Contention                          Seen at the ports as
+=================================== ====================================================
+a result ahead in staging           another result of the group still waiting for the
+                                    staging register, which takes one a cycle
+a result ahead at the FIFO head     the group's results taken in order, each holding
+                                    the head for 4 core cycles, a possible fail (C1 over
+                                    the lower of the old and new threshold) 16 more
+a pass of another partition         another group's result that may pass, sampled no
+                                    later than this one or written into its FIFO less
+                                    than a core cycle after it, whose pass can come
+                                    later than one cycle before this one (same word:
+                                    later than this one)
+a fail being taken                  ``st_queue`` changes or ``st_err_valid`` from 40 core
+                                    cycles before the FIFO write to 20 after
+a written set being logged          the first sync symbol of a set on channel 0 from 40
+                                    core cycles before the FIFO write to 12 after
+the clears of an open               a bit of ``st_open`` rising within 50 core cycles
+                                    after the FIFO write
+=================================== ====================================================
+
+Each release prints one line that starts with ``latency:`` and gives the time
+from the last read-back symbol, and the limit when the release is judged or the
+reason when it is not. A release over the limit prints ``BENCH FAIL``.
+
+With seed 1 (``make bench``) the runs release 14 data sets, and 8 are judged:
+
+================ ========= ======= ============================================
+Run              Releases  Judged  Judged latency (limit 146.7 ns)
+================ ========= ======= ============================================
+``workload``     1         1       145.4 ns
+``rewrite``      1         1       143.2 ns
+``errors``       1         0       a result staged ahead
+``aging``        1         1       143.6 ns
+``bitmap``       1         0       a result staged ahead
+``config``       1         1       140.0 ns
+``reset_core``   1         1       145.0 ns
+``reset_write``  3         1       144.3 ns, two with a result at the head
+``reset_read``   1         0       a result at the head
+``tape_stop``    1         1       144.1 ns
+``late``         1         1       141.3 ns
+``stop_restart`` 1         0       a CQ left undecided by the model
+================ ========= ======= ============================================
+
+The bench binary was also run with ``+seed=1`` to ``+seed=40`` for each of the
+twelve runs, and all 480 runs passed. They released 588 data sets and judged
+261 of them, the slowest at 146.7 ns, which is the limit itself when a core_clk
+edge falls on the third rclk edge. Of the others, 95 had a result staged ahead,
+118 a result at the FIFO head, 83 a pass of another group at the grant, and 31 a
+CQ left undecided by the model. ``aging`` judged all 40 of its releases,
+``workload`` 13 of 40 and ``bitmap`` none.
+
+The check was seen to fail on a copy of the repository outside the work tree,
+with one more register on the release (``dr_valid``, ``dr_slot`` and ``dr_gen``
+taken through one more flop in the top), then with one more stage between the
+bitmap write and the slots' verified count, and then with the result FIFO's
+write pointer synchronized through one flop instead of two. The first two make
+8 of the 12 runs fail, each on its judged release, for example::
+
+    FAIL  workload  (1503 ms): BENCH FAIL 123861.150 ns: latency: slot 0 released 152.570 ns after its last read-back symbol (channel 0) with no contention, limit 3 rclk + 11 core cycles = 146.700 ns
+
+The runs ``errors``, ``bitmap``, ``reset_read`` and ``stop_restart`` still pass,
+because none of their releases is judged. The shorter synchronizer fails the
+same 8 runs on the lower bound::
+
+    FAIL  workload  (912 ms): BENCH FAIL 123846.870 ns: latency: slot 0 released 9.82 core cycles after the third rclk edge of its last read-back symbol (channel 0), the pipeline needs more than 10
+
+============================== ====================== ===================
+Change                         Bench before the check With the check
+============================== ====================== ===================
+one more release register      12 passed              4 passed, 8 failed
+one more stage to the slots    12 passed              4 passed, 8 failed
+one-flop write synchronizer    12 passed              4 passed, 8 failed
+============================== ====================== ===================
+
+Assertions
+----------
+
+``make bench`` builds the bench with Verilator's ``--assert``, so the RTL's
+assertions run in every run, and one that fails stops the run, which then
+fails. The four-state runs keep assertions on too, and such a run passes only
+when the simulator also exits with status 0, because the simulator reports a
+failed assertion and still runs on to ``BENCH PASS``. With the residency's
+latency constant raised from 3 to 4 in the scratch copy, which changes only its
+assertion, all 12 runs of ``make bench`` fail on it::
+
+    FAIL  rewrite  (213 ms): [21438000] %Error: cqp_residency.sv:350: Assertion failed in cqp_tb.dut.u_residency.unnamedblk9: 'assert' failed.
+
+and both four-state runs fail with exit status 1 and the simulator's report of
+the failed assertion, where the four-state target had passed them before. The
+sign-off command builds its bench without assertions, which is why the latency
+check is written in the bench and not as an assertion.
 
 Runs
 ----
@@ -199,8 +312,8 @@ seed 1, ``make bench-NAME`` runs one, and ``make stop-restart`` runs
 ``+trace`` prints every counted set and every rewrite, and ``+limit_ns=N`` moves
 the watchdog from its default of 700 us.
 
-The twelve runs take about 18 s together when they pass, the longest
-(``reset_write`` and ``errors``) about 2.5 s. The sign-off command builds and runs
+The twelve runs take about 20 s together when they pass, the longest
+(``reset_write`` and ``stop_restart``) about 3 s. The sign-off command builds and runs
 the same bench.
 The bench also runs in the four-state simulator (see ``tools/``) with the same
 file list, and there it also checks that no control output and no write symbol
@@ -218,8 +331,19 @@ Limits
   sign-off command's gate-level runs start from random states, and the bench
   judges no output before a reset has acted. ``reset_core`` applies its first reset
   at its minimum length of 10 ns straight from the start state.
-- The bench does not check the RTL's own assertions, because it is built
-  without Verilator's ``--assert``.
+- The sign-off command's bench build leaves the RTL's assertions out. They run
+  in ``make bench``, ``make stop-restart`` and the four-state runs.
+- The release latency is judged only where the last result met no contention,
+  which is told from the ports with a margin, so some releases that met none
+  are not judged. The ``bitmap`` run, which makes passes of all groups meet on
+  purpose, judges none. Every run but ``bitmap`` keeps rclk at 22.72 ns, and
+  ``bitmap`` uses 22.4 to 25.0 ns, so the rclk part is not exercised near 20 MHz.
+  A zero-delay simulation never shows the synchronizer's extra cycle, so the
+  silicon bound of *Interface* is one core cycle above what the bench checks.
+- The last pass of a data set is the reference model's, so the latency check
+  rests on the model's view of which results pass. A hold-up that the margins
+  above miss, such as the fail of a skipped entry of a closed slot, which
+  changes no status output, would fail a judged release with the RTL right.
 
 Surviving mutants
 -----------------
