@@ -151,8 +151,9 @@ Contention                          Seen at the ports as
 a result ahead in staging           another result of the group still waiting for the
                                     staging register, which takes one a cycle
 a result ahead at the FIFO head     the group's results taken in order, each holding
-                                    the head for 4 core cycles, a possible fail (C1 over
-                                    the lower of the old and new threshold) 16 more
+                                    the head for 4 core cycles, and 16 more when it may
+                                    fail (C1 above a threshold that the ingress port
+                                    wrote or held within 2 us of it)
 a pass of another partition         another group's result that may pass, sampled no
                                     later than this one or written into its FIFO less
                                     than a core cycle after it, whose pass can come

@@ -10,6 +10,9 @@ module cqp_tb_latency
   input logic             rst_n,
   input logic [43:0]      rb_sym [PARTS],
   input logic [143:0]     ws_sym,
+  input logic             ig_valid,
+  input logic             ig_ready,
+  input logic [63:0]      ig_data,
   input logic             dr_valid,
   input logic [2:0]       dr_slot,
   input logic [3:0]       dr_gen,
@@ -29,6 +32,7 @@ module cqp_tb_latency
   localparam int SET_AFTER = 12;
   localparam int OPEN_AFTER = 50;
   localparam int FAIL_HEAD_CYCLES = 16;
+  localparam real THRESHOLD_NS = 2000.0;
   localparam real KEEP_NS = 6000.0;
   localparam real EPSILON_NS = 0.002;
 
@@ -41,6 +45,7 @@ module cqp_tb_latency
     int group;
     int channel;
     logic [15:0] id;
+    int c1;
     bit may_pass;
     bit may_fail;
     bit staged_late;
@@ -71,7 +76,7 @@ module cqp_tb_latency
   logic [7:0] header [CHANNELS][8];
   int c1_max [CHANNELS];
   int edges [PARTS];
-  int last_write_edge [PARTS] = '{-1, -1, -1, -1};
+  int last_write_edge [PARTS] = '{default: -1};
 
   for (genvar p = 0; p < PARTS; p++) begin : g_group
     always @(posedge rclk[p]) begin
@@ -144,18 +149,13 @@ module cqp_tb_latency
   // One result a cycle into staging, so a later one waits for those ahead
   function automatic void add_result(int p, int c);
     read_result r;
-    int low;
-    int high;
-    low = threshold < threshold_previous ? threshold : threshold_previous;
-    high = threshold < threshold_previous ? threshold_previous : threshold;
     r = new();
     r.end_ns = $realtime;
     r.end_edge = edges[p];
     r.group = p;
     r.channel = c;
     r.id = {header[c][3], header[c][2]};
-    r.may_pass = c1_max[c] <= high;
-    r.may_fail = c1_max[c] > low;
+    r.c1 = c1_max[c];
     r.write_edge = edges[p] + 3;
     if (last_write_edge[p] + 1 > r.write_edge) begin
       r.write_edge = last_write_edge[p] + 1;
@@ -163,6 +163,47 @@ module cqp_tb_latency
     r.staged_late = r.write_edge != edges[p] + 3;
     last_write_edge[p] = r.write_edge;
     results.push_back(r);
+  endfunction
+
+  // Threshold register, from the write packets on the ingress port
+  int threshold_value [$] = '{int'(THRESHOLD_RESET)};
+  real threshold_ns [$] = '{0.0};
+  int pair_beats_left;
+
+  always @(posedge core_clk) begin
+    if (rst_n !== 1'b1) begin
+      pair_beats_left = 0;
+      if (threshold_value[$] != int'(THRESHOLD_RESET)) begin
+        threshold_value.push_back(int'(THRESHOLD_RESET));
+        threshold_ns.push_back($realtime);
+      end
+    end else if (ig_valid === 1'b1 && ig_ready === 1'b1) begin
+      if (pair_beats_left > 0) begin
+        pair_beats_left--;
+      end else if (ig_data[63:60] == BEAT_PAIR) begin
+        pair_beats_left = WORDS_PER_CQ;
+      end else if (ig_data[63:60] == BEAT_WRITE && ig_data[55:48] == REG_THRESHOLD) begin
+        threshold_value.push_back(int'(ig_data[7:0]));
+        threshold_ns.push_back($realtime);
+      end
+    end
+  end
+
+  // Whether a result can pass or fail under any threshold held near its decision
+  function automatic void judge_c1(read_result r);
+    int low;
+    int high;
+    low = 255;
+    high = 0;
+    foreach (threshold_value[i]) begin
+      if (threshold_ns[i] <= r.end_ns + THRESHOLD_NS
+          && (i == threshold_value.size() - 1 || threshold_ns[i+1] >= r.end_ns - THRESHOLD_NS)) begin
+        low = threshold_value[i] < low ? threshold_value[i] : low;
+        high = threshold_value[i] > high ? threshold_value[i] : high;
+      end
+    end
+    r.may_pass = r.c1 <= high;
+    r.may_fail = r.c1 > low;
   endfunction
 
   // Set starts, fails and opens near a result
@@ -214,6 +255,10 @@ module cqp_tb_latency
     while (fail_ns.size() > 0 && fail_ns[0] < $realtime - KEEP_NS) void'(fail_ns.pop_front());
     while (set_ns.size() > 0 && set_ns[0] < $realtime - KEEP_NS) void'(set_ns.pop_front());
     while (open_ns.size() > 0 && open_ns[0] < $realtime - KEEP_NS) void'(open_ns.pop_front());
+    while (threshold_ns.size() > 1 && threshold_ns[1] < $realtime - KEEP_NS) begin
+      void'(threshold_ns.pop_front());
+      void'(threshold_value.pop_front());
+    end
   endfunction
 
   // Latest time each result can become a pass, with every result ahead in its group taking
@@ -232,6 +277,7 @@ module cqp_tb_latency
       if (r.write_ns < 0.0) begin
         continue;
       end
+      judge_c1(r);
       r.head_late = head_free[r.group] > r.write_ns + 2.0 * tc + EPSILON_NS;
       head_max = r.head_late ? head_free[r.group] : r.write_ns + 3.0 * tc;
       r.pass_valid_max_ns = head_max + 2.0 * tc;
