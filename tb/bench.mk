@@ -52,3 +52,22 @@ bench: $(BENCH_BIN)
 
 stop-restart: $(BENCH_BIN)
 	python3 tb/stop_restart.py --bench $(BENCH_BIN) --out $(BENCH_DIR)/stop_restart
+
+# Unit testbench of the residency pipeline with the slot control
+UNIT_DIR := $(BUILD)/unit
+UNIT_RTL ?= rtl
+UNIT_RESIDENCY_FILES := $(UNIT_RTL)/cqp_pkg.sv $(UNIT_RTL)/cqp_sram_2p_256x16.sv $(UNIT_RTL)/cqp_residency.sv \
+	$(UNIT_RTL)/cqp_slots.sv $(SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/cqp_unit_residency.sv
+
+.PHONY: unit-residency
+unit-residency:
+	mkdir -p $(UNIT_DIR)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		-j $(BENCH_THREADS) --top-module cqp_unit_residency -Mdir $(UNIT_DIR)/residency -o unit \
+		$(UNIT_RESIDENCY_FILES) > $(UNIT_DIR)/residency_build.log 2>&1 \
+		|| { tail -n 30 $(UNIT_DIR)/residency_build.log; exit 1; }
+	@$(UNIT_DIR)/residency/unit > $(UNIT_DIR)/residency.log 2>&1; \
+	grep '^unit:\|BENCH' $(UNIT_DIR)/residency.log | head -n 60; \
+	last=$$(grep -v '^- ' $(UNIT_DIR)/residency.log | tail -n 1); \
+	[ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(UNIT_DIR)/residency.log
