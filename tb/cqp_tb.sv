@@ -504,6 +504,169 @@ module cqp_tb;
   end
 
   //--------------------------------------------------------------------------
+  // Residency pipeline
+  //--------------------------------------------------------------------------
+
+  // The only check that looks inside the design. Each bitmap operation is sampled at the edge
+  // that ends its S1 cycle, must write its word three edges later with the bits of its passes,
+  // and must forward from exactly the operations one and two ahead on its word. The bench keeps
+  // its own image of the bitmap from the granted passes.
+  localparam int RESIDENCY_HISTORY = 8;
+
+  typedef struct {
+    int               grant_edge;
+    bit               clear;
+    logic [7:0]       word;
+    logic [15:0]      mask;
+    bit               younger;
+    bit               older;
+    int               distance;
+  } bitmap_op_t;
+
+  int residency_edge;
+  bitmap_op_t bitmap_ops [$];
+  logic [15:0] bitmap_image [256];
+  bit bitmap_known [256];
+  bit residency_history_valid [RESIDENCY_HISTORY];
+  logic [7:0] residency_history_word [RESIDENCY_HISTORY];
+  logic [PARTS-1:0] residency_history_parts [RESIDENCY_HISTORY];
+  int residency_new_bits = -1;
+  int residency_pairs [5];
+  int residency_errors;
+
+  function automatic void residency_fail(string message);
+    residency_errors++;
+    if (residency_errors <= 10) begin
+      bench_fail(message);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    residency_edge++;
+    if (!dut.core_rst_n) begin
+      bitmap_ops.delete();
+      residency_new_bits = -1;
+      for (int i = 0; i < RESIDENCY_HISTORY; i++) begin
+        residency_history_valid[i] = 1'b0;
+      end
+    end else begin
+      bitmap_op_t op;
+      bit have_word;
+      logic [PARTS-1:0] granted;
+      int index;
+
+      // Operation leaving S1
+      granted = dut.u_residency.pass_grant;
+      op = '{grant_edge: residency_edge - 1, clear: dut.u_residency.s1_clear,
+             word: dut.u_residency.s1_clear_word, mask: '0, younger: 1'b0, older: 1'b0, distance: -1};
+      have_word = op.clear;
+      for (int p = 0; p < PARTS; p++) begin
+        if (granted[p]) begin
+          cq_id_t id;
+          id = dut.u_residency.pass_id[p];
+          if (op.clear) begin
+            residency_fail($sformatf("partition %0d granted with the clear of bitmap word %0d", p, op.word));
+          end else if (!have_word) begin
+            op.word = {id.slot, id.index[8:4]};
+            have_word = 1'b1;
+          end else if ({id.slot, id.index[8:4]} != op.word) begin
+            residency_fail($sformatf("passes of bitmap words %0d and %0d merged", op.word,
+                                     {id.slot, id.index[8:4]}));
+          end
+          if (id.gen == dut.u_residency.slot_gen[id.slot] && dut.u_residency.slot_open[id.slot]) begin
+            op.mask[id.index[3:0]] = 1'b1;
+          end
+        end
+      end
+      if (op.clear || granted != '0) begin
+        index = (op.grant_edge - 1) % RESIDENCY_HISTORY;
+        op.younger = residency_history_valid[index] && residency_history_word[index] == op.word;
+        index = (op.grant_edge - 2) % RESIDENCY_HISTORY;
+        op.older = residency_history_valid[index] && residency_history_word[index] == op.word;
+
+        // Distance to the operation ahead on the word, both with bits to set from other partitions
+        if (op.mask != '0) begin
+          if ((granted & (granted - 1)) != '0) begin
+            op.distance = 0;
+          end
+          for (int d = 1; d <= 4 && op.distance < 0; d++) begin
+            index = (op.grant_edge - d) % RESIDENCY_HISTORY;
+            if (residency_history_valid[index] && residency_history_word[index] == op.word) begin
+              if (residency_history_parts[index] != '0 && (residency_history_parts[index] & granted) == '0) begin
+                op.distance = d;
+              end
+              break;
+            end
+          end
+        end
+        bitmap_ops.push_back(op);
+      end
+      index = op.grant_edge % RESIDENCY_HISTORY;
+      residency_history_valid[index] = op.clear || granted != '0;
+      residency_history_word[index] = op.word;
+      residency_history_parts[index] = op.clear || op.mask == '0 ? '0 : granted;
+
+      // Count of the write before
+      if (residency_new_bits >= 0 && (!dut.u_residency.event_valid
+                                      || int'(dut.u_residency.event_set_bits) != residency_new_bits)) begin
+        residency_fail($sformatf("residency count event %0d with %0d new bits, expected %0d",
+                                 dut.u_residency.event_valid, dut.u_residency.event_set_bits, residency_new_bits));
+      end
+      residency_new_bits = -1;
+
+      // Port B write
+      if (bitmap_ops.size() > 0 && bitmap_ops[0].grant_edge + 4 < residency_edge) begin
+        residency_fail($sformatf("bitmap word %0d granted at edge %0d not written 3 edges after its pop",
+                                 bitmap_ops[0].word, bitmap_ops[0].grant_edge));
+        void'(bitmap_ops.pop_front());
+      end
+      if (dut.u_residency.write_en) begin
+        if (bitmap_ops.size() == 0 || bitmap_ops[0].grant_edge + 4 != residency_edge) begin
+          residency_fail($sformatf("write of bitmap word %0d with no operation due", dut.u_residency.write_addr));
+        end else begin
+          logic [15:0] new_bits;
+          op = bitmap_ops.pop_front();
+          if (dut.u_residency.write_addr != op.word) begin
+            residency_fail($sformatf("operation on bitmap word %0d written to word %0d", op.word,
+                                     dut.u_residency.write_addr));
+          end
+          if (dut.u_residency.forward_younger != op.younger || dut.u_residency.forward_older != op.older) begin
+            residency_fail($sformatf("bitmap word %0d forwarded from one ahead %0d and two ahead %0d, expected %0d and %0d",
+                                     op.word, dut.u_residency.forward_younger, dut.u_residency.forward_older,
+                                     op.younger, op.older));
+          end
+          if (op.clear) begin
+            bitmap_image[op.word] = '0;
+            bitmap_known[op.word] = 1'b1;
+          end else begin
+            new_bits = op.mask & ~bitmap_image[op.word];
+            bitmap_image[op.word] = bitmap_image[op.word] | op.mask;
+            residency_new_bits = $countones(new_bits);
+            if (op.distance >= 0) begin
+              residency_pairs[op.distance]++;
+            end
+          end
+          if (bitmap_known[op.word] && dut.u_residency.write_data !== bitmap_image[op.word]) begin
+            residency_fail($sformatf("bitmap word %0d written as %h, expected %h", op.word,
+                                     dut.u_residency.write_data, bitmap_image[op.word]));
+          end
+        end
+      end
+    end
+  end
+
+  // The bitmap run must bring passes of two partitions to one word at every distance
+  function automatic void residency_report();
+    $display("bench: passes of two partitions on one bitmap word: together %0d, 1 to 4 cycles apart %0d %0d %0d %0d",
+             residency_pairs[0], residency_pairs[1], residency_pairs[2], residency_pairs[3], residency_pairs[4]);
+    for (int d = 0; d <= 4; d++) begin
+      if (residency_pairs[d] == 0) begin
+        bench_fail($sformatf("no passes of two partitions on one bitmap word %0d cycles apart", d));
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
   // Sequence tasks
   //--------------------------------------------------------------------------
 
@@ -786,6 +949,14 @@ module cqp_tb;
     read_idle_permille = 0;
     start_session(1);
     drain(80);
+
+    // Groups in pairs on one set, so that the last pass of one group and the first of the
+    // other meet on a word at every distance
+    read_distance = '{3, 3, 4, 4};
+    rclk_period_ns = '{22.72, 23.5, 24.2, 22.9};
+    command_queue.push_back(slot_command(BEAT_OPEN, 1));
+    drain(80);
+    residency_report();
   endtask
 
   // Configuration packets, then protocol errors and a reset that clears them
