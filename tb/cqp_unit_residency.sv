@@ -621,6 +621,37 @@ module cqp_unit_residency;
     take(1);
   endtask
 
+  // A second pass of the CQ that completes the data set, one cycle behind it
+  task automatic case_duplicate_at_full_count();
+    int taken;
+    int gen;
+    int releases_before;
+    close_slot(SLOT);
+    open_slot(SLOT, taken);
+    gen = int'(slot_gen[SLOT]);
+    take(CQS_PER_SET);
+    fill(0, CQS_PER_SET - 2, gen);
+    releases_before = releases;
+    show(0, pass_of(CQS_PER_SET - 1, gen));
+    step();
+    show(1, pass_of(CQS_PER_SET - 1, gen));
+    wait_heads();
+    step(10);
+    $display("unit: duplicate pass at full count: passes granted at edges %0d and %0d, count %0d, %0d releases",
+             last_grant_edge[0], last_grant_edge[1], u_slots.verified[SLOT], releases - releases_before);
+    if (last_grant_edge[1] != last_grant_edge[0] + 1) begin
+      bench_fail($sformatf("duplicate granted %0d cycles behind the last pass, expected 1",
+                           last_grant_edge[1] - last_grant_edge[0]));
+    end
+    if (releases != releases_before + 1 || release_gen != gen) begin
+      bench_fail($sformatf("%0d releases of the full data set, expected one of generation %0d",
+                           releases - releases_before, gen));
+    end
+    if (u_slots.verified[SLOT] != 10'(CQS_PER_SET)) begin
+      bench_fail($sformatf("count %0d after the duplicate, expected 512", u_slots.verified[SLOT]));
+    end
+  endtask
+
   // Each case starts from the slot state that the one before leaves
   task automatic run_case(string name, int number);
     int errors_before;
@@ -630,7 +661,8 @@ module cqp_unit_residency;
       0: case_forwarding_distance();
       1: case_close_behind_last_pass();
       2: case_pass_during_clears();
-      default: case_first_pass_after_open();
+      3: case_first_pass_after_open();
+      default: case_duplicate_at_full_count();
     endcase
     $display("unit: case %s: %0d errors", name, errors - errors_before);
   endtask
@@ -652,6 +684,7 @@ module cqp_unit_residency;
     run_case("close behind the last pass", 1);
     run_case("pass during the clears", 2);
     run_case("first pass after an open", 3);
+    run_case("duplicate pass at full count", 4);
     step(20);
     $display("unit: %0d forwards from one ahead, %0d from two ahead, %0d releases", younger_forwards,
              older_forwards, releases);
