@@ -377,39 +377,49 @@ Cases for the testbench
 -----------------------
 
 Each counterexample above is one case for the top-level testbench. Where the
-top level cannot time a case exactly, it is given for the unit.
+top level cannot time a case exactly, it is given for the unit. The last column
+names the run of the top-level testbench, or the unit testbench of
+*Verification*, "Residency unit testbench", that tests the case.
 
-============================== ================================================ ==============================================
-Case                           Stimulus                                         Expected outcome
-============================== ================================================ ==============================================
-Queue at its limit             open enough data sets to keep placing new CQs,   ``st_queue`` never exceeds 256, no fail is
+============================== ================================================ ============================================== ==================
+Case                           Stimulus                                         Expected outcome                               Tested in
+============================== ================================================ ============================================== ==================
+Queue at its limit             open enough data sets to keep placing new CQs,   ``st_queue`` never exceeds 256, no fail is     ``tape_stop``
                                then make every read-back fail its C1 check for  lost: every CQ ends verified or as a write
                                LOG_DEPTH sets and stop the tape with every log  error, and placement of new CQs resumes when
                                full                                             units and queue leave an entry free
-Torn set at a write stop       raise ``write_stop`` after the last symbol of a  those results are dropped; the CQs are written
+Torn set at a write stop       raise ``write_stop`` after the last symbol of a  those results are dropped; the CQs are written ``reset_write``
                                set has left the output flops but before it      again under new set numbers, and the data set
                                counts as written, and let the read PHY return   is released only after the new copies verify
                                that set's frames with good CRC and C1 counts
-Reopen with a CQ in flight     close a slot while one of its CQs is placed or   ``st_open`` of the slot stays low until the
+Reopen with a CQ in flight     close a slot while one of its CQs is placed or   ``st_open`` of the slot stays low until the    ``errors``
                                queued, then open it at once                     last old CQ resolves; the new generation's
                                                                                 bitmap and counts start clear
-Distance change                fail two CQs of one channel in consecutive       the younger rewrite may be placed first; the
+Distance change                fail two CQs of one channel in consecutive       the younger rewrite may be placed first; the   ``config``
                                sets, writing the distance from 5 to 1 between   testbench accepts either order here, and
                                the fails                                        checks the order per target channel whenever
                                                                                 offset and distance are unchanged
-Forwarding distance            passes to one bitmap word from two partitions,   every word holds the OR of its passes, the
-                               granted together and 1, 2, 3 and 4 cycles        count rises once per new bit, one release
+Forwarding distance            passes to one bitmap word from two partitions,   every word holds the OR of its passes, the     ``bitmap`` and the
+                               granted together and 1, 2, 3 and 4 cycles        count rises once per new bit, one release      unit
                                apart (1 and 2 use the two compares)             at 512
-Close behind the last pass     grant the last passes of a data set and close    their bits are written, the count does not
+Close behind the last pass     grant the last passes of a data set and close    their bits are written, the count does not     unit
 (unit)                         the slot in the next cycle, then reopen it       reach 512, no release; the new generation
                                                                                 starts with a count of 0 and clear words
-Pass during the clears (unit)  keep a pass of the old generation at a head,     no grant until the slot is open (35 cycles
+Pass during the clears (unit)  keep a pass of the old generation at a head,     no grant until the slot is open (35 cycles     unit
                                on a word other than the one being cleared,      after the open is taken); every word of the
                                while the clears of an open are issued           new generation reads clear
-First pass after an open       set bits of the slot's last word, then keep a    granted 35 cycles after the open is taken,
+First pass after an open       set bits of the slot's last word, then keep a    granted 35 cycles after the open is taken,     unit
 (unit)                         pass of the new generation for that word (index  its read meets the last clear's write, its
                                496 to 511) at a head while the slot opens       word holds only its own bit and the count
                                                                                 is 1
-Duplicate pass at full count   present a second pass of the last CQ of a data   one release only, the count stays at 512
+Duplicate pass at full count   present a second pass of the last CQ of a data   one release only, the count stays at 512       unit
                                set right behind the pass that completes it
-============================== ================================================ ==============================================
+============================== ================================================ ============================================== ==================
+
+Two runs differ from the stimulus given. ``tape_stop`` fills the logs and the
+queue by losing every read group rather than by C1 fails, and ``config``
+writes the distance from 4 to 6, 2 and 4 while fails arise at random, rather
+than from 5 to 1 between two chosen fails. At the top level, ``bitmap`` meets
+passes 4 cycles apart only a few times a run, and every run still passes with
+the count's open check removed or with grants not held during the clears, so
+the unit testbench times these cases exactly.

@@ -3,10 +3,12 @@ Verification
 
 The block is verified at its top-level ports by a self-checking testbench,
 ``cqp_tb`` in ``tb/``. It was written from *Interface* and the plan, without
-reference to the RTL of the units, and it never reaches inside ``dut``. Around
-the design stand the models of the parts of the drive that it talks to, and a
-transaction-level reference model of the whole block checks every outcome seen at
-the ports.
+reference to the RTL of the units. Around the design stand the models of the
+parts of the drive that it talks to, and a transaction-level reference model of
+the whole block checks every outcome seen at the ports. One check looks inside
+``dut``, at the residency pipeline, because a lost bit of the bitmap does not
+show at the ports. A unit testbench times the residency cases that the ports
+cannot reach.
 
 Testbench
 ---------
@@ -23,6 +25,7 @@ File                            Contents
 ``tb/cqp_tb_read_phy.sv``       Read PHY of one read group on its own rclk (four instances)
 ``tb/stop_restart.py``          Runs the stop-restart simulation for several seeds and writes
                                 its report
+``tb/cqp_unit_residency.sv``    Unit testbench of the residency pipeline and the slot control
 ``tb/bench.mk``                 Make targets
 =============================== =============================================================
 
@@ -127,6 +130,12 @@ Scan mode                         With ``scan_mode`` high and ``scan_en`` low, `
                                   the frames, the model and the ingress checks go on as before
 Status                            ``st_open`` agrees with the model whenever it has settled;
                                   ``st_queue`` stays within 256
+Residency pipeline (inside        Every bitmap operation writes its word 3 edges after its pop, with
+``dut``)                          the word as the bench's image of the bitmap holds it plus the bits
+                                  of its passes, and forwards from exactly the operations one and
+                                  two ahead on its word. A clear writes zero to its own word, no
+                                  pass is granted with a clear, only passes of one word merge, and
+                                  the count receives the bits that changed
 ================================= ==================================================================
 
 The return windows are judged for every stop that finds its domain in service
@@ -182,9 +191,12 @@ Run              Drives and checks                                              
                  units run short and new CQs stop. Then 16 sets (``LOG_DEPTH``) behind   aging, units
                  for 6 sets, where every result comes half a set before its entry
                  ages and must still verify, then read-back returns to 3 sets
-``bitmap``       Four read groups at different rclk periods with no payload or idle      R3
-                 symbols, so the passes of one bitmap word from all groups drift
-                 through every distance
+``bitmap``       Four read groups at different rclk periods with no payload or idle      R3, forwarding
+                 symbols, so the passes of one bitmap word from all groups drift         distance
+                 through every distance. A second data set pairs the groups on one
+                 set (read-back 3, 3, 4 and 4 sets behind) at other periods. Passes
+                 of two partitions must meet on one word together and 1, 2, 3 and 4
+                 cycles apart, and the run prints how often each happened
 ``config``       Offset, distance and threshold changed while fails are injected,        Configuration
                  then a write to an unknown register, an unknown beat type and an        registers, protocol
                  open of an open slot, each with ``st_proto_err``, and core resets       errors
@@ -221,6 +233,44 @@ open slot must be released. ``config`` then goes on to its protocol errors.
 errors of channel 14, and then checks that the rewrite queue is empty.
 ``workload`` ends by closing its slots, after which their CQs count as dropped.
 
+Residency unit testbench
+------------------------
+
+``cqp_unit_residency`` holds ``cqp_residency`` and ``cqp_slots``, wired as in
+the top, with the bitmap macro's model. It plays the four partition heads (a
+head pops at the edge after its grant and can show the next pass one edge
+later), the buffer manager's commands and the placement's takes, so every grant
+and every command lands in the cycle that a case needs. It keeps the same image
+of the bitmap and the same operation checks as the top-level bench, and checks
+the slot's verified count after every count and at every open. The cases run in
+one simulation, each from the slot state that the one before leaves:
+
+============================ ============================================== ==============================================
+Case                         Stimulus                                       Checked
+============================ ============================================== ==============================================
+Forwarding distance          a data set as 256 pairs of passes, one pair    each pair at its distance, forwarding from one
+                             on a word at a time from two partitions,       ahead at 1 and from two ahead at 2, every
+                             granted together (51 pairs) and 1, 2, 3 and 4  word ``ffff``, count 512, one release of the
+                             cycles apart (52, 52, 51, 50)                  slot's generation
+Close behind the last pass   510 passes, then the last two granted          last word ``ffff``, count 510, no release;
+                             together and the close taken at the next edge, after the reopen the next generation, count
+                             then a reopen                                  0 and every word clear
+Pass during the clears       a bit in every word, close, open, and from the granted exactly 35 cycles after the open is
+                             edge after the open is taken a pass of the old taken, slot open after 34, every word clear,
+                             generation for word 16 at a head               count 0
+First pass after an open     CQs 496 to 511 but 505 verified, close, open,  granted 35 cycles after the open is taken, its
+                             and from the edge after the open is taken a    read at the write of the clear of word 31, the
+                             pass of the new generation for CQ 505          word holds bit 9 alone, count 1
+Duplicate pass at full count 511 passes, then the last CQ's pass and, one   one release, count 512
+                             cycle behind it, a second pass of that CQ
+============================ ============================================== ==============================================
+
+``make unit-residency`` builds it with Verilator's ``--assert``, so the latency
+assertion of ``cqp_residency`` is checked as well, runs it and passes when the
+last line is ``BENCH PASS``. Each case prints its number of errors. The log is
+``build/unit/residency.log``. Build and run take about 13 s, so the target is
+one of the landing checks. All five cases pass with no error.
+
 Running
 -------
 
@@ -231,8 +281,8 @@ seed 1, ``make bench-NAME`` runs one, and ``make stop-restart`` runs
 ``+trace`` prints every counted set and every rewrite, and ``+limit_ns=N`` moves
 the watchdog from its default of 700 us.
 
-The twelve runs take about 18 s together when they pass, the longest
-(``reset_write`` and ``errors``) about 2.5 s. The sign-off command builds and runs
+The twelve runs take about 20 s together when they pass, the longest
+(``reset_write``, ``errors`` and ``bitmap``) about 2.5 to 3 s. The sign-off command builds and runs
 the same bench.
 The bench also runs in the four-state simulator (see ``tools/``) with the same
 file list, and there it also checks that no control output and no write symbol
@@ -263,6 +313,21 @@ Limits
   loss are treated as undecided, so the bench does not check whether the first
   frames after ``st_rclk_up`` rises give results (see *Interface*, "Return from
   a stop").
+- A bit that a faulty merge drops from the bitmap shows at the ports only when
+  its CQ passes a second time, because the count adds the bits that the
+  operation sees change and not what the word then holds. Without the
+  residency check, all twelve runs pass with either forwarding compare
+  removed, so that check is what finds such a fault.
+- Passes of two partitions 4 cycles apart on one word come only a few times a
+  run (5 in ``bitmap`` with seed 1, 3 to 8 with seeds 2 to 7), because a
+  partition's own next pass on the word usually lies between them. The unit
+  testbench times every distance exactly.
+- A close right behind the last passes of a data set and a pass that waits at
+  its head through the clears of an open do not arise in the runs, which all
+  pass with the count's open check removed and with grants not held during the
+  clears. Those cases are tested in the unit testbench alone.
+- The unit testbench has no placement, logs or arbiter. Its takes and passes
+  stand in for them, and the slots' resolve and drop inputs stay low.
 
 Surviving mutants
 -----------------
@@ -367,3 +432,45 @@ write stop flag set without ``scan_mode``        ``reset_read`` fails in its sca
 age limit loaded in every cycle                  ``aging`` fails in its ``LOG_DEPTH`` phase: a
                                                  verified CQ is placed again as a rewrite
 ================================================ ============================================
+
+The residency checks were seen to fail on four scratch copies of the RTL, each
+with one change, run with ``make bench`` (``BENCH_RTL`` set to the copy) and
+``make unit-residency`` (``UNIT_RTL`` set to the copy's folder), each in a build
+folder of its own, and not kept:
+
+=============================== ======================== ==================================================
+Change in the copy              ``make bench``           ``make unit-residency``, errors per case
+=============================== ======================== ==================================================
+compare with the operation one  all twelve runs fail     forwarding distance 416, duplicate pass 2
+ahead removed
+compare with the operation two  all twelve runs fail     forwarding distance 406, first pass after an open 3
+ahead removed
+count without the open check    all twelve runs pass     close behind the last pass 4, duplicate pass 1
+grants not held during the      all twelve runs pass     pass during the clears 4, first pass after an open
+clears                                                   6, then the watchdog
+=============================== ======================== ==================================================
+
+The first lines of each failure, from the top-level bench for the forwarding
+copies and from the unit testbench for all four:
+
+.. code-block:: text
+
+   one ahead, bitmap:   bitmap word 0 forwarded from one ahead 0 and two ahead 0, expected 1 and 0
+                        bitmap word 0 written as b8ff, expected b9ff
+   one ahead, unit:     word 96 written as 000b, expected 000f, granted at edge 571
+                        count event 1 slot 3 set bits 1, expected slot 3 with 0
+   two ahead, unit:     word 127 written as ffff, expected 0200, granted at edge 4091
+                        last word holds ffff, expected only bit 9
+   open check, unit:    slot 3 verified count 512, expected 510
+                        release of slot 3 at a count of 510
+                        2 releases of the full data set, expected one of generation 6
+   grant hold, unit:    partition 2 granted in the S1 cycle of the clear of word 96
+                        clear of word 96 written to word 112
+                        old pass granted 2 cycles after the open was taken, expected 35
+                        pass during the clears: word 0 of slot 3 holds 0001, expected 0000
+
+The two forwarding copies were also run with the bench as it was before the
+residency check, and all twelve runs passed (see Limits). The distance check of
+``bitmap`` was seen to fail on the run's first data set alone with seed 5,
+which gave no pair 4 cycles apart (``no passes of two partitions on one bitmap
+word 4 cycles apart``). That is why the run has its second data set.

@@ -35,6 +35,7 @@ verdict() {
 step lock signoff lock
 step function-top verdict function-top signoff/cqp_top.toml --only lock,design,bench,coverage,mutants
 step function-part verdict function-part signoff/cqp_part.toml --only lock,design
+step unit-residency make unit-residency
 step synth-part make synth-cqp_part
 step place-part make place-cqp_part
 step floorplan-part make check-floorplan-cqp_part
