@@ -399,9 +399,9 @@ Distance change                fail two CQs of one channel in consecutive       
                                sets, writing the distance from 5 to 1 between   testbench accepts either order here, and
                                the fails                                        checks the order per target channel whenever
                                                                                 offset and distance are unchanged
-Forwarding distance            passes to one bitmap word from two partitions,   every word holds the OR of its passes, the     ``bitmap`` and the
-                               granted together and 1, 2, 3 and 4 cycles        count rises once per new bit, one release      unit
-                               apart (1 and 2 use the two compares)             at 512
+Forwarding distance            passes to one bitmap word from two partitions,   every word holds the OR of its passes, the     unit, and
+                               granted together and 1, 2, 3 and 4 cycles        count rises once per new bit, one release      ``bitmap`` at the
+                               apart (1 and 2 use the two compares)             at 512                                         ports
 Close behind the last pass     grant the last passes of a data set and close    their bits are written, the count does not     unit
 (unit)                         the slot in the next cycle, then reopen it       reach 512, no release; the new generation
                                                                                 starts with a count of 0 and clear words
@@ -419,7 +419,8 @@ Duplicate pass at full count   present a second pass of the last CQ of a data   
 Two runs differ from the stimulus given. ``tape_stop`` fills the logs and the
 queue by losing every read group rather than by C1 fails, and ``config``
 writes the distance from 4 to 6, 2 and 4 while fails arise at random, rather
-than from 5 to 1 between two chosen fails. At the top level, ``bitmap`` meets
-passes 4 cycles apart only a few times a run, and every run still passes with
-the count's open check removed or with grants not held during the clears, so
-the unit testbench times these cases exactly.
+than from 5 to 1 between two chosen fails. The top-level testbench cannot
+see when passes meet or what a bitmap word holds, and ``bitmap`` checks only
+the releases at the ports. Every run there still passes with either
+forwarding compare removed, with the count's open check removed or with grants
+not held during the clears, so the unit testbench times these cases exactly.

@@ -3,12 +3,11 @@ Verification
 
 The block is verified at its top-level ports by a self-checking testbench,
 ``cqp_tb`` in ``tb/``. It was written from *Interface* and the plan, without
-reference to the RTL of the units. Around the design stand the models of the
+reference to the RTL of the units, and it never reaches inside ``dut``, so
+that it runs on the netlists as well. Around the design stand the models of the
 parts of the drive that it talks to, and a transaction-level reference model of
-the whole block checks every outcome seen at the ports. One check looks inside
-``dut``, at the residency pipeline, because a lost bit of the bitmap does not
-show at the ports. A unit testbench times the residency cases that the ports
-cannot reach.
+the whole block checks every outcome seen at the ports. A unit testbench of the
+residency pipeline times the cases that the ports cannot reach.
 
 Testbench
 ---------
@@ -130,12 +129,6 @@ Scan mode                         With ``scan_mode`` high and ``scan_en`` low, `
                                   the frames, the model and the ingress checks go on as before
 Status                            ``st_open`` agrees with the model whenever it has settled;
                                   ``st_queue`` stays within 256
-Residency pipeline (inside        Every bitmap operation writes its word 3 edges after its pop, with
-``dut``)                          the word as the bench's image of the bitmap holds it plus the bits
-                                  of its passes, and forwards from exactly the operations one and
-                                  two ahead on its word. A clear writes zero to its own word, no
-                                  pass is granted with a clear, only passes of one word merge, and
-                                  the count receives the bits that changed
 ================================= ==================================================================
 
 The return windows are judged for every stop that finds its domain in service
@@ -194,9 +187,8 @@ Run              Drives and checks                                              
 ``bitmap``       Four read groups at different rclk periods with no payload or idle      R3, forwarding
                  symbols, so the passes of one bitmap word from all groups drift         distance
                  through every distance. A second data set pairs the groups on one
-                 set (read-back 3, 3, 4 and 4 sets behind) at other periods. Passes
-                 of two partitions must meet on one word together and 1, 2, 3 and 4
-                 cycles apart, and the run prints how often each happened
+                 set (read-back 3, 3, 4 and 4 sets behind) at other periods, so that
+                 passes of two partitions also meet on a word 4 cycles apart
 ``config``       Offset, distance and threshold changed while fails are injected,        Configuration
                  then a write to an unknown register, an unknown beat type and an        registers, protocol
                  open of an open slot, each with ``st_proto_err``, and core resets       errors
@@ -240,10 +232,15 @@ Residency unit testbench
 the top, with the bitmap macro's model. It plays the four partition heads (a
 head pops at the edge after its grant and can show the next pass one edge
 later), the buffer manager's commands and the placement's takes, so every grant
-and every command lands in the cycle that a case needs. It keeps the same image
-of the bitmap and the same operation checks as the top-level bench, and checks
-the slot's verified count after every count and at every open. The cases run in
-one simulation, each from the slot state that the one before leaves:
+and every command lands in the cycle that a case needs. Unlike the top-level
+bench it looks inside its design. It follows every bitmap operation from S1 to
+its port B write and checks the word, the latency of 3 edges from the pop, the
+written data against its own image of the bitmap, forwarding from exactly the
+operations one and two ahead on the word, and the bits that the count receives.
+A clear must write zero to its own word, no pass may be granted with a clear,
+and only passes of one word may merge. The slot's verified count is checked
+after every count and at every open. The cases run in one simulation, each from
+the slot state that the one before leaves:
 
 ============================ ============================================== ==============================================
 Case                         Stimulus                                       Checked
@@ -282,8 +279,8 @@ seed 1, ``make bench-NAME`` runs one, and ``make stop-restart`` runs
 the watchdog from its default of 700 us.
 
 The twelve runs take about 20 s together when they pass, the longest
-(``reset_write``, ``errors`` and ``bitmap``) about 2.5 to 3 s. The sign-off command builds and runs
-the same bench.
+(``reset_write``, ``errors`` and ``bitmap``) about 2.5 to 3 s. The sign-off
+command builds and runs the same bench.
 The bench also runs in the four-state simulator (see ``tools/``) with the same
 file list, and there it also checks that no control output and no write symbol
 is unknown after reset.
@@ -315,13 +312,17 @@ Limits
   a stop").
 - A bit that a faulty merge drops from the bitmap shows at the ports only when
   its CQ passes a second time, because the count adds the bits that the
-  operation sees change and not what the word then holds. Without the
-  residency check, all twelve runs pass with either forwarding compare
-  removed, so that check is what finds such a fault.
-- Passes of two partitions 4 cycles apart on one word come only a few times a
-  run (5 in ``bitmap`` with seed 1, 3 to 8 with seeds 2 to 7), because a
-  partition's own next pass on the word usually lies between them. The unit
-  testbench times every distance exactly.
+  operation sees change and not what the word then holds. A CQ never passes
+  twice at the ports, so all twelve runs pass with either forwarding compare
+  removed, and only the unit testbench finds such a fault.
+- The distances at which passes meet on a word cannot be seen at the ports.
+  Measured with a version of the bench that probed the grants inside the
+  design, ``bitmap`` with seed 1 brings passes of two partitions to one word 178 times
+  together and 116, 186, 113 and 5 times 1, 2, 3 and 4 cycles apart. Seeds 2
+  to 7 give 3 to 8 pairs 4 cycles apart, and the first data set alone gave 1
+  with seed 1 and none with seed 5, which is why the run has a second one.
+  4 cycles are rare because a partition's own next pass on the word usually
+  lies between.
 - A close right behind the last passes of a data set and a pass that waits at
   its head through the clears of an open do not arise in the runs, which all
   pass with the count's open check removed and with grants not held during the
@@ -441,36 +442,31 @@ folder of its own, and not kept:
 =============================== ======================== ==================================================
 Change in the copy              ``make bench``           ``make unit-residency``, errors per case
 =============================== ======================== ==================================================
-compare with the operation one  all twelve runs fail     forwarding distance 416, duplicate pass 2
+compare with the operation one  all twelve runs pass     forwarding distance 416, duplicate pass 2
 ahead removed
-compare with the operation two  all twelve runs fail     forwarding distance 406, first pass after an open 3
+compare with the operation two  all twelve runs pass     forwarding distance 406, first pass after an open 3
 ahead removed
 count without the open check    all twelve runs pass     close behind the last pass 4, duplicate pass 1
 grants not held during the      all twelve runs pass     pass during the clears 4, first pass after an open
 clears                                                   6, then the watchdog
 =============================== ======================== ==================================================
 
-The first lines of each failure, from the top-level bench for the forwarding
-copies and from the unit testbench for all four:
+The first lines of each failure in the unit testbench:
 
 .. code-block:: text
 
-   one ahead, bitmap:   bitmap word 0 forwarded from one ahead 0 and two ahead 0, expected 1 and 0
-                        bitmap word 0 written as b8ff, expected b9ff
-   one ahead, unit:     word 96 written as 000b, expected 000f, granted at edge 571
-                        count event 1 slot 3 set bits 1, expected slot 3 with 0
-   two ahead, unit:     word 127 written as ffff, expected 0200, granted at edge 4091
-                        last word holds ffff, expected only bit 9
-   open check, unit:    slot 3 verified count 512, expected 510
-                        release of slot 3 at a count of 510
-                        2 releases of the full data set, expected one of generation 6
-   grant hold, unit:    partition 2 granted in the S1 cycle of the clear of word 96
-                        clear of word 96 written to word 112
-                        old pass granted 2 cycles after the open was taken, expected 35
-                        pass during the clears: word 0 of slot 3 holds 0001, expected 0000
+   one ahead:   word 96: forwarding from one ahead 0 and two ahead 0, expected 1 and 0
+                word 96 written as 000b, expected 000f, granted at edge 571
+                count event 1 slot 3 set bits 1, expected slot 3 with 0
+   two ahead:   word 127 written as ffff, expected 0200, granted at edge 4091
+                last word holds ffff, expected only bit 9
+   open check:  slot 3 verified count 512, expected 510
+                release of slot 3 at a count of 510
+                2 releases of the full data set, expected one of generation 6
+   grant hold:  partition 2 granted in the S1 cycle of the clear of word 96
+                clear of word 96 written to word 112
+                old pass granted 2 cycles after the open was taken, expected 35
+                pass during the clears: word 0 of slot 3 holds 0001, expected 0000
 
-The two forwarding copies were also run with the bench as it was before the
-residency check, and all twelve runs passed (see Limits). The distance check of
-``bitmap`` was seen to fail on the run's first data set alone with seed 5,
-which gave no pair 4 cycles apart (``no passes of two partitions on one bitmap
-word 4 cycles apart``). That is why the run has its second data set.
+The top-level bench finds none of the four, as Limits explains for the
+forwarding and the model's table marks the other two for the unit.
