@@ -328,7 +328,11 @@ Limits
   pass with the count's open check removed and with grants not held during the
   clears. Those cases are tested in the unit testbench alone.
 - The unit testbench has no placement, logs or arbiter. Its takes and passes
-  stand in for them, and the slots' resolve and drop inputs stay low.
+  stand in for them, and the slots' resolve and drop inputs stay low. It does
+  not check the slots' outstanding count. In the duplicate case the second
+  pass resolves its CQ once more, so the count falls from 0 to 1023 one edge
+  after the slot has drained, and the slot goes free with that count. A CQ
+  never passes twice at the ports (see *Protocol models*, "Protocol model").
 
 Surviving mutants
 -----------------
@@ -448,7 +452,7 @@ compare with the operation two  all twelve runs pass     forwarding distance 406
 ahead removed
 count without the open check    all twelve runs pass     close behind the last pass 4, duplicate pass 1
 grants not held during the      all twelve runs pass     pass during the clears 4, first pass after an open
-clears                                                   6, then the watchdog
+clears                                                   6, then the watchdog in the duplicate pass
 =============================== ======================== ==================================================
 
 The first lines of each failure in the unit testbench:
@@ -457,7 +461,7 @@ The first lines of each failure in the unit testbench:
 
    one ahead:   word 96: forwarding from one ahead 0 and two ahead 0, expected 1 and 0
                 word 96 written as 000b, expected 000f, granted at edge 571
-                count event 1 slot 3 set bits 1, expected slot 3 with 0
+                count event 1 slot 3 passes 1 matched 1 set bits 1, expected slot 3 with 1, 1 and 0
    two ahead:   word 127 written as ffff, expected 0200, granted at edge 4091
                 last word holds ffff, expected only bit 9
    open check:  slot 3 verified count 512, expected 510

@@ -139,6 +139,7 @@ module cqp_unit_residency;
     logic [7:0]       word;
     logic [PARTS-1:0] parts;
     logic [15:0]      mask;
+    int               matched;
     bit               younger;
     bit               older;
     int               distance;
@@ -147,6 +148,8 @@ module cqp_unit_residency;
   typedef struct {
     int         edge_due;
     int         slot;
+    int         passes;
+    int         matched;
     int         new_bits;
   } count_t;
 
@@ -168,13 +171,11 @@ module cqp_unit_residency;
   bit last_command_error;
   int last_grant_edge [PARTS];
   int releases;
-  int release_edge;
   int release_slot;
   int release_gen;
   int pair_distance [5];
   int younger_forwards;
   int older_forwards;
-  int collisions_with_clear;
   bit collision_at_read [int];
 
   always @(posedge clk) begin
@@ -196,7 +197,7 @@ module cqp_unit_residency;
 
       // Operations leaving S1
       op = '{grant_edge: edge_count - 1, clear: u_residency.s1_clear, word: u_residency.s1_clear_word,
-             parts: pass_grant, mask: '0, younger: 1'b0, older: 1'b0, distance: -1};
+             parts: pass_grant, mask: '0, matched: 0, younger: 1'b0, older: 1'b0, distance: -1};
       have_word = op.clear;
       for (int p = 0; p < PARTS; p++) begin
         if (pass_grant[p]) begin
@@ -211,8 +212,11 @@ module cqp_unit_residency;
           end else if (word_of(id) != op.word) begin
             bench_fail($sformatf("passes of words %0d and %0d merged", op.word, word_of(id)));
           end
-          if (id.gen == slot_gen[id.slot] && slot_open[id.slot]) begin
-            op.mask[id.index[3:0]] = 1'b1;
+          if (id.gen == slot_gen[id.slot]) begin
+            op.matched++;
+            if (slot_open[id.slot]) begin
+              op.mask[id.index[3:0]] = 1'b1;
+            end
           end
         end
       end
@@ -286,6 +290,7 @@ module cqp_unit_residency;
                                    op.word, u_residency.write_data, expected[op.word], op.grant_edge));
             end
             counts.push_back('{edge_due: edge_count + 1, slot: int'(op.word[7:5]),
+                               passes: $countones(op.parts), matched: op.matched,
                                new_bits: bit_count(new_bits)});
           end
         end
@@ -303,9 +308,11 @@ module cqp_unit_residency;
       if (counts.size() > 0 && counts[0].edge_due == edge_count) begin
         count_t count;
         count = counts.pop_front();
-        if (!event_valid || int'(event_slot) != count.slot || int'(event_set_bits) != count.new_bits) begin
-          bench_fail($sformatf("count event %0d slot %0d set bits %0d, expected slot %0d with %0d",
-                               event_valid, event_slot, event_set_bits, count.slot, count.new_bits));
+        if (!event_valid || int'(event_slot) != count.slot || int'(event_set_bits) != count.new_bits
+            || int'(event_passes) != count.passes || int'(event_matched) != count.matched) begin
+          bench_fail($sformatf("count event %0d slot %0d passes %0d matched %0d set bits %0d, expected slot %0d with %0d, %0d and %0d",
+                               event_valid, event_slot, event_passes, event_matched, event_set_bits, count.slot,
+                               count.passes, count.matched, count.new_bits));
         end
         if (slot_open[count.slot]) begin
           expected_count[count.slot] += count.new_bits;
@@ -328,7 +335,6 @@ module cqp_unit_residency;
       end
       if (dr_valid) begin
         releases++;
-        release_edge = edge_count - 1;
         release_slot = int'(dr_slot);
         release_gen = int'(dr_gen);
         if (expected_count[dr_slot] != CQS_PER_SET) begin
@@ -653,8 +659,11 @@ module cqp_unit_residency;
   endtask
 
   // Each case starts from the slot state that the one before leaves
+  string current_case = "reset";
+
   task automatic run_case(string name, int number);
     int errors_before;
+    current_case = name;
     errors_before = errors;
     case_first_error = errors;
     case (number)
@@ -698,7 +707,7 @@ module cqp_unit_residency;
 
   initial begin
     #(200000.0 * PERIOD_NS * 1ns);
-    $display("BENCH FAIL: watchdog");
+    $display("BENCH FAIL: watchdog in case %s", current_case);
     $finish;
   end
 
