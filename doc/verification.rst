@@ -184,8 +184,8 @@ Run              Drives and checks                                              
                  units run short and new CQs stop. Then 16 sets (``LOG_DEPTH``) behind   aging, units
                  for 6 sets, where every result comes half a set before its entry
                  ages and must still verify, then read-back returns to 3 sets
-``bitmap``       Four read groups at different rclk periods with no payload or idle      R3, forwarding
-                 symbols, so the passes of one bitmap word from all groups drift         distance
+``bitmap``       Four read groups at different rclk periods with no payload or idle      R3
+                 symbols, so the passes of one bitmap word from all groups drift
                  through every distance. A second data set pairs the groups on one
                  set (read-back 3, 3, 4 and 4 sets behind) at other periods, so that
                  passes of two partitions also meet on a word 4 cycles apart
@@ -317,14 +317,14 @@ Limits
   removed, and only the unit testbench finds such a fault.
 - The distances at which passes meet on a word cannot be seen at the ports.
   Measured with a version of the bench that probed the grants inside the
-  design, ``bitmap`` with seed 1 brings passes of two partitions to one word 178 times
-  together and 116, 186, 113 and 5 times 1, 2, 3 and 4 cycles apart. Seeds 2
-  to 7 give 3 to 8 pairs 4 cycles apart, and the first data set alone gave 1
-  with seed 1 and none with seed 5, which is why the run has a second one.
-  4 cycles are rare because a partition's own next pass on the word usually
-  lies between.
+  design, ``bitmap`` with seed 1 brings passes of two partitions to one word
+  178 times together and 116, 186, 113 and 5 times 1, 2, 3 and 4 cycles apart.
+  Seeds 2 to 7 give 3 to 8 pairs 4 cycles apart, and the first data set alone
+  gave 1 with seed 1 and none with seed 5, which is why the run has a second
+  one. Passes 4 cycles apart are rare because a partition's own next pass on
+  the word usually lies between.
 - A close right behind the last passes of a data set and a pass that waits at
-  its head through the clears of an open do not arise in the runs, which all
+  its head through the clears of an open are not caught in the runs, which all
   pass with the count's open check removed and with grants not held during the
   clears. Those cases are tested in the unit testbench alone.
 - The unit testbench has no placement, logs or arbiter. Its takes and passes
