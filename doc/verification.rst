@@ -341,7 +341,10 @@ The sign-off mutant draw of the top catches 27 of 30 mutants over all modules
 and 19 of 20 in control logic, against bars of 26 and 14. That of the
 partition catches 28 of 30 and 19 of 20, since the ``LOG_DEPTH`` phase of
 ``aging`` now catches an age limit that loads in every cycle. Both draws were
-run on the present bench with ``signoff run ... --only bench,mutants``.
+run with ``signoff run ... --only bench,mutants``. After the second data set of
+``bitmap`` the top's draw was run again (``--only coverage,mutants``) and left
+the same four survivors (13, 28, 30 and 108). The partition's draw was not run
+again.
 
 Three rounds of work went into the top's bar over all modules:
 
