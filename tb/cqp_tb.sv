@@ -788,6 +788,13 @@ module cqp_tb;
     read_idle_permille = 0;
     start_session(1);
     drain(80);
+
+    // Groups in pairs on one set, so that the last pass of one group and the first of the
+    // other meet on a word at every distance
+    read_distance = '{3, 3, 4, 4};
+    rclk_period_ns = '{22.72, 23.5, 24.2, 22.9};
+    command_queue.push_back(slot_command(BEAT_OPEN, 1));
+    drain(80);
   endtask
 
   // Configuration packets, then protocol errors and a reset that clears them
