@@ -2,32 +2,32 @@ name,figure,value
 cqp_part,bench_cycles,20144
 cqp_part,bench_ingress_busy_permille,592
 cqp_part,bench_write_symbols_permille,1000
-cqp_part,cell_area_um2,360784
+cqp_part,cell_area_um2,360721
 cqp_part,core_area_um2,1.28747e+06
 cqp_part,die_area_um2,1.29548e+06
 cqp_part,excepted_endpoints,416
 cqp_part,exceptions,10
-cqp_part,hold_slack_ns,0.068017
+cqp_part,hold_slack_ns,0.082835
 cqp_part,max_delays_ns,12
 cqp_part,period_ns,7.14
-cqp_part,power_mw,9.22074
-cqp_part,setup_slack_ns,0.277843
+cqp_part,power_mw,9.22024
+cqp_part,setup_slack_ns,0.39547
 cqp_part,synth_cells,11112
 cqp_part,timed_endpoints,16210
-cqp_part,wire_length_um,1.16366e+06
+cqp_part,wire_length_um,1.16436e+06
 cqp_top,bench_cycles,20144
 cqp_top,bench_ingress_busy_permille,592
 cqp_top,bench_write_symbols_permille,1000
-cqp_top,cell_area_um2,406333
+cqp_top,cell_area_um2,405088
 cqp_top,core_area_um2,6.07464e+06
 cqp_top,die_area_um2,6.16225e+06
 cqp_top,excepted_endpoints,90
 cqp_top,exceptions,10
-cqp_top,hold_slack_ns,0.078413
+cqp_top,hold_slack_ns,0.047617
 cqp_top,max_delays_ns,12
 cqp_top,period_ns,7.14
-cqp_top,power_mw,52.661
-cqp_top,setup_slack_ns,0.879752
-cqp_top,synth_cells,15882
+cqp_top,power_mw,52.4104
+cqp_top,setup_slack_ns,1.03585
+cqp_top,synth_cells,15933
 cqp_top,timed_endpoints,18234
-cqp_top,wire_length_um,1.73675e+06
+cqp_top,wire_length_um,1.62015e+06
