@@ -26,9 +26,6 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
-# The top's netlist takes the partition's views when the layout has written them
-$(BUILD)/cqp_top/synth/cqp_top.v: $(wildcard $(BUILD)/cqp_part/views/cqp_part_slow.lib)
-
 # The top holds four copies of the partition
 cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 	@for level in $(LEVELS); do cat $(BUILD)/$$level/synth/cells.txt; echo; done
