@@ -17,6 +17,11 @@ LAYOUT_MACROS_cqp_part := RM_IHPSG13_2P_256x32_c2_bm_bist
 LAYOUT_MACROS_cqp_top := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 PART_VIEWS := $(BUILD)/cqp_part/views/cqp_part.lef $(foreach corner,slow typ fast,$(BUILD)/cqp_part/views/cqp_part_$(corner).lib)
 LAYOUT_NEEDS_cqp_top := $(PART_VIEWS)
+
+# The top is synthesized against the partition's timing views, so the partition is
+# laid out first. Without them synthesis estimates the paths into the partitions and
+# gives another netlist.
+$(BUILD)/cqp_top/synth/cqp_top.v: $(PART_VIEWS)
 GDS_NEEDS_cqp_top := $(BUILD)/cqp_part/views/cqp_part.gds
 GDS_BLOCKS_cqp_top := --block cqp_part
 CROSS_AXIS_cqp_part := north_south
