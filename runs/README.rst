@@ -36,6 +36,8 @@ top-4   cqp_top  62882da clock tree +1.371   0        +0.100    -        -   20,
 top-4   cqp_top  62882da routing    +1.230   0        +0.088    14       0   21,566 405,088         6.162        93.7%
 top-4   cqp_top  62882da ECO        +1.230   0        +0.088    -        0   21,566 405,088         6.162        93.7%
 top-4s  cqp_top  62882da sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.0 cqp_part 87ccd6d sign-off   +0.395   0        +0.083    0        0   16,429 360,721         1.296        57.9%
+rel-1.0 cqp_top  87ccd6d sign-off   +1.036   0        +0.048    14       0   21,566 405,088         6.162        93.7%
 ======= ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
 
 The top's utilization counts the four partitions as macros. The sign-off rows
@@ -58,10 +60,10 @@ Records:
 - ``part-3.rst``: the shared route procedures and the ECO stage, and the
   partition's side channels at the cause of its overflow.
 - ``top-4.rst``: the top's SRAMs at the ends of the strip.
+- ``release-1.0.rst``: the release run and the ``--release`` runs.
 
-part-2 and top-3 are built from the sources of commit 58d5d4d; the commits
-after it change the documents, the sign-off records and a default path in
-``flow/flow.mk``, not the RTL, the constraints, the testbench or the layout
-steps. part-2s passed every check
-of the sign-off command (``signoff/reports/cqp_part.txt``), and top-3s every
-check but mutants (``signoff/reports/cqp_top.txt``).
+part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and
+top-4 from commit 62882da, and the release run rel-1.0 from commit 87ccd6d,
+whose sign-off figures are those of part-3s and top-4s.
+rel-1.0 gave SIGNOFF PASS on both levels (``signoff/reports/cqp_part.txt``,
+``signoff/reports/cqp_top.txt``), and ``release-1.0.rst`` records it.
