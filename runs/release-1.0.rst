@@ -63,8 +63,40 @@ mutants, all and control       28/30, 19/20  27/30, 19/20  26/30 and 14/20
 faults of the own checks       2 of 2 fail   3 of 3 fail   each must fail
 ============================== ============= ============= ====================
 
-Excerpts of both reports are in ``signoff/reports/``, and those of the own
-checks in ``signoff/reports/own_checks.txt``.
+Lines of the partition's report:
+
+::
+
+    PASS  slack        42 of 42 items passed, 62 s
+    PASS  lvs          10 of 10 items passed, 196 s
+    PASS  mutants      2 of 2 items passed, 396 s
+    PASS  drc          3 of 3 items passed, 620 s
+    PASS  faults       2 of 2 items passed, 30 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cqp_part: 31 passed; not applicable: frozen, rebuilt, levels
+
+Lines of the top's report:
+
+::
+
+    PASS  slack        42 of 42 items passed, 181 s
+    PASS  lvs          12 of 12 items passed, 320 s
+    PASS  mutants      2 of 2 items passed, 704 s
+    PASS  drc          3 of 3 items passed, 1028 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 123 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cqp_top: 32 passed; not applicable: frozen, rebuilt
+
+The ``--release`` runs ended:
+
+::
+
+    SIGNOFF PASS cqp_part: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS cqp_top: 32 passed; not applicable: frozen, rebuilt
+
+The whole excerpts of both reports are in ``signoff/reports/``, and those of
+the own checks in ``signoff/reports/own_checks.txt``.
 
 Fixes since the last landing
 ----------------------------
