@@ -10,10 +10,7 @@ set ::env(VIEW_CORNER) {slow typ fast}
 set ::env(SDC) constraints/$level.$mode.sdc
 source flow/$level/setup.tcl
 
-foreach corner [loaded_corners] {
-  read_spef -corner $corner [layout_dir]/final.spef
-}
-read_constraints_with_trees $::env(SDC)
+read_routed_parasitics [layout_dir]/final.spef $::env(SDC)
 
 write_sdc -no_timestamp -digits 4 $out
 puts "handoff: $level $mode constraints in $out"
