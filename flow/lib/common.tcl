@@ -484,10 +484,8 @@ proc routed_violations {hold_margin} {
   set count 0
   foreach corner [loaded_corners] {
     foreach {delay margin} [list max 0.0 min $hold_margin] {
-      foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
-          -group_path_count 1000000 -endpoint_path_count 1] {
-        incr count
-      }
+      incr count [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
+        -group_path_count 1000000 -endpoint_path_count 1]]
     }
   }
   incr count [sta::max_slew_violation_count]
