@@ -33,9 +33,11 @@ checkout. signoff/pending is empty.
 
 The RTL is frozen: later RTL changes need a reason from a report, a review or
 a failing test, named in the commit message. Its last change is commit
-d759d3d. The commits after 87ccd6d change the documents and the order in which
-make builds the top from an empty folder (runs/release-1.0.rst), not the
-RTL, the constraints or the layout steps.
+d759d3d. The commits after 87ccd6d change the documents, the order in which make
+builds the top from an empty folder (runs/release-1.0.rst), and two flow
+scripts that now call shared procedures, shown on the release databases to
+give byte-identical hand-off constraints and final DEFs. They change neither
+the RTL nor the constraints nor the layouts.
 
 ## Targets and results
 
