@@ -79,3 +79,15 @@ fourstate: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 		if [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ]; then echo "pass  four-state $$run"; \
 		else echo "FAIL  four-state $$run (exit $$status): $$(grep -m 1 -E 'BENCH FAIL|^ERROR' $(FOURSTATE_DIR)/$$run.log)"; failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
+
+# Synthesis of the partition's patched RTL for the ECO of release 1.1
+$(BUILD)/eco/cqp_part/synth/cqp_part.v: tools/synth.tcl designs/cqp_part_eco.json constraints/cqp_part.sdc \
+		constraints/cqp_part.func.sdc $(BUILD)/eco/tree/.applied
+	mkdir -p $(BUILD)/eco/cqp_part/synth
+	gatesyn tools/synth.tcl cqp_part $(BUILD)/eco/cqp_part/synth constraints/cqp_part.func.sdc $(call design_files,cqp_part_eco) \
+		> $(BUILD)/eco/cqp_part/synth/synth.log 2>&1 || { tail -n 30 $(BUILD)/eco/cqp_part/synth/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(BUILD)/eco/cqp_part/synth/synth.log
+	awk -f tools/cell_report.awk cqp_part $(BUILD)/eco/cqp_part/synth/cell_usage.txt > $(BUILD)/eco/cqp_part/synth/cells.txt
+
+.PHONY: eco-synth-cqp_part
+eco-synth-cqp_part: $(BUILD)/eco/cqp_part/synth/cqp_part.v
