@@ -13,6 +13,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # Landing checks (the README's test command)
 .PHONY: ci
