@@ -9,7 +9,6 @@ export PLATFORM_DIR STDCELL_DIR SRAM_DIR
 # The router is named in tools/tools.mk; the open tool runs the same scripts
 PNR ?= openroad -no_init -exit
 VIEWER ?= openroad -no_init -exit
-LAYOUT_THREADS ?= 8
 
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
 
@@ -37,8 +36,9 @@ layout_gds = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(LAYOUT_MACROS_$(1)),$(SRAM_DIR)/gds/$(macro).gds) \
 	$(GDS_NEEDS_$(1))
 
-# One step of the router: level, script, database in, log name
-layout_step = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout THREADS=$(LAYOUT_THREADS) \
+# One step of the router: level, script, database in, log name. The layouts repeat
+# exactly only at eight threads, so the count is written here and no setting moves it.
+layout_step = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout THREADS=8 \
 	NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=constraints/$(1).func.sdc DATABASE=$(3) \
 	$(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/layout/$(4).log 2>&1 \
 	|| { tail -n 25 $(BUILD)/$(1)/layout/$(4).log; exit 1; }

@@ -109,8 +109,8 @@ trees, scan shift, the floorplan check and the four-state runs),
 in build/handoff/) and `make signoff`, which rebuilds both levels from the RTL
 to GDS with the ECO stage, runs the sign-off command on each, the project's own
 checks, the stop-restart runs and the hand-off. The layout steps run at eight
-threads (`LAYOUT_THREADS`), and their results repeat exactly only at that
-count.
+threads, a count fixed in the make rule, since their results repeat exactly
+only at that count.
 
 ## Open items
 
