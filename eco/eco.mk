@@ -28,3 +28,20 @@ $(ECO_BENCH_TREE)/.applied: $(ECO_BENCH_PATCHES) $(ECO_TREE_SOURCES) eco/eco.mk
 
 .PHONY: eco-tree
 eco-tree: $(ECO_TREE)/.applied $(ECO_BENCH_TREE)/.applied
+
+# Start of the ECO: release 1.0 as make rebuilds it, in the order that make signoff
+# uses, held to its committed reference before any ECO step reads it
+ECO_START_VIEWS := $(BUILD)/cqp_part/layout/final.gds $(PART_VIEWS) $(BUILD)/cqp_top/layout/final.gds
+
+$(ECO_DIR)/start.checked: $(ECO_START_VIEWS) eco/release-1.0.sha256 scripts/release_reference.py
+	mkdir -p $(ECO_DIR)
+	rm -f $@
+	python3 scripts/release_reference.py check --reference eco/release-1.0.sha256 --build $(BUILD)
+	touch $@
+
+.PHONY: eco-start eco-check-start
+eco-start: $(ECO_DIR)/start.checked
+
+# The check alone, on whatever is built
+eco-check-start:
+	python3 scripts/release_reference.py check --reference eco/release-1.0.sha256 --build $(BUILD)
