@@ -14,6 +14,7 @@ include model/model.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/bench.mk
 
 # Landing checks (the README's test command)
 .PHONY: ci
