@@ -5,7 +5,9 @@ The plan (*CQ rewrite placement unit: plan*) was reviewed against the
 requirements alone before any design work. Each case below was found by
 working a concrete example through the plan, and each fix is now part of it.
 Cases R1 to R19 come from that review. A second review of the revised plan
-found S1 to S6. The last column names the testbench run (see *Verification
+found S1 to S6. Release 1.1 changes when ``st_rclk_up[p]`` rises (see
+*Interface*, "Return from a stop"), and E1 to E6 are the cases at the edges of
+that change, each worked through the new sequence. The last column names the testbench run (see *Verification
 plan*), the protocol model (``make model``, see *Protocol models*) or the
 layout run that covers the case.
 
@@ -212,3 +214,51 @@ layout run that covers the case.
      - Sets placed again take new set numbers, because the set counter never
        goes back.
      - reset_write, protocol model
+   * - E1
+     - At a 20 MHz rclk ``st_rclk_up[p]`` rises 4 core cycles after the
+       release, while the verify units leave reset up to 200 ns later. A
+       frame that starts then is missed and its CQ rewritten, although status
+       says the group is in service.
+     - serious
+     - ``rclk_up`` waits for the read group's running flag, an rclk flop
+       cleared by the read clock reset and seen through a two-flop
+       synchronizer (release 1.1).
+     - read_return, cases return_20mhz and return_44mhz
+   * - E2
+     - ``sig_lost[p]`` rises again after the release but before
+       ``st_rclk_up[p]`` rises. A flag that the stop did not clear would let
+       status rise during the new stop.
+     - serious
+     - The stop flag resets the read clock domain at once, the running flag
+       with it, and the flush leaves RUN before ``rclk_up`` can rise.
+     - read_return, case loss_in_release
+   * - E3
+     - A core reset comes while a read group is stopped. The synchronizer of
+       the running flag could keep a stale 1 across the reset.
+     - moderate
+     - Both synchronizer flops are cleared by the core reset, and the flag by
+       the read clock reset, which the core reset also asserts.
+     - read_return, case reset_in_stop
+   * - E4
+     - In scan mode the read clock reset is held off. The running flag then
+       follows rclk alone, and status must still behave as *Interface*,
+       "Scan mode", states.
+     - minor
+     - The flag is held set in scan mode through the bypassed reset. The new
+       flops stay off the scan chains, because they form a synchronizer and
+       its source.
+     - reset_read scan phase, read_return case scan_loss
+   * - E5
+     - A stop comes right after ``st_rclk_up[p]`` rises. Its fall must still
+       come in its window, and the frame in flight is judged as before.
+     - moderate
+     - The fall path is unchanged. The running flag falls with the reset,
+       after ``rclk_up`` was already launched low by the flush.
+     - read_return, case stop_after_return
+   * - E6
+     - At 44 MHz the running flag can come before or after release 1.0's
+       bound, so either can decide the rise.
+     - minor
+     - The window states the later of the two bounds, and the bench checks
+       both of its edges at 20 and 44 MHz.
+     - read_return, cases return_20mhz and return_44mhz

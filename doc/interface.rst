@@ -445,10 +445,12 @@ Event                       Edge that launches it
                             16th after it rose if that is later
 first sync mark             4th or 5th wclk edge after the release
 ``st_rclk_up[p]`` falls     4th or 5th core_clk edge after ``sig_lost[p]`` rises
-``st_rclk_up[p]`` rises     7th or 8th core_clk edge after ``sig_lost[p]`` falls, or the 14th or
-                            15th after it rose if that is later
 read group p in service     its verify units leave reset at the 2nd or 3rd rclk edge after the
                             release and take read-back symbols from the next edge on
+read group p running flag   rises at the 3rd or 4th rclk edge after the release
+``st_rclk_up[p]`` rises     4th or 5th core_clk edge after the running flag rises, or the 7th or
+                            8th after ``sig_lost[p]`` falls, or the 14th or 15th after it rose,
+                            whichever is latest
 =========================== ==================================================================
 
 For example, after a long stop at 140 MHz and a 44 MHz ``wclk``, the release
@@ -456,12 +458,21 @@ comes 14 to 29 ns after ``write_stop`` falls and the first sync mark leaves
 82 to 142 ns after it, on the 4th to 7th wclk edge. After a 10 ns pulse the
 flush decides, and the first sync mark leaves 140 to 199 ns after the rise.
 
-Note that ``st_rclk_up[p]`` does not wait for the read group's own reset
-synchronizer. It rises 4 core cycles (29 ns) after the release, while the
-verify units take symbols only from the 3rd or 4th rclk edge after it, which
-is up to 200 ns at a 20 MHz ``rclk``. A frame whose sync symbols all come in
-about the first 3 rclk cycles after ``st_rclk_up[p]`` rises can therefore be
-missed, and its entry later fails as skipped or aged.
+``st_rclk_up[p]`` waits for the read group's own reset synchronizer. The
+running flag is an rclk flop that the read clock reset clears, so it rises one
+rclk edge after the verify units leave reset, and the core sees it through a
+two-flop synchronizer. When ``st_rclk_up[p]`` is seen high, the verify units
+already take symbols, so a frame that starts in the next rclk cycle is verified.
+For example, after a long signal loss at a 20 MHz ``rclk`` the release comes
+14 to 29 ns after ``sig_lost[p]`` falls, the running flag rises 100 to 200 ns
+after the release, and ``st_rclk_up[p]`` rises 21 to 36 ns after the flag, at most
+about 265 ns (5.3 rclk cycles) after the fall. At 44 MHz it rises within about
+7 rclk cycles, so the read group is back in service within 16 of its cycles at
+every rclk.
+
+Release 1.0 raised ``st_rclk_up[p]`` 4 core cycles after the release without
+waiting for the flag, up to 200 ns before the verify units took symbols, and a
+frame in that time was missed and rewritten.
 
 Scan mode
 ~~~~~~~~~

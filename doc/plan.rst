@@ -500,9 +500,17 @@ top's flop ``st_rclk_up[p]`` at edge 4. The wait takes edges 4 to 7,
 edge from edge 10 on at which the synchronized ``sig_lost[p]`` is low, again
 the 3rd edge after the fall at the earliest. ``rclk_up`` rises 3 edges after
 the release and ``st_rclk_up[p]`` 4, at edge 14 from the rise or edge 7 from
-the fall. The rclk reset synchronizer lets the verify units go at the 2nd rclk
-edge after the release. ``st_rclk_up[p]`` does not wait for that, which can
-cost the first frame after a release at a slow rclk.
+the fall, unless the read group is not yet running. The rclk reset synchronizer
+lets the verify units go at the 2nd rclk edge after the release (3rd if its
+first flop misses), and the running flag, an rclk flop that the same reset
+clears, loads 1 at the next edge. Its two-flop synchronizer shows it to the
+core at the 2nd or 3rd core edge after it rises, ``rclk_up`` is launched at the
+edge after that and ``st_rclk_up[p]`` one edge later, at the 4th or 5th core
+edge after the flag. At a 20 MHz rclk the flag comes 100 to 200 ns after the
+release, so the flag decides, and ``st_rclk_up[p]`` rises up to 265 ns after
+the fall of ``sig_lost[p]``. At 44 MHz the flag comes 45 to 91 ns after the
+release, so either bound can decide. Release 1.0 did not wait for the flag, and
+a frame that started before the verify units ran was lost.
 
 After a core reset the flush starts at its clear, and both releases come at the
 5th core edge after ``rst_n`` rises, with ``st_wclk_up`` and ``st_rclk_up`` at
@@ -513,7 +521,8 @@ pulse: the release is up to 12 core cycles (86 ns) after the rise and the
 first sync mark up to 5 wclk edges after that, 199 ns or 9 wclk cycles after
 the rise. After a long stop the first sync mark leaves on the 4th to 7th wclk
 edge after the fall, and the verify units of a read group take symbols from
-the 3rd to 6th rclk edge after it. Each domain is therefore back in service
+the 3rd to 6th rclk edge after it, with ``st_rclk_up[p]`` high at most about
+7 rclk cycles after the fall. Each domain is therefore back in service
 within 9 of its own cycles, inside the 16 that the reset tests allow after a
 reset. The first frame after a wclk release is always an uncounted filler set,
 since all FIFOs were cleared. Counted sets follow once the sets placed again
