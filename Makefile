@@ -15,6 +15,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/layout.mk
 
 # Landing checks (the README's test command)
 .PHONY: ci
