@@ -5,7 +5,7 @@
 ECO_DIR := $(BUILD)/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_BENCH_TREE := $(ECO_DIR)/bench-1.0
-ECO_BENCH_PATCHES := $(wildcard eco/bench-return.patch eco/bench-set-wrap.patch)
+ECO_BENCH_PATCHES := $(wildcard eco/bench-return.patch eco/bench-set-wrap.patch eco/bench-runs.patch)
 ECO_RTL_PATCHES := eco/rtl-rclk-up.patch
 ECO_TREE_SOURCES := $(shell git ls-files rtl tb 2>/dev/null)
 
@@ -49,19 +49,20 @@ eco-check-start:
 # The top's ECO: its routed database of release 1.0 read with the patched partition's
 # views, timed, extracted and merged again. It never resynthesizes or places the top,
 # so the frozen top's dependency on the partition's views does not reach it.
-ECO_PART_VIEWS := $(ECO_DIR)/cqp_part/views
+ECO_PART_VIEW_DIR := $(ECO_DIR)/cqp_part/views
 ECO_TOP_LAYOUT := $(ECO_DIR)/cqp_top/layout
 ECO_TOP_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
-ECO_PART_VIEW_FILES := $(ECO_PART_VIEWS)/cqp_part.lef $(foreach corner,slow typ fast,$(ECO_PART_VIEWS)/cqp_part_$(corner).lib)
+ECO_PART_VIEW_FILES := $(ECO_PART_VIEW_DIR)/cqp_part.lef $(foreach corner,slow typ fast,$(ECO_PART_VIEW_DIR)/cqp_part_$(corner).lib)
 
-eco_top_step = LEVEL=cqp_top LAYOUT_DIR=$(ECO_TOP_LAYOUT) THREADS=8 PART_VIEWS=$(ECO_PART_VIEWS) \
+eco_top_step = LEVEL=cqp_top LAYOUT_DIR=$(ECO_TOP_LAYOUT) THREADS=8 PART_VIEWS=$(ECO_PART_VIEW_DIR) \
 	START_DEF=$(BUILD)/cqp_top/layout/final.def DATABASE=$(2) SDC=constraints/cqp_top.func.sdc \
 	$(PNR) eco/$(1).tcl > $(ECO_TOP_LAYOUT)/$(1).log 2>&1 || { tail -n 25 $(ECO_TOP_LAYOUT)/$(1).log; exit 1; }
 
-$(ECO_TOP_LAYOUT)/start.odb: $(ECO_DIR)/start.checked $(ECO_PART_VIEWS)/cqp_part.lef eco/cqp_top_start.tcl
+$(ECO_TOP_LAYOUT)/start.odb: $(ECO_DIR)/start.checked $(ECO_PART_VIEW_DIR)/cqp_part.lef eco/cqp_top_start.tcl
 	mkdir -p $(ECO_TOP_LAYOUT)
 	$(call eco_top_step,cqp_top_start,)
 	grep "^eco:" $(ECO_TOP_LAYOUT)/cqp_top_start.log
+	cp $(BUILD)/cqp_top/layout/2_place.v $(BUILD)/cqp_top/layout/2_place.log $(ECO_TOP_LAYOUT)/
 
 $(ECO_TOP_LAYOUT)/eco.done: $(ECO_TOP_LAYOUT)/start.odb $(ECO_PART_VIEW_FILES) eco/cqp_top.tcl \
 		flow/cqp_top/setup.tcl $(FLOW_LIBRARY) constraints/cqp_top.func.sdc constraints/cqp_top.sdc
@@ -71,12 +72,12 @@ $(ECO_TOP_LAYOUT)/eco.done: $(ECO_TOP_LAYOUT)/start.odb $(ECO_PART_VIEW_FILES) e
 	cat $(ECO_TOP_LAYOUT)/6_eco.rpt
 	touch $@
 
-$(ECO_TOP_LAYOUT)/final.gds: $(ECO_TOP_LAYOUT)/eco.done $(ECO_PART_VIEWS)/cqp_part.gds scripts/merge_gds.py
+$(ECO_TOP_LAYOUT)/final.gds: $(ECO_TOP_LAYOUT)/eco.done $(ECO_PART_VIEW_DIR)/cqp_part.gds scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_TOP_LAYOUT)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		$(foreach macro,$(ECO_TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(ECO_PART_VIEWS)/cqp_part.lef \
+		$(foreach macro,$(ECO_TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(ECO_PART_VIEW_DIR)/cqp_part.lef \
 		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(ECO_TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
-		$(ECO_PART_VIEWS)/cqp_part.gds --block cqp_part --out $@ \
+		$(ECO_PART_VIEW_DIR)/cqp_part.gds --block cqp_part --out $@ \
 		> $(ECO_TOP_LAYOUT)/gds.log 2>&1 || { tail -n 10 $(ECO_TOP_LAYOUT)/gds.log; rm -f $@; exit 1; }
 	cat $(ECO_TOP_LAYOUT)/gds.log
 
@@ -84,3 +85,27 @@ $(ECO_TOP_LAYOUT)/final.gds: $(ECO_TOP_LAYOUT)/eco.done $(ECO_PART_VIEWS)/cqp_pa
 eco-layout-cqp_top: $(ECO_TOP_LAYOUT)/eco.done
 
 eco-gds-cqp_top: $(ECO_TOP_LAYOUT)/final.gds
+
+# The project's own checks on the ECO's databases and patched RTL: the targets of
+# scripts/checks.mk and the four-state run, pointed at build/eco
+ECO_PART_LAYOUT := $(ECO_DIR)/cqp_part/layout
+ECO_CHECK_ARGS ?=
+ECO_CHECKS = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) CHECK_NEEDS= $(ECO_CHECK_ARGS)
+
+.PHONY: eco-flat-timing eco-clock-report eco-scan-shift-cqp_top eco-fourstate eco-own-checks
+
+eco-flat-timing:
+	$(ECO_CHECKS) flat-timing
+
+eco-clock-report:
+	$(ECO_CHECKS) clock-report
+
+eco-scan-shift-cqp_top:
+	$(ECO_CHECKS) scan-shift-cqp_top
+
+eco-fourstate: $(ECO_TREE)/.applied
+	$(ECO_CHECKS) fourstate BENCH_RTL="$$(ls $(ECO_TREE)/rtl/cqp_pkg.sv) $$(ls $(ECO_TREE)/rtl/*.sv | grep -v cqp_pkg)" \
+		BENCH_FILES="$(addprefix $(ECO_TREE)/,$(BENCH_FILES))"
+
+eco-own-checks: eco-flat-timing eco-clock-report eco-scan-shift-cqp_part eco-scan-shift-cqp_top \
+		eco-check-floorplan-cqp_part eco-fourstate
