@@ -22,8 +22,11 @@ include eco/layout.mk
 ci:
 	bash scripts/ci.sh
 
-# Both levels from the RTL to GDS, the sign-off command on each, the project's
-# own checks, then the hand-off views; every step runs, and the target fails if any did
+# Release 1.0 of both levels from the RTL to GDS, the sign-off command on each, the
+# project's own checks and its hand-off views; then release 1.1, the ECO on those
+# databases, checked against release 1.0's reference first, with its sign-off
+# configurations, own checks, benches and hand-off. Every step runs, and the target
+# fails if any did.
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -34,4 +37,12 @@ signoff:
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) stop-restart || failed="$$failed stop-restart"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) eco-start || failed="$$failed eco-start"; \
+	$(MAKE) eco-layout || failed="$$failed eco-layout"; \
+	signoff run signoff/cqp_part_eco.toml -j 8 || failed="$$failed signoff-cqp_part-eco"; \
+	signoff run signoff/cqp_top_eco.toml -j 8 || failed="$$failed signoff-cqp_top-eco"; \
+	$(MAKE) eco-own-checks || failed="$$failed eco-own-checks"; \
+	$(MAKE) eco-bench-1.0-catches || failed="$$failed eco-bench-1.0"; \
+	$(MAKE) eco-wrap || failed="$$failed eco-wrap"; \
+	$(MAKE) eco-handoff || failed="$$failed eco-handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

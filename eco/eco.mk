@@ -20,10 +20,10 @@ define eco_tree
 	touch $(1)/.applied
 endef
 
-$(ECO_TREE)/.applied: $(ECO_BENCH_PATCHES) $(ECO_RTL_PATCHES) $(ECO_TREE_SOURCES) eco/eco.mk
+$(ECO_TREE)/.applied: $(ECO_BENCH_PATCHES) $(ECO_RTL_PATCHES) $(ECO_TREE_SOURCES)
 	$(call eco_tree,$(ECO_TREE),$(ECO_BENCH_PATCHES) $(ECO_RTL_PATCHES))
 
-$(ECO_BENCH_TREE)/.applied: $(ECO_BENCH_PATCHES) $(ECO_TREE_SOURCES) eco/eco.mk
+$(ECO_BENCH_TREE)/.applied: $(ECO_BENCH_PATCHES) $(ECO_TREE_SOURCES)
 	$(call eco_tree,$(ECO_BENCH_TREE),$(ECO_BENCH_PATCHES))
 
 .PHONY: eco-tree
@@ -109,3 +109,15 @@ eco-fourstate: $(ECO_TREE)/.applied
 
 eco-own-checks: eco-flat-timing eco-clock-report eco-scan-shift-cqp_part eco-scan-shift-cqp_top \
 		eco-check-floorplan-cqp_part eco-fourstate
+
+# Hand-off views of release 1.1: the rules of flow/handoff.mk on the ECO's databases.
+# -o keeps make from rebuilding a level's layout or the bench there, which the ECO made.
+.PHONY: eco-handoff
+eco-handoff: eco-gds-cqp_top eco-views-cqp_part eco-stop-restart
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) BENCH_DIR=$(ECO_DIR) CHECK_NEEDS= handoff \
+		-o $(ECO_DIR)/cqp_part/layout/6_eco.done -o $(ECO_DIR)/cqp_top/layout/6_eco.done \
+		-o $(ECO_DIR)/stop_restart/stop_restart.rst
+
+# Both levels of release 1.1, with the start's placement-stage files that the own checks read
+.PHONY: eco-layout
+eco-layout: eco-views-cqp_part eco-gds-cqp_top $(addprefix $(ECO_PART_LAYOUT)/2_place.,v log def)
