@@ -12,7 +12,7 @@ index d31a5f5..7dd1729 100644
  BENCH_PERIOD_NS := 7.14
  PDK_ROOT ?= /opt/pdk
 diff --git a/tb/cqp_tb.sv b/tb/cqp_tb.sv
-index 9321f05..51af979 100644
+index 9321f05..b4b055b 100644
 --- a/tb/cqp_tb.sv
 +++ b/tb/cqp_tb.sv
 @@ -294,6 +294,8 @@ module cqp_tb;
@@ -261,8 +261,8 @@ index 9321f05..51af979 100644
 +      window_armed[p] = 1'b0;
 +      windows_checked[p]++;
 +    end else if (core_edges >= late) begin
-+      bench_fail($sformatf("return: %s still low %0d core cycles after its stop fell, expected by %0d",
-+                           service_name(p), from_fall, late - window_fall[p] + 1));
++      bench_fail($sformatf("return: %s still low at the %0dth core edge after its stop fell, the last edge of its window",
++                           service_name(p), from_fall));
 +      window_armed[p] = 1'b0;
 +      windows_checked[p]++;
 +    end

@@ -81,3 +81,49 @@ eco-bench-1.0-catches: $(ECO_BIN_1_0)
 
 eco-stop-restart: $(ECO_BIN)
 	python3 $(ECO_TREE)/tb/stop_restart.py --bench $(ECO_BIN) --out $(ECO_DIR)/stop_restart
+
+# Set numbers past the wrap at 1024: the run set_wrap writes 1,600 sets and more (about 40 s).
+# On release 1.0's RTL only the return checks may fail there.
+ECO_WRAP_ARGS := +limit_ns=9000000
+ECO_NOMOD_DIR := $(ECO_DIR)/nomod
+ECO_NOMOD_PATCHES := $(wildcard tests/cases/set_wrap/*.patch)
+
+.PHONY: eco-wrap eco-wrap-nomod
+
+eco-wrap: $(ECO_BIN) $(ECO_BIN_1_0)
+	@failed=0; run=set_wrap; args="$(ECO_WRAP_ARGS)"; \
+	$(call ECO_RUN,$(ECO_BIN),$(ECO_DIR)/bench); \
+	grep '^wrap:' $(ECO_DIR)/bench/set_wrap.log; patched=$$failed; \
+	$(call ECO_RUN,$(ECO_BIN_1_0),$(ECO_DIR)/bench-1.0-run) >/dev/null; failed=$$patched; \
+	line=$$(grep -E '^bench: [0-9]+ errors, [0-9]+ of them' $(ECO_DIR)/bench-1.0-run/set_wrap.log | tail -n 1); \
+	counts=$$(echo "$$line" | sed -nE 's/^bench: ([0-9]+) errors, ([0-9]+) of them.*/\1 \2/p'); \
+	if [ -n "$$counts" ] && [ $${counts% *} = $${counts#* } ]; then \
+		echo "pass  set_wrap on release 1.0's RTL apart from $${counts#* } errors of the return checks"; \
+	else \
+		echo "FAIL  set_wrap on release 1.0's RTL: $${line:-no error count in the log}"; \
+		grep -m 3 -E 'BENCH FAIL [0-9]|%Error' $(ECO_DIR)/bench-1.0-run/set_wrap.log | grep -v ': return: '; \
+		failed=$$((failed + 1)); \
+	fi; \
+	[ $$failed -eq 0 ]
+
+# A copy of the patched RTL with a set compare made without the modulus; set_wrap must find it
+$(ECO_NOMOD_DIR)/.applied: $(ECO_TREE)/.applied $(ECO_NOMOD_PATCHES)
+	rm -rf $(ECO_NOMOD_DIR); mkdir -p $(ECO_NOMOD_DIR)
+	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_NOMOD_DIR)/
+	for p in $(ECO_NOMOD_PATCHES); do patch -s -p1 -d $(ECO_NOMOD_DIR) < $$p || exit 1; done
+	touch $@
+
+$(ECO_NOMOD_DIR)/run/obj/cqp_tb: $(ECO_NOMOD_DIR)/.applied
+	$(call ECO_BUILD,$(ECO_NOMOD_DIR),$(ECO_NOMOD_DIR)/run)
+
+eco-wrap-nomod: $(ECO_NOMOD_DIR)/run/obj/cqp_tb
+	@failed=0; run=set_wrap; args="$(ECO_WRAP_ARGS)"; \
+	$(call ECO_RUN,$<,$(ECO_NOMOD_DIR)/run); \
+	line=$$(grep -E '^bench: [0-9]+ errors, [0-9]+ of them' $(ECO_NOMOD_DIR)/run/set_wrap.log | tail -n 1); \
+	counts=$$(echo "$$line" | sed -nE 's/^bench: ([0-9]+) errors, ([0-9]+) of them.*/\1 \2/p'); \
+	if [ -n "$$counts" ] && [ $${counts% *} -gt $${counts#* } ]; then \
+		echo "pass  set_wrap caught the compare without the modulus:"; \
+		grep -m 1 -E 'BENCH FAIL [0-9]' $(ECO_NOMOD_DIR)/run/set_wrap.log; \
+	else \
+		echo "FAIL  set_wrap did not catch the compare without the modulus ($${line:-no error count in the log})"; exit 1; \
+	fi
