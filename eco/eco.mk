@@ -104,10 +104,10 @@ eco-scan-shift-cqp_top:
 	$(ECO_CHECKS) scan-shift-cqp_top
 
 eco-fourstate: $(ECO_TREE)/.applied
-	$(ECO_CHECKS) fourstate BENCH_RTL="$$(ls $(ECO_TREE)/rtl/cqp_pkg.sv) $$(ls $(ECO_TREE)/rtl/*.sv | grep -v cqp_pkg)" \
+	$(ECO_CHECKS) fourstate BENCH_RTL="$$(ls $(ECO_TREE)/rtl/cqp_pkg.sv) $$(ls $(ECO_TREE)/rtl/*.sv | grep -v cqp_pkg | tr "\n" " ")" \
 		BENCH_FILES="$(addprefix $(ECO_TREE)/,$(BENCH_FILES))"
 
-eco-own-checks: eco-flat-timing eco-clock-report eco-scan-shift-cqp_part eco-scan-shift-cqp_top \
+eco-own-checks: eco-check-top-unchanged eco-flat-timing eco-clock-report eco-scan-shift-cqp_part eco-scan-shift-cqp_top \
 		eco-check-floorplan-cqp_part eco-fourstate
 
 # Hand-off views of release 1.1: the rules of flow/handoff.mk on the ECO's databases.
@@ -121,3 +121,17 @@ eco-handoff: eco-gds-cqp_top eco-views-cqp_part eco-stop-restart
 # Both levels of release 1.1, with the start's placement-stage files that the own checks read
 .PHONY: eco-layout
 eco-layout: eco-views-cqp_part eco-gds-cqp_top $(addprefix $(ECO_PART_LAYOUT)/2_place.,v log def)
+
+# The top's layout must come out of its ECO as released. The sign-off's frozen check
+# takes a start equal to the final DEF for a mistake, so this compares the DEF. Its
+# netlist is written from a database read from DEF, which orders the wires otherwise,
+# and the frozen check compares it with the released netlist.
+.PHONY: eco-check-top-unchanged
+eco-check-top-unchanged:
+	@for file in final.def; do \
+		if cmp -s $(BUILD)/cqp_top/layout/$$file $(ECO_TOP_LAYOUT)/$$file; then \
+			echo "same  cqp_top $$file as release 1.0"; \
+		else \
+			echo "FAIL  cqp_top $$file of the ECO differs from release 1.0's (or is missing)"; exit 1; \
+		fi; \
+	done
