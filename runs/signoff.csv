@@ -15,6 +15,22 @@ cqp_part,setup_slack_ns,0.39547
 cqp_part,synth_cells,11112
 cqp_part,timed_endpoints,16210
 cqp_part,wire_length_um,1.16436e+06
+cqp_part-eco,bench_cycles,20144
+cqp_part-eco,bench_ingress_busy_permille,592
+cqp_part-eco,bench_write_symbols_permille,1000
+cqp_part-eco,cell_area_um2,360882
+cqp_part-eco,core_area_um2,1.28747e+06
+cqp_part-eco,die_area_um2,1.29548e+06
+cqp_part-eco,excepted_endpoints,420
+cqp_part-eco,exceptions,10
+cqp_part-eco,hold_slack_ns,0.077533
+cqp_part-eco,max_delays_ns,12
+cqp_part-eco,period_ns,7.14
+cqp_part-eco,power_mw,9.24323
+cqp_part-eco,setup_slack_ns,0.395771
+cqp_part-eco,synth_cells,11070
+cqp_part-eco,timed_endpoints,16219
+cqp_part-eco,wire_length_um,1.16531e+06
 cqp_top,bench_cycles,20144
 cqp_top,bench_ingress_busy_permille,592
 cqp_top,bench_write_symbols_permille,1000
