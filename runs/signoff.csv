@@ -47,3 +47,19 @@ cqp_top,setup_slack_ns,1.03585
 cqp_top,synth_cells,15933
 cqp_top,timed_endpoints,18234
 cqp_top,wire_length_um,1.62015e+06
+cqp_top-eco,bench_cycles,20144
+cqp_top-eco,bench_ingress_busy_permille,592
+cqp_top-eco,bench_write_symbols_permille,1000
+cqp_top-eco,cell_area_um2,405088
+cqp_top-eco,core_area_um2,6.07464e+06
+cqp_top-eco,die_area_um2,6.16225e+06
+cqp_top-eco,excepted_endpoints,90
+cqp_top-eco,exceptions,10
+cqp_top-eco,hold_slack_ns,0.047832
+cqp_top-eco,max_delays_ns,12
+cqp_top-eco,period_ns,7.14
+cqp_top-eco,power_mw,52.5024
+cqp_top-eco,setup_slack_ns,1.03585
+cqp_top-eco,synth_cells,15933
+cqp_top-eco,timed_endpoints,18234
+cqp_top-eco,wire_length_um,1.62015e+06
