@@ -107,7 +107,7 @@ eco-fourstate: $(ECO_TREE)/.applied
 	$(ECO_CHECKS) fourstate BENCH_RTL="$$(ls $(ECO_TREE)/rtl/cqp_pkg.sv) $$(ls $(ECO_TREE)/rtl/*.sv | grep -v cqp_pkg | tr "\n" " ")" \
 		BENCH_FILES="$(addprefix $(ECO_TREE)/,$(BENCH_FILES))"
 
-eco-own-checks: eco-check-top-unchanged eco-flat-timing eco-clock-report eco-scan-shift-cqp_part eco-scan-shift-cqp_top \
+eco-own-checks: eco-check-top-unchanged test-eco-check-top-unchanged eco-flat-timing eco-clock-report eco-scan-shift-cqp_part eco-scan-shift-cqp_top \
 		eco-check-floorplan-cqp_part eco-fourstate
 
 # Hand-off views of release 1.1: the rules of flow/handoff.mk on the ECO's databases.
@@ -135,3 +135,15 @@ eco-check-top-unchanged:
 			echo "FAIL  cqp_top $$file of the ECO differs from release 1.0's (or is missing)"; exit 1; \
 		fi; \
 	done
+
+# The comparison must reject a changed DEF
+.PHONY: test-eco-check-top-unchanged
+test-eco-check-top-unchanged:
+	@mkdir -p $(ECO_DIR)/test-top-unchanged/eco/cqp_top/layout $(ECO_DIR)/test-top-unchanged/cqp_top/layout
+	cp $(BUILD)/cqp_top/layout/final.def $(ECO_DIR)/test-top-unchanged/cqp_top/layout/final.def
+	{ cat $(ECO_TOP_LAYOUT)/final.def; echo "# changed"; } > $(ECO_DIR)/test-top-unchanged/eco/cqp_top/layout/final.def
+	@if $(MAKE) --no-print-directory eco-check-top-unchanged BUILD=$(ECO_DIR)/test-top-unchanged; then \
+		echo "the comparison passed a changed DEF"; exit 1; \
+	else \
+		echo "the comparison rejected the changed DEF, as it must"; \
+	fi
