@@ -1,5 +1,135 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed databases of release 1.0. It
+changes one thing: ``st_rclk_up[p]`` (and the partition's ``rclk_up``, which
+also holds result resolution) now rises only once the read group's own clock
+domain is out of reset, so that status never says the group is in service while
+its verify units are still held (*Interface*, "Return from a stop"; review case
+E1). In release 1.0 a frame that started in that time, up to 200 ns at a 20 MHz
+rclk, was lost and rewritten.
+
+The change was made as a late fix is made on a signed-off block. The RTL and
+the layout scripts of release 1.0 stay as they are, so that make rebuilds its
+databases, and ``make eco-start`` holds the rebuild to the checksums in
+``eco/release-1.0.sha256`` before any ECO step reads it. The patches in
+``eco/`` are applied to a copy of ``rtl/`` and ``tb/`` under ``build/eco``:
+
+=============================== ================================================================
+Patch                           Change
+=============================== ================================================================
+``eco/bench-return.patch``      the return checks of the read groups (run ``read_return``)
+``eco/bench-set-wrap.patch``    the run ``set_wrap`` to set 1,645, past the wrap at 1,024
+``eco/bench-runs.patch``        ``reset_read`` also runs the return cases, since the sign-off
+                                bench takes twelve runs
+``eco/rtl-rclk-up.patch``       the running flag of the read clock domain and its synchronizer
+=============================== ================================================================
+
+The patched partition is synthesized again, and ``scripts/eco_cones.py``
+copies the changed registers' cones into the routed partition
+(``eco/cqp_part.tcl``). The top is not synthesized or placed again. Its routed
+database is read with the new partition views, timed, extracted and merged
+again (``eco/cqp_top.tcl``).
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+===================== ========================================== =========
+Figure                cqp_part                                   cqp_top
+===================== ========================================== =========
+cells added           6: three flops, a tie cell, two gates      0
+cells removed         1: ``u_read_stop._074_``, the old D gate   0
+cells resized, moved  0, 0                                       0, 0
+nets rerouted         21 (17 in the router's count)              0
+clock buffers added   0                                          0
+===================== ========================================== =========
+
+The rclk flop joined the leaf ``clknet_leaf_33_rclk``, which had 4 of its 8
+sinks, and the two synchronizer flops the core_clk leaf of ``rclk_up``. The new
+flops are kept off the scan chains, since they are a synchronizer and its
+source flag, and the chain lists of both levels stay as released. The
+partition's LEF differs from release 1.0's only in the antenna areas of pin
+``ws_sym[18]``, whose wire the router moved aside. Pins, shapes and outline are
+the same. Runs ``eco-part-1`` and ``eco-1.1`` (``runs/``) give the details.
+
+Verdicts of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs of release 1.1 are run eco-1.1 (``runs/eco-1.1.rst``), made in one
+build folder on the tree of commit a71b477 for the partition and 34474ef for
+the top. They are not yet the runs of one ``make signoff`` in a clean
+checkout, and ``signoff run --release`` was not run on the ECO configurations
+(see the open items below).
+
+=================================================== ====================================
+Run                                                 Verdict
+=================================================== ====================================
+``make eco-start``                                  0 of 10 files differ from release 1.0
+``signoff run signoff/cqp_part_eco.toml --record``  SIGNOFF PASS, 31 checks
+``signoff run signoff/cqp_top_eco.toml --record``   SIGNOFF PASS, 32 checks
+``make eco-own-checks``                             pass (flat timing, clock report, scan
+                                                    shift of both levels, floorplan, four
+                                                    state, the top's DEF unchanged)
+``make eco-bench``                                  13 of 13 runs pass
+``make eco-bench-1.0-catches``                      release 1.0 fails only the return checks
+``make eco-wrap``, ``make eco-wrap-nomod``          pass, and the no-modulus copy fails
+``make eco-stop-restart``                           5 of 5 seeds pass
+``make eco-handoff``                                19 views and their manifest
+=================================================== ====================================
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ============== ============== =================
+Figure                           cqp_part       cqp_top        Limit
+================================ ============== ============== =================
+setup slack, slow corner         +0.396 ns      +1.036 ns      >= 0
+hold slack, fast corner          +0.078 ns      +0.048 ns      >= 0
+flat setup, slow corner                         +1.380 ns      >= 0
+flat hold, fast corner                          +0.074 ns      >= 0
+flat recovery and removal                       +1.225 ns,     >= 0
+                                                +0.349 ns
+core_clk insertion and skew                     2.304, 0.577   5.1 and 0.8 ns
+wclk insertion and skew                         1.769, 0.453   5.1 and 0.8 ns
+rclk insertion and skew          1.016, 0.079                  3.0 and 0.6 ns
+static IR drop                   0.058%         0.093%         2% and 1%
+power (workload, estimate)       9.24 mW        52.50 mW
+mutants, all and control         28/30, 20/20   28/30, 18/20   26/30 and 14/20
+================================ ============== ============== =================
+
+The partition's worst hold path is the new synchronizer's, from
+``u_running_sync.stage1`` to ``q`` (``signoff/reports/cqp_part_eco_hold.txt``).
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make signoff`` was not run in a clean checkout for release 1.1, and
+  ``signoff run --release`` was not run on ``signoff/cqp_part_eco.toml`` and
+  ``signoff/cqp_top_eco.toml``. The figures above come from the runs of run
+  eco-1.1 in a working build. Release 1.0's own configurations were not run
+  again either; their inputs are unchanged, and ``make eco-start`` shows the
+  rebuilt databases equal to the release.
+* The top's frozen table keeps only netlist and clock tree. The sign-off's
+  check refuses a start DEF equal to the final DEF, and it can't read the
+  router's database, so ``make eco-check-top-unchanged`` compares the DEF for
+  placement, pins and outline.
+* The hand-off manifest of release 1.1 names the release 1.0 targets that
+  write each view, and the commit with uncommitted document changes.
+* The bench's limits of release 1.1 (*Verification plan*, "Release 1.1 bench"):
+  the late edge of the rise window is judged only for stops that begin in
+  service, and the release bound after a fail is 20 us.
+* ``set_wrap`` runs in ``make eco-wrap`` and CI, not in the sign-off's bench,
+  which takes twelve runs. Only the held-rewrite compare was broken to show
+  that it catches a compare without the modulus.
+* The points of release 1.0 below stand, but for the first (the rise of
+  ``st_rclk_up[p]``), which release 1.1 mends, and the set numbers below 256,
+  which ``set_wrap`` passes.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the CQ rewrite placement unit is built from commit 87ccd6d.
 ``make signoff`` in a clean checkout of that commit rebuilt both levels from
@@ -8,8 +138,13 @@ the stop-restart simulation and ``make handoff`` (run rel-1.0, recorded in
 ``runs/release-1.0.rst``). ``signoff run --release`` was run on both levels in
 a second clean checkout of the same commit. Both levels are signed off.
 
+The tree still builds release 1.0: ``make gds-cqp_part views-cqp_part
+gds-cqp_top`` (in that order, as ``make signoff`` runs it) rebuilds its
+databases, ``make eco-check-start`` compares them with the reference, and
+``signoff/cqp_part.toml`` and ``signoff/cqp_top.toml`` judge them.
+
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` writes the delivery into ``build/handoff/`` with a manifest
 of every file's checksum and the commit that made it:
@@ -27,7 +162,7 @@ that commit. *Integration notes* tells the chip team how to place and close
 the block.
 
 Verdicts
---------
+~~~~~~~~
 
 =============================================== ==================================
 Run                                             Verdict
@@ -41,7 +176,7 @@ Run                                             Verdict
 =============================================== ==================================
 
 Figures
--------
+~~~~~~~
 
 ============================== ============= ============= ======================
 Figure                         cqp_part      cqp_top       Limit
@@ -67,7 +202,7 @@ four partitions. The workload writes 1000 per mille of the write symbols at
 44 MHz with the ingress busy 592 per mille of the core cycles.
 
 Open items
-----------
+~~~~~~~~~~
 
 No check of the sign-off command and no own check is open at this release.
 These points are known and were left:

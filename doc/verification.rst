@@ -399,6 +399,44 @@ The bench also runs in the four-state simulator (see ``tools/``) with the same
 file list, and there it also checks that no control output and no write symbol
 is unknown after reset.
 
+
+Release 1.1 bench
+-----------------
+
+Release 1.1 keeps ``tb/`` as released and applies its test changes as patches
+to a copy of the tree (``eco/``, applied by make under ``build/eco``). The
+return patch adds the run ``read_return``, whose cases (``return_44mhz``,
+``return_20mhz``, ``loss_in_release``, ``stop_after_return``,
+``reset_in_stop`` and ``scan_loss``) each cover all four read groups. It checks
+the rise of ``st_rclk_up[p]`` at both edges of its window (*Interface*,
+"Return from a stop"), and starts a frame at the first rclk edge that sees
+``st_rclk_up[p]`` high, whose results are judged exactly. Results from frames
+that start at or after that edge are no longer undecided, so the weakness
+below about the first frames after ``st_rclk_up`` rises holds for release 1.0
+only. The sign-off's bench takes at most twelve runs, so there ``reset_read``
+ends with these cases.
+
+The wrap patch adds the run ``set_wrap``: the sustained workload to set 1,645,
+with faults and rewrites around every multiple of 256, entries aged and
+skipped across the wrap at 1,024, a write stop at set 1,021 and a signal loss
+at set 1,027. It takes about 45 s and runs in ``make eco-wrap`` (in CI too) on
+the patched copy and on release 1.0's RTL, where only the return checks fail.
+A copy with the held-rewrite eligibility compared without the modulus fails it
+(``make eco-wrap-nomod``). The aging, matching and skip compares were not
+broken one by one, so they are judged across the wrap by the run but no
+mutation of them was tried. Run records are in ``runs/eco-bench.rst``.
+
+The patched bench has these limits of its own. The late edge of the rise window
+is judged only for stops that begin while the group is in service; other
+returns are held to the early edge and the bound of 16 rclk cycles. After a
+core reset the early edge is the 5th core edge after ``rst_n`` rises and then
+the running flag, a bound that *Interface* does not state as a window. The
+model's bound on a release after the last pass of its data set is 20 us, in
+place of 600 ns, when a fail was taken in the 2 us before it, because the skip
+burst at the wrap holds the last pass up by about 1 us behind some 200 fails.
+The model forgets verified CQs at their release, and ended CQs once their
+slot's generation number comes back after 16 opens.
+
 Limits
 ------
 

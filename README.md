@@ -23,26 +23,36 @@ routed layouts.
 
 ## Status
 
-This is **release 1.0**, at commit 87ccd6d (doc/release.rst). Both levels are
-**signed off**: one `make signoff` in a clean checkout of that commit gave
-SIGNOFF PASS on `cqp_part` (31 checks) and on `cqp_top` (32 checks), every
-own check passed, the stop-restart simulation passed on all five seeds and
-`make handoff` wrote every view (run rel-1.0, runs/release-1.0.rst).
-`signoff run --release` gave SIGNOFF PASS on both levels in a second clean
-checkout. signoff/pending is empty.
+This is **release 1.1** (doc/release.rst), a functional ECO on the routed
+databases of release 1.0. `st_rclk_up[p]` now rises only once the read
+group's own clock domain is out of reset, so that no frame is lost after a
+signal loss (*Interface*, "Return from a stop"). The tree's RTL and layout
+scripts are still those of release 1.0: make rebuilds its databases, checks
+them against `eco/release-1.0.sha256` and runs the ECO on them, with the RTL
+and bench changes as patches in `eco/` applied to a copy under `build/eco`.
+The partition got 6 cells and lost 1, no start cell moved, and the top is
+unchanged. In run eco-1.1 (runs/eco-1.1.rst) the sign-off
+command gave **SIGNOFF PASS** on the ECO's configurations of both levels,
+`signoff/cqp_part_eco.toml` (31 checks) and `signoff/cqp_top_eco.toml` (32
+checks), and every own check, bench run, the set-wrap run past set 1,024 and
+the five stop-restart seeds passed on the patched RTL. These runs were made in
+a working build, not yet in one `make signoff` of a clean checkout, and the
+`--release` runs of the ECO configurations were not made, so release 1.1 is
+**not yet signed off** by the project's rule (doc/release.rst, "Open items of
+release 1.1").
 
-The RTL is frozen: later RTL changes need a reason from a report, a review or
-a failing test, named in the commit message. Its last change is commit
-d759d3d. The commits after 87ccd6d change the documents, the order in which make
-builds the top from an empty folder (runs/release-1.0.rst), and two flow
-scripts that now call shared procedures, shown on the release databases to
-give byte-identical hand-off constraints and final DEFs. They change neither
-the RTL nor the constraints nor the layouts.
+Release 1.0 stays buildable and signed off as it was: commit 87ccd6d,
+`signoff/cqp_part.toml` and `signoff/cqp_top.toml` (doc/release.rst,
+"Release 1.0").
 
 ## Targets and results
 
 Every figure is from the release run rel-1.0 at commit 87ccd6d: the sign-off
 command's whole run on each level, `make own-checks` and `make stop-restart`.
+Release 1.1 (run eco-1.1) moves only these: partition hold +0.078 ns (the new
+synchronizer) and setup +0.396 ns, flat hold +0.074 ns, flat removal +0.349 ns,
+partition power 9.24 mW, top power 52.50 mW, mutants partition 28/30 and 20/20,
+top 28/30 and 18/20. doc/release.rst has both releases' tables.
 
 | Target | Limit | Measured |
 |---|---|---|
