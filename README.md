@@ -118,7 +118,10 @@ trees, scan shift, the floorplan check and the four-state runs),
 `make crossings-LEVEL`, `make handoff` (the hand-off views and their manifest
 in build/handoff/) and `make signoff`, which rebuilds both levels from the RTL
 to GDS with the ECO stage, runs the sign-off command on each, the project's own
-checks, the stop-restart runs and the hand-off. The layout steps run at eight
+checks, the stop-restart runs and the hand-off, and then release 1.1: the start
+check, both ECO steps, the ECO configurations, `make eco-own-checks`, the ECO
+benches (`eco-bench-1.0-catches`, `eco-wrap`, `eco-stop-restart`) and
+`make eco-handoff` (eco/eco.mk, eco/bench.mk, eco/layout.mk). The layout steps run at eight
 threads, a count fixed in the make rule, since their results repeat exactly
 only at that count.
 
