@@ -1,8 +1,5 @@
 # Release 1.1 benches: the patched testbench on the patched RTL and on release 1.0's RTL
 
-ECO_DIR := $(BUILD)/eco
-ECO_TREE := $(ECO_DIR)/tree
-ECO_TREE_1_0 := $(ECO_DIR)/bench-1.0
 ECO_RUNS := workload rewrite errors aging bitmap config reset_core reset_write reset_read \
 	tape_stop late stop_restart read_return
 ECO_BIN := $(ECO_DIR)/bench/obj/cqp_tb
@@ -26,8 +23,8 @@ endef
 $(ECO_BIN): $(ECO_TREE)/.applied
 	$(call ECO_BUILD,$(ECO_TREE),$(ECO_DIR)/bench)
 
-$(ECO_BIN_1_0): $(ECO_TREE_1_0)/.applied
-	$(call ECO_BUILD,$(ECO_TREE_1_0),$(ECO_DIR)/bench-1.0-run)
+$(ECO_BIN_1_0): $(ECO_BENCH_TREE)/.applied
+	$(call ECO_BUILD,$(ECO_BENCH_TREE),$(ECO_DIR)/bench-1.0-run)
 
 eco-bench-build: $(ECO_BIN) $(ECO_BIN_1_0)
 

@@ -604,7 +604,8 @@ foreach entry $eco_clock_pins {
   }
 }
 
-puts "eco: [routed_violations $eco_hold_margin] ends or pins left"
+set violations_left [routed_violations $eco_hold_margin]
+puts "eco: $violations_left ends or pins left"
 puts "eco: run time [expr {[clock seconds] - $start_time}] s"
 check_level_clean
 if {[llength $moved] > 0} {
@@ -613,6 +614,6 @@ if {[llength $moved] > 0} {
 if {$drc_count > 0 || $antenna_count > 0} {
   error "eco: $drc_count routing and $antenna_count antenna violations"
 }
-if {[routed_violations $eco_hold_margin] > 0} {
+if {$violations_left > 0} {
   error "eco: timing or electrical violations are left"
 }

@@ -5,6 +5,11 @@
 ECO_DIR := $(BUILD)/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_BENCH_TREE := $(ECO_DIR)/bench-1.0
+ECO_PART := $(ECO_DIR)/cqp_part
+ECO_PART_LAYOUT := $(ECO_PART)/layout
+ECO_PART_VIEW_DIR := $(ECO_PART)/views
+ECO_PART_VIEW_FILES := $(ECO_PART_VIEW_DIR)/cqp_part.lef $(foreach corner,slow typ fast,$(ECO_PART_VIEW_DIR)/cqp_part_$(corner).lib)
+ECO_TOP_LAYOUT := $(ECO_DIR)/cqp_top/layout
 ECO_BENCH_PATCHES := $(wildcard eco/bench-return.patch eco/bench-set-wrap.patch eco/bench-runs.patch)
 ECO_RTL_PATCHES := eco/rtl-rclk-up.patch
 ECO_TREE_SOURCES := $(shell git ls-files rtl tb 2>/dev/null)
@@ -49,10 +54,8 @@ eco-check-start:
 # The top's ECO: its routed database of release 1.0 read with the patched partition's
 # views, timed, extracted and merged again. It never resynthesizes or places the top,
 # so the frozen top's dependency on the partition's views does not reach it.
-ECO_PART_VIEW_DIR := $(ECO_DIR)/cqp_part/views
-ECO_TOP_LAYOUT := $(ECO_DIR)/cqp_top/layout
-ECO_TOP_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
-ECO_PART_VIEW_FILES := $(ECO_PART_VIEW_DIR)/cqp_part.lef $(foreach corner,slow typ fast,$(ECO_PART_VIEW_DIR)/cqp_part_$(corner).lib)
+# The top's LEF and GDS lists of flow/flow.mk, with the partition's views of the ECO
+eco_part_views = $(patsubst $(BUILD)/cqp_part/views/%,$(ECO_PART_VIEW_DIR)/%,$(1))
 
 eco_top_step = LEVEL=cqp_top LAYOUT_DIR=$(ECO_TOP_LAYOUT) THREADS=8 PART_VIEWS=$(ECO_PART_VIEW_DIR) \
 	START_DEF=$(BUILD)/cqp_top/layout/final.def DATABASE=$(2) SDC=constraints/cqp_top.func.sdc \
@@ -74,10 +77,8 @@ $(ECO_TOP_LAYOUT)/eco.done: $(ECO_TOP_LAYOUT)/start.odb $(ECO_PART_VIEW_FILES) e
 
 $(ECO_TOP_LAYOUT)/final.gds: $(ECO_TOP_LAYOUT)/eco.done $(ECO_PART_VIEW_DIR)/cqp_part.gds scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_TOP_LAYOUT)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		$(foreach macro,$(ECO_TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(ECO_PART_VIEW_DIR)/cqp_part.lef \
-		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(ECO_TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
-		$(ECO_PART_VIEW_DIR)/cqp_part.gds --block cqp_part --out $@ \
+		--lef $(call eco_part_views,$(call layout_lefs,cqp_top)) \
+		--gds $(call eco_part_views,$(call layout_gds,cqp_top)) $(GDS_BLOCKS_cqp_top) --out $@ \
 		> $(ECO_TOP_LAYOUT)/gds.log 2>&1 || { tail -n 10 $(ECO_TOP_LAYOUT)/gds.log; rm -f $@; exit 1; }
 	cat $(ECO_TOP_LAYOUT)/gds.log
 
@@ -88,7 +89,6 @@ eco-gds-cqp_top: $(ECO_TOP_LAYOUT)/final.gds
 
 # The project's own checks on the ECO's databases and patched RTL: the targets of
 # scripts/checks.mk and the four-state run, pointed at build/eco
-ECO_PART_LAYOUT := $(ECO_DIR)/cqp_part/layout
 ECO_CHECK_ARGS ?=
 ECO_CHECKS = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) CHECK_NEEDS= $(ECO_CHECK_ARGS)
 
@@ -128,13 +128,11 @@ eco-layout: eco-views-cqp_part eco-gds-cqp_top $(addprefix $(ECO_PART_LAYOUT)/2_
 # and the frozen check compares it with the released netlist.
 .PHONY: eco-check-top-unchanged
 eco-check-top-unchanged:
-	@for file in final.def; do \
-		if cmp -s $(BUILD)/cqp_top/layout/$$file $(ECO_TOP_LAYOUT)/$$file; then \
-			echo "same  cqp_top $$file as release 1.0"; \
-		else \
-			echo "FAIL  cqp_top $$file of the ECO differs from release 1.0's (or is missing)"; exit 1; \
-		fi; \
-	done
+	@if cmp -s $(BUILD)/cqp_top/layout/final.def $(ECO_TOP_LAYOUT)/final.def; then \
+		echo "same  cqp_top final.def as release 1.0"; \
+	else \
+		echo "FAIL  cqp_top final.def of the ECO differs from release 1.0's (or is missing)"; exit 1; \
+	fi
 
 # The comparison must reject a changed DEF
 .PHONY: test-eco-check-top-unchanged
