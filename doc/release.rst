@@ -53,7 +53,8 @@ flops are kept off the scan chains, since they are a synchronizer and its
 source flag, and the chain lists of both levels stay as released. The
 partition's LEF differs from release 1.0's only in the antenna areas of pin
 ``ws_sym[18]``, whose wire the router moved aside. Pins, shapes and outline are
-the same. Runs ``eco-part-1`` and ``eco-1.1`` (``runs/``) give the details.
+the same. Runs ``eco-part-1`` and ``eco-1.1`` (``runs/``) give the details, and
+``doc/figures/cqp_part_eco.png`` shows the routed partition of release 1.1.
 
 Verdicts of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~

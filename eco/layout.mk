@@ -9,7 +9,7 @@ ECO_LIBERTY := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(LAYOUT_MACROS_cqp_part),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: eco-edits-cqp_part eco-layout-cqp_part eco-gds-cqp_part eco-views-cqp_part \
-	eco-scan-shift-cqp_part eco-check-floorplan-cqp_part
+	eco-scan-shift-cqp_part eco-check-floorplan-cqp_part eco-picture-cqp_part
 
 # Edits from the released and the patched netlist
 $(ECO_EDITS): scripts/eco_cones.py $(BUILD)/cqp_part/synth/cqp_part.v $(ECO_PART)/synth/cqp_part.v $(ECO_REGISTER_LIST)
@@ -73,3 +73,11 @@ eco-scan-shift-cqp_part: $(ECO_PART_LAYOUT)/6_eco.done $(addprefix $(ECO_PART_LA
 
 eco-check-floorplan-cqp_part: $(ECO_PART_LAYOUT)/6_eco.done $(ECO_PART_LAYOUT)/2_place.def
 	$(MAKE) --no-print-directory check-floorplan-cqp_part BUILD=$(BUILD)/eco -o $(ECO_PART_LAYOUT)/2_place.done
+
+# Picture of the ECO's routed partition, at the scale of the release pictures in doc/figures
+eco-picture-cqp_part: $(ECO_PART_LAYOUT)/6_eco.done
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call layout_lefs,cqp_part)" PICTURE_RESOLUTION=2.3 \
+		PICTURE_DEF=$(ECO_PART_LAYOUT)/final.def PICTURE_PNG=$(ECO_PART_LAYOUT)/final_small.png \
+		$(VIEWER) scripts/layout_picture.tcl > $(ECO_PART_LAYOUT)/final.picture.log 2>&1 \
+		|| { tail -n 10 $(ECO_PART_LAYOUT)/final.picture.log; exit 1; }
+	ls $(ECO_PART_LAYOUT)/final_small.png

@@ -19,7 +19,8 @@ each with its four write FIFOs (orange) in a column between logic bands, and
 the north strip of the top's logic with the rewrite queue at its west end and
 the bitmap at its east end. Grey is the active area of the placed cells
 (release run rel-1.0). doc/figures/cqp_top.png and cqp_part.png show the
-routed layouts.
+routed layouts of release 1.0, and cqp_part_eco.png the partition of release
+1.1 (run eco-1.1, `make eco-picture-cqp_part`); the top's layout did not change.
 
 ## Status
 
