@@ -82,6 +82,18 @@ $(ECO_TOP_LAYOUT)/final.gds: $(ECO_TOP_LAYOUT)/eco.done $(ECO_PART_VIEW_DIR)/cqp
 		> $(ECO_TOP_LAYOUT)/gds.log 2>&1 || { tail -n 10 $(ECO_TOP_LAYOUT)/gds.log; rm -f $@; exit 1; }
 	cat $(ECO_TOP_LAYOUT)/gds.log
 
+# Start of the top's frozen check: release 1.0's routed top and partition abstract as
+# one database, written by the open OpenROAD (see eco/cqp_top_release_db.tcl)
+RELEASE_DB_WRITER ?= openroad -no_init -no_splash -threads 1 -exit
+ECO_TOP_RELEASE_DB := $(ECO_DIR)/cqp_top/release/final.odb
+
+$(ECO_TOP_RELEASE_DB): $(ECO_DIR)/start.checked eco/cqp_top_release_db.tcl
+	mkdir -p $(dir $@)
+	RELEASE_LEFS="$(call layout_lefs,cqp_top)" RELEASE_DEF=$(BUILD)/cqp_top/layout/final.def RELEASE_DB=$@ \
+		$(RELEASE_DB_WRITER) eco/cqp_top_release_db.tcl > $(dir $@)release_db.log 2>&1 \
+		|| { tail -n 10 $(dir $@)release_db.log; rm -f $@; exit 1; }
+	grep "^release:" $(dir $@)release_db.log
+
 .PHONY: eco-layout-cqp_top eco-gds-cqp_top
 eco-layout-cqp_top: $(ECO_TOP_LAYOUT)/eco.done
 
@@ -107,7 +119,7 @@ eco-fourstate: $(ECO_TREE)/.applied
 	$(ECO_CHECKS) fourstate BENCH_RTL="$$(ls $(ECO_TREE)/rtl/cqp_pkg.sv) $$(ls $(ECO_TREE)/rtl/*.sv | grep -v cqp_pkg | tr "\n" " ")" \
 		BENCH_FILES="$(addprefix $(ECO_TREE)/,$(BENCH_FILES))"
 
-eco-own-checks: eco-check-top-unchanged test-eco-check-top-unchanged eco-flat-timing eco-clock-report eco-scan-shift-cqp_part eco-scan-shift-cqp_top \
+eco-own-checks: eco-flat-timing eco-clock-report eco-scan-shift-cqp_part eco-scan-shift-cqp_top \
 		eco-check-floorplan-cqp_part eco-fourstate
 
 # Hand-off views of release 1.1: the rules of flow/handoff.mk on the ECO's databases.
@@ -119,29 +131,6 @@ eco-handoff: eco-gds-cqp_top eco-views-cqp_part eco-stop-restart
 		-o $(ECO_DIR)/stop_restart/stop_restart.rst
 
 # Both levels of release 1.1, with the start's placement-stage files that the own checks read
+# and the released top as the database that the top's frozen check starts from
 .PHONY: eco-layout
-eco-layout: eco-views-cqp_part eco-gds-cqp_top $(addprefix $(ECO_PART_LAYOUT)/2_place.,v log def)
-
-# The top's layout must come out of its ECO as released. The sign-off's frozen check
-# takes a start equal to the final DEF for a mistake, so this compares the DEF. Its
-# netlist is written from a database read from DEF, which orders the wires otherwise,
-# and the frozen check compares it with the released netlist.
-.PHONY: eco-check-top-unchanged
-eco-check-top-unchanged:
-	@if cmp -s $(BUILD)/cqp_top/layout/final.def $(ECO_TOP_LAYOUT)/final.def; then \
-		echo "same  cqp_top final.def as release 1.0"; \
-	else \
-		echo "FAIL  cqp_top final.def of the ECO differs from release 1.0's (or is missing)"; exit 1; \
-	fi
-
-# The comparison must reject a changed DEF
-.PHONY: test-eco-check-top-unchanged
-test-eco-check-top-unchanged:
-	@mkdir -p $(ECO_DIR)/test-top-unchanged/eco/cqp_top/layout $(ECO_DIR)/test-top-unchanged/cqp_top/layout
-	cp $(BUILD)/cqp_top/layout/final.def $(ECO_DIR)/test-top-unchanged/cqp_top/layout/final.def
-	{ cat $(ECO_TOP_LAYOUT)/final.def; echo "# changed"; } > $(ECO_DIR)/test-top-unchanged/eco/cqp_top/layout/final.def
-	@if $(MAKE) --no-print-directory eco-check-top-unchanged BUILD=$(ECO_DIR)/test-top-unchanged; then \
-		echo "the comparison passed a changed DEF"; exit 1; \
-	else \
-		echo "the comparison rejected the changed DEF, as it must"; \
-	fi
+eco-layout: eco-views-cqp_part eco-gds-cqp_top $(addprefix $(ECO_PART_LAYOUT)/2_place.,v log def) $(ECO_TOP_RELEASE_DB)

@@ -149,13 +149,14 @@ patch = "tests/cases/fourstate/proto_err_no_reset.patch"
 command = "make eco-fourstate"
 says = "unknown control output"
 
-# The ECO against its start, release 1.0's routed top: nothing of the top changes.
-# The check takes a DEF start equal to the final DEF as a mistake, and it can't read the
-# router's database, so it compares the netlist and the clock tree from the released
-# netlist; make eco-check-top-unchanged compares the DEF itself.
+# The ECO against its start, release 1.0's routed top read with release 1.0's partition
+# abstract: nothing of the top changes, wires and fill included. The check takes a start
+# DEF equal to the final DEF for a mistake and reads no database of the router's schema,
+# so the start is the database that make eco-layout writes with the open OpenROAD.
 [frozen]
-start = "build/cqp_top/layout/final.v"
-keep = ["netlist", "clock_tree"]
+start = "build/eco/cqp_top/release/final.odb"
+keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 reason = "the top is only timed, extracted and merged again with the partition of the ECO"
 
 [[goal]]
