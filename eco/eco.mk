@@ -126,7 +126,7 @@ eco-own-checks: eco-flat-timing eco-clock-report eco-scan-shift-cqp_part eco-sca
 # -o keeps make from rebuilding a level's layout or the bench there, which the ECO made.
 .PHONY: eco-handoff
 eco-handoff: eco-gds-cqp_top eco-views-cqp_part eco-stop-restart
-	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) BENCH_DIR=$(ECO_DIR) CHECK_NEEDS= handoff \
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) BENCH_DIR=$(ECO_DIR) CHECK_NEEDS= HANDOFF_TARGET_PREFIX=eco- handoff \
 		-o $(ECO_DIR)/cqp_part/layout/6_eco.done -o $(ECO_DIR)/cqp_top/layout/6_eco.done \
 		-o $(ECO_DIR)/stop_restart/stop_restart.rst
 

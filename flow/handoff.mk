@@ -18,6 +18,9 @@ HANDOFF_COPIES := \
 	stop_restart_report.rst:$(BENCH_DIR)/stop_restart/stop_restart.rst:stop-restart
 
 copy_field = $(word $(2),$(subst :, ,$(1)))
+# The manifest names each file's target with this prefix: a release made by another set of
+# targets, such as the ECO's, sets it
+HANDOFF_TARGET_PREFIX ?=
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level).$(mode).sdc))
 HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call copy_field,$(copy),1)) $(HANDOFF_SDCS)
 
@@ -26,8 +29,8 @@ HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call copy_field,$(copy),1)) 
 handoff: views-cqp_part gds-cqp_top $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) \
 		$(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_LOGS)/$(notdir $(sdc)).read.done) test-handoff-sdc
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
-		$(foreach copy,$(HANDOFF_COPIES),--entry $(call copy_field,$(copy),1) $(call copy_field,$(copy),3)) \
-		$(foreach sdc,$(HANDOFF_SDCS),--entry $(sdc) handoff) \
+		$(foreach copy,$(HANDOFF_COPIES),--entry $(call copy_field,$(copy),1) $(HANDOFF_TARGET_PREFIX)$(call copy_field,$(copy),3)) \
+		$(foreach sdc,$(HANDOFF_SDCS),--entry $(sdc) $(HANDOFF_TARGET_PREFIX)handoff) \
 		--note "The kit has one extraction rule set, so the three SPEF files of a level hold the same extraction." \
 		--note "Each SDC was written by the timer from the routed database, with the slow, typical and fast corners loaded, and sources no other file." \
 		--note "Its driving cells name the slow standard-cell library, so a session that reads it must load that library." \
