@@ -44,5 +44,6 @@ signoff:
 	$(MAKE) eco-own-checks || failed="$$failed eco-own-checks"; \
 	$(MAKE) eco-bench-1.0-catches || failed="$$failed eco-bench-1.0"; \
 	$(MAKE) eco-wrap || failed="$$failed eco-wrap"; \
+	$(MAKE) eco-wrap-probes || failed="$$failed eco-wrap-probes"; \
 	$(MAKE) eco-handoff || failed="$$failed eco-handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

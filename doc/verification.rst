@@ -426,6 +426,36 @@ A copy with the held-rewrite eligibility compared without the modulus fails it
 broken one by one, so they are judged across the wrap by the run but no
 mutation of them was tried. Run records are in ``runs/eco-bench.rst``.
 
+The sign-off's mutant draws follow the patched RTL. In the release run
+rel-1.1 the partition's draw caught 28 of 30 and 20 of 20, leaving partition 2
+and 12 of the table under "Surviving mutants", and the top's caught 28 of 30
+and 18 of 20, leaving top 28, 30 and 108 of that table and one new survivor:
+
+================================================ ============================================
+Mutant                                           Reason
+================================================ ============================================
+log match ``compared`` stuck at 1 (top 107, in   Equivalent, by reading the RTL. ``compared``
+``u_part3.u_log_match``)                         enters only ``result_free``, and each use of
+                                                 that (drop, pass, fail and skip loads) is
+                                                 also gated by ``compared_drop``,
+                                                 ``compared_pass``, ``compared_fail`` or
+                                                 ``compared_skip``, which are loaded with
+                                                 ``result_valid`` in the same cycle as
+                                                 ``compared`` and so are 0 whenever it would
+                                                 have been 0. No proof was run here, and the
+                                                 sign-off did not class it as equivalent
+================================================ ============================================
+
+Partition 2 (bit 8 of the set number stuck at 0 in the log match's order test)
+no longer stands for want of a run: ``set_wrap`` catches it (``make
+eco-wrap-probes``, with the mutant as ``tests/cases/set_wrap_probes``), with
+``ch 10 set 267 holds a new CQ although rewrite of 1.4.449 ... was queued``.
+It survives the sign-off's draw because ``set_wrap`` is not among the twelve
+runs of the sign-off's bench. In that probe the bench's model then stopped on a
+null handle (``tb/cqp_tb_pkg.sv``, ``entry_passed`` on a CQ that it had
+already forgotten), after the fails were printed: a wrong pass of a released CQ
+crashes the model instead of being counted as a fail.
+
 The patched bench has these limits of its own. The late edge of the rise window
 is judged only for stops that begin while the group is in service; other
 returns are held to the early edge and the bound of 16 rclk cycles. After a

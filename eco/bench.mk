@@ -124,3 +124,27 @@ eco-wrap-nomod: $(ECO_NOMOD_DIR)/run/obj/cqp_tb
 	else \
 		echo "FAIL  set_wrap did not catch the compare without the modulus ($${line:-no error count in the log})"; exit 1; \
 	fi
+
+# Probes of set_wrap: each patch in tests/cases/set_wrap_probes is a mutant of the sign-off
+# draw that its twelve runs leave, and set_wrap must catch it with a fail of its own
+# checks (a return check does not count). ECO_PROBE_PATCHES can name others.
+ECO_PROBE_DIR := $(ECO_DIR)/probes
+ECO_PROBE_PATCHES ?= $(wildcard tests/cases/set_wrap_probes/*.patch)
+
+.PHONY: eco-wrap-probes
+eco-wrap-probes: $(ECO_TREE)/.applied
+	@failed=0; for patch in $(ECO_PROBE_PATCHES); do \
+		name=$$(basename $$patch .patch); dir=$(ECO_PROBE_DIR)/$$name; \
+		rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO_TREE)/rtl $(ECO_TREE)/tb $$dir/; \
+		patch -s -p1 -d $$dir < $$patch || exit 1; \
+		$(MAKE) --no-print-directory eco-probe-build ECO_PROBE_TREE=$$dir || exit 1; \
+		$$dir/run/obj/cqp_tb +test=set_wrap +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) $(ECO_WRAP_ARGS) \
+			> $$dir/run/set_wrap.log 2>&1; \
+		first=$$(grep -m 1 -E 'BENCH FAIL [0-9]' $$dir/run/set_wrap.log | grep -v ': return: '); \
+		if [ -n "$$first" ]; then echo "caught  $$name: $$first"; \
+		else echo "FAIL  $$name: set_wrap did not catch it"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
+
+.PHONY: eco-probe-build
+eco-probe-build:
+	$(call ECO_BUILD,$(ECO_PROBE_TREE),$(ECO_PROBE_TREE)/run)

@@ -47,6 +47,7 @@ step eco-tree make eco-tree
 step function-part-eco verdict function-part-eco signoff/cqp_part_eco.toml --only lock,design
 step eco-bench-1.0 make eco-bench-1.0-catches
 step eco-wrap make eco-wrap
+step eco-wrap-probes make eco-wrap-probes
 
 echo
 if [ "$failed" -gt 0 ]; then
