@@ -53,33 +53,57 @@ flops are kept off the scan chains, since they are a synchronizer and its
 source flag, and the chain lists of both levels stay as released. The
 partition's LEF differs from release 1.0's only in the antenna areas of pin
 ``ws_sym[18]``, whose wire the router moved aside. Pins, shapes and outline are
-the same. Runs ``eco-part-1`` and ``eco-1.1`` (``runs/``) give the details, and
-``doc/figures/cqp_part_eco.png`` shows the routed partition of release 1.1.
+the same. Runs ``eco-part-1``, ``eco-1.1`` and ``rel-1.1`` (``runs/``) give the
+details, and ``doc/figures/cqp_part_eco.png`` shows the routed partition of
+release 1.1.
+
+The partition's frozen table keeps ports, pins, pin order, outline, placement
+and clock tree against release 1.0's routed partition, with the removed gate
+and the three new clock sinks under ``except``, and goals on the figures above.
+The top's table keeps ports, netlist, placement, base layers, pins, pin order,
+outline, clock tree and every routing and via layer. Its start is release
+1.0's routed top read with release 1.0's partition abstract, written as a
+database by ``make eco-layout`` (``eco/cqp_top_release_db.tcl``), since the
+check refuses a start DEF equal to the final DEF and reads no database of the
+router's schema. All 21 items show no change.
 
 Verdicts of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The runs of release 1.1 are run eco-1.1 (``runs/eco-1.1.rst``), made in one
-build folder on the tree of commit a71b477 for the partition and 34474ef for
-the top. They are not yet the runs of one ``make signoff`` in a clean
-checkout, and ``signoff run --release`` was not run on the ECO configurations
-(see the open items below).
+Release 1.1 is built from commit bd772cb. ``make signoff`` in a clean
+checkout of that commit rebuilt release 1.0 and judged it, then made and
+judged release 1.1 (run rel-1.1, recorded in ``runs/rel-1.1.rst``), and
+``signoff run --release`` passed on both ECO configurations in the same
+checkout afterwards. Both levels of release 1.1 are signed off.
 
 =================================================== ====================================
 Run                                                 Verdict
 =================================================== ====================================
+``signoff run signoff/cqp_part.toml``               SIGNOFF PASS, 31 checks
+``signoff run signoff/cqp_top.toml``                SIGNOFF PASS, 32 checks
+``make own-checks``, ``make stop-restart``,         pass, 5 of 5 seeds, 19 views
+``make handoff`` (release 1.0)
 ``make eco-start``                                  0 of 10 files differ from release 1.0
-``signoff run signoff/cqp_part_eco.toml --record``  SIGNOFF PASS, 31 checks
-``signoff run signoff/cqp_top_eco.toml --record``   SIGNOFF PASS, 32 checks
+``signoff run signoff/cqp_part_eco.toml``           SIGNOFF PASS, 32 checks
+``signoff run signoff/cqp_top_eco.toml``            SIGNOFF PASS, 33 checks
 ``make eco-own-checks``                             pass (flat timing, clock report, scan
                                                     shift of both levels, floorplan, four
-                                                    state, the top's DEF unchanged)
-``make eco-bench``                                  13 of 13 runs pass
+                                                    state)
 ``make eco-bench-1.0-catches``                      release 1.0 fails only the return checks
-``make eco-wrap``, ``make eco-wrap-nomod``          pass, and the no-modulus copy fails
+``make eco-wrap``                                   set_wrap passes to set 1,645
 ``make eco-stop-restart``                           5 of 5 seeds pass
 ``make eco-handoff``                                19 views and their manifest
+``signoff run signoff/cqp_part_eco.toml --release`` SIGNOFF PASS, 32 checks
+``signoff run signoff/cqp_top_eco.toml --release``  SIGNOFF PASS, 33 checks
 =================================================== ====================================
+
+``make eco-wrap-probes``, which shows ``set_wrap`` catching the partition's
+surviving mutant 2, was added to ``make signoff`` after commit bd772cb and
+was run by itself (``runs/rel-1.1.rst``, "After the run").
+``make eco-bench`` (13 of 13 runs) and ``make eco-wrap-nomod`` (the
+no-modulus copy fails ``set_wrap``, as it must) were run in run eco-1.1 and
+are not part of ``make signoff``; the sign-off's bench check runs the twelve
+runs of the patched bench.
 
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +116,7 @@ hold slack, fast corner          +0.078 ns      +0.048 ns      >= 0
 flat setup, slow corner                         +1.380 ns      >= 0
 flat hold, fast corner                          +0.074 ns      >= 0
 flat recovery and removal                       +1.225 ns,     >= 0
-                                                +0.349 ns
+                                                +0.336 ns
 core_clk insertion and skew                     2.304, 0.577   5.1 and 0.8 ns
 wclk insertion and skew                         1.769, 0.453   5.1 and 0.8 ns
 rclk insertion and skew          1.016, 0.079                  3.0 and 0.6 ns
@@ -107,24 +131,23 @@ The partition's worst hold path is the new synchronizer's, from
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``make signoff`` was not run in a clean checkout for release 1.1, and
-  ``signoff run --release`` was not run on ``signoff/cqp_part_eco.toml`` and
-  ``signoff/cqp_top_eco.toml``. The figures above come from the runs of run
-  eco-1.1 in a working build. Release 1.0's own configurations were not run
-  again either; their inputs are unchanged, and ``make eco-start`` shows the
-  rebuilt databases equal to the release.
-* The top's frozen table keeps only netlist and clock tree. The sign-off's
-  check refuses a start DEF equal to the final DEF, and it can't read the
-  router's database, so ``make eco-check-top-unchanged`` compares the DEF for
-  placement, pins and outline.
-* The hand-off manifest of release 1.1 names the release 1.0 targets that
-  write each view, and the commit with uncommitted document changes.
+No check is open; signoff/pending is empty. These points are known and were
+left:
+
 * The bench's limits of release 1.1 (*Verification plan*, "Release 1.1 bench"):
   the late edge of the rise window is judged only for stops that begin in
   service, and the release bound after a fail is 20 us.
 * ``set_wrap`` runs in ``make eco-wrap`` and CI, not in the sign-off's bench,
   which takes twelve runs. Only the held-rewrite compare was broken to show
   that it catches a compare without the modulus.
+* The top's control mutants are 18 of 20 (release 1.0: 19 of 20; bar 14);
+  the draw follows the patched RTL.
+* The ``--release`` runs of release 1.1 ran in the checkout of the release
+  run, after ``make signoff`` had ended, not in a second checkout as for
+  release 1.0.
+* ``eco/cqp_top.tcl`` has a repair branch, never taken since the top needed no
+  repair, that locks the start cells with its own loops, a twin of
+  ``hold_start_cells`` in ``eco/cqp_part.tcl``.
 * The points of release 1.0 below stand, but for the first (the rise of
   ``st_rclk_up[p]``), which release 1.1 mends, and the set numbers below 256,
   which ``set_wrap`` passes.

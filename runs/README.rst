@@ -42,6 +42,10 @@ eco-1.1 cqp_part a71b477 ECO        +0.905   0        +0.078    -        0   16,
 eco-1.1 cqp_part a71b477 sign-off   +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
 eco-1.1 cqp_top  34474ef ECO        +1.230   0        +0.088    -        0   21,566 405,088         6.162        93.7%
 eco-1.1 cqp_top  34474ef sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.1 cqp_part bd772cb sign-off   +0.395   0        +0.083    -        0   16,429 360,721         1.296        57.9%
+rel-1.1 cqp_top  bd772cb sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.1 cqp_part bd772cb ECO s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+rel-1.1 cqp_top  bd772cb ECO s-o    +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
 ======= ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
 
 The top's utilization counts the four partitions as macros. The sign-off rows
@@ -56,7 +60,11 @@ the same layouts byte for byte. At part-3's routing the wclk output
 
 The eco-1.1 rows are release 1.1, the ECO on release 1.0's routed databases
 (``eco-1.1.rst``, with the partition's step in ``eco-part-1.rst`` and the bench
-patches in ``eco-bench.rst``). The top's ECO step changed nothing.
+patches in ``eco-bench.rst``). The top's ECO step changed nothing. The
+rel-1.1 rows are the release run of release 1.1, one ``make signoff`` in a
+clean checkout of commit bd772cb (``rel-1.1.rst``): release 1.0's two
+configurations (``sign-off``) and the ECO's (``ECO s-o``), with the same
+figures as rel-1.0 and eco-1.1.
 
 Records:
 
@@ -70,6 +78,7 @@ Records:
 - ``top-4.rst``: the top's SRAMs at the ends of the strip.
 - ``release-1.0.rst``: the release run and the ``--release`` runs.
 - ``eco-part-1.rst``, ``eco-bench.rst`` and ``eco-1.1.rst``: release 1.1.
+- ``rel-1.1.rst``: the release run of release 1.1 and its ``--release`` runs.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and
 top-4 from commit 62882da, and the release run rel-1.0 from commit 87ccd6d,

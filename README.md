@@ -25,22 +25,21 @@ routed layouts of release 1.0, and cqp_part_eco.png the partition of release
 ## Status
 
 This is **release 1.1** (doc/release.rst), a functional ECO on the routed
-databases of release 1.0. `st_rclk_up[p]` now rises only once the read
-group's own clock domain is out of reset, so that no frame is lost after a
-signal loss (*Interface*, "Return from a stop"). The tree's RTL and layout
-scripts are still those of release 1.0: make rebuilds its databases, checks
-them against `eco/release-1.0.sha256` and runs the ECO on them, with the RTL
-and bench changes as patches in `eco/` applied to a copy under `build/eco`.
-The partition got 6 cells and lost 1, no start cell moved, and the top is
-unchanged. In run eco-1.1 (runs/eco-1.1.rst) the sign-off
-command gave **SIGNOFF PASS** on the ECO's configurations of both levels,
-`signoff/cqp_part_eco.toml` (31 checks) and `signoff/cqp_top_eco.toml` (32
-checks), and every own check, bench run, the set-wrap run past set 1,024 and
-the five stop-restart seeds passed on the patched RTL. These runs were made in
-a working build, not yet in one `make signoff` of a clean checkout, and the
-`--release` runs of the ECO configurations were not made, so release 1.1 is
-**not yet signed off** by the project's rule (doc/release.rst, "Open items of
-release 1.1").
+databases of release 1.0, built from commit bd772cb. `st_rclk_up[p]` now
+rises only once the read group's own clock domain is out of reset, so that no
+frame is lost after a signal loss (*Interface*, "Return from a stop"). The
+tree's RTL and layout scripts are still those of release 1.0: make rebuilds
+its databases, checks them against `eco/release-1.0.sha256` and runs the ECO
+on them, with the RTL and bench changes as patches in `eco/` applied to a copy
+under `build/eco`. The partition got 6 cells and lost 1, no start cell moved,
+and the top is unchanged. In the release run rel-1.1 (runs/rel-1.1.rst), one
+`make signoff` in a clean checkout of bd772cb, the sign-off command gave
+**SIGNOFF PASS** on release 1.0's two configurations and on the ECO's,
+`signoff/cqp_part_eco.toml` (32 checks) and `signoff/cqp_top_eco.toml` (33
+checks, with the top's layout frozen in every layer), and every own check,
+the set-wrap run past set 1,024 and the five stop-restart seeds passed on the
+patched RTL. `signoff run --release` gave SIGNOFF PASS on both ECO
+configurations. Release 1.1 is **signed off**; signoff/pending is empty.
 
 Release 1.0 stays buildable and signed off as it was: commit 87ccd6d,
 `signoff/cqp_part.toml` and `signoff/cqp_top.toml` (doc/release.rst,
@@ -50,10 +49,11 @@ Release 1.0 stays buildable and signed off as it was: commit 87ccd6d,
 
 Every figure is from the release run rel-1.0 at commit 87ccd6d: the sign-off
 command's whole run on each level, `make own-checks` and `make stop-restart`.
-Release 1.1 (run eco-1.1) moves only these: partition hold +0.078 ns (the new
-synchronizer) and setup +0.396 ns, flat hold +0.074 ns, flat removal +0.349 ns,
-partition power 9.24 mW, top power 52.50 mW, mutants partition 28/30 and 20/20,
-top 28/30 and 18/20. doc/release.rst has both releases' tables.
+Release 1.1 (run rel-1.1 at commit bd772cb, the same figures as run eco-1.1)
+moves only these: partition hold +0.078 ns (the new synchronizer) and setup
++0.396 ns, flat hold +0.074 ns, partition power 9.24 mW, top power 52.50 mW,
+mutants partition 28/30 and 20/20, top 28/30 and 18/20. doc/release.rst has
+both releases' tables.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -90,7 +90,7 @@ explains why the block is corrected to about 87,300 placed cells.
 - doc/verification.rst, doc/models.rst: the test plan and the protocol models.
 - doc/design_review.rst: the review table.
 - doc/integration.rst: notes for chip integration.
-- doc/release.rst: what release 1.0 holds and its open items.
+- doc/release.rst: what releases 1.0 and 1.1 hold and their open items.
 - runs/: the table of runs and the records of those that decided something.
 - tools/README.rst: the synthesis, layout, simulation and equivalence
   programs, their versions and the step each one runs.
@@ -109,8 +109,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the lock comparison, the bench with coverage and mutants, the unit
 testbench of the residency pipeline, synthesis and placement of the partition
 with their checks, the floorplan check, the equivalence proof of the placed
-netlist, synthesis of the top and the early sign-off of both levels, and ends
-with a line `N passed, N failed`.
+netlist, synthesis of the top and the early sign-off of both levels, then
+release 1.1's patched tree, its design check, the patched bench on release
+1.0's RTL (`eco-bench-1.0-catches`), the set-wrap run (`eco-wrap`) and its
+mutant probe (`eco-wrap-probes`), and ends with a line `N passed, N failed`.
 
 Other targets: `make bench` (the twelve runs), `make unit-residency`,
 `make stop-restart` (the stop-restart report), `make model` (the two Murphi
@@ -121,7 +123,8 @@ in build/handoff/) and `make signoff`, which rebuilds both levels from the RTL
 to GDS with the ECO stage, runs the sign-off command on each, the project's own
 checks, the stop-restart runs and the hand-off, and then release 1.1: the start
 check, both ECO steps, the ECO configurations, `make eco-own-checks`, the ECO
-benches (`eco-bench-1.0-catches`, `eco-wrap`, `eco-stop-restart`) and
+benches (`eco-bench-1.0-catches`, `eco-wrap`, `eco-wrap-probes`,
+`eco-stop-restart`) and
 `make eco-handoff` (eco/eco.mk, eco/bench.mk, eco/layout.mk). The layout steps run at eight
 threads, a count fixed in the make rule, since their results repeat exactly
 only at that count.
@@ -131,9 +134,11 @@ only at that count.
 No check is open. These points are known and were left, each with its reason
 in doc/release.rst:
 
-- `st_rclk_up[p]` rises before the read group's own reset synchronizer has
-  released its verify units, up to 200 ns at a 20 MHz rclk, so a frame in that
-  time is missed and rewritten (*Interface*, "Return from a stop").
+- Release 1.1's bench judges the late edge of the `st_rclk_up[p]` rise window
+  only for stops that begin in service, and relaxes the model's release bound
+  after a fail to 20 us (*Verification plan*, "Release 1.1 bench").
+- `set_wrap` runs in `make eco-wrap` and CI, not in the sign-off's bench,
+  which takes twelve runs.
 - A second pass of a CQ right behind the pass that completes its data set,
   which the protocol never sends, takes the slot's outstanding count below
   zero in the unit testbench.
@@ -142,4 +147,5 @@ in doc/release.rst:
 - IR drop assumes ideal supplies at the straps and power leaves out glitches;
   the three SPEF files of a level hold one extraction.
 - Surviving mutants (top 13, 28, 30, 108; partition 2, 12, 99) have their
-  reasons in *Verification plan*, "Surviving mutants".
+  reasons in *Verification plan*, "Surviving mutants"; the draws of release
+  1.1 follow the patched RTL.
