@@ -138,8 +138,15 @@ left:
   the late edge of the rise window is judged only for stops that begin in
   service, and the release bound after a fail is 20 us.
 * ``set_wrap`` runs in ``make eco-wrap`` and CI, not in the sign-off's bench,
-  which takes twelve runs. Only the held-rewrite compare was broken to show
-  that it catches a compare without the modulus.
+  which takes twelve runs. Only the held-rewrite compare (without the
+  modulus) and the log match's order test (the partition's mutant 2) were
+  broken to show that it catches them; the other compares across the wrap
+  were not mutated.
+* The top's new surviving mutant 107 (the log match's ``compared`` stuck at 1)
+  is taken as equivalent by reading the RTL; no proof was run.
+* With the partition's mutant 2, the bench's model stopped on a null handle
+  after printing the fails: a wrong pass of a CQ that the model has released
+  crashes it instead of counting as a fail.
 * The top's control mutants are 18 of 20 (release 1.0: 19 of 20; bar 14);
   the draw follows the patched RTL.
 * The ``--release`` runs of release 1.1 ran in the checkout of the release
