@@ -56,10 +56,8 @@ Step                                            Result
 ``make eco-stop-restart``                       5 of 5 seeds pass
 ``make eco-handoff``                            19 files and the manifest,
                                                 with the ECO's targets
-``signoff run signoff/cqp_part_eco.toml         SIGNOFF PASS, 32 checks
---release``
-``signoff run signoff/cqp_top_eco.toml          SIGNOFF PASS, 33 checks
---release``
+``--release`` on ``cqp_part_eco.toml``          SIGNOFF PASS, 32 checks
+``--release`` on ``cqp_top_eco.toml``           SIGNOFF PASS, 33 checks
 =============================================== ==============================
 
 The ECO configurations pass one check more than in run eco-1.1: ``record``,
