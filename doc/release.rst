@@ -63,9 +63,9 @@ and the three new clock sinks under ``except``, and goals on the figures above.
 The top's table keeps ports, netlist, placement, base layers, pins, pin order,
 outline, clock tree and every routing and via layer. Its start is release
 1.0's routed top read with release 1.0's partition abstract, written as a
-database by ``make eco-layout`` (``eco/cqp_top_release_db.tcl``), since the
-check refuses a start DEF equal to the final DEF and reads no database of the
-router's schema. All 21 items show no change.
+database by ``make eco-layout`` (``eco/cqp_top_start.tcl`` run by the open
+OpenROAD), since the check refuses a start DEF equal to the final DEF and
+reads no database of the router's schema. All 21 items show no change.
 
 Verdicts of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~

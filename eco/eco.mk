@@ -82,17 +82,19 @@ $(ECO_TOP_LAYOUT)/final.gds: $(ECO_TOP_LAYOUT)/eco.done $(ECO_PART_VIEW_DIR)/cqp
 		> $(ECO_TOP_LAYOUT)/gds.log 2>&1 || { tail -n 10 $(ECO_TOP_LAYOUT)/gds.log; rm -f $@; exit 1; }
 	cat $(ECO_TOP_LAYOUT)/gds.log
 
-# Start of the top's frozen check: release 1.0's routed top and partition abstract as
-# one database, written by the open OpenROAD (see eco/cqp_top_release_db.tcl)
+# Start of the top's frozen check: eco/cqp_top_start.tcl again, on release 1.0's routed top
+# with release 1.0's partition abstract, run by the open OpenROAD, since the check reads no
+# database of the router's newer schema and takes a start DEF equal to the final DEF for
+# a mistake
 RELEASE_DB_WRITER ?= openroad -no_init -no_splash -threads 1 -exit
-ECO_TOP_RELEASE_DB := $(ECO_DIR)/cqp_top/release/final.odb
+ECO_TOP_RELEASE_DB := $(ECO_DIR)/cqp_top/release/start.odb
 
-$(ECO_TOP_RELEASE_DB): $(ECO_DIR)/start.checked eco/cqp_top_release_db.tcl
-	mkdir -p $(dir $@)
-	RELEASE_LEFS="$(call layout_lefs,cqp_top)" RELEASE_DEF=$(BUILD)/cqp_top/layout/final.def RELEASE_DB=$@ \
-		$(RELEASE_DB_WRITER) eco/cqp_top_release_db.tcl > $(dir $@)release_db.log 2>&1 \
-		|| { tail -n 10 $(dir $@)release_db.log; rm -f $@; exit 1; }
-	grep "^release:" $(dir $@)release_db.log
+$(ECO_TOP_RELEASE_DB): $(ECO_DIR)/start.checked eco/cqp_top_start.tcl
+	mkdir -p $(@D)
+	LAYOUT_DIR=$(@D) PART_VIEWS=$(BUILD)/cqp_part/views START_DEF=$(BUILD)/cqp_top/layout/final.def \
+		$(RELEASE_DB_WRITER) eco/cqp_top_start.tcl > $(@D)/release_db.log 2>&1 \
+		|| { tail -n 10 $(@D)/release_db.log; rm -f $@; exit 1; }
+	grep "^eco:" $(@D)/release_db.log
 
 .PHONY: eco-layout-cqp_top eco-gds-cqp_top
 eco-layout-cqp_top: $(ECO_TOP_LAYOUT)/eco.done

@@ -80,7 +80,11 @@ outline, clock tree and every routing and via layer::
 
 with no change in any item and the figures cells added, removed, resized and
 moved and nets rerouted all 0. The own DEF comparison that stood in for
-placement, pins and outline in run eco-1.1 was removed.
+placement, pins and outline in run eco-1.1 was removed. After the run the
+same database is written by ``eco/cqp_top_start.tcl``, the top ECO's own first
+session, as ``build/eco/cqp_top/release/start.odb``; it reads the same LEF
+files in another order, and the frozen check on it again passed 21 of 21
+items with no change (``--only frozen``, not a whole run).
 
 Figures
 -------

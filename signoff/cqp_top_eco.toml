@@ -154,7 +154,7 @@ says = "unknown control output"
 # DEF equal to the final DEF for a mistake and reads no database of the router's schema,
 # so the start is the database that make eco-layout writes with the open OpenROAD.
 [frozen]
-start = "build/eco/cqp_top/release/final.odb"
+start = "build/eco/cqp_top/release/start.odb"
 keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 reason = "the top is only timed, extracted and merged again with the partition of the ECO"
