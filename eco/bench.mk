@@ -103,15 +103,21 @@ eco-wrap: $(ECO_BIN) $(ECO_BIN_1_0)
 	fi; \
 	[ $$failed -eq 0 ]
 
-# A copy of the patched RTL with a set compare made without the modulus; set_wrap must find it
-$(ECO_NOMOD_DIR)/.applied: $(ECO_TREE)/.applied $(ECO_NOMOD_PATCHES)
-	rm -rf $(ECO_NOMOD_DIR); mkdir -p $(ECO_NOMOD_DIR)
-	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_NOMOD_DIR)/
-	for p in $(ECO_NOMOD_PATCHES); do patch -s -p1 -d $(ECO_NOMOD_DIR) < $$p || exit 1; done
-	touch $@
+# A scratch copy of the patched tree in a folder ($(1)) with more patches ($(2)), and its
+# bench in $(1)/run
+define eco_scratch_copy
+$(1)/.applied: $(ECO_TREE)/.applied $(2)
+	rm -rf $(1); mkdir -p $(1)
+	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/tb $(1)/
+	for p in $(2); do patch -s -p1 -d $(1) < $$$$p || exit 1; done
+	touch $$@
 
-$(ECO_NOMOD_DIR)/run/obj/cqp_tb: $(ECO_NOMOD_DIR)/.applied
-	$(call ECO_BUILD,$(ECO_NOMOD_DIR),$(ECO_NOMOD_DIR)/run)
+$(1)/run/obj/cqp_tb: $(1)/.applied
+	$$(call ECO_BUILD,$(1),$(1)/run)
+endef
+
+# A copy of the patched RTL with a set compare made without the modulus; set_wrap must find it
+$(eval $(call eco_scratch_copy,$(ECO_NOMOD_DIR),$(ECO_NOMOD_PATCHES)))
 
 eco-wrap-nomod: $(ECO_NOMOD_DIR)/run/obj/cqp_tb
 	@failed=0; run=set_wrap; args="$(ECO_WRAP_ARGS)"; \
@@ -130,21 +136,16 @@ eco-wrap-nomod: $(ECO_NOMOD_DIR)/run/obj/cqp_tb
 # checks (a return check does not count). ECO_PROBE_PATCHES can name others.
 ECO_PROBE_DIR := $(ECO_DIR)/probes
 ECO_PROBE_PATCHES ?= $(wildcard tests/cases/set_wrap_probes/*.patch)
+eco_probe_dir = $(ECO_PROBE_DIR)/$(basename $(notdir $(1)))
+
+$(foreach patch,$(ECO_PROBE_PATCHES),$(eval $(call eco_scratch_copy,$(call eco_probe_dir,$(patch)),$(patch))))
 
 .PHONY: eco-wrap-probes
-eco-wrap-probes: $(ECO_TREE)/.applied
-	@failed=0; for patch in $(ECO_PROBE_PATCHES); do \
-		name=$$(basename $$patch .patch); dir=$(ECO_PROBE_DIR)/$$name; \
-		rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO_TREE)/rtl $(ECO_TREE)/tb $$dir/; \
-		patch -s -p1 -d $$dir < $$patch || exit 1; \
-		$(MAKE) --no-print-directory eco-probe-build ECO_PROBE_TREE=$$dir || exit 1; \
-		$$dir/run/obj/cqp_tb +test=set_wrap +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) $(ECO_WRAP_ARGS) \
-			> $$dir/run/set_wrap.log 2>&1; \
+eco-wrap-probes: $(foreach patch,$(ECO_PROBE_PATCHES),$(call eco_probe_dir,$(patch))/run/obj/cqp_tb)
+	@missed=0; run=set_wrap; args="$(ECO_WRAP_ARGS)"; \
+	for dir in $(foreach patch,$(ECO_PROBE_PATCHES),$(call eco_probe_dir,$(patch))); do \
+		$(call ECO_RUN,$$dir/run/obj/cqp_tb,$$dir/run) > /dev/null; \
 		first=$$(grep -m 1 -E 'BENCH FAIL [0-9]' $$dir/run/set_wrap.log | grep -v ': return: '); \
-		if [ -n "$$first" ]; then echo "caught  $$name: $$first"; \
-		else echo "FAIL  $$name: set_wrap did not catch it"; failed=$$((failed + 1)); fi; \
-	done; [ $$failed -eq 0 ]
-
-.PHONY: eco-probe-build
-eco-probe-build:
-	$(call ECO_BUILD,$(ECO_PROBE_TREE),$(ECO_PROBE_TREE)/run)
+		if [ -n "$$first" ]; then echo "caught  $$(basename $$dir): $$first"; \
+		else echo "FAIL  $$(basename $$dir): set_wrap did not catch it"; missed=$$((missed + 1)); fi; \
+	done; [ $$missed -eq 0 ]
