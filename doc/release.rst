@@ -97,9 +97,12 @@ Run                                                 Verdict
 ``signoff run signoff/cqp_top_eco.toml --release``  SIGNOFF PASS, 33 checks
 =================================================== ====================================
 
-``make eco-wrap-probes``, which shows ``set_wrap`` catching the partition's
-surviving mutant 2, was added to ``make signoff`` after commit bd772cb and
-was run by itself (``runs/rel-1.1.rst``, "After the run").
+Commits after bd772cb change no design, layout or configuration figure, and
+no whole ``make signoff`` was run on them. ``make eco-wrap-probes``, which
+shows ``set_wrap`` catching the partition's surviving mutant 2, was added to
+``make signoff`` and was run by itself; the top's frozen start database is now
+written by ``eco/cqp_top_start.tcl``, and the frozen check alone passed on it
+again (``runs/rel-1.1.rst``, "After the run" and "The top's frozen table").
 ``make eco-bench`` (13 of 13 runs) and ``make eco-wrap-nomod`` (the
 no-modulus copy fails ``set_wrap``, as it must) were run in run eco-1.1 and
 are not part of ``make signoff``; the sign-off's bench check runs the twelve

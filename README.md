@@ -40,6 +40,9 @@ checks, with the top's layout frozen in every layer), and every own check,
 the set-wrap run past set 1,024 and the five stop-restart seeds passed on the
 patched RTL. `signoff run --release` gave SIGNOFF PASS on both ECO
 configurations. Release 1.1 is **signed off**; signoff/pending is empty.
+Later commits add a mutant probe of the wrap run and write the top's frozen
+start database by the top ECO's own first script; they were checked by those
+steps alone, not by another whole `make signoff` (doc/release.rst).
 
 Release 1.0 stays buildable and signed off as it was: commit 87ccd6d,
 `signoff/cqp_part.toml` and `signoff/cqp_top.toml` (doc/release.rst,
