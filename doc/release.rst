@@ -30,7 +30,7 @@ Patch                           Change
 
 The patched partition is synthesized again, and ``scripts/eco_cones.py``
 copies the changed registers' cones into the routed partition
-(``eco/cqp_part.tcl``). The top is not synthesized or placed again. Its routed
+(``eco/functional.tcl``). The top is not synthesized or placed again. Its routed
 database is read with the new partition views, timed, extracted and merged
 again (``eco/cqp_top.tcl``).
 
@@ -157,7 +157,7 @@ left:
   release 1.0.
 * ``eco/cqp_top.tcl`` has a repair branch, never taken since the top needed no
   repair, that locks the start cells with its own loops, a twin of
-  ``hold_start_cells`` in ``eco/cqp_part.tcl``.
+  ``hold_start_cells`` in ``eco/functional.tcl``.
 * The points of release 1.0 below stand, but for the first (the rise of
   ``st_rclk_up[p]``), which release 1.1 mends, and the set numbers below 256,
   which ``set_wrap`` passes.

@@ -22,13 +22,13 @@ eco-edits-cqp_part: $(ECO_EDITS)
 	cat $(ECO_CHANGES)
 
 # The layout step. Its thread count is pinned here, so that no setting changes the result.
-$(ECO_PART_LAYOUT)/6_eco.done: $(BUILD)/eco/start.checked $(ECO_START)/final.odb $(ECO_EDITS) eco/cqp_part.tcl \
+$(ECO_PART_LAYOUT)/6_eco.done: $(BUILD)/eco/start.checked $(ECO_START)/final.odb $(ECO_EDITS) eco/functional.tcl \
 		flow/cqp_part/setup.tcl $(FLOW_LIBRARY)
 	rm -f $@
 	mkdir -p $(ECO_PART_LAYOUT)
 	LEVEL=cqp_part LAYOUT_DIR=$(ECO_PART_LAYOUT) THREADS=8 NETLIST=$(ECO_PART)/synth/cqp_part.v \
 		SDC=constraints/cqp_part.func.sdc DATABASE=$(ECO_START)/final.odb ECO_EDITS=$(ECO_EDITS) \
-		$(PNR) eco/cqp_part.tcl > $(ECO_PART_LAYOUT)/6_eco.log 2>&1 \
+		$(PNR) eco/functional.tcl > $(ECO_PART_LAYOUT)/6_eco.log 2>&1 \
 		|| { tail -n 25 $(ECO_PART_LAYOUT)/6_eco.log; exit 1; }
 	grep "^eco:" $(ECO_PART_LAYOUT)/6_eco.log
 	cat $(ECO_PART_LAYOUT)/6_eco.rpt

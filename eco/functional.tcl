@@ -1,14 +1,15 @@
-# Functional ECO of release 1.1 on the released routed partition
+# Functional ECO on a released routed database, for either level
 #
 # The edits come from scripts/eco_cones.py. We apply them to the released database,
-# sweep the gates that they leave without loads, hang the new flops on clock leaves of
+# sweep the gates that they leave without loads, hang any new flops on clock leaves of
 # their own clock, place the new cells in gaps made in the fill with every start cell held,
 # repair without taking out any start buffer and route the touched nets incrementally.
 #
-# Scan: the new flops stay plain flops and join no chain. They are a synchronizer and the
-# flag that it samples, and a chain must not end on a synchronizer's first stage. Keeping
-# the chain lists as released also keeps both levels' chains and scan ports as released.
-source flow/cqp_part/setup.tcl
+# Scan: new flops stay plain flops and join no chain. In release 1.1 they are a
+# synchronizer and the flag that it samples, and a chain must not end on a synchronizer's
+# first stage. Keeping the chain lists as released also keeps both levels' chains and scan
+# ports as released.
+source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/scan.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -17,6 +18,16 @@ set sdc [env_or SDC constraints/$top.func.sdc]
 set dir [layout_dir]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Supply rules of the grid script. A database that was read from DEF, as release 1.1's top
+# was, holds none, and new cells and fill would then stay off the supplies.
+if {[llength [$block getGlobalConnects]] == 0} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+}
 set start_time [clock seconds]
 
 # Start: the released database and its extracted wires
@@ -155,7 +166,7 @@ foreach entry $eco_clock_pins {
   lassign $entry name pin port
   set new_clock([[eco_inst $name] getName]) $port
 }
-proc partners {cell placed_var} {
+proc partners {cell placed_var {most_pins 9}} {
   upvar $placed_var placed
   global new_clock
   set points {}
@@ -165,7 +176,7 @@ proc partners {cell placed_var} {
       continue
     }
     set pins [$net getITerms]
-    if {[llength $pins] > 9 || [llength [$net getBTerms]] > 0} {
+    if {[llength $pins] > $most_pins || [llength [$net getBTerms]] > 0} {
       continue
     }
     foreach other $pins {
@@ -206,6 +217,19 @@ proc spread_new_cells {cells placed_var fixed} {
         continue
       }
       set points [partners $cell placed]
+      if {[llength $points] > 0} {
+        set placed([$cell getName]) [mean_point $points]
+      }
+    }
+  }
+  # A cell on wide nets alone, such as the enable of a whole register, takes the mean of
+  # every pin on them
+  for {set pass 0} {$pass < 20} {incr pass} {
+    foreach cell $cells {
+      if {[$cell getName] in $fixed || [info exists placed([$cell getName])]} {
+        continue
+      }
+      set points [partners $cell placed 1000000]
       if {[llength $points] > 0} {
         set placed([$cell getName]) [mean_point $points]
       }
@@ -409,8 +433,10 @@ foreach cell $eco_new_cells {
         set best_distance $distance
       }
     }
+    # With every net of the tree full, the pin stays where it is and repair buffers the net
     if {$best eq ""} {
-      error "eco: no net of the tree of [$net getName] has room for [$cell getName]/[[$iterm getMTerm] getName]"
+      lappend joined "[$cell getName]/[[$iterm getMTerm] getName] stays on [$net getName], whose tree is full"
+      continue
     }
     if {$best ne $net} {
       $iterm disconnect
@@ -472,9 +498,26 @@ puts "eco: $violations ends or pins to repair before routing"
 if {$violations > 0} {
   remove_fillers
 }
+
+# Where there is work, start cells keep their masters, so that repair buffers a new load
+# instead of sizing up a start cell that would then no longer fit its place
+proc touch_start_cells {start_cells flag} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch $flag
+    }
+  }
+}
+
+if {$violations > 0} {
+  touch_start_cells $start_cells 1
+}
 repair_design
 repair_timing -setup -skip_buffer_removal -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal -skip_cell_moves -skip_placing_again
+if {$violations > 0} {
+  touch_start_cells $start_cells 0
+}
 hold_start_cells $start_cells LOCKED
 detailed_placement
 hold_start_cells $start_cells PLACED
