@@ -257,6 +257,17 @@ def clean(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def layout_instances(path):
+    """Instance names of a routed netlist, read without its cells' views."""
+    with open(path) as stream:
+        text = stream.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    names = {clean(match) for match in re.findall(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, flags=re.M)}
+    if not names:
+        raise PatchError(f"{path}: no instance read")
+    return names
+
+
 class Netlist:
     def __init__(self, path, library):
         self.path = path
@@ -476,7 +487,8 @@ def clock_port(netlist, net):
 
 
 class Patch:
-    def __init__(self, old, new, prefix):
+    def __init__(self, old, new, prefix, present=None, skip_buffers=False):
+        self.skip_buffers = skip_buffers
         self.old = old
         self.new = new
         self.prefix = prefix
@@ -488,7 +500,7 @@ class Patch:
         self.reused = []
         self.old_gates = defaultdict(list)
         for name, instance in old.instances.items():
-            if old.kind(name) == "logic":
+            if old.kind(name) == "logic" and (present is None or name in present):
                 key = (instance["cell"], tuple((pin, instance["pins"][pin]) for pin in old.input_pins(name)))
                 self.old_gates[key].append(name)
 
@@ -552,6 +564,9 @@ class Patch:
     def map_gate(self, name, pin):
         instance = self.new.instances[name]
         inputs = {input_pin: self.map_input(name, input_pin, "gate") for input_pin in self.new.input_pins(name)}
+        function = self.new.library.cell(instance["cell"])["functions"].get(pin)
+        if self.skip_buffers and len(inputs) == 1 and function in inputs:
+            return inputs[function]
         if all(reference[0] == "old" for reference in inputs.values()):
             key = (instance["cell"], tuple((input_pin, inputs[input_pin][1]) for input_pin in sorted(inputs)))
             if self.old_gates.get(key):
@@ -626,20 +641,34 @@ def tcl_word(name):
     return "{" + name + "}"
 
 
-def reference_tcl(reference, old):
+def layout_driver(net, old, present):
+    """Driver of an old net in the layout. A buffer that layout took out is passed through
+    to the net at its input, since its loads then hang on that net."""
+    driver = old.source(net)
+    while present is not None and driver[0] == "pin" and driver[1] not in present:
+        instance = old.instances[driver[1]]
+        inputs = old.input_pins(driver[1])
+        function = old.library.cell(instance["cell"])["functions"].get(driver[2])
+        if old.kind(driver[1]) != "logic" or len(inputs) != 1 or function != inputs[0]:
+            raise PatchError(f"{driver[1]} ({instance['cell']}) is not in the layout and is no buffer")
+        driver = old.source(instance["pins"][inputs[0]])
+    return driver
+
+
+def reference_tcl(reference, old, present=None):
     """Tcl that yields the database net of a reference, found by its driver."""
     if reference[0] == "new":
         return f"[eco_output_net {tcl_word(reference[1])} {reference[2]}]"
-    driver = old.source(reference[1])
+    driver = layout_driver(reference[1], old, present)
     if driver[0] == "port":
         return f"[eco_port_net {tcl_word(driver[1])}]"
     return f"[eco_output_net {tcl_word(driver[1])} {driver[2]}]"
 
 
-def reference_text(reference, old):
+def reference_text(reference, old, present=None):
     if reference[0] == "new":
         return f"{reference[1]}/{reference[2]}"
-    driver = old.source(reference[1])
+    driver = layout_driver(reference[1], old, present)
     return driver[1] if driver[0] == "port" else f"{driver[1]}/{driver[2]}"
 
 
@@ -652,6 +681,9 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--prove-leaves", type=int, default=28,
                         help="largest cone, in leaves, whose function is compared over all leaf values")
+    parser.add_argument("--skip-buffers", action="store_true",
+                        help="copy no buffer of the new netlist; the layout step buffers the new nets")
+    parser.add_argument("--layout", help="netlist of the routed start, whose gates alone may be taken over")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--changes", required=True)
     options = parser.parse_args()
@@ -660,6 +692,7 @@ def main():
         library = Library(options.liberty)
         old = Netlist(options.old, library)
         new = Netlist(options.new, library)
+        present = layout_instances(options.layout) if options.layout else None
 
         for name in list(old.instances) + list(new.instances):
             if name.startswith(options.prefix):
@@ -726,7 +759,7 @@ def main():
             raise PatchError("no register has changed")
 
         # Cones, bottom-up from each changed register
-        patch = Patch(old, new, options.prefix)
+        patch = Patch(old, new, options.prefix, present, options.skip_buffers)
         reconnections = []
         released = defaultdict(int)
         for name in sorted(changed):
@@ -763,6 +796,17 @@ def main():
             if reference[0] == "old":
                 added[reference[1]] += 1
         dead = dead_gates(old, released, added)
+        if present is not None:
+            gone = [name for name in dead if name not in present]
+            dead = [name for name in dead if name in present]
+        else:
+            gone = []
+        input_lines = []
+        for entry in patch.new_cells:
+            for pin, reference in sorted(entry["inputs"].items()):
+                input_lines.append(f"eco_connect {tcl_word(entry['name'])} {pin} {reference_tcl(reference, old, present)}")
+        reconnect_lines = [f"eco_connect {tcl_word(name)} {pin} {reference_tcl(reference, old, present)}"
+                           for name, pin, old_net, reference in reconnections]
     except PatchError as error:
         sys.exit(f"eco_cones: {error}")
 
@@ -862,9 +906,7 @@ def main():
             lines.append(f"eco_new_net {tcl_word(entry['name'])} {pin} {net}")
     lines.append("")
     lines.append("# Their inputs")
-    for entry in patch.new_cells:
-        for pin, reference in sorted(entry["inputs"].items()):
-            lines.append(f"eco_connect {tcl_word(entry['name'])} {pin} {reference_tcl(reference, old)}")
+    lines.extend(input_lines)
     lines.append("")
     lines.append("# Clock pins, which the layout step hangs on a leaf of the tree")
     for entry in patch.new_cells:
@@ -872,8 +914,7 @@ def main():
             lines.append(f"lappend eco_clock_pins [list {tcl_word(entry['name'])} {pin} {port}]")
     lines.append("")
     lines.append("# Pins of changed registers")
-    for name, pin, old_net, reference in reconnections:
-        lines.append(f"eco_connect {tcl_word(name)} {pin} {reference_tcl(reference, old)}")
+    lines.extend(reconnect_lines)
     lines.append("")
     lines.append("set eco_expected_dead [list " + " ".join(tcl_word(name) for name in dead) + "]")
     with open(options.tcl, "w") as stream:
@@ -896,18 +937,23 @@ def main():
         source = f"  from {entry['source']}" if "source" in entry else ""
         report.append(f"  {entry['name']}  {entry['cell']}  {entry['role']}{source}")
         for pin, reference in sorted(entry["inputs"].items()):
-            report.append(f"    {pin} <- {reference_text(reference, old)}")
+            report.append(f"    {pin} <- {reference_text(reference, old, present)}")
         for pin, port in sorted(entry["clock"].items()):
             report.append(f"    {pin} <- a leaf of {port}")
     report.append("")
     report.append("reconnected pins")
     for name, pin, old_net, reference in reconnections:
-        report.append(f"  {name}/{pin}: {old_net} -> {reference_text(reference, old)}")
+        report.append(f"  {name}/{pin}: {old_net} -> {reference_text(reference, old, present)}")
     report.append("")
     report.append("gates taken over from the old netlist")
     for new_name, old_name in sorted(set(patch.reused)):
         report.append(f"  {new_name} -> {old_name}")
     report.append("")
+    if gone:
+        report.append("dead gates that the layout had already taken out")
+        for name in gone:
+            report.append(f"  {name}")
+        report.append("")
     report.append("expected dead gates")
     for name in dead:
         report.append(f"  {name}  {old.instances[name]['cell']}")
