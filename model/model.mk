@@ -18,6 +18,7 @@ define model_run
 	timeout $(MODEL_SECONDS) $(2) > $(2).log 2>&1 || { tail -n 60 $(2).log; exit 1; }
 	grep -q 'No error found' $(2).log
 	@grep -E 'states, .* rules fired' $(2).log | sed 's|^|$(notdir $(2)): |'
+	@grep -E 'cover ".*" hit' $(2).log | sed -E 's|^[[:space:]]*|$(notdir $(2)): |'
 endef
 
 model:
@@ -42,6 +43,7 @@ model-variants:
 	$(call model_variant,same_set_numbers,protocol,-e 's/^  NEW_SET_NUMBERS: true;/  NEW_SET_NUMBERS: false;/',early release)
 	$(call model_variant,open_without_wait,protocol,-e 's/^  OPEN_WAITS: true;/  OPEN_WAITS: false;/',slot reopened while its old generation is in flight)
 	$(call model_variant,distance_change,protocol,-e 's/^  DISTANCE_FIXED: true;/  DISTANCE_FIXED: false;/' -e 's/^  DISTANCE: 3;/  DISTANCE: 5;/',rewrite overtakes an older one)
+	$(call model_variant,error_before_live,protocol,-e 's/^  LIVE_BEFORE_ERROR: true;/  LIVE_BEFORE_ERROR: false;/',write error of a CQ that is not live)
 	$(call model_variant,fail_waits_for_room,protocol,-e 's/^  UNITS: true;/  UNITS: false;/' -e 's/^  FAIL_WAITS_FOR_ROOM: false;/  FAIL_WAITS_FOR_ROOM: true;/' -e 's/^  QUEUE: 2;/  QUEUE: 1;/' -e 's/^  SLOTS: 2;/  SLOTS: 1;/' -e 's/^  DISTANCE: 3;/  DISTANCE: 5;/' -e 's/^  CLOSES: true;/  CLOSES: false;/',deadlock)
 	$(call model_variant,two_forward_sources,residency,-e 's/^  RESULT_STAGES: 0;/  RESULT_STAGES: 1;/',merge uses read data that collided)
 	$(call model_variant,one_forward_source,residency,-e 's/^  FORWARD_SOURCES: 2;/  FORWARD_SOURCES: 1;/',merge uses read data that collided)

@@ -28,6 +28,7 @@ const
   DISTANCE_FIXED: true;
   FAIL_WAITS_FOR_ROOM: false;
   CLOSES: true;
+  LIVE_BEFORE_ERROR: true;
 
 type
   channel_t: 0..CHANNELS-1;
@@ -321,6 +322,7 @@ begin
     slots[s].outstanding := slots[s].outstanding - 1;
     if slots[s].state = CLOSED & slots[s].outstanding = 0 then
       if slots[s].open_pending then
+        cover "waiting open carried out" true;
         open_slot(s);
       else
         slots[s].state := FREE;
@@ -633,13 +635,19 @@ ruleset c: channel_t do
     & (!FAIL_WAITS_FOR_ROOM | queue.count < QUEUE)
   ==>
   var e: entry_t;
+  var live: boolean;
   begin
     e := logs[c].entries[0];
     log_remove(c, 0);
-    if slots[e.id.slot].state != OPEN | slots[e.id.slot].gen != e.id.gen then
+    live := slots[e.id.slot].state = OPEN & slots[e.id.slot].gen = e.id.gen;
+    if LIVE_BEFORE_ERROR & !live then
+      cover "fail of attempt 2 of a closed slot dropped" e.attempt = 2;
       resolve(e.id, DROPPED);
     elsif e.attempt = 2 then
+      assert live "write error of a CQ that is not live";
       resolve(e.id, ERRORED);
+    elsif !live then
+      resolve(e.id, DROPPED);
     else
       units := units - 1;
       -- The queue ignores a write when full, as the SRAM FIFO does
@@ -715,10 +723,12 @@ ruleset c: channel_t do
   end;
 end;
 
--- Buffer manager commands
+-- Buffer manager commands, at any time. Commands that change nothing equal no
+-- command and are left out, but for the two that meet a waiting open: a second
+-- open folds into it and a close is ignored.
 ruleset s: slot_t do
   rule "open"
-    slots[s].state = FREE | (slots[s].state = CLOSED & !slots[s].open_pending)
+    slots[s].state != OPEN
   ==>
   begin
     if slots[s].state = FREE | !OPEN_WAITS then
@@ -728,20 +738,27 @@ ruleset s: slot_t do
         end;
       end;
       open_slot(s);
+    elsif slots[s].open_pending then
+      cover "second open folds into the waiting one" true;
     else
+      cover "open waits for the old generation" true;
       slots[s].open_pending := true;
     end;
   end;
 
   rule "close"
-    CLOSES & slots[s].state = OPEN
+    CLOSES & (slots[s].state = OPEN | slots[s].open_pending)
   ==>
   begin
-    order_remove(s);
-    if slots[s].outstanding = 0 then
-      slots[s].state := FREE;
+    if slots[s].state = OPEN then
+      order_remove(s);
+      if slots[s].outstanding = 0 then
+        slots[s].state := FREE;
+      else
+        slots[s].state := CLOSED;
+      end;
     else
-      slots[s].state := CLOSED;
+      cover "close while an open waits is ignored" true;
     end;
   end;
 end;
@@ -780,6 +797,11 @@ invariant "no double count"
   forall s: slot_t do
     slots[s].state != FREE ->
       slots[s].verified = bits_set(s)
+  endforall;
+
+invariant "an open waits only in a closed slot"
+  forall s: slot_t do
+    slots[s].open_pending -> slots[s].state = CLOSED
   endforall;
 
 invariant "failed entries lead the log"
