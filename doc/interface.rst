@@ -385,12 +385,37 @@ Enqueue and dequeue of the rewrite queue in one cycle       both happen; the deq
                                                             as it was before the enqueue
 A rewrite and a new CQ for one slot                         the rewrite takes the slot
 Open of a slot with its old generation in flight            the open waits until none is left
+Close of a slot whose open waits                            ignored, because the slot is not open;
+                                                            the open still waits and is carried out
+Second open of a slot whose open waits                      folds into the waiting open with no
+                                                            ``st_proto_err``; the slot opens once,
+                                                            its generation raised by one
+Any command behind an open that starts at once              held in the ingress until ``st_open``
+                                                            rises; then a close of that slot closes
+                                                            the new generation, and an open of it
+                                                            sets ``st_proto_err``
+Close or open of a slot whose waiting open has started      a close is ignored and the slot opens;
+                                                            an open folds within two cycles of the
+                                                            start and sets ``st_proto_err`` after
+Command for another slot while a waiting open clears        an open of a free slot waits in the
+                                                            ingress; an open of a closed slot is
+                                                            taken and waits, ``ig_ready`` low until
+                                                            the clears end; a close acts at once
+Waiting open ready while another open starts or clears      starts once the other open's clears end
+Fail of attempt 2 of a closed slot or an old generation     dropped with no write error
+                                                            (``st_err_valid`` stays low and
+                                                            ``st_err_id`` keeps its value); a fail
+                                                            of a closed slot resolves its CQ
 A result for an entry that ages out in the same cycle       the entry fails as aged; the result is
                                                             then compared with the next entry
 Fails from several sources in one partition                 one a cycle; aged fails channel by channel
 Fails from several partitions                               one a cycle, in turn
 Results from several partitions for different words         one word a cycle, in turn
 =========================================================== =========================================
+
+Note that an open that waits, and one whose clears have started after a wait,
+look the same at the ports until ``st_open`` rises. A second open in that time
+may fold or set ``st_proto_err``, and a close in that time is lost either way.
 
 Resets
 ------
