@@ -140,10 +140,14 @@ identity that differs from the request's, or an unknown type sets
 ``st_proto_err``. A pair packet is then still taken whole (33 beats), and an
 unknown beat is taken alone.
 
-``ig_ready`` is low while the core is in reset and for one cycle after, and low
-while an open command waits for the bitmap pipeline (at most 34 cycles). It is
-high otherwise, also during a write stop, when the answers to requests issued
-before the stop are taken and dropped.
+``ig_ready`` is low while the core is in reset and for one cycle after. An
+open that starts at once holds it low for 35 cycles, while the slot's bitmap
+words are cleared. An open that is taken but does not start (it waits, folds
+or is refused) holds it low for one cycle, or until the clears end if an open
+is clearing its words. A command that must wait for such clears stops the
+decoder, and ``ig_ready`` falls once two more beats are buffered behind it. It
+is high otherwise, also during a write stop, when the answers to requests
+issued before the stop are taken and dropped.
 
 Fetch requests
 --------------
@@ -186,8 +190,8 @@ Command  Outcome
 open     Slot free: the generation rises by one, its 32 bitmap words are cleared,
          its counts are cleared, ``st_open`` is set and the slot joins the end of the
          fetch order. Slot closed with CQs still outstanding: the open waits and is
-         carried out within 6 cycles after the last one resolves. Slot open:
-         ``st_proto_err`` and no change.
+         carried out within 6 cycles after the last one resolves, or once the
+         clears of another open end. Slot open: ``st_proto_err`` and no change.
 close    Slot open: no more CQs are fetched from it, ``st_open`` clears, its queued
          rewrites are dropped when they reach the window, and its results and fails
          are dropped. Slot not open: no change.
