@@ -697,7 +697,7 @@ to be written and counted, and the CQ count needs about 4 wclk cycles (13 core
 cycles) to become ``fifo_ready`` at the frame timer. That leaves 425 core
 cycles from the first request to the last beat, of which 264 carry data. The
 buffer manager's latency, its gaps, other packets and any open stall (at most
-34 cycles) must fit in the remaining 161 cycles, or the set is written as
+35 cycles) must fit in the remaining 161 cycles, or the set is written as
 filler and the bandwidth is lost.
 
 Write FIFO occupancy
