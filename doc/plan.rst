@@ -763,6 +763,61 @@ read-back latency, 15 sets less L at LOG_DEPTH 16. A CQ read later than that
 fails as aged and is rewritten, so a deeper head distance costs throughput, not
 correctness.
 
+Open wait
+~~~~~~~~~
+
+An open of a closed slot waits until no CQ of the old generation is left
+outstanding. The buffer manager closes a slot before it opens it again, so we
+count the longest wait from the close, and an open sent later waits less. The
+figures assume that the tape runs and that every set is counted.
+
+Fetching from the slot stops at the close. The set being placed at that moment
+can still hold new CQs of the slot in the channels placed before the close, and
+a rewrite of it, because eligibility was taken the cycle before placement
+started. That set is the last one to carry the slot, and it counts as written
+at most two set times after the close. Its CQs then sit in the logs. Each one
+resolves at its read-back, d sets after it was written (d is the write-to-read
+distance) plus the read-back latency L. If no result comes, the entry fails as
+aged LOG_DEPTH sets after it was written, and the fail is dropped because the
+slot is not open. Log coverage keeps d + L / T_set below LOG_DEPTH, so aging is
+the later of the two and the logs are empty LOG_DEPTH + 2 set times after the
+close. Results in flight belong to these entries and end with them.
+
+The rewrite distance does not come in. A fail after the close is dropped, not
+queued, and queued rewrites of the slot are dropped without waiting for their
+earliest set. A long queue still costs time, though. Held entries are dropped
+one a cycle, but the SRAM part refills the window one entry every 3 cycles, so
+a queue of 255 rewrites of the slot (the last placed CQ holds the 256th unit)
+drains in about 32 + 3 x 223 = 700 core cycles, 1.6 set times. No new set is
+placed while the window is short of entries, so the set due after the close can
+miss its fetch time and be written as filler. That moves the written count, and
+with it the aging, one set later.
+
+After the last entry ages the rest is short. The written count crosses into
+core_clk and the logs age within about 5 cycles. A partition has at most four
+aged entries of one set, one per channel, and each leaves within 7 cycles. The
+arbiter drops the last one 2 cycles after its take, the open starts 6 cycles
+later and the slot opens 34 cycles after the start. That is about 75 core
+cycles, and we allow 100 (0.71 us, 0.22 set times).
+
+So the longest wait is LOG_DEPTH + 2 set times plus 100 core cycles, and one
+set more when a long queue of the slot's rewrites has to drain:
+
+========= =================== ============== ======================= ==============
+LOG_DEPTH Longest wait (sets) At 44 MHz      With a long queue       At 44 MHz
+========= =================== ============== ======================= ==============
+12        14.2                45.3 us        15.2                    48.4 us
+16        18.2                58.0 us        19.2                    61.2 us
+24        26.2                83.4 us        27.2                    86.6 us
+========= =================== ============== ======================= ==============
+
+In normal running every CQ is read back, and the wait is about 2 + d sets plus
+L, which is 7 sets (22.3 us) at the 5-set distance of the queue example above.
+A slower wclk stretches each set, to 7.0 us at 20 MHz. A write stop adds its own
+length, because cut sets are neither written nor aged until they are placed
+again, and so does every set written as filler because answers came late. An
+open of another slot that starts first adds its 35 cycles.
+
 Result FIFO
 ~~~~~~~~~~~
 
@@ -906,6 +961,7 @@ ingress busy                   593 per mille                         625 per mil
 write FIFO occupancy           66 words                              256 words
 rewrite queue                  Q + U at most 256                     256 entries
 log coverage                   15 sets less L                        LOG_DEPTH 12 to 24
+open wait after a close        2 + d sets plus L, 7 sets at d = 5    19.2 sets at LOG_DEPTH 16
 result to bitmap               3 core cycles after the pop           8 core cycles
 core reset release             5.3 ns tree, one cycle                7.14 ns
 rclk insertion                 about 1.5 ns                          1.8 ns (hold at the pin)
