@@ -53,7 +53,10 @@ write stop                   every placed set not yet written is cut and gets ne
                              set numbers; the set in progress may have reached
                              the tape whole (a torn set)
 signal loss                  every frame of a channel not yet read is lost
-open, close                  buffer manager commands, at any time
+open, close                  buffer manager commands, at any time: an open of a
+                             closed slot waits until its old generation has
+                             resolved, a second open folds into the waiting one
+                             and a close while it waits changes nothing
 ============================ ====================================================
 
 A pass goes straight into the bitmap here. The pipeline that does this is the
@@ -97,11 +100,21 @@ rewrite order                       a rewrite never leaves ahead of an older one
                                     for the same target channel
 reopen                              a slot opens only when no copy of its old
                                     generation is left
+write error                         a write error names a CQ of the current
+                                    generation of an open slot
+waiting open                        an open waits only in a closed slot
 every slot can drain (liveness)     from every state, all slots can become free
 writing goes on (liveness)          from every state, another set can be written
 =================================== ==============================================
 
 Rumur also reports a state from which no rule changes anything (deadlock).
+Five covers must each be hit: an open that waits for the old generation, a
+second open that folds into it, a close ignored while it waits, a waiting open
+carried out, and a fail of attempt 2 dropped because its slot was closed.
+
+A fail of an old generation never reaches the arbiter in this model, because
+the reopen check holds a slot closed until no copy of its generation is left.
+The arbiter's drop covers it anyway, as the RTL's does.
 
 Residency model
 ---------------
@@ -211,20 +224,22 @@ start with passes of the old generation still in flight.
 Results
 -------
 
-Two runs of ``make model`` with two threads (``MODEL_THREADS=2``) on a shared
-machine gave:
+One run of ``make model`` with four threads (the default) on a shared machine
+gave:
 
-=========== =========== ============= ==============
+=========== =========== ============= ======
 Model       States      Rules fired   Time
-=========== =========== ============= ==============
-protocol    4,198,149   22,807,672    250 and 254 s
-residency   3,888,036   13,086,282    139 and 147 s
-=========== =========== ============= ==============
+=========== =========== ============= ======
+protocol    4,198,149   26,792,384    185 s
+residency   3,888,036   13,086,282    71 s
+=========== =========== ============= ======
 
-Both report no error and every cover of the residency model is hit. The whole
-target took about 7 minutes, and the protocol's time includes its two
-liveness properties. The residency model found no counterexample at the built
-timing. ``make model-variants`` took 2.5 to 3 minutes with two threads.
+Both report no error and every cover of both models is hit. The whole target
+took 4.6 minutes, and the protocol's time includes its two liveness
+properties. The commands that meet a waiting open change no state, so the
+protocol model keeps its state count and fires more rules. Earlier runs with
+two threads took 250 s and 139 to 147 s. Neither model found a
+counterexample. ``make model-variants`` took 2.5 minutes with four threads.
 
 The residency model with that result register and three compares
 (``RESULT_STAGES`` 1, ``FORWARD_SOURCES`` 3) was run once by hand. It reports
@@ -246,6 +261,9 @@ open_without_wait         an open of a closing slot is carried out   ``slot reop
                           at once                                    is in flight``
 distance_change           the distance register changes between 5    ``rewrite overtakes an older one for its
                           and 1                                      target channel``
+error_before_live         the arbiter tests the attempt before the   ``write error of a CQ that is not live``:
+                          slot, as releases 1.0 and 1.1 do           a CQ's attempt-2 copy fails after its
+                                                                     slot was closed
 fail_waits_for_room       the plan's first rule: a fail waits in     deadlock: the queue is full, its rewrite
                           its log while the queue is full (one slot, waits for a placement, placement waits
                           queue of one, distance 5, no close)        for the written set, and that waits for
@@ -312,6 +330,11 @@ specification.
     the grant hold during the clears, the open one edge after the last clear,
     the count only while the slot is open, and the release that a close in
     the same cycle does not undo.
+11. The arbiter drops a fail whose slot is not open, or whose generation is
+    not the slot's, before it looks at the attempt, so a write error only
+    names a CQ of the current generation of an open slot. A second open of a
+    slot whose open waits folds into it, and a close while it waits changes
+    nothing.
 
 Findings
 --------
@@ -342,6 +365,15 @@ was closed meanwhile release it. Writing the slot control showed that a
 released slot stays closed until none of its CQs is outstanding, as
 *Interface*, "Data-set slots" gives it.
 
+The arbiter must drop a fail that is not live before it looks at the attempt.
+The variant ``error_before_live`` gives this trace against the other
+order. Slot 1 is opened and its CQ with index 1 fails its C1 check on channel 1
+(attempt 0), is rewritten on channel 0 and fails there (attempt 1), and is
+rewritten on channel 1 again. That attempt-2 copy is logged and fails its C1
+check, and the buffer manager closes slot 1 before the arbiter takes the fail.
+The other order then reports a write error for a slot that is already closed,
+which is the fault that the testbench showed at LOG_DEPTH 12.
+
 What the models leave out
 -------------------------
 
@@ -355,7 +387,11 @@ write stop is taken only while the live set numbers lie at most 4 sets back,
 and a torn set only while the tape has room for it. The liveness properties
 allow the buffer manager to close slots, so a deadlock that a close would
 break goes unseen in the main run. The variant ``fail_waits_for_room``
-therefore runs without closes.
+therefore runs without closes. A waiting open is carried out in the step in
+which the last CQ of its slot resolves, and an open has no clears here, so a
+command that meets the clears of an open is not in this model. An open of an
+open slot, and a close of a slot that is neither open nor waiting, change
+nothing and are left out.
 
 The residency model has one slot, so clears of one slot never meet passes of
 another, and an open never waits for another slot's open. It has two
@@ -414,7 +450,21 @@ First pass after an open       set bits of the slot's last word, then keep a    
                                                                                 is 1
 Duplicate pass at full count   present a second pass of the last CQ of a data   one release only, the count stays at 512       unit
                                set right behind the pass that completes it
+Write error of a closed slot   fail a CQ twice so that its attempt-2 copy is    no ``st_err_valid`` and ``st_err_id``          ``slot_collide``
+                               written and logged, close its slot, then fail    unchanged; the CQ resolves, so an open sent
+                               that copy (C1 over the threshold, or no          after the close is carried out once the fail
+                               read-back so that it ages)                       is taken
+Commands while an open waits   close a slot with CQs in its logs, open it,      no ``st_proto_err``; ``st_open`` rises once,   ``slot_collide``
+                               close it, open it again, then let the old CQs    after the last old CQ resolves, and the new
+                               resolve                                          requests carry the generation raised by one
+Commands during the clears     let a waiting open start, then send a close or   the close is ignored and the slot opens; the   none
+                               an open of its slot in each cycle of its clears  open folds in the first two cycles and sets
+                               (unit)                                           ``st_proto_err`` after them
 ============================== ================================================ ============================================== ==================
+
+The last case has no test. The start of a waiting open shows at no port, so
+the top-level testbench cannot time it, and no unit testbench holds the
+ingress with the slot unit.
 
 Two runs differ from the stimulus given. ``tape_stop`` fills the logs and the
 queue by losing every read group rather than by C1 fails, and ``config``
