@@ -206,8 +206,30 @@ The buffer manager has these duties:
   bandwidth but nothing else.
 * It keeps every CQ of a data set until the release (``dr_valid``), because a
   rewrite or a set placed again after a stop fetches the same CQ again.
-* On a write error (``st_err_valid``) it closes the slot. Its data set is never
-  released.
+* On a write error (``st_err_valid``) it closes the slot named in
+  ``st_err_id``. Its data set is never released.
+
+A write error only names a CQ of the current generation of an open slot. A
+fail whose slot has been closed, or whose generation is old, is dropped with
+no write error. The buffer manager should still compare the generation in
+``st_err_id`` (bits 12 to 9) with the generation of the data set it holds in
+that slot before it acts, so that an error can never close a later data set.
+It learns that generation from the identities of the slot's fetch requests, or
+by counting: the generation rises by one, modulo 16, each time the slot's
+``st_open`` rises, and not with each open command, since an open can fold into
+another.
+
+An open of a slot that was just closed may wait until every CQ of the old
+generation has resolved. The plan (*CQ rewrite placement unit: plan*, "Open
+wait") derives the longest wait, 19.2 sets or 61.2 us at 44 MHz and LOG_DEPTH
+16 while the tape runs, and a write stop adds its length. Until ``st_open``
+rises the slot shows nothing of the wait: a close is ignored, and a second open
+either folds into the waiting one or sets ``st_proto_err`` if the wait has just
+ended. So the buffer manager sends one open, waits for ``st_open`` before it
+sends another command for that slot, and bases any time-out on that bound. For
+example, a data set aborted by a write error in slot 3 at generation 6 is
+closed, and the open that follows at once gives generation 7 only after the
+last CQ of generation 6 has been read back, failed or aged.
 
 A verify result reaches the residency bitmap within 8 core cycles of leaving
 its partition's result FIFO, as the buffer manager's credit accounting
