@@ -7,9 +7,11 @@ working a concrete example through the plan, and each fix is now part of it.
 Cases R1 to R19 come from that review. A second review of the revised plan
 found S1 to S6. Release 1.1 changes when ``st_rclk_up[p]`` rises (see
 *Interface*, "Return from a stop"), and E1 to E6 are the cases at the edges of
-that change, each worked through the new sequence. The last column names the testbench run (see *Verification
-plan*), the protocol model (``make model``, see *Protocol models*) or the
-layout run that covers the case.
+that change, each worked through the new sequence. A testbench run at LOG_DEPTH
+12 showed two faults that release 1.2 mends, and B1 to B4 are the cases found
+in them and in stating the slot commands against the RTL. The last column
+names the testbench run (see *Verification plan*), the protocol model (``make
+model``, see *Protocol models*) or the layout run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +264,45 @@ layout run that covers the case.
      - The window states the later of the two bounds, and the bench checks
        both of its edges at 20 and 44 MHz.
      - read_return, cases return_20mhz and return_44mhz
+   * - B1
+     - The fail arbiter tests the attempt before the slot, so a fail of
+       attempt 2 raises ``st_err_valid`` also when its slot has been closed
+       or its generation is old. At LOG_DEPTH 12 the testbench saw such a
+       write error for a closed slot. A buffer manager that closes the slot
+       named in ``st_err_id`` late enough can close the data set opened
+       after it.
+     - serious
+     - The arbiter drops a fail that is not live (slot open, generation
+       current) before it looks at the attempt, as *Interface* and the
+       protocol model give it. The model asserts that a write error names a
+       live CQ, and its variant ``error_before_live`` fails on the old order.
+     - slot_collide, protocol model
+   * - B2
+     - The testbench's model counted a slot as open as soon as the open
+       command was taken. The slot unit keeps an open of a closed slot
+       waiting until its old generation has resolved, so the model expected
+       the new generation too early and did not know that a close in that
+       time is ignored and a second open folds.
+     - moderate
+     - The testbench follows the slot states of *Interface*, "Collisions and
+       their outcome", and takes ``st_open`` as the only sign of an open.
+       The protocol model covers the wait, the fold and the ignored close.
+     - slot_collide, protocol model
+   * - B3
+     - While a waiting open clears its words, a close of its slot is
+       ignored and the slot opens, and an open of it folds in the first two
+       cycles and sets ``st_proto_err`` after. The start of the clears shows
+       at no port, so the buffer manager cannot tell it from the wait.
+     - minor
+     - No change to the design. *Interface* states the outcome, and the
+       integration notes tell the buffer manager to send one open and wait
+       for ``st_open``.
+     - not covered (no test can time it at the ports)
+   * - B4
+     - *Interface* gave ``ig_ready`` low for at most 34 cycles at an open.
+       The ingress raises it one edge after the slot opens, so an open that
+       starts at once holds it low for 35 cycles.
+     - minor
+     - *Interface* and the plan's ingress budget give 35 cycles. The
+       testbench's check allows 40, so it does not hold the figure.
+     - every run (limit of 40 cycles)
