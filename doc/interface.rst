@@ -140,10 +140,14 @@ identity that differs from the request's, or an unknown type sets
 ``st_proto_err``. A pair packet is then still taken whole (33 beats), and an
 unknown beat is taken alone.
 
-``ig_ready`` is low while the core is in reset and for one cycle after, and low
-while an open command waits for the bitmap pipeline (at most 34 cycles). It is
-high otherwise, also during a write stop, when the answers to requests issued
-before the stop are taken and dropped.
+``ig_ready`` is low while the core is in reset and for one cycle after. An
+open that starts at once holds it low for 35 cycles, while the slot's bitmap
+words are cleared. An open that is taken but does not start (it waits, folds
+or is refused) holds it low for one cycle, or until the clears end if an open
+is clearing its words. A command that must wait for such clears stops the
+decoder, and ``ig_ready`` falls once two more beats are buffered behind it. It
+is high otherwise, also during a write stop, when the answers to requests
+issued before the stop are taken and dropped.
 
 Fetch requests
 --------------
@@ -186,8 +190,8 @@ Command  Outcome
 open     Slot free: the generation rises by one, its 32 bitmap words are cleared,
          its counts are cleared, ``st_open`` is set and the slot joins the end of the
          fetch order. Slot closed with CQs still outstanding: the open waits and is
-         carried out within 6 cycles after the last one resolves. Slot open:
-         ``st_proto_err`` and no change.
+         carried out within 6 cycles after the last one resolves, or once the
+         clears of another open end. Slot open: ``st_proto_err`` and no change.
 close    Slot open: no more CQs are fetched from it, ``st_open`` clears, its queued
          rewrites are dropped when they reach the window, and its results and fails
          are dropped. Slot not open: no change.
@@ -385,12 +389,37 @@ Enqueue and dequeue of the rewrite queue in one cycle       both happen; the deq
                                                             as it was before the enqueue
 A rewrite and a new CQ for one slot                         the rewrite takes the slot
 Open of a slot with its old generation in flight            the open waits until none is left
+Close of a slot whose open waits                            ignored, because the slot is not open;
+                                                            the open still waits and is carried out
+Second open of a slot whose open waits                      folds into the waiting open with no
+                                                            ``st_proto_err``; the slot opens once,
+                                                            its generation raised by one
+Any command behind an open that starts at once              held in the ingress until ``st_open``
+                                                            rises; then a close of that slot closes
+                                                            the new generation, and an open of it
+                                                            sets ``st_proto_err``
+Close or open of a slot whose waiting open has started      a close is ignored and the slot opens;
+                                                            an open folds within two cycles of the
+                                                            start and sets ``st_proto_err`` after
+Command for another slot while a waiting open clears        an open of a free slot waits in the
+                                                            ingress; an open of a closed slot is
+                                                            taken and waits, ``ig_ready`` low until
+                                                            the clears end; a close acts at once
+Waiting open ready while another open starts or clears      starts once the other open's clears end
+Fail of attempt 2 of a closed slot or an old generation     dropped with no write error
+                                                            (``st_err_valid`` stays low and
+                                                            ``st_err_id`` keeps its value); a fail
+                                                            of a closed slot resolves its CQ
 A result for an entry that ages out in the same cycle       the entry fails as aged; the result is
                                                             then compared with the next entry
 Fails from several sources in one partition                 one a cycle; aged fails channel by channel
 Fails from several partitions                               one a cycle, in turn
 Results from several partitions for different words         one word a cycle, in turn
 =========================================================== =========================================
+
+Note that an open that waits, and one whose clears have started after a wait,
+look the same at the ports until ``st_open`` rises. A second open in that time
+may fold or set ``st_proto_err``, and a close in that time is lost either way.
 
 Resets
 ------
