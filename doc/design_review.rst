@@ -276,7 +276,7 @@ model``, see *Protocol models*) or the layout run that covers the case.
        current) before it looks at the attempt, as *Interface* and the
        protocol model give it. The model asserts that a write error names a
        live CQ, and its variant ``error_before_live`` fails on the old order.
-     - slot_collide, protocol model
+     - reopen_wait (inside errors), protocol model
    * - B2
      - The testbench's model counted a slot as open as soon as the open
        command was taken. The slot unit keeps an open of a closed slot
@@ -287,7 +287,7 @@ model``, see *Protocol models*) or the layout run that covers the case.
      - The testbench follows the slot states of *Interface*, "Collisions and
        their outcome", and takes ``st_open`` as the only sign of an open.
        The protocol model covers the wait, the fold and the ignored close.
-     - slot_collide, protocol model
+     - reopen_wait (inside errors), protocol model
    * - B3
      - While a waiting open clears its words, a close of its slot is
        ignored and the slot opens, and an open of it folds in the first two

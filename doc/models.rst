@@ -450,11 +450,11 @@ First pass after an open       set bits of the slot's last word, then keep a    
                                                                                 is 1
 Duplicate pass at full count   present a second pass of the last CQ of a data   one release only, the count stays at 512       unit
                                set right behind the pass that completes it
-Write error of a closed slot   fail a CQ twice so that its attempt-2 copy is    no ``st_err_valid`` and ``st_err_id``          ``slot_collide``
+Write error of a closed slot   fail a CQ twice so that its attempt-2 copy is    no ``st_err_valid`` and ``st_err_id``          ``reopen_wait`` 
                                written and logged, close its slot, then fail    unchanged; the CQ resolves, so an open sent
                                that copy (C1 over the threshold, or no          after the close is carried out once the fail
                                read-back so that it ages)                       is taken
-Commands while an open waits   close a slot with CQs in its logs, open it,      no ``st_proto_err``; ``st_open`` rises once,   ``slot_collide``
+Commands while an open waits   close a slot with CQs in its logs, open it,      no ``st_proto_err``; ``st_open`` rises once,   ``reopen_wait`` 
                                close it, open it again, then let the old CQs    after the last old CQ resolves, and the new
                                resolve                                          requests carry the generation raised by one
 Commands during the clears     let a waiting open start, then send a close or   the close is ignored and the slot opens; the   none
