@@ -91,3 +91,23 @@ $(BUILD)/eco/cqp_part/synth/cqp_part.v: tools/synth.tcl designs/cqp_part_eco.jso
 
 .PHONY: eco-synth-cqp_part
 eco-synth-cqp_part: $(BUILD)/eco/cqp_part/synth/cqp_part.v
+
+# Synthesis of release 1.2's patched top, only as the source of the ECO's new cells. It reads
+# the partition views that release 1.0's top was synthesized against, as copies beside its
+# folder, so that only the patch's cones differ from the gates of the routed top.
+ECO12_SYNTH := $(BUILD)/eco12/synth
+
+$(ECO12_SYNTH)/cqp_part/views/%: $(BUILD)/cqp_part/views/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO12_SYNTH)/cqp_top/synth/cqp_top.v: tools/synth.tcl designs/cqp_top_eco12.json constraints/cqp_top.sdc \
+		constraints/cqp_top.func.sdc $(BUILD)/eco12/tree/.applied $(patsubst $(BUILD)/cqp_part/views/%,$(ECO12_SYNTH)/cqp_part/views/%,$(PART_VIEWS))
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl cqp_top $(@D) constraints/cqp_top.func.sdc $(call design_files,cqp_top_eco12) \
+		> $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(@D)/synth.log
+	awk -f tools/cell_report.awk cqp_top $(@D)/cell_usage.txt > $(@D)/cells.txt
+
+.PHONY: eco12-synth-cqp_top
+eco12-synth-cqp_top: $(ECO12_SYNTH)/cqp_top/synth/cqp_top.v
