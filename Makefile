@@ -16,6 +16,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/layout.mk
+include eco/eco12.mk
 
 # Landing checks (the README's test command)
 .PHONY: ci

@@ -1,0 +1,199 @@
+# Release 1.2: a functional ECO of the top on release 1.1's routed databases.
+# The tree's RTL and scripts stay those of release 1.0; release 1.1's patches and then
+# release 1.2's are applied to a copy of rtl/ and tb/ under build/eco12.
+
+ECO12_DIR := $(BUILD)/eco12
+ECO12_TREE := $(ECO12_DIR)/tree
+ECO12_BENCH_PATCHES := $(ECO_BENCH_PATCHES) $(wildcard eco/bench-1.2-*.patch)
+ECO12_RTL_PATCHES := $(ECO_RTL_PATCHES) eco/rtl-write-error.patch
+ECO12_PART := $(ECO12_DIR)/cqp_part
+ECO12_PART_LAYOUT := $(ECO12_PART)/layout
+ECO12_PART_VIEW_DIR := $(ECO12_PART)/views
+ECO12_PART_VIEW_FILES := $(ECO12_PART_VIEW_DIR)/cqp_part.lef $(foreach corner,slow typ fast,$(ECO12_PART_VIEW_DIR)/cqp_part_$(corner).lib)
+ECO12_TOP := $(ECO12_DIR)/cqp_top
+ECO12_TOP_LAYOUT := $(ECO12_TOP)/layout
+
+$(ECO12_TREE)/.applied: $(ECO12_BENCH_PATCHES) $(ECO12_RTL_PATCHES) $(ECO_TREE_SOURCES)
+	$(call eco_tree,$(ECO12_TREE),$(ECO12_BENCH_PATCHES) $(ECO12_RTL_PATCHES))
+
+.PHONY: eco12-tree
+eco12-tree: $(ECO12_TREE)/.applied
+
+# Start: release 1.1 as make rebuilds it, held to its committed reference
+ECO12_START_VIEWS := $(ECO_PART_LAYOUT)/final.gds $(ECO_PART_VIEW_FILES) $(ECO_TOP_LAYOUT)/final.gds
+
+$(ECO12_DIR)/start.checked: $(ECO12_START_VIEWS) eco/release-1.1.sha256 scripts/release_reference.py
+	mkdir -p $(ECO12_DIR)
+	rm -f $@
+	python3 scripts/release_reference.py check --reference eco/release-1.1.sha256 --build $(BUILD)
+	touch $@
+
+.PHONY: eco12-start eco12-check-start
+eco12-start: $(ECO12_DIR)/start.checked
+
+eco12-check-start:
+	python3 scripts/release_reference.py check --reference eco/release-1.1.sha256 --build $(BUILD)
+
+# Partition: release 1.2 patches no file of its RTL, so release 1.1's synthesis, routed
+# database and views are carried over. The rule fails if a patch reaches the partition.
+ECO12_PART_FILES = $(call design_files,cqp_part_eco12)
+
+$(ECO12_PART_LAYOUT)/carried.done: $(ECO12_DIR)/start.checked $(ECO12_TREE)/.applied $(ECO_TREE)/.applied \
+		$(ECO_PART_LAYOUT)/6_eco.done $(ECO_PART)/synth/cqp_part.v
+	rm -f $@
+	for file in $(ECO12_PART_FILES); do \
+		cmp -s $$file $(ECO_TREE)/rtl/$$(basename $$file) \
+			|| { echo "eco12: $$file differs from release 1.1; the partition needs its own ECO step"; exit 1; }; \
+	done
+	echo "eco12: the partition's $(words $(ECO12_PART_FILES)) RTL files equal release 1.1's"
+	mkdir -p $(ECO12_PART_LAYOUT) $(ECO12_PART_VIEW_DIR) $(ECO12_PART)/synth
+	cp $(addprefix $(ECO_PART_LAYOUT)/,final.odb final.def final.v final.spef final.gds 2_place.v 2_place.log 2_place.def) \
+		$(ECO12_PART_LAYOUT)/
+	cp $(ECO_PART_VIEW_FILES) $(ECO_PART_VIEW_DIR)/cqp_part.gds $(ECO12_PART_VIEW_DIR)/
+	cp $(ECO_PART)/synth/cqp_part.v $(ECO12_PART)/synth/
+	touch $@
+
+$(ECO12_PART_VIEW_FILES) $(ECO12_PART_VIEW_DIR)/cqp_part.gds $(ECO12_PART)/synth/cqp_part.v: $(ECO12_PART_LAYOUT)/carried.done
+
+.PHONY: eco12-part
+eco12-part: $(ECO12_PART_LAYOUT)/carried.done
+
+# Top: edits from release 1.0's synthesized top, whose gates release 1.1's routed top still
+# holds, to the patched top synthesized again
+ECO12_TOP_EDITS := $(ECO12_TOP)/edits/cqp_top.edits.tcl
+ECO12_TOP_CHANGES := $(ECO12_TOP)/edits/cqp_top.changes.txt
+ECO12_TOP_LIBERTY := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(LAYOUT_MACROS_cqp_top),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+	$(ECO12_PART_VIEW_DIR)/cqp_part_slow.lib
+
+$(ECO12_TOP_EDITS): scripts/eco_cones.py $(BUILD)/cqp_top/synth/cqp_top.v $(ECO_TOP_LAYOUT)/final.v $(ECO12_SYNTH)/cqp_top/synth/cqp_top.v $(ECO12_PART_VIEW_FILES)
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/eco_cones.py --old $(BUILD)/cqp_top/synth/cqp_top.v --new $(ECO12_SYNTH)/cqp_top/synth/cqp_top.v \
+		$(addprefix --liberty ,$(ECO12_TOP_LIBERTY)) --layout $(ECO_TOP_LAYOUT)/final.v --skip-buffers \
+		--tcl $@ --changes $(ECO12_TOP_CHANGES) || { rm -f $@; exit 1; }
+
+.PHONY: eco12-edits-cqp_top
+eco12-edits-cqp_top: $(ECO12_TOP_EDITS)
+	cat $(ECO12_TOP_CHANGES)
+
+# The top's layout step: the ECO script of release 1.1's partition on release 1.1's routed
+# top, with the thread count pinned
+$(ECO12_TOP_LAYOUT)/6_eco.done: $(ECO12_DIR)/start.checked $(ECO_TOP_LAYOUT)/eco.done $(ECO12_TOP_EDITS) \
+		eco/functional.tcl flow/cqp_top/setup.tcl $(FLOW_LIBRARY) constraints/cqp_top.func.sdc constraints/cqp_top.sdc
+	rm -f $@
+	mkdir -p $(ECO12_TOP_LAYOUT)
+	LEVEL=cqp_top LAYOUT_DIR=$(ECO12_TOP_LAYOUT) THREADS=8 NETLIST=$(ECO12_SYNTH)/cqp_top/synth/cqp_top.v \
+		PART_VIEWS=$(ECO12_PART_VIEW_DIR) SDC=constraints/cqp_top.func.sdc DATABASE=$(ECO_TOP_LAYOUT)/final.odb \
+		ECO_EDITS=$(ECO12_TOP_EDITS) $(PNR) eco/functional.tcl > $(ECO12_TOP_LAYOUT)/6_eco.log 2>&1 \
+		|| { tail -n 25 $(ECO12_TOP_LAYOUT)/6_eco.log; exit 1; }
+	grep "^eco:" $(ECO12_TOP_LAYOUT)/6_eco.log
+	cat $(ECO12_TOP_LAYOUT)/6_eco.rpt
+	touch $@
+
+$(ECO12_TOP_LAYOUT)/final.gds: $(ECO12_TOP_LAYOUT)/6_eco.done $(ECO12_PART_VIEW_DIR)/cqp_part.gds scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO12_TOP_LAYOUT)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(patsubst $(BUILD)/cqp_part/views/%,$(ECO12_PART_VIEW_DIR)/%,$(call layout_lefs,cqp_top)) \
+		--gds $(patsubst $(BUILD)/cqp_part/views/%,$(ECO12_PART_VIEW_DIR)/%,$(call layout_gds,cqp_top)) \
+		$(GDS_BLOCKS_cqp_top) --out $@ > $(ECO12_TOP_LAYOUT)/gds.log 2>&1 \
+		|| { tail -n 10 $(ECO12_TOP_LAYOUT)/gds.log; rm -f $@; exit 1; }
+	cat $(ECO12_TOP_LAYOUT)/gds.log
+
+# Placement-stage files of the released top, which the scan check reads
+$(ECO12_TOP_LAYOUT)/2_place.%: $(BUILD)/cqp_top/layout/2_place.%
+	mkdir -p $(ECO12_TOP_LAYOUT)
+	cp $< $@
+
+.PHONY: eco12-layout-cqp_top eco12-gds-cqp_top eco12-layout
+eco12-layout-cqp_top: $(ECO12_TOP_LAYOUT)/6_eco.done
+
+eco12-gds-cqp_top: $(ECO12_TOP_LAYOUT)/final.gds
+
+eco12-layout: eco12-part eco12-gds-cqp_top $(addprefix $(ECO12_TOP_LAYOUT)/2_place.,v log) $(ECO12_PART_RELEASE_DB)
+
+# Own checks on release 1.2's databases and patched RTL
+ECO12_CHECK_ARGS ?=
+ECO12_CHECKS = $(MAKE) --no-print-directory BUILD=$(ECO12_DIR) CHECK_NEEDS= $(ECO12_CHECK_ARGS)
+
+.PHONY: eco12-flat-timing eco12-clock-report eco12-scan-shift-cqp_part eco12-scan-shift-cqp_top \
+	eco12-check-floorplan-cqp_part eco12-fourstate eco12-own-checks
+
+eco12-flat-timing:
+	$(ECO12_CHECKS) flat-timing
+
+eco12-clock-report:
+	$(ECO12_CHECKS) clock-report
+
+eco12-scan-shift-cqp_part:
+	$(ECO12_CHECKS) scan-shift-cqp_part
+
+eco12-scan-shift-cqp_top:
+	$(ECO12_CHECKS) scan-shift-cqp_top
+
+eco12-check-floorplan-cqp_part:
+	$(ECO12_CHECKS) check-floorplan-cqp_part -o $(ECO12_PART_LAYOUT)/2_place.done
+
+eco12-fourstate: $(ECO12_TREE)/.applied
+	$(ECO12_CHECKS) fourstate BENCH_RTL="$$(ls $(ECO12_TREE)/rtl/cqp_pkg.sv) $$(ls $(ECO12_TREE)/rtl/*.sv | grep -v cqp_pkg | tr "\n" " ")" \
+		BENCH_FILES="$(addprefix $(ECO12_TREE)/,$(BENCH_FILES))"
+
+eco12-own-checks: eco12-flat-timing eco12-clock-report eco12-scan-shift-cqp_part eco12-scan-shift-cqp_top eco12-check-floorplan-cqp_part eco12-fourstate
+
+# Release 1.2 benches: the bench of release 1.2 on its patched RTL, and on release 1.1's RTL
+ECO12_BENCH_1_1_TREE := $(ECO12_DIR)/bench-1.1
+ECO12_BIN := $(ECO12_DIR)/bench/obj/cqp_tb
+ECO12_BIN_1_1 := $(ECO12_BENCH_1_1_TREE)/run/obj/cqp_tb
+
+$(ECO12_BENCH_1_1_TREE)/.applied: $(ECO12_BENCH_PATCHES) $(ECO_RTL_PATCHES) $(ECO_TREE_SOURCES)
+	$(call eco_tree,$(ECO12_BENCH_1_1_TREE),$(ECO12_BENCH_PATCHES) $(ECO_RTL_PATCHES))
+
+$(ECO12_BIN): $(ECO12_TREE)/.applied
+	$(call ECO_BUILD,$(ECO12_TREE),$(ECO12_DIR)/bench)
+
+$(ECO12_BIN_1_1): $(ECO12_BENCH_1_1_TREE)/.applied
+	$(call ECO_BUILD,$(ECO12_BENCH_1_1_TREE),$(ECO12_BENCH_1_1_TREE)/run)
+
+.PHONY: eco12-bench eco12-stop-restart eco12-wrap eco12-bench-1.1-catches
+
+eco12-bench: $(ECO12_BIN)
+	@$(call ECO_ALL,$(ECO12_BIN),$(ECO12_DIR)/bench); [ $$failed -eq 0 ]
+
+eco12-stop-restart: $(ECO12_BIN)
+	python3 $(ECO12_TREE)/tb/stop_restart.py --bench $(ECO12_BIN) --out $(ECO12_DIR)/stop_restart
+
+# On release 1.1's RTL the run errors must fail, and only on write errors, which reopen_wait
+# inside it provokes; every other run must pass
+eco12-bench-1.1-catches: $(ECO12_BIN_1_1)
+	@dir=$(ECO12_BENCH_1_1_TREE)/run; rm -f $$dir/*.log; \
+	$(call ECO_ALL,$(ECO12_BIN_1_1),$$dir); \
+	bad=0; \
+	for run in $(ECO_RUNS); do \
+		if [ "$$run" = errors ]; then \
+			fails=$$(grep -c 'BENCH FAIL [0-9]' $$dir/errors.log); \
+			others=$$(grep 'BENCH FAIL [0-9]' $$dir/errors.log | grep -vc 'write error for'); \
+			if [ "$$fails" -gt 0 ] && [ "$$others" -eq 0 ] && grep -q 'case reopen_wait: write error' $$dir/errors.log; then \
+				echo "caught  errors: $$fails write errors of a slot that is not open, reopen_wait's first"; \
+			else \
+				echo "FAIL  errors on release 1.1's RTL: $$fails fails, $$others not write errors"; bad=$$((bad + 1)); \
+			fi; \
+		elif [ "$$(grep -v '^- ' $$dir/$$run.log | tail -n 1)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$dir/$$run.log; then \
+			echo "FAIL  $$run on release 1.1's RTL"; bad=$$((bad + 1)); \
+		fi; \
+	done; \
+	echo "release 1.1's RTL: $$bad unexpected results"; [ $$bad -eq 0 ]
+
+# Hand-off views of release 1.2: the rules of flow/handoff.mk on its databases
+.PHONY: eco12-handoff
+eco12-handoff: eco12-layout eco12-stop-restart
+	$(MAKE) --no-print-directory BUILD=$(ECO12_DIR) BENCH_DIR=$(ECO12_DIR) CHECK_NEEDS= HANDOFF_TARGET_PREFIX=eco12- handoff \
+		-o $(ECO12_PART_LAYOUT)/6_eco.done -o $(ECO12_TOP_LAYOUT)/6_eco.done -o $(ECO12_DIR)/stop_restart/stop_restart.rst
+
+# Start of the partition's frozen check: release 1.1's routed partition written as a database
+# by the open OpenROAD, since the check takes a start DEF equal to the final DEF for a mistake
+ECO12_PART_RELEASE_DB := $(ECO12_PART)/release/start.odb
+
+$(ECO12_PART_RELEASE_DB): $(ECO12_DIR)/start.checked eco/cqp_top_start.tcl
+	mkdir -p $(@D)
+	START_LEVEL=cqp_part LAYOUT_DIR=$(@D) START_DEF=$(ECO_PART_LAYOUT)/final.def \
+		$(RELEASE_DB_WRITER) eco/cqp_top_start.tcl > $(@D)/release_db.log 2>&1 \
+		|| { tail -n 10 $(@D)/release_db.log; rm -f $@; exit 1; }
+	grep "^eco:" $(@D)/release_db.log
