@@ -91,3 +91,36 @@ $(BUILD)/eco/cqp_part/synth/cqp_part.v: tools/synth.tcl designs/cqp_part_eco.jso
 
 .PHONY: eco-synth-cqp_part
 eco-synth-cqp_part: $(BUILD)/eco/cqp_part/synth/cqp_part.v
+
+# Mutants of the sign-off draw against the module that they change, from a core reset. A
+# patch in equivalent/ must be proved equal (exit 0) and one in different/ must be found
+# different (exit 1), which shows that the job can fail. No answer (exit 2) or any other
+# exit fails the target.
+EQUIV_MUTANT_CASES := tests/cases/equiv_mutants
+EQUIV_MUTANT_PATCHES := $(wildcard $(EQUIV_MUTANT_CASES)/equivalent/*.patch $(EQUIV_MUTANT_CASES)/different/*.patch)
+EQUIV_MUTANT_DIR = $(realpath $(BUILD))/eqcheck/mutants
+EQUIV_MUTANT_TREE := $(BUILD)/eco/tree
+STDCELL_TECH_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+.PHONY: equiv-mutants
+equiv-mutants: $(EQUIV_MUTANT_TREE)/.applied tools/eqcheck/mutant.yaml $(EQUIV_MUTANT_PATCHES)
+	@[ -n "$(EQUIV_MUTANT_PATCHES)" ] || { echo "FAIL  no mutant patches in $(EQUIV_MUTANT_CASES)"; exit 1; }
+	@bad=0; for patch in $(EQUIV_MUTANT_PATCHES); do \
+		name=$$(basename $$patch .patch); expect=$$(basename $$(dirname $$patch)); \
+		file=$$(sed -n 's|^+++ b/||p' $$patch); module=$$(basename $$file .sv); \
+		dir=$(EQUIV_MUTANT_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir/in $$dir/mutant; \
+		cp -r $(EQUIV_MUTANT_TREE)/rtl $$dir/mutant/ && patch -s -p1 -d $$dir/mutant < $$patch || exit 1; \
+		gatesyn ref --top $$module -o $$dir/in/ref.v --findings $$dir/ref.found \
+			$(EQUIV_MUTANT_TREE)/rtl/cqp_pkg.sv $(EQUIV_MUTANT_TREE)/$$file > $$dir/ref.log 2>&1 || { tail -n 20 $$dir/ref.log; exit 1; }; \
+		gatesyn --top $$module --lib $(STDCELL_SLOW) --lef $(STDCELL_TECH_LEF) --same-polarity --threads 4 \
+			-o $$dir/in/net.v $$dir/mutant/rtl/cqp_pkg.sv $$dir/mutant/$$file > $$dir/synth.log 2>&1 \
+			|| { tail -n 20 $$dir/synth.log; exit 1; }; \
+		cp $(STDCELL_SLOW) $$dir/in/; sed "s/MODULE/$$module/" tools/eqcheck/mutant.yaml > $$dir/job.yaml; \
+		(cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1); status=$$?; \
+		verdict=$$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $$dir/eqcheck.log | tail -n 1); \
+		case "$$expect:$$status" in \
+			equivalent:0) echo "pass  $$name proved equivalent: $$verdict";; \
+			different:1) echo "pass  $$name found different: $$verdict";; \
+			*) echo "FAIL  $$name: expected $$expect, eqcheck exit $$status ($${verdict:-no verdict})"; bad=$$((bad + 1));; \
+		esac; \
+	done; [ $$bad -eq 0 ]
