@@ -44,6 +44,7 @@ step synth-top make synth-cqp_top
 step early-part make early-cqp_part
 step early-top make early-cqp_top
 step eco-tree make eco-tree
+step equiv-mutants make equiv-mutants
 step function-part-eco verdict function-part-eco signoff/cqp_part_eco.toml --only lock,design
 step eco-bench-1.0 make eco-bench-1.0-catches
 step eco-wrap make eco-wrap
