@@ -105,7 +105,9 @@ Empty slots                       None while an open slot has CQs to fetch and f
 Cut sets                          Placed again first, with the same CQs, attempts and slot order
 Write errors                      Only for a third failure, and always within 5 us of it
 Releases                          Only when all 512 CQs of the slot's generation verified, and
-                                  within 600 ns of the sampling of the last pass
+                                  within 600 ns of the sampling of the last pass plus 8 core
+                                  cycles for each fail of its partition that can be ahead of it
+                                  (see "Release 1.2 bench")
 Release latency                   Never sooner than the pipeline allows, and within the bound of
                                   *Interface*, "Release latency", when the last result met no
                                   contention (see below)
@@ -124,7 +126,9 @@ Write domain                      ``ws_sym`` is 0 during a write stop or core re
 Read groups                       ``st_rclk_up`` drops for every signal loss. After a loss it
                                   falls and rises inside the windows of *Interface*, "Return from
                                   a stop", and otherwise rises within 16 rclk cycles of the
-                                  release. Frames that start more than 17 rclk cycles after the
+                                  release. After a core reset it rises within 16 rclk cycles of
+                                  the rise of ``rst_n`` unless a loss holds the group. Frames
+                                  that start more than 17 rclk cycles after the
                                   fall of ``sig_lost`` (or 23 core cycles after its rise, if
                                   later) give results
 Scan mode                         With ``scan_mode`` high and ``scan_en`` low, ``rst_n`` low and
@@ -353,8 +357,13 @@ written data against its own image of the bitmap, forwarding from exactly the
 operations one and two ahead on the word, and the bits that the count receives.
 A clear must write zero to its own word, no pass may be granted with a clear,
 and only passes of one word may merge. The slot's verified count is checked
-after every count and at every open. The cases run in one simulation, each from
-the slot state that the one before leaves:
+after every count and at every open. The bench also keeps its own count of each
+slot's outstanding CQs, one up for every take and one down for every pass of the
+slot's generation at the count, and compares the slots' outstanding count with
+it at every edge, two edges after the take or count that changed it. A pass that
+would take its own count below zero is a fault of the bench's stimulus. The
+cases run in one simulation, each from the slot state that the one before
+leaves:
 
 ============================ ============================================== ==============================================
 Case                         Stimulus                                       Checked
@@ -371,16 +380,19 @@ Pass during the clears       a bit in every word, close, open, and from the gran
                              generation for word 16 at a head               count 0
 First pass after an open     CQs 496 to 511 but 505 verified, close, open,  granted 35 cycles after the open is taken, its
                              and from the edge after the open is taken a    read at the write of the clear of word 31, the
-                             pass of the new generation for CQ 505          word holds bit 9 alone, count 1
-Duplicate pass at full count 511 passes, then the last CQ's pass and, one   one release, count 512
-                             cycle behind it, a second pass of that CQ
+                             pass of the new generation for CQ 505, whose   word holds bit 9 alone, count 1
+                             take comes as the slot opens
+Pass after the close         one CQ taken, close, then its pass             its word unchanged, outstanding count 0, the
+                                                                            next open carried out
+Duplicate pass at full count 511 passes, then the last CQ's pass and, one   one release, count 512, outstanding count 0
+                             cycle behind it, a second pass of that CQ      up to the second pass
 ============================ ============================================== ==============================================
 
 ``make unit-residency`` builds it with Verilator's ``--assert``, so the latency
 assertion of ``cqp_residency`` is checked as well, runs it and passes when the
 last line is ``BENCH PASS``. Each case prints its number of errors. The log is
 ``build/unit/residency.log``. Build and run take about 13 s, so the target is
-one of the landing checks. All five cases pass with no error.
+one of the landing checks. All six cases pass with no error.
 
 Running
 -------
@@ -434,16 +446,17 @@ and 18 of 20, leaving top 28, 30 and 108 of that table and one new survivor:
 ================================================ ============================================
 Mutant                                           Reason
 ================================================ ============================================
-log match ``compared`` stuck at 1 (top 107, in   Equivalent, by reading the RTL. ``compared``
-``u_part3.u_log_match``)                         enters only ``result_free``, and each use of
-                                                 that (drop, pass, fail and skip loads) is
-                                                 also gated by ``compared_drop``,
-                                                 ``compared_pass``, ``compared_fail`` or
-                                                 ``compared_skip``, which are loaded with
-                                                 ``result_valid`` in the same cycle as
-                                                 ``compared`` and so are 0 whenever it would
-                                                 have been 0. No proof was run here, and the
-                                                 sign-off did not class it as equivalent
+log match ``compared`` stuck at 1 (top 107, in   Equivalent, proved from a core reset by the
+``u_part3.u_log_match``)                         equivalence check of the mutated module
+                                                 against the original (see "Release 1.2
+                                                 bench"). ``compared`` enters only
+                                                 ``result_free``, and each use of that (drop,
+                                                 pass, fail and skip loads) is also gated by
+                                                 ``compared_drop``, ``compared_pass``,
+                                                 ``compared_fail`` or ``compared_skip``, which
+                                                 are loaded with ``result_valid`` in the same
+                                                 cycle as ``compared`` and so are 0 whenever
+                                                 it would have been 0
 ================================================ ============================================
 
 Partition 2 (bit 8 of the set number stuck at 0 in the log match's order test)
@@ -451,21 +464,177 @@ no longer stands for want of a run: ``set_wrap`` catches it (``make
 eco-wrap-probes``, with the mutant as ``tests/cases/set_wrap_probes``), with
 ``ch 10 set 267 holds a new CQ although rewrite of 1.4.449 ... was queued``.
 It survives the sign-off's draw because ``set_wrap`` is not among the twelve
-runs of the sign-off's bench. In that probe the bench's model then stopped on a
-null handle (``tb/cqp_tb_pkg.sv``, ``entry_passed`` on a CQ that it had
-already forgotten), after the fails were printed: a wrong pass of a released CQ
-crashes the model instead of being counted as a fail.
+runs of the sign-off's bench. In that probe release 1.1's model then stopped on
+a null handle (``entry_passed`` on a CQ that it had already forgotten), after
+the fails were printed. Release 1.2's model counts such a pass as a failure
+(see "Release 1.2 bench").
 
-The patched bench has these limits of its own. The late edge of the rise window
-is judged only for stops that begin while the group is in service; other
-returns are held to the early edge and the bound of 16 rclk cycles. After a
-core reset the early edge is the 5th core edge after ``rst_n`` rises and then
-the running flag, a bound that *Interface* does not state as a window. The
-model's bound on a release after the last pass of its data set is 20 us, in
-place of 600 ns, when a fail was taken in the 2 us before it, because the skip
-burst at the wrap holds the last pass up by about 1 us behind some 200 fails.
-The model forgets verified CQs at their release, and ended CQs once their
-slot's generation number comes back after 16 opens.
+The patched bench of release 1.1 judged the late edge of the rise window only
+for stops that began while the group was in service, allowed a release 20 us
+after its last pass when a fail was taken in the 2 us before it, and had no
+check of the slots' outstanding count in the unit testbench. "Release 1.2
+bench" gives what is judged now. After a core reset the early edge is the 5th
+core edge after ``rst_n`` rises and then the running flag, a bound that
+*Interface* does not state as a window. The model forgets verified CQs at their
+release, and ended CQs once their slot's generation number comes back after 16
+opens.
+
+Release 1.2 bench
+-----------------
+
+Release 1.2 adds its bench changes as patches in the same way. They close the
+limits of release 1.1's bench listed above, either with a check or, where
+*Interface* gives no rule, with the reason why none can be made.
+
+Release bound
+~~~~~~~~~~~~~
+
+The last pass of a data set can wait at the head of its result FIFO while the
+fails of its own partition are taken (*Interface*, "Release latency"). Each
+fail costs at most 7 core cycles there: one to load it, one for the arbiter to
+register its take, up to three more while the arbiter serves the other
+partitions in turn, one for the pop and one to compare the head again before
+the next fail is loaded. We allow 8 so that a written set logged in between is
+covered too. A partition holds at most one fail per log entry, 4 x LOG_DEPTH =
+64 of them, so every fail that arose more than 64 x 8 core cycles (3.66 us)
+before the last pass has been taken by then.
+
+The model therefore expects the release within 600 ns of the sampling of the
+last pass, plus 8 core cycles (57.1 ns) for every fail and every undecided
+result of that pass's partition in the 3.66 us before it. The bound is 4.3 us
+at most, where release 1.1 allowed 20 us after any fail in the block. For
+example, a last pass with four undecided results of its partition ahead must
+be released within 828.5 ns. The note of each release gives the bound and the
+fails it allowed for.
+
+Seeds 1 to 6 of the thirteen runs and ``set_wrap`` released 423 data sets, all
+within 248.2 ns of their last pass. 21 of them had fails ahead, at most four.
+A probe of the log match in a scratch copy of the bench saw a result wait 56
+core cycles behind 13 skipped entries of its channel, about 3.4 cycles a fail,
+so the allowance of 8 holds with a margin. With the release taken through 100
+more flops in a scratch copy of the top, ``workload``, ``read_return`` and
+``reset_read`` fail, first on ``st_open`` and then on this bound, for example
+in ``reset_read``::
+
+    BENCH FAIL 349113.870 ns: return: ... slot 0: all 512 CQs verified but no release within 828.5 ns of the last pass (4 fails of its partition ahead)
+
+Read group returns
+~~~~~~~~~~~~~~~~~~
+
+Every return of a read group now has a late bound:
+
+================================================ =============================================
+Return                                           Late bound
+================================================ =============================================
+loss that begins in service, no core reset or    late edge of its window in *Interface*,
+scan mode before its release                     "Return from a stop" (as in release 1.1)
+core reset with no loss at the rise of ``rst_n`` 16 rclk cycles after ``rst_n`` rises (new)
+loss that begins while the group is out of       16 rclk cycles after ``sig_lost`` falls, or
+service, or that spans a core reset              after 23 core cycles from its rise if later
+================================================ =============================================
+
+The bound after a core reset is the one that *Interface*, "Resets", gives for
+every rclk domain, and the bench measures it to the core_clk edge that shows
+``st_rclk_up[p]`` high, with 3 core cycles for the status flop and its
+sampling. A loss that rises before the group is back takes the return over.
+With seed 1 the check judges each group after 8 resets in ``reset_core``, 4 in
+``reset_read``, 3 in ``config``, 2 in ``read_return`` and after the first
+reset of every other run. A read stop that stays closed after a core reset
+until the next loss, in a scratch copy of the RTL, fails ``reset_core`` at
+once::
+
+    BENCH FAIL 396.270 ns: return: st_rclk_up[0] still low 386.2 ns after rst_n rose, expected within 16 rclk cycles (384.9 ns)
+
+Without the check, that copy failed 9 of the 13 runs only through what follows
+from it, first as ``ch 6 set 53 empty while slot 0 has CQs left``.
+
+A loss that begins while the group is out of service cannot be judged at a
+window, because *Interface* states the windows only for a stop that begins
+while ``st_rclk_up[p]`` is high. Its flush is tied to the stop flag that a loss
+sets, and a loss that rises before the release of an earlier one finds the flag
+still set. Its release then depends on how far the earlier flush has gone,
+which no port shows, and it can come after the late edge of the window that
+the loss would have had in service. These returns keep the early edge and the
+bound of 16 rclk cycles. We judged them against the in-service window in a
+scratch copy of the bench, and all 16 such losses of ``reset_read`` and
+``read_return`` fell inside it, but *Interface* does not promise that.
+
+Passes of ended CQs
+~~~~~~~~~~~~~~~~~~~
+
+A pass, an undecided result or a logged entry of a CQ that the model has
+already ended is now a ``BENCH FAIL`` line, and the run goes on to its summary.
+With the partition's set-order mutant (``tests/cases/set_wrap_probes``)
+``set_wrap`` ends normally with 28,347 counted errors, 16 of them passes of
+ended CQs such as ``model: log entry 0.6.251 of ch 3 set 420 passed after its
+CQ ended``. The first line is still ``ch 10 set 267 holds a new CQ although
+rewrite of 1.4.449 ... was queued``.
+
+Outstanding count of the slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The duplicate case of release 1.1's unit testbench took the slot's outstanding
+count from 0 to 1023, and the next open did not clear it. The testbench was
+wrong there, not the design. A pass is the verification of one log entry
+(*Interface*, "Partition ports"), a channel logs a CQ once for each set in which
+it is written (*Interface*, "Write and read timing"), and a CQ is placed again
+only as the rewrite of an entry that failed. A placed CQ is outstanding until
+it verifies (*Interface*, "Data-set slots"), so a verified CQ is never placed
+again, and a second pass of one CQ never reaches the slots. The sentence of
+*Interface*, "Results, fails and the bitmap", that a second pass of one CQ
+changes nothing is about the verified count, and the design keeps that count
+at 512 with one release. The slots count a resolution for every pass of the
+slot's generation, set bit or not, because a pass that arrives after its slot
+closed sets no bit and must still resolve its CQ so that the slot drains.
+
+The unit testbench now checks the outstanding count at every edge (see
+"Residency unit testbench"). The first pass after an open is taken before it
+is counted, as placement would, and the new case "Pass after the close" gives a
+slot one outstanding CQ, closes it and passes that CQ. The duplicate case stays
+because it is the only case in which a lost forward shows in the count. Its
+second pass resolves a CQ that was never taken, so the count is judged up to
+that pass and not after it, the log says so, and the case runs last.
+
+==================================== =============== =========================================
+Change in a scratch copy             Release 1.1     Release 1.2 unit testbench
+==================================== =============== =========================================
+a take counted in every slot         all cases pass  forwarding distance, 7 errors: ``slot 0
+                                                     outstanding count 1, expected 0``
+passes resolved by the bits they set all cases pass  pass after the close, 2 errors: ``open
+                                                     after the pass of a closed slot not
+                                                     carried out within 200 cycles``
+take after the count (release 1.1)   not checked     first pass after an open, 1 error: ``the
+                                                     bench resolved more CQs than it took``
+==================================== =============== =========================================
+
+Mutant 107
+~~~~~~~~~~
+
+``make equiv-mutants`` proves each mutant of ``tests/cases/equiv_mutants``
+against the module it changes, with the equivalence check of ``tools/``. The
+mutated module is synthesized alone and compared with the unchanged module of
+the patched RTL from one cycle of ``core_rst_n`` low, with registers free to
+differ. A patch in ``equivalent/`` passes only when it is proved equal and one
+in ``different/`` only when it is found different, and no answer fails the
+target. It is one of the landing checks.
+
+====================== =============================== ========== ==================
+Patch                  Change                          Expected   Result
+====================== =============================== ========== ==================
+log_match_compared_1   ``compared`` stuck at 1 (107)   equal      proved equivalent
+log_match_compared_0   ``compared`` stuck at 0         different  found different
+====================== =============================== ========== ==================
+
+The proof holds from a core reset, which every instance sees before use. A
+proof from any start state gave no answer, because the original keeps a
+register that the mutant has lost, so nothing is claimed there.
+
+Open points
+~~~~~~~~~~~
+
+``set_wrap`` with seed 6 fails at 3.31 ms, first with ``ch 0 set 16 empty while
+slot 0 has CQs left (next 0)``, on release 1.1's bench as well as on this one.
+It was not analysed here. Seeds 1 to 5 pass.
 
 Limits
 ------
@@ -521,11 +690,9 @@ Limits
   pass with the count's open check removed and with grants not held during the
   clears. Those cases are tested in the unit testbench alone.
 - The unit testbench has no placement, logs or arbiter. Its takes and passes
-  stand in for them, and the slots' resolve and drop inputs stay low. It does
-  not check the slots' outstanding count. In the duplicate case the second
-  pass resolves its CQ once more, so the count falls from 0 to 1023 one edge
-  after the slot has drained, and the slot goes free with that count. A CQ
-  never passes twice at the ports (see *Protocol models*, "Protocol model").
+  stand in for them, and the slots' resolve and drop inputs stay low, so the
+  outstanding count is judged only for takes and passes. After the second
+  pass of the duplicate case it is not judged (see "Release 1.2 bench").
 
 Surviving mutants
 -----------------
