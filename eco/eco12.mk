@@ -4,7 +4,8 @@
 
 ECO12_DIR := $(BUILD)/eco12
 ECO12_TREE := $(ECO12_DIR)/tree
-ECO12_BENCH_PATCHES := $(ECO_BENCH_PATCHES) $(wildcard eco/bench-1.2-*.patch)
+ECO12_BENCH_PATCHES := $(ECO_BENCH_PATCHES) eco/bench-1.2-collisions.patch eco/bench-1.2-depths.patch \
+	eco/bench-1.2-weaknesses.patch
 ECO12_RTL_PATCHES := $(ECO_RTL_PATCHES) eco/rtl-write-error.patch
 ECO12_PART := $(ECO12_DIR)/cqp_part
 ECO12_PART_LAYOUT := $(ECO12_PART)/layout
