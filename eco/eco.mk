@@ -10,7 +10,7 @@ ECO_PART_LAYOUT := $(ECO_PART)/layout
 ECO_PART_VIEW_DIR := $(ECO_PART)/views
 ECO_PART_VIEW_FILES := $(ECO_PART_VIEW_DIR)/cqp_part.lef $(foreach corner,slow typ fast,$(ECO_PART_VIEW_DIR)/cqp_part_$(corner).lib)
 ECO_TOP_LAYOUT := $(ECO_DIR)/cqp_top/layout
-ECO_BENCH_PATCHES := $(wildcard eco/bench-return.patch eco/bench-set-wrap.patch eco/bench-runs.patch)
+ECO_BENCH_PATCHES := $(wildcard eco/bench-return.patch eco/bench-set-wrap.patch eco/bench-runs.patch eco/bench-log-depth.patch)
 ECO_RTL_PATCHES := eco/rtl-rclk-up.patch
 ECO_TREE_SOURCES := $(shell git ls-files rtl tb 2>/dev/null)
 
