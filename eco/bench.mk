@@ -149,3 +149,79 @@ eco-wrap-probes: $(foreach patch,$(ECO_PROBE_PATCHES),$(call eco_probe_dir,$(pat
 		if [ -n "$$first" ]; then echo "caught  $$(basename $$dir): $$first"; \
 		else echo "FAIL  $$(basename $$dir): set_wrap did not catch it"; missed=$$((missed + 1)); fi; \
 	done; [ $$missed -eq 0 ]
+
+# The bench at every LOG_DEPTH that the specification accepts. Each depth gets a copy of
+# DEPTH_RTL_TREE's rtl/ with only the package's LOG_DEPTH changed and a copy of
+# DEPTH_BENCH_TREE's tb/, its own bench build, and the runs below; a depth fails on any
+# failed run, or where aging or set_wrap ages no entry. Both trees can point anywhere that
+# holds rtl/ or tb/; the defaults are the release's patched trees.
+DEPTHS ?= 12 16 24
+DEPTH_RTL_TREE ?= $(ECO_TREE)
+DEPTH_BENCH_TREE ?= $(ECO_BENCH_TREE)
+DEPTH_DIR ?= $(ECO_DIR)/depths
+DEPTH_RUNS ?= $(ECO_RUNS)
+DEPTH_WRAP_SEEDS ?= 1 2 3 4
+DEPTH_STOP_SEEDS ?= $(shell sed 's/#.*//' tests/cases/stop_restart_seeds.txt)
+
+# Depths side by side, and simulations at once within a depth: 3 x 4 single-threaded runs,
+# or 3 x 4 threads of the bench builds
+DEPTH_PARALLEL ?= 3
+DEPTH_JOBS ?= 4
+
+# make builds the default trees; other trees are taken as they are
+DEPTH_TREES_NEEDED = $(filter $(ECO_TREE)/.applied $(ECO_BENCH_TREE)/.applied,\
+	$(DEPTH_RTL_TREE)/.applied $(DEPTH_BENCH_TREE)/.applied)
+
+.PHONY: eco-depths eco-depths-short eco-depths-fixed
+
+# The sed writes every line it substitutes to sed.lines, so a package with no LOG_DEPTH
+# line, or with two, stops the depth before its build
+eco-depth-%: $(DEPTH_TREES_NEEDED)
+	rm -rf $(DEPTH_DIR)/$* && mkdir -p $(DEPTH_DIR)/$*
+	cp -r $(DEPTH_RTL_TREE)/rtl $(DEPTH_BENCH_TREE)/tb $(DEPTH_DIR)/$*/
+	sed -i -E 's/^(\s*localparam\s+int\s+LOG_DEPTH\s*=\s*)[0-9]+\s*;/\1$*;/w $(DEPTH_DIR)/$*/sed.lines' \
+		$(DEPTH_DIR)/$*/rtl/cqp_pkg.sv
+	@lines=$$(wc -l < $(DEPTH_DIR)/$*/sed.lines); \
+	if [ "$$lines" -ne 1 ]; then echo "FAIL  LOG_DEPTH $*: the sed changed $$lines lines of cqp_pkg.sv"; exit 1; fi; \
+	if [ $$(diff $(DEPTH_RTL_TREE)/rtl/cqp_pkg.sv $(DEPTH_DIR)/$*/rtl/cqp_pkg.sv | grep -c '^[<>]') -gt 2 ]; then \
+		echo "FAIL  LOG_DEPTH $*: cqp_pkg.sv differs in more than its LOG_DEPTH line"; exit 1; fi; \
+	echo "LOG_DEPTH $*: $$(cat $(DEPTH_DIR)/$*/sed.lines | sed 's/^ *//')"
+	$(call ECO_BUILD,$(DEPTH_DIR)/$*,$(DEPTH_DIR)/$*/run)
+	python3 scripts/log_depths.py run --depth $* --bench $(DEPTH_DIR)/$*/run/obj/cqp_tb \
+		--out $(DEPTH_DIR)/$*/run --runs $(DEPTH_RUNS) --seed $(BENCH_SEED) --period-ns $(BENCH_PERIOD_NS) \
+		--wrap-seeds $(DEPTH_WRAP_SEEDS) --wrap-args $(ECO_WRAP_ARGS) \
+		--stop-restart $(DEPTH_DIR)/$*/tb/stop_restart.py --stop-seeds $(DEPTH_STOP_SEEDS) --jobs $(DEPTH_JOBS)
+
+# Every depth runs before the summary is written, so one table shows all misses
+eco-depths:
+	@rm -rf $(DEPTH_DIR)/summary.rst $(addprefix $(DEPTH_DIR)/,$(DEPTHS)); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(DEPTH_PARALLEL) $(addprefix eco-depth-,$(DEPTHS)); \
+	python3 scripts/log_depths.py summary --out $(DEPTH_DIR) --depths $(DEPTHS) \
+		--bench-tree $(DEPTH_BENCH_TREE) --rtl-tree $(DEPTH_RTL_TREE) --seconds $$(( $$(date +%s) - start ))
+
+# CI's form: the deepest log alone, where a fixed distance would age nothing, with one seed
+# of set_wrap and of the stop-restart run
+DEPTHS_SHORT ?= 24
+
+eco-depths-short:
+	$(MAKE) --no-print-directory eco-depths DEPTHS="$(DEPTHS_SHORT)" DEPTH_WRAP_SEEDS=1 DEPTH_STOP_SEEDS=1 \
+		DEPTH_DIR=$(ECO_DIR)/depths-short
+
+# The bench with its read-back distance fixed at 18 (tests/cases/log_depths) must fail at
+# LOG_DEPTH 24 for want of aged entries, in aging and in set_wrap
+DEPTH_FIXED_DIR := $(ECO_DIR)/depths-fixed
+DEPTH_FIXED_PATCH := tests/cases/log_depths/fixed_read_distance.patch
+
+eco-depths-fixed: $(filter $(ECO_BENCH_TREE)/.applied,$(DEPTH_BENCH_TREE)/.applied)
+	rm -rf $(DEPTH_FIXED_DIR) && mkdir -p $(DEPTH_FIXED_DIR)/bench
+	cp -r $(DEPTH_BENCH_TREE)/tb $(DEPTH_FIXED_DIR)/bench/
+	patch -p1 -s --no-backup-if-mismatch -d $(DEPTH_FIXED_DIR)/bench < $(DEPTH_FIXED_PATCH)
+	@if $(MAKE) --no-print-directory eco-depths DEPTHS=24 DEPTH_BENCH_TREE=$(DEPTH_FIXED_DIR)/bench \
+		DEPTH_DIR=$(DEPTH_FIXED_DIR) DEPTH_RUNS=aging DEPTH_WRAP_SEEDS=1 DEPTH_STOP_SEEDS= > $(DEPTH_FIXED_DIR)/depths.log 2>&1; then \
+		echo "FAIL  the bench with a fixed distance passed at LOG_DEPTH 24"; exit 1; fi; \
+	grep -E '^(pass|FAIL)  LOG_DEPTH' $(DEPTH_FIXED_DIR)/depths.log; \
+	if grep -q '^FAIL  LOG_DEPTH 24  aging: no aged entry' $(DEPTH_FIXED_DIR)/depths.log \
+		&& grep -q '^FAIL  LOG_DEPTH 24  set_wrap_1: no aged entry' $(DEPTH_FIXED_DIR)/depths.log \
+		&& ! grep -q '^FAIL  LOG_DEPTH 24  [a-z_0-9]*  (' $(DEPTH_FIXED_DIR)/depths.log; then \
+		echo "pass  the fixed distance fails at LOG_DEPTH 24 for want of aged entries alone"; \
+	else echo "FAIL  the fixed distance did not fail on the aged-entry check alone"; exit 1; fi
