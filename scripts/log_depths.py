@@ -159,6 +159,7 @@ def table(header, rows):
 
 def command_summary(args):
     out_dir = pathlib.Path(args.out)
+    out_dir.mkdir(parents=True, exist_ok=True)
     results = {}
     for depth in args.depths:
         path = out_dir / str(depth) / "run" / "result.json"
