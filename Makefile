@@ -45,5 +45,6 @@ signoff:
 	$(MAKE) eco-bench-1.0-catches || failed="$$failed eco-bench-1.0"; \
 	$(MAKE) eco-wrap || failed="$$failed eco-wrap"; \
 	$(MAKE) eco-wrap-probes || failed="$$failed eco-wrap-probes"; \
+	$(MAKE) eco-depths || failed="$$failed eco-depths"; \
 	$(MAKE) eco-handoff || failed="$$failed eco-handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

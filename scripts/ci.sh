@@ -48,6 +48,8 @@ step function-part-eco verdict function-part-eco signoff/cqp_part_eco.toml --onl
 step eco-bench-1.0 make eco-bench-1.0-catches
 step eco-wrap make eco-wrap
 step eco-wrap-probes make eco-wrap-probes
+step eco-depths-short make eco-depths-short
+step eco-depths-fixed make eco-depths-fixed
 
 echo
 if [ "$failed" -gt 0 ]; then
