@@ -467,6 +467,101 @@ burst at the wrap holds the last pass up by about 1 us behind some 200 fails.
 The model forgets verified CQs at their release, and ended CQs once their
 slot's generation number comes back after 16 opens.
 
+Bench at every log depth
+------------------------
+
+``LOG_DEPTH`` may be anything from 12 to 24 (the plan, "Summary"), and the bench
+must judge each of those logs as it stands. The model takes the depth from
+``cqp_pkg``, so it ages entries where the RTL does. What must follow the depth
+is the stimulus that makes entries age, a read-back that trails the write head
+by more than ``LOG_DEPTH`` sets. Release 1.1's bench fixed that distance at 18,
+which ages nothing in a log of 24, so ``aging`` and ``set_wrap`` would pass
+there without judging aging at all.
+
+``eco/bench-log-depth.patch`` makes the distance ``LOG_DEPTH + 2`` for a log
+deeper than 16 and keeps 18 otherwise. We keep 18 below 16 because at 12 it
+reads 6 sets past the log and ages more entries at once, which is harder on
+the fail path than 14 would be. The counts that hang on the distance grow with
+it (b is the set boundary, 1,024 for the aging phase of ``set_wrap``):
+
+============= ========================================== ============== ============
+Run           Count                                      LOG_DEPTH 12   LOG_DEPTH 24
+                                                         and 16
+============= ========================================== ============== ============
+``aging``     read-back distance, sets                   18             26
+``aging``     sets at that distance                      22             30
+``set_wrap``  read-back distance from b - 6, sets        18             26
+``set_wrap``  read-back back at 3 sets from set          b + 14         b + 22
+``set_wrap``  faults at 40 per mille until set           b + 16         b + 24
+``set_wrap``  ``wrap:`` line from b - 14 to set          b + 24         b + 32
+``tape_stop`` sets of signal loss on every group         22             30
+``tape_stop`` rewrite distance                           40             48
+``errors``    distance on channel 14, and sets of each   16             24
+              attempt there
+============= ========================================== ============== ============
+
+So the stimulus at 12 and 16 is the released one. At 24 the aging phase still
+ages entries, ``tape_stop`` still fills the queue to 256 (240 with a distance
+of 40), and channel 14 carries 24 sets of each attempt, so that a third attempt
+fails from each of the 24 entries of its log.
+
+Every run ends with a line of the model's counts:
+
+.. code-block:: text
+
+   counts: passes 512 fails 308 aged 132 skipped 176 write_errors 0
+
+``aged`` counts the entries that a full log pushes out, also those whose result
+comes so close that the model leaves them undecided. ``skipped`` counts entries
+older than a matched result, ``fails`` every fail (aged and skipped ones among
+them) and ``write_errors`` the reports on ``st_err_valid``. The total of a run
+does not show that its aging phase aged anything, because the drain at the end
+of ``aging`` ages entries too (80 at LOG_DEPTH 24 with the distance fixed at
+18, where the phase aged none). So ``aging`` also prints the phase's own counts,
+in the form of the ``wrap:`` lines of ``set_wrap``:
+
+.. code-block:: text
+
+   aging: 30 sets read back 26 behind: 0 passes, 116 fails (116 aged, 0 skipped)
+
+``make eco-depths`` runs the bench at every depth of ``DEPTHS``. For each depth
+it copies ``rtl/`` of the RTL tree and changes the package's ``LOG_DEPTH`` line
+with sed, which must change exactly one line, copies ``tb/`` of the bench tree,
+and builds the bench. It then runs the thirteen runs of ``ECO_RUNS``,
+``set_wrap`` with seeds 1 to 4 and ``+limit_ns=9000000``, and the seeds of
+``tests/cases/stop_restart_seeds.txt`` through ``tb/stop_restart.py``. A depth
+fails if a run fails or has no counts line, or if the ``aging:`` line or the
+``wrap:`` line across set 1,024 shows no aged entry. The table of all depths is
+written to ``build/eco/depths/summary.rst``, with each run's log beside it in
+``DEPTH/run``.
+
+===================== ======================================= =====================================
+Variable              Default                                 Use
+===================== ======================================= =====================================
+``DEPTHS``            12 16 24                                depths to run
+``DEPTH_RTL_TREE``    ``build/eco/tree``                      folder whose ``rtl/`` is copied
+``DEPTH_BENCH_TREE``  ``build/eco/bench-1.0``                 folder whose ``tb/`` is the bench, by
+                                                              default ``tb/`` with every patch of
+                                                              ``ECO_BENCH_PATCHES``
+``DEPTH_RUNS``        ``ECO_RUNS``                            runs at seed 1
+``DEPTH_WRAP_SEEDS``  1 2 3 4                                 seeds of ``set_wrap``
+``DEPTH_STOP_SEEDS``  the stop-restart seed file              seeds of the stop-restart run
+``DEPTH_PARALLEL``    3                                       depths side by side
+``DEPTH_JOBS``        4                                       simulations at once in a depth
+``DEPTH_DIR``         ``build/eco/depths``                    copies, logs and summary
+===================== ======================================= =====================================
+
+A bench build takes 4 threads and a simulation one, so the default holds 12
+threads and all three depths take about 4 minutes. ``make eco-depths-short`` is
+CI's form: LOG_DEPTH 24 alone (``DEPTHS_SHORT``) with one seed each of
+``set_wrap`` and the stop-restart run, in about 2 minutes. It leaves 12 to the
+full target because ``set_wrap`` fails there on release 1.1's RTL (see
+Limits). ``make eco-depths-fixed``, also in CI, applies
+``tests/cases/log_depths/fixed_read_distance.patch`` to a copy of the bench,
+which puts the distance back at 18, and runs ``aging`` and ``set_wrap`` seed 1
+at LOG_DEPTH 24. It passes only when that depth fails on the aged-entry check of
+both runs and on nothing else. The runs are recorded in *Log depth runs*.
+
 Limits
 ------
 
@@ -526,6 +621,16 @@ Limits
   pass resolves its CQ once more, so the count falls from 0 to 1023 one edge
   after the slot has drained, and the slot goes free with that count. A CQ
   never passes twice at the ports (see *Protocol models*, "Protocol model").
+- At LOG_DEPTH 12, ``set_wrap`` fails on release 1.1's RTL with seeds 1, 2 and
+  4 (``new CQ 1.1.0 placed from a slot that is not open`` at 3,419,599 ns, after
+  the aging phase at set 1,024). Release 1.1's bench fails the same way there,
+  so the derived distances did not cause it. It stays a miss of
+  ``make eco-depths``, and CI's short form runs LOG_DEPTH 24 alone until it is
+  fixed.
+- At LOG_DEPTH 12 the logs and stores hold 16 x 14 = 224 CQs, fewer than the
+  queue, so the unit rule may not bind in ``aging`` there (``st_queue`` peaks
+  at 144, against 172 at 16 and 24). The ports do not show whether new CQs
+  stopped. ``tape_stop`` fills the queue to 256 at every depth.
 
 Surviving mutants
 -----------------

@@ -79,6 +79,7 @@ Records:
 - ``release-1.0.rst``: the release run and the ``--release`` runs.
 - ``eco-part-1.rst``, ``eco-bench.rst`` and ``eco-1.1.rst``: release 1.1.
 - ``rel-1.1.rst``: the release run of release 1.1 and its ``--release`` runs.
+- *Log depth runs*: the release bench at LOG_DEPTH 12, 16 and 24.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and
 top-4 from commit 62882da, and the release run rel-1.0 from commit 87ccd6d,

@@ -115,7 +115,9 @@ with their checks, the floorplan check, the equivalence proof of the placed
 netlist, synthesis of the top and the early sign-off of both levels, then
 release 1.1's patched tree, its design check, the patched bench on release
 1.0's RTL (`eco-bench-1.0-catches`), the set-wrap run (`eco-wrap`) and its
-mutant probe (`eco-wrap-probes`), and ends with a line `N passed, N failed`.
+mutant probe (`eco-wrap-probes`), the bench at LOG_DEPTH 24 (`eco-depths-short`)
+and its aged-entry check on a bench with a fixed distance (`eco-depths-fixed`),
+and ends with a line `N passed, N failed`.
 
 Other targets: `make bench` (the twelve runs), `make unit-residency`,
 `make stop-restart` (the stop-restart report), `make model` (the two Murphi
@@ -127,7 +129,7 @@ to GDS with the ECO stage, runs the sign-off command on each, the project's own
 checks, the stop-restart runs and the hand-off, and then release 1.1: the start
 check, both ECO steps, the ECO configurations, `make eco-own-checks`, the ECO
 benches (`eco-bench-1.0-catches`, `eco-wrap`, `eco-wrap-probes`,
-`eco-stop-restart`) and
+`eco-depths` at LOG_DEPTH 12, 16 and 24, `eco-stop-restart`) and
 `make eco-handoff` (eco/eco.mk, eco/bench.mk, eco/layout.mk). The layout steps run at eight
 threads, a count fixed in the make rule, since their results repeat exactly
 only at that count.
