@@ -25,9 +25,9 @@ ci:
 
 # Release 1.0 of both levels from the RTL to GDS, the sign-off command on each, the
 # project's own checks and its hand-off views; then release 1.1, the ECO on those
-# databases, checked against release 1.0's reference first, with its sign-off
-# configurations, own checks, benches and hand-off. Every step runs, and the target
-# fails if any did.
+# databases, and release 1.2, the ECO on release 1.1's, each checked against its start's
+# reference first, with its sign-off configurations, own checks, benches and hand-off.
+# Every step runs, and the target fails if any did.
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -47,4 +47,13 @@ signoff:
 	$(MAKE) eco-wrap || failed="$$failed eco-wrap"; \
 	$(MAKE) eco-wrap-probes || failed="$$failed eco-wrap-probes"; \
 	$(MAKE) eco-handoff || failed="$$failed eco-handoff"; \
+	$(MAKE) eco12-start || failed="$$failed eco12-start"; \
+	$(MAKE) eco12-layout || failed="$$failed eco12-layout"; \
+	signoff run signoff/cqp_part_eco12.toml -j 8 || failed="$$failed signoff-cqp_part-eco12"; \
+	signoff run signoff/cqp_top_eco12.toml -j 8 || failed="$$failed signoff-cqp_top-eco12"; \
+	$(MAKE) eco12-own-checks || failed="$$failed eco12-own-checks"; \
+	$(MAKE) eco12-bench-1.1-catches || failed="$$failed eco12-bench-1.1"; \
+	$(MAKE) eco12-depths || failed="$$failed eco12-depths"; \
+	$(MAKE) equiv-mutants || failed="$$failed equiv-mutants"; \
+	$(MAKE) eco12-handoff || failed="$$failed eco12-handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

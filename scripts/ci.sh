@@ -49,6 +49,8 @@ step function-part-eco verdict function-part-eco signoff/cqp_part_eco.toml --onl
 step eco-bench-1.0 make eco-bench-1.0-catches
 step eco-wrap make eco-wrap
 step eco-wrap-probes make eco-wrap-probes
+step eco12-depths-short make eco12-depths-short
+step eco12-depths-fixed make eco12-depths-fixed
 
 echo
 if [ "$failed" -gt 0 ]; then

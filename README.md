@@ -115,7 +115,9 @@ with their checks, the floorplan check, the equivalence proof of the placed
 netlist, synthesis of the top and the early sign-off of both levels, then
 release 1.1's patched tree, its design check, the patched bench on release
 1.0's RTL (`eco-bench-1.0-catches`), the set-wrap run (`eco-wrap`) and its
-mutant probe (`eco-wrap-probes`), and ends with a line `N passed, N failed`.
+mutant probe (`eco-wrap-probes`), the bench of release 1.2 at LOG_DEPTH 12 and 24 (`eco12-depths-short`)
+and its aged-entry check on a bench with a fixed distance (`eco12-depths-fixed`),
+and ends with a line `N passed, N failed`.
 
 Other targets: `make bench` (the twelve runs), `make unit-residency`,
 `make stop-restart` (the stop-restart report), `make model` (the two Murphi
