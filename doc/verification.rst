@@ -486,6 +486,67 @@ Release 1.2 adds its bench changes as patches in the same way. They close the
 limits of release 1.1's bench listed above, either with a check or, where
 *Interface* gives no rule, with the reason why none can be made.
 
+Slot commands and write errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At LOG_DEPTH 12, ``set_wrap`` failed with seeds 1, 2 and 4 on release 1.1's
+RTL and bench (``new CQ 1.1.0 placed from a slot that is not open`` at
+3,419,599 ns). Two faults lay behind it. The fail arbiter reported a write
+error for a third failure whose slot had been closed, and the buffer manager of
+the bench closed that slot a second time while its open waited. The model then
+counted the slot as open as soon as the open arrived, so that close took effect
+in the model but not in the design ("Slot not open: no change"), and the next
+open raised the model's generation a second time. Release 1.2 reports a write
+error only for a live fail, and the model follows *Interface*, "Collisions and
+their outcome":
+
+* An open of a closed slot waits in the model until the design carries it out,
+  which the model sees as the rise of ``st_open``.
+* A close while the open waits changes nothing, and a second open joins the
+  waiting one, so the generation rises once.
+* A write error of a slot that is not open, or of an old generation, fails the
+  run.
+
+With the fixed model and release 1.1's RTL the same ``set_wrap`` stops on the
+fault alone, with 1 error in place of 10,343::
+
+    BENCH FAIL 3313727.550 ns: write error for CQ 1.0.52, slot 1 is not open
+
+The directed case ``reopen_wait`` drives these meetings at LOG_DEPTH 16 on
+slot 5: a write error, a close and a reopen that waits while CQs of the old
+generation are outstanding, a third failure of the old generation while the
+open waits, and then a close and an open while it still waits. It checks the
+outcome of each step and fails with its own message where it cannot reach one.
+It runs alone (``+test=reopen_wait``) and at the end of ``errors``, after a
+core reset, as ``read_return`` runs inside ``reset_read``, so the sign-off's
+twelve runs include it. It adds 75 us of simulated time to ``errors``, under a
+second of wall time.
+
+======================= ======================= ===========================================
+RTL                     Model                   ``reopen_wait``
+======================= ======================= ===========================================
+release 1.2             release 1.2             passes (seeds 1 to 5, and at LOG_DEPTH 12)
+release 1.1             release 1.2             fails with 2 errors, the first
+                                                ``case reopen_wait: write error for 5.1.80,
+                                                whose slot 5 is not open``
+release 1.1             release 1.1             fails with 34 errors
+release 1.2             release 1.1             fails with 33 errors, so the model fault
+                                                alone is caught
+======================= ======================= ===========================================
+
+``make eco12-bench-1.1-catches`` runs the twelve runs and ``read_return`` of
+release 1.2's bench on release 1.1's RTL. It passes only when ``errors`` fails,
+on write errors alone with ``reopen_wait``'s first, and every other run passes.
+On release 1.2's RTL it fails, as it must (``errors`` then passes).
+
+The case leaves these points open. A write error reported within 300 ns of the
+close of its generation is accepted, since a close can be held behind an open's
+bitmap clear; the design takes 3 cycles. The model's waiting open assumes that
+a command reaches the slots 2 cycles after its beat, which a command held
+behind a clearing open could break, though no run does so. A close or an open
+during the bitmap clear of a waiting open that has just started is not driven
+(*Protocol models*, "Cases for the testbench").
+
 Release bound
 ~~~~~~~~~~~~~
 
