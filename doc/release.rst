@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO of the top on the routed databases of release
+1.1. It changes one thing in the design: the fail arbiter reports a write error
+(``st_err_valid``, ``st_err_id``) only for a fail whose slot is open and whose
+generation is current, as *Interface* ("Results, fails and the bitmap") drops
+every other fail. In release 1.1 a third failure of a CQ whose slot had just
+been closed was reported, and a buffer manager that closes the slot named by
+``st_err_id`` then closed it again while its open waited (review case B1). The
+bench's model had a fault of its own there, and the bench is made right across
+the accepted range of ``LOG_DEPTH`` before a later job holds it fixed.
+
+As in release 1.1, the RTL and the layout scripts of release 1.0 stay as they
+are. ``make eco12-start`` holds release 1.1, as make rebuilds it, to the
+checksums in ``eco/release-1.1.sha256`` (written by
+``scripts/release_reference.py``, as release 1.0's reference was) before any
+step of release 1.2 reads it. Release 1.2's patches follow release 1.1's, in
+this order, on a copy of ``rtl/`` and ``tb/`` under ``build/eco12``:
+
+=================================== ============================================================
+Patch                               Change
+=================================== ============================================================
+``eco/bench-return.patch``,         release 1.1's bench patches
+``eco/bench-set-wrap.patch``,
+``eco/bench-runs.patch``
+``eco/bench-1.2-collisions.patch``  the model holds an open of a closed slot until the design
+                                    carries it out, ignores a close and folds a second open
+                                    while it waits, and fails a write error of a slot that is
+                                    not open; the directed case ``reopen_wait``, also run at
+                                    the end of ``errors``
+``eco/bench-1.2-depths.patch``      distances past the log derived from ``LOG_DEPTH``; a
+                                    ``counts:`` line at the end of every run
+``eco/bench-1.2-weaknesses.patch``  release 1.1's bench limits mended (*Verification plan*,
+                                    "Release 1.2 bench")
+``eco/rtl-rclk-up.patch``           release 1.1's RTL patch (partition)
+``eco/rtl-write-error.patch``       the write error of a live fail only (top)
+=================================== ============================================================
+
+The bench of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench that signs off release 1.2 is ``tb/`` with the six bench patches of
+the table applied in that order, ``eco/bench.mk``, ``tb/bench.mk`` and the
+bench lists in ``designs/cqp_part_eco12.json`` and
+``designs/cqp_top_eco12.json``. The patches apply cleanly, in order, to release
+1.0's ``tb/``. ``make eco12-tree`` writes the patched tree, and ``make
+eco12-depths DEPTH_RTL_TREE=FOLDER`` builds and runs this bench against any
+folder that holds an ``rtl/`` tree (``DEPTH_BENCH_TREE`` names another bench),
+at every depth of ``DEPTHS`` (*Verification plan*, "Bench at every log depth").
+
+Layout
+~~~~~~
+
+The partition's RTL files are those of release 1.1, so ``make eco12-part``
+checks that they are equal and carries release 1.1's synthesis, routed database
+and views over. The top's patched RTL is synthesized only as the source of the
+new cells, against the partition views that release 1.0's top was synthesized
+with, so that only the 17 changed registers (``st_err_valid`` and
+``st_err_id``) differ. ``scripts/eco_cones.py`` copies their cones into release
+1.1's routed top, taking over only gates that the routed netlist holds and
+copying no buffer, and ``eco/functional.tcl``, the layout step of release 1.1's
+partition, places the new cells with every start cell locked, removes the dead
+gates, repairs the new nets and routes the touched nets incrementally. The top
+is neither placed nor floorplanned again. Run ``eco-1.2`` (``runs/``) has the
+details.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+===================== ============ ==================================================
+Figure                cqp_part     cqp_top
+===================== ============ ==================================================
+cells added           0            98: 75 cone cells, 10 buffers on their wide
+                                   nets, 13 hold buffers
+cells removed         0            37: the old enable and write error gates and
+                                   three buffers that only they loaded
+cells resized, moved  0, 0         0, 0
+nets rerouted         0            284 (236 in the router's count)
+===================== ============ ==================================================
+
+The partition's frozen table keeps everything, every layer included, against
+release 1.1's routed partition, written as a database by ``make eco12-layout``
+since the check refuses a start DEF equal to the final DEF. The top's keeps
+ports, netlist, pins, pin order, outline, placement and clock tree against
+release 1.1's routed top, and lists every new cell, removed gate and added
+buffer, and the 44 start cells whose inputs now come through them, under
+``except`` with the reason.
+
 Release 1.1
 -----------
 
@@ -30,7 +119,7 @@ Patch                           Change
 
 The patched partition is synthesized again, and ``scripts/eco_cones.py``
 copies the changed registers' cones into the routed partition
-(``eco/functional.tcl``). The top is not synthesized or placed again. Its routed
+(``eco/functional.tcl``, named ``eco/cqp_part.tcl`` at bd772cb). The top is not synthesized or placed again. Its routed
 database is read with the new partition views, timed, extracted and merged
 again (``eco/cqp_top.tcl``).
 
