@@ -172,6 +172,8 @@ reason = "scan flops and chains are added after synthesis"
 name = "start_changed"
 build = "sh -c 'echo \"# changed\" >> build/eco/cqp_part/views/cqp_part.lef'"
 command = "make eco12-check-start"
+needs = ["build/eco/cqp_part/layout/final.def", "build/eco/cqp_part/layout/final.v", "build/eco/cqp_part/layout/final.gds",
+  "build/eco/cqp_top/layout/final.def", "build/eco/cqp_top/layout/final.v", "build/eco/cqp_top/layout/final.gds"]
 says = "FAIL  eco/cqp_part/views/cqp_part.lef"
 
 [[fault]]
