@@ -49,6 +49,9 @@ step function-part-eco verdict function-part-eco signoff/cqp_part_eco.toml --onl
 step eco-bench-1.0 make eco-bench-1.0-catches
 step eco-wrap make eco-wrap
 step eco-wrap-probes make eco-wrap-probes
+step eco12-tree make eco12-tree
+step function-top-eco12 verdict function-top-eco12 signoff/cqp_top_eco12.toml --only lock,design,bench
+step eco12-bench-1.1 make eco12-bench-1.1-catches
 step eco12-depths-short make eco12-depths-short
 step eco12-depths-fixed make eco12-depths-fixed
 

@@ -134,6 +134,24 @@ benches (`eco-bench-1.0-catches`, `eco-wrap`, `eco-wrap-probes`,
 threads, a count fixed in the make rule, since their results repeat exactly
 only at that count.
 
+## Rebuilding a release
+
+Each release is rebuilt from this tree, and each ECO first rebuilds its start
+and holds it to a committed reference:
+
+| Release | Build | Sign-off configurations |
+|---|---|---|
+| 1.0 | `make gds-cqp_part views-cqp_part gds-cqp_top` | `signoff/cqp_part.toml`, `signoff/cqp_top.toml` |
+| 1.1 | `make eco-start eco-layout` (checks against `eco/release-1.0.sha256`) | `signoff/cqp_part_eco.toml`, `signoff/cqp_top_eco.toml` |
+| 1.2 | `make eco12-start eco12-layout` (checks against `eco/release-1.1.sha256`) | `signoff/cqp_part_eco12.toml`, `signoff/cqp_top_eco12.toml` |
+
+The sign-off command runs on the partition's configuration first, since the
+top's reads its report. The layouts repeat exactly only when the partition is
+built before the top, at eight threads. `make eco12-tree` writes release 1.2's
+patched tree, and `make eco12-depths DEPTH_RTL_TREE=FOLDER` runs release 1.2's
+bench against another RTL tree at LOG_DEPTH 12, 16 and 24 (doc/release.rst,
+"The bench of release 1.2").
+
 ## Open items
 
 No check is open. These points are known and were left, each with its reason
