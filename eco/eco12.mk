@@ -273,3 +273,13 @@ eco12-depths-fixed: $(filter $(ECO12_TREE)/.applied,$(DEPTH_BENCH_TREE)/.applied
 		&& ! grep -q '^FAIL  LOG_DEPTH 24  [a-z_0-9]*  (' $(DEPTH_FIXED_DIR)/depths.log; then \
 		echo "pass  the fixed distance fails at LOG_DEPTH 24 for want of aged entries alone"; \
 	else echo "FAIL  the fixed distance did not fail on the aged-entry check alone"; exit 1; fi
+
+# Picture of release 1.2's routed top, at the scale of the release pictures in doc/figures
+.PHONY: eco12-picture-cqp_top
+eco12-picture-cqp_top: $(ECO12_TOP_LAYOUT)/6_eco.done
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=3.6 \
+		PICTURE_LEFS="$(patsubst $(BUILD)/cqp_part/views/%,$(ECO12_PART_VIEW_DIR)/%,$(call layout_lefs,cqp_top))" \
+		PICTURE_DEF=$(ECO12_TOP_LAYOUT)/final.def PICTURE_PNG=$(ECO12_TOP_LAYOUT)/final_small.png \
+		$(VIEWER) scripts/layout_picture.tcl > $(ECO12_TOP_LAYOUT)/final.picture.log 2>&1 \
+		|| { tail -n 10 $(ECO12_TOP_LAYOUT)/final.picture.log; exit 1; }
+	ls $(ECO12_TOP_LAYOUT)/final_small.png
