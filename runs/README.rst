@@ -46,6 +46,10 @@ rel-1.1 cqp_part bd772cb sign-off   +0.395   0        +0.083    -        0   16,
 rel-1.1 cqp_top  bd772cb sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
 rel-1.1 cqp_part bd772cb ECO s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
 rel-1.1 cqp_top  bd772cb ECO s-o    +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+eco-1.2 cqp_part 4a8e9d7 carried    +0.905   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+eco-1.2 cqp_part 4a8e9d7 sign-off   +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+eco-1.2 cqp_top  4a8e9d7 ECO        +0.835   0        +0.088    -        0   21,627 405,709         6.162        93.7%
+eco-1.2 cqp_top  4a8e9d7 sign-off   +0.646   0        +0.048    -        0   21,627 405,709         6.162        93.7%
 ======= ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
 
 The top's utilization counts the four partitions as macros. The sign-off rows
@@ -66,6 +70,31 @@ clean checkout of commit bd772cb (``rel-1.1.rst``): release 1.0's two
 configurations (``sign-off``) and the ECO's (``ECO s-o``), with the same
 figures as rel-1.0 and eco-1.1.
 
+The eco-1.2 rows are release 1.2, the top's ECO on release 1.1's routed
+databases (``eco-1.2.rst``), built in the working folder from the sources of
+commit 4a8e9d7. The partition is release 1.1's, carried over. In its sign-off
+runs the partition's configuration failed only its start fault, mended in
+commit ecb993b, and the top's only ``levels``, which waits for the partition's
+pass.
+
+Release 1.2's bench at every accepted log depth, ``make eco12-depths`` on
+release 1.2's patched tree (run eco-1.2, commit c1e6279, 283 s). Each depth ran
+the thirteen runs at seed 1, ``set_wrap`` with seeds 1 to 4 and the five
+stop-restart seeds; the counts add those of every run:
+
+========= ====== ====== ======= ===== ===== ======= ============ ===============================
+LOG_DEPTH Passed Failed Passes  Fails Aged  Skipped Write errors Aged past the log (aging;
+                                                                 set_wrap seeds 1 to 4)
+========= ====== ====== ======= ===== ===== ======= ============ ===============================
+12        22     0      119,144 3,726 1,032 1,873   27           180; 145, 144, 145, 146
+16        22     0      119,747 3,686 775   2,095   24           116; 96, 96, 97, 98
+24        22     0      120,055 3,846 774   2,134   33           116; 96, 96, 96, 98
+========= ====== ====== ======= ===== ===== ======= ============ ===============================
+
+On release 1.1's RTL and bench with the distances derived (*Log depth runs*,
+``eco-depths.rst``), LOG_DEPTH 12 failed three of its 22 runs (``set_wrap``
+seeds 1, 2 and 4); release 1.2 mends them.
+
 Records:
 
 - ``part-1.rst``: the first placement of the partition and the registered
@@ -79,6 +108,8 @@ Records:
 - ``release-1.0.rst``: the release run and the ``--release`` runs.
 - ``eco-part-1.rst``, ``eco-bench.rst`` and ``eco-1.1.rst``: release 1.1.
 - ``rel-1.1.rst``: the release run of release 1.1 and its ``--release`` runs.
+- ``eco-1.2.rst``: release 1.2, its failing case, the top's ECO step and its
+  frozen table.
 - *Log depth runs*: the release bench at LOG_DEPTH 12, 16 and 24.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and
