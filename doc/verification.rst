@@ -547,6 +547,20 @@ behind a clearing open could break, though no run does so. A close or an open
 during the bitmap clear of a waiting open that has just started is not driven
 (*Protocol models*, "Cases for the testbench").
 
+Empty slots at a full queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check that no slot stays empty while an open data set has CQs to fetch is
+skipped while the queue's units are above 200, since a new CQ is then held back
+(*Interface*, "Placement"). It read the model's units when it judged the set,
+about two sets after the set was placed. In ``set_wrap`` with seed 6 a close of
+slot 1 dropped the CQs that had held the queue at 256 units between the two, so
+a set that was rightly empty failed (``ch 0 set 16 empty while slot 0 has CQs
+left (next 0)``). The model now keeps the units of each set as it counts as
+written and judges set n + 2 with those. Seeds 1 to 6 of ``set_wrap`` then
+pass, and a copy of the RTL that caps the queue at 40 units still fails
+``workload`` (``ch 1 set 4 empty while slot 0 has CQs left (next 40)``).
+
 Release bound
 ~~~~~~~~~~~~~
 

@@ -66,10 +66,26 @@ index ffdc6d0..44fd07a 100644
               windows_checked[WRITE_DOMAIN], marks_checked, windows_checked[0], windows_checked[1],
               windows_checked[2], windows_checked[3], windows_skipped[WRITE_DOMAIN], windows_skipped[0],
 diff --git a/tb/cqp_tb_pkg.sv b/tb/cqp_tb_pkg.sv
-index 8a5bb3a..92fb508 100644
+index 8a5bb3a..feb1a1f 100644
 --- a/tb/cqp_tb_pkg.sv
 +++ b/tb/cqp_tb_pkg.sv
-@@ -587,7 +587,8 @@ package cqp_tb_pkg;
+@@ -333,6 +333,7 @@ package cqp_tb_pkg;
+ 
+   // Sets
+   real written_time [int];
++  int written_units [int];
+   int last_set = -1;
+   int replay_sets;
+   int placed_since_restart;
+@@ -385,6 +386,7 @@ package cqp_tb_pkg;
+     end
+     events.delete();
+     written_time.delete();
++    written_units.delete();
+     last_set = -1;
+     replay_sets = 2;
+     placed_since_restart = 0;
+@@ -587,7 +589,8 @@ package cqp_tb_pkg;
    function automatic void check_due(real now);
      for (int s = 0; s < SLOTS; s++) begin
        if (slot_release_due[s] > 0.0 && now > slot_release_due[s] + PROCESS_DELAY_NS) begin
@@ -79,7 +95,24 @@ index 8a5bb3a..92fb508 100644
          slot_release_due[s] = 0.0;
        end
      end
-@@ -992,6 +993,10 @@ package cqp_tb_pkg;
+@@ -865,12 +868,14 @@ package cqp_tb_pkg;
+     return count;
+   endfunction
+ 
+-  // An empty slot while an open slot still has CQs to fetch and units are free
++  // An empty slot while an open slot still has CQs to fetch and units are free. The units are
++  // taken as they stood when set - 2 counted as written, because a close since then may have
++  // dropped CQs that held the queue full at placement.
+   function automatic void check_nothing_left(int channel, logic [9:0] set, real place_ns);
+     for (int i = 0; i < pending[channel].size(); i++) begin
+       return;
+     end
+-    if (outstanding_units() > 200) begin
++    if (written_units[int'(set - 10'd2)] > 200) begin
+       return;
+     end
+     foreach (fetch_order[i]) begin
+@@ -992,6 +997,10 @@ package cqp_tb_pkg;
          e.attempt = 2'(header_attempt(ev.frames[c]));
          e.id = header_id(ev.frames[c]);
          logs[c].push_back(e);
@@ -90,7 +123,16 @@ index 8a5bb3a..92fb508 100644
          r = cqs[e.id];
          if (r.state == CQ_CUT) begin
            r.state = CQ_LOGGED;
-@@ -1081,13 +1086,43 @@ package cqp_tb_pkg;
+@@ -1000,6 +1009,8 @@ package cqp_tb_pkg;
+     end
+     written_time[int'(set)] = ev.time_ns;
+     written_time.delete(int'(set + 10'd512));
++    written_units[int'(set)] = outstanding_units();
++    written_units.delete(int'(set + 10'd512));
+     last_set = int'(set);
+     if (trace) begin
+       string line;
+@@ -1081,13 +1092,43 @@ package cqp_tb_pkg;
      replay_sets = 3;
    endfunction
  
@@ -137,7 +179,7 @@ index 8a5bb3a..92fb508 100644
      if (!cqs.exists(e.id)) begin
        bench_fail($sformatf("model: log entry %s unknown", id_text(e.id)));
        return;
-@@ -1124,6 +1159,12 @@ package cqp_tb_pkg;
+@@ -1124,6 +1165,12 @@ package cqp_tb_pkg;
      cq_record r;
      int s;
      count_unknown++;
@@ -150,7 +192,7 @@ index 8a5bb3a..92fb508 100644
      r = cqs[e.id];
      if (r.state != CQ_LOGGED) begin
        return;
-@@ -1151,6 +1192,14 @@ package cqp_tb_pkg;
+@@ -1151,6 +1198,14 @@ package cqp_tb_pkg;
      int s;
      int index;
      count_passes++;
@@ -165,7 +207,7 @@ index 8a5bb3a..92fb508 100644
      r = cqs[e.id];
      if (r.state != CQ_LOGGED) begin
        return;
-@@ -1167,7 +1216,9 @@ package cqp_tb_pkg;
+@@ -1167,7 +1222,9 @@ package cqp_tb_pkg;
        slot_verified[s][index] = 1'b1;
        slot_verified_count[s]++;
        if (slot_verified_count[s] == CQS_PER_SET) begin
@@ -176,7 +218,7 @@ index 8a5bb3a..92fb508 100644
          slot_full_ns[s] = when_ns - RESULT_LATENCY_NS;
        end
      end
-@@ -1270,7 +1321,8 @@ package cqp_tb_pkg;
+@@ -1270,7 +1327,8 @@ package cqp_tb_pkg;
        if (latency > release_latency_max_ns) begin
          release_latency_max_ns = latency;
        end
