@@ -99,6 +99,17 @@ $(ECO12_TOP_LAYOUT)/final.gds: $(ECO12_TOP_LAYOUT)/6_eco.done $(ECO12_PART_VIEW_
 		|| { tail -n 10 $(ECO12_TOP_LAYOUT)/gds.log; rm -f $@; exit 1; }
 	cat $(ECO12_TOP_LAYOUT)/gds.log
 
+# Start of the partition's frozen check: release 1.1's routed partition written as a database
+# by the open OpenROAD, since the check takes a start DEF equal to the final DEF for a mistake
+ECO12_PART_RELEASE_DB := $(ECO12_PART)/release/start.odb
+
+$(ECO12_PART_RELEASE_DB): $(ECO12_DIR)/start.checked eco/cqp_top_start.tcl
+	mkdir -p $(@D)
+	START_LEVEL=cqp_part LAYOUT_DIR=$(@D) START_DEF=$(ECO_PART_LAYOUT)/final.def \
+		$(RELEASE_DB_WRITER) eco/cqp_top_start.tcl > $(@D)/release_db.log 2>&1 \
+		|| { tail -n 10 $(@D)/release_db.log; rm -f $@; exit 1; }
+	grep "^eco:" $(@D)/release_db.log
+
 # Placement-stage files of the released top, which the scan check reads
 $(ECO12_TOP_LAYOUT)/2_place.%: $(BUILD)/cqp_top/layout/2_place.%
 	mkdir -p $(ECO12_TOP_LAYOUT)
@@ -187,17 +198,6 @@ eco12-bench-1.1-catches: $(ECO12_BIN_1_1)
 eco12-handoff: eco12-layout eco12-stop-restart
 	$(MAKE) --no-print-directory BUILD=$(ECO12_DIR) BENCH_DIR=$(ECO12_DIR) CHECK_NEEDS= HANDOFF_TARGET_PREFIX=eco12- handoff \
 		-o $(ECO12_PART_LAYOUT)/6_eco.done -o $(ECO12_TOP_LAYOUT)/6_eco.done -o $(ECO12_DIR)/stop_restart/stop_restart.rst
-
-# Start of the partition's frozen check: release 1.1's routed partition written as a database
-# by the open OpenROAD, since the check takes a start DEF equal to the final DEF for a mistake
-ECO12_PART_RELEASE_DB := $(ECO12_PART)/release/start.odb
-
-$(ECO12_PART_RELEASE_DB): $(ECO12_DIR)/start.checked eco/cqp_top_start.tcl
-	mkdir -p $(@D)
-	START_LEVEL=cqp_part LAYOUT_DIR=$(@D) START_DEF=$(ECO_PART_LAYOUT)/final.def \
-		$(RELEASE_DB_WRITER) eco/cqp_top_start.tcl > $(@D)/release_db.log 2>&1 \
-		|| { tail -n 10 $(@D)/release_db.log; rm -f $@; exit 1; }
-	grep "^eco:" $(@D)/release_db.log
 
 # The bench of release 1.2 at every LOG_DEPTH that the specification accepts. Each depth gets a copy of
 # DEPTH_RTL_TREE's rtl/ with only the package's LOG_DEPTH changed and a copy of
