@@ -90,6 +90,85 @@ release 1.1's routed top, and lists every new cell, removed gate and added
 buffer, and the 44 start cells whose inputs now come through them, under
 ``except`` with the reason.
 
+Verdicts of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run rel-1.2 (``runs/rel-1.2.rst``) ran ``make signoff`` in a clean
+checkout of commit 17baa50. Releases 1.0 and 1.1 passed in it as before. Its
+release 1.2 steps stopped on a fault of the make file, which left the
+partition's start database unbuilt, so that configuration failed its frozen
+check; commit 217d415 mends the rule. The remaining steps of release 1.2 then
+ran one at a time on that build at 217d415:
+
+===================================================== =======================================
+Run                                                   Verdict
+===================================================== =======================================
+``make eco12-start``                                  0 of 10 files differ from release 1.1
+``signoff run signoff/cqp_part_eco12.toml``           SIGNOFF PASS, 32 checks
+``signoff run signoff/cqp_top_eco12.toml``            SIGNOFF PASS, 33 checks
+``make eco12-own-checks``                             pass (flat timing, clock report, scan
+                                                      shift of both levels, floorplan, four
+                                                      state)
+``make eco12-bench-1.1-catches``                      release 1.1 fails ``errors`` on write
+                                                      errors alone
+``make eco12-depths``                                 every depth passes (22 of 22 runs each)
+``make equiv-mutants``                                107 proved equivalent, its control not
+``make eco12-handoff``                                19 views, 5 of 5 stop-restart seeds
+``signoff run signoff/cqp_part_eco12.toml --release`` SIGNOFF PASS, 32 checks
+``signoff run signoff/cqp_top_eco12.toml --release``  SIGNOFF PASS, 33 checks
+===================================================== =======================================
+
+No single ``make signoff`` of release 1.2 has passed from a clean checkout;
+``signoff/pending`` holds that item until one run of a commit at or after
+217d415 does.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is release 1.1's, with its figures. The top's, from its sign-off
+run, against release 1.1:
+
+================================ ============== ============== =================
+Figure                           Release 1.1    Release 1.2    Limit
+================================ ============== ============== =================
+setup slack, slow corner         +1.036 ns      +0.646 ns      >= 0
+hold slack, fast corner          +0.048 ns      +0.048 ns      >= 0
+cells (without fill)             21,566         21,627
+cell area                        405,088 um2    405,709 um2
+power (workload, estimate)       52.50 mW       52.51 mW
+mutants, all and control         28/30, 18/20   26/30, 19/20   26/30 and 14/20
+================================ ============== ============== =================
+
+The top's worst setup path now runs through the new cone, from
+``u_fail_arbiter.fail[13]`` to ``st_err_id[4]``
+(``signoff/reports/cqp_top_eco12_setup.txt``); its worst hold path is as in
+release 1.1 (``signoff/reports/cqp_top_eco12_hold.txt``).
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* One whole ``make signoff`` of release 1.2 from a clean checkout is still to
+  be run (``signoff/pending``, row ``make-signoff-1.2``).
+* ``reopen_wait`` accepts a write error reported within 300 ns of the close of
+  its generation, and does not drive a close or an open during the bitmap clear
+  of a waiting open that has just started (*Verification plan*, "Slot commands
+  and write errors"; *Protocol models*, "Cases for the testbench").
+* The release bound allows 8 core cycles for each fail of the last pass's
+  partition, a figure read from the RTL and one probe; no release in the runs
+  had more than four fails ahead of it.
+* Mutant 107 is proved equal to its module only from a core reset; from any
+  state the equivalence check gave no answer. The top's draw leaves a new
+  survivor, 8 (the log match's ``compared`` never reset), equivalent by reading
+  only: the equivalence check compares registers by name and reports the
+  missing clear itself (*Verification plan*, "Mutant 107").
+* At LOG_DEPTH 12 the logs hold fewer CQs than the queue, so ``aging`` may not
+  bind the queue's unit rule there.
+* The top's ECO took the whole fill out for repair and placed it again, and
+  hold repair put 13 buffers on paths that the new loads and estimated wires
+  took under the margin; they are listed in the top's frozen table.
+* The points of release 1.1 below stand, but for the bench limits, the null
+  handle and mutant 107, which release 1.2 mends.
+
 Release 1.1
 -----------
 

@@ -704,12 +704,24 @@ The proof holds from a core reset, which every instance sees before use. A
 proof from any start state gave no answer, because the original keeps a
 register that the mutant has lost, so nothing is claimed there.
 
+The top's draw of release 1.2 (run rel-1.2) leaves one new survivor, 8:
+``u_part0.u_log_match.compared`` is never reset. It is taken as equivalent by
+reading the RTL, for the reason that mutant 107 is: ``compared`` enters only
+``result_free``, and every use of that is gated by a ``compared_*`` flag that
+is reset to 0 and loaded with ``result_valid`` in the same cycle as
+``compared``. A patch of this mutant was tried in ``make equiv-mutants`` and
+came out ``NOT-EQUIVALENT``: the check pairs registers by name and reports the
+missing clear of ``compared`` itself, with a difference at ``result_pop`` that
+rests on that pairing. It is no sequential counterexample, but it is no proof
+either, so the patch is not kept and the mutant stands as a survivor.
+
 Open points
 ~~~~~~~~~~~
 
-``set_wrap`` with seed 6 fails at 3.31 ms, first with ``ch 0 set 16 empty while
-slot 0 has CQs left (next 0)``, on release 1.1's bench as well as on this one.
-It was not analysed here. Seeds 1 to 5 pass.
+``set_wrap`` with seed 6 failed at 3.31 ms with ``ch 0 set 16 empty while slot 0
+has CQs left (next 0)``, on release 1.1's bench as well. The empty set was
+right, and the check is mended (see "Empty slots at a full queue"). Seeds 1 to
+6 pass.
 
 Bench at every log depth
 ------------------------

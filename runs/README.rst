@@ -50,6 +50,12 @@ eco-1.2 cqp_part 4a8e9d7 carried    +0.905   0        +0.078    -        0   16,
 eco-1.2 cqp_part 4a8e9d7 sign-off   +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
 eco-1.2 cqp_top  4a8e9d7 ECO        +0.835   0        +0.088    -        0   21,627 405,709         6.162        93.7%
 eco-1.2 cqp_top  4a8e9d7 sign-off   +0.646   0        +0.048    -        0   21,627 405,709         6.162        93.7%
+rel-1.2 cqp_part 17baa50 sign-off   +0.395   0        +0.083    -        0   16,429 360,721         1.296        57.9%
+rel-1.2 cqp_top  17baa50 sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.2 cqp_part 17baa50 ECO s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+rel-1.2 cqp_top  17baa50 ECO s-o    +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.2 cqp_part 217d415 1.2 s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+rel-1.2 cqp_top  217d415 1.2 s-o    +0.646   0        +0.048    -        0   21,627 405,709         6.162        93.7%
 ======= ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
 
 The top's utilization counts the four partitions as macros. The sign-off rows
@@ -76,6 +82,12 @@ commit 4a8e9d7. The partition is release 1.1's, carried over. In its sign-off
 runs the partition's configuration failed only its start fault, mended in
 commit ecb993b, and the top's only ``levels``, which waits for the partition's
 pass.
+
+The rel-1.2 rows are the release run of release 1.2 (``rel-1.2.rst``): one
+``make signoff`` in a clean checkout of commit 17baa50 gave release 1.0's and
+release 1.1's configurations (``sign-off``, ``ECO s-o``), and, after a make
+fault stopped release 1.2's partition check, release 1.2's two configurations
+(``1.2 s-o``) ran on the same build at commit 217d415.
 
 Release 1.2's bench at every accepted log depth, ``make eco12-depths`` on
 release 1.2's patched tree (run eco-1.2, commit c1e6279, 283 s). Each depth ran
@@ -110,6 +122,7 @@ Records:
 - ``rel-1.1.rst``: the release run of release 1.1 and its ``--release`` runs.
 - ``eco-1.2.rst``: release 1.2, its failing case, the top's ECO step and its
   frozen table.
+- ``rel-1.2.rst``: the release run of release 1.2.
 - *Log depth runs*: the release bench at LOG_DEPTH 12, 16 and 24.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and

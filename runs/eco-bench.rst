@@ -57,7 +57,7 @@ errors of each run and passes only when all of them are return checks and
 =================== ============================ ==========================================
 Run                 Release 1.0 RTL, errors      Patched RTL
 =================== ============================ ==========================================
-12 release 1.0 runs 4 to 37 each, all ``return:`` pass, about 27 s together
+12 release 1.0 runs 4 to 37 each, ``return:``    pass, about 27 s together
 ``read_return``     108, all ``return:``         pass, 3.2 s
 ``stop_restart``    5 seeds not run              5 seeds pass (``make eco-stop-restart``)
 =================== ============================ ==========================================

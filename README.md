@@ -19,34 +19,41 @@ each with its four write FIFOs (orange) in a column between logic bands, and
 the north strip of the top's logic with the rewrite queue at its west end and
 the bitmap at its east end. Grey is the active area of the placed cells
 (release run rel-1.0). doc/figures/cqp_top.png and cqp_part.png show the
-routed layouts of release 1.0, and cqp_part_eco.png the partition of release
-1.1 (run eco-1.1, `make eco-picture-cqp_part`); the top's layout did not change.
+routed layouts of release 1.0, cqp_part_eco.png the partition of release 1.1
+(run eco-1.1, `make eco-picture-cqp_part`), and cqp_top_eco12.png the top of
+release 1.2 (run eco-1.2, `make eco12-picture-cqp_top`).
 
 ## Status
 
-This is **release 1.1** (doc/release.rst), a functional ECO on the routed
-databases of release 1.0, built from commit bd772cb. `st_rclk_up[p]` now
-rises only once the read group's own clock domain is out of reset, so that no
-frame is lost after a signal loss (*Interface*, "Return from a stop"). The
-tree's RTL and layout scripts are still those of release 1.0: make rebuilds
-its databases, checks them against `eco/release-1.0.sha256` and runs the ECO
-on them, with the RTL and bench changes as patches in `eco/` applied to a copy
-under `build/eco`. The partition got 6 cells and lost 1, no start cell moved,
-and the top is unchanged. In the release run rel-1.1 (runs/rel-1.1.rst), one
-`make signoff` in a clean checkout of bd772cb, the sign-off command gave
-**SIGNOFF PASS** on release 1.0's two configurations and on the ECO's,
-`signoff/cqp_part_eco.toml` (32 checks) and `signoff/cqp_top_eco.toml` (33
-checks, with the top's layout frozen in every layer), and every own check,
-the set-wrap run past set 1,024 and the five stop-restart seeds passed on the
-patched RTL. `signoff run --release` gave SIGNOFF PASS on both ECO
-configurations. Release 1.1 is **signed off**; signoff/pending is empty.
-Later commits add a mutant probe of the wrap run and write the top's frozen
-start database by the top ECO's own first script; they were checked by those
-steps alone, not by another whole `make signoff` (doc/release.rst).
+This is **release 1.2** (doc/release.rst), a functional ECO of the top on the
+routed databases of release 1.1, built from commit 217d415. The fail arbiter
+now reports a write error (`st_err_valid`, `st_err_id`) only for a fail whose
+slot is open and whose generation is current, as *Interface* ("Results, fails
+and the bitmap") drops every other fail; release 1.1 reported a third failure
+of a slot that had just been closed, so that a buffer manager closed it again
+while its open waited. The bench was made right with it: its model now follows
+*Interface* on an open that waits, a directed case (`reopen_wait`, inside
+`errors`) drives the collisions, release 1.1's bench limits are mended, and the
+bench passes at LOG_DEPTH 12, 16 and 24. The tree's RTL and layout scripts are
+still those of release 1.0: make rebuilds release 1.0 and 1.1, checks release
+1.1 against `eco/release-1.1.sha256`, carries the partition over (its RTL is
+unchanged) and puts the patched top's cones into release 1.1's routed top: 98
+cells added, 37 removed, no start cell moved or resized.
 
-Release 1.0 stays buildable and signed off as it was: commit 87ccd6d,
-`signoff/cqp_part.toml` and `signoff/cqp_top.toml` (doc/release.rst,
-"Release 1.0").
+In the release run rel-1.2 (runs/rel-1.2.rst), `make signoff` in a clean
+checkout of 17baa50 passed releases 1.0 and 1.1 again, but a fault of the make
+file left the partition's start database unbuilt, so release 1.2's partition
+configuration failed its frozen check, and the run was stopped during the
+top's. With the rule mended (commit 217d415) the rest of release 1.2 ran step by
+step on that build: **SIGNOFF PASS** on `signoff/cqp_part_eco12.toml` (32
+checks) and `signoff/cqp_top_eco12.toml` (33 checks, frozen table 8 of 8),
+`signoff run --release` PASS on both, and every own check, the bench on
+release 1.1's RTL, the depth range, the mutant proofs and the hand-off passed.
+Release 1.2 is therefore **not yet signed off by one whole `make signoff`**;
+that is the one row of signoff/pending.
+
+Releases 1.0 and 1.1 stay buildable and signed off as they were: commits
+87ccd6d and bd772cb ("Rebuilding a release" below; doc/release.rst).
 
 ## Targets and results
 
@@ -55,8 +62,10 @@ command's whole run on each level, `make own-checks` and `make stop-restart`.
 Release 1.1 (run rel-1.1 at commit bd772cb, the same figures as run eco-1.1)
 moves only these: partition hold +0.078 ns (the new synchronizer) and setup
 +0.396 ns, flat hold +0.074 ns, partition power 9.24 mW, top power 52.50 mW,
-mutants partition 28/30 and 20/20, top 28/30 and 18/20. doc/release.rst has
-both releases' tables.
+mutants partition 28/30 and 20/20, top 28/30 and 18/20. Release 1.2 (run
+rel-1.2, the same layouts as run eco-1.2) moves the top's setup to +0.646 ns,
+on the new cone of `st_err_id`, and adds 61 cells to it. doc/release.rst has
+every release's tables.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -93,7 +102,7 @@ explains why the block is corrected to about 87,300 placed cells.
 - doc/verification.rst, doc/models.rst: the test plan and the protocol models.
 - doc/design_review.rst: the review table.
 - doc/integration.rst: notes for chip integration.
-- doc/release.rst: what releases 1.0 and 1.1 hold and their open items.
+- doc/release.rst: what releases 1.0, 1.1 and 1.2 hold and their open items.
 - runs/: the table of runs and the records of those that decided something.
 - tools/README.rst: the synthesis, layout, simulation and equivalence
   programs, their versions and the step each one runs.
@@ -112,27 +121,31 @@ The test command, which CI runs through `.ci/run`, is
 It runs the lock comparison, the bench with coverage and mutants, the unit
 testbench of the residency pipeline, synthesis and placement of the partition
 with their checks, the floorplan check, the equivalence proof of the placed
-netlist, synthesis of the top and the early sign-off of both levels, then
-release 1.1's patched tree, its design check, the patched bench on release
-1.0's RTL (`eco-bench-1.0-catches`), the set-wrap run (`eco-wrap`) and its
-mutant probe (`eco-wrap-probes`), the bench of release 1.2 at LOG_DEPTH 12 and 24 (`eco12-depths-short`)
-and its aged-entry check on a bench with a fixed distance (`eco12-depths-fixed`),
-and ends with a line `N passed, N failed`.
+netlist, synthesis of the top and the early sign-off of both levels, the
+equivalence proofs of the mutants in tests/cases/equiv_mutants, release 1.1's
+patched tree and its design check, the patched bench on release 1.0's RTL
+(`eco-bench-1.0-catches`), the set-wrap run (`eco-wrap`) and its mutant probe
+(`eco-wrap-probes`), then release 1.2's patched tree, the design and bench
+checks of its top, its bench on release 1.1's RTL (`eco12-bench-1.1-catches`),
+its bench at LOG_DEPTH 12 and 24 (`eco12-depths-short`) and the aged-entry
+check on a bench with a fixed distance (`eco12-depths-fixed`), and ends with a
+line `N passed, N failed` (22 steps, about 21 minutes).
 
 Other targets: `make bench` (the twelve runs), `make unit-residency`,
 `make stop-restart` (the stop-restart report), `make model` (the two Murphi
 models, outside CI), `make fourstate`, `make own-checks` (flat timing, clock
 trees, scan shift, the floorplan check and the four-state runs),
 `make crossings-LEVEL`, `make handoff` (the hand-off views and their manifest
-in build/handoff/) and `make signoff`, which rebuilds both levels from the RTL
-to GDS with the ECO stage, runs the sign-off command on each, the project's own
-checks, the stop-restart runs and the hand-off, and then release 1.1: the start
-check, both ECO steps, the ECO configurations, `make eco-own-checks`, the ECO
-benches (`eco-bench-1.0-catches`, `eco-wrap`, `eco-wrap-probes`,
-`eco-stop-restart`) and
-`make eco-handoff` (eco/eco.mk, eco/bench.mk, eco/layout.mk). The layout steps run at eight
-threads, a count fixed in the make rule, since their results repeat exactly
-only at that count.
+in build/handoff/) and `make signoff`. That rebuilds both levels from the RTL to
+GDS with the ECO stage, runs the sign-off command on each, the project's own
+checks, the stop-restart runs and the hand-off; then release 1.1 (eco/eco.mk,
+eco/bench.mk, eco/layout.mk): the start check, both ECO steps, its
+configurations, `make eco-own-checks`, its benches and `make eco-handoff`; and
+then release 1.2 (eco/eco12.mk): the start check, `make eco12-layout`, its two
+configurations, `make eco12-own-checks`, `make eco12-bench-1.1-catches`,
+`make eco12-depths`, `make equiv-mutants` and `make eco12-handoff`. The layout
+steps run at eight threads, a count fixed in the make rule, since their
+results repeat exactly only at that count.
 
 ## Rebuilding a release
 
@@ -154,21 +167,23 @@ bench against another RTL tree at LOG_DEPTH 12, 16 and 24 (doc/release.rst,
 
 ## Open items
 
-No check is open. These points are known and were left, each with its reason
-in doc/release.rst:
+One item is open, in signoff/pending: release 1.2 has no single `make signoff`
+that passed from a clean checkout. Its release run (runs/rel-1.2.rst) stopped
+on a fault of the make file that left the partition's start database
+unbuilt, mended in commit 217d415, and the rest of release 1.2 was run step by
+step on that run's build. These points are known and were left, each with its
+reason in doc/release.rst:
 
-- Release 1.1's bench judges the late edge of the `st_rclk_up[p]` rise window
-  only for stops that begin in service, and relaxes the model's release bound
-  after a fail to 20 us (*Verification plan*, "Release 1.1 bench").
-- `set_wrap` runs in `make eco-wrap` and CI, not in the sign-off's bench,
+- `reopen_wait` accepts a write error within 300 ns of its slot's close and
+  does not drive a command during the clear of a waiting open; the release
+  bound's 8 core cycles a fail rest on a reading of the RTL and one probe.
+- Mutant 107 is proved equivalent only from a core reset.
+- `set_wrap` runs in CI and `make eco12-depths`, not in the sign-off's bench,
   which takes twelve runs.
-- A second pass of a CQ right behind the pass that completes its data set,
-  which the protocol never sends, takes the slot's outstanding count below
-  zero in the unit testbench.
 - The top's global routing leaves 14 single tracks beside the strap vias,
   which detailed routing closes.
 - IR drop assumes ideal supplies at the straps and power leaves out glitches;
   the three SPEF files of a level hold one extraction.
-- Surviving mutants (top 13, 28, 30, 108; partition 2, 12, 99) have their
-  reasons in *Verification plan*, "Surviving mutants"; the draws of release
-  1.1 follow the patched RTL.
+- Surviving mutants (top 8, 13, 28, 30, 108; partition 2, 12, 99) have their
+  reasons in *Verification plan*, "Surviving mutants" and "Mutant 107"; 8
+  (the log match's `compared` never reset) is equivalent by reading only.
