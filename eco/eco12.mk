@@ -14,6 +14,9 @@ ECO12_PART_VIEW_FILES := $(ECO12_PART_VIEW_DIR)/cqp_part.lef $(foreach corner,sl
 ECO12_TOP := $(ECO12_DIR)/cqp_top
 ECO12_TOP_LAYOUT := $(ECO12_TOP)/layout
 
+# A list of release 1.0's partition views, pointed at release 1.2's
+eco12_part_views = $(patsubst $(BUILD)/cqp_part/views/%,$(ECO12_PART_VIEW_DIR)/%,$(1))
+
 $(ECO12_TREE)/.applied: $(ECO12_BENCH_PATCHES) $(ECO12_RTL_PATCHES) $(ECO_TREE_SOURCES)
 	$(call eco_tree,$(ECO12_TREE),$(ECO12_BENCH_PATCHES) $(ECO12_RTL_PATCHES))
 
@@ -93,8 +96,8 @@ $(ECO12_TOP_LAYOUT)/6_eco.done: $(ECO12_DIR)/start.checked $(ECO_TOP_LAYOUT)/eco
 
 $(ECO12_TOP_LAYOUT)/final.gds: $(ECO12_TOP_LAYOUT)/6_eco.done $(ECO12_PART_VIEW_DIR)/cqp_part.gds scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO12_TOP_LAYOUT)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
-		--lef $(patsubst $(BUILD)/cqp_part/views/%,$(ECO12_PART_VIEW_DIR)/%,$(call layout_lefs,cqp_top)) \
-		--gds $(patsubst $(BUILD)/cqp_part/views/%,$(ECO12_PART_VIEW_DIR)/%,$(call layout_gds,cqp_top)) \
+		--lef $(call eco12_part_views,$(call layout_lefs,cqp_top)) \
+		--gds $(call eco12_part_views,$(call layout_gds,cqp_top)) \
 		$(GDS_BLOCKS_cqp_top) --out $@ > $(ECO12_TOP_LAYOUT)/gds.log 2>&1 \
 		|| { tail -n 10 $(ECO12_TOP_LAYOUT)/gds.log; rm -f $@; exit 1; }
 	cat $(ECO12_TOP_LAYOUT)/gds.log
@@ -278,7 +281,7 @@ eco12-depths-fixed: $(filter $(ECO12_TREE)/.applied,$(DEPTH_BENCH_TREE)/.applied
 .PHONY: eco12-picture-cqp_top
 eco12-picture-cqp_top: $(ECO12_TOP_LAYOUT)/6_eco.done
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=3.6 \
-		PICTURE_LEFS="$(patsubst $(BUILD)/cqp_part/views/%,$(ECO12_PART_VIEW_DIR)/%,$(call layout_lefs,cqp_top))" \
+		PICTURE_LEFS="$(call eco12_part_views,$(call layout_lefs,cqp_top))" \
 		PICTURE_DEF=$(ECO12_TOP_LAYOUT)/final.def PICTURE_PNG=$(ECO12_TOP_LAYOUT)/final_small.png \
 		$(VIEWER) scripts/layout_picture.tcl > $(ECO12_TOP_LAYOUT)/final.picture.log 2>&1 \
 		|| { tail -n 10 $(ECO12_TOP_LAYOUT)/final.picture.log; exit 1; }
