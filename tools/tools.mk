@@ -115,7 +115,10 @@ eco12-synth-cqp_top: $(ECO12_SYNTH)/cqp_top/synth/cqp_top.v
 # Mutants of the sign-off draw against the module that they change, from a core reset. A
 # patch in equivalent/ must be proved equal (exit 0) and one in different/ must be found
 # different (exit 1), which shows that the job can fail. No answer (exit 2) or any other
-# exit fails the target.
+# exit fails the target. A patch whose name ends in _noreset takes a register off its reset;
+# its job adds eqcheck/lost_reset.yaml: an edge does not count as the clear ends (the core
+# reset is released in step with core_clk, and sign-off times its recovery and removal),
+# and the control rule is off, since the mutant's register has no clear to pair.
 EQUIV_MUTANT_CASES := tests/cases/equiv_mutants
 EQUIV_MUTANT_PATCHES := $(wildcard $(EQUIV_MUTANT_CASES)/equivalent/*.patch $(EQUIV_MUTANT_CASES)/different/*.patch)
 EQUIV_MUTANT_DIR = $(realpath $(BUILD))/eqcheck/mutants
@@ -123,7 +126,7 @@ EQUIV_MUTANT_TREE := $(BUILD)/eco/tree
 STDCELL_TECH_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 .PHONY: equiv-mutants
-equiv-mutants: $(EQUIV_MUTANT_TREE)/.applied tools/eqcheck/mutant.yaml $(EQUIV_MUTANT_PATCHES)
+equiv-mutants: $(EQUIV_MUTANT_TREE)/.applied tools/eqcheck/mutant.yaml tools/eqcheck/lost_reset.yaml $(EQUIV_MUTANT_PATCHES)
 	@[ -n "$(EQUIV_MUTANT_PATCHES)" ] || { echo "FAIL  no mutant patches in $(EQUIV_MUTANT_CASES)"; exit 1; }
 	@bad=0; for patch in $(EQUIV_MUTANT_PATCHES); do \
 		name=$$(basename $$patch .patch); expect=$$(basename $$(dirname $$patch)); \
@@ -136,6 +139,7 @@ equiv-mutants: $(EQUIV_MUTANT_TREE)/.applied tools/eqcheck/mutant.yaml $(EQUIV_M
 			-o $$dir/in/net.v $$dir/mutant/rtl/cqp_pkg.sv $$dir/mutant/$$file > $$dir/synth.log 2>&1 \
 			|| { tail -n 20 $$dir/synth.log; exit 1; }; \
 		cp $(STDCELL_SLOW) $$dir/in/; sed "s/MODULE/$$module/" tools/eqcheck/mutant.yaml > $$dir/job.yaml; \
+		case $$name in *_noreset) cat tools/eqcheck/lost_reset.yaml >> $$dir/job.yaml;; esac; \
 		(cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1); status=$$?; \
 		verdict=$$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $$dir/eqcheck.log | tail -n 1); \
 		case "$$expect:$$status" in \
