@@ -157,10 +157,14 @@ Open items of release 1.2
   partition, a figure read from the RTL and one probe; no release in the runs
   had more than four fails ahead of it.
 * Mutant 107 is proved equal to its module only from a core reset; from any
-  state the equivalence check gave no answer. The top's draw leaves a new
-  survivor, 8 (the log match's ``compared`` never reset), equivalent by reading
-  only: the equivalence check compares registers by name and reports the
-  missing clear itself (*Verification plan*, "Mutant 107").
+  start state the equivalence check gave no answer. The top's draw leaves a
+  new survivor, 8 (the log match's ``compared`` never reset). It was first
+  taken as equivalent by reading, since the check reported a difference with
+  an incomplete witness; after the release run, ``make equiv-mutants`` proves
+  it equal with an edge of core_clk not counted as the reset's clear ends and
+  with the control rule off, and finds the control (``stale`` never reset)
+  different under the same assumptions (*Verification plan*, "Mutants 107
+  and 8"). The sign-off's draw still counts 8 as a survivor.
 * At LOG_DEPTH 12 the logs hold fewer CQs than the queue, so ``aging`` may not
   bind the queue's unit rule there.
 * The top's ECO took the whole fill out for repair and placed it again, and

@@ -682,8 +682,8 @@ take after the count (release 1.1)   not checked     first pass after an open, 1
                                                      bench resolved more CQs than it took``
 ==================================== =============== =========================================
 
-Mutant 107
-~~~~~~~~~~
+Mutants 107 and 8
+~~~~~~~~~~~~~~~~~
 
 ``make equiv-mutants`` proves each mutant of ``tests/cases/equiv_mutants``
 against the module it changes, with the equivalence check of ``tools/``. The
@@ -693,27 +693,39 @@ differ. A patch in ``equivalent/`` passes only when it is proved equal and one
 in ``different/`` only when it is found different, and no answer fails the
 target. It is one of the landing checks.
 
-====================== =============================== ========== ==================
-Patch                  Change                          Expected   Result
-====================== =============================== ========== ==================
-log_match_compared_1   ``compared`` stuck at 1 (107)   equal      proved equivalent
-log_match_compared_0   ``compared`` stuck at 0         different  found different
-====================== =============================== ========== ==================
+========================== =============================== ========== ==================
+Patch                      Change                          Expected   Result
+========================== =============================== ========== ==================
+log_match_compared_1       ``compared`` stuck at 1 (107)   equal      proved equivalent
+log_match_compared_noreset ``compared`` never reset (8)    equal      proved equivalent
+log_match_compared_0       ``compared`` stuck at 0         different  found different
+log_match_stale_noreset    ``stale`` never reset           different  found different
+========================== =============================== ========== ==================
 
 The proof holds from a core reset, which every instance sees before use. A
 proof from any start state gave no answer, because the original keeps a
 register that the mutant has lost, so nothing is claimed there.
 
 The top's draw of release 1.2 (run rel-1.2) leaves one new survivor, 8:
-``u_part0.u_log_match.compared`` is never reset. It is taken as equivalent by
-reading the RTL, for the reason that mutant 107 is: ``compared`` enters only
+``u_part0.u_log_match.compared`` is never reset. ``compared`` enters only
 ``result_free``, and every use of that is gated by a ``compared_*`` flag that
-is reset to 0 and loaded with ``result_valid`` in the same cycle as
-``compared``. A patch of this mutant was tried in ``make equiv-mutants`` and
-came out ``NOT-EQUIVALENT``: the check pairs registers by name and reports the
-missing clear of ``compared`` itself, with a difference at ``result_pop`` that
-rests on that pairing. It is no sequential counterexample, but it is no proof
-either, so the patch is not kept and the mutant stands as a survivor.
+is reset to 0 and loaded with ``result_valid`` at the same edge as
+``compared``, so the value that the mutant keeps through a reset is never
+seen. The patch ``log_match_compared_noreset`` proves it equal. A patch whose
+name ends in ``_noreset`` is compared under two more assumptions (tools/
+gives the keys): an edge of core_clk does not count as the clear ends, which
+holds because the core reset is released in step with core_clk by the top's
+synchronizer and the sign-off times its recovery and removal; and the rule
+that pairs each register's controls is off, since the mutant's register has
+no clear to pair, so glitches on the reset are not looked for in this proof
+(the sign-off's crossing and timing checks judge the real reset). Without the
+first assumption the check reported a difference at ``result_pop`` with a
+witness marked incomplete, in which the core reset falls a second time. The
+control ``log_match_stale_noreset`` takes ``stale`` off its reset, so that a
+written set can be taken in the first cycle after a reset, and is found
+different under the same assumptions. The sign-off's own draw still counts 8
+as a survivor, since its proof starts from zeros and does not decide a lost
+reset.
 
 Open points
 ~~~~~~~~~~~

@@ -153,4 +153,4 @@ with its new start) and ``record`` (no row in ``runs/signoff.csv``). The worst
 setup path is now the new cone from ``u_fail_arbiter.fail[13]`` to
 ``st_err_id[4]``, at +0.646 ns against release 1.1's +1.036 ns; hold stays at
 +0.048 ns. The mutant draw left survivors 8, 13, 28, 30 and 108: release 1.0's four and
-the log match's ``compared`` never reset (*Verification plan*, "Mutant 107").
+the log match's ``compared`` never reset (*Verification plan*, "Mutants 107 and 8").

@@ -177,7 +177,10 @@ reason in doc/release.rst:
 - `reopen_wait` accepts a write error within 300 ns of its slot's close and
   does not drive a command during the clear of a waiting open; the release
   bound's 8 core cycles a fail rest on a reading of the RTL and one probe.
-- Mutant 107 is proved equivalent only from a core reset.
+- Mutants 107 and 8 are proved equivalent only from a core reset, and 8 also
+  only with an edge of core_clk not counted as the reset's clear ends (the
+  reset is released in step with the clock and its recovery and removal are
+  timed).
 - `set_wrap` runs in CI and `make eco12-depths`, not in the sign-off's bench,
   which takes twelve runs.
 - The top's global routing leaves 14 single tracks beside the strap vias,
@@ -185,5 +188,6 @@ reason in doc/release.rst:
 - IR drop assumes ideal supplies at the straps and power leaves out glitches;
   the three SPEF files of a level hold one extraction.
 - Surviving mutants (top 8, 13, 28, 30, 108; partition 2, 12, 99) have their
-  reasons in *Verification plan*, "Surviving mutants" and "Mutant 107"; 8
-  (the log match's `compared` never reset) is equivalent by reading only.
+  reasons in *Verification plan*, "Surviving mutants" and "Mutants 107 and
+  8"; `make equiv-mutants` proves 8 (the log match's `compared` never reset)
+  equal to its module, but the sign-off's draw still counts it.
