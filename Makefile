@@ -52,6 +52,8 @@ signoff:
 	signoff run signoff/cqp_part_eco12.toml -j 8 || failed="$$failed signoff-cqp_part-eco12"; \
 	signoff run signoff/cqp_top_eco12.toml -j 8 || failed="$$failed signoff-cqp_top-eco12"; \
 	$(MAKE) eco12-own-checks || failed="$$failed eco12-own-checks"; \
+	$(MAKE) eco12-antenna-strict || failed="$$failed eco12-antenna-strict"; \
+	$(MAKE) test-eco12-antenna-strict || failed="$$failed test-eco12-antenna-strict"; \
 	$(MAKE) eco12-bench-1.1-catches || failed="$$failed eco12-bench-1.1"; \
 	$(MAKE) eco12-depths || failed="$$failed eco12-depths"; \
 	$(MAKE) equiv-mutants || failed="$$failed equiv-mutants"; \

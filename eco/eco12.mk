@@ -56,7 +56,9 @@ $(ECO12_PART_LAYOUT)/carried.done: $(ECO12_DIR)/start.checked $(ECO12_TREE)/.app
 	cp $(ECO_PART_VIEW_FILES) $(ECO_PART_VIEW_DIR)/cqp_part.gds $(ECO12_PART_VIEW_DIR)/
 	cp $(ECO_PART)/synth/cqp_part.v $(ECO12_PART)/synth/
 	touch $@
+	touch $(ECO12_PART_VIEW_FILES) $(ECO12_PART_VIEW_DIR)/cqp_part.gds $(ECO12_PART)/synth/cqp_part.v
 
+# The copies are touched after carried.done, so that they do not count as remade later
 $(ECO12_PART_VIEW_FILES) $(ECO12_PART_VIEW_DIR)/cqp_part.gds $(ECO12_PART)/synth/cqp_part.v: $(ECO12_PART_LAYOUT)/carried.done
 
 .PHONY: eco12-part
@@ -152,6 +154,22 @@ eco12-fourstate: $(ECO12_TREE)/.applied
 		BENCH_FILES="$(addprefix $(ECO12_TREE)/,$(BENCH_FILES))"
 
 eco12-own-checks: eco12-flat-timing eco12-clock-report eco12-scan-shift-cqp_part eco12-scan-shift-cqp_top eco12-check-floorplan-cqp_part eco12-fourstate
+
+# The stricter antenna deck on release 1.2's whole top GDS (partitions inside), which the
+# sign-off's antenna check and the router's do not replace at the partitions' edges; and
+# the same GDS without its antenna diodes, which must fail with items found
+ECO12_ANTENNA := $(ECO12_DIR)/antenna_strict
+
+.PHONY: eco12-antenna-strict test-eco12-antenna-strict
+eco12-antenna-strict: $(ECO12_TOP_LAYOUT)/final.gds scripts/antenna_strict.py
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $< --top cqp_top --out $(ECO12_ANTENNA)/final
+
+test-eco12-antenna-strict: $(ECO12_TOP_LAYOUT)/final.gds scripts/antenna_strict.py scripts/strip_cells.py
+	mkdir -p $(ECO12_ANTENNA)/nodiode
+	$(PYTHON_EXE) scripts/strip_cells.py --cell sg13g2_antennanp $< $(ECO12_ANTENNA)/nodiode/cqp_top.gds
+	! $(PYTHON_EXE) scripts/antenna_strict.py --gds $(ECO12_ANTENNA)/nodiode/cqp_top.gds --top cqp_top \
+		--out $(ECO12_ANTENNA)/nodiode > $(ECO12_ANTENNA)/nodiode/check.log 2>&1
+	grep "items break the stricter antenna rules" $(ECO12_ANTENNA)/nodiode/check.log
 
 # Release 1.2 benches: the bench of release 1.2 on its patched RTL, and on release 1.1's RTL
 ECO12_BENCH_1_1_TREE := $(ECO12_DIR)/bench-1.1
