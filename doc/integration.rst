@@ -330,7 +330,11 @@ These were not checked, or rest on a model that is less than the silicon:
 * Power (52.4 mW for the block, 9.22 mW in each partition) comes from a
   workload run without cell delays, so glitch power is left out. It is an
   estimate.
-* Antenna diodes were checked by the router and the sign-off's antenna check,
-  not with a stricter copy of the kit's antenna deck.
+* Antenna diodes were checked by the router and the sign-off's antenna check.
+  A stricter copy of the kit's antenna deck, which forgives a ratio only
+  where the metals up to that layer already reach a diode, was run on release
+  1.2's whole top GDS with its four partitions (``make eco12-antenna-strict``)
+  and found no item; with the 800 antenna diodes taken out of a copy it found
+  338 (42 at Metal3 and 74 at each layer from Metal4 to TopMetal2). The GDS of releases 1.0 and 1.1 were not run through it.
 * Dynamic drop, electromigration of the signal wires and crosstalk were not
   analysed.

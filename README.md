@@ -142,8 +142,11 @@ checks, the stop-restart runs and the hand-off; then release 1.1 (eco/eco.mk,
 eco/bench.mk, eco/layout.mk): the start check, both ECO steps, its
 configurations, `make eco-own-checks`, its benches and `make eco-handoff`; and
 then release 1.2 (eco/eco12.mk): the start check, `make eco12-layout`, its two
-configurations, `make eco12-own-checks`, `make eco12-bench-1.1-catches`,
-`make eco12-depths`, `make equiv-mutants` and `make eco12-handoff`. The layout
+configurations, `make eco12-own-checks`, the stricter antenna deck on its
+top GDS (`make eco12-antenna-strict`, and `make test-eco12-antenna-strict`,
+which must fail on a copy without the antenna diodes), `make
+eco12-bench-1.1-catches`, `make eco12-depths`, `make equiv-mutants` and `make
+eco12-handoff`. The layout
 steps run at eight threads, a count fixed in the make rule, since their
 results repeat exactly only at that count.
 
