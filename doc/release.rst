@@ -93,12 +93,9 @@ buffer, and the 44 start cells whose inputs now come through them, under
 Verdicts of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run rel-1.2 (``runs/rel-1.2.rst``) ran ``make signoff`` in a clean
-checkout of commit 17baa50. Releases 1.0 and 1.1 passed in it as before. Its
-release 1.2 steps stopped on a fault of the make file, which left the
-partition's start database unbuilt, so that configuration failed its frozen
-check; commit 217d415 mends the rule. The remaining steps of release 1.2 then
-ran one at a time on that build at 217d415:
+The release run rel-1.2b (``runs/rel-1.2b.rst``) ran ``make signoff`` in a
+clean checkout of commit 07cc3c1. It rebuilt releases 1.0 and 1.1, which
+passed as before, and then release 1.2:
 
 ===================================================== =======================================
 Run                                                   Verdict
@@ -118,9 +115,15 @@ Run                                                   Verdict
 ``signoff run signoff/cqp_top_eco12.toml --release``  SIGNOFF PASS, 33 checks
 ===================================================== =======================================
 
-No single ``make signoff`` of release 1.2 has passed from a clean checkout;
-``signoff/pending`` holds that item until one run of a commit at or after
-217d415 does.
+Its layouts equal those of the first release run, rel-1.2 (``runs/rel-1.2.rst``),
+which had stopped on a make fault that left the partition's start database
+unbuilt (mended in commit 217d415). Three later commits add checks that
+``make signoff`` now runs; each ran by itself on rel-1.2b's build after that
+run, not inside it: ``make equiv-mutants`` proves the top's survivor 8
+equal and finds its control different, ``make eco12-antenna-strict`` finds no
+item with the stricter copy of the kit's antenna deck on the top's GDS, and
+``make test-eco12-antenna-strict`` fails, as it must, on a copy without the
+antenna diodes (338 items).
 
 Figures of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -147,8 +150,6 @@ release 1.1 (``signoff/reports/cqp_top_eco12_hold.txt``).
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* One whole ``make signoff`` of release 1.2 from a clean checkout is still to
-  be run (``signoff/pending``, row ``make-signoff-1.2``).
 * ``reopen_wait`` accepts a write error reported within 300 ns of the close of
   its generation, and does not drive a close or an open during the bitmap clear
   of a waiting open that has just started (*Verification plan*, "Slot commands

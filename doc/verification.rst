@@ -706,9 +706,9 @@ The proof holds from a core reset, which every instance sees before use. A
 proof from any start state gave no answer, because the original keeps a
 register that the mutant has lost, so nothing is claimed there.
 
-The top's draw of release 1.2 (run rel-1.2) leaves one new survivor, 8:
-``u_part0.u_log_match.compared`` is never reset. ``compared`` enters only
-``result_free``, and every use of that is gated by a ``compared_*`` flag that
+The top's draw of release 1.2 (runs rel-1.2 and rel-1.2b) leaves one new
+survivor, 8: ``u_part0.u_log_match.compared`` is never reset. ``compared``
+enters only ``result_free``, and every use of that is gated by a ``compared_*`` flag that
 is reset to 0 and loaded with ``result_valid`` at the same edge as
 ``compared``, so the value that the mutant keeps through a reset is never
 seen. The patch ``log_match_compared_noreset`` proves it equal. A patch whose
@@ -724,8 +724,7 @@ witness marked incomplete, in which the core reset falls a second time. The
 control ``log_match_stale_noreset`` takes ``stale`` off its reset, so that a
 written set can be taken in the first cycle after a reset, and is found
 different under the same assumptions. The sign-off's own draw still counts 8
-as a survivor, since its proof starts from zeros and does not decide a lost
-reset.
+as a survivor: its own proof, which starts from zeros, did not replace it.
 
 Open points
 ~~~~~~~~~~~

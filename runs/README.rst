@@ -9,54 +9,60 @@ the detailed router's count. Cells and cell area count the standard cells
 without fill, and the die area is the outline's. The records beside this file
 give the cause and the fix where a run changed the plan.
 
-======= ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
-Run     Level    Commit  Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC Cells  Cell area (um2) Die (mm2)    Util
-======= ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
-part-1  cqp_part 00a284c placement  -0.477   -30.0    not run   not run  -   14,926 not recorded    not recorded 55.9%
-part-2  cqp_part 58d5d4d placement  -0.236   -0.303   -0.162    -        -   14,654 331,915         1.296        55.7%
-part-2  cqp_part 58d5d4d clock tree +0.590   0        +0.100    -        -   16,205 358,295         1.296        57.7%
-part-2  cqp_part 58d5d4d routing    +0.939   0        +0.054    1,864    0   16,398 360,784         1.296        57.9%
-part-2s cqp_part 58d5d4d sign-off   +0.278   0        +0.068    -        0   16,398 360,784         1.296        57.9%
-part-2e cqp_part 9d5075c ECO        +0.939   0        +0.054    -        0   16,398 360,784         1.296        57.9%
-part-3  cqp_part 62882da routing    +0.906   0        +0.054    0        0   16,380 360,353         1.296        57.9%
-part-3  cqp_part 62882da ECO        +0.905   0        +0.079    -        0   16,429 360,721         1.296        57.9%
-part-3s cqp_part 62882da sign-off   +0.395   0        +0.083    -        0   16,429 360,721         1.296        57.9%
-top-1   cqp_top  00a284c placement  +0.273   0        not run   not run  -   12,021 not recorded    not recorded 91.7%
-top-2   cqp_top  d759d3d placement  +0.519   0        -0.164    -        -   19,173 not recorded    not recorded 93.2%
-top-2   cqp_top  d759d3d clock tree +0.849   0        +0.100    -        -   20,597 not recorded    not recorded 93.6%
-top-2   cqp_top  d759d3d routing    +0.774   0        +0.069    8,918    0   21,834 not recorded    not recorded 93.8%
-top-2s  cqp_top  d759d3d sign-off   +0.582   0        +0.057    -        0   21,834 not recorded    6.162        93.8%
-top-3   cqp_top  58d5d4d placement  +0.332   0        -0.164    -        -   19,484 378,959         6.162        93.3%
-top-3   cqp_top  58d5d4d clock tree +0.973   0        +0.101    -        -   20,488 398,034         6.162        93.6%
-top-3   cqp_top  58d5d4d routing    +1.144   0        +0.091    7,593    0   21,729 406,333         6.162        93.8%
-top-3s  cqp_top  58d5d4d sign-off   +0.880   0        +0.078    -        0   21,729 406,333         6.162        93.8%
-top-3e  cqp_top  9d5075c ECO        +1.144   0        +0.091    -        0   21,729 406,333         6.162        93.8%
-top-4   cqp_top  62882da placement  +0.519   0        -0.190    -        -   19,520 379,358         6.162        93.3%
-top-4   cqp_top  62882da clock tree +1.371   0        +0.100    -        -   20,544 398,959         6.162        93.6%
-top-4   cqp_top  62882da routing    +1.230   0        +0.088    14       0   21,566 405,088         6.162        93.7%
-top-4   cqp_top  62882da ECO        +1.230   0        +0.088    -        0   21,566 405,088         6.162        93.7%
-top-4s  cqp_top  62882da sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
-rel-1.0 cqp_part 87ccd6d sign-off   +0.395   0        +0.083    0        0   16,429 360,721         1.296        57.9%
-rel-1.0 cqp_top  87ccd6d sign-off   +1.036   0        +0.048    14       0   21,566 405,088         6.162        93.7%
-eco-1.1 cqp_part a71b477 ECO        +0.905   0        +0.078    -        0   16,434 360,882         1.296        57.9%
-eco-1.1 cqp_part a71b477 sign-off   +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
-eco-1.1 cqp_top  34474ef ECO        +1.230   0        +0.088    -        0   21,566 405,088         6.162        93.7%
-eco-1.1 cqp_top  34474ef sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
-rel-1.1 cqp_part bd772cb sign-off   +0.395   0        +0.083    -        0   16,429 360,721         1.296        57.9%
-rel-1.1 cqp_top  bd772cb sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
-rel-1.1 cqp_part bd772cb ECO s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
-rel-1.1 cqp_top  bd772cb ECO s-o    +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
-eco-1.2 cqp_part 4a8e9d7 carried    +0.905   0        +0.078    -        0   16,434 360,882         1.296        57.9%
-eco-1.2 cqp_part 4a8e9d7 sign-off   +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
-eco-1.2 cqp_top  4a8e9d7 ECO        +0.835   0        +0.088    -        0   21,627 405,709         6.162        93.7%
-eco-1.2 cqp_top  4a8e9d7 sign-off   +0.646   0        +0.048    -        0   21,627 405,709         6.162        93.7%
-rel-1.2 cqp_part 17baa50 sign-off   +0.395   0        +0.083    -        0   16,429 360,721         1.296        57.9%
-rel-1.2 cqp_top  17baa50 sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
-rel-1.2 cqp_part 17baa50 ECO s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
-rel-1.2 cqp_top  17baa50 ECO s-o    +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
-rel-1.2 cqp_part 217d415 1.2 s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
-rel-1.2 cqp_top  217d415 1.2 s-o    +0.646   0        +0.048    -        0   21,627 405,709         6.162        93.7%
-======= ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
+======== ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
+Run      Level    Commit  Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC Cells  Cell area (um2) Die (mm2)    Util
+======== ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
+part-1   cqp_part 00a284c placement  -0.477   -30.0    not run   not run  -   14,926 not recorded    not recorded 55.9%
+part-2   cqp_part 58d5d4d placement  -0.236   -0.303   -0.162    -        -   14,654 331,915         1.296        55.7%
+part-2   cqp_part 58d5d4d clock tree +0.590   0        +0.100    -        -   16,205 358,295         1.296        57.7%
+part-2   cqp_part 58d5d4d routing    +0.939   0        +0.054    1,864    0   16,398 360,784         1.296        57.9%
+part-2s  cqp_part 58d5d4d sign-off   +0.278   0        +0.068    -        0   16,398 360,784         1.296        57.9%
+part-2e  cqp_part 9d5075c ECO        +0.939   0        +0.054    -        0   16,398 360,784         1.296        57.9%
+part-3   cqp_part 62882da routing    +0.906   0        +0.054    0        0   16,380 360,353         1.296        57.9%
+part-3   cqp_part 62882da ECO        +0.905   0        +0.079    -        0   16,429 360,721         1.296        57.9%
+part-3s  cqp_part 62882da sign-off   +0.395   0        +0.083    -        0   16,429 360,721         1.296        57.9%
+top-1    cqp_top  00a284c placement  +0.273   0        not run   not run  -   12,021 not recorded    not recorded 91.7%
+top-2    cqp_top  d759d3d placement  +0.519   0        -0.164    -        -   19,173 not recorded    not recorded 93.2%
+top-2    cqp_top  d759d3d clock tree +0.849   0        +0.100    -        -   20,597 not recorded    not recorded 93.6%
+top-2    cqp_top  d759d3d routing    +0.774   0        +0.069    8,918    0   21,834 not recorded    not recorded 93.8%
+top-2s   cqp_top  d759d3d sign-off   +0.582   0        +0.057    -        0   21,834 not recorded    6.162        93.8%
+top-3    cqp_top  58d5d4d placement  +0.332   0        -0.164    -        -   19,484 378,959         6.162        93.3%
+top-3    cqp_top  58d5d4d clock tree +0.973   0        +0.101    -        -   20,488 398,034         6.162        93.6%
+top-3    cqp_top  58d5d4d routing    +1.144   0        +0.091    7,593    0   21,729 406,333         6.162        93.8%
+top-3s   cqp_top  58d5d4d sign-off   +0.880   0        +0.078    -        0   21,729 406,333         6.162        93.8%
+top-3e   cqp_top  9d5075c ECO        +1.144   0        +0.091    -        0   21,729 406,333         6.162        93.8%
+top-4    cqp_top  62882da placement  +0.519   0        -0.190    -        -   19,520 379,358         6.162        93.3%
+top-4    cqp_top  62882da clock tree +1.371   0        +0.100    -        -   20,544 398,959         6.162        93.6%
+top-4    cqp_top  62882da routing    +1.230   0        +0.088    14       0   21,566 405,088         6.162        93.7%
+top-4    cqp_top  62882da ECO        +1.230   0        +0.088    -        0   21,566 405,088         6.162        93.7%
+top-4s   cqp_top  62882da sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.0  cqp_part 87ccd6d sign-off   +0.395   0        +0.083    0        0   16,429 360,721         1.296        57.9%
+rel-1.0  cqp_top  87ccd6d sign-off   +1.036   0        +0.048    14       0   21,566 405,088         6.162        93.7%
+eco-1.1  cqp_part a71b477 ECO        +0.905   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+eco-1.1  cqp_part a71b477 sign-off   +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+eco-1.1  cqp_top  34474ef ECO        +1.230   0        +0.088    -        0   21,566 405,088         6.162        93.7%
+eco-1.1  cqp_top  34474ef sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.1  cqp_part bd772cb sign-off   +0.395   0        +0.083    -        0   16,429 360,721         1.296        57.9%
+rel-1.1  cqp_top  bd772cb sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.1  cqp_part bd772cb ECO s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+rel-1.1  cqp_top  bd772cb ECO s-o    +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+eco-1.2  cqp_part 4a8e9d7 carried    +0.905   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+eco-1.2  cqp_part 4a8e9d7 sign-off   +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+eco-1.2  cqp_top  4a8e9d7 ECO        +0.835   0        +0.088    -        0   21,627 405,709         6.162        93.7%
+eco-1.2  cqp_top  4a8e9d7 sign-off   +0.646   0        +0.048    -        0   21,627 405,709         6.162        93.7%
+rel-1.2  cqp_part 17baa50 sign-off   +0.395   0        +0.083    -        0   16,429 360,721         1.296        57.9%
+rel-1.2  cqp_top  17baa50 sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.2  cqp_part 17baa50 ECO s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+rel-1.2  cqp_top  17baa50 ECO s-o    +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.2  cqp_part 217d415 1.2 s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+rel-1.2  cqp_top  217d415 1.2 s-o    +0.646   0        +0.048    -        0   21,627 405,709         6.162        93.7%
+rel-1.2b cqp_part 07cc3c1 sign-off   +0.395   0        +0.083    -        0   16,429 360,721         1.296        57.9%
+rel-1.2b cqp_top  07cc3c1 sign-off   +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.2b cqp_part 07cc3c1 ECO s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+rel-1.2b cqp_top  07cc3c1 ECO s-o    +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
+rel-1.2b cqp_part 07cc3c1 1.2 s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
+rel-1.2b cqp_top  07cc3c1 1.2 s-o    +0.646   0        +0.048    -        0   21,627 405,709         6.162        93.7%
+======== ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
 
 The top's utilization counts the four partitions as macros. The sign-off rows
 come from the whole runs of the sign-off command, which extracts its own
@@ -88,6 +94,10 @@ The rel-1.2 rows are the release run of release 1.2 (``rel-1.2.rst``): one
 release 1.1's configurations (``sign-off``, ``ECO s-o``), and, after a make
 fault stopped release 1.2's partition check, release 1.2's two configurations
 (``1.2 s-o``) ran on the same build at commit 217d415.
+
+The rel-1.2b rows are the release run that signs off release 1.2
+(``rel-1.2b.rst``): one ``make signoff`` in a clean checkout of commit 07cc3c1
+gave all six configurations with the same layouts and figures as rel-1.2.
 
 Release 1.2's bench at every accepted log depth, ``make eco12-depths`` on
 release 1.2's patched tree (run eco-1.2, commit c1e6279, 283 s). Each depth ran
@@ -122,7 +132,9 @@ Records:
 - ``rel-1.1.rst``: the release run of release 1.1 and its ``--release`` runs.
 - ``eco-1.2.rst``: release 1.2, its failing case, the top's ECO step and its
   frozen table.
-- ``rel-1.2.rst``: the release run of release 1.2.
+- ``rel-1.2.rst``: the first release run of release 1.2, stopped on a make
+  fault.
+- ``rel-1.2b.rst``: the release run that signs off release 1.2.
 - *Log depth runs*: the release bench at LOG_DEPTH 12, 16 and 24.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and

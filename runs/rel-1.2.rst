@@ -1,6 +1,9 @@
 rel-1.2: the release run of release 1.2
 =======================================
 
+This run did not sign off release 1.2; run rel-1.2b (``rel-1.2b.rst``) did, at
+commit 07cc3c1, with the same layouts.
+
 ``make signoff`` ran in a clean checkout of commit 17baa50 from 00:13 UTC, with
 an empty build folder and eight layout threads. It rebuilt and judged release
 1.0, made and judged release 1.1, and went on to release 1.2:

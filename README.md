@@ -26,31 +26,34 @@ release 1.2 (run eco-1.2, `make eco12-picture-cqp_top`).
 ## Status
 
 This is **release 1.2** (doc/release.rst), a functional ECO of the top on the
-routed databases of release 1.1, built from commit 217d415. The fail arbiter
-now reports a write error (`st_err_valid`, `st_err_id`) only for a fail whose
-slot is open and whose generation is current, as *Interface* ("Results, fails
-and the bitmap") drops every other fail; release 1.1 reported a third failure
-of a slot that had just been closed, so that a buffer manager closed it again
-while its open waited. The bench was made right with it: its model now follows
-*Interface* on an open that waits, a directed case (`reopen_wait`, inside
-`errors`) drives the collisions, release 1.1's bench limits are mended, and the
-bench passes at LOG_DEPTH 12, 16 and 24. The tree's RTL and layout scripts are
-still those of release 1.0: make rebuilds release 1.0 and 1.1, checks release
-1.1 against `eco/release-1.1.sha256`, carries the partition over (its RTL is
-unchanged) and puts the patched top's cones into release 1.1's routed top: 98
-cells added, 37 removed, no start cell moved or resized.
+routed databases of release 1.1, signed off at commit 07cc3c1 (run rel-1.2b).
+The fail arbiter now reports a write error (`st_err_valid`, `st_err_id`) only
+for a fail whose slot is open and whose generation is current, as *Interface*
+("Results, fails and the bitmap") drops every other fail; release 1.1 reported
+a third failure of a slot that had just been closed, so that a buffer manager
+closed it again while its open waited. The bench was made right with it: its
+model now follows *Interface* on an open that waits, a directed case
+(`reopen_wait`, inside `errors`) drives the collisions, release 1.1's bench
+limits are mended, and the bench passes at LOG_DEPTH 12, 16 and 24. The tree's
+RTL and layout scripts are still those of release 1.0: make rebuilds release
+1.0 and 1.1, checks release 1.1 against `eco/release-1.1.sha256`, carries the
+partition over (its RTL is unchanged) and puts the patched top's cones into
+release 1.1's routed top: 98 cells added, 37 removed, no start cell moved or
+resized.
 
-In the release run rel-1.2 (runs/rel-1.2.rst), `make signoff` in a clean
-checkout of 17baa50 passed releases 1.0 and 1.1 again, but a fault of the make
-file left the partition's start database unbuilt, so release 1.2's partition
-configuration failed its frozen check, and the run was stopped during the
-top's. With the rule mended (commit 217d415) the rest of release 1.2 ran step by
-step on that build: **SIGNOFF PASS** on `signoff/cqp_part_eco12.toml` (32
-checks) and `signoff/cqp_top_eco12.toml` (33 checks, frozen table 8 of 8),
-`signoff run --release` PASS on both, and every own check, the bench on
-release 1.1's RTL, the depth range, the mutant proofs and the hand-off passed.
-Release 1.2 is therefore **not yet signed off by one whole `make signoff`**;
-that is the one row of signoff/pending.
+In the release run rel-1.2b (runs/rel-1.2b.rst), one `make signoff` in a
+clean checkout of 07cc3c1 rebuilt releases 1.0, 1.1 and 1.2 and gave
+**SIGNOFF PASS** on all six configurations, release 1.2's
+`signoff/cqp_part_eco12.toml` (32 checks) and `signoff/cqp_top_eco12.toml`
+(33 checks, frozen table 8 of 8) among them, and every own check, the
+stop-restart seeds, the bench on release 1.1's RTL, the depth range, the
+mutant proofs and the hand-off passed. `signoff run --release` then gave
+SIGNOFF PASS on both of release 1.2's configurations. signoff/pending is
+empty. Three later commits add checks that `make signoff` now runs; they ran
+by themselves on the release run's build after it: the top's
+survivor 8 proved equivalent in `make equiv-mutants`, and the stricter
+antenna deck on the top's GDS (`make eco12-antenna-strict`, 0 items, and its
+bad input).
 
 Releases 1.0 and 1.1 stay buildable and signed off as they were: commits
 87ccd6d and bd772cb ("Rebuilding a release" below; doc/release.rst).
@@ -63,7 +66,7 @@ Release 1.1 (run rel-1.1 at commit bd772cb, the same figures as run eco-1.1)
 moves only these: partition hold +0.078 ns (the new synchronizer) and setup
 +0.396 ns, flat hold +0.074 ns, partition power 9.24 mW, top power 52.50 mW,
 mutants partition 28/30 and 20/20, top 28/30 and 18/20. Release 1.2 (run
-rel-1.2, the same layouts as run eco-1.2) moves the top's setup to +0.646 ns,
+rel-1.2b at commit 07cc3c1, the same layouts as run eco-1.2) moves the top's setup to +0.646 ns,
 on the new cone of `st_err_id`, and adds 61 cells to it. doc/release.rst has
 every release's tables.
 
@@ -146,9 +149,8 @@ configurations, `make eco12-own-checks`, the stricter antenna deck on its
 top GDS (`make eco12-antenna-strict`, and `make test-eco12-antenna-strict`,
 which must fail on a copy without the antenna diodes), `make
 eco12-bench-1.1-catches`, `make eco12-depths`, `make equiv-mutants` and `make
-eco12-handoff`. The layout
-steps run at eight threads, a count fixed in the make rule, since their
-results repeat exactly only at that count.
+eco12-handoff`. The layout steps run at eight threads, a count fixed in the
+make rule, since their results repeat exactly only at that count.
 
 ## Rebuilding a release
 
@@ -170,12 +172,8 @@ bench against another RTL tree at LOG_DEPTH 12, 16 and 24 (doc/release.rst,
 
 ## Open items
 
-One item is open, in signoff/pending: release 1.2 has no single `make signoff`
-that passed from a clean checkout. Its release run (runs/rel-1.2.rst) stopped
-on a fault of the make file that left the partition's start database
-unbuilt, mended in commit 217d415, and the rest of release 1.2 was run step by
-step on that run's build. These points are known and were left, each with its
-reason in doc/release.rst:
+No item is open in signoff/pending. These points are known and were left,
+each with its reason in doc/release.rst:
 
 - `reopen_wait` accepts a write error within 300 ns of its slot's close and
   does not drive a command during the clear of a waiting open; the release
