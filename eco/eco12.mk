@@ -155,9 +155,10 @@ eco12-fourstate: $(ECO12_TREE)/.applied
 
 eco12-own-checks: eco12-flat-timing eco12-clock-report eco12-scan-shift-cqp_part eco12-scan-shift-cqp_top eco12-check-floorplan-cqp_part eco12-fourstate
 
-# The stricter antenna deck on release 1.2's whole top GDS (partitions inside), which the
-# sign-off's antenna check and the router's do not replace at the partitions' edges; and
-# the same GDS without its antenna diodes, which must fail with items found
+# The stricter antenna deck on release 1.2's whole top GDS, partitions inside. The router
+# reads the partition's abstract, which has no antenna values, so it can't judge nets
+# across the partition's edge, and the sign-off's antenna check does not see them either.
+# The same GDS without its antenna diodes must fail with items found.
 ECO12_ANTENNA := $(ECO12_DIR)/antenna_strict
 
 .PHONY: eco12-antenna-strict test-eco12-antenna-strict
