@@ -6,15 +6,16 @@ protected when any diode is on it, and so passes a gate whose lower metals reach
 diode only through a higher one, as the router's own check does. The abstract of a
 hardened partition carries no antenna values, so nets across its edge are judged
 by neither. This script writes a run-time copy of the deck into the output folder
-(it is never kept in the repository) with three changes:
+(it is never kept in the repository) with three changes, made by four edits:
 
 * the ratio of each layer is 0 only for a net whose metals up to that layer
-  already join a diode of more than 0.16 um2, and is counted in full otherwise;
+  already join a diode of more than 0.16 um2, and is counted in full otherwise
+  (two edits: the diode joins each layer's evaluation, and the ratio tests it);
 * the diode flag of the rules with a protection diode is always 0, so every
   ratio is held to the limit without a diode;
 * the deck's own folder is named, since the copy lives elsewhere.
 
-Each change must match exactly once, or the run fails. The check then runs KLayout
+Each edit must match exactly once in the kit's deck, or the run fails. The check then runs KLayout
 on the GDS and reads the report: it passes only when the report names the deck's
 antenna rules and holds no item. A missing report, an unread file, a KLayout
 error or a deck that the kit changed all fail.
@@ -107,7 +108,7 @@ def main():
     categories, found = read_report(report)
     missing = [name for name in EXPECTED if name not in categories]
     if missing:
-        sys.exit(f"antenna_strict: FAIL the report names none of the rules {', '.join(missing)}")
+        sys.exit(f"antenna_strict: FAIL the report does not name the rules {', '.join(missing)}")
     total = sum(found.values())
     print(f"antenna_strict: {args.top} in {args.gds}: {len(categories)} rules, {total} items")
     for name, count in sorted(found.items()):
