@@ -2,7 +2,7 @@
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_THREADS ?= 4
-BENCH_RUNS := workload rewrite errors aging bitmap config reset_core reset_write reset_read tape_stop late stop_restart
+BENCH_RUNS := workload rewrite errors aging bitmap config reset_core reset_write reset_read tape_stop late stop_restart read_return
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS := 7.14
 PDK_ROOT ?= /opt/pdk

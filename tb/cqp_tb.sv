@@ -184,6 +184,7 @@ module cqp_tb;
 
   always @(posedge core_clk) begin
     model_tick();
+    model_open_status(st_open);
     if (checks_on) begin
       // Core reset and ig_ready
       if (!rst_n && ig_ready && reset_settled) begin
@@ -294,6 +295,8 @@ module cqp_tb;
   real core_edge_ns [HISTORY];
   int wclk_edges;
   real wclk_edge_ns [HISTORY];
+  int rclk_edges [PARTS];
+  real rclk_edge_ns [PARTS][HISTORY];
 
   bit window_armed [PARTS + 1];
   bit window_down [PARTS + 1];
@@ -338,6 +341,56 @@ module cqp_tb;
       return -1.0e18;
     end
     return core_edge_ns[index % HISTORY];
+  endfunction
+
+  // Index of the first core_clk edge at or, when strict, after the given time
+  function automatic int core_edge_from(real when_ns, bit strict);
+    int first;
+    if (when_ns > 1.0e17) begin
+      return 1 << 29;
+    end
+    first = core_edges + 1;
+    for (int i = core_edges; i > 0 && i > core_edges - HISTORY + 1; i--) begin
+      if (strict ? core_edge_ns[i % HISTORY] <= when_ns + 0.001 : core_edge_ns[i % HISTORY] < when_ns - 0.001) begin
+        break;
+      end
+      first = i;
+    end
+    return first;
+  endfunction
+
+  // Time of the nth rclk edge of a group at or, when strict, after the given time
+  function automatic real rclk_edge_from(int group, real when_ns, int n, bit strict);
+    int first;
+    if (when_ns > 1.0e17) begin
+      return 1.0e18;
+    end
+    first = rclk_edges[group] + 1;
+    for (int i = rclk_edges[group]; i > 0 && i > rclk_edges[group] - HISTORY + 1; i--) begin
+      real edge_ns;
+      edge_ns = rclk_edge_ns[group][i % HISTORY];
+      if (strict ? edge_ns <= when_ns + 0.001 : edge_ns < when_ns - 0.001) begin
+        break;
+      end
+      first = i;
+    end
+    if (first + n - 1 > rclk_edges[group]) begin
+      return 1.0e18;
+    end
+    return rclk_edge_ns[group][(first + n - 1) % HISTORY];
+  endfunction
+
+  // st_rclk_up[p] is launched high at the 4th core_clk edge after the read group's flag rises
+  // (5th if a synchronizer flop misses), and the flag rises at the 3rd rclk edge after the
+  // release (4th), given here by its earliest and latest core edge
+  function automatic int read_up_edge(int group, int release_edge, bit late);
+    real flag_ns;
+    flag_ns = rclk_edge_from(group, core_edge_time(release_edge), late ? 4 : 3, late);
+    return core_edge_from(flag_ns, late) + (late ? 4 : 3);
+  endfunction
+
+  function automatic int max_edge(int a, int b);
+    return a > b ? a : b;
   endfunction
 
   // wclk edges later than the given time, up to the last one recorded
@@ -388,8 +441,18 @@ module cqp_tb;
   endfunction
 
   for (genvar p = 0; p < PARTS; p++) begin : g_window
-    always @(posedge sig_lost[p]) stop_rose(p);
-    always @(negedge sig_lost[p]) stop_fell(p);
+    always @(posedge sig_lost[p]) begin
+      stop_rose(p);
+      return_stop_rose(p);
+    end
+    always @(negedge sig_lost[p]) begin
+      stop_fell(p);
+      return_stop_fell(p);
+    end
+    always @(posedge rclk[p]) begin
+      rclk_edges[p]++;
+      rclk_edge_ns[p][rclk_edges[p] % HISTORY] = $realtime;
+    end
   end
 
   always @(posedge dut_write_stop) stop_rose(WRITE_DOMAIN);
@@ -400,6 +463,158 @@ module cqp_tb;
       window_skip(d);
     end
   end
+
+  always @(posedge scan_mode) begin
+    scan_on = 1'b1;
+  end
+
+  // A sig_lost bit still high when scan mode ends acts from then on as if it had just risen
+  always @(negedge scan_mode) begin
+    scan_on = 1'b0;
+    scan_end_ns = $realtime;
+    if (!dut_rst_n) begin
+      return_reset_fell();
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      if (sig_lost[p] && dut_rst_n) begin
+        stop_rose(p);
+        return_stop_rose(p);
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Earliest return of every read group
+  //--------------------------------------------------------------------------
+
+  // Every return of a read group, after a loss or a core reset, is held to the earliest edge
+  // of its window, also where the window itself is not judged. The release is bounded by the
+  // flush from the latest loss that found the flag clear (10th edge after its rise), by the
+  // 3rd edge after sig_lost falls, and after a core reset by the 5th edge after rst_n rises.
+  bit return_watch [PARTS];
+  bit return_held [PARTS];
+  int release_min [PARTS];
+  int release_max [PARTS];
+  bit up_before [PARTS];
+  int returns_checked [PARTS];
+
+  function automatic void return_stop_rose(int p);
+    int first;
+    if (scan_mode) begin
+      return;
+    end
+    first = next_core_edge();
+    if (!return_watch[p] || first > release_max[p]) begin
+      release_min[p] = first + 9;
+    end
+    release_max[p] = max_edge(release_max[p], first + 13);
+    return_watch[p] = 1'b1;
+    return_held[p] = 1'b1;
+  endfunction
+
+  function automatic void return_stop_fell(int p);
+    int first;
+    if (!return_watch[p]) begin
+      return;
+    end
+    first = next_core_edge();
+    release_min[p] = max_edge(release_min[p], first + 2);
+    release_max[p] = max_edge(release_max[p], first + 6);
+    return_held[p] = !dut_rst_n;
+  endfunction
+
+  function automatic void return_reset_fell();
+    for (int p = 0; p < PARTS; p++) begin
+      return_watch[p] = 1'b1;
+      return_held[p] = 1'b1;
+      release_max[p] = 1 << 29;
+    end
+  endfunction
+
+  always @(negedge dut_rst_n) begin
+    if (!scan_mode) begin
+      return_reset_fell();
+    end
+  end
+
+  always @(posedge dut_rst_n) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (!scan_mode) begin
+        release_min[p] = next_core_edge() + 4;
+        release_max[p] = release_min[p] + 2;
+        return_held[p] = sig_lost[p];
+      end
+    end
+  end
+
+  always @(posedge scan_mode) begin
+    for (int p = 0; p < PARTS; p++) begin
+      return_watch[p] = 1'b0;
+    end
+  end
+
+  // After a core reset, a read group that no signal loss holds is back in service within 16 of
+  // its cycles of the rise of rst_n. A loss that rises first takes the return over.
+  bit reset_return_watch [PARTS];
+  real reset_return_ns;
+  int reset_returns_checked [PARTS];
+
+  always @(posedge dut_rst_n) begin
+    reset_return_ns = $realtime;
+    for (int p = 0; p < PARTS; p++) begin
+      reset_return_watch[p] = checks_on && !scan_mode && !sig_lost[p];
+    end
+  end
+
+  always @(negedge dut_rst_n or posedge scan_mode) begin
+    reset_return_watch = '{default: 1'b0};
+  end
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_reset_return
+    always @(posedge sig_lost[p]) begin
+      reset_return_watch[p] = 1'b0;
+    end
+  end
+
+  function automatic void judge_reset_return(int p);
+    real limit_ns;
+    if (!reset_return_watch[p]) begin
+      return;
+    end
+    limit_ns = 16.0 * rclk_period_ns[p] + 3.0 * core_period_ns;
+    if (st_rclk_up[p] || $realtime - reset_return_ns > limit_ns) begin
+      reset_return_watch[p] = 1'b0;
+      reset_returns_checked[p]++;
+      if (!st_rclk_up[p] || $realtime - reset_return_ns > limit_ns) begin
+        bench_fail($sformatf("return: st_rclk_up[%0d] %s %0.1f ns after rst_n rose, expected within 16 rclk cycles (%0.1f ns)",
+                             p, st_rclk_up[p] ? "rose" : "still low", $realtime - reset_return_ns, limit_ns));
+      end
+    end
+  endfunction
+
+  function automatic void judge_return(int p);
+    int earliest;
+    bit up;
+    up = st_rclk_up[p];
+    if (up && !up_before[p] && return_watch[p] && checks_on && !scan_mode) begin
+      earliest = read_up_edge(p, release_min[p], 1'b0);
+      if (return_held[p]) begin
+        bench_fail($sformatf("return: st_rclk_up[%0d] rose while sig_lost[%0d] or rst_n still holds the read group in reset",
+                             p, p));
+      end else begin
+        return_watch[p] = 1'b0;
+        returns_checked[p]++;
+        if (!window_armed[p] && core_edges < earliest && earliest >= 1 << 28) begin
+          bench_fail($sformatf("return: st_rclk_up[%0d] rose %0d core cycles after the earliest release, before the 3rd rclk edge after it",
+                               p, core_edges - release_min[p]));
+        end else if (!window_armed[p] && core_edges < earliest) begin
+          bench_fail($sformatf("return: st_rclk_up[%0d] rose %0d core cycles after the earliest release, expected no earlier than %0d (4 core edges after the 3rd rclk edge)",
+                               p, core_edges - release_min[p], earliest - release_min[p]));
+        end
+      end
+    end
+    up_before[p] = up;
+  endfunction
 
   // Sampled at an edge, a status output shows what the previous edge launched
   function automatic void judge_window(int domain);
@@ -435,6 +650,10 @@ module cqp_tb;
       return;
     end
     from_fall = core_edges - window_fall[domain] + 1;
+    if (domain != WRITE_DOMAIN) begin
+      judge_read_rise(domain, up, from_rise, from_fall);
+      return;
+    end
     late = from_rise > up_after_rise(domain) + 1 && from_fall > UP_AFTER_FALL + 1;
     if (up) begin
       if (from_rise < up_after_rise(domain) || from_fall < UP_AFTER_FALL || late) begin
@@ -448,6 +667,37 @@ module cqp_tb;
       bench_fail($sformatf("%s still low %0d core cycles after its stop fell", service_name(domain), from_fall));
       window_armed[domain] = 1'b0;
       windows_checked[domain]++;
+    end
+  endfunction
+
+  // The read group's rise comes after its flag, or at release 1.0's edges if those are later
+  function automatic void judge_read_rise(int p, bit up, int from_rise, int from_fall);
+    int release_early;
+    int release_late;
+    int early;
+    int late;
+    release_early = max_edge(window_rise[p] + 9, window_fall[p] + 2);
+    release_late = max_edge(window_rise[p] + 10, window_fall[p] + 3);
+    early = max_edge(read_up_edge(p, release_early, 1'b0),
+                     max_edge(window_rise[p] + up_after_rise(p) - 1, window_fall[p] + UP_AFTER_FALL - 1));
+    late = max_edge(read_up_edge(p, release_late, 1'b1),
+                    max_edge(window_rise[p] + up_after_rise(p), window_fall[p] + UP_AFTER_FALL));
+    if (up) begin
+      if (core_edges < early && early >= 1 << 28) begin
+        bench_fail($sformatf("return: %s rose %0d core cycles after its stop fell and %0d after it rose, before the 3rd rclk edge after the release",
+                             service_name(p), from_fall, from_rise));
+      end else if (core_edges < early || core_edges > late) begin
+        bench_fail($sformatf("return: %s rose %0d core cycles after its stop fell and %0d after it rose, expected %0d to %0d after the fall (4 or 5 core edges after the 3rd or 4th rclk edge after the release)",
+                             service_name(p), from_fall, from_rise, early - window_fall[p] + 1,
+                             late - window_fall[p] + 1));
+      end
+      window_armed[p] = 1'b0;
+      windows_checked[p]++;
+    end else if (core_edges >= late) begin
+      bench_fail($sformatf("return: %s still low at the %0dth core edge after its stop fell, the last edge of its window",
+                           service_name(p), from_fall));
+      window_armed[p] = 1'b0;
+      windows_checked[p]++;
     end
   endfunction
 
@@ -479,6 +729,10 @@ module cqp_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      judge_return(p);
+      judge_reset_return(p);
+    end
     for (int d = 0; d <= WRITE_DOMAIN; d++) begin
       judge_window(d);
     end
@@ -648,11 +902,14 @@ module cqp_tb;
       $display("bench: read group %0d played %0d frames, %0d results, %0d frames skipped", p,
                read_frames_played[p], read_results[p], read_frames_skipped[p]);
     end
+    $display("bench: read group returns after a core reset judged: %0d %0d %0d %0d", reset_returns_checked[0],
+             reset_returns_checked[1], reset_returns_checked[2], reset_returns_checked[3]);
     $display("bench: release windows judged: write domain %0d (%0d sync marks), read groups %0d %0d %0d %0d; not judged %0d, %0d %0d %0d %0d",
              windows_checked[WRITE_DOMAIN], marks_checked, windows_checked[0], windows_checked[1],
              windows_checked[2], windows_checked[3], windows_skipped[WRITE_DOMAIN], windows_skipped[0],
              windows_skipped[1], windows_skipped[2], windows_skipped[3]);
     $display("FIGURE cycles %0d", u_buffer_manager.cycle);
+    $display("bench: %0d errors, %0d of them in the return checks of the read groups", errors, return_errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -711,6 +968,8 @@ module cqp_tb;
     drain(80);
   endtask
 
+  localparam int ATTEMPT_SETS = LOG_DEPTH > 16 ? LOG_DEPTH : 16;
+
   // Third failure, write error, close and reopen of the slot, then attempt-2 fails on one channel
   task automatic run_errors();
     logic [15:0] victim;
@@ -751,19 +1010,24 @@ module cqp_tb;
     fault_c1_permille = 0;
     drain(80);
 
-    // Every frame of channel 14 fails, with offset 0 and distance 16. The channel then carries
-    // 16 sets of attempt 0, 16 of attempt 1 and 16 of attempt 2 in turn, so a CQ on its
-    // third attempt fails from every entry of the channel's log.
-    configure(0, 16, 8);
+    // Every frame of channel 14 fails, with offset 0 and distance 16, or LOG_DEPTH in a deeper
+    // log. The channel then carries that many sets of attempt 0, of attempt 1 and of attempt 2
+    // in turn, so a CQ on its third attempt fails from every entry of the channel's log.
+    configure(0, ATTEMPT_SETS, 8);
     for (int s = 1; s <= 3; s++) begin
       command_queue.push_back(slot_command(BEAT_OPEN, s));
     end
     failing_channel = 14;
-    wait_sets(3 * 16 + 6);
+    wait_sets(3 * ATTEMPT_SETS + 6);
     failing_channel = -1;
     close_all();
     drain(8);
   endtask
+
+  // Read-back this many sets behind the write head reaches past the log, so entries age before
+  // their results come. It never drops below 18, which at LOG_DEPTH 12 reads 6 sets past the
+  // log and so ages more entries at once than LOG_DEPTH + 2 would.
+  localparam int PAST_LOG = LOG_DEPTH > 16 ? LOG_DEPTH + 2 : 18;
 
   // Read-back far behind the write head: entries age out, units run short
   task automatic run_aging();
@@ -771,8 +1035,14 @@ module cqp_tb;
     start_session(1);
     read_distance = '{3, 3, 3, 3};
     wait_sets(4);
-    read_distance = '{18, 18, 18, 18};
-    wait_sets(22);
+    read_distance = '{PAST_LOG, PAST_LOG, PAST_LOG, PAST_LOG};
+    wrap_mark();
+    wait_sets(PAST_LOG + 4);
+
+    // The drain at the end ages entries too, so the phase reports its own count
+    $display("aging: %0d sets read back %0d behind: %0d passes, %0d fails (%0d aged, %0d skipped)",
+             PAST_LOG + 4, PAST_LOG, count_passes - wrap_passes, count_fails - wrap_fails,
+             count_aged - wrap_aged, count_skipped - wrap_skipped);
 
     // LOG_DEPTH sets behind, so each result arrives half a set before its entry ages
     read_distance = '{LOG_DEPTH, LOG_DEPTH, LOG_DEPTH, LOG_DEPTH};
@@ -966,9 +1236,11 @@ module cqp_tb;
     drain(80);
   endtask
 
-  // Every log full, queue near full, then a tape stop (R12, R15); rewrites at distance 40
+  // Every log full, queue near full, then a tape stop (R12, R15); rewrites at distance 40.
+  // A log deeper than 16 entries makes the loss and the distance longer by the extra entries,
+  // so that the logs still fill and the queue still reaches 256.
   task automatic run_tape_stop();
-    configure(4, 40, 8);
+    configure(4, PAST_LOG + 22, 8);
     start_session(1);
     read_distance = '{2, 2, 2, 2};
     wait_sets(3);
@@ -976,7 +1248,7 @@ module cqp_tb;
       read_enable[p] = 1'b0;
       sig_lost_extra[p] = 1'b1;
     end
-    wait_sets(22);
+    wait_sets(PAST_LOG + 4);
     write_stop_pulse(400.0 * core_period_ns, 1'b1);
     wait_sets(4);
     for (int p = 0; p < PARTS; p++) begin
@@ -1037,6 +1309,451 @@ module cqp_tb;
     drain(80);
   endtask
 
+  // Returns of the read groups, each case named; every return frame has one sync symbol
+  int case_started [PARTS];
+  int case_judged [PARTS];
+  int case_failing [PARTS];
+
+  task automatic begin_case(string name);
+    return_case = name;
+    bench_note($sformatf("case %s", name));
+    for (int p = 0; p < PARTS; p++) begin
+      case_started[p] = return_started[p];
+      case_judged[p] = return_judged[p];
+      case_failing[p] = return_failing[p];
+      return_fail_channel[p] = -1;
+    end
+  endtask
+
+  // Each group must have started its first frame at every return and had results judged
+  task automatic end_case(int returns);
+    for (int p = 0; p < PARTS; p++) begin
+      int started;
+      int judged;
+      started = return_started[p] - case_started[p];
+      judged = return_judged[p] - case_judged[p];
+      $display("case %s: group %0d: %0d first frames started at the first rclk edge with st_rclk_up high, %0d results judged exactly, %0d of them with a high C1 count",
+               return_case, p, started, judged, return_failing[p] - case_failing[p]);
+      if (started < returns || judged == 0) begin
+        bench_fail($sformatf("case %s: group %0d started %0d first frames and had %0d results judged, expected %0d returns",
+                             return_case, p, started, judged, returns));
+      end
+    end
+  endtask
+
+  function automatic void set_rclk(real period);
+    for (int p = 0; p < PARTS; p++) begin
+      rclk_period_ns[p] = period;
+    end
+  endfunction
+
+  // sig_lost with the clock running, falling at a given fraction of an rclk cycle after an edge
+  task automatic lost_until_phase(int p, int cycles, real phase);
+    sig_lost_extra[p] = 1'b1;
+    core_cycles(cycles);
+    @(posedge rclk[p]);
+    #(phase * rclk_period_ns[p] * 1.0ns);
+    sig_lost_extra[p] = 1'b0;
+  endtask
+
+  task automatic group_return(int p, int round, bit clock_stops);
+    return_fail_channel[p] = round % 2 == 1 ? (round + p) % PART_CHANNELS : -1;
+    if (clock_stops) begin
+      lose_signal(p, 300);
+    end else begin
+      lost_until_phase(p, 300, real'(4 * round + p) / 16.0);
+    end
+  endtask
+
+  // Each round starts the loss before the next frame is due, so the PHY holds that frame and
+  // starts it at the first rclk edge that sees st_rclk_up high
+  task automatic case_return(string name, real period);
+    begin_case(name);
+    set_rclk(period);
+    wait_sets(2);
+    for (int round = 0; round < 5; round++) begin
+      wait_position(SET_CYCLES / 2 - 30);
+      fork
+        group_return(0, round, round == 4);
+        group_return(1, round, round == 4);
+        group_return(2, round, round == 4);
+        group_return(3, round, round == 4);
+      join
+      wait_sets(2);
+    end
+    end_case(5);
+  endtask
+
+  // The second loss rises after the 5th core edge after the first one falls, which is after
+  // the latest release and before the earliest rise of st_rclk_up in either release
+  task automatic group_loss_in_release(int p);
+    lost_until_phase(p, 300, real'(p) / 4.0);
+    core_cycles(5);
+    #(1.0ns);
+    if (st_rclk_up[p]) begin
+      bench_fail($sformatf("case loss_in_release: st_rclk_up[%0d] already high at the second loss", p));
+    end
+    sig_lost_extra[p] = 1'b1;
+    core_cycles(200);
+    sig_lost_extra[p] = 1'b0;
+  endtask
+
+  task automatic case_loss_in_release();
+    begin_case("loss_in_release");
+    for (int round = 0; round < 2; round++) begin
+      set_rclk(round == 0 ? 50.0 : 22.72);
+      wait_sets(1);
+      wait_position(SET_CYCLES / 2 - 30);
+      fork
+        group_loss_in_release(0);
+        group_loss_in_release(1);
+        group_loss_in_release(2);
+        group_loss_in_release(3);
+      join
+      wait_sets(2);
+    end
+    end_case(2);
+  endtask
+
+  // A new loss 0 to 3 core cycles after the edge that shows st_rclk_up high
+  task automatic group_stop_after_return(int p);
+    lost_until_phase(p, 300, 0.3);
+    while (!st_rclk_up[p]) begin
+      @(posedge core_clk);
+    end
+    core_cycles(p);
+    #(1.0ns);
+    lost_until_phase(p, 300, real'(p) / 4.0 + 0.1);
+  endtask
+
+  task automatic case_stop_after_return();
+    begin_case("stop_after_return");
+    for (int round = 0; round < 2; round++) begin
+      set_rclk(round == 0 ? 22.72 : 50.0);
+      wait_sets(1);
+      wait_position(SET_CYCLES / 2 - 30);
+      fork
+        group_stop_after_return(0);
+        group_stop_after_return(1);
+        group_stop_after_return(2);
+        group_stop_after_return(3);
+      join
+      wait_sets(2);
+    end
+    end_case(2);
+  endtask
+
+  task automatic all_fall_at_phase(real offset);
+    fork
+      lost_until_phase(0, 0, offset);
+      lost_until_phase(1, 0, offset + 0.25);
+      lost_until_phase(2, 0, offset + 0.5);
+      lost_until_phase(3, 0, offset + 0.75);
+    join
+  endtask
+
+  // rst_n during a read stop: once with sig_lost held past the reset until sets of the new
+  // session are logged, once with sig_lost falling while rst_n is low
+  task automatic case_reset_in_stop();
+    begin_case("reset_in_stop");
+    set_rclk(50.0);
+    wait_sets(1);
+    wait_position(SET_CYCLES / 2 - 30);
+    sig_lost_extra = '1;
+    core_cycles(100);
+    reset_mid_cycle = 1'b0;
+    core_reset(200.0, 2);
+    wait_sets(5);
+
+    // After a loss of several sets the PHY plays the frame 3 sets behind, due at mid-set
+    wait_position(SET_CYCLES / 2 + 10);
+    all_fall_at_phase(0.1);
+    wait_sets(2);
+
+    // Where the write domain restarts is not known here, so no frame is held for this return
+    return_hold = '{1'b0, 1'b0, 1'b0, 1'b0};
+    wait_position(SET_CYCLES / 2 - 30);
+    sig_lost_extra = '1;
+    core_cycles(100);
+    fork
+      core_reset(300.0, 2);
+      begin
+        #(150.0ns);
+        sig_lost_extra = '0;
+      end
+    join
+    wait_sets(5);
+    return_hold = '{1'b1, 1'b1, 1'b1, 1'b1};
+    end_case(1);
+  endtask
+
+  // sig_lost raised in scan mode changes nothing, and acts as just raised when scan mode ends
+  task automatic case_scan_loss();
+    begin_case("scan_loss");
+    set_rclk(22.72);
+    wait_sets(1);
+    wait_position(SET_CYCLES / 2 - 30);
+    scan_mode = 1'b1;
+    core_cycles(4);
+    scan_check = 1'b1;
+    sig_lost_extra = '1;
+    core_cycles(60);
+    scan_check = 1'b0;
+    #(1.3ns);
+    scan_mode = 1'b0;
+    core_cycles(250);
+    all_fall_at_phase(0.6);
+    wait_sets(2);
+    end_case(1);
+  endtask
+
+  // Set numbers counted past the wrap, from the sets that the model has seen written or cut
+  int set_laps;
+  int set_seen = -1;
+
+  always @(posedge core_clk) begin
+    if (last_set >= 0) begin
+      if (set_seen >= 0 && last_set < set_seen - 512) begin
+        set_laps++;
+      end
+      set_seen = last_set;
+    end
+  end
+
+  function automatic int sets_so_far();
+    return set_laps * 1024 + set_seen;
+  endfunction
+
+  task automatic wait_set(int target);
+    while (sets_so_far() < target) begin
+      core_cycles(16);
+    end
+  endtask
+
+  int wrap_fails;
+  int wrap_aged;
+  int wrap_skipped;
+  int wrap_rewrites;
+  int wrap_dropped;
+  int wrap_passes;
+
+  function automatic void wrap_mark();
+    wrap_fails = count_fails;
+    wrap_aged = count_aged;
+    wrap_skipped = count_skipped;
+    wrap_rewrites = count_rewrites;
+    wrap_dropped = count_dropped_results;
+    wrap_passes = count_passes;
+  endfunction
+
+  function automatic void wrap_report(int from, int to);
+    $display("wrap: sets %0d to %0d: %0d passes, %0d fails (%0d aged, %0d skipped), %0d rewrites, %0d results dropped",
+             from, to, count_passes - wrap_passes, count_fails - wrap_fails, count_aged - wrap_aged,
+             count_skipped - wrap_skipped, count_rewrites - wrap_rewrites,
+             count_dropped_results - wrap_dropped);
+  endfunction
+
+  function automatic void wrap_faults(int permille);
+    fault_c1_permille = permille;
+    fault_skip_permille = permille / 2;
+    fault_crc_permille = permille / 3;
+    fault_repeat_permille = permille / 2;
+  endfunction
+
+  // Sustained workload past set 1,024 (+wrap_sets, at least 1,600 for the long form). Fails,
+  // skipped, aged and late results bunch around sets 256, 512, 768 and 1,024, where the set
+  // number's bits 8 and 9 change, and a write stop and a signal loss come just across 1,024.
+  bit reopen_sent [2];
+
+  task automatic run_set_wrap();
+    int last;
+    last = 1600;
+    void'($value$plusargs("wrap_sets=%d", last));
+    configure(4, 12, 8);
+    start_session(2);
+    read_distance = '{3, 3, 3, 3};
+    wrap_faults(4);
+
+    // A slot closed for a write error is opened again, so that new CQs keep coming
+    fork
+      forever begin
+        core_cycles(64);
+        for (int s = 0; s < 2; s++) begin
+          if (slot_state[s] == SLOT_CLOSED && open_allowed && !reopen_sent[s]) begin
+            command_queue.push_back(slot_command(BEAT_OPEN, s));
+            reopen_sent[s] = 1'b1;
+          end else if (slot_state[s] == SLOT_OPEN) begin
+            reopen_sent[s] = 1'b0;
+          end
+        end
+      end
+    join_none
+
+    for (int boundary = 256; boundary < last; boundary += 256) begin
+      wait_set(boundary - 14);
+      wrap_mark();
+      wrap_faults(40);
+
+      // Rewrites whose earliest set lies past the wrap, then entries that age across it while
+      // read-back runs past the log, then skipped entries when it returns to 3
+      if (boundary == 1024) begin
+        wait_set(boundary - 6);
+        read_distance = '{PAST_LOG, PAST_LOG, PAST_LOG, PAST_LOG};
+        wait_set(boundary - 3);
+        write_stop_pulse(300.0 * core_period_ns, 1'b1);
+        wait_set(boundary + 3);
+        lose_signal(1, 300);
+        wait_set(boundary + PAST_LOG - 4);
+        read_distance = '{3, 3, 3, 3};
+      end
+      wait_set(boundary + PAST_LOG - 2);
+      wrap_faults(4);
+      wait_set(boundary + PAST_LOG + 6);
+      wrap_report(boundary - 14, boundary + PAST_LOG + 6);
+    end
+    wait_set(last);
+    wrap_faults(0);
+    drain(80);
+    $display("wrap: highest set %0d (set number %0d), %0d frames repeated, %0d write errors", sets_so_far(),
+             last_set, read_frames_repeated[0] + read_frames_repeated[1] + read_frames_repeated[2]
+             + read_frames_repeated[3], count_errors);
+  endtask
+
+  // A result of the read PHY that the model has not taken yet
+  function automatic bit result_posted(logic [15:0] id, int attempt);
+    foreach (events[i]) begin
+      if (events[i].kind == EV_RESULT && header_id(events[i].header) == id
+          && header_attempt(events[i].header) == attempt) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A write error closes the slot and an open of it waits for the old generation. While it
+  // waits, a third failure of the old generation is dropped with no write error, a close
+  // changes nothing and a second open joins the waiting one.
+  task automatic run_reopen_wait();
+    logic [15:0] first_victim;
+    logic [15:0] second_victim;
+    logic [3:0] old_gen;
+    int limit;
+
+    configure(4, 1, 8);
+    start_session(0);
+    close_on_error = 1'b1;
+    read_distance = '{2, 2, 2, 2};
+    command_queue.push_back(slot_command(BEAT_OPEN, ERROR_SLOT));
+    while (slot_gen[ERROR_SLOT] < 0) begin
+      core_cycles(16);
+    end
+
+    // Two victims on channel 0 in consecutive sets, so that the second one's third attempt
+    // is on tape when the first one's write error closes the slot
+    old_gen = 4'(slot_gen[ERROR_SLOT]);
+    first_victim = {3'(ERROR_SLOT), old_gen, 9'd64};
+    second_victim = first_victim + 16'd16;
+    fail_always[first_victim] = 1'b1;
+    fail_always[second_victim] = 1'b1;
+    limit = u_write_phy.counted_sets + 24;
+
+    // Write error, close by the buffer manager, then the open
+    while (!(st_err_valid && st_err_id == first_victim)) begin
+      @(posedge core_clk);
+      if (u_write_phy.counted_sets > limit) begin
+        bench_fail($sformatf("case reopen_wait: no write error for %s", id_text(first_victim)));
+        return;
+      end
+    end
+    while (st_open[ERROR_SLOT]) begin
+      @(posedge core_clk);
+      if (u_write_phy.counted_sets > limit) begin
+        bench_fail($sformatf("case reopen_wait: slot %0d not closed after the write error", ERROR_SLOT));
+        return;
+      end
+    end
+    command_queue.push_back(slot_command(BEAT_OPEN, ERROR_SLOT));
+
+    // Third failure of the second victim while the open waits
+    while (!result_posted(second_victim, 2)) begin
+      @(posedge core_clk);
+      if (st_open[ERROR_SLOT] || u_write_phy.counted_sets > limit) begin
+        bench_fail($sformatf("case reopen_wait: no third failure of %s while the open of slot %0d waited",
+                             id_text(second_victim), ERROR_SLOT));
+        return;
+      end
+    end
+    repeat (40) begin
+      @(posedge core_clk);
+      if (st_err_valid && st_err_id == second_victim) begin
+        bench_fail($sformatf("case reopen_wait: write error for %s, whose slot %0d is not open",
+                             id_text(second_victim), ERROR_SLOT));
+      end
+    end
+
+    // Close and open while the open still waits
+    command_queue.push_back(slot_command(BEAT_CLOSE, ERROR_SLOT));
+    command_queue.push_back(slot_command(BEAT_OPEN, ERROR_SLOT));
+    while (command_queue.size() > 0) begin
+      @(posedge core_clk);
+    end
+    core_cycles(4);
+    if (st_open[ERROR_SLOT]) begin
+      bench_fail($sformatf("case reopen_wait: slot %0d open before the close and the open were taken",
+                           ERROR_SLOT));
+    end
+
+    // The open is carried out once: st_open rises and stays, and new CQs come from the next
+    // generation
+    while (!st_open[ERROR_SLOT]) begin
+      @(posedge core_clk);
+      if (u_write_phy.counted_sets > limit) begin
+        bench_fail($sformatf("case reopen_wait: waiting open of slot %0d never carried out", ERROR_SLOT));
+        return;
+      end
+    end
+    limit = u_write_phy.counted_sets + 4;
+    while (u_write_phy.counted_sets < limit) begin
+      @(posedge core_clk);
+      if (!st_open[ERROR_SLOT]) begin
+        bench_fail($sformatf("case reopen_wait: slot %0d closed after its open was carried out", ERROR_SLOT));
+        break;
+      end
+      for (int h = 0; h < 2; h++) begin
+        logic [15:0] id;
+        id = h == 0 ? fr_id0 : fr_id1;
+        if (fr_valid && fr_full[h] && id[15:13] == 3'(ERROR_SLOT) && id[12:9] != old_gen + 4'd1) begin
+          bench_fail($sformatf("case reopen_wait: new CQ %s fetched, expected generation %0d", id_text(id),
+                               old_gen + 4'd1));
+        end
+      end
+    end
+    if (slot_next[ERROR_SLOT] == 0) begin
+      bench_fail($sformatf("case reopen_wait: no new CQ of slot %0d placed after the open", ERROR_SLOT));
+    end
+    fail_always.delete();
+    close_all();
+    drain(8);
+  endtask
+
+  task automatic run_read_return();
+    start_session(2);
+    read_distance = '{3, 3, 3, 3};
+    wait_sets(4);
+    return_hold = '{1'b1, 1'b1, 1'b1, 1'b1};
+    case_return("return_44mhz", 22.72);
+    case_return("return_20mhz", 50.0);
+    case_loss_in_release();
+    case_stop_after_return();
+    case_reset_in_stop();
+    case_scan_loss();
+    return_case = "";
+    set_rclk(22.72);
+    drain(80);
+    $display("bench: read group returns checked at their earliest edge: %0d %0d %0d %0d",
+             returns_checked[0], returns_checked[1], returns_checked[2], returns_checked[3]);
+  endtask
+
   //--------------------------------------------------------------------------
   // Main sequence and watchdog
   //--------------------------------------------------------------------------
@@ -1072,16 +1789,27 @@ module cqp_tb;
     case (test_name)
       "workload": run_workload();
       "rewrite": run_rewrite();
-      "errors": run_errors();
+      "errors": begin
+        run_errors();
+        core_reset(100.0, 0);
+        run_reopen_wait();
+      end
       "aging": run_aging();
       "bitmap": run_bitmap();
       "config": run_config();
       "reset_core": run_reset_core();
       "reset_write": run_reset_write();
-      "reset_read": run_reset_read();
+      "reset_read": begin
+        run_reset_read();
+        core_reset(100.0, 0);
+        run_read_return();
+      end
       "tape_stop": run_tape_stop();
       "late": run_late();
       "stop_restart": run_stop_restart();
+      "read_return": run_read_return();
+      "set_wrap": run_set_wrap();
+      "reopen_wait": run_reopen_wait();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -1094,6 +1822,7 @@ module cqp_tb;
     #(limit_ns * 1.0ns);
     bench_fail($sformatf("watchdog: run %s not finished after %0.0f ns", test_name, limit_ns));
     model_final_checks();
+    $display("bench: %0d errors, %0d of them in the return checks of the read groups", errors, return_errors);
     $display("BENCH FAIL: watchdog");
     $finish;
   end

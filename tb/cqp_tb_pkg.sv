@@ -16,9 +16,15 @@ package cqp_tb_pkg;
   int errors;
   int notes;
 
+  // Fails of the read groups' return checks start with "return: " and are counted apart
+  int return_errors;
+
   function automatic void bench_fail(string message);
     errors++;
-    if (errors <= 40) begin
+    if (message.substr(0, 7) == "return: ") begin
+      return_errors++;
+    end
+    if (message.substr(0, 7) == "return: " ? return_errors <= 200 : errors - return_errors <= 40) begin
       $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
     end
   endfunction
@@ -178,13 +184,26 @@ package cqp_tb_pkg;
   int read_frames_played [PARTS];
   int read_frames_skipped [PARTS];
   int read_results [PARTS];
+  int read_frames_repeated [PARTS];
   real signal_loss_delay_ns [PARTS];
+
+  // Read group return: a frame started at the first rclk edge that sees st_rclk_up high
+  bit return_hold [PARTS];
+  int return_fail_channel [PARTS] = '{-1, -1, -1, -1};
+  string return_case = "";
+  int return_started [PARTS];
+  int return_missing [PARTS];
+  int return_judged [PARTS];
+  int return_failing [PARTS];
+  bit scan_on;
+  real scan_end_ns = -1.0e9;
 
   // Faults
   int fault_c1_permille;
   int fault_crc_permille;
   int fault_skip_permille;
   int fault_corrupt_set_permille;
+  int fault_repeat_permille;
   bit fail_always [logic [15:0]];
   int failing_channel = -1;
   int fail_set_number = -1;
@@ -228,6 +247,7 @@ package cqp_tb_pkg;
     real fail_time;
     bit fail_time_known;
     real due_time;
+    string return_note;
   endclass
 
   typedef enum int {
@@ -252,6 +272,7 @@ package cqp_tb_pkg;
     int gen;
     logic [15:0] id;
     logic [63:0] beat;
+    string note;
   endclass
 
   typedef struct packed {
@@ -267,6 +288,10 @@ package cqp_tb_pkg;
   localparam real PROCESS_DELAY_NS = 450.0;
   localparam real PLACE_MARGIN_NS = 800.0;
   localparam real DROP_WINDOW_NS = 400.0;
+
+  // A close reaches the slots 2 core cycles after its beat, or up to 34 later when it waits
+  // behind an open that clears its words. A third failure taken before then is still reported.
+  localparam real CLOSE_WINDOW_NS = 300.0;
 
   // Configuration as the block holds it
   int offset;
@@ -285,6 +310,9 @@ package cqp_tb_pkg;
   real slot_changed_ns [SLOTS];
   real slot_opened_ns [SLOTS];
   real slot_closed_ns [SLOTS];
+  int slot_closed_gen [SLOTS];
+  real slot_up_ns [SLOTS];
+  logic [SLOTS-1:0] open_seen;
   bit [CQS_PER_SET-1:0] slot_verified [SLOTS];
   bit [CQS_PER_SET-1:0] slot_maybe [SLOTS];
   int slot_verified_count [SLOTS];
@@ -305,6 +333,7 @@ package cqp_tb_pkg;
 
   // Sets
   real written_time [int];
+  int written_units [int];
   int last_set = -1;
   int replay_sets;
   int placed_since_restart;
@@ -342,6 +371,8 @@ package cqp_tb_pkg;
       slot_changed_ns[s] = $realtime;
       slot_opened_ns[s] = -1.0e9;
       slot_closed_ns[s] = -1.0e9;
+      slot_closed_gen[s] = -1;
+      slot_up_ns[s] = -1.0e9;
       slot_verified[s] = '0;
       slot_maybe[s] = '0;
       slot_verified_count[s] = 0;
@@ -355,6 +386,7 @@ package cqp_tb_pkg;
     end
     events.delete();
     written_time.delete();
+    written_units.delete();
     last_set = -1;
     replay_sets = 2;
     placed_since_restart = 0;
@@ -412,6 +444,24 @@ package cqp_tb_pkg;
     return when_ns - slot_closed_ns[s] < (real'(distance) + 8.0) * 140.0 * wclk_period_ns;
   endfunction
 
+  // Rises of st_open, taken at every core_clk edge
+  function automatic void model_open_status(logic [SLOTS-1:0] open);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (open[s] === 1'b1 && open_seen[s] !== 1'b1) begin
+        slot_up_ns[s] = $realtime;
+      end
+    end
+    open_seen = open;
+  endfunction
+
+  // An open of a closed slot waits until the old generation has resolved, and the slot is not
+  // open meanwhile. A command beat taken up to 2 cycles before the edge that shows st_open
+  // rise reaches the slots after the open is carried out.
+  function automatic bit open_waits(int s, real when_ns);
+    return slot_state[s] == SLOT_OPEN && slot_open_pending[s]
+           && !(slot_up_ns[s] > slot_opened_ns[s] && slot_up_ns[s] <= when_ns + 2.5 * core_period_ns);
+  endfunction
+
   // Events from the ports
   function automatic void model_config_beat(logic [63:0] beat);
     model_event ev;
@@ -423,8 +473,10 @@ package cqp_tb_pkg;
   endfunction
 
   // A result that is unsure (its frame started before the group was back in
-  // service) may be dropped by the design
-  function automatic void model_result(int channel, logic [63:0] header, int c1_max, bit unsure);
+  // service) may be dropped by the design. The note names a frame that started soon
+  // after st_rclk_up rose, so that a fault it leads to can be told apart.
+  function automatic void model_result(int channel, logic [63:0] header, int c1_max, bit unsure,
+                                       string note = "");
     model_event ev;
     ev = new();
     ev.kind = EV_RESULT;
@@ -433,7 +485,32 @@ package cqp_tb_pkg;
     ev.header = header;
     ev.c1_max = c1_max;
     ev.maybe_dropped = unsure;
+    ev.note = note;
     post_event(ev);
+  endfunction
+
+  // Failure messages about a CQ whose result came from such a frame say so first
+  function automatic string return_tag(logic [15:0] id);
+    if (cqs.exists(id) && cqs[id].return_note != "") begin
+      return "return: ";
+    end
+    return "";
+  endfunction
+
+  function automatic string return_text(logic [15:0] id);
+    if (cqs.exists(id) && cqs[id].return_note != "") begin
+      return {" (verified from ", cqs[id].return_note, ")"};
+    end
+    return "";
+  endfunction
+
+  function automatic string slot_return_tag(int s);
+    foreach (cqs[id]) begin
+      if (int'(id[15:13]) == s && int'(id[12:9]) == slot_gen[s] && cqs[id].return_note != "") begin
+        return {"return: ", id_text(id), " verified from ", cqs[id].return_note, ": "};
+      end
+    end
+    return "";
   endfunction
 
   // Results that the group delivered just before its signal loss may be dropped
@@ -512,7 +589,8 @@ package cqp_tb_pkg;
   function automatic void check_due(real now);
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_release_due[s] > 0.0 && now > slot_release_due[s] + PROCESS_DELAY_NS) begin
-        bench_fail($sformatf("slot %0d: all 512 CQs verified but no release", s));
+        bench_fail($sformatf("%sslot %0d: all 512 CQs verified but no release within %0.1f ns of the last pass (%0d fails of its partition ahead)",
+                             slot_return_tag(s), s, slot_bound_ns[s], slot_fails_ahead[s]));
         slot_release_due[s] = 0.0;
       end
     end
@@ -548,7 +626,9 @@ package cqp_tb_pkg;
       endcase
     end else if (kind == BEAT_OPEN) begin
       slot_changed_ns[s] = ev.time_ns;
-      if (slot_state[s] == SLOT_OPEN) begin
+      if (open_waits(s, ev.time_ns)) begin
+        bench_note($sformatf("model: open of slot %0d joins the open that waits", s));
+      end else if (slot_state[s] == SLOT_OPEN) begin
         bench_note($sformatf("model: open of open slot %0d", s));
       end else begin
         slot_open_pending[s] = slot_state[s] == SLOT_CLOSED;
@@ -562,6 +642,7 @@ package cqp_tb_pkg;
         slot_error[s] = 1'b0;
         slot_opened_ns[s] = ev.time_ns;
         fetch_order.push_back(s);
+        forget_generation(s, slot_gen[s], 1'b0);
         foreach (cqs[id]) begin
           if (int'(id[15:13]) == s && slot_gen[s] >= 0 && int'(id[12:9]) == slot_gen[s]) begin
             bench_fail($sformatf("slot %0d reopened with generation %0d while CQ %s is known",
@@ -570,10 +651,13 @@ package cqp_tb_pkg;
         end
       end
     end else if (kind == BEAT_CLOSE) begin
-      if (slot_state[s] == SLOT_OPEN) begin
+      if (open_waits(s, ev.time_ns)) begin
+        bench_note($sformatf("model: close of slot %0d while its open waits changes nothing", s));
+      end else if (slot_state[s] == SLOT_OPEN) begin
         slot_state[s] = SLOT_CLOSED;
         slot_changed_ns[s] = ev.time_ns;
         slot_closed_ns[s] = ev.time_ns;
+        slot_closed_gen[s] = slot_gen[s];
         slot_release_due[s] = 0.0;
         foreach (fetch_order[i]) begin
           if (fetch_order[i] == s) begin
@@ -583,6 +667,25 @@ package cqp_tb_pkg;
         end
         drop_slot_cqs(s);
       end
+    end
+  endfunction
+
+  // A generation number comes back after 16 opens of a slot. CQs of the old one that ended
+  // are forgotten then, and verified ones already at their release, to keep the model small.
+  function automatic void forget_generation(int s, int gen, bit verified_only);
+    logic [15:0] ended [$];
+    if (gen < 0) begin
+      return;
+    end
+    foreach (cqs[id]) begin
+      if (int'(id[15:13]) == s && int'(id[12:9]) == gen
+          && (cqs[id].state == CQ_VERIFIED
+              || !verified_only && cqs[id].state inside {CQ_ERROR, CQ_DROPPED})) begin
+        ended.push_back(id);
+      end
+    end
+    foreach (ended[i]) begin
+      cqs.delete(ended[i]);
     end
   endfunction
 
@@ -709,8 +812,9 @@ package cqp_tb_pkg;
           r.attempt = attempt;
         end
         default: begin
-          bench_fail($sformatf("ch %0d set %0d: CQ %s attempt %0d placed again in state %s",
-                               channel, set, id_text(id), attempt, r.state.name()));
+          bench_fail($sformatf("%sch %0d set %0d: CQ %s attempt %0d placed again in state %s%s",
+                               return_tag(id), channel, set, id_text(id), attempt, r.state.name(),
+                               return_text(id)));
         end
       endcase
     end
@@ -764,12 +868,14 @@ package cqp_tb_pkg;
     return count;
   endfunction
 
-  // An empty slot while an open slot still has CQs to fetch and units are free
+  // An empty slot while an open slot still has CQs to fetch and units are free. The units are
+  // taken as they stood when set - 2 counted as written, because a close since then may have
+  // dropped CQs that held the queue full at placement.
   function automatic void check_nothing_left(int channel, logic [9:0] set, real place_ns);
     for (int i = 0; i < pending[channel].size(); i++) begin
       return;
     end
-    if (outstanding_units() > 200) begin
+    if (written_units[int'(set - 10'd2)] > 200) begin
       return;
     end
     foreach (fetch_order[i]) begin
@@ -891,6 +997,10 @@ package cqp_tb_pkg;
         e.attempt = 2'(header_attempt(ev.frames[c]));
         e.id = header_id(ev.frames[c]);
         logs[c].push_back(e);
+        if (!cqs.exists(e.id)) begin
+          bench_fail($sformatf("model: ch %0d set %0d logs CQ %s, which ended earlier", c, set, id_text(e.id)));
+          continue;
+        end
         r = cqs[e.id];
         if (r.state == CQ_CUT) begin
           r.state = CQ_LOGGED;
@@ -898,6 +1008,9 @@ package cqp_tb_pkg;
       end
     end
     written_time[int'(set)] = ev.time_ns;
+    written_time.delete(int'(set + 10'd512));
+    written_units[int'(set)] = outstanding_units();
+    written_units.delete(int'(set + 10'd512));
     last_set = int'(set);
     if (trace) begin
       string line;
@@ -979,9 +1092,43 @@ package cqp_tb_pkg;
     replay_sets = 3;
   endfunction
 
+  // Release bound. A fail holds the results of its partition for at most 7 core cycles (load,
+  // take after up to three other partitions, pop, new compare), and we allow 8. A partition
+  // holds at most 4 x LOG_DEPTH fails, so fails older than that many holds have been taken
+  // before the last pass of a data set.
+  localparam real RELEASE_BOUND_NS = 600.0;
+  localparam int FAIL_HOLD_CYCLES = 8;
+
+  real partition_fails [PARTS][$];
+  real slot_bound_ns [SLOTS];
+  int slot_fails_ahead [SLOTS];
+
+  function automatic real fail_window_ns();
+    return real'(PART_CHANNELS * LOG_DEPTH * FAIL_HOLD_CYCLES) * core_period_ns;
+  endfunction
+
+  function automatic void note_fail(int channel, real when_ns);
+    int part;
+    part = channel / PART_CHANNELS;
+    partition_fails[part].push_back(when_ns);
+    while (partition_fails[part][0] < when_ns - fail_window_ns()) begin
+      void'(partition_fails[part].pop_front());
+    end
+  endfunction
+
+  function automatic int fails_ahead(int channel, real when_ns);
+    int count;
+    count = 0;
+    foreach (partition_fails[channel / PART_CHANNELS][i]) begin
+      count += int'(partition_fails[channel / PART_CHANNELS][i] >= when_ns - fail_window_ns());
+    end
+    return count;
+  endfunction
+
   function automatic void entry_failed(int channel, entry_t e, real when_ns, bit time_known);
     cq_record r;
     count_fails++;
+    note_fail(channel, when_ns);
     if (!cqs.exists(e.id)) begin
       bench_fail($sformatf("model: log entry %s unknown", id_text(e.id)));
       return;
@@ -989,7 +1136,8 @@ package cqp_tb_pkg;
     r = cqs[e.id];
     if (r.state != CQ_LOGGED) begin
       if (r.state != CQ_DROPPED) begin
-        bench_fail($sformatf("model: entry %s resolved in state %s", id_text(e.id), r.state.name()));
+        bench_fail($sformatf("%smodel: entry %s resolved in state %s%s", return_tag(e.id), id_text(e.id),
+                             r.state.name(), return_text(e.id)));
       end
       return;
     end
@@ -1017,6 +1165,12 @@ package cqp_tb_pkg;
     cq_record r;
     int s;
     count_unknown++;
+    note_fail(channel, when_ns);
+    if (!cqs.exists(e.id)) begin
+      bench_fail($sformatf("model: log entry %s of ch %0d set %0d resolved after its CQ ended", id_text(e.id),
+                           channel, e.set));
+      return;
+    end
     r = cqs[e.id];
     if (r.state != CQ_LOGGED) begin
       return;
@@ -1039,11 +1193,19 @@ package cqp_tb_pkg;
     end
   endfunction
 
-  function automatic void entry_passed(int channel, entry_t e, real when_ns);
+  function automatic void entry_passed(int channel, entry_t e, real when_ns, string note = "");
     cq_record r;
     int s;
     int index;
     count_passes++;
+
+    // A pass of a CQ that the model has already released and forgotten is a fault of the
+    // design, so it is counted here rather than followed into a missing record
+    if (!cqs.exists(e.id)) begin
+      bench_fail($sformatf("model: log entry %s of ch %0d set %0d passed after its CQ ended", id_text(e.id),
+                           channel, e.set));
+      return;
+    end
     r = cqs[e.id];
     if (r.state != CQ_LOGGED) begin
       return;
@@ -1053,13 +1215,16 @@ package cqp_tb_pkg;
       return;
     end
     r.state = CQ_VERIFIED;
+    r.return_note = note;
     s = int'(e.id[15:13]);
     index = int'(e.id[8:0]);
     if (!slot_verified[s][index]) begin
       slot_verified[s][index] = 1'b1;
       slot_verified_count[s]++;
       if (slot_verified_count[s] == CQS_PER_SET) begin
-        slot_release_due[s] = when_ns + 600.0;
+        slot_fails_ahead[s] = fails_ahead(channel, when_ns);
+        slot_bound_ns[s] = RELEASE_BOUND_NS + real'(slot_fails_ahead[s] * FAIL_HOLD_CYCLES) * core_period_ns;
+        slot_release_due[s] = when_ns + slot_bound_ns[s];
         slot_full_ns[s] = when_ns - RESULT_LATENCY_NS;
       end
     end
@@ -1101,7 +1266,7 @@ package cqp_tb_pkg;
         if (ev.maybe_dropped || aging_follows(c, e, ev.time_ns) || threshold_unsure(ev)) begin
           entry_unknown(c, e, ev.time_ns);
         end else if (ev.c1_max <= threshold) begin
-          entry_passed(c, e, ev.time_ns);
+          entry_passed(c, e, ev.time_ns, ev.note);
         end else begin
           entry_failed(c, e, ev.time_ns, 1'b1);
         end
@@ -1162,9 +1327,11 @@ package cqp_tb_pkg;
       if (latency > release_latency_max_ns) begin
         release_latency_max_ns = latency;
       end
-      bench_note($sformatf("slot %0d released %0.1f ns after its last pass was sampled", s, latency));
+      bench_note($sformatf("slot %0d released %0.1f ns after its last pass was sampled, bound %0.1f ns with %0d fails of its partition ahead",
+                           s, latency, slot_bound_ns[s], slot_fails_ahead[s]));
     end
     purge_pending();
+    forget_generation(s, ev.gen, 1'b1);
     slot_state[s] = SLOT_FREE;
     slot_changed_ns[s] = ev.time_ns;
     slot_release_due[s] = 0.0;
@@ -1176,9 +1343,31 @@ package cqp_tb_pkg;
     end
   endfunction
 
+  // A write error names a CQ of the open generation of an open slot, or of the generation
+  // that a close has just ended
+  function automatic bit error_live(int s, int gen, real when_ns);
+    if (slot_state[s] == SLOT_OPEN && !open_waits(s, when_ns) && (slot_gen[s] < 0 || slot_gen[s] == gen)) begin
+      return 1'b1;
+    end
+    return when_ns - slot_closed_ns[s] <= CLOSE_WINDOW_NS && (slot_closed_gen[s] < 0 || slot_closed_gen[s] == gen);
+  endfunction
+
   function automatic void process_error(model_event ev);
     cq_record r;
+    int s;
+    int gen;
     count_errors++;
+    s = int'(ev.id[15:13]);
+    gen = int'(ev.id[12:9]);
+    if (!error_live(s, gen, ev.time_ns)) begin
+      if (slot_state[s] == SLOT_OPEN && !open_waits(s, ev.time_ns)) begin
+        bench_fail($sformatf("write error for CQ %s of an old generation, slot %0d is open with generation %0d",
+                             id_text(ev.id), s, slot_gen[s]));
+      end else begin
+        bench_fail($sformatf("write error for CQ %s, slot %0d is not open", id_text(ev.id), s));
+      end
+      return;
+    end
     if (!cqs.exists(ev.id)) begin
       bench_fail($sformatf("write error for unknown CQ %s", id_text(ev.id)));
       return;
@@ -1190,8 +1379,8 @@ package cqp_tb_pkg;
     end else if (r.state == CQ_DROPPED && recently_closed(ev.id, ev.time_ns)) begin
       r.state = CQ_DROPPED;
     end else begin
-      bench_fail($sformatf("write error for CQ %s in state %s, attempt %0d", id_text(ev.id),
-                           r.state.name(), r.attempt));
+      bench_fail($sformatf("%swrite error for CQ %s in state %s, attempt %0d%s", return_tag(ev.id),
+                           id_text(ev.id), r.state.name(), r.attempt, return_text(ev.id)));
     end
   endfunction
 
@@ -1261,6 +1450,8 @@ package cqp_tb_pkg;
              count_written_sets, count_cut_sets, count_new, count_passes, count_fails, count_aged,
              count_skipped, count_rewrites, count_errors, count_releases, count_dropped_results,
              count_unknown, count_maybe_dropped);
+    $display("counts: passes %0d fails %0d aged %0d skipped %0d write_errors %0d", count_passes,
+             count_fails, count_aged, count_skipped, count_errors);
   endfunction
 
 endpackage

@@ -31,10 +31,18 @@ module cqp_tb_read_phy
   real frame_start_ns;
   real reset_rise_ns = -1.0e9;
   bit down_watch;
-  real service_ns;
+  real settle_ns;
   bit up_watch;
   bit up_strict;
   real result_edge_ns = -1.0e9;
+
+  // Back in service from the first rclk edge that sees st_rclk_up high after the group was
+  // down; frames that start from that edge on are judged exactly
+  real service_ns = 1.0e18;
+  bit return_wait = 1'b1;
+  bit down_seen;
+  bit return_frame;
+  bit return_due [PART_CHANNELS];
 
   // Recovered clock, stopped during a signal loss
   initial begin
@@ -73,8 +81,10 @@ module cqp_tb_read_phy
     return rand_range(low + 1, 255);
   endfunction
 
-  // Builds the symbols of one channel's frame, with the faults that apply to it
-  function automatic void load_frame(int k, tape_frame_t f);
+  // Builds the symbols of one channel's frame, with the faults that apply to it. The first
+  // frame after a return has a single sync symbol and no idle ahead of it, so that it is lost
+  // if the verify units do not take symbols from the edge after the one that saw st_rclk_up.
+  function automatic void load_frame(int k, tape_frame_t f, bit first = 1'b0);
     logic [63:0] h;
     int c;
     int payload;
@@ -101,6 +111,10 @@ module cqp_tb_read_phy
       if (fault_c1_permille > 0 && $urandom_range(999) < fault_c1_permille) begin
         bad_c1 = 1'b1;
       end
+      if (first && k == return_fail_channel[GROUP]) begin
+        bad_c1 = 1'b1;
+        return_failing[GROUP]++;
+      end
       if (fault_crc_permille > 0 && $urandom_range(999) < fault_crc_permille) begin
         int bit_index;
         bit_index = 56 + rand_range(0, 7);
@@ -120,10 +134,13 @@ module cqp_tb_read_phy
       c1[codeword] = c1_fail();
     end
     sync_count = $urandom_range(9) == 0 ? rand_range(1, 3) : 4;
+    if (first) begin
+      sync_count = 1;
+    end
     for (int i = 4 - sync_count; i < 4; i++) begin
       logic [7:0] sync_byte;
       sync_byte = i == 0 ? SYNC_BYTE0 : i == 1 ? SYNC_BYTE1 : i == 2 ? SYNC_BYTE2 : SYNC_BYTE3;
-      push_symbol(k, {2'b11, 1'b0, sync_byte}, 1'b0);
+      push_symbol(k, {2'b11, 1'b0, sync_byte}, 1'b0, first);
     end
     if (f.length < 12) begin
       for (int i = 0; i < int'(f.length) - 4; i++) begin
@@ -155,8 +172,8 @@ module cqp_tb_read_phy
     end
   endfunction
 
-  function automatic void push_symbol(int k, logic [10:0] symbol, bit last);
-    while (read_idle_permille > 0 && $urandom_range(999) < read_idle_permille) begin
+  function automatic void push_symbol(int k, logic [10:0] symbol, bit last, bit no_idle = 1'b0);
+    while (!no_idle && read_idle_permille > 0 && $urandom_range(999) < read_idle_permille) begin
       symbols[k].push_back(IDLE);
       last_status[k].push_back(1'b0);
     end
@@ -185,35 +202,80 @@ module cqp_tb_read_phy
       symbols[k].delete();
       last_status[k].delete();
       report_due[k] = 1'b0;
+      return_due[k] = 1'b0;
     end
     frame_busy = 1'b0;
+  endfunction
+
+  // A loss raised in scan mode acts on the design only once scan mode ends
+  function automatic real loss_start_ns();
+    return lost_rise_ns > scan_end_ns ? lost_rise_ns : scan_end_ns;
+  endfunction
+
+  function automatic bit holding();
+    return return_wait || lost_active || sig_lost || lost_extra;
   endfunction
 
   always @(posedge rclk) begin
     logic [43:0] next;
     bit unsure;
+    bit first;
+    string note;
+
+    first = 1'b0;
+    if (return_wait && down_seen && rclk_up && rst_n && !sig_lost && !lost_extra && !lost_active) begin
+      return_wait = 1'b0;
+      service_ns = $realtime;
+      first = return_hold[GROUP];
+    end
 
     // Symbols driven at the previous edge are sampled now
     for (int k = 0; k < PART_CHANNELS; k++) begin
       if (report_due[k]) begin
         report_due[k] = 1'b0;
         unsure = frame_start_ns < service_ns;
+        note = "";
+        if (!unsure && frame_start_ns < settle_ns) begin
+          note = $sformatf("a frame of group %0d that started %0.1f ns after the first rclk edge with st_rclk_up high",
+                           GROUP, frame_start_ns - service_ns);
+          if (return_due[k]) begin
+            note = {note, ", case ", return_case};
+          end
+        end
         if (rst_n && !sig_lost && !lost_extra && !lost_active) begin
           read_results[GROUP]++;
           result_edge_ns = $realtime;
-          model_result(GROUP * PART_CHANNELS + k, sent_header[k], sent_c1[k], unsure);
+          if (return_due[k] && header_full(sent_header[k])) begin
+            return_judged[GROUP]++;
+          end
+          model_result(GROUP * PART_CHANNELS + k, sent_header[k], sent_c1[k], unsure, note);
         end
+        return_due[k] = 1'b0;
       end
     end
 
-    if (!frame_busy && frame_ready()) begin
+    if (first && (frame_busy || !frame_ready())) begin
+      return_missing[GROUP]++;
+      bench_fail($sformatf("case %s: group %0d has no frame to start at the first rclk edge with st_rclk_up high (tape %0d, next %0d, position %0d)",
+                           return_case, GROUP, tape[0].size(), read_index, write_position));
+    end else if (!frame_busy && !(return_hold[GROUP] && holding()) && frame_ready()) begin
+      // A repeated frame reads back the previous set once more, late
+      if (!first && read_index > 0 && fault_repeat_permille > 0
+          && $urandom_range(999) < fault_repeat_permille) begin
+        read_index--;
+        read_frames_repeated[GROUP]++;
+      end
       for (int k = 0; k < PART_CHANNELS; k++) begin
-        load_frame(k, tape[GROUP * PART_CHANNELS + k][read_index]);
+        load_frame(k, tape[GROUP * PART_CHANNELS + k][read_index], first);
+        return_due[k] = first;
       end
       read_index++;
       read_frames_played[GROUP]++;
       frame_start_ns = $realtime;
       frame_busy = 1'b1;
+      if (first) begin
+        return_started[GROUP]++;
+      end
     end
 
     next = '0;
@@ -248,6 +310,7 @@ module cqp_tb_read_phy
     sig_lost = 1'b1;
     lost_rise_ns = $realtime;
     down_watch = 1'b1;
+    leave_service();
     model_signal_lost(GROUP);
     abandon_frames();
     if (duration_ns >= 50) begin
@@ -262,11 +325,11 @@ module cqp_tb_read_phy
     sig_lost = 1'b0;
     lost_fall_ns = $realtime;
     abandon_frames();
-    service_ns = lost_fall_ns;
-    if (lost_rise_ns + 23.0 * core_period_ns > service_ns) begin
-      service_ns = lost_rise_ns + 23.0 * core_period_ns;
+    settle_ns = lost_fall_ns;
+    if (lost_rise_ns + 23.0 * core_period_ns > settle_ns) begin
+      settle_ns = lost_rise_ns + 23.0 * core_period_ns;
     end
-    service_ns += 17.0 * rclk_period_ns[GROUP];
+    settle_ns += 17.0 * rclk_period_ns[GROUP];
     lost_active = 1'b0;
     up_watch = 1'b1;
     up_strict = duration_ns >= 50.0 * core_period_ns;
@@ -274,16 +337,27 @@ module cqp_tb_read_phy
 
   always @(posedge rst_n) begin
     reset_rise_ns = $realtime;
-    if (reset_rise_ns + 4.0 * core_period_ns + 17.0 * rclk_period_ns[GROUP] > service_ns) begin
-      service_ns = reset_rise_ns + 4.0 * core_period_ns + 17.0 * rclk_period_ns[GROUP];
+    if (reset_rise_ns + 4.0 * core_period_ns + 17.0 * rclk_period_ns[GROUP] > settle_ns) begin
+      settle_ns = reset_rise_ns + 4.0 * core_period_ns + 17.0 * rclk_period_ns[GROUP];
     end
   end
+
+  always @(negedge rst_n) begin
+    leave_service();
+  end
+
+  function automatic void leave_service();
+    service_ns = 1.0e18;
+    return_wait = 1'b1;
+    down_seen = 1'b0;
+  endfunction
 
   // Signal loss driven by the sequence itself, with the clock running
   always @(posedge lost_extra) begin
     lost_active = 1'b1;
     lost_rise_ns = $realtime;
     down_watch = 1'b1;
+    leave_service();
     model_signal_lost(GROUP);
     abandon_frames();
   end
@@ -291,11 +365,11 @@ module cqp_tb_read_phy
   always @(negedge lost_extra) begin
     lost_fall_ns = $realtime;
     abandon_frames();
-    service_ns = lost_fall_ns;
-    if (lost_rise_ns + 23.0 * core_period_ns > service_ns) begin
-      service_ns = lost_rise_ns + 23.0 * core_period_ns;
+    settle_ns = lost_fall_ns;
+    if (lost_rise_ns + 23.0 * core_period_ns > settle_ns) begin
+      settle_ns = lost_rise_ns + 23.0 * core_period_ns;
     end
-    service_ns += 17.0 * rclk_period_ns[GROUP];
+    settle_ns += 17.0 * rclk_period_ns[GROUP];
     lost_active = 1'b0;
     up_watch = 1'b1;
     up_strict = lost_fall_ns - lost_rise_ns >= 50.0 * core_period_ns;
@@ -305,14 +379,17 @@ module cqp_tb_read_phy
   initial begin
     forever begin
       @(posedge core_clk);
+      if (return_wait && !rclk_up) begin
+        down_seen = 1'b1;
+      end
       if (down_watch && !rclk_up) begin
         down_watch = 1'b0;
       end
-      if (down_watch && $realtime - lost_rise_ns > 40.0 * core_period_ns) begin
+      if (down_watch && !scan_on && $realtime - loss_start_ns() > 40.0 * core_period_ns) begin
         bench_fail($sformatf("group %0d: st_rclk_up stayed high through a signal loss", GROUP));
         down_watch = 1'b0;
       end
-      if ((sig_lost || lost_extra) && $realtime - lost_rise_ns > 8.0 * core_period_ns && rclk_up) begin
+      if ((sig_lost || lost_extra) && !scan_on && $realtime - loss_start_ns() > 8.0 * core_period_ns && rclk_up) begin
         bench_fail($sformatf("group %0d: st_rclk_up high during a signal loss", GROUP));
       end
       if (up_watch && rclk_up && $realtime - lost_fall_ns > 2.0 * core_period_ns) begin

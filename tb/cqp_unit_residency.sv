@@ -178,11 +178,49 @@ module cqp_unit_residency;
   int older_forwards;
   bit collision_at_read [int];
 
+  // Outstanding CQs of each slot by the bench's own takes and counted passes. The slots show
+  // a take or a count two edges after the edge that samples it.
+  typedef struct {
+    int edge_due;
+    int slot;
+    int change;
+  } resolution_t;
+
+  resolution_t book_changes [$];
+  int books [SLOTS];
+  bit books_judged [SLOTS] = '{default: 1'b1};
+  bit second_pass [SLOTS];
+
   always @(posedge clk) begin
     edge_count++;
     if (rst_n) begin
       operation_t op;
       bit have_word;
+
+      // Outstanding count against the books
+      while (book_changes.size() > 0 && book_changes[0].edge_due == edge_count) begin
+        resolution_t change;
+        change = book_changes.pop_front();
+        books[change.slot] += change.change;
+        if (books[change.slot] < 0 && books_judged[change.slot]) begin
+          books_judged[change.slot] = 1'b0;
+          if (second_pass[change.slot]) begin
+            $display("unit: slot %0d: the second pass resolved a CQ that was never taken, outstanding count not judged from here",
+                     change.slot);
+          end else begin
+            bench_fail($sformatf("slot %0d: the bench resolved more CQs than it took", change.slot));
+          end
+        end
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (books_judged[s] && int'(u_slots.outstanding[s]) != books[s]) begin
+          bench_fail($sformatf("slot %0d outstanding count %0d, expected %0d", s, u_slots.outstanding[s], books[s]));
+          books_judged[s] = 1'b0;
+        end
+      end
+      if (take_new) begin
+        book_changes.push_back('{edge_due: edge_count + 2, slot: int'(candidate_id.slot), change: 1});
+      end
 
       // Command taken at this edge
       if (command_valid && command_accept) begin
@@ -316,6 +354,9 @@ module cqp_unit_residency;
         end
         if (slot_open[count.slot]) begin
           expected_count[count.slot] += count.new_bits;
+        end
+        if (count.matched > 0) begin
+          book_changes.push_back('{edge_due: edge_count + 2, slot: count.slot, change: -count.matched});
         end
         check_count_edge[count.slot] = edge_count + 1;
       end else if (event_valid) begin
@@ -603,7 +644,13 @@ module cqp_unit_residency;
     command(1'b0, SLOT, open_edge);
     step();
     show(1, pass_of(index, (gen + 1) % 16));
-    while (head_valid[1] || !slot_open[SLOT]) begin
+
+    // Placement takes the CQ as soon as the slot opens, well before its pass is counted
+    while (!slot_open[SLOT]) begin
+      step();
+    end
+    take(1);
+    while (head_valid[1]) begin
       step();
     end
     step(10);
@@ -624,25 +671,53 @@ module cqp_unit_residency;
     if (u_slots.verified[SLOT] != 10'd1) begin
       bench_fail($sformatf("count %0d after the first pass, expected 1", u_slots.verified[SLOT]));
     end
-    take(1);
   endtask
 
-  // A second pass of the CQ that completes the data set, one cycle behind it
+  // A pass granted after its slot closed sets no bit but still resolves its CQ, so that the
+  // slot drains and the open after it is carried out
+  task automatic case_pass_after_close();
+    int gen;
+    int open_edge;
+    logic [15:0] word_before;
+    gen = int'(slot_gen[SLOT]);
+    take(1);
+    word_before = bitmap_word(SLOT * SLOT_WORDS);
+    close_slot(SLOT);
+    show(2, pass_of(1, gen));
+    wait_heads();
+    $display("unit: pass after the close: granted at edge %0d, outstanding count %0d", last_grant_edge[2],
+             u_slots.outstanding[SLOT]);
+    if (bitmap_word(SLOT * SLOT_WORDS) !== word_before) begin
+      bench_fail($sformatf("pass after the close wrote word 0 as %h, was %h", bitmap_word(SLOT * SLOT_WORDS),
+                           word_before));
+    end
+    command(1'b0, SLOT, open_edge);
+    while (!slot_open[SLOT] && edge_count < open_edge + 200) begin
+      step();
+    end
+    if (!slot_open[SLOT]) begin
+      bench_fail("open after the pass of a closed slot not carried out within 200 cycles");
+    end
+    step(6);
+  endtask
+
+  // A second pass of the CQ that completes the data set, one cycle behind it. The partitions
+  // never send one, because each placement of a CQ has one log entry and a verified CQ is not
+  // placed again. The slots count it as one more resolution, so this case must stay the last.
   task automatic case_duplicate_at_full_count();
-    int taken;
     int gen;
     int releases_before;
-    close_slot(SLOT);
-    open_slot(SLOT, taken);
     gen = int'(slot_gen[SLOT]);
     take(CQS_PER_SET);
     fill(0, CQS_PER_SET - 2, gen);
     releases_before = releases;
     show(0, pass_of(CQS_PER_SET - 1, gen));
     step();
+    second_pass[SLOT] = 1'b1;
     show(1, pass_of(CQS_PER_SET - 1, gen));
     wait_heads();
     step(10);
+    $display("unit: duplicate pass at full count: outstanding count %0d after the second pass", u_slots.outstanding[SLOT]);
     $display("unit: duplicate pass at full count: passes granted at edges %0d and %0d, count %0d, %0d releases",
              last_grant_edge[0], last_grant_edge[1], u_slots.verified[SLOT], releases - releases_before);
     if (last_grant_edge[1] != last_grant_edge[0] + 1) begin
@@ -671,6 +746,7 @@ module cqp_unit_residency;
       1: case_close_behind_last_pass();
       2: case_pass_during_clears();
       3: case_first_pass_after_open();
+      4: case_pass_after_close();
       default: case_duplicate_at_full_count();
     endcase
     $display("unit: case %s: %0d errors", name, errors - errors_before);
@@ -693,7 +769,8 @@ module cqp_unit_residency;
     run_case("close behind the last pass", 1);
     run_case("pass during the clears", 2);
     run_case("first pass after an open", 3);
-    run_case("duplicate pass at full count", 4);
+    run_case("pass after the close", 4);
+    run_case("duplicate pass at full count", 5);
     step(20);
     $display("unit: %0d forwards from one ahead, %0d from two ahead, %0d releases", younger_forwards,
              older_forwards, releases);
