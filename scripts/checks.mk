@@ -88,3 +88,24 @@ test-scan-shift: scan-shift-cqp_part
 	else \
 		echo "scan shift passed a chain list with positions $$first and $$second of chain $$chain swapped"; exit 1; \
 	fi
+
+# The stricter antenna deck on a level's whole GDS, blocks inside. The router reads a hardened
+# block's abstract, which has no antenna values, so it can't judge nets across the block's
+# edge, and the sign-off's antenna check does not see them either. The same GDS without its
+# antenna diodes must fail with items found.
+ANTENNA_DIODE := sg13g2_antennanp
+
+define antenna_level
+.PHONY: antenna-strict-$(1) test-antenna-strict-$(1)
+
+antenna-strict-$(1): $(BUILD)/$(1)/layout/final.gds scripts/antenna_strict.py
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $$< --top $(1) --out $(CHECKS_DIR)/antenna_strict_$(1)/final
+
+test-antenna-strict-$(1): $(BUILD)/$(1)/layout/final.gds scripts/antenna_strict.py scripts/strip_cells.py
+	mkdir -p $(CHECKS_DIR)/antenna_strict_$(1)/nodiode
+	$(PYTHON_EXE) scripts/strip_cells.py --cell $(ANTENNA_DIODE) $$< $(CHECKS_DIR)/antenna_strict_$(1)/nodiode/$(1).gds
+	! $(PYTHON_EXE) scripts/antenna_strict.py --gds $(CHECKS_DIR)/antenna_strict_$(1)/nodiode/$(1).gds --top $(1) \
+		--out $(CHECKS_DIR)/antenna_strict_$(1)/nodiode > $(CHECKS_DIR)/antenna_strict_$(1)/nodiode/check.log 2>&1
+	grep "items break the stricter antenna rules" $(CHECKS_DIR)/antenna_strict_$(1)/nodiode/check.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call antenna_level,$(level))))

@@ -43,17 +43,11 @@ step equiv-part make equiv-cqp_part
 step synth-top make synth-cqp_top
 step early-part make early-cqp_part
 step early-top make early-cqp_top
-step eco-tree make eco-tree
 step equiv-mutants make equiv-mutants
-step function-part-eco verdict function-part-eco signoff/cqp_part_eco.toml --only lock,design
-step eco-bench-1.0 make eco-bench-1.0-catches
-step eco-wrap make eco-wrap
-step eco-wrap-probes make eco-wrap-probes
-step eco12-tree make eco12-tree
-step function-top-eco12 verdict function-top-eco12 signoff/cqp_top_eco12.toml --only lock,design,bench
-step eco12-bench-1.1 make eco12-bench-1.1-catches
-step eco12-depths-short make eco12-depths-short
-step eco12-depths-fixed make eco12-depths-fixed
+step wrap make wrap
+step wrap-probes make wrap-probes
+step depths-short make depths-short
+step depths-fixed make depths-fixed
 
 echo
 if [ "$failed" -gt 0 ]; then

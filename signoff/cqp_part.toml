@@ -141,6 +141,11 @@ from = ["sig_lost"]
 reason = "asynchronous input, seen by the core through two flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_read_stop.rclk_running"]
+reason = "the read clock domain's running flag, seen by the core through two flops before rclk_up may rise"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "u_read_stop.stop_flag"]
 to = ["u_read_stop.u_reset_sync.stage1", "u_read_stop.u_reset_sync.stage2"]

@@ -5,10 +5,8 @@
 # their own clock, place the new cells in gaps made in the fill with every start cell held,
 # repair without taking out any start buffer and route the touched nets incrementally.
 #
-# Scan: new flops stay plain flops and join no chain. In release 1.1 they are a
-# synchronizer and the flag that it samples, and a chain must not end on a synchronizer's
-# first stage. Keeping the chain lists as released also keeps both levels' chains and scan
-# ports as released.
+# Scan: new flops stay plain flops and join no chain, so that both levels' chains and scan
+# ports stay as released. A new flop that must be scanned needs new chain lists at both levels.
 source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/scan.tcl
 

@@ -1,0 +1,116 @@
+# Functional ECO on the routed databases of the release in this tree.
+# The tree's RTL and scripts stay as released, so that make rebuilds the start. ECO_PATCHES
+# names the patches of rtl/ and tb/, in order, that make applies to a copy under
+# build/eco; the cones that they change are put into the routed databases with every
+# start cell held. No ECO is open, so the list is empty.
+
+ECO_PATCHES ?=
+
+.PHONY: FORCE eco-tree eco-start eco-check-start release-reference
+
+# The list is a file whose content changes only with ECO_PATCHES, so another list remakes the tree
+$(ECO_DIR)/patches.list: FORCE
+	mkdir -p $(@D)
+	echo "$(ECO_PATCHES)" | cmp -s - $@ || echo "$(ECO_PATCHES)" > $@
+
+$(ECO_TREE)/.applied: $(ECO_DIR)/patches.list $(ECO_PATCHES) $(TREE_SOURCES)
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	cp -r rtl tb $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+		echo "apply $$patch"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_TREE) < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-tree: $(ECO_TREE)/.applied
+
+# Start reference: checksums of the release's routed views as make rebuilds them, written
+# once at the release and committed, and checked before any ECO step reads the start.
+# GDS files are compared by content, since the merge writes dates into them.
+RELEASE_REFERENCE ?= flow/release.sha256
+RELEASE_TITLE ?= Release views of both levels as make rebuilds them
+RELEASE_VIEWS := cqp_part/layout/final.def cqp_part/layout/final.v cqp_part/views/cqp_part.lef \
+	$(foreach corner,slow typ fast,cqp_part/views/cqp_part_$(corner).lib) cqp_part/layout/final.gds \
+	cqp_top/layout/final.def cqp_top/layout/final.v cqp_top/layout/final.gds
+
+release-reference: $(addprefix $(BUILD)/,$(RELEASE_VIEWS))
+	python3 scripts/release_reference.py write --reference $(RELEASE_REFERENCE) --build $(BUILD) \
+		--title "$(RELEASE_TITLE)" $(RELEASE_VIEWS)
+
+$(ECO_DIR)/start.checked: $(addprefix $(BUILD)/,$(RELEASE_VIEWS)) $(RELEASE_REFERENCE) scripts/release_reference.py
+	mkdir -p $(ECO_DIR)
+	rm -f $@
+	python3 scripts/release_reference.py check --reference $(RELEASE_REFERENCE) --build $(BUILD)
+	touch $@
+
+eco-start: $(ECO_DIR)/start.checked
+
+# The check alone, on whatever is built
+eco-check-start:
+	python3 scripts/release_reference.py check --reference $(RELEASE_REFERENCE) --build $(BUILD)
+
+# Cone step: edits for the routed database of a level, from its released synthesis and the
+# patched tree synthesized again (tools/tools.mk). At the top, only gates that the routed
+# top still holds may be taken over, and buffers are left to repair.
+ECO_CONE_ARGS_cqp_top = --layout $(BUILD)/cqp_top/layout/final.v --skip-buffers
+ECO_LIBERTY_cqp_part := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(LAYOUT_MACROS_cqp_part),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_LIBERTY_cqp_top := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(LAYOUT_MACROS_cqp_top),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+	$(ECO_PART_VIEWS)/cqp_part_slow.lib
+
+# Step of the router on a copy of a level's routed database: level, script, database, log
+eco_step = LEVEL=$(1) LAYOUT_DIR=$(ECO_DIR)/$(1)/layout THREADS=8 NETLIST=$(ECO_SYNTH)/$(1)/synth/$(1).v \
+	PART_VIEWS=$(ECO_PART_VIEWS) SDC=constraints/$(1).func.sdc DATABASE=$(3) ECO_EDITS=$(ECO_DIR)/$(1)/edits/$(1).edits.tcl \
+	$(PNR) $(2) > $(ECO_DIR)/$(1)/layout/$(4).log 2>&1 || { tail -n 25 $(ECO_DIR)/$(1)/layout/$(4).log; exit 1; }
+
+# The frozen check's start is the released DEF written as a database by the open OpenROAD,
+# since the check reads no database of the router's newer schema and takes a start DEF
+# equal to the final DEF for a mistake
+RELEASE_DB_WRITER ?= openroad -no_init -no_splash -threads 1 -exit
+
+define eco_level
+.PHONY: eco-edits-$(1) eco-layout-$(1) eco-gds-$(1) eco-frozen-start-$(1)
+
+$(ECO_DIR)/$(1)/edits/$(1).edits.tcl: scripts/eco_cones.py $(BUILD)/$(1)/synth/$(1).v $(ECO_SYNTH)/$(1)/synth/$(1).v \
+		$(BUILD)/$(1)/layout/final.v
+	mkdir -p $$(@D)
+	$$(PYTHON) scripts/eco_cones.py --old $(BUILD)/$(1)/synth/$(1).v --new $(ECO_SYNTH)/$(1)/synth/$(1).v \
+		$$(addprefix --liberty ,$(ECO_LIBERTY_$(1))) $(ECO_CONE_ARGS_$(1)) \
+		--tcl $$@ --changes $(ECO_DIR)/$(1)/edits/$(1).changes.txt || { rm -f $$@; exit 1; }
+
+eco-edits-$(1): $(ECO_DIR)/$(1)/edits/$(1).edits.tcl
+	cat $(ECO_DIR)/$(1)/edits/$(1).changes.txt
+
+# The layout step, with its thread count pinned so that no setting changes the result
+$(ECO_DIR)/$(1)/layout/6_eco.done: $(ECO_DIR)/start.checked $(ECO_DIR)/$(1)/edits/$(1).edits.tcl \
+		flow/functional_eco.tcl flow/$(1)/setup.tcl $(FLOW_LIBRARY) constraints/$(1).func.sdc constraints/$(1).sdc
+	rm -f $$@
+	mkdir -p $(ECO_DIR)/$(1)/layout
+	$$(call eco_step,$(1),flow/functional_eco.tcl,$(BUILD)/$(1)/layout/final.odb,6_eco)
+	grep "^eco:" $(ECO_DIR)/$(1)/layout/6_eco.log
+	cat $(ECO_DIR)/$(1)/layout/6_eco.rpt
+	touch $$@
+
+eco-layout-$(1): $(ECO_DIR)/$(1)/layout/6_eco.done
+
+$(ECO_DIR)/$(1)/layout/final.gds: $(ECO_DIR)/$(1)/layout/6_eco.done scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR)/$(1)/layout/final.def --map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $$(patsubst $(BUILD)/cqp_part/views/%,$(ECO_PART_VIEWS)/%,$$(call layout_lefs,$(1))) \
+		--gds $$(patsubst $(BUILD)/cqp_part/views/%,$(ECO_PART_VIEWS)/%,$$(call layout_gds,$(1))) \
+		$(GDS_BLOCKS_$(1)) --out $$@ > $(ECO_DIR)/$(1)/layout/gds.log 2>&1 \
+		|| { tail -n 10 $(ECO_DIR)/$(1)/layout/gds.log; rm -f $$@; exit 1; }
+	cat $(ECO_DIR)/$(1)/layout/gds.log
+
+eco-gds-$(1): $(ECO_DIR)/$(1)/layout/final.gds
+
+$(ECO_DIR)/$(1)/release/start.odb: $(ECO_DIR)/start.checked flow/start_database.tcl
+	mkdir -p $$(@D)
+	START_LEVEL=$(1) LAYOUT_DIR=$$(@D) PART_VIEWS=$(BUILD)/cqp_part/views START_DEF=$(BUILD)/$(1)/layout/final.def \
+		$(RELEASE_DB_WRITER) flow/start_database.tcl > $$(@D)/release_db.log 2>&1 \
+		|| { tail -n 10 $$(@D)/release_db.log; rm -f $$@; exit 1; }
+	grep "^eco:" $$(@D)/release_db.log
+
+eco-frozen-start-$(1): $(ECO_DIR)/$(1)/release/start.odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
