@@ -80,37 +80,28 @@ fourstate: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 		else echo "FAIL  four-state $$run (exit $$status): $$(grep -m 1 -E 'BENCH FAIL|^ERROR' $(FOURSTATE_DIR)/$$run.log)"; failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
 
-# Synthesis of the partition's patched RTL for the ECO of release 1.1
-$(BUILD)/eco/cqp_part/synth/cqp_part.v: tools/synth.tcl designs/cqp_part_eco.json constraints/cqp_part.sdc \
-		constraints/cqp_part.func.sdc $(BUILD)/eco/tree/.applied
-	mkdir -p $(BUILD)/eco/cqp_part/synth
-	gatesyn tools/synth.tcl cqp_part $(BUILD)/eco/cqp_part/synth constraints/cqp_part.func.sdc $(call design_files,cqp_part_eco) \
-		> $(BUILD)/eco/cqp_part/synth/synth.log 2>&1 || { tail -n 30 $(BUILD)/eco/cqp_part/synth/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]" $(BUILD)/eco/cqp_part/synth/synth.log
-	awk -f tools/cell_report.awk cqp_part $(BUILD)/eco/cqp_part/synth/cell_usage.txt > $(BUILD)/eco/cqp_part/synth/cells.txt
+# Synthesis of the ECO's patched tree (flow/eco.mk), only as the source of the new cones. The
+# top reads the partition views that the released top was synthesized against, as copies
+# beside its folder, so that only the patch's cones differ from the gates of the routed top.
+ECO_SYNTH_NEEDS_cqp_top := $(foreach view,cqp_part.lef $(foreach corner,slow typ fast,cqp_part_$(corner).lib),$(ECO_SYNTH)/cqp_part/views/$(view))
 
-.PHONY: eco-synth-cqp_part
-eco-synth-cqp_part: $(BUILD)/eco/cqp_part/synth/cqp_part.v
-
-# Synthesis of release 1.2's patched top, only as the source of the ECO's new cells. It reads
-# the partition views that release 1.0's top was synthesized against, as copies beside its
-# folder, so that only the patch's cones differ from the gates of the routed top.
-ECO12_SYNTH := $(BUILD)/eco12/synth
-
-$(ECO12_SYNTH)/cqp_part/views/%: $(BUILD)/cqp_part/views/%
+$(ECO_SYNTH)/cqp_part/views/%: $(BUILD)/cqp_part/views/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(ECO12_SYNTH)/cqp_top/synth/cqp_top.v: tools/synth.tcl designs/cqp_top_eco12.json constraints/cqp_top.sdc \
-		constraints/cqp_top.func.sdc $(BUILD)/eco12/tree/.applied $(patsubst $(BUILD)/cqp_part/views/%,$(ECO12_SYNTH)/cqp_part/views/%,$(PART_VIEWS))
-	mkdir -p $(@D)
-	gatesyn tools/synth.tcl cqp_top $(@D) constraints/cqp_top.func.sdc $(call design_files,cqp_top_eco12) \
-		> $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]" $(@D)/synth.log
-	awk -f tools/cell_report.awk cqp_top $(@D)/cell_usage.txt > $(@D)/cells.txt
+define eco_synth_level
+$(ECO_SYNTH)/$(1)/synth/$(1).v: tools/synth.tcl designs/$(1).json constraints/$(1).sdc constraints/$(1).func.sdc \
+		$(ECO_TREE)/.applied $(ECO_SYNTH_NEEDS_$(1))
+	mkdir -p $$(@D)
+	gatesyn tools/synth.tcl $(1) $$(@D) constraints/$(1).func.sdc $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(call design_files,$(1))) \
+		> $$(@D)/synth.log 2>&1 || { tail -n 30 $$(@D)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $$(@D)/synth.log
+	awk -f tools/cell_report.awk $(1) $$(@D)/cell_usage.txt > $$(@D)/cells.txt
 
-.PHONY: eco12-synth-cqp_top
-eco12-synth-cqp_top: $(ECO12_SYNTH)/cqp_top/synth/cqp_top.v
+.PHONY: eco-synth-$(1)
+eco-synth-$(1): $(ECO_SYNTH)/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_synth_level,$(level))))
 
 # Mutants of the sign-off draw against the module that they change, from a core reset. A
 # patch in equivalent/ must be proved equal (exit 0) and one in different/ must be found
@@ -122,11 +113,11 @@ eco12-synth-cqp_top: $(ECO12_SYNTH)/cqp_top/synth/cqp_top.v
 EQUIV_MUTANT_CASES := tests/cases/equiv_mutants
 EQUIV_MUTANT_PATCHES := $(wildcard $(EQUIV_MUTANT_CASES)/equivalent/*.patch $(EQUIV_MUTANT_CASES)/different/*.patch)
 EQUIV_MUTANT_DIR = $(realpath $(BUILD))/eqcheck/mutants
-EQUIV_MUTANT_TREE := $(BUILD)/eco/tree
+EQUIV_MUTANT_TREE := .
 STDCELL_TECH_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 .PHONY: equiv-mutants
-equiv-mutants: $(EQUIV_MUTANT_TREE)/.applied tools/eqcheck/mutant.yaml tools/eqcheck/lost_reset.yaml $(EQUIV_MUTANT_PATCHES)
+equiv-mutants: tools/eqcheck/mutant.yaml tools/eqcheck/lost_reset.yaml $(EQUIV_MUTANT_PATCHES)
 	@[ -n "$(EQUIV_MUTANT_PATCHES)" ] || { echo "FAIL  no mutant patches in $(EQUIV_MUTANT_CASES)"; exit 1; }
 	@bad=0; for patch in $(EQUIV_MUTANT_PATCHES); do \
 		name=$$(basename $$patch .patch); expect=$$(basename $$(dirname $$patch)); \
