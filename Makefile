@@ -15,9 +15,9 @@ ECO_PART_VIEWS ?= $(BUILD)/cqp_part/views
 all: signoff
 
 include tb/bench.mk
+include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
-include tools/tools.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/bench_checks.mk

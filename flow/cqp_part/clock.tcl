@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # at the typical corner, and the tree is built to a tighter limit at the slow one.
 set_cts_config -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -max_slew $clock_leaf_slew
 report_cts -out_file [layout_dir]/3_cts.tree.rpt
 
 # Repair against the built trees

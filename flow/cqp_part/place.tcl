@@ -1,14 +1,21 @@
 # Partition placement: global placement, scan stitching, repair, detailed placement
 source flow/cqp_part/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/trees.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
+
+# Reset, scan enable and tie nets are held while placement repairs, and get their planned
+# trees and tie groups once the first placement has put their loads
+set planned_nets [planned_fanout_nets $fanout_limit]
+hold_planned_nets $planned_nets
 
 # A first placement gives the flops' places for the chains
 global_placement -timing_driven -density 0.65
 set scan_step stitch
 source flow/cqp_part/scan.tcl
+build_planned_nets $planned_nets $fanout_limit $tree_leaf_buffer $tree_trunk_buffer
 
 global_placement -timing_driven -density 0.65 -incremental
 

@@ -32,12 +32,18 @@ set max_routing_layer Metal5
 set grid_pin_layer TopMetal1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# Planned fan-out: reset, scan enable and tie nets, at the kit's fanout limit of 8
+set fanout_limit 8
+set tree_leaf_buffer sg13g2_buf_2
+set tree_trunk_buffer sg13g2_buf_8
+
 # Clock trees and repair
 # The kit's Liberty caps every fanout at 8, clock nets included, so no leaf cluster is larger.
 # The hold margin covers the SRAM inputs, whose hold at the slow corner is near 1.1 ns.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
-set clock_cluster_diameter 60.0
+set clock_cluster_diameter 100.0
+set clock_leaf_slew 0.15
 set clock_max_sink_slew 0.18
 set clock_max_skew 0.3
 set hold_margin 0.1

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # buffer stands in the rows under the partition.
 set_cts_config -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -max_slew $clock_leaf_slew
 report_cts -out_file [layout_dir]/3_cts.tree.rpt
 
 read_constraints_with_trees [env_or SDC constraints/$top.func.sdc]

@@ -1,6 +1,7 @@
 # Top placement: global placement, scan stitching, repair, detailed placement
 source flow/cqp_top/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/trees.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
@@ -9,9 +10,15 @@ set_dont_use $dont_use_cells
 # The strip is half full, but the two SRAMs in its middle leave the east-west wires of the
 # rewrite queue and the residency unit only the rows under them, so the placer spreads the
 # cells near the strip's own density and weighs routing.
+# Reset, scan enable and tie nets are held while placement repairs, and get their planned
+# trees and tie groups once the first placement has put their loads
+set planned_nets [planned_fanout_nets $fanout_limit]
+hold_planned_nets $planned_nets
+
 global_placement -timing_driven -routability_driven -density $placement_density
 set scan_step stitch
 source flow/cqp_top/scan.tcl
+build_planned_nets $planned_nets $fanout_limit $tree_leaf_buffer $tree_trunk_buffer
 
 global_placement -timing_driven -routability_driven -density $placement_density -incremental
 
