@@ -22,6 +22,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/bench_checks.mk
 include flow/handoff.mk
+include scripts/census.mk
 
 # Landing checks (the README's test command)
 .PHONY: ci
