@@ -30,8 +30,10 @@ foreach inst [$south_group getInsts] {
 odb::dbGroup_destroy $south_group
 odb::dbRegion_destroy [$block findRegion south_band]
 
-# Every port gets a buffer of its own, as sign-off asks of a port that switches
-buffer_ports
+# Every port gets a buffer of its own, as sign-off asks of a port that switches. The output
+# buffers drive the top's wires to the strip themselves, so the top puts none behind them.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
 estimate_parasitics -placement
 repair_design
 detailed_placement

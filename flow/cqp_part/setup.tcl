@@ -22,9 +22,10 @@ set band_units(a) {u_fifo0.* u_fifo1.* u_formatter0.* u_formatter1.*}
 set band_units(b) {u_fifo2.* u_fifo3.* u_formatter2.* u_formatter3.*}
 set band_units(south) {u_verify* u_result_fifo.*}
 
-# Pins
+# Pins and their buffers
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
+set output_buffer sg13g2_buf_4
 
 # Routing and power
 set min_routing_layer Metal2

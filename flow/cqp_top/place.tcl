@@ -6,19 +6,23 @@ source flow/lib/trees.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
+# Reset, scan enable and tie nets, and the configuration registers that the partitions read,
+# are held while placement repairs, and get their planned trees, tie groups and drivers once
+# the first placement has put their loads
+set planned_nets [planned_fanout_nets $fanout_limit]
+hold_planned_nets $planned_nets
+set block_registers [block_drive_registers $configuration_registers cqp_part]
+
 # A first placement gives the flops' places for the chains.
 # The strip is half full, but the two SRAMs in its middle leave the east-west wires of the
 # rewrite queue and the residency unit only the rows under them, so the placer spreads the
 # cells near the strip's own density and weighs routing.
-# Reset, scan enable and tie nets are held while placement repairs, and get their planned
-# trees and tie groups once the first placement has put their loads
-set planned_nets [planned_fanout_nets $fanout_limit]
-hold_planned_nets $planned_nets
-
 global_placement -timing_driven -routability_driven -density $placement_density
+release_block_drive_registers $block_registers
 set scan_step stitch
 source flow/cqp_top/scan.tcl
 build_planned_nets $planned_nets $fanout_limit $tree_leaf_buffer $tree_trunk_buffer
+plan_block_drive $block_registers cqp_part $tree_trunk_buffer $block_pin_buffer
 
 global_placement -timing_driven -routability_driven -density $placement_density -incremental
 
@@ -32,7 +36,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 buffer_ports
-buffer_block_outputs cqp_part sg13g2_buf_4
 estimate_parasitics -placement
 repair_design -cap_margin $load_margin -slew_margin $load_margin
 detailed_placement

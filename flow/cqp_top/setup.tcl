@@ -32,6 +32,10 @@ set fanout_limit 8
 set tree_leaf_buffer sg13g2_buf_2
 set tree_trunk_buffer sg13g2_buf_8
 
+# The configuration registers that every partition reads, with one buffer at each partition
+set configuration_registers u_config.*
+set block_pin_buffer sg13g2_buf_4
+
 # Clock trees and repair
 # The kit's Liberty caps every fanout at 8, clock nets included, so no leaf cluster is larger.
 # The hold margin covers the SRAM inputs, whose hold at the slow corner is near 1.1 ns.

@@ -413,32 +413,6 @@ proc protect_block_pins {master diode} {
   puts "antenna: $count diodes beside the pins of $master"
 }
 
-# A buffer beside each output pin of a hardened block. The block's model limits the load
-# that its pins may drive, and repair leaves a net that a block drives as it stands.
-proc buffer_block_outputs {master buffer} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      set name [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_[[$iterm getMTerm] getName]" _]
-      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${name}_buffer -net_name ${name}_buffered
-      incr count
-    }
-  }
-  puts "buffers: $count at the output pins of $master"
-}
-
 # Detailed route of a level whose global routes stand, then its fill
 proc route_and_fill {name fill_cells} {
   set dir [layout_dir]

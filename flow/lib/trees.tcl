@@ -246,3 +246,70 @@ proc build_planned_nets {planned size leaf_buffer trunk_buffer} {
   }
   global_connect
 }
+
+# Drive of a register that several hardened blocks read, planned per block: a trunk buffer
+# beside the register and one buffer at each block's pin, so that no long wire hangs on the
+# register or on one weak gate. The register keeps its local loads.
+# Its nets are found before placement and held through it.
+proc block_drive_registers {register_pattern block_master} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $register_pattern [$inst getName]] || [$inst findITerm Q] eq "NULL"} {
+      continue
+    }
+    set blocks {}
+    foreach load [net_loads [[$inst findITerm Q] getNet]] {
+      if {[[[$load getInst] getMaster] getName] eq $block_master} {
+        lappend blocks [[$load getInst] getName]
+      }
+    }
+    if {[llength [lsort -unique $blocks]] >= 2} {
+      lappend registers $inst
+      set_dont_touch [get_nets [[[$inst findITerm Q] getNet] getName]]
+    }
+  }
+  return $registers
+}
+
+# The scan chains pass through the registers' outputs, so the hold ends before stitching
+proc release_block_drive_registers {registers} {
+  foreach inst $registers {
+    unset_dont_touch [get_nets [[[$inst findITerm Q] getNet] getName]]
+  }
+}
+
+proc plan_block_drive {registers block_master trunk_buffer pin_buffer} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set trunk_master [$db findMaster $trunk_buffer]
+  set pin_master [$db findMaster $pin_buffer]
+  set planned 0
+  foreach inst $registers {
+    set net [[$inst findITerm Q] getNet]
+    array unset pins_of
+    foreach load [net_loads $net] {
+      set owner [$load getInst]
+      if {[[$owner getMaster] getName] eq $block_master} {
+        lappend pins_of([$owner getName]) $load
+      }
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set trunk [new_cell_at $trunk_master ${name}_trunk [pin_xy [$inst findITerm Q]]]
+    set trunk_net [odb::dbNet_create $block ${name}_trunk_net]
+    [output_iterm $trunk] connect $trunk_net
+    [$trunk findITerm A] connect $net
+    foreach owner [lsort [array names pins_of]] {
+      set pins $pins_of($owner)
+      set owner_name [regsub -all {[^A-Za-z0-9]+} $owner _]
+      set buffer [new_cell_at $pin_master ${name}_${owner_name} [group_center $pins]]
+      set branch [odb::dbNet_create $block ${name}_${owner_name}_net]
+      [output_iterm $buffer] connect $branch
+      move_pins $pins $branch
+      [$buffer findITerm A] connect $trunk_net
+    }
+    incr planned
+  }
+  global_connect
+  puts "trees: $planned registers drive the pins of $block_master through planned buffers"
+  return $planned
+}
