@@ -1,5 +1,5 @@
 # Project checks that the sign-off command does not make: flat timing, clock trees,
-# scan shift, the floorplan targets and the four-state run
+# scan shift, the floorplan targets, the four-state run and removal against 5 ns of insertion
 
 CHECKS_DIR = $(BUILD)/checks
 TIMER ?= sta -no_init -exit
@@ -12,7 +12,8 @@ CHECK_MODES ?= func shift
 # Routed databases that the checks read; CHECK_NEEDS= runs them on what is there
 CHECK_NEEDS ?= $(BUILD)/cqp_part/layout/6_eco.done $(BUILD)/cqp_top/layout/6_eco.done
 
-.PHONY: own-checks flat-timing clock-report test-scan-shift $(addprefix scan-shift-,$(LEVELS))
+.PHONY: own-checks flat-timing clock-report test-scan-shift $(addprefix scan-shift-,$(LEVELS)) \
+	removal-5ns test-removal-5ns
 
 own-checks: flat-timing clock-report scan-shift-cqp_part scan-shift-cqp_top test-scan-shift \
 		check-floorplan-cqp_part fourstate
@@ -87,6 +88,42 @@ test-scan-shift: scan-shift-cqp_part
 		echo "scan shift rejected the swapped chain list, as it must"; \
 	else \
 		echo "scan shift passed a chain list with positions $$first and $$second of chain $$chain swapped"; exit 1; \
+	fi
+
+# Reset release against 5 ns of partition clock insertion, at the fast corner in function.
+# The sign-off times removal on the built trees only. The bad input clocks the core reset
+# synchronizer from the core_clk port. The check must fail it with a removal miss, worse
+# than the layout's own, since the layout may miss too.
+REMOVAL_DIR = $(CHECKS_DIR)/removal_5ns
+REMOVAL_CASE = tests/cases/removal_5ns/root_clocked_synchronizer.txt
+
+removal-5ns: $(CHECK_NEEDS)
+	mkdir -p $(REMOVAL_DIR)
+	@log=$(REMOVAL_DIR)/layout.log; \
+	BUILD=$(BUILD) $(TIMER) scripts/removal_5ns.tcl > $$log 2>&1; status=$$?; \
+	grep -v '^Warning' $$log | sed -n '/^input build/p;/^flat:/,$$p'; \
+	if [ $$status -ne 0 ] || ! grep -q '^removal_5ns: PASS' $$log; then \
+		grep -q '^removal_5ns: FAIL' $$log || { echo "removal_5ns: FAIL, the timer stopped ($$log)"; tail -n 5 $$log; }; \
+		exit 1; \
+	fi
+
+test-removal-5ns: $(CHECK_NEEDS)
+	mkdir -p $(REMOVAL_DIR)/root_clocked
+	cp $(BUILD)/cqp_top/layout/final.v $(REMOVAL_DIR)/root_clocked/cqp_top.v
+	$(PYTHON) scripts/plant_fault.py connect --case $(REMOVAL_CASE) --netlist $(REMOVAL_DIR)/root_clocked/cqp_top.v
+	@layout=$(REMOVAL_DIR)/layout.log; planted=$(REMOVAL_DIR)/root_clocked/check.log; \
+	BUILD=$(BUILD) $(TIMER) scripts/removal_5ns.tcl > $$layout 2>&1; \
+	BUILD=$(BUILD) NETLIST_cqp_top=$(REMOVAL_DIR)/root_clocked/cqp_top.v $(TIMER) scripts/removal_5ns.tcl > $$planted 2>&1; \
+	status=$$?; \
+	grep -v '^Warning' $$planted | sed -n '/^input build/p;/^top and synchronizer/,/^$$/p;/^FAIL/p;/^removal_5ns:/p'; \
+	built=$$(sed -n 's/^worst core_clk removal, \([-0-9.]*\) ns.*/\1/p' $$layout); \
+	root=$$(sed -n 's/^worst core_clk removal, \([-0-9.]*\) ns.*/\1/p' $$planted); \
+	echo "worst core_clk removal: $${built:-none} ns on the layout, $${root:-none} ns clocked at the root"; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL core_clk removal in .* from u_core_reset\.' $$planted \
+			&& [ -n "$$built" ] && [ -n "$$root" ] && awk -v built=$$built -v root=$$root 'BEGIN { exit !(root < built) }'; then \
+		echo "the removal check failed the synchronizer clocked at the root, as it must"; \
+	else \
+		echo "the removal check did not fail the synchronizer clocked at the root on a worse core_clk removal miss"; exit 1; \
 	fi
 
 # The stricter antenna deck on a level's whole GDS, blocks inside. The router reads a hardened

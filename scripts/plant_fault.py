@@ -52,6 +52,31 @@ def command_master(options):
     return 0
 
 
+def command_connect(options):
+    """Each line: instance pattern, pin, net that the pin moves to."""
+    with open(options.netlist) as stream:
+        text = stream.read()
+    rules = case_lines(options.case)
+    counts = [0] * len(rules)
+
+    def move(match):
+        indent, master, name, space, connections = match.groups()
+        for index, (pattern, pin, net) in enumerate(rules):
+            if fnmatch.fnmatchcase(plain(name), pattern):
+                connections, found = re.subn(rf"\.{re.escape(pin)}\(([^()]*)\)", f".{pin}({net})", connections)
+                counts[index] += found
+        return f"{indent}{master} {name}{space}{connections};"
+
+    text = INSTANCE.sub(move, text)
+    for (pattern, pin, net), count in zip(rules, counts):
+        print(f"plant: {count} pins {pattern}/{pin} now on {net}")
+        if not count:
+            raise ValueError(f"no instance {pattern} has a pin {pin}")
+    with open(options.netlist, "w") as stream:
+        stream.write(text)
+    return 0
+
+
 def command_scan(options):
     """One line: chain and two positions, whose flops trade their scan inputs."""
     rules = case_lines(options.case)
@@ -91,6 +116,9 @@ def main():
     master = commands.add_parser("master", help="give instances another master")
     master.add_argument("--case", required=True)
     master.add_argument("--netlist", required=True)
+    connect = commands.add_parser("connect", help="move instance pins to another net")
+    connect.add_argument("--case", required=True)
+    connect.add_argument("--netlist", required=True)
     scan = commands.add_parser("scan", help="trade the scan inputs of two flops of a chain")
     scan.add_argument("--case", required=True)
     scan.add_argument("--top", required=True)
@@ -99,7 +127,8 @@ def main():
     scan.add_argument("--liberty", action="append", required=True)
     options = parser.parse_args()
     try:
-        return command_master(options) if options.command == "master" else command_scan(options)
+        handlers = {"master": command_master, "connect": command_connect, "scan": command_scan}
+        return handlers[options.command](options)
     except (OSError, ValueError, KeyError, IndexError, scan_shift.ChainError) as error:
         print(f"plant: FAIL {error}")
         return 1

@@ -138,6 +138,9 @@ Other targets: `make bench` (the twelve runs), `make unit-residency`,
 `make stop-restart` (the stop-restart report), `make model` (the two Murphi
 models, outside CI), `make fourstate`, `make own-checks` (flat timing, clock
 trees, scan shift, the floorplan check and the four-state runs),
+`make removal-5ns` (removal of the core and write reset releases at the fast
+corner with the partitions' clock insertion raised to 5 ns) and its bad input
+`make test-removal-5ns` (the core reset synchronizer clocked at the root),
 `make crossings-LEVEL`, `make handoff` (the hand-off views and their manifest
 in build/handoff/) and `make signoff`. That rebuilds both levels from the RTL to
 GDS with the ECO stage, runs the sign-off command on each, the project's own
