@@ -15,8 +15,8 @@ CHECK_NEEDS ?= $(BUILD)/cqp_part/layout/6_eco.done $(BUILD)/cqp_top/layout/6_eco
 .PHONY: own-checks flat-timing clock-report test-scan-shift $(addprefix scan-shift-,$(LEVELS)) \
 	removal-5ns test-removal-5ns
 
-own-checks: flat-timing clock-report scan-shift-cqp_part scan-shift-cqp_top test-scan-shift \
-		check-floorplan-cqp_part fourstate
+own-checks: flat-timing removal-5ns test-removal-5ns clock-report scan-shift-cqp_part scan-shift-cqp_top \
+		test-scan-shift check-floorplan-cqp_part fourstate
 
 # One session a corner and a mode, each with its own log; every session runs
 # before the target fails, so one log shows all misses

@@ -143,6 +143,13 @@ needs = ["build/cqp_top/layout/final.v", "build/cqp_top/layout/final.spef", "bui
 says = "FAIL wclk skew"
 
 [[fault]]
+name = "synchronizer_at_root"
+build = "python3 scripts/plant_fault.py connect --case tests/cases/removal_5ns/root_clocked_synchronizer.txt --netlist build/cqp_top/layout/final.v"
+command = "make removal-5ns CHECK_NEEDS="
+needs = ["build/cqp_top/layout/final.v", "build/cqp_top/layout/final.spef", "build/cqp_part/layout/final.v", "build/cqp_part/layout/final.spef"]
+says = "FAIL core_clk removal"
+
+[[fault]]
 name = "proto_err_unknown"
 patch = "tests/cases/fourstate/proto_err_no_reset.patch"
 command = "make fourstate"

@@ -20,11 +20,13 @@ read_constraints_with_trees [env_or SDC constraints/$top.func.sdc]
 
 # Reset synchronizers
 # The core reset leaves one synchronizer for every core register of the top and the four
-# partitions. Its clock is delayed where needed, so that the release reaches the latest
-# partition register after that register's clock edge at the fast corner. The write
-# domain's synchronizer is treated alike.
+# partitions. Its clock is taken from the trunk's net into the nearest partition's clock
+# pin, late in the tree, so that the release moves with the insertion into the partitions,
+# and delayed where needed, so that it reaches the latest partition register after that
+# register's clock edge at the fast corner. The write domain's synchronizer is treated alike.
 foreach synchronizer $late_synchronizers {
-  lassign $synchronizer clock_pins launch_cells
+  lassign $synchronizer clock_pins launch_cells port
+  clock_from_block_pin $clock_pins cqp_part $port
   delay_synchronizer_clock $clock_pins $launch_cells $delay_buffer $removal_margin
 }
 detailed_placement

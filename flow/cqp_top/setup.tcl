@@ -52,11 +52,12 @@ set hold_margin 0.1
 # hold some 15 ps better than the sign-off's
 set eco_hold_margin 0.03
 
-# Reset synchronizers whose clock is delayed until their release meets removal at the
-# fast corner: clock pins, and the stage that launches the release
+# Reset synchronizers clocked from a partition's clock pin and delayed until their release
+# meets removal at the fast corner: clock pins, the stage that launches the release, and
+# the partition's clock port
 set late_synchronizers {
-  {u_core_reset.stage*/CLK u_core_reset.stage2*}
-  {u_write_stop.u_wclk_reset.stage*/CLK u_write_stop.u_wclk_reset.stage2*}
+  {u_core_reset.stage*/CLK u_core_reset.stage2* core_clk}
+  {u_write_stop.u_wclk_reset.stage*/CLK u_write_stop.u_wclk_reset.stage2* wclk}
 }
 set delay_buffer sg13g2_buf_2
 set removal_margin 0.1

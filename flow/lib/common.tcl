@@ -342,6 +342,43 @@ proc report_clock_trees {name} {
   close $report
 }
 
+# Moves a reset synchronizer's clock pins onto the tree's net into the clock pin of the
+# nearest hardened block, so that the release is launched late in the tree and moves with
+# whatever insertion the trunk into the blocks has
+proc clock_from_block_pin {clock_pins master port} {
+  set block [ord::get_db_block]
+  set pins [get_pins $clock_pins]
+  if {[llength $pins] == 0} {
+    error "clock: no synchronizer matches $clock_pins"
+  }
+  set first [sta::sta_to_db_pin [lindex $pins 0]]
+  lassign [$first getAvgXY] found x y
+  set best ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set iterm [$inst findITerm $port]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {hypot($pin_x - $x, $pin_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no $master to take $port from"
+  }
+  set net [$best getNet]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "clock: %s on %s, the net into %s/%s, %.0f um away" $clock_pins [$net getName] \
+    [[$best getInst] getName] $port [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+}
+
 # Delays a reset synchronizer's clock, one buffer at a time in front of its clock pins,
 # until the release that it launches meets hold and removal with the margin at the fast corner
 proc delay_synchronizer_clock {clock_pins launch_cells buffer margin {limit 40}} {
