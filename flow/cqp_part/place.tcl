@@ -12,12 +12,12 @@ set planned_nets [planned_fanout_nets $fanout_limit]
 hold_planned_nets $planned_nets
 
 # A first placement gives the flops' places for the chains
-global_placement -timing_driven -density 0.65
+global_placement -timing_driven -density $placement_density
 set scan_step stitch
 source flow/cqp_part/scan.tcl
 build_planned_nets $planned_nets $fanout_limit $tree_leaf_buffer $tree_trunk_buffer
 
-global_placement -timing_driven -density 0.65 -incremental
+global_placement -timing_driven -density $placement_density -incremental
 
 # The south band's fence has done its work once global placement has put its units there.
 # It comes down before any repair, because cells of no group may not stand inside it, and

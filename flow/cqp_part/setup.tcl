@@ -16,6 +16,11 @@ set pin_halo 7.56
 set back_halo 3.78
 set back_to_back_gap 3.78
 
+# Placement density. The logic bands are about 40% full, since the macros take the rest of
+# the 56%. At 0.65 the placer packed the north band into clusters around an empty centre;
+# at 0.5 its units spread along their nets, with room left for the trees and repair.
+set placement_density 0.5
+
 # Units of each band; the rows of a band follow the area of its units
 set band_units(north) {u_entry.* u_log* u_read_stop.*}
 set band_units(a) {u_fifo0.* u_fifo1.* u_formatter0.* u_formatter1.*}
