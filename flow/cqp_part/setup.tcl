@@ -11,7 +11,7 @@ set side_channel 31.0
 set site_width 0.48
 set row_height 3.78
 set target_utilization 0.56
-set placement_growth 0.10
+set placement_growth 0.08
 set pin_halo 7.56
 set back_halo 3.78
 set back_to_back_gap 3.78
