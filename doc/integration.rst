@@ -63,6 +63,32 @@ Inside a partition the four write FIFOs stand in a column between logic bands,
 as the plan's *Partition bands* shows. The picture in the README shows the
 floorplan of the release.
 
+Spare cells
+-----------
+
+Each partition and the top's north strip hold spare cells for metal-only ECOs.
+They stand in groups of eleven, one each of ``sg13g2_nand2_1``, ``nand2_2``,
+``nor2_1``, ``nor2_2``, ``inv_1``, ``inv_4``, ``buf_1``, ``buf_4``,
+``mux2_1``, ``mux2_2`` and ``dfrbp_1``, side by side in one row with their tie
+cells. Their number is 1% of the standard cells that stand at placement,
+before repair and the clock trees, and the last group is cut short to meet it.
+The groups are spread evenly over the logic rows: the four bands of a
+partition between its FIFOs, and the rows of the strip outside the SRAM
+keep-outs.
+
+A spare cell is named ``spare_G_CELL``, with G its group and CELL the kit's name
+without ``sg13g2_``. Every input is on a tie cell of its own group, which serves
+at most eight inputs: ``spare_tie_G_low_K`` drives the flop's D, CLK and RESET_B,
+so the flop is held in reset with a still clock, and ``spare_tie_G_high_K``
+drives every input of the gates. The ties' nets are ``spare_G_low_K`` and
+``spare_G_high_K``. Every output is open. The spare flops are on no scan chain
+and no clock tree.
+
+Each layout stage from placement on writes a list of the spare cells,
+``build/LEVEL/layout/STAGE.spare_cells.txt``, with the master, the lower-left
+corner in um and the orientation of each; ``final.spare_cells.txt`` is that of
+the routed level. A partition's list is in the partition's own coordinates.
+
 Pins and layers
 ---------------
 

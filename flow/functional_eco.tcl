@@ -498,10 +498,11 @@ if {$violations > 0} {
 }
 
 # Where there is work, start cells keep their masters, so that repair buffers a new load
-# instead of sizing up a start cell that would then no longer fit its place
+# instead of sizing up a start cell that would then no longer fit its place. The spare
+# cells and their ties keep their own marks throughout.
 proc touch_start_cells {start_cells flag} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
+    if {[dict exists $start_cells [$inst getName]] && ![string match spare_* [$inst getName]]} {
       $inst setDoNotTouch $flag
     }
   }

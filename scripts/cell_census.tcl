@@ -355,7 +355,7 @@ foreach saved $saved_stages {
     set cell_master($stage,$name) $master_name
     set cell_class($stage,$name) $class
     set all_names($name) 1
-    if {$class ne "macro" && ![string match sg13g2_fill_* $master_name]} {
+    if {$class ni {macro spare} && ![string match sg13g2_fill_* $master_name]} {
       incr flow_count($stage)
     }
     if {$stage eq "final"} {
@@ -473,9 +473,10 @@ foreach class $classes {
   }
 }
 
-# The flow counts every cell but macros and sg13g2_fill_*, so spares, decap and tap cells are
-# in its figure and not in ours. The two agree while the level holds none of them, and the
-# check holds the census to the flow's own rule, which must always give the report's figure.
+# The flow counts every cell but macros, spare cells with their ties and sg13g2_fill_*, so decap
+# and tap cells are in its figure and not in ours. The two agree while the level holds none of
+# them, and the check holds the census to the flow's own rule, which must always give the
+# report's figure.
 foreach saved $saved_stages {
   lassign $saved stage file report
   if {$report eq ""} {
@@ -579,7 +580,7 @@ lappend lines ""
 lappend lines "gate: clock gates. clock: clock buffers and inverters. reset, config, enable, data, const:"
 lappend lines "the flow's buffers and inverters by the net they drive. hold: hold buffers and delay cells."
 lappend lines "diode: antenna diodes. phys: fill and other cells without function. placed: all but"
-lappend lines "phys, spare and macro. The flow report counts all but macros and fill. A cell is counted"
+lappend lines "phys, spare and macro. The flow report counts all but macros, spares and fill. A cell is counted"
 lappend lines "in the class it has when last saved, and resized means the same name on another master"
 lappend lines "(the floorplan's are the scan flop swap)."
 set table [open $out_dir/$level.txt w]

@@ -12,11 +12,11 @@ CHECK_MODES ?= func shift
 # Routed databases that the checks read; CHECK_NEEDS= runs them on what is there
 CHECK_NEEDS ?= $(BUILD)/cqp_part/layout/6_eco.done $(BUILD)/cqp_top/layout/6_eco.done
 
-.PHONY: own-checks flat-timing clock-report test-scan-shift $(addprefix scan-shift-,$(LEVELS)) \
+.PHONY: own-checks flat-timing clock-report test-scan-shift test-scan-spare $(addprefix scan-shift-,$(LEVELS)) \
 	removal-5ns test-removal-5ns
 
 own-checks: flat-timing removal-5ns test-removal-5ns clock-report scan-shift-cqp_part scan-shift-cqp_top \
-		test-scan-shift check-floorplan-cqp_part fourstate
+		test-scan-shift test-scan-spare check-floorplan-cqp_part check-floorplan-cqp_top fourstate
 
 # One session a corner and a mode, each with its own log; every session runs
 # before the target fails, so one log shows all misses
@@ -124,6 +124,28 @@ test-removal-5ns: $(CHECK_NEEDS)
 		echo "the removal check failed the synchronizer clocked at the root, as it must"; \
 	else \
 		echo "the removal check did not fail the synchronizer clocked at the root on a worse core_clk removal miss"; exit 1; \
+	fi
+
+# The shift names the spare flops apart from the chains, and must reject a spare flop whose
+# pin the case file moves from its tie onto another net
+SCAN_SPARE_CASE = tests/cases/scan_shift/spare_clocked_cqp_part.txt
+
+test-scan-spare: scan-shift-cqp_part
+	mkdir -p $(CHECKS_DIR)/scan_cqp_part/spare
+	cp $(BUILD)/cqp_part/layout/final.v $(CHECKS_DIR)/scan_cqp_part/spare/final.v
+	$(PYTHON) scripts/plant_fault.py connect --case $(SCAN_SPARE_CASE) --netlist $(CHECKS_DIR)/scan_cqp_part/spare/final.v
+	@read flop pin net <<< "$$(grep -v '^#' $(SCAN_SPARE_CASE))"; \
+	$(PYTHON) scripts/scan_shift.py shift --top cqp_part --netlist $(CHECKS_DIR)/scan_cqp_part/spare/final.v \
+		--liberty $(SCAN_LIBERTY) --chains $(CHECKS_DIR)/scan_cqp_part/chains.txt \
+		--models $(CHECKS_DIR)/scan_cqp_part/cells.v $(addprefix --extra-model ,$(SCAN_CELL_MODELS)) \
+		$(addprefix --clock ,$(SCAN_CLOCKS_cqp_part)) --work $(CHECKS_DIR)/scan_cqp_part/spare/shift \
+		> $(CHECKS_DIR)/scan_cqp_part/spare/shift.log 2>&1; status=$$?; \
+	grep '^FAIL' $(CHECKS_DIR)/scan_cqp_part/spare/shift.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL spare flop $$flop is not held by tie cells: $$pin on $$net" \
+			$(CHECKS_DIR)/scan_cqp_part/spare/shift.log; then \
+		echo "scan shift rejected the spare flop with $$pin on $$net, as it must"; \
+	else \
+		echo "scan shift passed a spare flop with $$pin on $$net"; exit 1; \
 	fi
 
 # The stricter antenna deck on a level's whole GDS, blocks inside. The router reads a hardened

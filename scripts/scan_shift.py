@@ -88,11 +88,14 @@ class Level:
         self.modules = modules
         self.cells = cells
         self.loads = {}
+        self.drivers = {}
         for instance, (master, connections) in module.instances.items():
             for pin, bits in connections.items():
                 for index, net in enumerate(bits):
                     net = self.resolve(net)
                     self.loads.setdefault(net, []).append((instance, pin, index, len(bits)))
+                    if master in cells and cells[master].direction(pin) == "output":
+                        self.drivers[net] = (instance, pin)
         for left, right in module.aliases.items():
             self.loads.setdefault(self.resolve(right), []).append((None, left, 0, 1))
 
@@ -105,6 +108,20 @@ class Level:
 
     def pin_net(self, instance, pin, index=0):
         return self.resolve(self.module.instances[instance][1][pin][index])
+
+    def constant(self, net):
+        """Value of a net that a tie cell or a literal holds, else None."""
+        literal = re.fullmatch(r"\d*'[bB]([01])", net)
+        if literal:
+            return literal.group(1)
+        if net not in self.drivers:
+            return None
+        instance, pin = self.drivers[net]
+        cell = self.cells[self.module.instances[instance][0]]
+        function = cell.functions.get(pin, "").strip()
+        if not cell.inputs() and function in ("0", "1"):
+            return function
+        return None
 
 
 def pin_bit_index(module, port, position):
@@ -219,6 +236,60 @@ def read_chain_list(path):
     return result
 
 
+# Flops off the chains
+# A spare flop for metal-only ECOs stands off the chains. It is known by its name, and
+# every input of it, clock and reset included, must be held by a tie cell; any other
+# flop that no chain holds fails.
+
+def flops_under(levels, module, prefix=""):
+    """Every flip-flop of a level and of the partitions in it: full name, level, instance."""
+    level = levels[module]
+    for instance, (master, _) in level.module.instances.items():
+        if master in level.cells:
+            flop = level.cells[master].flop
+            if flop is not None and flop.kind == "ff":
+                yield prefix + instance, level, instance
+        elif master in levels:
+            yield from flops_under(levels, master, f"{prefix}{instance}/")
+
+
+def is_spare_name(name):
+    leaf = name.split("/")[-1]
+    return leaf.startswith("spare_") and not leaf.startswith("spare_tie_")
+
+
+def check_off_chain(levels, top, chains):
+    chained = {flop for flops in chains.values() for flop, _ in flops}
+    spares = []
+    faults = []
+    for name, level, instance in flops_under(levels, top):
+        if name in chained:
+            continue
+        if not is_spare_name(name):
+            faults.append(f"flop {name} is on no chain")
+            continue
+        master, connections = level.module.instances[instance]
+        loose = []
+        for pin in level.cells[master].inputs():
+            if pin not in connections:
+                loose.append(f"{pin} open")
+                continue
+            net = level.resolve(connections[pin][0])
+            if level.constant(net) is None:
+                loose.append(f"{pin} on {net}")
+        if loose:
+            faults.append(f"spare flop {name} is not held by tie cells: {', '.join(loose)}")
+        else:
+            spares.append(name)
+    spares.sort(key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+    print(f"scan: {len(spares)} spare flops off the chains: {' '.join(spares) or 'none'}")
+    for fault in faults[:20]:
+        print(f"FAIL {fault}")
+    if len(faults) > 20:
+        print(f"FAIL and {len(faults) - 20} more flops off the chains")
+    return 1 if faults else 0
+
+
 # Chain list
 
 def command_chains(options):
@@ -258,6 +329,7 @@ def command_shift(options):
     if sorted(chains) != list(range(count)):
         print(f"FAIL chain list names chains {sorted(chains)}, the netlist has {count}")
         return 1
+    off_chain = check_off_chain(levels, options.top, chains)
     longest = max(len(flops) for flops in chains.values())
     cycles = longest + options.extra_cycles
 
@@ -372,7 +444,7 @@ endmodule
     # and the scan output shows the bit shifted in at t - length + 1. The state is read
     # at several cycles, so that two swapped flops differ in at least one of them.
     shifted = pattern + pattern[:options.snapshots]
-    status = 0
+    status = off_chain
     offset = 0
     print(f"{'chain':>5} {'flops':>6} {'output':>8} {'order':>8}")
     for chain in range(count):

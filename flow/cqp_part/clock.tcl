@@ -30,3 +30,4 @@ estimate_parasitics -placement
 report_stage 3_cts
 report_clock_trees 3_cts
 save_stage 3_cts
+check_spare_cells

@@ -1,4 +1,4 @@
-# Partition placement: global placement, scan stitching, repair, detailed placement
+# Partition placement: global placement, scan stitching, spare cells, repair, detailed placement
 source flow/cqp_part/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/trees.tcl
@@ -29,6 +29,14 @@ foreach inst [$south_group getInsts] {
 }
 odb::dbGroup_destroy $south_group
 odb::dbRegion_destroy [$block findRegion south_band]
+
+# Spare cells over the four logic bands, the rows that the FIFO keep-outs leave
+set bands [spare_bands [[$block getCoreArea] yMin]]
+if {[llength $bands] != 4} {
+  error "spare: [llength $bands] logic bands, expected 4"
+}
+insert_spare_cells $spare_fraction $spare_mix $spare_tie_fanout $bands
+protect_spare_cells
 
 # Every port gets a buffer of its own, as sign-off asks of a port that switches. The output
 # buffers drive the top's wires to the strip themselves, so the top puts none behind them.

@@ -1,4 +1,4 @@
-# Top placement: global placement, scan stitching, repair, detailed placement
+# Top placement: global placement, scan stitching, spare cells, repair, detailed placement
 source flow/cqp_top/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/trees.tcl
@@ -26,9 +26,18 @@ plan_block_drive $block_registers cqp_part $tree_trunk_buffer $block_pin_buffer
 
 global_placement -timing_driven -routability_driven -density $placement_density -incremental
 
+# Spare cells over the north strip, the rows above the partitions that the SRAM keep-outs leave
+set block [ord::get_db_block]
+set part_top [[[$block findInst u_part0] getBBox] yMax]
+set bands [spare_bands $part_top]
+if {[llength $bands] != 1} {
+  error "spare: [llength $bands] bands above the partitions, expected 1"
+}
+insert_spare_cells $spare_fraction $spare_mix $spare_tie_fanout $bands
+protect_spare_cells
+
 # Every port gets a buffer of its own, as sign-off asks of a port that switches. Those of the
 # south ports stand in the rows under the partitions, which open now.
-set block [ord::get_db_block]
 set part_bottom [[[$block findInst u_part0] getBBox] yMin]
 foreach blockage [$block getBlockages] {
   if {[[$blockage getBBox] yMax] <= $part_bottom} {

@@ -36,6 +36,13 @@ set tree_trunk_buffer sg13g2_buf_8
 set configuration_registers u_config.*
 set block_pin_buffer sg13g2_buf_4
 
+# Spare cells in groups of one of each master, 1.25% of the standard cells at their insertion,
+# which is about 1% once the trees and repair are in
+set spare_fraction 0.0125
+set spare_mix {sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nor2_1 sg13g2_nor2_2 sg13g2_inv_1 sg13g2_inv_4
+  sg13g2_buf_1 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_mux2_2 sg13g2_dfrbp_1}
+set spare_tie_fanout 8
+
 # Clock trees and repair
 # The kit's Liberty caps every fanout at 8, clock nets included, so no leaf cluster is larger.
 # The hold margin covers the SRAM inputs, whose hold at the slow corner is near 1.1 ns.

@@ -1,4 +1,5 @@
 # Procedures that the layout steps of both levels use
+source flow/lib/spare.tcl
 
 # Environment of a step, set by the make include
 proc env_or {name default} {
@@ -86,6 +87,7 @@ proc save_stage {name} {
   write_db $dir/$name.odb
   write_def $dir/$name.def
   write_verilog $dir/$name.v
+  write_spare_list $name
 }
 
 # Macros of one master, ordered by the channel number in their instance names
@@ -198,19 +200,29 @@ proc slack_by_clock {delay corner} {
   return $figures
 }
 
-# Utilization, cell count, and setup and hold slack of each clock at each loaded corner
+# Utilization, cell count, and setup and hold slack of each clock at each loaded corner.
+# The spare cells and their ties are counted apart from the design's cells, and their
+# area stays in the utilization and the cell area.
 proc report_stage {name} {
   set dir [layout_dir]
   set report [open $dir/$name.rpt w]
   set cells 0
+  set spares 0
+  set spare_ties 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && ![is_fill [$inst getMaster]]} {
+    if {[is_spare_tie $inst]} {
+      incr spare_ties
+    } elseif {[is_spare_cell $inst]} {
+      incr spares
+    } elseif {![[$inst getMaster] isBlock] && ![is_fill [$inst getMaster]]} {
       incr cells
     }
   }
   set utilization [expr {100.0 * ([standard_cell_area] + [macro_area]) / [core_area]}]
   puts $report [format "utilization_pct %.2f" $utilization]
   puts $report "placed_cells $cells"
+  puts $report "spare_cells $spares"
+  puts $report "spare_tie_cells $spare_ties"
   puts $report [format "cell_area_um2 %.0f" [standard_cell_area]]
   foreach corner [loaded_corners] {
     foreach {delay check} {max setup min hold} {
@@ -234,7 +246,7 @@ proc report_stage {name} {
 }
 
 # What must hold before a placed level is handed on: every endpoint constrained,
-# every macro legal and every supply pin on its net
+# every macro legal, every supply pin on its net and the spare cells as inserted
 proc check_level_clean {} {
   set block [ord::get_db_block]
   set faults {}
@@ -309,13 +321,17 @@ proc check_level_clean {} {
     }
   }
 
+  foreach fault [spare_faults] {
+    lappend faults "spare cells: $fault"
+  }
+
   if {[llength $faults] > 0} {
     foreach fault $faults {
       puts "check: $fault"
     }
     error "check: [llength $faults] faults"
   }
-  puts "check: constraints, macros and supplies clean"
+  puts "check: constraints, macros, supplies and spare cells clean"
 }
 
 # Constraints again once the trees stand, so that port delays count from the registers'
@@ -471,6 +487,7 @@ proc write_routed_stage {name sdc} {
   write_db $dir/$name.odb
   write_def $dir/$name.def
   write_verilog $dir/$name.v
+  write_spare_list $name
 
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $dir/$name.spef

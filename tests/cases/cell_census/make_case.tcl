@@ -66,7 +66,8 @@ proc save {stage {report ""}} {
   }
   set cells 0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    if {![[$inst getMaster] isBlock] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]
+        && ![string match spare_* [$inst getName]]} {
       incr cells
     }
   }
