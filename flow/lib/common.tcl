@@ -453,6 +453,9 @@ proc protect_block_pins {master diode} {
           }
         }
       }
+      # A planned net is held against repair, and takes its diodes all the same
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       foreach target $targets {
         lassign [$target getAvgXY] found x y
         set cell [odb::dbInst_create $block $diode_master block_antenna_$count]
@@ -461,6 +464,7 @@ proc protect_block_pins {master diode} {
         [$cell findITerm A] connect $net
         incr count
       }
+      $net setDoNotTouch $held
     }
   }
   puts "antenna: $count diodes beside the pins of $master"

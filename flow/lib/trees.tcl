@@ -129,6 +129,7 @@ proc plan_buffer_tree {net size leaf_buffer trunk_buffer prefix} {
   set sinks [llength $loads]
   set level 0
   set added 0
+  set branches {}
   while {[llength $loads] > $size} {
     set master [$db findMaster [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]]
     set next {}
@@ -141,11 +142,19 @@ proc plan_buffer_tree {net size leaf_buffer trunk_buffer prefix} {
       move_pins $group $branch
       [$buffer findITerm A] connect $net
       lappend next [$buffer findITerm A]
+      lappend branches ${name}_net
       incr index
       incr added
     }
     set loads $next
     incr level
+  }
+
+  # Repair would rebuild the tree as it does any net, and string its buffers in series. The
+  # branch nets are held, so the buffers can only be sized; the root net stays free for the
+  # port buffer and repair.
+  foreach branch $branches {
+    set_dont_touch [get_nets $branch]
   }
   puts "trees: [$net getName], $sinks loads, $level levels, $added buffers, $stripped earlier buffers removed"
   return $added
@@ -306,7 +315,9 @@ proc plan_block_drive {registers block_master trunk_buffer pin_buffer} {
       [output_iterm $buffer] connect $branch
       move_pins $pins $branch
       [$buffer findITerm A] connect $trunk_net
+      set_dont_touch [get_nets ${name}_${owner_name}_net]
     }
+    set_dont_touch [get_nets ${name}_trunk_net]
     incr planned
   }
   global_connect
