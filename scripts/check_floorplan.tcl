@@ -36,7 +36,7 @@ if {$level eq "cqp_part"} {
   set top_layer Metal5
   set grid_layer TopMetal1
   set south_ports {rclk sig_lost ws_sym* rb_sym*}
-  set fifo_orient {R0 MX R0 MX}
+  set fifo_orient {R90 MXR90 R90 MXR90}
   set chain_clocks {core_clk core_clk core_clk core_clk wclk rclk}
 } else {
   set utilization_range {}
@@ -130,8 +130,73 @@ foreach inst $cells {
 }
 judge [expr {$unplaced == 0}] "every cell placed ($unplaced unplaced)"
 
-# Macros: orientation, pins towards a logic band, keep-outs
-# A macro's pins lie on its south edge in R0 and MY and on its north edge in MX and R180.
+# Port that clocks a pin, through buffers and clock gates
+proc clock_port {iterm} {
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        foreach input [[$candidate getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+            set next $input
+          }
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# Macros: one row of turned FIFOs in channel order from west to east. The FIFOs of channels
+# 0 and 1 face each other across column A, and those of channels 2 and 3 across column B.
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set pins 0
+  foreach edge {west east south north} {
+    set count($edge) 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    incr pins
+    incr count(west) [expr {[um [expr {[$pin xMin] - [$box xMin]}]] < 1.0}]
+    incr count(east) [expr {[um [expr {[$box xMax] - [$pin xMax]}]] < 1.0}]
+    incr count(south) [expr {[um [expr {[$pin yMin] - [$box yMin]}]] < 1.0}]
+    incr count(north) [expr {[um [expr {[$box yMax] - [$pin yMax]}]] < 1.0}]
+  }
+  foreach edge {west east south north} {
+    if {$pins > 0 && $count($edge) == $pins} {
+      return $edge
+    }
+  }
+  return none
+}
+
+proc pin_y {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set box [$iterm getBBox]
+  return [format %.2f [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 set fifos {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist" && [regexp {(\d+)} [$inst getName] -> channel]} {
@@ -140,46 +205,72 @@ foreach inst $macros {
 }
 if {[llength $fifo_orient] > 0} {
   judge [expr {[llength $fifos] == 4}] "four FIFO macros ([llength $fifos] found)"
-  set previous_top ""
+  set previous ""
+  set first ""
   foreach entry [lsort -integer -index 0 $fifos] {
     lassign $entry channel inst
     set orient [$inst getOrient]
     judge [expr {$orient eq [lindex $fifo_orient $channel]}] \
       "FIFO $channel orientation $orient, expected [lindex $fifo_orient $channel]"
     set box [$inst getBBox]
-    if {$previous_top ne ""} {
-      judge [expr {[$box yMax] <= $previous_top}] "FIFO $channel lies south of FIFO [expr {$channel - 1}]"
+    if {$first eq ""} {
+      set first $box
+    } else {
+      judge [expr {[$box yMin] == [$first yMin] && [$box yMax] == [$first yMax]}] "FIFO $channel in the row of FIFO 0"
     }
-    set previous_top [$box yMin]
+    if {$previous ne ""} {
+      judge [expr {[$box xMin] >= [$previous xMax]}] "FIFO $channel lies east of FIFO [expr {$channel - 1}]"
+    }
+    set previous $box
 
-    # Keep-out: the macro's rows across the core, its halos on both edges
-    set pins_north [expr {$orient in {MX R180}}]
-    set below [expr {$pins_north ? $back_halo : $pin_halo}]
-    set above [expr {$pins_north ? $pin_halo : $back_halo}]
-    set keep_y0 [expr {[um [$box yMin]] - $below}]
-    set keep_y1 [expr {[um [$box yMax]] + $above}]
+    # Pin edge towards the pair's column: east for the west FIFO of a pair, west for the east one
+    set edge [pin_edge $inst]
+    set expected [expr {$channel % 2 == 0 ? "east" : "west"}]
+    set column [expr {$channel < 2 ? "A" : "B"}]
+    judge [expr {$edge eq $expected}] "FIFO $channel pins on its $edge edge, expected $expected, towards column $column"
+
+    # Keep-out: the macro, its pin halo on the pin edge and its back halo on the others
+    foreach side {west east south north} {
+      set halo($side) [expr {$side eq $edge ? $pin_halo : $back_halo}]
+    }
+    set keep_x0 [expr {[um [$box xMin]] - $halo(west)}]
+    set keep_x1 [expr {[um [$box xMax]] + $halo(east)}]
+    set keep_y0 [expr {[um [$box yMin]] - $halo(south)}]
+    set keep_y1 [expr {[um [$box yMax]] + $halo(north)}]
+    if {$edge eq "east"} {
+      set face_x0 [um [$box xMax]]
+      set face_x1 [expr {[um [$box xMax]] + 30.0}]
+    } else {
+      set face_x0 [expr {[um [$box xMin]] - 30.0}]
+      set face_x1 [um [$box xMin]]
+    }
     set intruders 0
     set facing 0
-    if {$pins_north} {
-      set band_y0 [um [$box yMax]]
-      set band_y1 [expr {[um [$box yMax]] + 30.0}]
-    } else {
-      set band_y0 [expr {[um [$box yMin]] - 30.0}]
-      set band_y1 [um [$box yMin]]
-    }
     foreach cell $cells {
       set cell_box [$cell getBBox]
+      set x0 [um [$cell_box xMin]]
+      set x1 [um [$cell_box xMax]]
       set y0 [um [$cell_box yMin]]
       set y1 [um [$cell_box yMax]]
-      if {$y1 > $keep_y0 && $y0 < $keep_y1} {
+      if {$x1 > $keep_x0 && $x0 < $keep_x1 && $y1 > $keep_y0 && $y0 < $keep_y1} {
         incr intruders
       }
-      if {$y1 > $band_y0 && $y0 < $band_y1} {
+      if {$edge in {east west} && $x1 > $face_x0 && $x0 < $face_x1 && $y1 > [um [$box yMin]] && $y0 < [um [$box yMax]]} {
         incr facing
       }
     }
-    judge [expr {$intruders == 0}] "no cell within the keep-out of FIFO $channel and its side channels ($intruders)"
-    judge [expr {$facing > 0}] "FIFO $channel pins face a logic band ($facing cells within 30 um of its pin edge)"
+    judge [expr {$intruders == 0}] "no cell within the keep-out of FIFO $channel ($intruders)"
+    judge [expr {$facing > 0}] "FIFO $channel pins face a logic column ($facing cells within 30 um of its pin edge)"
+
+    # Data flow: the write side, from the entry in the north band, north of the read side
+    set write_y [pin_y $inst A_CLK]
+    set read_y [pin_y $inst B_CLK]
+    judge [expr {$write_y ne "" && $read_y ne "" && $write_y > $read_y}] \
+      "FIFO $channel write clock A_CLK north of read clock B_CLK (at $write_y and $read_y um)"
+    set write_clock [clock_port [$inst findITerm A_CLK]]
+    set read_clock [clock_port [$inst findITerm B_CLK]]
+    judge [expr {$write_clock eq "core_clk" && $read_clock eq "wclk"}] \
+      "FIFO $channel port A on core_clk and port B on wclk (found: $write_clock, $read_clock)"
   }
 }
 
@@ -215,33 +306,6 @@ if {$level eq "cqp_top"} {
 }
 
 # Scan chains: from scan_in to scan_out, through buffers, each on one clock
-proc clock_port {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set next ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        foreach input [[$candidate getInst] getITerms] {
-          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-            set next $input
-          }
-        }
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set iterm $next
-  }
-  return ""
-}
-
 # Output net of a buffer, inverter or delay cell whose input this is; repair may put them on a chain
 proc repeater_output {iterm} {
   if {![$iterm isInputSignal]} {

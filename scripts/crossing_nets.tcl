@@ -1,6 +1,6 @@
 # Nets that must pass each SRAM of a placed level, and the units at their ends
 # Environment: CROSS_DEF, CROSS_LEFS, CROSS_AXIS (north_south for the partition's FIFO
-# column, west_east for the top's strip)
+# row, west_east for the top's strip)
 foreach lef $::env(CROSS_LEFS) {
   read_lef $lef
 }

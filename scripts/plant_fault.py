@@ -28,7 +28,7 @@ def plain(name):
 
 
 def command_master(options):
-    """Each line: instance pattern, master it must have, master it gets."""
+    """Each line: instance pattern, master it must have (a pattern too), master it gets."""
     with open(options.netlist) as stream:
         text = stream.read()
     rules = case_lines(options.case)
@@ -37,7 +37,7 @@ def command_master(options):
     def swap(match):
         indent, master, name, space, connections = match.groups()
         for index, (pattern, old, new) in enumerate(rules):
-            if master == old and fnmatch.fnmatchcase(plain(name), pattern):
+            if fnmatch.fnmatchcase(master, old) and fnmatch.fnmatchcase(plain(name), pattern):
                 counts[index] += 1
                 return f"{indent}{new} {name}{space}{connections};"
         return match.group(0)

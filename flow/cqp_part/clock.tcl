@@ -7,7 +7,7 @@ estimate_parasitics -placement
 
 # Trees
 # core_clk and wclk start at their north pins, where the top's trunks end at one latency.
-# wclk reaches the read ports of the four FIFOs and the formatters in bands A and B.
+# wclk reaches the read ports of the four FIFOs and the formatters in the two columns.
 # rclk starts at its south pin, and its flops are held in the south band, which keeps
 # its insertion under the 1.8 ns that read-back hold at the die pin allows.
 # Leaf clusters are kept small, because the clock pins must see at most 150 ps of slew

@@ -21,7 +21,7 @@ global_placement -timing_driven -density $placement_density -incremental
 
 # The south band's fence has done its work once global placement has put its units there.
 # It comes down before any repair, because cells of no group may not stand inside it, and
-# the buffers that repair, the clock tree and hold repair add would be pushed north across FIFO 3.
+# the buffers that repair, the clock tree and hold repair add would be pushed north past the FIFOs.
 set block [ord::get_db_block]
 set south_group [$block findGroup south_flops]
 foreach inst [$south_group getInsts] {

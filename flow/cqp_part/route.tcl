@@ -11,25 +11,37 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Metal2 over the logic bands: the bands lie below, between and above the FIFO macros,
-# inside the column's width less a margin of about one gcell. A region's cut applies on
-# top of its layer's own.
+# Metal2 over the logic bands: the north and south bands across the core, and the columns
+# between the pin halos of each facing pair of FIFOs. A region's cut applies on top of its
+# layer's own.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core [[ord::get_db_block] getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
 set band_cut [expr {1.0 - (1.0 - $band_metal2_adjustment) / (1.0 - [dict get $layer_adjustments Metal2])}]
-set edges [list [expr {[$core yMin] / double($dbu)}]]
-foreach fifo [lsort -real -index 1 [lmap inst [macros_of $fifo_master] {list $inst [[$inst getBBox] yMin]}]] {
-  set box [[lindex $fifo 0] getBBox]
-  set band_x0 [expr {[$box xMin] / double($dbu) + $channel_margin}]
-  set band_x1 [expr {[$box xMax] / double($dbu) - $channel_margin}]
-  lappend edges [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+set fifo_boxes {}
+foreach inst [macros_of $fifo_master] {
+  set box [$inst getBBox]
+  lappend fifo_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
-lappend edges [expr {[$core yMax] / double($dbu)}]
-foreach {band_y0 band_y1} $edges {
-  if {$band_y1 - $band_y0 > $back_to_back_gap + 2 * $pin_halo} {
-    puts [format "route: Metal2 cut by %.2f over %.1f to %.1f um" $band_cut $band_y0 $band_y1]
-    set_global_routing_region_adjustment [list $band_x0 $band_y0 $band_x1 $band_y1] -layer Metal2 -adjustment $band_cut
+set row_y0 [tcl::mathfunc::min {*}[lmap box $fifo_boxes {lindex $box 1}]]
+set row_y1 [tcl::mathfunc::max {*}[lmap box $fifo_boxes {lindex $box 3}]]
+set band_boxes [list \
+  [list $core_x0 [expr {[$core yMin] / double($dbu)}] $core_x1 $row_y0] \
+  [list $core_x0 $row_y1 $core_x1 [expr {[$core yMax] / double($dbu)}]]]
+set previous_x1 ""
+foreach box [lsort -real -index 0 $fifo_boxes] {
+  lassign $box x0 y0 x1 y1
+  if {$previous_x1 ne "" && $x0 - $previous_x1 > $back_to_back_gap + 2 * $pin_halo} {
+    lappend band_boxes [list [expr {$previous_x1 + $pin_halo}] $row_y0 [expr {$x0 - $pin_halo}] $row_y1]
   }
+  set previous_x1 $x1
+}
+foreach box $band_boxes {
+  lassign $box band_x0 band_y0 band_x1 band_y1
+  puts [format "route: Metal2 cut by %.2f over %.1f to %.1f um, %.1f to %.1f um" $band_cut $band_x0 $band_x1 $band_y0 $band_y1]
+  set_global_routing_region_adjustment $box -layer Metal2 -adjustment $band_cut
 }
 file delete $dir/4_groute.congestion.rpt
 global_route -congestion_report_file $dir/4_groute.congestion.rpt -verbose

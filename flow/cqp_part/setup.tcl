@@ -6,8 +6,10 @@ set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macros [list $fifo_master]
 
 # Floorplan
-set die_width 765.0
-set side_channel 31.0
+# The width is set by the die's area balance, not by the turned FIFOs. At 56% a narrower
+# partition grows taller while the 1.6 to 1 die grows shorter: at 750 um the top's strip is
+# 249 um high and 63% full at placement, at 745 um it would be 223 um high and 71% full.
+set die_width 750.0
 set site_width 0.48
 set row_height 3.78
 set target_utilization 0.56
@@ -21,7 +23,8 @@ set back_to_back_gap 3.78
 # at 0.5 its units spread along their nets, with room left for the trees and repair.
 set placement_density 0.5
 
-# Units of each band; the rows of a band follow the area of its units
+# Units of each band; the rows of the north and south bands follow the area of their units,
+# and bands A and B are the columns between the FIFOs of channels 0 and 1, and 2 and 3
 set band_units(north) {u_entry.* u_log* u_read_stop.*}
 set band_units(a) {u_fifo0.* u_fifo1.* u_formatter0.* u_formatter1.*}
 set band_units(b) {u_fifo2.* u_fifo3.* u_formatter2.* u_formatter3.*}
@@ -67,12 +70,11 @@ set hold_margin 0.1
 set eco_hold_margin 0.03
 
 # Routing capacity and fill
-# Metal2 keeps 35% of its tracks over the logic bands, where the detailed router needs room
-# at the cells' pins. The side channels beside the FIFO column hold no cells and carry every
-# net that crosses a macro, so there it keeps 85%, as Metal4 does.
+# Metal2 keeps 35% of its tracks over the logic bands and columns, where the detailed router
+# needs room at the cells' pins. The pin halos hold no cells and carry the wires to the
+# macro pins, so there it keeps 85%, as Metal4 does.
 set layer_adjustments {Metal2 0.15 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set band_metal2_adjustment 0.65
-set channel_margin 9.0
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

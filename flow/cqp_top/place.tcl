@@ -26,12 +26,13 @@ plan_block_drive $block_registers cqp_part $tree_trunk_buffer $block_pin_buffer
 
 global_placement -timing_driven -routability_driven -density $placement_density -incremental
 
-# Spare cells over the north strip, the rows above the partitions that the SRAM keep-outs leave
+# Spare cells over the north strip, the rows above the partitions that the SRAM keep-outs
+# leave: the full rows below the SRAMs, and the stretches beside them
 set block [ord::get_db_block]
 set part_top [[[$block findInst u_part0] getBBox] yMax]
 set bands [spare_bands $part_top]
-if {[llength $bands] != 1} {
-  error "spare: [llength $bands] bands above the partitions, expected 1"
+if {[llength $bands] == 0} {
+  error "spare: no rows above the partitions"
 }
 insert_spare_cells $spare_fraction $spare_mix $spare_tie_fanout $bands
 protect_spare_cells

@@ -72,19 +72,43 @@ proc spare_row_spans {floor} {
 proc spare_bands {floor} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set bands {}
-  set band {}
-  set last ""
-  foreach span [lsort -integer -index 0 [spare_row_spans $floor]] {
-    set y [lindex $span 0]
-    if {$last ne "" && $y != $last && $y != $last + $row_height} {
-      lappend bands $band
-      set band {}
-    }
-    lappend band $span
-    set last $y
+  foreach span [spare_row_spans $floor] {
+    lassign $span y x0 x1
+    lappend row_spans($y) [list $x0 $x1]
   }
-  if {[llength $band] > 0} {
+
+  # A band is a run of adjacent rows with the same free stretches, and each stretch of the
+  # run is a band of its own, so a column of rows between two macros is one
+  set bands {}
+  set run {}
+  set last ""
+  set last_shape ""
+  foreach y [lsort -integer [array names row_spans]] {
+    set shape [lsort -integer -index 0 $row_spans($y)]
+    if {$last ne "" && ($y != $last + $row_height || $shape ne $last_shape)} {
+      lappend bands {*}[spare_run_bands $run]
+      set run {}
+    }
+    lappend run [list $y $shape]
+    set last $y
+    set last_shape $shape
+  }
+  if {[llength $run] > 0} {
+    lappend bands {*}[spare_run_bands $run]
+  }
+  return $bands
+}
+
+proc spare_run_bands {run} {
+  set bands {}
+  set stretches [lindex $run 0 1]
+  for {set index 0} {$index < [llength $stretches]} {incr index} {
+    set band {}
+    foreach row $run {
+      lassign $row y shape
+      lassign [lindex $shape $index] x0 x1
+      lappend band [list $y $x0 $x1]
+    }
     lappend bands $band
   }
   return $bands
