@@ -11,18 +11,18 @@ set_dont_use $dont_use_cells
 # the first placement has put their loads
 set planned_nets [planned_fanout_nets $fanout_limit]
 hold_planned_nets $planned_nets
-set block_registers [block_drive_registers $configuration_registers cqp_part]
+set block_nets [block_drive_nets $configuration_registers cqp_part]
 
 # A first placement gives the flops' places for the chains.
 # The strip is half full, but the two SRAMs in its middle leave the east-west wires of the
 # rewrite queue and the residency unit only the rows under them, so the placer spreads the
 # cells near the strip's own density and weighs routing.
 global_placement -timing_driven -routability_driven -density $placement_density
-release_block_drive_registers $block_registers
+release_block_drive_nets $block_nets
 set scan_step stitch
 source flow/cqp_top/scan.tcl
 build_planned_nets $planned_nets $fanout_limit $tree_leaf_buffer $tree_trunk_buffer
-plan_block_drive $block_registers cqp_part $tree_trunk_buffer $block_pin_buffer
+plan_block_drive $block_nets cqp_part $tree_trunk_buffer $block_pin_buffer
 
 global_placement -timing_driven -routability_driven -density $placement_density -incremental
 

@@ -260,41 +260,57 @@ proc build_planned_nets {planned size leaf_buffer trunk_buffer} {
 # beside the register and one buffer at each block's pin, so that no long wire hangs on the
 # register or on one weak gate. The register keeps its local loads.
 # Its nets are found before placement and held through it.
-proc block_drive_registers {register_pattern block_master} {
-  set registers {}
+proc block_pin_owners {net block_master} {
+  set owners {}
+  foreach load [net_loads $net] {
+    if {[[[$load getInst] getMaster] getName] eq $block_master} {
+      lappend owners [[$load getInst] getName]
+    }
+  }
+  return [lsort -unique $owners]
+}
+
+# The nets from the registers to the blocks' pins: a register's output, or the output of the
+# buffer or inverter that synthesis put behind it, as for a register that resets to 1
+proc block_drive_nets {register_pattern block_master} {
+  set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $register_pattern [$inst getName]] || [$inst findITerm Q] eq "NULL"} {
       continue
     }
-    set blocks {}
-    foreach load [net_loads [[$inst findITerm Q] getNet]] {
-      if {[[[$load getInst] getMaster] getName] eq $block_master} {
-        lappend blocks [[$load getInst] getName]
+    set output [[$inst findITerm Q] getNet]
+    set candidates [list $output]
+    foreach load [net_loads $output] {
+      if {[regexp {^sg13g2_(inv|buf)_} [[[$load getInst] getMaster] getName]]} {
+        lappend candidates [[output_iterm [$load getInst]] getNet]
       }
     }
-    if {[llength [lsort -unique $blocks]] >= 2} {
-      lappend registers $inst
-      set_dont_touch [get_nets [[[$inst findITerm Q] getNet] getName]]
+    foreach net $candidates {
+      if {[llength [block_pin_owners $net $block_master]] >= 2} {
+        lappend nets [$net getName]
+        set_dont_touch [get_nets [$net getName]]
+      }
     }
   }
-  return $registers
+  return $nets
 }
 
 # The scan chains pass through the registers' outputs, so the hold ends before stitching
-proc release_block_drive_registers {registers} {
-  foreach inst $registers {
-    unset_dont_touch [get_nets [[[$inst findITerm Q] getNet] getName]]
+proc release_block_drive_nets {nets} {
+  foreach name $nets {
+    unset_dont_touch [get_nets $name]
   }
 }
 
-proc plan_block_drive {registers block_master trunk_buffer pin_buffer} {
+proc plan_block_drive {nets block_master trunk_buffer pin_buffer} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set trunk_master [$db findMaster $trunk_buffer]
   set pin_master [$db findMaster $pin_buffer]
   set planned 0
-  foreach inst $registers {
-    set net [[$inst findITerm Q] getNet]
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    set driver [driver_cell $net]
     array unset pins_of
     foreach load [net_loads $net] {
       set owner [$load getInst]
@@ -302,8 +318,8 @@ proc plan_block_drive {registers block_master trunk_buffer pin_buffer} {
         lappend pins_of([$owner getName]) $load
       }
     }
-    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-    set trunk [new_cell_at $trunk_master ${name}_trunk [pin_xy [$inst findITerm Q]]]
+    set name [regsub -all {[^A-Za-z0-9]+} [$driver getName] _]
+    set trunk [new_cell_at $trunk_master ${name}_trunk [pin_xy [output_iterm $driver]]]
     set trunk_net [odb::dbNet_create $block ${name}_trunk_net]
     [output_iterm $trunk] connect $trunk_net
     [$trunk findITerm A] connect $net
@@ -316,11 +332,13 @@ proc plan_block_drive {registers block_master trunk_buffer pin_buffer} {
       move_pins $pins $branch
       [$buffer findITerm A] connect $trunk_net
       set_dont_touch [get_nets ${name}_${owner_name}_net]
+      set_dont_touch [get_cells ${name}_${owner_name}]
     }
     set_dont_touch [get_nets ${name}_trunk_net]
+    set_dont_touch [get_cells ${name}_trunk]
     incr planned
   }
   global_connect
-  puts "trees: $planned registers drive the pins of $block_master through planned buffers"
+  puts "trees: $planned nets drive the pins of $block_master through planned buffers"
   return $planned
 }
