@@ -18,16 +18,16 @@ cqp_part,wire_length_um,1.04927e+06
 cqp_top,bench_cycles,20144
 cqp_top,bench_ingress_busy_permille,592
 cqp_top,bench_write_symbols_permille,1000
-cqp_top,cell_area_um2,400101
+cqp_top,cell_area_um2,399625
 cqp_top,core_area_um2,5.84215e+06
 cqp_top,die_area_um2,5.929e+06
 cqp_top,excepted_endpoints,90
 cqp_top,exceptions,10
-cqp_top,hold_slack_ns,0.081897
+cqp_top,hold_slack_ns,0.082985
 cqp_top,max_delays_ns,12
 cqp_top,period_ns,7.14
 cqp_top,power_mw,48.279
-cqp_top,setup_slack_ns,0.709917
+cqp_top,setup_slack_ns,1.01937
 cqp_top,synth_cells,15942
 cqp_top,timed_endpoints,18234
-cqp_top,wire_length_um,1.62292e+06
+cqp_top,wire_length_um,1.62569e+06
