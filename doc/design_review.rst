@@ -9,7 +9,10 @@ found S1 to S6. Release 1.1 changes when ``st_rclk_up[p]`` rises (see
 *Interface*, "Return from a stop"), and E1 to E6 are the cases at the edges of
 that change, each worked through the new sequence. A testbench run at LOG_DEPTH
 12 showed two faults that release 1.2 mends, and B1 to B4 are the cases found
-in them and in stating the slot commands against the RTL. The last column
+in them and in stating the slot commands against the RTL. Release 2.0 lays the
+block out again at its planned size: D1 to D5 come from reviewing its plan
+before any work, L1 to L6 from reading its cell count, paths and pictures, and
+F1 to F6 are faults of the flow and the checks found on the way. The last column
 names the testbench run (see *Verification plan*), the protocol model (``make
 model``, see *Protocol models*) or the layout run that covers the case.
 
@@ -306,3 +309,146 @@ model``, see *Protocol models*) or the layout run that covers the case.
      - *Interface* and the plan's ingress budget give 35 cycles. The
        testbench's check allows 40, so it does not hold the figure.
      - every run (limit of 40 cycles)
+   * - D1
+     - A register stage in the reset distribution would delay each release by
+       a cycle. The bench checks every release to the cycle (``ig_ready`` three
+       core cycles after ``rst_n`` rises, the read group's release, the first
+       sync mark four to five wclk edges after the write release), so one wclk
+       stage fails ``reset_write``, ``tape_stop`` and ``stop_restart``.
+     - serious
+     - Every reset keeps release 1.2's release edges. The distribution is a
+       buffer tree that the flow builds, with no register stage.
+     - reset_core, reset_write, reset_read, stop_restart
+   * - D2
+     - The SRAM inputs' delay cells could go if the macros' clock came about
+       0.7 to 0.8 ns early, but the core_clk tree already used 0.577 ns of its
+       0.8 ns skew, and the reset recovery budget assumed the full 0.8 ns.
+     - serious
+     - A designed skew only within what the tree leaves, with the recovery
+       budget derived again. The plan ("SRAM hold") finds that too small to
+       remove a delay cell, and keeps the delay cells with the reason.
+     - run rel-2.0 (hold and delay cells counted)
+   * - D3
+     - Spare cells in the RTL would stop the bench from building, since it
+       compiles every RTL file with no kit cell models. A spare flip-flop held
+       against repair on the clock would stop the tree builder, and one off
+       the chains would fail the scan check.
+     - serious
+     - The layout inserts the spare cells after the first placement, with
+       every input tied, the clock and reset too, so none is a clock sink or a
+       scan cell. The scan check names the spare flip-flops apart.
+     - scan-shift and test-scan-spare, sign-off's clocks check
+   * - D4
+     - At 1.6 to 1 the die is W by W / 1.6. The partition's width was taken to
+       be pinned by the FIFO macro's 702.83 um, so a shorter partition only
+       enlarges the strip. And if the cuts brought the block under 78,000
+       cells, the nearest depth could lie above 16, where the rewrite queue's
+       rule was not derived.
+     - serious
+     - The die shrinks only with a narrower partition, studied at placement
+       with the FIFOs turned, and chosen with its reasons. LOG_DEPTH is chosen
+       within 12 to 16.
+     - runs outline and depth-12 to depth-16 (runs/derivative-2.0.rst)
+   * - D5
+     - Removal was to hold "against the clock insertion", while the
+       requirement says against 5 ns of it, and sign-off times removal on the
+       built trees only, which are shorter.
+     - serious
+     - The plan derives removal against 5 ns again, and an own check times
+       the top flat at the fast corner with the partitions' insertion raised
+       to 5 ns. It must fail with the synchronizer clocked at the root.
+     - removal-5ns, test-removal-5ns
+   * - L1
+     - In release 1.0 the core reset reached ``u_read_stop.u_reset_sync``
+       through 16 repair buffers in series, about 2.3 ns and the partition's
+       worst setup path.
+     - moderate
+     - Reset, scan enable and tie nets are planned trees, built from the first
+       placement with every leaf at one depth, and their branch nets are held
+       so that repair can only size their buffers.
+     - flat-timing, removal-5ns (recovery and removal at every reset pin)
+   * - L2
+     - The top's worst path of release 1.0 ran from ``u_config.threshold`` to
+       ``u_part0/cfg_threshold``, behind buf_1, inv_1 and inv_2 at about 1 ns
+       of slew.
+     - minor
+     - Each configuration register that the partitions read drives a trunk
+       buffer and one buffer at each partition.
+     - sign-off's electrical and slack checks
+   * - L3
+     - The top's core_clk tree had 13 levels to a leaf, with chains of single
+       buffers, and every tree's leaves drove 3.3 sinks on average.
+     - minor
+     - The leaves aim at the sign-off's slew limit and drive up to 8 sinks.
+       The chains are the tree builder's balance of the top's registers
+       against the partitions' insertion, which the paths between them need
+       for hold, and stay (the plan, "Clock distribution").
+     - clock-report, sign-off's clocks check
+   * - L4
+     - The partition's north band was placed as a ring with an empty centre,
+       because placement packed its 40% of cells to a density of 0.65 where
+       the nets pulled.
+     - minor
+     - The partition is placed at a density of 0.5, and its units spread
+       along their nets.
+     - run rel-2.0 (picture)
+   * - L5
+     - The SRAM inputs take delay cells for their 1.03 to 1.09 ns of hold at
+       the slow corner.
+     - minor
+     - No change. Neither a designed skew nor falling-edge launch removes them
+       more cheaply (the plan, "SRAM hold").
+     - sign-off's slack check (hold at both corners)
+   * - L6
+     - The kit caps every fanout at 8, so every net of more than 8 loads needs
+       a buffer tree, and every flip-flop without a reset needs its reset pin
+       tied.
+     - minor
+     - No change to the limit. The ties are grouped 8 to a cell by place
+       instead of one to a few pins, and the data trees stay as repair builds
+       them (the plan, "Cells that layout adds").
+     - census, sign-off's electrical check
+   * - F1
+     - With the make includes reordered, the layout rules took the router's
+       name before it was set, so every layout step would have run the open
+       tool.
+     - serious
+     - The router's include comes first again. Found before any layout of
+       this release was judged.
+     - CI's place-part step
+   * - F2
+     - CI's equivalence step proved the synthesized partition netlist, while
+       the README said that it proved the placed one.
+     - moderate
+     - CI runs the proof on the placed netlist. At LOG_DEPTH 13 it gives no
+       answer, on the synthesized netlist too, and stands as a known miss in
+       signoff/pending; the sign-off's own equivalence check passes.
+     - CI's equiv-part step (a known miss)
+   * - F3
+     - Repair rebuilt the planned reset trees as it does any net, and strung
+       10 of the top's reset buffers in series.
+     - moderate
+     - The planned trees' branch nets are held against repair.
+     - flat-timing (reset release paths)
+   * - F4
+     - With the partitions' insertion at 5 ns, removal missed by 3.2 ns,
+       because the synchronizers took their clock from a leaf of the top's
+       tree. A fixed delay cannot close it without breaking recovery at the
+       slow corner.
+     - serious
+     - The synchronizers take their clock from the trunk into the nearest
+       partition, late in the tree, and are delayed from there.
+     - removal-5ns, test-removal-5ns
+   * - F5
+     - The scan shift check passed a flip-flop that was on no chain without a
+       word.
+     - moderate
+     - It fails any flip-flop off the chains that is not a spare cell held by
+       its ties.
+     - test-scan-spare
+   * - F6
+     - The clock report's bad input named a clock buffer that the new top tree
+       does not have, so sign-off could not plant the fault.
+     - minor
+     - The case names the trunk cells into two partitions.
+     - sign-off's faults check (wclk_branch_delayed)

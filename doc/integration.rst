@@ -8,7 +8,7 @@ its north edge to the data-set buffer manager and the formatter's clock and
 reset, and on its south edge to the 16 write channels and the four read groups.
 The ports and their behaviour are given in *Interface*, and the design and its
 budgets in *CQ rewrite placement unit: plan*. The figures below come from the
-release run named in *Release 1.0*.
+release run named in *Releases*, "Release 2.0".
 
 Views delivered
 ---------------
@@ -49,19 +49,20 @@ Outline and placement
 ================================ ===================================================
 Item                             Value
 ================================ ===================================================
-block outline                    3,140 x 1,962.5 um (6.162 mm2), 1.6 to 1
-partition outline                765 x 1,693.44 um (1.296 mm2)
-partitions                       ``u_part0`` to ``u_part3`` at x = 10, 795, 1,580 and
-                                 2,365 um, y = 18 um, R0, 20 um channels
-north strip                      y = 1,711.4 to 1,952.1 um, the top's logic and its
-                                 two SRAMs
+block outline                    3,080 x 1,925 um (5.929 mm2), 1.6 to 1
+partition outline                750 x 1,648.08 um (1.236 mm2)
+partitions                       ``u_part0`` to ``u_part3`` at x = 10, 780, 1,550 and
+                                 2,320 um, y = 18.9 um, R0, 20 um channels
+north strip                      y = 1,667 to 1,917 um, the top's logic and its two
+                                 SRAMs
 rewrite queue SRAM               x = 10.1 to 426.7 um at the strip's north edge
-bitmap SRAM                      x = 2,709.6 to 3,129.6 um at the strip's north edge
+bitmap SRAM                      x = 2,649.6 to 3,069.6 um at the strip's north edge
 ================================ ===================================================
 
-Inside a partition the four write FIFOs stand in a column between logic bands,
-as the plan's *Partition bands* shows. The picture in the README shows the
-floorplan of the release.
+Release 1.2's block was 3,140 x 1,962.5 um (6.162 mm2) with partitions of 765
+x 1,693.44 um. Inside a partition the four write FIFOs stand turned in one row
+across its middle, between a north and a south band, as the plan's *Partition
+bands* shows. The picture in the README shows the routed block.
 
 Spare cells
 -----------
@@ -70,11 +71,11 @@ Each partition and the top's north strip hold spare cells for metal-only ECOs.
 They stand in groups of eleven, one each of ``sg13g2_nand2_1``, ``nand2_2``,
 ``nor2_1``, ``nor2_2``, ``inv_1``, ``inv_4``, ``buf_1``, ``buf_4``,
 ``mux2_1``, ``mux2_2`` and ``dfrbp_1``, side by side in one row with their tie
-cells. Their number is 1% of the standard cells that stand at placement,
-before repair and the clock trees, and the last group is cut short to meet it.
-The groups are spread evenly over the logic rows: the four bands of a
-partition between its FIFOs, and the rows of the strip outside the SRAM
-keep-outs.
+cells. Their number is 1.25% of the standard cells that stand at their
+insertion, before repair and the clock trees, about 1% of the routed count,
+and the last group is cut short to meet it. The groups are spread evenly over
+the logic rows: the north and south bands and the two columns of a partition,
+and the rows of the strip outside the SRAM keep-outs.
 
 A spare cell is named ``spare_G_CELL``, with G its group and CELL the kit's name
 without ``sg13g2_``. Every input is on a tie cell of its own group, which serves
@@ -114,14 +115,14 @@ Power
 
 The block has one supply, VDD and VSS. The SRAMs' array supply is joined to
 VDD inside. The block's supply pins are horizontal TopMetal2 straps over the
-whole width, x = 9.6 to 3,130.1 um:
+whole width, x = 9.6 to 3,070.1 um:
 
 ========= ======================================================================
 Net       Straps
 ========= ======================================================================
 VDD       25 straps 5 um wide at y = 62.86 + 75.6 k um (k = 0 to 24), and a 2 um
           strap at y = 9 to 11 um
-VSS       26 straps 5 um wide at y = 25.06 + 75.6 k um (k = 0 to 25), and a 2 um
+VSS       25 straps 5 um wide at y = 25.06 + 75.6 k um (k = 0 to 24), and a 2 um
           strap at y = 13 to 15 um
 ========= ======================================================================
 
@@ -129,12 +130,13 @@ TopMetal2 is the kit's top metal, so the chip's TopMetal2 grid joins these
 straps where they reach the block's west and east edges, at the same pitch and
 offsets, or runs its own straps over the block on exactly these tracks. Below
 them the top has TopMetal1 straps in the strip and in the channels, and each
-partition has its own grid of TopMetal1 straps (its supply pins) and Metal5
-straps over its SRAMs.
+partition has its own grid of TopMetal1 straps (its supply pins), Metal5
+straps over its bands, and stacked vias down to its turned SRAMs' Metal4
+supply pins.
 
 The specification limits the static drop to 3% of the supply on each rail,
 2% within a partition and 1% in the top's grid. The sign-off runs found
-0.058% in a partition and 0.093% at the top, with ideal supplies on every
+0.054% in a partition and 0.103% at the top, with ideal supplies on every
 TopMetal1 pin of the partition and every TopMetal2 strap of the top. The drop
 of the chip's grid up to the straps is outside these figures.
 
@@ -161,9 +163,9 @@ is the latest arrival, skew the spread of arrivals.
 ============= ======= =============== =============== =============== =============
 Clock         Sinks   Slow            Typical         Fast            Limit
 ============= ======= =============== =============== =============== =============
-core_clk      13,782  2.304 / 0.577   1.474 / 0.366   0.995 / 0.240   5.1 / 0.8 ns
-wclk          1,509   1.769 / 0.453   1.109 / 0.261   0.743 / 0.162   5.1 / 0.8 ns
-rclk p        822     1.016 / 0.079   0.649 / 0.054   0.439 / 0.033   3.0 / 0.6 ns
+core_clk      12,430  1.884 / 0.571   1.183 / 0.340   0.801 / 0.228   5.1 / 0.8 ns
+wclk          1,509   1.783 / 0.467   1.132 / 0.274   0.754 / 0.165   5.1 / 0.8 ns
+rclk p        823     1.006 / 0.142   0.643 / 0.092   0.435 / 0.062   3.0 / 0.6 ns
 ============= ======= =============== =============== =============== =============
 
 Each entry is insertion / skew in ns. The four read groups have the same
@@ -247,8 +249,8 @@ another.
 
 An open of a slot that was just closed may wait until every CQ of the old
 generation has resolved. The plan (*CQ rewrite placement unit: plan*, "Open
-wait") derives the longest wait, 19.2 sets or 61.2 us at 44 MHz and LOG_DEPTH
-16 while the tape runs, and a write stop adds its length. Until ``st_open``
+wait") derives the longest wait, 16.2 sets or 51.6 us at 44 MHz and LOG_DEPTH
+13 while the tape runs, and a write stop adds its length. Until ``st_open``
 rises the slot shows nothing of the wait: a close is ignored, and a second open
 either folds into the waiting one or sets ``st_proto_err`` if the wait has just
 ended. So the buffer manager sends one open, waits for ``st_open`` before it
@@ -266,7 +268,7 @@ Timing at the pins
 
 The north ports are timed on core_clk from the mean arrival of the clock at
 the block's port registers, which lies between the tree's earliest and latest
-arrival (1.73 and 2.30 ns after the pin at the slow corner). The hand-off SDC
+arrival (1.31 and 1.88 ns after the pin at the slow corner). The hand-off SDC
 names the register clock pin that each port's delay counts from. The chip team
 should balance the buffer manager's clock to that arrival. The
 south ports are timed against the clock at the block's own pin.
@@ -320,9 +322,9 @@ Chains             Clock      Where        Flops
 ================== ========== ============ ==============
 0, 1               core_clk   top          1,874, 1,873
 2                  wclk       top          17
-3 + 6p to 6 + 6p   core_clk   partition p  626 each
+3 + 6p to 6 + 6p   core_clk   partition p  542, 542, 542, 540
 7 + 6p             wclk       partition p  369
-8 + 6p             rclk p     partition p  822
+8 + 6p             rclk p     partition p  823
 ================== ========== ============ ==============
 
 In the ``shift`` mode every clock pin runs at 25 MHz and ``scan_en`` and
@@ -342,7 +344,9 @@ The sign-off command judged both levels at the slow (1.08 V, 125 C), typical
 modes, with extracted parasitics and 5% on-chip variation, and ran DRC and LVS
 on the GDS with the kit's decks. The project's own checks add flat timing of
 the top with its four partitions, the clock trees, the scan shift and the
-four-state runs. The release's verdicts and figures are in *Release 1.0*.
+four-state runs, the reset release against 5 ns of partition insertion and
+the stricter antenna deck. The release's verdicts and figures are in
+*Releases*, "Release 2.0".
 
 These were not checked, or rest on a model that is less than the silicon:
 
@@ -353,14 +357,17 @@ These were not checked, or rest on a model that is less than the silicon:
   timing comes from the kit's Liberty at each corner.
 * The three SPEF files of a level hold one extraction; the kit gives no RC
   corners, and the sign-off scales the capacitance itself.
-* Power (52.4 mW for the block, 9.22 mW in each partition) comes from a
+* Power (48.1 mW for the block, 8.26 mW in each partition) comes from a
   workload run without cell delays, so glitch power is left out. It is an
   estimate.
 * Antenna diodes were checked by the router and the sign-off's antenna check.
   A stricter copy of the kit's antenna deck, which forgives a ratio only
-  where the metals up to that layer already reach a diode, was run on release
-  1.2's whole top GDS with its four partitions (``make eco12-antenna-strict``)
-  and found no item; with the 800 antenna diodes taken out of a copy it found
-  338 (42 at Metal3 and 74 at each layer from Metal4 to TopMetal2). The GDS of releases 1.0 and 1.1 were not run through it.
+  where the metals up to that layer already reach a diode, runs on the whole
+  top GDS with its four partitions (``make antenna-strict-cqp_top``), and
+  ``make test-antenna-strict-cqp_top`` must see it fail on a copy without the
+  antenna diodes. The figures are in *Releases*, "Release 2.0".
+* Each turned FIFO of a partition takes its supply through two TopMetal1
+  straps of each net; its static drop is in the sign-off figure above, and no
+  electromigration or dynamic analysis of it was made.
 * Dynamic drop, electromigration of the signal wires and crosstalk were not
   analysed.

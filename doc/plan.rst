@@ -531,98 +531,82 @@ have been fetched.
 Floorplan
 ---------
 
-Each size here rests on the estimated average cell area below and is derived
-again from the first placement.
+The outline is derived from the placed cells of the chosen log depth, and from
+the data flow through the partition.
 
 Outline
 ~~~~~~~
 
-The block outline is a 1.6 to 1 rectangle. The four partitions stand in a row
-along the south edge, 20 um apart with ``u_part0`` at the west end, and the
-top's logic and its two macros fill a strip along the north edge. The
-partitions start at 56% utilization, counted as standard cells and macros over
-the partition's area.
+The block outline is a 1.6 to 1 rectangle W by W / 1.6. The four partitions
+stand in a row along the south edge, 20 um apart with ``u_part0`` at the west
+end and 10 um from each die edge, and the top's logic and its two macros fill
+a strip along the north edge. So W is four partition widths and 80 um, and the
+die shrinks only if the partition narrows.
 
-We estimate the average placed cell area from the partition's mix. Most of its
-area is in scan flip-flops (``sg13g2_sdfrbpq_1`` is 63.5 um² and
-``sg13g2_sdfrbp_1`` 68.9 um²). We count about 3,800 of them at LOG_DEPTH 16:
-1,900 in the logs, 500 in the result FIFO and staging, 420 each in the
-formatters and the verify units, 260 in the descriptor stores and 300
-elsewhere.
+The partition is sized for 56% utilization at placement, counted as standard
+cells and macros over its core. Its floorplan takes the netlist's cells with
+their scan flops and 8% of growth, the growth measured from the netlist to
+placement at LOG_DEPTH 16 (run depth-16): 302,813 um² of cells at LOG_DEPTH 13,
+and 4 x 702.83 x 136.97 = 385,067 um² of macros, so 1,228,357 um² of core. A
+narrower partition is taller, while the die gets shorter, and the strip
+between them must hold the top's cells (372,400 um² at placement) and its two
+SRAMs (107,000 um²). We keep the strip at about the fill that routed in
+release 1.0 (64%):
 
-========================================= ====== ============= ===========
-Cells of one partition                    Count  Each (um²)    Area (um²)
-========================================= ====== ============= ===========
-scan flip-flops                           3,800  64            243,200
-delay cells on FIFO inputs (2 x 208)      416    14.5          6,040
-clock gates                               70     30.8          2,160
-other logic, buffers and repair           11,714 10            117,140
-total                                     16,000 23.0 average  368,540
-========================================= ====== ============= ===========
+========= ================== ================== ================ =============
+Width     Partition          Die                Strip            Strip fill
+========= ================== ================== ================ =============
+765 um    765 x 1,617.84 um  3,140 x 1,962.5 um 317.5 um         48%
+750 um    750 x 1,648.08 um  3,080 x 1,925 um   249.5 um         63%
+745 um    745 x 1,659.42 um  3,060 x 1,912.5 um 223.0 um         71%
+========= ================== ================== ================ =============
 
-The partition is as wide as a FIFO macro plus a routing strip on each side, and
-its height follows from the utilization:
+We take 750 um, which leaves a die of 5.929 mm², 3.8% less than release 1.2's
+6.162 mm². At 745 um the top still placed and routed (runs/derivative-2.0.rst, "Outline"), but its
+core_clk setup margin fell from 1.21 to 0.40 ns and global routing overflowed
+twice as much. Each um of partition width is worth about 0.25% of the die.
 
-* width: 702.83 um of macro plus 41.2 um on each side, 1,636 sites of 0.48 um,
-  so 785.28 um,
-* area: 368,540 um² of cells and 4 x 702.83 x 136.97 = 385,067 um² of macros,
-  753,607 um² in all, which at 56% needs 1,345,700 um²,
-* height: 1,345,700 / 785.28 = 1,713.7 um, rounded to 453 rows of 3.78 um,
-  so 1,712.34 um (56.0%).
-
-The block is then 4 x 785.28 + 3 x 20 + 2 x 10 = 3,221.12 um wide, with 10 um
-kept free at each edge, and 3,221.12 / 1.6 = 2,013.20 um high. The strip
-above the partitions is 2,013.20 - 10 - 1,712.34 - 10 = 280.86 um high. It
-holds the top's 14,000 cells at the same average (322,000 um²) and its two
-macros (107,010 um²), 47.7% of its area, which leaves room for the clock
-trunks, the repeaters to the partition pins and a 5 um halo along each
-partition edge.
-
-A 765 um partition, just wide enough for the macro and 31 um strips, would
-need to be 1,759 um high at this cell area and would leave a strip of only
-185 um, too thin for the 137 um bitmap macro and the top's logic at 74%. The
-765 um width fits only while the average cell area stays below about
-21.7 um². At 785.28 um the outline holds up to about 23.9 um². Each um² of
-average cell area adds 36 um to the partition height, and each step of
-LOG_DEPTH adds about 19 um (112 flip-flops and their read multiplexers per
-partition).
+A partition narrower than 765 um needs the FIFOs turned. Standing upright in a
+column, as in release 1.2, each FIFO is 702.83 um wide and leaves only the
+31 um strips beside it for the 100 to 180 nets that must pass it, and at
+745 um global routing failed with 1,442 tracks of overflow (runs/derivative-2.0.rst, "Outline").
+Turned R90, a FIFO is 136.97 um wide and 702.83 um tall, and the kit's LEF
+allows it.
 
 Partition bands
 ~~~~~~~~~~~~~~~
 
-From north to south, a partition holds a core band, the FIFO of channel 0 with
-its pins facing south, band A, the FIFO of channel 1 with its pins facing
-north, then the FIFOs of channels 2 and 3 around band B in the same way, and a
-south band. FIFOs 1 and 2 stand back to back. Each macro edge with pins faces
-a logic band, so only the ingress beats, the write symbols and the results have
-to pass beside a macro.
+The four FIFOs stand side by side in one row across the middle of the
+partition, between a north band and a south band. From west to east: FIFO 0
+(R90), column A, FIFO 1 (MXR90), FIFOs 1 and 2 back to back, FIFO 2 (R90),
+column B, FIFO 3 (MXR90). All of a FIFO's pins lie on one edge, so each pair's
+pins face its column, where both FIFO sides and the formatters of the pair
+stand with their delay cells. In both turns the write port's pins (A, core_clk)
+lie north of the read port's (B, wclk), so the write side faces the north band
+that writes it and the read side the south band that takes the symbols.
 
 ============ ====== ========== ========================================================= ============
-Band         Rows   Height     Contents                                                  Cells (um²)
+Band         Rows   Size       Contents                                                  Cells (um²)
 ============ ====== ========== ========================================================= ============
-core         169    638.8 um   entry, descriptor stores, logs, log match, result FIFO    212,000
-                               read side, north pins
-FIFO 0       38     143.6 um   macro (R0, pins south) and its halo
-band A       29     109.6 um   both sides of FIFOs 0 and 1, formatters of channels 0     34,000
-                               and 1, their delay cells
-FIFO 1, 2    76     287.3 um   macros back to back (MX and R0)
-band B       29     109.6 um   as band A for channels 2 and 3                            34,000
-FIFO 3       38     143.6 um   macro (MX, pins north) and its halo
-south        74     279.7 um   symbol output flops, read-back capture, verify units,     88,800
-                               result FIFO write side, read stop, south pins
+north        172    650 um     entry, descriptor stores, logs, log match, result FIFO    164,200
+                    tall       read side, north pins
+column A     186    97.9 um    both sides of FIFOs 0 and 1, formatters of channels 0     22,600
+                    wide       and 1, their delay cells
+column B     186    97.9 um    as column A for channels 2 and 3                          22,600
+                    wide
+south        74     280 um     symbol output flops, read-back capture, verify units,     71,000
+                    tall       result FIFO write side, read stop, south pins
 ============ ====== ========== ========================================================= ============
 
-The bands are sized for about 40% cell density each. The connections that must
-pass a FIFO, counted through buffers by ``make crossings-cqp_part`` on the
-placed partition, are 157 at FIFO 0, 143 at FIFO 1, 111 at FIFO 2 and 101 at
-FIFO 3. Most are the 32 write-data bits of each FIFO further south, whose
-multiplexers stand next to the entry, the result FIFO's read data to the log
-match, and nine symbol and control bits of each formatter to the south band.
-The router finds no track over a macro, whose Metal4 is blocked in part and
-Metal2 nearly in full, so all of them run on Metal2 and Metal4 in the two
-31 um side channels, about 65 tracks per layer and side. Global routing keeps
-85% of those tracks and derates Metal2 to 35% only over the logic bands, where
-the cells' pins need room.
+The bands are about 40% full, since the macros take the rest of the 56%. Only
+53 connections pass the FIFO row from north to south, through the columns, and
+the logic of the two halves crosses over FIFOs 1 and 2 on Metal5 (117 and 101
+nets, ``make crossings-cqp_part``), where release 1.2's upright column had 180
+passing its first FIFO. Global routing keeps 35% of Metal2 over the bands and
+columns, where the cells' pins need room. Every pin edge of a FIFO lies on a
+Metal2 track, since an edge 0.31 um off the grid left 0.01 um steps between
+the macros' pins and the router's wires, which sign-off's DRC found (13 faults
+of rule M2.b) and the router did not.
 
 Pins
 ~~~~
@@ -651,9 +635,13 @@ Routing and power
 ~~~~~~~~~~~~~~~~~
 
 The partitions route on Metal1 to Metal5. Their power grid is Metal1 rails on
-the rows, horizontal Metal5 straps that also cross the macros and connect to
-their Metal4 supply pins, and vertical TopMetal1 straps, which are the
-partition's supply pins. The top routes up to TopMetal1 in the strip and the
+the rows, horizontal Metal5 straps, and vertical TopMetal1 straps, which are the
+partition's supply pins. A turned FIFO's Metal4 supply pins run east to west,
+along Metal5, so its grid is stacks of vias from the TopMetal1 straps down to
+those pins. The straps' offset is chosen so that every supply pin of the four
+FIFOs lies under a strap of its net (448 pins), and each FIFO is fed by two
+straps of each net. The top's strip straps divide the partition pitch, 77 um
+at 770 um. The top routes up to TopMetal1 in the strip and the
 channels and adds TopMetal1 straps there. TopMetal2 straps carry the chip's
 supply over the whole block and connect to the TopMetal1 straps below them.
 
@@ -675,8 +663,160 @@ The core_clk and wclk trunks run along the strip and reach each partition's
 north pin at one latency, and each partition's tree starts there. wclk drives
 16 FIFO read ports and 144 write symbol flops in four partitions from one pin,
 and its trees are built to one insertion. rclk p enters partition p at its
-south edge and stays in the south band, with a short tree (see
-"Clock insertion and skew").
+south edge and stays in the south band, with a short tree (see "Clock
+insertion and skew").
+
+The trees are built by the tree builder from the sinks' places, with these
+choices:
+
+* Leaves drive at most 8 sinks, the kit's fanout limit, over at most 100 um,
+  which a band's flip-flops fill at their density, and aim at 150 ps of slew
+  at the slow corner. Sign-off holds the clock pins to 150 ps at the typical
+  corner, about a third faster, so the aim leaves room for routing. Release
+  1.0's leaves aimed at 92.5 ps and 60 um and drove 3.3 sinks on average, now
+  about 5.
+* The buffers are sg13g2_buf_4, buf_8 and buf_16, with buf_16 at the root and
+  at the trunk ends, since these drive the long wires along the strip and down
+  to each partition.
+* The root is the clock's die pin on the north edge, over the middle of the
+  strip. The trunk reaches each partition's pin in 3 levels.
+* The top's own registers sit in the strip a few levels from the root, while
+  a partition's registers see their edge about 1 ns after its pin. The tree
+  builder balances the two, and so delays the top's registers by chains of
+  single buffers: up to 10 levels on core_clk, and 9 on wclk, whose 21 sinks
+  at the top sit close together. The chains are kept. They are the delay that
+  the paths between the top's and the partitions' registers need for hold,
+  which would otherwise take delay cells on each of several hundred data
+  pins.
+
+================== ==================== ===================== =====================
+Tree               Sinks                Release 1.0 flow      This flow
+                                        (buffers, levels)     (buffers, levels)
+================== ==================== ===================== =====================
+partition core_clk 2,510 / 2,170        1,041, 9              524, 6
+partition wclk     373                  92, 7                 63, 5
+partition rclk     823                  331, 6                187, 6
+top core_clk       3,754                1,211, 12             869, 10
+top wclk           21                   26, 13                18, 9
+================== ==================== ===================== =====================
+
+The release 1.0 flow is run base-2.0 at LOG_DEPTH 16 (2,510 partition core_clk
+sinks) and this flow is run rel-2.0 at LOG_DEPTH 13 (2,170). Insertion, skew
+and clock power are in "Clock insertion and skew" and in the release notes.
+
+Cells that layout adds
+----------------------
+
+Synthesis gives 10,451 cells for a partition and 15,942 for the top at LOG_DEPTH
+13, and layout adds a third to a half again. ``make census`` counts each level's
+cells by the stage that added them and by class (runs/census-2.0.rst has the
+tables), and every large class below was read there and traced to its cause.
+In the table, base is release 1.2's flow on this RTL at LOG_DEPTH 16 (run
+base-2.0), 16 is this flow at the same depth (run depth-16), and rel is the
+release at LOG_DEPTH 13 (run rel-2.0). Logic counts what synthesis built, less
+its own buffers, which placement takes out (679 in a partition and 1,339 at the
+top in the release), and the gates that repair changed.
+
+========================== ======== ======== ======== ======== ======== ========
+Class                      Part     Part     Part     Top      Top      Top
+                           base     16       rel      base     16       rel
+========================== ======== ======== ======== ======== ======== ========
+logic                      6,579    6,493    6,316    10,707   10,692   10,748
+flip-flops                 3,698    3,698    3,358    3,764    3,764    3,764
+clock gates                84       84       72       51       51       51
+clock buffers              1,464    993      774      1,241    916      878
+reset buffers              174      225      92       212      198      146
+configuration buffers      11       11       11       39       32       61
+enable buffers             762      791      492      715      660      555
+data buffers               2,002    2,015    1,554    3,210    2,799    2,810
+buffers behind tie cells   575      0        0        539      0        0
+hold and delay cells       260      406      262      403      310      285
+tie cells                  1,018    539      497      254      385      385
+antenna diodes             2        4        1        796      839      855
+placed                     16,629   15,259   13,429   21,931   20,646   20,538
+========================== ======== ======== ======== ======== ======== ========
+
+What made each class, and what was done:
+
+* Tie cells. Every flip-flop of the kit has a reset pin, so each one without a
+  reset gets its pin tied high: 3,292 in a partition, 2,818 at the top. One tie
+  cell reached all of them, placement buffered that net like any other (575
+  buffers), and repair then gave each few pins a tie of its own (1,016). The
+  macros' constant pins had synthesis buffers behind their tie cells, with
+  repair trees behind those. The flow now holds the tie nets through the first
+  placement, takes out the buffers behind the tie cells, and gives the loads
+  tie cells in groups of at most 8 by place (``flow/lib/trees.tcl``). The groups
+  are kept as built, since the kit's fanout limit is 8 and a group spans a few
+  rows.
+* Reset and scan enable. In release 1.0 placement grew these trees while timing
+  other paths, and the core reset reached ``u_read_stop.u_reset_sync`` through
+  16 repair buffers in series. They are now planned buffer trees, built from
+  the first placement: the loads in groups of at most 8 by halving their box,
+  a buffer at the middle of each group, and so on up to the driver, with every
+  leaf at one depth ("Core reset release"). The scan enable's tree takes 481
+  buffers in a partition, as few as the fanout limit allows for its 3,365
+  pins, and repair adds a few on its longest trunks.
+* Configuration. The worst path of release 1.0's top ran from
+  ``u_config.threshold`` to ``u_part0/cfg_threshold`` behind buf_1, inv_1 and
+  inv_2 at about 1 ns of slew. Each configuration register that the partitions
+  read now drives a trunk buffer beside it and one buffer at each partition's
+  pins.
+* Clock buffers. The tree builder aimed its leaves at 92.5 ps of slew at the
+  registers and a 60 um cluster, so a leaf drove 3.3 sinks on average. Sign-off
+  allows 150 ps at the typical corner, and the leaves now aim at 150 ps at the
+  slow corner (about 100 ps at typical) over 100 um, so a leaf drives about 5.
+* Outputs of the partition. The top put a buffer behind each of the 93 outputs
+  of every partition (372), because the partition's model limits the load on
+  its pins to that of a buf_1. The partition's output ports now have
+  sg13g2_buf_4 buffers (1.2 pF), which drive the top's wires themselves.
+* Data buffers. These are the fanout trees and repeaters of the data nets.
+  The kit's Liberty caps every fanout at 8 and sign-off holds every pin to it,
+  and the partition is 1.6 mm tall, so the nets that cross it need repeaters.
+  Synthesis builds its own trees (679 buffers), which placement takes out and
+  repair builds again against the real wires. Placement without its timed
+  repair gave 574 more cells after routing (run untimed), so the class
+  is kept as the flow builds it.
+* Hold and delay cells. Most sit on the SRAM inputs (see "SRAM hold"), the
+  rest on scan paths between leaves. They are fewer than the 416 a partition
+  and 158 at the top that the plan budgeted for the SRAMs alone, and stay.
+* Antenna diodes at the top. The partition's abstract carries no antenna
+  values, so the router cannot judge the nets that cross the partition's edge,
+  and a diode stands beside each of its inputs and each gate that an output
+  drives. They stay until the partition's LEF carries its gate and diffusion
+  areas.
+* Port buffers. Sign-off wants a buffer at every port that switches (273 in a
+  partition, 531 at the top), so they stay.
+* Spare cells are counted apart ("Spare cells").
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare cells for the metal-only ECOs that follow a release,
+so that a small fix can be wired from cells already in the rows and only the
+metal masks change. The layout inserts them after the first placement, spread
+evenly over the logic bands that it finds from the rows and keep-outs (the
+partition's four bands, the top's strip), in groups of one of each master:
+
+=============================== =================================================
+Masters                         Why
+=============================== =================================================
+sg13g2_nand2_1, nand2_2,        any gate, in two drive strengths
+nor2_1, nor2_2
+sg13g2_inv_1, inv_4,            inversions, repeaters and drive
+buf_1, buf_4
+sg13g2_mux2_1, mux2_2           a select that an ECO adds to a data path
+sg13g2_dfrbp_1                  a register with reset
+=============================== =================================================
+
+A group's inputs all go to tie cells beside it, at most 8 inputs a tie: the
+gates' to tie-high, the flip-flop's data, clock and reset to tie-low, so it
+sits in reset with a still clock. Their outputs are open. No spare is a clock
+sink or a scan cell, and the scan shift check names the spare flip-flops apart
+from the chains. The cells, their ties and nets are held against repair, and
+the clock and final steps check that each is there as inserted. They make up
+1.25% of the cells at insertion, about 1% of the final count: 150 cells and 54
+ties in a partition, 222 and 81 at the top. They are counted apart from the
+design's cells, and *Integration notes* lists where they stand.
 
 Budgets
 -------
@@ -735,13 +875,14 @@ window holds.
 In normal operation U is the number of CQs in flight, about 16 channels times
 the sets from placement to read-back. With a write-to-read distance of 5 sets,
 that is about 16 x (2 + 5 + 1) = 128 units, so the rule does not bind. At
-LOG_DEPTH 16 the logs and stores could hold 16 x 18 = 288 CQs, more than the
-queue, and this is where the rule matters.
+LOG_DEPTH 13 the logs and stores can hold 16 x 15 = 240 CQs, and at 16 they
+could hold 288, more than the queue. The rule matters there, and at any depth
+once the queue already holds rewrites.
 
 Example: the read-back is lost on all four groups for 40 sets. No result
 arrives, so nothing passes. New CQs are placed until Q + U reaches 256, then
-new CQs stop. From the 16th set after the loss, each written set ages its 16
-oldest entries, and these fails enter the queue, each in place of its unit. Once
+new CQs stop. From the 13th set after the loss (LOG_DEPTH 13), each written set
+ages its 16 oldest entries, one a channel, and these fails enter the queue, each in place of its unit. Once
 they are eligible (after the distance) they are placed again from the window,
 so rewrites keep flowing while no new CQ is placed. A CQ that ages out a third
 time becomes a write error and frees its unit. Nothing is ever dropped for
@@ -751,15 +892,15 @@ Log coverage
 ~~~~~~~~~~~~
 
 An entry of set m enters the log when set m counts as written and ages when set
-m + LOG_DEPTH does, so it waits LOG_DEPTH set times (50.9 us at 44 MHz and
-LOG_DEPTH 16). If the read head trails the write head by d sets, the frame of
+m + LOG_DEPTH does, so it waits LOG_DEPTH set times (41.4 us at 44 MHz and
+LOG_DEPTH 13). If the read head trails the write head by d sets, the frame of
 set m has been read d sets after it counted as written, and its result reaches
 the log match after the read-back latency L (the PHY, the status symbols, the
 crossing and the wait at the head of the result FIFO). It is in time when
 d + L / T_set < LOG_DEPTH. We keep one set of margin for the crossing of the
 completed-set count and for read frames drifting against write sets. So
 LOG_DEPTH sets cover a write-to-read distance of LOG_DEPTH - 1 sets less the
-read-back latency, 15 sets less L at LOG_DEPTH 16. A CQ read later than that
+read-back latency, 12 sets less L at LOG_DEPTH 13. A CQ read later than that
 fails as aged and is rewritten, so a deeper head distance costs throughput, not
 correctness.
 
@@ -807,6 +948,7 @@ set more when a long queue of the slot's rewrites has to drain:
 LOG_DEPTH Longest wait (sets) At 44 MHz      With a long queue       At 44 MHz
 ========= =================== ============== ======================= ==============
 12        14.2                45.3 us        15.2                    48.4 us
+13        15.2                48.4 us        16.2                    51.6 us
 16        18.2                58.0 us        19.2                    61.2 us
 24        26.2                83.4 us        27.2                    86.6 us
 ========= =================== ============== ======================= ==============
@@ -892,15 +1034,41 @@ residency bitmap    A: MEN, REN, ADDR 8. B: MEN, WEN, ADDR 8,  36
 total                                                         911
 =================== ========================================= ======
 
-That is about 1,820 delay cells, 416 in each partition (placed in bands A and
-B beside the pins) and 158 at the top. Hold is also checked at the fast
+That is about 1,820 delay cells, 416 in each partition (placed in the columns
+beside the pins) and 158 at the top. Hold is also checked at the fast
 corner, where the macros want about 0.5 to 0.65 ns.
+
+The layout needs fewer: 262 hold and delay cells in a partition and 285 at the
+top, the top's including the paths between its registers and the partitions'
+(run rel-2.0). Two other fixes were weighed. A macro clock taken earlier in the
+tree would lend its inputs hold, but the skew it may take is what the tree
+leaves of the 0.8 ns target, about 0.25 ns against the 0.9 ns needed, and it
+would take the same from the write paths and from the recovery budget of
+"Core reset release". Inputs launched from falling-edge registers would meet
+hold with half a cycle, but at one register a pin, 52 more flip-flops a FIFO,
+which is more area than the delay cells. So the SRAM inputs keep their delay
+cells.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The limits are 5.1 ns of insertion on core_clk and wclk with 0.8 ns of skew,
-and 3.0 ns on rclk with 0.6 ns of skew.
+and 3.0 ns on rclk with 0.6 ns of skew. ``make clock-report`` measures them on
+the routed block, from each pin to every register clock pin, the partitions'
+included (release run rel-2.0, slow corner):
+
+========= ========= ========================= =========================
+Clock     Sinks     Release 1.2               Release 2.0
+                    (insertion / skew)        (insertion / skew)
+========= ========= ========================= =========================
+core_clk  12,430    2.304 / 0.577 ns          1.884 / 0.571 ns
+wclk      1,509     1.769 / 0.453 ns          1.783 / 0.467 ns
+rclk p    823       1.016 / 0.079 ns          1.006 / 0.142 ns
+========= ========= ========================= =========================
+
+core_clk's latest sink is now the reset synchronizer itself, which is delayed
+on purpose ("Core reset release"). Release 1.2 had 13,782 core_clk sinks at
+LOG_DEPTH 16.
 
 The north ports are timed from the mean arrival of core_clk at their
 registers, so the core_clk insertion itself does not load them. Inputs have
@@ -932,24 +1100,56 @@ Core reset release
 
 ``core_rst_n`` is released by one synchronizer at the top and must reach every
 core flip-flop of the top and the four partitions within one 7.14 ns cycle, at
-the reset recovery check of the next edge. Removal must hold at the fast corner
-at the same edge.
+the recovery check of the next edge. Removal must hold at the fast corner at
+the same edge, also where the clock reaches the partitions with 5 ns of
+insertion.
 
-Suppose the synchronizer were clocked near the root. The farthest partition
-flip-flops see the same edge only after the full insertion (up to 5.1 ns at the
-slow corner, about half of that at the fast one). At the fast corner the
-release would then reach their reset pins before their edge of the same cycle,
-and removal would fail. We therefore take the synchronizer's clock late in the
-tree, at the insertion of the latest core flip-flop. Removal then holds with
-the synchronizer's clock-to-output delay. For recovery, the capture clock is at
-most 0.8 ns (the skew) earlier than the launch, which leaves 7.14 - 0.21 - 0.8
-- 0.2 (recovery) - 0.4 (clock-to-output) = 5.5 ns for the reset tree, about 5.3
-ns after derating. We split that into 2.0 ns at the top, from the synchronizer
-to the four partition pins across the strip, and 3.3 ns inside a partition,
-from its north pin to its farthest flip-flop.
+The release runs on a planned buffer tree with no register stage, so every
+reset keeps the release edges of *Interface*. From ``u_core_reset.stage2`` it
+passes the scan-mode gate and a tree of 3 levels to the top's 918 reset pins
+and the four partitions' ``core_rst_n`` pins, then a tree of 2 levels in the
+partition to its 176 reset pins. Each level groups at most 8 loads by place,
+with its buffer at their middle, and the branch nets are held against repair,
+so no chain of buffers is left for repair to build. The longest release, to
+the read stop flag of ``u_part0``, takes 2.9 ns at the slow corner. The write
+reset (``wclk_rst_n``, 81 pins in each partition) and the rclk reset inside
+the partition are built the same way.
 
-The wclk reset has the same structure with a 22.72 ns period and is not
-critical. The rclk reset stays in the south band.
+Suppose the synchronizer were clocked near the root. The partitions' registers
+see the same edge after the trunk into the partition and the partition's own
+tree, about 1 ns at the slow corner today and possibly far more. The release
+would then reach their reset pins before their edge of the same cycle, and
+removal would fail by what the trunk adds. We therefore take the
+synchronizer's clock from the trunk's net into the nearest partition's clock
+pin (``u_part2``), so that its edge moves with any insertion of the trunk, and
+delay it from there until removal holds with 0.1 ns at the fast corner on the
+built trees (12 buffers, 2.0 ns after the pin at the slow corner). The write
+reset synchronizer takes wclk the same way (6 buffers).
+
+For recovery, the release then leaves at 2.3 ns at the slow corner and must
+reach every register before its next edge, the earliest of which comes 1.3 ns
+after the pin (the insertion less the skew, "Clock insertion and skew"). That
+leaves 7.14 + 1.3 - 2.3 - 0.21 - 0.3 (recovery) = 5.6 ns for the tree, which
+takes 2.9 ns.
+
+``make removal-5ns`` times the top flat at the fast corner with the trunk's
+last cell into each partition slowed until the partition's latest register
+sees its clock 5.0 ns late, while the top's other registers keep their
+arrivals. The synchronizers move with their partition's trunk. It fails if
+removal or recovery misses anywhere, and ``make test-removal-5ns`` clocks the
+core synchronizer from the core_clk port and must see removal fail. Figures of
+the release (run rel-2.0), the worst over the top and the four partitions:
+
+================== ============ ============ ============ ============ ============
+Release            Recovery,    Removal,     Removal,     Removal,     Root-clocked,
+                   slow         slow         fast         fast, 5 ns   fast, 5 ns
+================== ============ ============ ============ ============ ============
+core_clk           +2.966 ns    +1.474 ns    +0.545 ns    +0.570 ns    -4.143 ns
+wclk               +4.442 ns    +0.891 ns    +0.298 ns    +0.611 ns    not run
+================== ============ ============ ============ ============ ============
+
+The rclk reset stays in the partition's south band, behind the same rclk pin
+as the registers that it releases, so a longer rclk tree moves both ends.
 
 Summary
 ~~~~~~~
@@ -960,16 +1160,16 @@ Item                           Planned                               Limit
 ingress busy                   593 per mille                         625 per mille
 write FIFO occupancy           66 words                              256 words
 rewrite queue                  Q + U at most 256                     256 entries
-log coverage                   15 sets less L                        LOG_DEPTH 12 to 24
-open wait after a close        2 + d sets plus L, 7 sets at d = 5    19.2 sets at LOG_DEPTH 16
+log coverage                   12 sets less L                        LOG_DEPTH 12 to 24
+open wait after a close        2 + d sets plus L, 7 sets at d = 5    16.2 sets at LOG_DEPTH 13
 result to bitmap               3 core cycles after the pop           8 core cycles
-core reset release             5.3 ns tree, one cycle                7.14 ns
+core reset release             2.9 ns tree, one cycle                7.14 ns
 rclk insertion                 about 1.5 ns                          1.8 ns (hold at the pin)
-core_clk and wclk insertion    2.37 and 1.83 ns at the slow corner   5.1 ns, 0.8 ns skew
+core_clk and wclk insertion    1.88 and 1.78 ns at the slow corner   5.1 ns, 0.8 ns skew
 back in service                9 cycles at most                      16 cycles
 static drop                    2% partition, 1% top                  3% per rail
-partition                      785.28 x 1,712.34 um, 56.0%           56% at start
-block outline                  3,221.12 x 2,013.20 um                1.6 to 1
+partition                      750 x 1,648.08 um, 55.6% at placement 56% at start
+block outline                  3,080 x 1,925 um                      1.6 to 1
 ============================== ===================================== ==========================
 
 Sizing
@@ -977,19 +1177,70 @@ Sizing
 
 ``LOG_DEPTH`` in ``cqp_pkg`` sets the size of the block, and it is never
 overridden at an instance, so the hardened partition and its RTL always agree.
-Each step changes the block by about 1,000 placed cells (about 250 per
-partition) and the partition height by about 19 um.
+The planned size is about 78,000 placed cells for the four partitions and the
+top together, and we take the depth within 12 to 16 whose placed total lies
+nearest. The rewrite queue's rule (see "Rewrite queue occupancy") was derived
+for depths up to 16, so no deeper log is taken to reach a count. Placed cells
+are those of the routed level after the ECO stage, less fill, macros and the
+spare cells with their ties.
 
-We keep it at 16. At the first routing (runs part-2 and top-3) a partition
-holds 16,398 placed cells, which is the 16,000 of the estimate, and the top
-21,729, so all levels together hold 87,321. The top is over its estimate of
-14,000 because its rewrite queue keeps 32 entries in flip-flops and its take
-selection is pipelined two channels ahead, which the log depth does not
-change. Even LOG_DEPTH 12 would leave about 83,400 cells, so the planned size
-of the block is corrected to about 87,300 placed cells rather than the log
-being cut.
+We laid both levels out at four depths with the fan-out of "Cells that layout
+adds" in place (runs depth-12 to depth-16 in runs/):
 
-The outline came out smaller than the estimate above: the partition is 765 by
-1,693.44 um at 55.9% utilization at placement, since the average placed cell
-is 22.6 um2 rather than 23.0, and the block is 3,140 by 1,962.5 um with a
-north strip of 249.5 um.
+========= ================ ============= ================ ==========
+LOG_DEPTH Partition        Top           All levels       Against
+                                                          78,000
+========= ================ ============= ================ ==========
+12        13,743           20,380        75,352           -3.4%
+13        14,123           20,769        77,261           -0.9%
+14        14,693           20,850        79,622           +2.1%
+16        15,259           20,646        81,682           +4.7%
+========= ================ ============= ================ ==========
+
+A step of the log adds about 380 placed cells to a partition (13 flip-flops
+per channel and their read multiplexers) and almost nothing to the top, so
+about 1,600 to the block. The runs at 12 and 16 still counted 10% of
+placement growth in the partition's outline and the others 8%, which is why
+the steps are uneven. We set LOG_DEPTH to 13, which lies 0.9% under the planned
+size. The logs then cover a write-to-read head distance of 12 sets less the
+read-back latency (see "Log coverage"), and the bench passes at every depth
+from 12 to 24.
+
+The outline was then derived for LOG_DEPTH 13 (see "Outline"), and with the
+FIFOs turned the partition places fewer cells, since its wires are shorter:
+the release holds 13,429 placed cells in a partition and 20,538 at the top,
+74,254 for the block, 4.8% under the planned size, with 822 spare cells and
+their 297 ties counted apart. We keep 13 rather than take 14 again: a deeper
+log adds partition area, and the 750 um width holds only the cells of 13, so
+the die would grow back.
+
+Release 1.0 held 87,282 placed cells at LOG_DEPTH 16, and this plan then
+corrected the planned size to about 87,300 instead of cutting the log. That
+count carried avoidable overhead, which "Cells that layout adds" takes out, so
+the planned 78,000 now stands.
+
+The top holds more cells than its estimate of 14,000, for reasons that the log
+depth does not touch. By unit, synthesized and placed (release run rel-2.0):
+
+=============================== ========= ============ ========= ==========================================
+Unit                            Estimate  Synthesized  Placed    Reason
+=============================== ========= ============ ========= ==========================================
+rewrite queue and fail arbiter  1,800     8,539        7,803     32 entries held in flip-flops, so that
+                                                                 each channel of a set chooses among the
+                                                                 16 oldest that the channels before it
+                                                                 left, with their flags a cycle ahead
+ingress                         2,000     2,137        1,931     as estimated
+slots                           1,500     1,868        1,850     eight slots with their counts and states
+placement                       3,500     1,658        1,553     smaller than estimated
+residency                       2,500     955          930       smaller than estimated
+configuration and status        1,500     70           69        only four registers and the status flops
+frame timer                     400       59           58        smaller than estimated
+write stop, resets and misc     1,400     658          315       flops and gates of the flushes
+layout                          -         -            6,029     see "Cells that layout adds"
+total                           14,000    15,944       20,538
+=============================== ========= ============ ========= ==========================================
+
+The rewrite queue alone is 6,700 cells over its estimate, because the
+estimate counted a window of 16 entries chosen from once a set, while 16
+channels choose from it within the cycles of one placement at 140 MHz. The
+other units together come to 5,400 cells, well under their 12,200.

@@ -1,6 +1,174 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the block's first derivative: both levels laid out again from
+the RTL at the planned size, with the bench held as it was. Its RTL is release
+1.2's, folded into ``rtl/`` and ``tb/`` from the patches of releases 1.1 and
+1.2 (``diff -r`` against the patched tree found no difference), with one
+change: LOG_DEPTH is 13, set by the plan's sizing rule. The bench is release
+1.2's bench, unchanged. What changed is the layout:
+
+* The cells that layout adds were counted by stage and class and cut at their
+  causes (*CQ rewrite placement unit: plan*, "Cells that layout adds"): tie
+  cells in groups of 8 by place, planned buffer trees for the reset and scan
+  enable nets, the configuration driven per partition, clock leaves of up to 8
+  sinks, and the partition's outputs on strong buffers.
+* The core and write reset synchronizers take their clock from the trunk into
+  the nearest partition, so that removal holds against 5 ns of partition
+  insertion (plan, "Core reset release"), checked by ``make removal-5ns``.
+* Spare cells at both levels for metal-only ECOs (plan, "Spare cells").
+* The partition's FIFOs stand turned in one row, and the partition is 750 um
+  wide, so the die shrinks by 3.8% (plan, "Outline" and "Partition bands").
+* The partition's logic is placed at a density of 0.5, which ends the ring
+  with an empty centre in its north band.
+* The machinery that rebuilt releases 1.0 to 1.2 from patches left the tree.
+  The tools that the next ECO uses stay, for either level (``flow/eco.mk``).
+
+The tree rebuilt
+~~~~~~~~~~~~~~~~
+
+``rtl/`` took ``eco/rtl-rclk-up.patch`` and ``eco/rtl-write-error.patch``,
+and ``tb/`` the six bench patches of release 1.2 in order, and both were shown
+equal to the tree that ``make eco12-tree`` wrote before anything else
+changed (commit cf654ec). ``eco/`` and the ``_eco`` and ``_eco12``
+configurations then left the tree; releases 1.0 to 1.2 stay buildable from
+their commits (README, "Rebuilding a release").
+
+Verdicts of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run rel-2.0 (``runs/rel-2.0.rst``) ran ``make signoff`` in a clean
+checkout of commit f405291 with an empty build folder, from 12:50 to 14:14 UTC.
+It exited 0:
+
+=============================================== ========================================
+Run                                             Verdict
+=============================================== ========================================
+``signoff run signoff/cqp_part.toml``           SIGNOFF PASS, 31 checks
+``signoff run signoff/cqp_top.toml``            SIGNOFF PASS, 32 checks
+``make own-checks``                             pass: flat timing, removal against 5 ns
+                                                and its bad input, the clock report,
+                                                scan shift of both levels with its two
+                                                bad inputs, the floorplan of both levels
+                                                (57 and 27 checks) and its bad input,
+                                                four state
+``make antenna-strict-cqp_top``                 0 items on the whole top GDS (31 rules);
+                                                without the antenna diodes 210 items
+``make stop-restart``                           5 of 5 seeds
+``make wrap``, ``wrap-probes``                  pass; both probes caught
+``make depths``                                 every depth passes: 12, 16 and 24, 22 of
+                                                22 runs each
+``make equiv-mutants``                          the two equivalent mutants proved, their
+                                                controls found different
+``make handoff``                                19 views
+``signoff run signoff/cqp_part.toml --release`` SIGNOFF PASS, 31 checks
+``signoff run signoff/cqp_top.toml --release``  SIGNOFF PASS, 32 checks
+=============================================== ========================================
+
+The ``--release`` runs ran in the same checkout with their own ``--out``, the
+partition's from 13:02 to 13:13 and the top's from 13:21 to 13:44 UTC. The
+routed DEF of each level equals that of the working build, whose figures the
+documents give. CI's equivalence proof of the placed partition netlist is open
+(signoff/pending and "Open items of release 2.0").
+
+Figures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Against release 1.2, from each level's sign-off run and its cell count. Release
+1.2's cell classes are those of release 1.0's layout (runs/census-2.0.rst has
+release 2.0's), which its ECOs changed by 5 cells in the partition and 61 at
+the top.
+
+=============================== ========== ========== ========== ==========
+Figure                          Partition  Partition  Top        Top
+                                1.2        2.0        1.2        2.0
+=============================== ========== ========== ========== ==========
+placed cells                    16,434     13,429     21,627     20,538
+  logic                         6,612      6,316      10,794     10,748
+  flip-flops and clock gates    3,779      3,430      3,815      3,815
+  clock buffers                 1,354      774        1,196      878
+  reset, configuration and      957        595        897        762
+  enable buffers
+  data buffers                  1,684      1,554      2,801      2,810
+  buffers behind tie cells      580        0          572        0
+  hold and delay cells          442        262        440        285
+  tie cells                     1,018      497        254        385
+  antenna diodes                3          1          797        855
+spare cells and their ties      -          204        -          303
+LOG_DEPTH                       16         13         16         13
+die area                        1.296 mm2  1.236 mm2  6.162 mm2  5.929 mm2
+utilization (sign-off)          57.9%      57.3%      93.7%      93.3%
+wire length                     1.165 m    1.049 m    1.628 m    1.626 m
+power, without the clock trees  6.18 mW    5.87 mW    47.7 mW    43.7 mW
+power of the clock trees        3.07 mW    2.39 mW    4.81 mW    4.40 mW
+setup slack, slow corner        +0.396 ns  +1.354 ns  +0.646 ns  +1.019 ns
+hold slack, fast corner         +0.078 ns  +0.032 ns  +0.048 ns  +0.083 ns
+insertion, own registers        1.501 ns   1.135 ns   2.282 ns   1.708 ns
+skew, own registers             0.109 ns   0.136 ns   0.206 ns   0.323 ns
+static drop                     0.058%     0.054%     0.093%     0.103%
+=============================== ========== ========== ========== ==========
+
+The top's power covers the whole block, each partition by its own run. Across
+the block, ``make clock-report`` gives core_clk 1.884 ns of insertion and
+0.571 ns of skew at the slow corner (release 1.2: 2.304 and 0.577), wclk 1.783
+and 0.467 (1.769 and 0.453) and rclk 1.006 and 0.142 (1.016 and 0.079). The
+slowest edge at a partition's configuration pin is 0.22 ns at the slow corner,
+against 0.86 ns in release 1.2, read with OpenSTA on the routed top. The
+slowest signal edge of each level is 1.28 ns in the partition (release 1.2:
+1.21 ns) and 1.69 ns at the top (1.45 ns), within the kit's limits, which
+sign-off's electrical check holds every pin to; the pin nearest its limit is
+an SRAM input at each level (0.26 of 0.60 ns in the partition, 0.42 of 0.60 ns
+at the top).
+
+The worst paths are in ``signoff/reports``: the partition's setup path
+(``cqp_part_setup.txt``) and hold path (``cqp_part_hold.txt``), and the top's
+(``cqp_top_setup.txt``, ``cqp_top_hold.txt``). doc/figures/cqp_part.png and
+cqp_top.png show the routed levels.
+
+For integration
+~~~~~~~~~~~~~~~
+
+The block is 3,080 x 1,925 um and a partition 750 x 1,648.08 um. The pins keep
+their names, edges and layers, the partitions stand 20 um apart from x = 10 um,
+and the block's TopMetal2 straps keep their pitch and offsets over the new
+width (*Integration notes*). The hand-off views are the same set as release
+1.2's, and the partition's LEF and Liberty describe the turned FIFOs.
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The partition's abstract carries no antenna values, so the top puts an
+  antenna diode beside each partition pin and each gate that a partition
+  output drives (855). The stricter antenna deck judges the whole GDS.
+* The SRAM inputs keep their hold delay cells (*CQ rewrite placement unit:
+  plan*, "SRAM hold").
+* The block places 74,254 cells, 4.8% under the planned 78,000. LOG_DEPTH was
+  chosen on the upright floorplan, and the turned FIFOs then saved about 700
+  cells a partition; a deeper log would need a wider partition and give the
+  die back (plan, "Sizing").
+* Each turned FIFO takes its supply through two TopMetal1 straps of each net.
+  Only the static drop was analysed. The top at 745 um routed but was not
+  signed off.
+* ``make removal-5ns`` raises the insertion of the trunk into each partition,
+  which the synchronizers follow. A longer tree inside a partition is judged by
+  sign-off on that partition's views, not by this check.
+* CI's equivalence proof of the placed partition netlist gives no answer
+  (exit 2) at LOG_DEPTH 13, on the synthesized netlist too, where it proved
+  LOG_DEPTH 16: its diagnosis points at the 13-entry log rings. It stands in
+  signoff/pending, and CI runs it as a known miss. The sign-off's own
+  equivalence check passes on both levels.
+* The census sorts the flow's buffers by the net they drive, and its enable
+  class counts the scan enable's tree and the few clock gate and SRAM enable
+  nets; a mux select net is counted as data.
+* Release 1.2's open points stand, but for the top's ECO, which this release
+  does not have: ``reopen_wait``'s 300 ns window and its command during a clear,
+  the release bound's 8 cycles a fail, mutants 107 and 8 proved from a core
+  reset, ``aging`` at LOG_DEPTH 12, ``set_wrap`` outside the sign-off's bench,
+  and the survivors (top 28, 30, 108; partition 2, 12).
+
 Release 1.2
 -----------
 

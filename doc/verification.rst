@@ -397,8 +397,8 @@ one of the landing checks. All six cases pass with no error.
 Running
 -------
 
-``make bench`` builds the bench with Verilator and runs all twelve runs with
-seed 1, ``make bench-NAME`` runs one, and ``make stop-restart`` runs
+``make bench`` builds the bench with Verilator and runs its thirteen runs (the
+sign-off's twelve and ``read_return``) with seed 1, ``make bench-NAME`` runs one, and ``make stop-restart`` runs
 ``stop_restart`` for the seeds in ``tests/cases/stop_restart_seeds.txt`` and writes
 ``build/bench/stop_restart/stop_restart.rst``. Logs are in ``build/bench/``.
 ``+trace`` prints every counted set and every rewrite, and ``+limit_ns=N`` moves
@@ -415,9 +415,9 @@ is unknown after reset.
 Release 1.1 bench
 -----------------
 
-Release 1.1 keeps ``tb/`` as released and applies its test changes as patches
-to a copy of the tree (``eco/``, applied by make under ``build/eco``). The
-return patch adds the run ``read_return``, whose cases (``return_44mhz``,
+Release 1.1 kept ``tb/`` as released and applied its test changes as patches
+to a copy of the tree. Release 2.0 holds them in ``tb/`` itself. The
+return patch added the run ``read_return``, whose cases (``return_44mhz``,
 ``return_20mhz``, ``loss_in_release``, ``stop_after_return``,
 ``reset_in_stop`` and ``scan_loss``) each cover all four read groups. It checks
 the rise of ``st_rclk_up[p]`` at both edges of its window (*Interface*,
@@ -431,10 +431,10 @@ ends with these cases.
 The wrap patch adds the run ``set_wrap``: the sustained workload to set 1,645,
 with faults and rewrites around every multiple of 256, entries aged and
 skipped across the wrap at 1,024, a write stop at set 1,021 and a signal loss
-at set 1,027. It takes about 45 s and runs in ``make eco-wrap`` (in CI too) on
-the patched copy and on release 1.0's RTL, where only the return checks fail.
-A copy with the held-rewrite eligibility compared without the modulus fails it
-(``make eco-wrap-nomod``). The aging, matching and skip compares were not
+at set 1,027. It takes about 45 s and runs in ``make wrap`` (in CI too). In
+release 1.1 it also ran on release 1.0's RTL, where only the return checks
+failed. A copy with the held-rewrite eligibility compared without the modulus
+fails it (``make wrap-nomod``, run by ``make wrap-probes``). The aging, matching and skip compares were not
 broken one by one, so they are judged across the wrap by the run but no
 mutation of them was tried. Run records are in ``runs/eco-bench.rst``.
 
@@ -461,7 +461,7 @@ log match ``compared`` stuck at 1 (top 107, in   Equivalent, proved from a core 
 
 Partition 2 (bit 8 of the set number stuck at 0 in the log match's order test)
 no longer stands for want of a run: ``set_wrap`` catches it (``make
-eco-wrap-probes``, with the mutant as ``tests/cases/set_wrap_probes``), with
+wrap-probes``, with the mutant as ``tests/cases/set_wrap_probes``), with
 ``ch 10 set 267 holds a new CQ although rewrite of 1.4.449 ... was queued``.
 It survives the sign-off's draw because ``set_wrap`` is not among the twelve
 runs of the sign-off's bench. In that probe release 1.1's model then stopped on
@@ -482,7 +482,8 @@ opens.
 Release 1.2 bench
 -----------------
 
-Release 1.2 adds its bench changes as patches in the same way. They close the
+Release 1.2 added its bench changes as patches in the same way, and release
+2.0 holds them in ``tb/``. They close the
 limits of release 1.1's bench listed above, either with a check or, where
 *Interface* gives no rule, with the reason why none can be made.
 
@@ -534,10 +535,12 @@ release 1.2             release 1.1             fails with 33 errors, so the mod
                                                 alone is caught
 ======================= ======================= ===========================================
 
-``make eco12-bench-1.1-catches`` runs the twelve runs and ``read_return`` of
-release 1.2's bench on release 1.1's RTL. It passes only when ``errors`` fails,
-on write errors alone with ``reopen_wait``'s first, and every other run passes.
-On release 1.2's RTL it fails, as it must (``errors`` then passes).
+Release 1.2's ``make eco12-bench-1.1-catches`` ran the twelve runs and
+``read_return`` of its bench on release 1.1's RTL. It passed only when
+``errors`` failed, on write errors alone with ``reopen_wait``'s first, and
+every other run passed; on release 1.2's RTL it failed, as it must. It needs
+release 1.1's RTL beside the bench and stays at commits 07cc3c1 and dd6ed17
+(README, "Rebuilding a release").
 
 The case leaves these points open. A write error reported within 300 ns of the
 close of its generation is accepted, since a close can be held behind an open's
@@ -734,6 +737,32 @@ has CQs left (next 0)``, on release 1.1's bench as well. The empty set was
 right, and the check is mended (see "Empty slots at a full queue"). Seeds 1 to
 6 pass.
 
+Bench of release 2.0
+--------------------
+
+Release 2.0 keeps release 1.2's bench as it stands: ``tb/`` is release 1.0's
+bench with the bench patches of releases 1.1 and 1.2 applied in order
+(``bench-return``, ``bench-set-wrap``, ``bench-runs``, ``bench-1.2-collisions``,
+``bench-1.2-depths`` and ``bench-1.2-weaknesses``), and nothing in it changes.
+The sign-off's bench is still the twelve runs of the design descriptions, and
+``set_wrap``, the log depths and the stop-restart seeds run beside it in
+``make signoff``. A survivor that the bench does not catch is listed, not
+tested away.
+
+At LOG_DEPTH 13 the sign-off's draw (run rel-2.0) catches 28 of 30 mutants and
+19 of 20 in control logic at the top, leaving 28, 30 and 108, and 28 of 30 and
+20 of 20 in the partition, leaving 2 and 12. These are survivors of the table
+under "Surviving mutants", with the reasons given there. The top's 8 and 13 of
+earlier draws were not drawn again or were set aside as equivalent by the
+sign-off's own proof.
+
+The checks that this release adds stand outside ``tb/``, and each was seen to
+fail on a bad input: the reset release against 5 ns of partition insertion
+(``make removal-5ns``, whose bad input clocks the core synchronizer from the
+core_clk port), the spare flip-flops in the scan shift (``make
+test-scan-spare``, whose bad input clocks one), and the cell count by stage
+and class (``make test-census``, on a small level and four broken copies).
+
 Bench at every log depth
 ------------------------
 
@@ -745,8 +774,8 @@ by more than ``LOG_DEPTH`` sets. Release 1.1's bench fixed that distance at 18,
 which ages nothing in a log of 24, so ``aging`` and ``set_wrap`` would pass
 there without judging aging at all.
 
-``eco/bench-log-depth.patch`` makes the distance ``LOG_DEPTH + 2`` for a log
-deeper than 16 and keeps 18 otherwise. We keep 18 below 16 because at 12 it
+Release 1.2's bench makes the distance ``LOG_DEPTH + 2`` for a log deeper
+than 16 and keeps 18 otherwise. We keep 18 below 16 because at 12 it
 reads 6 sets past the log and ages more entries at once, which is harder on
 the fail path than 14 would be. The counts that hang on the distance grow with
 it (b is the set boundary, 1,024 for the aging phase of ``set_wrap``):
@@ -791,37 +820,35 @@ in the form of the ``wrap:`` lines of ``set_wrap``:
 
    aging: 30 sets read back 26 behind: 0 passes, 116 fails (116 aged, 0 skipped)
 
-``make eco12-depths`` runs the bench at every depth of ``DEPTHS``. For each depth
+``make depths`` runs the bench at every depth of ``DEPTHS``. For each depth
 it copies ``rtl/`` of the RTL tree and changes the package's ``LOG_DEPTH`` line
 with sed, which must change exactly one line, copies ``tb/`` of the bench tree,
-and builds the bench. It then runs the thirteen runs of ``ECO_RUNS``,
+and builds the bench. It then runs the thirteen runs of ``BENCH_RUNS``,
 ``set_wrap`` with seeds 1 to 4 and ``+limit_ns=9000000``, and the seeds of
 ``tests/cases/stop_restart_seeds.txt`` through ``tb/stop_restart.py``. A depth
 fails if a run fails or has no counts line, or if the ``aging:`` line or the
 ``wrap:`` line across set 1,024 shows no aged entry. The table of all depths is
-written to ``build/eco12/depths/summary.rst``, with each run's log beside it in
+written to ``build/bench_checks/depths/summary.rst``, with each run's log beside it in
 ``DEPTH/run``.
 
 ===================== ======================================= =====================================
 Variable              Default                                 Use
 ===================== ======================================= =====================================
 ``DEPTHS``            12 16 24                                depths to run
-``DEPTH_RTL_TREE``    ``build/eco12/tree``                    folder whose ``rtl/`` is copied
-``DEPTH_BENCH_TREE``  ``build/eco12/tree``                    folder whose ``tb/`` is the bench, by
-                                                              default ``tb/`` with every patch of
-                                                              ``ECO12_BENCH_PATCHES``
-``DEPTH_RUNS``        ``ECO_RUNS``                            runs at seed 1
+``DEPTH_RTL_TREE``    the tree itself                         folder whose ``rtl/`` is copied
+``DEPTH_BENCH_TREE``  the tree itself                         folder whose ``tb/`` is the bench
+``DEPTH_RUNS``        ``BENCH_RUNS``                          runs at seed 1
 ``DEPTH_WRAP_SEEDS``  1 2 3 4                                 seeds of ``set_wrap``
 ``DEPTH_STOP_SEEDS``  the stop-restart seed file              seeds of the stop-restart run
 ``DEPTH_PARALLEL``    3                                       depths side by side
 ``DEPTH_JOBS``        4                                       simulations at once in a depth
-``DEPTH_DIR``         ``build/eco12/depths``                  copies, logs and summary
+``DEPTH_DIR``         ``build/bench_checks/depths``           copies, logs and summary
 ===================== ======================================= =====================================
 
 A bench build takes 4 threads and a simulation one, so the default holds 12
-threads and all three depths take about 4 minutes. ``make eco12-depths-short`` is
+threads and all three depths take about 4 minutes. ``make depths-short`` is
 CI's form: LOG_DEPTH 12 and 24 (``DEPTHS_SHORT``) with one seed each of
-``set_wrap`` and the stop-restart run. ``make eco12-depths-fixed``, also in CI, applies
+``set_wrap`` and the stop-restart run. ``make depths-fixed``, also in CI, applies
 ``tests/cases/log_depths/fixed_read_distance.patch`` to a copy of the bench,
 which puts the distance back at 18, and runs ``aging`` and ``set_wrap`` seed 1
 at LOG_DEPTH 24. It passes only when that depth fails on the aged-entry check of

@@ -62,6 +62,24 @@ rel-1.2b cqp_part 07cc3c1 ECO s-o    +0.396   0        +0.078    -        0   16
 rel-1.2b cqp_top  07cc3c1 ECO s-o    +1.036   0        +0.048    -        0   21,566 405,088         6.162        93.7%
 rel-1.2b cqp_part 07cc3c1 1.2 s-o    +0.396   0        +0.078    -        0   16,434 360,882         1.296        57.9%
 rel-1.2b cqp_top  07cc3c1 1.2 s-o    +0.646   0        +0.048    -        0   21,627 405,709         6.162        93.7%
+base-2.0 cqp_part 49b0471 ECO        +0.906   0        +0.032    2        0   16,629 366,460         1.296        58.4%
+base-2.0 cqp_top  49b0471 ECO        +0.716   0        +0.084    31       0   21,931 409,047         6.162        93.8%
+trees-1  cqp_part 6d38dd4 ECO        +0.725   0        +0.087    911      0   14,852 348,691         1.296        57.0%
+trees-1  cqp_top  6d38dd4 ECO        +0.931   0        +0.090    24       0   21,323 404,368         6.162        93.7%
+trees-2  cqp_part 085c5a2 ECO        +0.635   0        +0.097    996      0   14,918 350,578         1.296        57.1%
+trees-2  cqp_top  085c5a2 ECO        +0.468   0        +0.059    7        0   21,114 400,035         6.162        93.7%
+dens-0.5 cqp_part 40262c4 ECO        +0.855   0        +0.065    391      0   15,259 354,713         1.296        57.5%
+depth-12 cqp_part 40262c4 ECO        +0.993   0        +0.082    313      0   13,743 311,776         1.224        57.1%
+depth-12 cqp_top  40262c4 ECO        +1.300   0        +0.073    1        0   20,380 393,877         6.162        89.2%
+depth-16 cqp_top  40262c4 ECO        +1.167   0        +0.054    17       0   20,646 395,385         6.162        93.6%
+depth-13 cqp_part 178a448 ECO        +0.829   0        +0.084    334      0   14,123 320,064         1.238        57.3%
+depth-13 cqp_top  178a448 ECO        +1.229   0        +0.037    9        0   20,769 395,238         6.162        89.8%
+untimed  cqp_part 0ad1a63 ECO        +0.838   0        +0.083    250      0   14,678 333,937         1.238        58.5%
+outline  cqp_part 5401f0c ECO        +1.265   0        +0.048    5        0   13,429 319,080         1.236        57.3%
+outline  cqp_top  5401f0c ECO        +1.000   0        +0.100    13       0   20,685 400,101         5.929        93.3%
+cfg      cqp_top  2ebb0e5 ECO        +1.078   0        +0.083    9        0   20,538 399,625         5.929        93.3%
+rel-2.0  cqp_part f405291 sign-off   +1.354   0        +0.032    5        0   13,429 319,080         1.236        57.3%
+rel-2.0  cqp_top  f405291 sign-off   +1.019   0        +0.083    9        0   20,538 399,625         5.929        93.3%
 ======== ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
 
 The top's utilization counts the four partitions as macros. The sign-off rows
@@ -98,6 +116,18 @@ fault stopped release 1.2's partition check, release 1.2's two configurations
 The rel-1.2b rows are the release run that signs off release 1.2
 (``rel-1.2b.rst``): one ``make signoff`` in a clean checkout of commit 07cc3c1
 gave all six configurations with the same layouts and figures as rel-1.2.
+
+The rows from base-2.0 on are release 2.0's layout runs, each a whole layout of
+both levels in a scratch build, with the ECO stage's figures
+(``derivative-2.0.rst``): base-2.0 is release 1.2's flow on the folded RTL at
+LOG_DEPTH 16; trees-1 and trees-2 plan the fan-out; dens-0.5 places the
+partition at a density of 0.5 (the top as trees-2); depth-12, depth-16 and
+depth-13 measure the log depth (depth-16's partition is dens-0.5's, and
+depth-14 is in the record only); untimed places without timed repair; outline
+turns the FIFOs and narrows the partition to 750 um; cfg mends the
+configuration drive (the top alone). Overflow is the global
+router's last count of tracks over capacity, on edges that all had tracks to
+spare. The rel-2.0 rows are the release run (``rel-2.0.rst``).
 
 Release 1.2's bench at every accepted log depth, ``make eco12-depths`` on
 release 1.2's patched tree (run eco-1.2, commit c1e6279, 283 s). Each depth ran
@@ -136,6 +166,11 @@ Records:
   fault.
 - ``rel-1.2b.rst``: the release run that signs off release 1.2.
 - *Log depth runs*: the release bench at LOG_DEPTH 12, 16 and 24.
+- ``derivative-2.0.rst``: release 2.0's layout runs, the planned fan-out, the
+  log depth, the reset removal against 5 ns and the outline.
+- ``census-2.0.rst``: the cells of both levels by stage and class, before and
+  after.
+- ``rel-2.0.rst``: the release run of release 2.0 and its ``--release`` runs.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and
 top-4 from commit 62882da, and the release run rel-1.0 from commit 87ccd6d,
