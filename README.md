@@ -48,7 +48,7 @@ passes.
 
 ## Targets and results
 
-Figures are from the release run rel-2.0 at commit ad063d6 (runs/rel-2.0.rst):
+Figures are from the release run rel-2.0 at commit f405291 (runs/rel-2.0.rst):
 the sign-off command on each level, `make own-checks` and `make
 stop-restart`. Release 1.2's are in doc/release.rst.
 
