@@ -34,7 +34,11 @@ cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 
 # Equivalence of the partition's netlist with its RTL. EQCHECK_NETLIST names the
 # layout's last netlist; eqcheck refuses links and inputs in its own folder, so it
-# runs in the real build folder with copies one folder below.
+# runs in the real build folder with copies one folder below. The job compares from
+# any start state of the netlist (mode: replace) and takes an x of the reference as
+# any value that serves (golden_x: dont_care): at LOG_DEPTH 13 the reference reads
+# the 13-entry log rings at indexes 13 to 15 as x, which only a start state that no
+# reset reaches selects, and with golden_x: free the job gave no answer (exit 2).
 EQCHECK_NETLIST ?= $(BUILD)/cqp_part/synth/cqp_part.v
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck/cqp_part
 
@@ -50,6 +54,21 @@ equiv-cqp_part: $(EQCHECK_NETLIST) $(BUILD)/cqp_part/synth/cqp_part.v tools/eqch
 	cp tools/eqcheck/cqp_part.yaml $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		tail -n 15 eqcheck.log; [ $$status -eq 0 ] || { echo "eqcheck exit $$status: not proved"; exit 1; }
+
+# Bad input of the job above: the same inputs with the nets of two pins swapped on the
+# first sg13g2_nor2b_1 of u_log0 must be found different (exit 1); any other exit fails.
+EQCHECK_BAD_DIR = $(realpath $(BUILD))/eqcheck/cqp_part-bad
+
+.PHONY: test-equiv-cqp_part
+test-equiv-cqp_part: tools/eqcheck/swap_pins.py tools/eqcheck/cqp_part.yaml
+	[ -f $(EQCHECK_DIR)/in/net.v ] || { echo "no inputs of equiv-cqp_part in $(EQCHECK_DIR)/in: run it first"; exit 1; }
+	rm -rf $(EQCHECK_BAD_DIR) && mkdir -p $(EQCHECK_BAD_DIR)
+	cp -r $(EQCHECK_DIR)/in $(EQCHECK_BAD_DIR)/in
+	python3 tools/eqcheck/swap_pins.py sg13g2_nor2b_1 u_log0. A B_N < $(EQCHECK_DIR)/in/net.v > $(EQCHECK_BAD_DIR)/in/net.v
+	cp tools/eqcheck/cqp_part.yaml $(EQCHECK_BAD_DIR)/job.yaml
+	cd $(EQCHECK_BAD_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		grep 'Verdict:' eqcheck.log | tail -n 1; \
+		[ $$status -eq 1 ] || { echo "eqcheck exit $$status on the bad netlist: expected 1 (not equivalent)"; exit 1; }
 
 # Early sign-off of the constraints: the placed DEF where the layout has one, else the netlist
 EARLY_cqp_part ?= $(firstword $(wildcard $(BUILD)/cqp_part/layout/2_place.def) $(BUILD)/cqp_part/synth/cqp_part.v)
