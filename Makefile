@@ -30,7 +30,8 @@ ci:
 	bash scripts/ci.sh
 
 # Both levels from the RTL to GDS, the sign-off command on each, the project's own checks,
-# the bench runs outside the sign-off's draw, the mutant proofs and the hand-off views.
+# the bench runs outside the sign-off's draw, the equivalence proof of the partition's routed
+# netlist and its bad input, the mutant proofs and the hand-off views.
 # Every step runs, and the target fails if any did.
 .PHONY: signoff
 signoff:
@@ -46,6 +47,8 @@ signoff:
 	$(MAKE) wrap || failed="$$failed wrap"; \
 	$(MAKE) wrap-probes || failed="$$failed wrap-probes"; \
 	$(MAKE) depths || failed="$$failed depths"; \
+	$(MAKE) equiv-cqp_part EQCHECK_NETLIST=$(BUILD)/cqp_part/layout/final.v || failed="$$failed equiv-cqp_part"; \
+	$(MAKE) test-equiv-cqp_part || failed="$$failed test-equiv-cqp_part"; \
 	$(MAKE) equiv-mutants || failed="$$failed equiv-mutants"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

@@ -12,7 +12,7 @@ that change, each worked through the new sequence. A testbench run at LOG_DEPTH
 in them and in stating the slot commands against the RTL. Release 2.0 lays the
 block out again at its planned size: D1 to D5 come from reviewing its plan
 before any work, L1 to L6 from reading its cell count, paths and pictures, and
-F1 to F6 are faults of the flow and the checks found on the way. The last column
+F1 to F7 are faults of the flow and the checks found on the way. The last column
 names the testbench run (see *Verification plan*), the protocol model (``make
 model``, see *Protocol models*) or the layout run that covers the case.
 
@@ -420,10 +420,9 @@ model``, see *Protocol models*) or the layout run that covers the case.
      - CI's equivalence step proved the synthesized partition netlist, while
        the README said that it proved the placed one.
      - moderate
-     - CI runs the proof on the placed netlist. At LOG_DEPTH 13 it gives no
-       answer, on the synthesized netlist too, and stands as a known miss in
-       signoff/pending; the sign-off's own equivalence check passes.
-     - CI's equiv-part step (a known miss)
+     - CI runs the proof on the placed netlist. At LOG_DEPTH 13 it gave no
+       answer, on the synthesized netlist too (F7).
+     - CI's equiv-part step
    * - F3
      - Repair rebuilt the planned reset trees as it does any net, and strung
        10 of the top's reset buffers in series.
@@ -452,3 +451,15 @@ model``, see *Protocol models*) or the layout run that covers the case.
      - minor
      - The case names the trunk cells into two partitions.
      - sign-off's faults check (wclk_branch_delayed)
+   * - F7
+     - At LOG_DEPTH 13 the partition's equivalence job gave no answer: the
+       reference reads each 13-entry log ring with a 4-bit index, so indexes
+       13 to 15 read x, and the job took each x as a free value that the
+       netlist had to match from any start state.
+     - moderate
+     - The job takes an x of the reference as a don't-care and still compares
+       from every start state; it proves the placed and the routed netlist,
+       and a netlist with two pins swapped on one gate is found different.
+       Mended after the release run.
+     - CI's equiv-part and equiv-part-bad steps; make signoff's
+       equiv-cqp_part and test-equiv-cqp_part

@@ -71,8 +71,10 @@ Run                                             Verdict
 The ``--release`` runs ran in the same checkout with their own ``--out``, the
 partition's from 13:02 to 13:13 and the top's from 13:21 to 13:44 UTC. The
 routed DEF of each level equals that of the working build, whose figures the
-documents give. CI's equivalence proof of the placed partition netlist is open
-(signoff/pending and "Open items of release 2.0").
+documents give. CI's equivalence proof of the placed partition netlist gave
+no answer at LOG_DEPTH 13 in that run; it was mended after the run and now
+proves the release's placed and routed netlists (runs/rel-2.0.rst, "After the
+run"), so signoff/pending is empty.
 
 Figures of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -155,11 +157,13 @@ Open items of release 2.0
 * ``make removal-5ns`` raises the insertion of the trunk into each partition,
   which the synchronizers follow. A longer tree inside a partition is judged by
   sign-off on that partition's views, not by this check.
-* CI's equivalence proof of the placed partition netlist gives no answer
-  (exit 2) at LOG_DEPTH 13, on the synthesized netlist too, where it proved
-  LOG_DEPTH 16: its diagnosis points at the 13-entry log rings. It stands in
-  signoff/pending, and CI runs it as a known miss. The sign-off's own
-  equivalence check passes on both levels.
+* The partition's equivalence job takes an x of the reference as a
+  don't-care. At LOG_DEPTH 13 the reference reads each 13-entry log ring at
+  indexes 13 to 15 as x, which only a start state that no reset reaches
+  selects; with x taken as a free value the job gave no answer (exit 2), and
+  stood in signoff/pending until it was mended after the release run. A
+  netlist may give any value at those reads and at the verify units'
+  unselected case defaults.
 * The census sorts the flow's buffers by the net they drive, and its enable
   class counts the scan enable's tree and the few clock gate and SRAM enable
   nets; a mux select net is counted as data.

@@ -41,10 +41,11 @@ gave **SIGNOFF PASS** on `signoff/cqp_part.toml` (31 checks) and
 `signoff/cqp_top.toml` (32 checks), and every own check, the stricter antenna
 deck, the stop-restart seeds, `set_wrap` and its probes, the bench at LOG_DEPTH
 12, 16 and 24, the mutant proofs and the hand-off passed. `signoff run
---release` then gave SIGNOFF PASS on both levels. One item is open in
-signoff/pending: CI's equivalence proof of the placed partition netlist gives
-no answer at LOG_DEPTH 13 (below), while the sign-off's own equivalence check
-passes.
+--release` then gave SIGNOFF PASS on both levels. signoff/pending is empty.
+The equivalence proof of the partition's netlist, which gave no answer at
+LOG_DEPTH 13 in that run's CI, was mended after the run (its job now takes an x
+of the reference as a don't-care; "Equivalence of the partition" below) and
+proves the release's placed and routed netlists.
 
 ## Targets and results
 
@@ -109,11 +110,11 @@ The test command, which CI runs through `.ci/run`, is
 It runs the lock comparison, the bench with coverage and mutants, the unit
 testbench of the residency pipeline, synthesis and placement of the partition
 with the floorplan check, the cell count's own test, the equivalence proof of
-the placed partition netlist (a known miss, see "Open items"), synthesis of the top and the early sign-off of
-both levels, the equivalence proofs of the mutants in tests/cases/equiv_mutants,
+the placed partition netlist and its bad input, synthesis of the top and the
+early sign-off of both levels, the equivalence proofs of the mutants in tests/cases/equiv_mutants,
 `set_wrap` and its mutant probes, the bench at LOG_DEPTH 12 and 24 and the
 aged-entry check on a bench with a fixed distance, and ends with a line
-`N passed, N failed` (17 steps, about 18 minutes).
+`N passed, N failed` (18 steps, about 18 minutes).
 
 `make signoff` rebuilds both levels from the RTL to GDS with the ECO stage,
 runs the sign-off command on each, the project's own checks (`make
@@ -122,6 +123,7 @@ bad input, the clock report, scan shift of both levels with the spare flops
 and its bad inputs, the floorplan of both levels and the four-state runs), the
 stricter antenna deck on the top's GDS and its bad input, the stop-restart
 seeds, `set_wrap` and its probes, the bench at LOG_DEPTH 12, 16 and 24, the
+equivalence proof of the partition's routed netlist and its bad input, the
 mutant proofs and the hand-off. Every step runs, and the target fails if any
 did. The layout steps run at eight threads, a count fixed in the make rule,
 since their results repeat exactly only at that count.
@@ -153,13 +155,26 @@ doc/release.rst and runs/.
 
 ## Open items
 
-One item stands in signoff/pending: the equivalence check (tools/README.rst)
-gives no answer (exit 2) on the partition's placed netlist, and on its
-synthesized one, at LOG_DEPTH 13, where it proved LOG_DEPTH 16. Its diagnosis
-points at the 13-entry log rings and finds no relation between the registers,
-and a job with the resets named ran out of its time. The sign-off's own
-equivalence check passes on both levels. CI runs the step as a known miss: it
-prints the failure and does not count it as passed.
+signoff/pending is empty.
+
+### Equivalence of the partition
+
+The project's equivalence proof of the partition's netlist against its RTL
+(tools/README.rst) gave no answer (exit 2) at LOG_DEPTH 13 in the release run's
+CI, on the placed and the synthesized netlist, where it had proved LOG_DEPTH 16;
+it stood in signoff/pending as a known miss. The cause: the reference reads each
+13-entry log ring with a 4-bit index, so indexes 13 to 15 read x, and the job
+took each x of the reference as a free value that the netlist had to match.
+Only a start state that no reset reaches (a ring index above 12) selects those
+reads. The job now takes an x of the reference as any value that serves (a
+don't-care, as is usual for an equivalence check against RTL) and still
+compares from every start state of the netlist. It proves the release's placed
+netlist (CI) and its routed netlist (`make signoff`), and the same job finds a
+netlist with two pins swapped on one gate of `u_log0` different. The x that it
+lets off are these out-of-range reads and the unselected defaults of the verify
+units' case logic. These runs were made on the release build after the release
+run (runs/rel-2.0.rst, "After the run"); the release run's `make signoff` did
+not hold these two steps.
 
 These points are known and were left, each with its reason in doc/release.rst:
 
@@ -179,6 +194,10 @@ These points are known and were left, each with its reason in doc/release.rst:
 - `reopen_wait` accepts a write error within 300 ns of its slot's close and
   does not drive a command during the clear of a waiting open; the release
   bound's 8 core cycles a fail rest on a reading of the RTL and one probe.
+- The partition's equivalence job takes an x of the reference as a
+  don't-care, so a netlist may give any value where the RTL reads a log ring
+  out of range or leaves a case default unselected; only states that no reset
+  reaches select those reads.
 - Mutants 107 and 8 are proved equivalent only from a core reset, and 8 also
   only with an edge of core_clk not counted as the reset's clear ends.
 - `set_wrap` runs in CI and `make signoff`, not in the sign-off's bench, which
