@@ -35,5 +35,26 @@ placed cells in a partition and 20,538 at the top. The worst paths are in
 ``cqp_part.txt`` and ``cqp_top.txt``.
 
 CI's run on the same commit passed 16 steps and failed one, the equivalence
-proof of the placed partition netlist, which gives no answer at LOG_DEPTH 13.
-It is open in signoff/pending, and CI now runs it as a known miss.
+proof of the placed partition netlist, which gave no answer at LOG_DEPTH 13.
+
+After the run
+-------------
+
+The equivalence job of the partition now takes an x of the reference as a
+don't-care (commit ecc8d22; the cause is in the README, "Equivalence of the
+partition"), and ``make signoff`` runs it on the routed netlist with its bad
+input (commit 4af5d26). The release run's checkout was moved to 4af5d26 and the
+two steps were run by themselves on its build, nothing upstream rebuilt,
+at 14:31 UTC on 2026-12-25:
+
+======================================================================= =======================
+Step                                                                    Result
+======================================================================= =======================
+``make equiv-cqp_part EQCHECK_NETLIST=build/cqp_part/layout/final.v``   EQUIVALENT (exit 0)
+``make test-equiv-cqp_part`` (bad input of the routed netlist)          NOT-EQUIVALENT (exit 1)
+``make equiv-cqp_part EQCHECK_NETLIST=build/cqp_part/layout/2_place.v`` EQUIVALENT (exit 0)
+``make test-equiv-cqp_part`` (bad input of the placed netlist)          NOT-EQUIVALENT (exit 1)
+======================================================================= =======================
+
+signoff/pending is empty. The whole ``make signoff`` was not run again with
+these two steps in it.
