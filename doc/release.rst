@@ -40,9 +40,9 @@ their commits (README, "Rebuilding a release").
 Verdicts of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run rel-2.0 (``runs/rel-2.0.rst``) ran ``make signoff`` in a clean
-checkout of commit f405291 with an empty build folder, from 12:50 to 14:14 UTC.
-It exited 0:
+The release run rel-2.0b (``runs/rel-2.0b.rst``) ran ``make signoff`` in a
+clean checkout of commit e317730 with an empty build folder, from 14:32 to 15:44
+UTC on 2026-12-25. It exited 0:
 
 =============================================== ========================================
 Run                                             Verdict
@@ -61,6 +61,8 @@ Run                                             Verdict
 ``make wrap``, ``wrap-probes``                  pass; both probes caught
 ``make depths``                                 every depth passes: 12, 16 and 24, 22 of
                                                 22 runs each
+``make equiv-cqp_part`` (routed netlist)        proved equivalent (exit 0)
+``make test-equiv-cqp_part``                    its bad input found different (exit 1)
 ``make equiv-mutants``                          the two equivalent mutants proved, their
                                                 controls found different
 ``make handoff``                                19 views
@@ -68,13 +70,16 @@ Run                                             Verdict
 ``signoff run signoff/cqp_top.toml --release``  SIGNOFF PASS, 32 checks
 =============================================== ========================================
 
-The ``--release`` runs ran in the same checkout with their own ``--out``, the
-partition's from 13:02 to 13:13 and the top's from 13:21 to 13:44 UTC. The
-routed DEF of each level equals that of the working build, whose figures the
-documents give. CI's equivalence proof of the placed partition netlist gave
-no answer at LOG_DEPTH 13 in that run; it was mended after the run and now
-proves the release's placed and routed netlists (runs/rel-2.0.rst, "After the
-run"), so signoff/pending is empty.
+The ``--release`` runs ran in the same checkout after it, each with its own
+``--out``, the partition's from 15:55 to 16:02 and the top's from 16:02 to 16:14
+UTC. The routed DEF and netlist of each level equal those of the first release
+run, rel-2.0 (``runs/rel-2.0.rst``, commit f405291, 12:50 to 14:14 UTC, whose
+``--release`` runs also passed), byte for byte, and its GDS by content; the
+documents' figures come from rel-2.0 and from the working build, which equals
+it. rel-2.0's CI gave no answer on the equivalence proof of the placed
+partition netlist at LOG_DEPTH 13; the job was mended (README, "Equivalence of
+the partition"), rel-2.0b holds the proof of the routed netlist, and
+signoff/pending is empty.
 
 Figures of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -80,6 +80,8 @@ outline  cqp_top  5401f0c ECO        +1.000   0        +0.100    13       0   20
 cfg      cqp_top  2ebb0e5 ECO        +1.078   0        +0.083    9        0   20,538 399,625         5.929        93.3%
 rel-2.0  cqp_part f405291 sign-off   +1.354   0        +0.032    5        0   13,429 319,080         1.236        57.3%
 rel-2.0  cqp_top  f405291 sign-off   +1.019   0        +0.083    9        0   20,538 399,625         5.929        93.3%
+rel-2.0b cqp_part e317730 sign-off   +1.354   0        +0.032    5        0   13,429 319,080         1.236        57.3%
+rel-2.0b cqp_top  e317730 sign-off   +1.019   0        +0.083    9        0   20,538 399,625         5.929        93.3%
 ======== ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
 
 The top's utilization counts the four partitions as macros. The sign-off rows
@@ -127,7 +129,11 @@ depth-14 is in the record only); untimed places without timed repair; outline
 turns the FIFOs and narrows the partition to 750 um; cfg mends the
 configuration drive (the top alone). Overflow is the global
 router's last count of tracks over capacity, on edges that all had tracks to
-spare. The rel-2.0 rows are the release run (``rel-2.0.rst``).
+spare. The rel-2.0 rows are the first release run (``rel-2.0.rst``). The
+rel-2.0b rows are the release run that signs off release 2.0 (``rel-2.0b.rst``):
+one ``make signoff`` in a clean checkout of commit e317730 gave the same
+layouts, byte for byte, and the same figures as rel-2.0, and adds the
+equivalence proof of the partition's routed netlist.
 
 Release 1.2's bench at every accepted log depth, ``make eco12-depths`` on
 release 1.2's patched tree (run eco-1.2, commit c1e6279, 283 s). Each depth ran
@@ -170,7 +176,10 @@ Records:
   log depth, the reset removal against 5 ns and the outline.
 - ``census-2.0.rst``: the cells of both levels by stage and class, before and
   after.
-- ``rel-2.0.rst``: the release run of release 2.0 and its ``--release`` runs.
+- ``rel-2.0.rst``: the first release run of release 2.0, its ``--release``
+  runs, and the partition's equivalence proof run after it.
+- ``rel-2.0b.rst``: the release run that signs off release 2.0, and its
+  ``--release`` runs.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and
 top-4 from commit 62882da, and the release run rel-1.0 from commit 87ccd6d,

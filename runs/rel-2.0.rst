@@ -58,3 +58,7 @@ Step                                                                    Result
 
 signoff/pending is empty. The whole ``make signoff`` was not run again with
 these two steps in it.
+
+Run rel-2.0b (``rel-2.0b.rst``), one ``make signoff`` in a clean checkout of
+commit e317730 that holds these two steps, gave the same layouts byte for byte
+and supersedes this run as the one that signs off release 2.0.

@@ -35,23 +35,25 @@ synchronizers take their clock late in the tree so that removal holds against
 ECOs, and the partition's FIFOs stand turned in one row, which lets the
 partition narrow to 750 um and the die shrink by 3.8%.
 
-In the release run rel-2.0 (runs/rel-2.0.rst), one `make signoff` in a clean
-checkout of commit f405291 with an empty build folder rebuilt both levels and
-gave **SIGNOFF PASS** on `signoff/cqp_part.toml` (31 checks) and
+In the release run rel-2.0b (runs/rel-2.0b.rst), one `make signoff` in a
+clean checkout of commit e317730 with an empty build folder rebuilt both levels
+and gave **SIGNOFF PASS** on `signoff/cqp_part.toml` (31 checks) and
 `signoff/cqp_top.toml` (32 checks), and every own check, the stricter antenna
 deck, the stop-restart seeds, `set_wrap` and its probes, the bench at LOG_DEPTH
-12, 16 and 24, the mutant proofs and the hand-off passed. `signoff run
---release` then gave SIGNOFF PASS on both levels. signoff/pending is empty.
-The equivalence proof of the partition's netlist, which gave no answer at
-LOG_DEPTH 13 in that run's CI, was mended after the run (its job now takes an x
-of the reference as a don't-care; "Equivalence of the partition" below) and
-proves the release's placed and routed netlists.
+12, 16 and 24, the equivalence proof of the partition's routed netlist and its
+bad input, the mutant proofs and the hand-off passed. `signoff run --release`
+then gave SIGNOFF PASS on both levels. signoff/pending is empty. Its layouts
+equal those of the first release run, rel-2.0 at commit f405291, byte for
+byte; rel-2.0b adds the partition's equivalence proof, which gave no answer at
+LOG_DEPTH 13 in rel-2.0's CI and was mended ("Equivalence of the partition"
+below).
 
 ## Targets and results
 
 Figures are from the release run rel-2.0 at commit f405291 (runs/rel-2.0.rst):
 the sign-off command on each level, `make own-checks` and `make
-stop-restart`. Release 1.2's are in doc/release.rst.
+stop-restart`. Run rel-2.0b at commit e317730, which signs the release off,
+gave the same layouts byte for byte. Release 1.2's are in doc/release.rst.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -172,9 +174,8 @@ compares from every start state of the netlist. It proves the release's placed
 netlist (CI) and its routed netlist (`make signoff`), and the same job finds a
 netlist with two pins swapped on one gate of `u_log0` different. The x that it
 lets off are these out-of-range reads and the unselected defaults of the verify
-units' case logic. These runs were made on the release build after the release
-run (runs/rel-2.0.rst, "After the run"); the release run's `make signoff` did
-not hold these two steps.
+units' case logic. The release run rel-2.0b holds both steps; they were first
+run on rel-2.0's build (runs/rel-2.0.rst, "After the run").
 
 These points are known and were left, each with its reason in doc/release.rst:
 
