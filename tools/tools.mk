@@ -32,17 +32,17 @@ cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 	@awk '$$2 == "all" { total += ($$1 == "cqp_part" ? 4 : 1) * $$3 } END { print "all levels, four partitions:", total, "cells" }' \
 		$(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/cells.txt)
 
-# Equivalence of the partition's netlist with its RTL. EQCHECK_NETLIST names the
+# Equivalence of the partition's netlist with its RTL. EQUIV_NETLIST names the
 # layout's last netlist; eqcheck refuses links and inputs in its own folder, so it
 # runs in the real build folder with copies one folder below. The job compares from
 # any start state of the netlist (mode: replace) and takes an x of the reference as
 # any value that serves (golden_x: dont_care): at LOG_DEPTH 13 the reference reads
 # the 13-entry log rings at indexes 13 to 15 as x, which only a start state that no
 # reset reaches selects, and with golden_x: free the job gave no answer (exit 2).
-EQCHECK_NETLIST ?= $(BUILD)/cqp_part/synth/cqp_part.v
+EQUIV_NETLIST ?= $(BUILD)/cqp_part/synth/cqp_part.v
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck/cqp_part
 
-equiv-cqp_part: $(EQCHECK_NETLIST) $(BUILD)/cqp_part/synth/cqp_part.v tools/eqcheck/cqp_part.yaml
+equiv-cqp_part: $(EQUIV_NETLIST) $(BUILD)/cqp_part/synth/cqp_part.v tools/eqcheck/cqp_part.yaml
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	cp $(STDCELL_SLOW) $(foreach macro,$(PART_MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(EQCHECK_DIR)/in/
 	cp -r $(BUILD)/cqp_part/synth/stages $(EQCHECK_DIR)/in/stages
@@ -50,7 +50,7 @@ equiv-cqp_part: $(EQCHECK_NETLIST) $(BUILD)/cqp_part/synth/cqp_part.v tools/eqch
 		$(foreach macro,$(PART_MACROS),--lib $(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
 		--remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v \
 		$(call design_files,cqp_part) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	python3 tools/eqcheck/drop_ports.py scan_out < $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
+	python3 tools/eqcheck/drop_ports.py scan_out < $(EQUIV_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	cp tools/eqcheck/cqp_part.yaml $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		tail -n 15 eqcheck.log; [ $$status -eq 0 ] || { echo "eqcheck exit $$status: not proved"; exit 1; }
