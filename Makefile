@@ -47,7 +47,7 @@ signoff:
 	$(MAKE) wrap || failed="$$failed wrap"; \
 	$(MAKE) wrap-probes || failed="$$failed wrap-probes"; \
 	$(MAKE) depths || failed="$$failed depths"; \
-	$(MAKE) equiv-cqp_part EQCHECK_NETLIST=$(BUILD)/cqp_part/layout/final.v || failed="$$failed equiv-cqp_part"; \
+	$(MAKE) equiv-cqp_part EQUIV_NETLIST=$(BUILD)/cqp_part/layout/final.v || failed="$$failed equiv-cqp_part"; \
 	$(MAKE) test-equiv-cqp_part || failed="$$failed test-equiv-cqp_part"; \
 	$(MAKE) equiv-mutants || failed="$$failed equiv-mutants"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \

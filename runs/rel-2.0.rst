@@ -47,17 +47,20 @@ input (commit 4af5d26). The release run's checkout was moved to 4af5d26 and the
 two steps were run by themselves on its build, nothing upstream rebuilt,
 at 14:31 UTC on 2026-12-25:
 
-======================================================================= =======================
-Step                                                                    Result
-======================================================================= =======================
-``make equiv-cqp_part EQCHECK_NETLIST=build/cqp_part/layout/final.v``   EQUIVALENT (exit 0)
-``make test-equiv-cqp_part`` (bad input of the routed netlist)          NOT-EQUIVALENT (exit 1)
-``make equiv-cqp_part EQCHECK_NETLIST=build/cqp_part/layout/2_place.v`` EQUIVALENT (exit 0)
-``make test-equiv-cqp_part`` (bad input of the placed netlist)          NOT-EQUIVALENT (exit 1)
-======================================================================= =======================
+============================================================== =======================
+Step                                                           Result
+============================================================== =======================
+``make equiv-cqp_part`` on ``build/cqp_part/layout/final.v``   EQUIVALENT (exit 0)
+``make test-equiv-cqp_part`` (bad input of the routed netlist) NOT-EQUIVALENT (exit 1)
+``make equiv-cqp_part`` on ``build/cqp_part/layout/2_place.v`` EQUIVALENT (exit 0)
+``make test-equiv-cqp_part`` (bad input of the placed netlist) NOT-EQUIVALENT (exit 1)
+============================================================== =======================
 
-signoff/pending is empty. The whole ``make signoff`` was not run again with
-these two steps in it.
+The netlist is named by a make variable (``EQUIV_NETLIST`` from commit
+a0d9d73 on).
+
+signoff/pending is empty. Until run rel-2.0b, no whole ``make signoff`` held
+these two steps.
 
 Run rel-2.0b (``rel-2.0b.rst``), one ``make signoff`` in a clean checkout of
 commit e317730 that holds these two steps, gave the same layouts byte for byte

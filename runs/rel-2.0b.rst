@@ -55,5 +55,5 @@ netlist and its bad input, which ``make signoff`` holds from commit 4af5d26 on,
 and supersedes it as the run that signs off release 2.0.
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed 18 of 18 steps on
-commit d72c0bd, from 14:46 to 15:04 UTC; it differs from e317730 only in
-``tools/README.rst`` and ``tools/eqcheck/cqp_part.log``.
+commit d72c0bd, from 14:46 to 15:04 UTC; it differs from e317730 only in two
+files of ``tools/``, a description and a log excerpt.

@@ -63,7 +63,7 @@ step synth-part make synth-cqp_part
 step place-part make place-cqp_part
 step floorplan-part make check-floorplan-cqp_part
 step census-test make test-census
-step equiv-part make equiv-cqp_part EQCHECK_NETLIST=build/cqp_part/layout/2_place.v
+step equiv-part make equiv-cqp_part EQUIV_NETLIST=build/cqp_part/layout/2_place.v
 step equiv-part-bad make test-equiv-cqp_part
 step synth-top make synth-cqp_top
 step early-part make early-cqp_part
