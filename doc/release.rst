@@ -166,7 +166,8 @@ Open items of release 2.0
   don't-care. At LOG_DEPTH 13 the reference reads each 13-entry log ring at
   indexes 13 to 15 as x, which only a start state that no reset reaches
   selects; with x taken as a free value the job gave no answer (exit 2), and
-  stood in signoff/pending until it was mended after the release run. A
+  stood in signoff/pending until it was mended after the first release run,
+  rel-2.0. A
   netlist may give any value at those reads and at the verify units'
   unselected case defaults.
 * The census sorts the flow's buffers by the net they drive, and its enable

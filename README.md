@@ -113,8 +113,8 @@ It runs the lock comparison, the bench with coverage and mutants, the unit
 testbench of the residency pipeline, synthesis and placement of the partition
 with the floorplan check, the cell count's own test, the equivalence proof of
 the placed partition netlist and its bad input, synthesis of the top and the
-early sign-off of both levels, the equivalence proofs of the mutants in tests/cases/equiv_mutants,
-`set_wrap` and its mutant probes, the bench at LOG_DEPTH 12 and 24 and the
+early sign-off of both levels, the equivalence proofs of the mutants in
+tests/cases/equiv_mutants, `set_wrap` and its mutant probes, the bench at LOG_DEPTH 12 and 24 and the
 aged-entry check on a bench with a fixed distance, and ends with a line
 `N passed, N failed` (18 steps, about 18 minutes).
 
@@ -162,9 +162,10 @@ signoff/pending is empty.
 ### Equivalence of the partition
 
 The project's equivalence proof of the partition's netlist against its RTL
-(tools/README.rst) gave no answer (exit 2) at LOG_DEPTH 13 in the release run's
-CI, on the placed and the synthesized netlist, where it had proved LOG_DEPTH 16;
-it stood in signoff/pending as a known miss. The cause: the reference reads each
+(tools/README.rst) gave no answer (exit 2) at LOG_DEPTH 13 on the placed
+netlist in the CI of the first release run, rel-2.0, and on the synthesized
+netlist too, where it had proved LOG_DEPTH 16; it stood in signoff/pending as
+a known miss. The cause: the reference reads each
 13-entry log ring with a 4-bit index, so indexes 13 to 15 read x, and the job
 took each x of the reference as a free value that the netlist had to match.
 Only a start state that no reset reaches (a ring index above 12) selects those
