@@ -23,29 +23,6 @@ step() {
   fi
 }
 
-# A step listed in signoff/pending runs as a known miss: its failure is printed and counted
-# apart, and a pass fails the run until the row is dropped
-misses=()
-listed() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if ! grep -q "^$name " signoff/pending; then
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name: run as a known miss, but signoff/pending has no row $name"
-  elif "$@" >"$log" 2>&1; then
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s): it passes, so its row in signoff/pending must go"
-  else
-    misses+=("$name")
-    echo "MISS  $name  ($((SECONDS - start)) s), listed in signoff/pending, last lines of $log:"
-    tail -n 4 "$log" | sed 's/^/    /'
-  fi
-}
-
 # A signoff verdict other than PASS, PARTIAL or OPEN fails the step
 verdict() {
   local out=$1
@@ -77,9 +54,6 @@ step depths-fixed make depths-fixed
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
-fi
-if [ "${#misses[@]}" -gt 0 ]; then
-  echo "known misses, not counted as passed: ${misses[*]}"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
