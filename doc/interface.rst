@@ -42,7 +42,8 @@ st_err_id      16    out    Identity of the CQ that failed for the third time
 st_wclk_up     1     out    The write domain is in service
 st_rclk_up     4     out    Read group p is in service
 st_queue       9     out    Rewrite queue entries
-st_proto_err   1     out    Sticky: an ingress beat broke the stream format
+st_proto_err   1     out    Sticky: an ingress beat broke the stream format. Cleared by
+                            ``rst_n`` and by the clear register (0x05)
 ws_sym         144   out    Write symbol of channel c in bits 9c+8 to 9c, on wclk
 rb0_sym..      44    in     Read-back symbol of channel 4p+k in bits 11k+10 to 11k,
 rb3_sym                     on rclk p
@@ -162,9 +163,9 @@ issued before it still arrive and are dropped by count.
 Configuration registers
 -----------------------
 
-Written by type-2 packets; a write to another address sets ``st_proto_err``.
-The registers are read only by the core. A new value applies to the next
-decision that reads it.
+Written by type-2 packets; a write to any address other than 0x01 to 0x05
+sets ``st_proto_err``. The registers are read only by the core. A new value
+applies to the next decision that reads it.
 
 ======== ========= ===== ========================================================
 Address  Name      Reset Meaning
@@ -173,7 +174,44 @@ Address  Name      Reset Meaning
 0x02     distance  4     Least number of sets between a fail and its rewrite, 6 bits
 0x03     threshold 8     Largest C1 correction count that still verifies, 8 bits
 0x04     session   0     Session number written into headers, 3 bits
+0x05     clear     \-    Write only, from release 2.1. Bit 0 set clears
+                         ``st_proto_err``. Bits 7 to 1 are reserved and do nothing
 ======== ========= ===== ========================================================
+
+The ingress decodes one beat a cycle, in order, starting in the cycle after a
+beat moves. A beat is decoded later when other beats wait ahead of it, or while
+an open command holds the decoder (see ``ig_ready``). A write takes effect at
+the second rising edge of ``core_clk`` after the cycle in which it is decoded,
+and so does the ``st_proto_err`` of a write to an unknown address. With an idle
+decoder that is the second edge after the beat moves.
+
+The clear register lets the buffer manager clear a logged protocol error and go
+on without ``rst_n``, which would also end the data sets in flight. A write of
+0x05 with bit 0 clear, or with only reserved bits set, changes nothing, and no
+write to 0x05 sets ``st_proto_err``. A clear has no effect on the slots, the
+queued rewrites, the CQs in flight or any clock domain.
+
+A clear can meet other events as follows:
+
+=================================================== ===============================
+Event                                               Outcome
+=================================================== ===============================
+Format error taken at the clear's edge: a pair      ``st_proto_err`` stays set; the
+packet or an unknown beat decoded in the cycle      error wins
+after the write (no request outstanding, another
+pair number or identity, unknown type)
+Write to an unknown address decoded in the cycle    set at the edge before the
+before the clear                                    clear, then cleared
+Write to an unknown address decoded in the cycle    cleared, then set again at the
+after the clear                                     next edge
+Another clear                                       no further change
+``rst_n``                                           cleared, as by any reset
+=================================================== ===============================
+
+A refused open never meets a clear. The decoder holds every beat behind an
+open until the open is taken, at the earliest one edge after its decode, so an
+open decoded before the write is refused at least two edges before the clear,
+and one decoded after it is refused at least one edge after the clear.
 
 The buffer manager writes a new session number after every ``rst_n``. Every
 read-back result whose session differs from the register is dropped, so frames
