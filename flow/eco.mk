@@ -2,9 +2,10 @@
 # The tree's RTL and scripts stay as released, so that make rebuilds the start. ECO_PATCHES
 # names the patches of rtl/ and tb/, in order, that make applies to a copy under
 # build/eco; the cones that they change are put into the routed databases with every
-# start cell held. No ECO is open, so the list is empty.
+# start cell held (functional ECO) or wired from spare cells alone (metal-only ECO).
+# Release 2.1 adds the clear register, a patch of the top's RTL alone.
 
-ECO_PATCHES ?=
+ECO_PATCHES ?= eco/rtl-2.1-clear.patch
 
 .PHONY: FORCE eco-tree eco-start eco-check-start release-reference
 
@@ -59,6 +60,10 @@ ECO_LIBERTY_cqp_top := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(LAYOUT_MACROS_cqp_top),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
 	$(ECO_PART_VIEWS)/cqp_part_slow.lib
 
+# The last layout step of each level's ECO: release 2.1 changes the top in metal alone
+ECO_DONE_cqp_part := 6_eco.done
+ECO_DONE_cqp_top := 7_metal.done
+
 # Step of the router on a copy of a level's routed database: level, script, database, log
 eco_step = LEVEL=$(1) LAYOUT_DIR=$(ECO_DIR)/$(1)/layout THREADS=8 NETLIST=$(ECO_SYNTH)/$(1)/synth/$(1).v \
 	PART_VIEWS=$(ECO_PART_VIEWS) SDC=constraints/$(1).func.sdc DATABASE=$(3) ECO_EDITS=$(ECO_DIR)/$(1)/edits/$(1).edits.tcl \
@@ -94,7 +99,7 @@ $(ECO_DIR)/$(1)/layout/6_eco.done: $(ECO_DIR)/start.checked $(ECO_DIR)/$(1)/edit
 
 eco-layout-$(1): $(ECO_DIR)/$(1)/layout/6_eco.done
 
-$(ECO_DIR)/$(1)/layout/final.gds: $(ECO_DIR)/$(1)/layout/6_eco.done scripts/merge_gds.py
+$(ECO_DIR)/$(1)/layout/final.gds: $(ECO_DIR)/$(1)/layout/$(ECO_DONE_$(1)) scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR)/$(1)/layout/final.def --map $(PLATFORM_DIR)/sg13g2.map \
 		--lef $$(patsubst $(BUILD)/cqp_part/views/%,$(ECO_PART_VIEWS)/%,$$(call layout_lefs,$(1))) \
 		--gds $$(patsubst $(BUILD)/cqp_part/views/%,$(ECO_PART_VIEWS)/%,$$(call layout_gds,$(1))) \
@@ -114,3 +119,31 @@ $(ECO_DIR)/$(1)/release/start.odb: $(ECO_DIR)/start.checked flow/start_database.
 eco-frozen-start-$(1): $(ECO_DIR)/$(1)/release/start.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
+
+# Metal-only ECO of the top: the spare cells that the mapping names are wired on the released
+# routed DEF, only the nets whose pins change are routed, on the opened layers, and every
+# other wire, cell and fill stays as released. The thread count is pinned, as in the layout.
+ECO_MAP ?= eco/clear-2.1.map
+ECO_ROUTE_LAYERS ?= Metal1 Metal5
+ECO_GUIDE_LAYERS ?= Metal2 Metal3
+ECO_METAL_DIR := $(ECO_DIR)/cqp_top/layout
+metal_step = LEVEL=cqp_top LAYOUT_DIR=$(ECO_METAL_DIR) THREADS=8 PART_VIEWS=$(ECO_PART_VIEWS) \
+	ECO_MAP=$(ECO_MAP) ECO_ROUTE_LAYERS="$(ECO_ROUTE_LAYERS)" ECO_GUIDE_LAYERS="$(ECO_GUIDE_LAYERS)" START_DEF=$(BUILD)/cqp_top/layout/final.def \
+	START_SPARES=$(BUILD)/cqp_top/layout/final.spare_cells.txt SDC=constraints/cqp_top.func.sdc METAL_STAGE=$(1) $(PNR) flow/metal_eco.tcl > $(ECO_METAL_DIR)/7_metal_$(1).log 2>&1 \
+	|| { tail -n 25 $(ECO_METAL_DIR)/7_metal_$(1).log; exit 1; }
+
+.PHONY: eco-metal-cqp_top
+$(ECO_METAL_DIR)/7_metal.done: $(ECO_DIR)/start.checked $(ECO_MAP) flow/metal_eco.tcl scripts/splice_def.py \
+		$(FLOW_LIBRARY) constraints/cqp_top.func.sdc constraints/cqp_top.sdc $(PART_VIEWS)
+	rm -f $@
+	mkdir -p $(ECO_METAL_DIR)
+	$(call metal_step,route)
+	grep "^eco:" $(ECO_METAL_DIR)/7_metal_route.log | grep -v -- "->"
+	$(PYTHON) scripts/splice_def.py --edited $(ECO_METAL_DIR)/7_metal_edits.def --routed $(ECO_METAL_DIR)/7_metal_routed.def \
+		--nets $(ECO_METAL_DIR)/7_metal.nets.txt --out $(ECO_METAL_DIR)/7_metal_spliced.def
+	$(call metal_step,final)
+	grep "^eco:\|^check:" $(ECO_METAL_DIR)/7_metal_final.log
+	cat $(ECO_METAL_DIR)/7_metal.rpt $(ECO_METAL_DIR)/7_metal.wires.rpt $(ECO_METAL_DIR)/7_metal.paths.rpt
+	touch $@
+
+eco-metal-cqp_top: $(ECO_METAL_DIR)/7_metal.done

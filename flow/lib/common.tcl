@@ -321,7 +321,8 @@ proc check_level_clean {} {
     }
   }
 
-  foreach fault [spare_faults] {
+  set mapping [expr {[info exists ::spare_mapping] ? $::spare_mapping : {}}]
+  foreach fault [spare_faults $mapping] {
     lappend faults "spare cells: $fault"
   }
 

@@ -342,8 +342,10 @@ proc protect_spare_cells {} {
 }
 
 # What a stage must keep of the spare cells: their count, masters and marks, each input
-# on a tie of its own group with the value that the cell needs, and each output open
-proc spare_faults {} {
+# on a tie of its own group with the value that the cell needs, and each output open.
+# A spare that a metal-only ECO uses is named in its mapping (cell, pin and net), and
+# each of its pins must be on the net that the mapping gives.
+proc spare_faults {{mapping {}}} {
   set block [ord::get_db_block]
   set record [odb::dbIntProperty_find $block spare_cells]
   set expected [expr {$record eq "NULL" ? 0 : [$record getValue]}]
@@ -389,6 +391,10 @@ proc spare_faults {} {
       lappend faults "$name is a [$master getName]"
       continue
     }
+    if {[dict exists $mapping $name]} {
+      lappend faults {*}[used_spare_faults $inst [dict get $mapping $name]]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
@@ -411,7 +417,54 @@ proc spare_faults {} {
   if {$cells != $expected} {
     lappend faults "$cells spare cells, $expected inserted"
   }
+  foreach name [dict keys $mapping] {
+    if {[string match spare_* $name] && [$block findInst $name] eq "NULL"} {
+      lappend faults "$name of the mapping is not in the database"
+    }
+  }
   return $faults
+}
+
+proc used_spare_faults {inst pins} {
+  set faults {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set found [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {![dict exists $pins $pin]} {
+      lappend faults "[$inst getName]/$pin is used but not in the mapping"
+    } elseif {$found ne [dict get $pins $pin]} {
+      lappend faults "[$inst getName]/$pin is on $found, the mapping names [dict get $pins $pin]"
+    }
+  }
+  return $faults
+}
+
+# Mapping of a metal-only ECO: one pin a line, as cell, pin and net, with # comments
+proc read_spare_mapping {path} {
+  set mapping [dict create]
+  set stream [open $path]
+  set number 0
+  foreach line [split [read $stream] "\n"] {
+    incr number
+    set fields [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
+    if {[llength $fields] == 0} {
+      continue
+    }
+    if {[llength $fields] != 3} {
+      error "eco: $path line $number not understood: $line"
+    }
+    lassign $fields cell pin net
+    if {[dict exists $mapping $cell $pin]} {
+      error "eco: $path line $number names $cell/$pin again"
+    }
+    dict set mapping $cell $pin $net
+  }
+  close $stream
+  return $mapping
 }
 
 proc check_spare_cells {} {
