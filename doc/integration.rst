@@ -90,6 +90,32 @@ Each layout stage from placement on writes a list of the spare cells,
 corner in um and the orientation of each; ``final.spare_cells.txt`` is that of
 the routed level. A partition's list is in the partition's own coordinates.
 
+Release 2.1 uses seven of the top's spares for its clear register (see
+*Releases*): of group 6 both NAND2, both NOR2 and both MUX2, and
+``spare_19_nand2_1``. Their ties stay, and ``spare_6_high_0`` and
+``spare_6_high_2`` now drive no input. The top's spares after release 2.1:
+
+============ ===== ==== ==== ======================================================
+Master       Total Used Left Groups with none left
+============ ===== ==== ==== ======================================================
+nand2_1      21    2    19   6, 19
+nand2_2      21    1    20   6
+nor2_1       20    1    19   6
+nor2_2       20    1    19   6
+mux2_1       20    1    19   6
+mux2_2       20    1    19   6
+inv_1        20    0    20
+inv_4        20    0    20
+buf_1        20    0    20
+buf_4        20    0    20
+dfrbp_1      20    0    20
+============ ===== ==== ==== ======================================================
+
+The top has 21 groups (0 to 20). Group 20 holds only a NAND2 of each drive,
+and every group other than 6 and 19 is whole. Group 6 keeps its inverters,
+buffers and flip-flop, and group 19 all but ``nand2_1``. The partitions' spares
+are all unused.
+
 Pins and layers
 ---------------
 
@@ -228,6 +254,12 @@ The buffer manager has these duties:
   taken and dropped by the block with ``ig_ready`` high.
 * Fetch requests have no back-pressure. The buffer manager must take a request
   in any cycle and hold up to 16 unanswered ones.
+* From release 2.1, once it has logged a protocol error it can clear
+  ``st_proto_err`` by writing 0x01 to the clear register (0x05) and go on,
+  with the data sets in flight kept. A format error that the block takes at
+  the clear's edge still sets the flag (*Interface*, "Configuration
+  registers"), so the flag is read again after a clear. Release 2.0 takes a
+  write to 0x05 as a format error.
 * To keep the 704 MB/s rate, the answers to one set's requests must all be in
   within about 425 core cycles of its first request (the plan, "Sustained
   write and ingress"). A set that is late is written as filler, which costs

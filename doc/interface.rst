@@ -183,7 +183,9 @@ beat moves. A beat is decoded later when other beats wait ahead of it, or while
 an open command holds the decoder (see ``ig_ready``). A write takes effect at
 the second rising edge of ``core_clk`` after the cycle in which it is decoded,
 and so does the ``st_proto_err`` of a write to an unknown address. With an idle
-decoder that is the second edge after the beat moves.
+decoder that is the second edge after the beat moves. A pair packet or an
+unknown beat that breaks the format sets ``st_proto_err`` one edge sooner, at
+the first rising edge after the cycle in which its first beat is decoded.
 
 The clear register lets the buffer manager clear a logged protocol error and go
 on without ``rst_n``, which would also end the data sets in flight. A write of

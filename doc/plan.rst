@@ -72,7 +72,8 @@ the four partitions. The cell figures are synthesized estimates.
      - 2,000
    * -
      - configuration and status (``cqp_config``)
-     - offset, distance, threshold and session registers, status outputs
+     - offset, distance, threshold and session registers, the write-only
+       clear register of ``st_proto_err`` (release 2.1), status outputs
      - 1,500
    * -
      - data-set slots (``cqp_slots``)
@@ -817,6 +818,12 @@ the clock and final steps check that each is there as inserted. They make up
 1.25% of the cells at insertion, about 1% of the final count: 150 cells and 54
 ties in a partition, 222 and 81 at the top. They are counted apart from the
 design's cells, and *Integration notes* lists where they stand.
+
+Release 2.1 wires its clear register from seven spares of the top, two groups
+that stand beside the ingress's configuration registers and the flag. A used
+spare stays a spare by name and keeps its marks, and the layout checks its pins
+against the ECO's mapping in place of its ties. Its ties stay, with fewer loads
+or none.
 
 Budgets
 -------

@@ -1,0 +1,52 @@
+# Directed case of the clear register
+
+CLEAR_DIR := $(BUILD)/clear
+CLEAR_FILES := tb/cqp_tb_pkg.sv tb/cqp_tb_buffer_manager.sv tb/cqp_tb_write_phy.sv tb/cqp_tb_read_phy.sv \
+	tb/cqp_tb_latency.sv tests/clear/cqp_clear_tb.sv
+CLEAR_PLUSARGS := +seed=1 +period_ns=$(BENCH_PERIOD_NS)
+CLEAR_TIMEOUT := 300
+
+.PHONY: clear-rtl clear-rtl-2.0
+
+# The case built on the RTL of a folder ($(1)), package first, into a folder ($(2))
+define clear_build
+	rm -rf $(2) && mkdir -p $(2)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		-j $(BENCH_THREADS) --top-module cqp_clear_tb -Mdir $(2)/obj -o cqp_clear_tb \
+		$$(ls $(1)/cqp_pkg.sv) $$(ls $(1)/*.sv | grep -v '/cqp_pkg\.sv$$') $(BENCH_MODELS) $(CLEAR_FILES) \
+		> $(2)/build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }
+endef
+
+# One run into $(1)/clear.log, leaving its exit status in $$status
+clear_run = \
+	start=$$(date +%s%N); \
+	timeout $(CLEAR_TIMEOUT) $(1)/obj/cqp_clear_tb $(CLEAR_PLUSARGS) > $(1)/clear.log 2>&1; status=$$?; \
+	echo "run $(1): exit $$status, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	grep -E '^clear: [0-9]|^BENCH' $(1)/clear.log | tail -n 4
+
+# Passes on BENCH PASS as the last line, with no BENCH FAIL and no failed assertion
+clear_pass = \
+	last=$$(grep -v '^- ' $(1) | tail -n 1); \
+	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $(1)
+
+# Passes only on a case that ran to its end and failed on the clear register: BENCH FAIL as
+# the last line, a failed step of the clear, the unknown address step passed (it holds in
+# every release), and no failed assertion, crash or time-out
+clear_expected_fail = \
+	last=$$(grep -v '^- ' $(1) | tail -n 1); \
+	[ $$status -eq 0 ] && [ "$${last%%:*}" = "BENCH FAIL" ] && ! grep -q '%Error' $(1) \
+	&& grep -q '^clear: step unknown_address pass$$' $(1) && grep -q -E '^clear: step [a-z0-9_]+ FAIL$$' $(1)
+
+clear-rtl: $(ECO_TREE)/.applied $(CLEAR_FILES) $(BENCH_MODELS)
+	$(call clear_build,$(ECO_TREE)/rtl,$(CLEAR_DIR)/rtl)
+	@$(call clear_run,$(CLEAR_DIR)/rtl); \
+	if $(call clear_pass,$(CLEAR_DIR)/rtl/clear.log); then echo "pass  clear-rtl"; \
+	else echo "FAIL  clear-rtl: $$(grep -m 1 -E 'BENCH FAIL|%Error' $(CLEAR_DIR)/rtl/clear.log)"; exit 1; fi
+
+# Release 2.0 has no clear register, so the case must fail there
+clear-rtl-2.0: $(CLEAR_FILES) $(BENCH_MODELS)
+	$(call clear_build,rtl,$(CLEAR_DIR)/rtl-2.0)
+	@$(call clear_run,$(CLEAR_DIR)/rtl-2.0); \
+	if $(call clear_expected_fail,$(CLEAR_DIR)/rtl-2.0/clear.log); then \
+		echo "pass  clear-rtl-2.0: the case fails on release 2.0: $$(grep -m 1 'BENCH FAIL' $(CLEAR_DIR)/rtl-2.0/clear.log)"; \
+	else echo "FAIL  clear-rtl-2.0: the case did not fail on the clear register as expected"; exit 1; fi
