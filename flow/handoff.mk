@@ -5,36 +5,51 @@ HANDOFF_LOGS := $(CHECKS_DIR)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 
+# Where each level's views come from, and what the hand-off waits for. An ECO release points
+# the top at its own layout and makes the start itself.
+HANDOFF_LAYOUT_cqp_part ?= $(BUILD)/cqp_part/layout
+HANDOFF_LAYOUT_cqp_top ?= $(BUILD)/cqp_top/layout
+HANDOFF_PART_VIEWS ?= $(BUILD)/cqp_part/views
+HANDOFF_NEEDS ?= views-cqp_part gds-cqp_top
+
+# The manifest names each file's target with this prefix: a release made by another set of
+# targets, such as the ECO's, sets it. A level that such a release takes over as it stands
+# keeps its own targets.
+HANDOFF_TARGET_PREFIX ?=
+HANDOFF_TARGET_PREFIX_cqp_part ?= $(HANDOFF_TARGET_PREFIX)
+HANDOFF_TARGET_PREFIX_cqp_top ?= $(HANDOFF_TARGET_PREFIX)
+
+# More --note arguments of the manifest, for what such a release adds
+HANDOFF_EXTRA_NOTES ?=
+
 # Copies: file of the hand-off folder, its source and the target that makes the source.
 # The kit has one extraction rule set, so each corner's SPEF is the same extraction.
 HANDOFF_COPIES := \
-	cqp_part/cqp_part.gds:$(BUILD)/cqp_part/layout/final.gds:gds-cqp_part \
-	cqp_part/cqp_part.lef:$(BUILD)/cqp_part/views/cqp_part.lef:views-cqp_part \
-	$(foreach corner,$(HANDOFF_CORNERS),cqp_part/cqp_part_$(corner).lib:$(BUILD)/cqp_part/views/cqp_part_$(corner).lib:views-cqp_part) \
-	cqp_part/cqp_part.v:$(BUILD)/cqp_part/layout/final.v:gds-cqp_part \
-	cqp_top/cqp_top.gds:$(BUILD)/cqp_top/layout/final.gds:gds-cqp_top \
-	cqp_top/cqp_top.v:$(BUILD)/cqp_top/layout/final.v:gds-cqp_top \
-	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).spef:$(BUILD)/$(level)/layout/final.spef:gds-$(level))) \
-	stop_restart_report.rst:$(BENCH_DIR)/stop_restart/stop_restart.rst:stop-restart
+	cqp_part/cqp_part.gds:$(HANDOFF_LAYOUT_cqp_part)/final.gds:$(HANDOFF_TARGET_PREFIX_cqp_part)gds-cqp_part \
+	cqp_part/cqp_part.lef:$(HANDOFF_PART_VIEWS)/cqp_part.lef:$(HANDOFF_TARGET_PREFIX_cqp_part)views-cqp_part \
+	$(foreach corner,$(HANDOFF_CORNERS),cqp_part/cqp_part_$(corner).lib:$(HANDOFF_PART_VIEWS)/cqp_part_$(corner).lib:$(HANDOFF_TARGET_PREFIX_cqp_part)views-cqp_part) \
+	cqp_part/cqp_part.v:$(HANDOFF_LAYOUT_cqp_part)/final.v:$(HANDOFF_TARGET_PREFIX_cqp_part)gds-cqp_part \
+	cqp_top/cqp_top.gds:$(HANDOFF_LAYOUT_cqp_top)/final.gds:$(HANDOFF_TARGET_PREFIX_cqp_top)gds-cqp_top \
+	cqp_top/cqp_top.v:$(HANDOFF_LAYOUT_cqp_top)/final.v:$(HANDOFF_TARGET_PREFIX_cqp_top)gds-cqp_top \
+	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).spef:$(HANDOFF_LAYOUT_$(level))/final.spef:$(HANDOFF_TARGET_PREFIX_$(level))gds-$(level))) \
+	stop_restart_report.rst:$(BENCH_DIR)/stop_restart/stop_restart.rst:$(HANDOFF_TARGET_PREFIX)stop-restart
 
 copy_field = $(word $(2),$(subst :, ,$(1)))
-# The manifest names each file's target with this prefix: a release made by another set of
-# targets, such as the ECO's, sets it
-HANDOFF_TARGET_PREFIX ?=
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level).$(mode).sdc))
 HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call copy_field,$(copy),1)) $(HANDOFF_SDCS)
 
 .PHONY: handoff test-handoff-sdc floorplan-picture
 
-handoff: views-cqp_part gds-cqp_top $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) \
+handoff: $(HANDOFF_NEEDS) $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) \
 		$(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_LOGS)/$(notdir $(sdc)).read.done) test-handoff-sdc
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
-		$(foreach copy,$(HANDOFF_COPIES),--entry $(call copy_field,$(copy),1) $(HANDOFF_TARGET_PREFIX)$(call copy_field,$(copy),3)) \
+		$(foreach copy,$(HANDOFF_COPIES),--entry $(call copy_field,$(copy),1) $(call copy_field,$(copy),3)) \
 		$(foreach sdc,$(HANDOFF_SDCS),--entry $(sdc) $(HANDOFF_TARGET_PREFIX)handoff) \
 		--note "The kit has one extraction rule set, so the three SPEF files of a level hold the same extraction." \
 		--note "Each SDC was written by the timer from the routed database, with the slow, typical and fast corners loaded, and sources no other file." \
 		--note "Its driving cells name the slow standard-cell library, so a session that reads it must load that library." \
-		--note "Each SDC was read back alone on the netlist beside it with no warning or error, and was written back with the same commands."
+		--note "Each SDC was read back alone on the netlist beside it with no warning or error, and was written back with the same commands." \
+		$(HANDOFF_EXTRA_NOTES)
 	cat $(HANDOFF)/MANIFEST.txt
 
 # Copies of the built views. Files that the layout writes beside its GDS also wait for
@@ -51,7 +66,7 @@ $(BENCH_DIR)/stop_restart/stop_restart.rst: $(BENCH_BIN) tb/stop_restart.py test
 	$(MAKE) stop-restart || { rm -f $@; exit 1; }
 
 # Stand-alone constraints, written by the timer once the constraints are read on the routed design
-HANDOFF_SDC_NEEDS_cqp_top := $(PART_VIEWS)
+HANDOFF_SDC_NEEDS_cqp_top := $(foreach view,cqp_part.lef $(foreach corner,slow typ fast,cqp_part_$(corner).lib),$(HANDOFF_PART_VIEWS)/$(view))
 HANDOFF_READ_LIBS_cqp_top := $(HANDOFF)/cqp_part/cqp_part_CORNER.lib
 HANDOFF_READ_NEEDS_cqp_top := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cqp_part/cqp_part_$(corner).lib)
 
@@ -62,11 +77,11 @@ sdc_read_back = CHECK_LEVEL=$(1) CHECK_SDC=$(2) CHECK_NETLIST=$(HANDOFF)/$(1)/$(
 	&& ! grep -E '^(Warning|Error)' $(3).log
 
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1).$(2).sdc: $(BUILD)/$(1)/layout/final.gds $(HANDOFF_SDC_NEEDS_$(1)) flow/handoff.tcl \
+$(HANDOFF)/$(1)/$(1).$(2).sdc: $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF_SDC_NEEDS_$(1)) flow/handoff.tcl \
 		flow/$(1)/setup.tcl $(FLOW_LIBRARY) constraints/$(1).$(2).sdc constraints/$(1).sdc
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
-	LEVEL=$(1) MODE=$(2) HANDOFF_SDC=$$@ DATABASE=$(BUILD)/$(1)/layout/final.odb LAYOUT_DIR=$(BUILD)/$(1)/layout \
-		THREADS=4 $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1).$(2).write.log 2>&1 \
+	LEVEL=$(1) MODE=$(2) HANDOFF_SDC=$$@ DATABASE=$(HANDOFF_LAYOUT_$(1))/final.odb LAYOUT_DIR=$(HANDOFF_LAYOUT_$(1)) \
+		PART_VIEWS=$(HANDOFF_PART_VIEWS) THREADS=4 $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1).$(2).write.log 2>&1 \
 		|| { tail -n 15 $(HANDOFF_LOGS)/$(1).$(2).write.log; rm -f $$@; exit 1; }
 
 $(HANDOFF_LOGS)/$(1).$(2).sdc.read.done: $(HANDOFF)/$(1)/$(1).$(2).sdc $(HANDOFF)/$(1)/$(1).v \

@@ -28,11 +28,15 @@ tree_bench_run = \
 		echo "FAIL  $$run  ($$ms ms): $$(grep -m 1 -E 'BENCH FAIL|%Error' $(2)/$$run.log)"; failed=$$((failed + 1)); \
 	fi
 
-# A scratch copy of the tree in a folder ($(1)) with patches ($(2)), and its bench in $(1)/run
+# A scratch copy of the tree in a folder ($(1)) with patches ($(2)), and its bench in $(1)/run.
+# The RTL is taken from SCRATCH_RTL_TREE, which an ECO points at its patched tree.
+SCRATCH_RTL_TREE ?= .
+SCRATCH_TREE_NEEDS ?= $(TREE_SOURCES)
+
 define scratch_tree
-$(1)/.applied: $(TREE_SOURCES) $(2)
+$(1)/.applied: $(SCRATCH_TREE_NEEDS) $(2)
 	rm -rf $(1); mkdir -p $(1)
-	cp -r rtl tb $(1)/
+	cp -r $(SCRATCH_RTL_TREE)/rtl tb $(1)/
 	for p in $(2); do patch -s -p1 -d $(1) < $$$$p || exit 1; done
 	touch $$@
 

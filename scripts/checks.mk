@@ -12,6 +12,12 @@ CHECK_MODES ?= func shift
 # Routed databases that the checks read; CHECK_NEEDS= runs them on what is there
 CHECK_NEEDS ?= $(BUILD)/cqp_part/layout/6_eco.done $(BUILD)/cqp_top/layout/6_eco.done
 
+# Folder of each level's routed netlist and parasitics. An ECO points a level at its own
+# layout, while the placed netlist and its log stay those of the release.
+ROUTED_cqp_part ?= $(BUILD)/cqp_part/layout
+ROUTED_cqp_top ?= $(BUILD)/cqp_top/layout
+routed_inputs = $(foreach level,$(LEVELS),NETLIST_$(level)=$(ROUTED_$(level))/final.v SPEF_$(level)=$(ROUTED_$(level))/final.spef)
+
 .PHONY: own-checks flat-timing clock-report test-scan-shift test-scan-spare $(addprefix scan-shift-,$(LEVELS)) \
 	removal-5ns test-removal-5ns
 
@@ -24,7 +30,7 @@ define timer_sessions
 	mkdir -p $(CHECKS_DIR)
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(2); do \
 		log=$(CHECKS_DIR)/$(1)_$${mode}_$${corner}.log; \
-		FLAT_LEVEL=cqp_top FLAT_MODE=$$mode FLAT_CORNER=$$corner BUILD=$(BUILD) \
+		FLAT_LEVEL=cqp_top FLAT_MODE=$$mode FLAT_CORNER=$$corner BUILD=$(BUILD) $(routed_inputs) \
 			$(TIMER) scripts/$(1).tcl > $$log 2>&1; status=$$?; \
 		grep -v '^Warning' $$log | sed -n '/^input build/p;/^clock /,$$p'; \
 		if [ $$status -ne 0 ]; then failed=$$((failed + 1)); \
@@ -50,7 +56,8 @@ SCAN_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SCAN_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 SCAN_CELL_MODELS = tb/models/sg13g2_slgcp_1.v
 
-scan_netlists = $(foreach level,$(SCAN_NETLISTS_$(1)),--netlist $(BUILD)/$(level)/layout/$(2).v)
+placed_netlists = $(foreach level,$(SCAN_NETLISTS_$(1)),--netlist $(BUILD)/$(level)/layout/2_place.v)
+routed_netlists = $(foreach level,$(SCAN_NETLISTS_$(1)),--netlist $(ROUTED_$(level))/final.v)
 
 define scan_level
 scan-shift-$(1): $(CHECK_NEEDS)
@@ -58,10 +65,10 @@ scan-shift-$(1): $(CHECK_NEEDS)
 	$(PYTHON) scripts/liberty_cells.py --liberty $(SCAN_LIBERTY) \
 		$(foreach macro,$(SCAN_MACROS),--macro-liberty $(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
 		$(foreach model,$(SCAN_CELL_MODELS),--skip $(basename $(notdir $(model)))) \
-		--out $(CHECKS_DIR)/scan_$(1)/cells.v $(foreach level,$(SCAN_NETLISTS_$(1)),$(BUILD)/$(level)/layout/final.v)
-	$(PYTHON) scripts/scan_shift.py chains --top $(1) $(call scan_netlists,$(1),2_place) \
+		--out $(CHECKS_DIR)/scan_$(1)/cells.v $(foreach level,$(SCAN_NETLISTS_$(1)),$(ROUTED_$(level))/final.v)
+	$(PYTHON) scripts/scan_shift.py chains --top $(1) $(call placed_netlists,$(1)) \
 		--liberty $(SCAN_LIBERTY) --flow-log $(BUILD)/$(1)/layout/2_place.log --out $(CHECKS_DIR)/scan_$(1)/chains.txt
-	$(PYTHON) scripts/scan_shift.py shift --top $(1) $(call scan_netlists,$(1),final) \
+	$(PYTHON) scripts/scan_shift.py shift --top $(1) $(call routed_netlists,$(1)) \
 		--liberty $(SCAN_LIBERTY) --chains $(CHECKS_DIR)/scan_$(1)/chains.txt \
 		--models $(CHECKS_DIR)/scan_$(1)/cells.v $(addprefix --extra-model ,$(SCAN_CELL_MODELS)) \
 		$(addprefix --clock ,$(SCAN_CLOCKS_$(1))) --work $(CHECKS_DIR)/scan_$(1)/shift
@@ -77,7 +84,7 @@ test-scan-shift: scan-shift-cqp_part
 	awk -v chain=$$chain -v first=$$first -v second=$$second \
 		'$$1 == chain && $$2 == first { $$2 = second; print; next } $$1 == chain && $$2 == second { $$2 = first; print; next } { print }' \
 		$(CHECKS_DIR)/scan_cqp_part/chains.txt > $(CHECKS_DIR)/scan_cqp_part/chains_swapped.txt; \
-	$(PYTHON) scripts/scan_shift.py shift --top cqp_part $(call scan_netlists,cqp_part,final) \
+	$(PYTHON) scripts/scan_shift.py shift --top cqp_part $(call routed_netlists,cqp_part) \
 		--liberty $(SCAN_LIBERTY) --chains $(CHECKS_DIR)/scan_cqp_part/chains_swapped.txt \
 		--models $(CHECKS_DIR)/scan_cqp_part/cells.v $(addprefix --extra-model ,$(SCAN_CELL_MODELS)) \
 		$(addprefix --clock ,$(SCAN_CLOCKS_cqp_part)) --work $(CHECKS_DIR)/scan_cqp_part/swapped \
@@ -100,7 +107,7 @@ REMOVAL_CASE = tests/cases/removal_5ns/root_clocked_synchronizer.txt
 removal-5ns: $(CHECK_NEEDS)
 	mkdir -p $(REMOVAL_DIR)
 	@log=$(REMOVAL_DIR)/layout.log; \
-	BUILD=$(BUILD) $(TIMER) scripts/removal_5ns.tcl > $$log 2>&1; status=$$?; \
+	BUILD=$(BUILD) $(routed_inputs) $(TIMER) scripts/removal_5ns.tcl > $$log 2>&1; status=$$?; \
 	grep -v '^Warning' $$log | sed -n '/^input build/p;/^flat:/,$$p'; \
 	if [ $$status -ne 0 ] || ! grep -q '^removal_5ns: PASS' $$log; then \
 		grep -q '^removal_5ns: FAIL' $$log || { echo "removal_5ns: FAIL, the timer stopped ($$log)"; tail -n 5 $$log; }; \
@@ -109,11 +116,11 @@ removal-5ns: $(CHECK_NEEDS)
 
 test-removal-5ns: $(CHECK_NEEDS)
 	mkdir -p $(REMOVAL_DIR)/root_clocked
-	cp $(BUILD)/cqp_top/layout/final.v $(REMOVAL_DIR)/root_clocked/cqp_top.v
+	cp $(ROUTED_cqp_top)/final.v $(REMOVAL_DIR)/root_clocked/cqp_top.v
 	$(PYTHON) scripts/plant_fault.py connect --case $(REMOVAL_CASE) --netlist $(REMOVAL_DIR)/root_clocked/cqp_top.v
 	@layout=$(REMOVAL_DIR)/layout.log; planted=$(REMOVAL_DIR)/root_clocked/check.log; \
-	BUILD=$(BUILD) $(TIMER) scripts/removal_5ns.tcl > $$layout 2>&1; \
-	BUILD=$(BUILD) NETLIST_cqp_top=$(REMOVAL_DIR)/root_clocked/cqp_top.v $(TIMER) scripts/removal_5ns.tcl > $$planted 2>&1; \
+	BUILD=$(BUILD) $(routed_inputs) $(TIMER) scripts/removal_5ns.tcl > $$layout 2>&1; \
+	BUILD=$(BUILD) $(routed_inputs) NETLIST_cqp_top=$(REMOVAL_DIR)/root_clocked/cqp_top.v $(TIMER) scripts/removal_5ns.tcl > $$planted 2>&1; \
 	status=$$?; \
 	grep -v '^Warning' $$planted | sed -n '/^input build/p;/^top and synchronizer/,/^$$/p;/^FAIL/p;/^removal_5ns:/p'; \
 	built=$$(sed -n 's/^worst core_clk removal, \([-0-9.]*\) ns.*/\1/p' $$layout); \
@@ -132,7 +139,7 @@ SCAN_SPARE_CASE = tests/cases/scan_shift/spare_clocked_cqp_part.txt
 
 test-scan-spare: scan-shift-cqp_part
 	mkdir -p $(CHECKS_DIR)/scan_cqp_part/spare
-	cp $(BUILD)/cqp_part/layout/final.v $(CHECKS_DIR)/scan_cqp_part/spare/final.v
+	cp $(ROUTED_cqp_part)/final.v $(CHECKS_DIR)/scan_cqp_part/spare/final.v
 	$(PYTHON) scripts/plant_fault.py connect --case $(SCAN_SPARE_CASE) --netlist $(CHECKS_DIR)/scan_cqp_part/spare/final.v
 	@read flop pin net <<< "$$(grep -v '^#' $(SCAN_SPARE_CASE))"; \
 	$(PYTHON) scripts/scan_shift.py shift --top cqp_part --netlist $(CHECKS_DIR)/scan_cqp_part/spare/final.v \
@@ -154,13 +161,17 @@ test-scan-spare: scan-shift-cqp_part
 # antenna diodes must fail with items found.
 ANTENNA_DIODE := sg13g2_antennanp
 
+# GDS that the deck reads; an ECO points a level at its own
+ANTENNA_GDS_cqp_part ?= $(BUILD)/cqp_part/layout/final.gds
+ANTENNA_GDS_cqp_top ?= $(BUILD)/cqp_top/layout/final.gds
+
 define antenna_level
 .PHONY: antenna-strict-$(1) test-antenna-strict-$(1)
 
-antenna-strict-$(1): $(BUILD)/$(1)/layout/final.gds scripts/antenna_strict.py
+antenna-strict-$(1): $(ANTENNA_GDS_$(1)) scripts/antenna_strict.py
 	$(PYTHON_EXE) scripts/antenna_strict.py --gds $$< --top $(1) --out $(CHECKS_DIR)/antenna_strict_$(1)/final
 
-test-antenna-strict-$(1): $(BUILD)/$(1)/layout/final.gds scripts/antenna_strict.py scripts/strip_cells.py
+test-antenna-strict-$(1): $(ANTENNA_GDS_$(1)) scripts/antenna_strict.py scripts/strip_cells.py
 	mkdir -p $(CHECKS_DIR)/antenna_strict_$(1)/nodiode
 	$(PYTHON_EXE) scripts/strip_cells.py --cell $(ANTENNA_DIODE) $$< $(CHECKS_DIR)/antenna_strict_$(1)/nodiode/$(1).gds
 	! $(PYTHON_EXE) scripts/antenna_strict.py --gds $(CHECKS_DIR)/antenna_strict_$(1)/nodiode/$(1).gds --top $(1) \
