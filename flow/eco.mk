@@ -147,3 +147,17 @@ $(ECO_METAL_DIR)/7_metal.done: $(ECO_DIR)/start.checked $(ECO_MAP) flow/metal_ec
 	touch $@
 
 eco-metal-cqp_top: $(ECO_METAL_DIR)/7_metal.done
+
+# Picture of the ECO's area with the changed nets' wires alone, for doc/figures
+ECO_PICTURE_AREA ?= 2120 1670 2360 1880
+.PHONY: eco-picture-cqp_top
+eco-picture-cqp_top: $(ECO_METAL_DIR)/7_metal.done scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(patsubst $(BUILD)/cqp_part/views/%,$(ECO_PART_VIEWS)/%,$(call layout_lefs,cqp_top))" \
+		PICTURE_DEF=$(ECO_METAL_DIR)/final.def PICTURE_PNG=$(ECO_METAL_DIR)/eco_area.png \
+		PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_NETS=$(ECO_METAL_DIR)/7_metal.nets.txt \
+		$(VIEWER) scripts/eco_picture.tcl > $(ECO_METAL_DIR)/eco_picture.log 2>&1 \
+		|| { tail -n 10 $(ECO_METAL_DIR)/eco_picture.log; exit 1; }
+	ls $(ECO_METAL_DIR)/eco_area.png
+
+# Views that the metal-only step writes
+$(addprefix $(ECO_METAL_DIR)/final.,v def spef odb spare_cells.txt): $(ECO_METAL_DIR)/7_metal.done ;

@@ -50,6 +50,8 @@ step wrap make wrap
 step wrap-probes make wrap-probes
 step depths-short make depths-short
 step depths-fixed make depths-fixed
+step clear-rtl make clear-rtl
+step clear-rtl-2.0 make clear-rtl-2.0
 
 echo
 if [ "$failed" -gt 0 ]; then
