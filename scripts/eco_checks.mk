@@ -122,3 +122,15 @@ test-check-handoff-partition: $(addprefix $(HANDOFF)/,$(HANDOFF_PART_FILES))
 	else \
 		echo "the partition check did not fail the changed Liberty file alone"; exit 1; \
 	fi
+
+# Setup and hold of every path through a new net, at both corners, flat with the partitions
+.PHONY: eco-paths
+eco-paths: $(ECO_LAYOUT_DONE)
+	mkdir -p $(ECO_CHECKS_DIR)
+	@for corner in slow fast; do \
+		FLAT_LEVEL=cqp_top FLAT_MODE=func FLAT_CORNER=$$corner BUILD=$(BUILD) ECO_NETS=$(ECO_METAL_DIR)/7_metal.nets.txt \
+			NETLIST_cqp_top=$(ECO_METAL_DIR)/final.v SPEF_cqp_top=$(ECO_METAL_DIR)/final.spef \
+			$(TIMER) scripts/eco_paths.tcl > $(ECO_CHECKS_DIR)/paths_$$corner.log 2>&1 \
+			|| { tail -n 5 $(ECO_CHECKS_DIR)/paths_$$corner.log; exit 1; }; \
+		grep -v '^Warning' $(ECO_CHECKS_DIR)/paths_$$corner.log | sed -n '/^net /,$$p'; \
+	done
