@@ -31,3 +31,19 @@ cqp_top,setup_slack_ns,1.01937
 cqp_top,synth_cells,15942
 cqp_top,timed_endpoints,18234
 cqp_top,wire_length_um,1.62569e+06
+cqp_top-eco21,bench_cycles,20144
+cqp_top-eco21,bench_ingress_busy_permille,592
+cqp_top-eco21,bench_write_symbols_permille,1000
+cqp_top-eco21,cell_area_um2,399625
+cqp_top-eco21,core_area_um2,5.84215e+06
+cqp_top-eco21,die_area_um2,5.929e+06
+cqp_top-eco21,excepted_endpoints,90
+cqp_top-eco21,exceptions,10
+cqp_top-eco21,hold_slack_ns,0.082985
+cqp_top-eco21,max_delays_ns,12
+cqp_top-eco21,period_ns,7.14
+cqp_top-eco21,power_mw,48.1203
+cqp_top-eco21,setup_slack_ns,1.01937
+cqp_top-eco21,synth_cells,15887
+cqp_top-eco21,timed_endpoints,18234
+cqp_top-eco21,wire_length_um,1.62659e+06
