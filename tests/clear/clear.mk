@@ -50,3 +50,27 @@ clear-rtl-2.0: $(CLEAR_FILES) $(BENCH_MODELS)
 	if $(call clear_expected_fail,$(CLEAR_DIR)/rtl-2.0/clear.log); then \
 		echo "pass  clear-rtl-2.0: the case fails on release 2.0: $$(grep -m 1 'BENCH FAIL' $(CLEAR_DIR)/rtl-2.0/clear.log)"; \
 	else echo "FAIL  clear-rtl-2.0: the case did not fail on the clear register as expected"; exit 1; fi
+
+# Mutants of the patch's lines, which the locked bench never reaches since it never writes
+# 0x05. Each is applied to a copy of the patched tree, and the case must fail on each.
+CLEAR_MUTANTS := $(wildcard tests/cases/clear_mutants/*.patch)
+
+.PHONY: clear-mutants
+clear-mutants: $(ECO_TREE)/.applied $(CLEAR_FILES) $(BENCH_MODELS) $(CLEAR_MUTANTS)
+	@[ -n "$(CLEAR_MUTANTS)" ] || { echo "FAIL  no mutants in tests/cases/clear_mutants"; exit 1; }
+	@missed=0; for patch in $(CLEAR_MUTANTS); do \
+		name=$$(basename $$patch .patch); dir=$(CLEAR_DIR)/mutants/$$name; \
+		rm -rf $$dir && mkdir -p $$dir/tree && cp -r $(ECO_TREE)/rtl $$dir/tree/ \
+			&& patch -s -p1 -d $$dir/tree < $$patch || exit 1; \
+		$(MAKE) --no-print-directory clear-mutant-run CLEAR_MUTANT_RTL=$$dir/tree/rtl CLEAR_MUTANT_DIR=$$dir/run \
+			> $$dir/make.log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ]; then echo "caught  $$name: $$(grep -m 1 'BENCH FAIL' $$dir/run/clear.log)"; \
+		else echo "MISSED  $$name ($$dir/make.log)"; missed=$$((missed + 1)); fi; \
+	done; [ $$missed -eq 0 ]
+
+# One mutant's run: passes only when the case fails on the clear register, as on release 2.0
+.PHONY: clear-mutant-run
+clear-mutant-run:
+	$(call clear_build,$(CLEAR_MUTANT_RTL),$(CLEAR_MUTANT_DIR))
+	@$(call clear_run,$(CLEAR_MUTANT_DIR)); \
+	$(call clear_expected_fail,$(CLEAR_MUTANT_DIR)/clear.log)
