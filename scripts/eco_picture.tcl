@@ -19,4 +19,4 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-save_image -area $::env(PICTURE_AREA) -resolution 0.12 $::env(PICTURE_PNG)
+save_image -area $::env(PICTURE_AREA) -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}] $::env(PICTURE_PNG)
