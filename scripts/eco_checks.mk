@@ -123,13 +123,20 @@ test-check-handoff-partition: $(addprefix $(HANDOFF)/,$(HANDOFF_PART_FILES))
 		echo "the partition check did not fail the changed Liberty file alone"; exit 1; \
 	fi
 
-# Setup and hold of every path through a new net, at both corners, flat with the partitions
+# Setup and hold of every path through a new net, at both corners, flat with the partitions.
+# The layout's extraction by default; ECO_PATHS_SIGNOFF=FOLDER takes the sign-off's of both
+# levels from a sign-off output folder (build/signoff, holding cqp_part and cqp_top-eco21).
+ECO_PATHS_SIGNOFF ?=
+eco_paths_spef = $(if $(ECO_PATHS_SIGNOFF),SPEF_cqp_top=$(ECO_PATHS_SIGNOFF)/cqp_top-eco21/parasitics/$$lib.spef \
+	SPEF_cqp_part=$(ECO_PATHS_SIGNOFF)/cqp_part/parasitics/$$lib.spef,SPEF_cqp_top=$(ECO_METAL_DIR)/final.spef)
+
 .PHONY: eco-paths
 eco-paths: $(ECO_LAYOUT_DONE)
 	mkdir -p $(ECO_CHECKS_DIR)
 	@for corner in slow fast; do \
+		case $$corner in slow) lib=slow_1p08V_125C;; fast) lib=fast_1p32V_m40C;; esac; \
 		FLAT_LEVEL=cqp_top FLAT_MODE=func FLAT_CORNER=$$corner BUILD=$(BUILD) ECO_NETS=$(ECO_METAL_DIR)/7_metal.nets.txt \
-			NETLIST_cqp_top=$(ECO_METAL_DIR)/final.v SPEF_cqp_top=$(ECO_METAL_DIR)/final.spef \
+			NETLIST_cqp_top=$(ECO_METAL_DIR)/final.v $(eco_paths_spef) \
 			$(TIMER) scripts/eco_paths.tcl > $(ECO_CHECKS_DIR)/paths_$$corner.log 2>&1 \
 			|| { tail -n 5 $(ECO_CHECKS_DIR)/paths_$$corner.log; exit 1; }; \
 		grep -v '^Warning' $(ECO_CHECKS_DIR)/paths_$$corner.log | sed -n '/^net /,$$p'; \
