@@ -82,6 +82,9 @@ rel-2.0  cqp_part f405291 sign-off   +1.354   0        +0.032    5        0   13
 rel-2.0  cqp_top  f405291 sign-off   +1.019   0        +0.083    9        0   20,538 399,625         5.929        93.3%
 rel-2.0b cqp_part e317730 sign-off   +1.354   0        +0.032    5        0   13,429 319,080         1.236        57.3%
 rel-2.0b cqp_top  e317730 sign-off   +1.019   0        +0.083    9        0   20,538 399,625         5.929        93.3%
+eco-2.1  cqp_top  ab7e01e metal ECO  +1.078   0        +0.083    0        0   20,538 399,625         5.929        93.3%
+rel-2.1  cqp_part 5521db1 sign-off   +1.354   0        +0.032    5        0   13,429 319,080         1.236        57.3%
+rel-2.1  cqp_top  5521db1 sign-off   +1.019   0        +0.083    9        0   20,538 399,625         5.929        93.3%
 ======== ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
 
 The top's utilization counts the four partitions as macros. The sign-off rows
@@ -134,6 +137,13 @@ rel-2.0b rows are the release run that signs off release 2.0 (``rel-2.0b.rst``):
 one ``make signoff`` in a clean checkout of commit e317730 gave the same
 layouts, byte for byte, and the same figures as rel-2.0, and adds the
 equivalence proof of the partition's routed netlist.
+The eco-2.1 row is release 2.1's metal-only ECO of the top in the working
+build (``eco-2.1.rst``), from the metal step's report; its overflow is that
+of the global routes of the 20 changed nets, and the top's other wires are
+release 2.0's, whose global routing left 9 tracks over. The rel-2.1 rows are
+the release run that signs off release 2.1 (``rel-2.1.rst``), one ``make
+signoff`` in a clean checkout of commit 5521db1; its partition is release
+2.0's, byte for byte.
 
 Release 1.2's bench at every accepted log depth, ``make eco12-depths`` on
 release 1.2's patched tree (run eco-1.2, commit c1e6279, 283 s). Each depth ran
@@ -180,6 +190,10 @@ Records:
   runs, and the partition's equivalence proof run after it.
 - ``rel-2.0b.rst``: the release run that signs off release 2.0, and its
   ``--release`` runs.
+- ``eco-2.1.rst``: release 2.1's clear register as a metal-only ECO: the
+  cone, its mapping onto spares, the groups, layers, wires and new paths.
+- ``rel-2.1.rst``: the release run that signs off release 2.1, and its
+  ``--release`` run.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and
 top-4 from commit 62882da, and the release run rel-1.0 from commit 87ccd6d,
