@@ -12,7 +12,9 @@ that change, each worked through the new sequence. A testbench run at LOG_DEPTH
 in them and in stating the slot commands against the RTL. Release 2.0 lays the
 block out again at its planned size: D1 to D5 come from reviewing its plan
 before any work, L1 to L6 from reading its cell count, paths and pictures, and
-F1 to F7 are faults of the flow and the checks found on the way. The last column
+F1 to F7 are faults of the flow and the checks found on the way. Release 2.1
+adds the clear register as a metal-only ECO: M1 to M5 come from reviewing its
+plan before any work, and G1 to G7 were found on the way. The last column
 names the testbench run (see *Verification plan*), the protocol model (``make
 model``, see *Protocol models*) or the layout run that covers the case.
 
@@ -463,3 +465,91 @@ model``, see *Protocol models*) or the layout run that covers the case.
        Mended after the release run.
      - CI's equiv-part and equiv-part-bad steps; make signoff's
        equiv-cqp_part and test-equiv-cqp_part
+   * - M1
+     - No committed reference of release 2.0 existed, so the ECO's start check
+       stopped ``make signoff``, and a reference written in the same run would
+       only compare the rebuild with itself.
+     - serious
+     - The reference was written from the build of the clean release run
+       rel-2.0b and committed alone, before any ECO work.
+     - the start check (``make eco-start``) in the clean ``make signoff``
+   * - M2
+     - The router also moves neighbouring wires, and the frozen check alone
+       passes a neighbour rerouted on an opened layer.
+     - serious
+     - Every other net is held as special wiring while the changed nets
+       route, and the new routes are spliced into the released DEF. The
+       configuration sets goals of 0 on the cell figures and 20 on
+       ``nets_rerouted``, the nets that the mapping touches.
+     - the 2.1 sign-off's frozen figures and goals
+   * - M3
+     - The directed case, as an extra bench, counts neither at ``--release``
+       nor on netlists, and the locked bench never writes 0x05.
+     - serious
+     - ``make signoff`` also runs the case on the final netlist
+       (``clear-netlist``); survivors in the patch's lines are listed and the
+       case is shown to catch them.
+     - ``clear-netlist`` in ``make signoff``; the mutant record
+   * - M4
+     - The 2.1 hand-off left out the stop-restart report that the
+       requirements name.
+     - moderate
+     - The report of the patched tree is one of the views.
+     - the ``make eco-handoff`` manifest
+   * - M5
+     - The tree's functional ECO step deletes a tie left without loads, places
+       fill again and repairs, and its level check fails every used spare.
+     - serious
+     - A metal-only step of its own keeps every tie and fill cell and runs no
+       repair; the spare check takes the mapping.
+     - the step's log in the clean run; the frozen check
+   * - G1
+     - With Metal2 as the lowest routing layer, ``spare_6_mux2_1/X`` had no
+       access point: the held wires above it shut it in.
+     - moderate
+     - The router may use Metal1, which the spares' pins need in any case.
+     - the metal step's route stage
+   * - G2
+     - Routed on Metal1 to Metal3, the changed nets config_value[0] and
+       ``st_proto_err``, which run on Metal4 and Metal5, lost those wires; the
+       router rips up a net whose wires reach above its top layer, even when
+       the net keeps its released wires.
+     - serious
+     - Nets that only gain pins keep their wires, global routes stay on Metal2
+       and Metal3, and the detailed router may use up to Metal5. Metal4,
+       Metal5, Via3 and Via4 are masks of the release; a step that taps the
+       lower wires would spare them (open point).
+     - the frozen check holding the layers above Metal5; *Releases*
+   * - G3
+     - A net that loses a pin kept wires that still reached it, which would
+       join the spare's input to its old tie.
+     - serious
+     - Nets that lose pins, the tie nets and ``u_ingress._1261_``, are routed
+       again.
+     - the route check of the final stage; sign-off's routing and lvs
+   * - G4
+     - The special-wire writer refused a held pin patch that is odd in both
+       directions (ODB-0465).
+     - minor
+     - Such a shape is held one unit wider in the scratch session alone; the
+       final DEF takes the released wires from the released DEF.
+     - the route stage; the frozen check
+   * - G5
+     - A DEF holds neither the spare marks nor their count, so the level check
+       found 385 faults on the ECO's top.
+     - moderate
+     - The final stage marks the spares again by name and takes the count
+       from release 2.0's spare list.
+     - the level check of the final stage
+   * - G6
+     - The README gave release 2.0's global-route overflow at the top as 13
+       tracks and the run table 9; 13 is an intermediate pass.
+     - minor
+     - Both give 9, the router's final count in rel-2.0's log (GRT-9010).
+     - README, runs table
+   * - G7
+     - *Interface* gave the edge of a write's ``st_proto_err`` but not that of
+       a pair or unknown beat, which the meetings of the clear depend on.
+     - moderate
+     - It gives both edges.
+     - the clear register's case (``clear-rtl``)

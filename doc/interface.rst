@@ -8,6 +8,10 @@ and codes are in the package ``cqp_pkg``. Everything here is enough to write
 a testbench from. The plan (see *CQ rewrite placement unit: plan*) explains
 why the design is built this way.
 
+The page describes release 2.1. Release 2.0 differs only in the clear register
+at 0x05, which it does not have: there a write to 0x05 sets ``st_proto_err``
+like any other unknown address.
+
 Top-level ports
 ---------------
 

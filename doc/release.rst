@@ -1,6 +1,174 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 adds one register, ``clear`` at 0x05: a write with bit 0 set
+clears ``st_proto_err``, so that a buffer manager that has logged a protocol
+error can clear the flag and go on without ``rst_n``, which would also end the
+data sets in flight (*Interface*, "Configuration registers", with the edge at
+which a clear takes effect and its meetings with other events). Nothing else
+in the design changes.
+
+It is a metal-only ECO of release 2.0's routed top, made as on a block that is
+already in the chip's mask set: the same cells in the same places, fill
+included, and new wiring from spare cells that stood in the rows. The
+partition is release 2.0's, its netlist, DEF, LEF and Liberty equal by
+checksum and its GDS by content. The tree's ``rtl/``, ``tb/`` and layout
+scripts stay at release 2.0, so that make rebuilds its databases:
+
+* ``flow/release.sha256``, the start reference, holds release 2.0's views as
+  the release run rel-2.0b built them, and ``make eco-start`` checks the
+  rebuilt start against it before any ECO step reads it.
+* ``eco/rtl-2.1-clear.patch`` changes ``cqp_config``, ``cqp_ingress`` and
+  ``cqp_top``, none of which the partition compiles. ``make eco-tree`` applies
+  it to a copy of the tree, and the patched top is synthesized again only as
+  the reference of the equivalence check.
+* ``eco/clear-2.1.map`` maps the function by hand onto seven spares of groups
+  6 and 19 and names the net of every pin. ``flow/metal_eco.tcl`` wires them,
+  holds every other net as special wiring, routes only the 20 nets whose pins
+  change and splices the routes into the released DEF. It keeps every tie and
+  fill cell, runs no repair and checks the used spares against the mapping.
+* The masks of release 2.1 are Metal1 to Metal5 and Via1 to Via4. TopVia1,
+  TopMetal1, TopVia2, TopMetal2 and the grid are as released. The new nets
+  use Metal1 to Metal3 alone; four nets of release 2.0 that gain a pin, two of
+  which run on Metal4 and Metal5, took their branches there, because the
+  router rips up a net whose wires reach above its top layer.
+* ``tests/clear/cqp_clear_tb.sv`` is the register's directed case, an extra
+  bench of the 2.1 configuration, also run on release 2.0's RTL and netlist,
+  where it must fail, and on release 2.1's routed netlist.
+
+Run ``eco-2.1`` (``runs/eco-2.1.rst``) gives the cone, the mapping, the groups
+and their distances, the layers, the new nets' lengths and the timing of the
+new paths.
+
+Verdicts of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run rel-2.1 (``runs/rel-2.1.rst``) ran ``make signoff`` in a
+clean checkout of commit 5521db1 with an empty build folder, from 20:25 to
+21:32 UTC, and exited 0:
+
+===================================================== =======================================
+Run                                                   Verdict
+===================================================== =======================================
+``signoff run signoff/cqp_part.toml``                 SIGNOFF PASS, 31 checks
+``make eco-start``                                    0 of 10 files differ from release 2.0
+``signoff run signoff/cqp_top_eco21.toml``            SIGNOFF PASS, 33 checks
+``make eco-own-checks``                               pass (flat timing, removal against 5 ns
+                                                      and its bad input, clock report, scan
+                                                      shift of both levels, floorplan of both
+                                                      levels, four state)
+``make antenna-strict-cqp_top`` (release 2.1's GDS)   0 items; 210 without the diodes
+``make eco-stop-restart``                             5 of 5 seeds
+``make eco-wrap``, ``eco-wrap-probes``                pass; both probes caught
+``make eco-depths``                                   12, 16 and 24 pass, 22 of 22 runs each
+``make clear-rtl``, ``clear-netlist``                 the case passes on the patched RTL and on
+                                                      release 2.1's routed top
+``make clear-rtl-2.0``, ``clear-netlist-2.0``         the case fails on release 2.0, as it must
+``make equiv-cqp_part``, ``test-equiv-cqp_part``      EQUIVALENT; the bad input NOT-EQUIVALENT
+``make equiv-mutants``                                the two equivalent mutants proved, their
+                                                      controls found different
+``make eco-handoff``                                  19 views; the partition's equal to the
+                                                      start reference
+``signoff run signoff/cqp_top_eco21.toml --release``  SIGNOFF PASS, 33 checks
+===================================================== =======================================
+
+On the same build afterwards ``make clear-mutants`` caught all four mutants of
+the patch's lines, and ``signoff lock`` passed. The sign-off's draw of mutants
+holds none in the patch's lines, at ``--release`` as without it, so the
+survivors are release 2.0's (28, 30, 108).
+
+Frozen figures of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's frozen table keeps ports, placement, base layers, clock tree, pins,
+pin order and outline against release 2.0's routed top, and holds TopVia1,
+TopMetal1, TopVia2 and TopMetal2. It has no ``except`` entry. The goals bound
+the figures:
+
+=================== ===== ================================================
+Figure              Value Goal
+=================== ===== ================================================
+cells_added         0     at most 0
+cells_removed       0     at most 0
+cells_moved         0     at most 0
+cells_resized       0     at most 0
+nets_rerouted       20    at most 20: 7 new nets, 9 nets of release 2.0
+                          that gain or lose a pin, 4 tie nets that lose
+                          loads
+=================== ===== ================================================
+
+Figures of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is release 2.0's, with its figures. The top's, from the sign-off
+and the own checks of rel-2.1, against rel-2.0b:
+
+================================ ============== ============== =================
+Figure                           Release 2.0    Release 2.1    Limit
+================================ ============== ============== =================
+setup slack, slow corner         +1.019 ns      +1.019 ns      >= 0
+hold slack, fast corner          +0.083 ns      +0.083 ns      >= 0
+flat setup and hold              +1.078, +0.048 +1.078, +0.048 >= 0
+removal against 5 ns             +0.570, +0.611 +0.564, +0.621 >= 0
+new paths, setup and hold        -              +3.087, +0.426 >= 0
+placed cells                     20,538         20,538
+cell area                        399,625 um2    399,625 um2
+power (workload, estimate)       48.12 mW       48.12 mW
+mutants, all and control         28/30, 19/20   28/30, 19/20   26/30 and 14/20
+coverage, lines and branches     99.4%, 99.2%   99.2%, 99.0%   90%
+================================ ============== ============== =================
+
+The removal figures are core_clk's and wclk's; the new paths' are their worst
+setup at slow and hold at fast on the sign-off's extraction. The worst setup
+and hold paths of the top are release 2.0's
+(``signoff/reports/cqp_top_eco21_setup.txt``, ``cqp_top_eco21_hold.txt``).
+Coverage counts the patched RTL with the directed case.
+
+For integration
+~~~~~~~~~~~~~~~
+
+The block's outline, pins, supplies, partition views and timing budgets are
+release 2.0's. The new register is written like the others, and release 2.0
+takes a write to 0x05 as a format error, so a buffer manager that may meet
+either release writes it only to clear a flag that is already set. The spare
+inventory after release 2.1 is in *Integration notes*, "Spare cells".
+
+Open items of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Metal4, Metal5, Via3 and Via4 change for the branches of four nets of
+  release 2.0 (config_value[0] and ``st_proto_err`` run on Metal4 and Metal5
+  there). A step that joins a new pin to the lower wires of its net would
+  keep those four masks.
+* Slow edges, for the next layout: the slowest signal edges are 1.69 ns at
+  the top (``u_rewrite_queue._09412_/B``) and 1.28 ns in the partition at the
+  slow corner, within the kit's 2.5 ns, and the design sets no transition
+  limit of its own. The top's worst setup path ends at the enable of
+  ``u_rewrite_queue.g_entry[26].u_gate`` with a 0.95 ns edge, from an
+  a21o_1 that drives 150 fF behind three buf_1 fan-out buffers
+  (``signoff/reports/cqp_top_eco21_setup.txt``). A metal-only ECO changes no
+  cell, so both wait for the next layout.
+* Log depth, for the next layout: LOG_DEPTH 13 was chosen on the upright
+  floorplan, and depth 14 was not laid out on the turned one, where the block
+  lies 4.8% under 78,000 placed cells.
+* The directed case is an extra bench, so the sign-off judges it on the RTL
+  alone and not at ``--release``; ``make signoff`` runs it on the routed
+  netlist. It assumes that a pair packet with a wrong pair number or identity
+  still answers the oldest request, judges a refused open only against the
+  bounds that *Interface* gives, and drops ``rst_n`` a quarter cycle after an
+  edge rather than at it.
+* The metal step's own timing uses the router's extraction; sign-off judges
+  the layout on its own.
+* The groups were chosen by their distance from the centre of the cone;
+  ``spare_19_nand2_1`` is 208 um from config_value[0] and 216 um from
+  config_write.
+* The partition's SPEF has no entry in the start reference, and its SDC files
+  in the hand-off are written again from release 2.0's database.
+* Release 2.0's open points below stand.
+
 Release 2.0
 -----------
 

@@ -763,6 +763,62 @@ core_clk port), the spare flip-flops in the scan shift (``make
 test-scan-spare``, whose bad input clocks one), and the cell count by stage
 and class (``make test-census``, on a small level and four broken copies).
 
+Clear register of release 2.1
+-----------------------------
+
+The clear register (*Interface*, "Configuration registers") has a directed
+case of its own, ``tests/clear/cqp_clear_tb.sv`` (top ``cqp_clear_tb``), since
+``tb/`` stays equal to the locked bench and the sign-off's bench already holds
+its twelve runs. The case reuses the bench's package, model, buffer manager,
+PHYs and latency monitor unchanged, and looks only at the design's ports. It
+runs in three parts:
+
+* With no slot open it drives the ingress itself and compares
+  ``st_proto_err`` with the value that *Interface* gives at every edge (279
+  edges): writes to unknown addresses (0x07, 0x06, 0x00, 0x85), clears with
+  values 1, 0xFF and 0xFFFFFFFF, writes with bit 0 clear or only reserved bits
+  set, unknown beat types and a pair packet with no request, and every meeting
+  of the table at its edge.
+* ``rst_n`` during and after clears and errors.
+* A workload on slot 0 from the bench's buffer manager and PHYs, with C1
+  faults and one set forced to fail so that rewrites are queued when the
+  clears arrive (11 of 22 clears meet a queued rewrite in Verilator, 10 in the
+  simulator), answers with a wrong
+  pair number or identity right after a clear, and refused opens before and
+  after one. The model runs to the end: 512 CQs verified, every fail
+  rewritten, the slot released, writes at 1000 per mille and every domain in
+  service throughout.
+
+============================== =========================================================
+Target                         Runs
+============================== =========================================================
+``clear-rtl``                  the case on the patched RTL, in Verilator
+``clear-rtl-2.0``              the case on release 2.0's RTL, where it must fail on the
+                               clear register
+``clear-netlist``              the case on release 2.1's routed top with the partition's
+                               routed netlist and the kit's cell models
+``clear-netlist-2.0``          the same on release 2.0's routed top, where it must fail
+``clear-mutants``              four mutants of the patch's lines, each of which it must
+                               catch
+============================== =========================================================
+
+In the sign-off of release 2.1 the case is an ``[[extra_bench]]`` (seeds 1
+and 2): it counts for coverage and mutants, but not at ``--release``, and the
+sign-off runs it on the RTL alone, so ``make signoff`` runs the netlist
+targets. At ``--release`` only the locked bench judges the mutants, and it
+never writes 0x05, so a mutant of the patch's lines would survive there. The
+four hand-written mutants of ``tests/cases/clear_mutants`` (bit 0 ignored,
+0x05 still a format error, bit 1 in place of bit 0, and a clear that wins over
+a format error) each make the case fail, and a patch that changes only a
+comment is reported as missed.
+
+The case has limits. A pair packet with a wrong pair number or identity is
+made by changing the buffer manager's own answer in place, which assumes that
+such a packet still answers the oldest request. A refused open is judged
+only against the bounds that *Interface* gives, since it gives no exact edge.
+``rst_n`` falls a quarter cycle after the edge before the clear's edge, not at
+it.
+
 Bench at every log depth
 ------------------------
 
