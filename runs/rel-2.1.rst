@@ -115,4 +115,6 @@ On the same build, after the run, at commit bcc17d1:
   ``doc/figures/cqp_top_eco21.png``.
 * ``signoff lock``: LOCK PASS.
 
-CI (``.ci/run`` in a fresh clone with an empty HOME) on commit bcc17d1: CI_RESULT.
+CI (``.ci/run`` in a fresh clone with an empty HOME) on commit bcc17d1, from 21:37 to
+21:55 UTC: 20 passed, 0 failed. Later commits change documents and record
+excerpts only.

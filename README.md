@@ -130,7 +130,7 @@ tests/cases/equiv_mutants, `set_wrap` and its mutant probes, the bench at
 LOG_DEPTH 12 and 24 and the aged-entry check on a bench with a fixed distance,
 and the clear register's case on the patched RTL and on release 2.0's RTL,
 where it must fail, and ends with a line `N passed, N failed` (20 steps,
-about 20 minutes).
+about 18 minutes).
 
 `make signoff` builds release 2.1 from the RTL: it rebuilds both levels of
 release 2.0 to GDS, runs the sign-off command on the partition, checks the
