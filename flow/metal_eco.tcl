@@ -49,19 +49,7 @@ if {$stage eq "route"} {
     if {$inst eq "NULL"} {
       error "eco: no cell $cell in the database"
     }
-    if {[is_spare_cell $inst]} {
-      set used_pins [signal_inputs [$inst getMaster]]
-      foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getIoType] eq "OUTPUT"} {
-          lappend used_pins [$mterm getName]
-        }
-      }
-      foreach pin $used_pins {
-        if {![dict exists $pins $pin]} {
-          error "eco: $cell/$pin is not in the mapping, so the spare would keep its tie"
-        }
-      }
-    } elseif {[string match spare_* $cell]} {
+    if {[string match spare_* $cell] && ![is_spare_cell $inst]} {
       error "eco: $cell is a tie cell"
     }
     set held [$inst isDoNotTouch]
@@ -94,6 +82,14 @@ if {$stage eq "route"} {
       puts "eco: $cell/$pin [expr {$old eq "NULL" ? "open" : [$old getName]}] -> $name"
     }
     $inst setDoNotTouch $held
+
+    # A used spare must leave its ties on every pin, as the level check asks later
+    if {[is_spare_cell $inst]} {
+      set faults [used_spare_faults $inst $pins]
+      if {[llength $faults] > 0} {
+        error "eco: [join $faults {; }]"
+      }
+    }
   }
   set touched [lsort [dict keys $touched]]
   set stream [open $dir/7_metal.nets.txt w]
@@ -212,8 +208,7 @@ foreach name [lsort [split [string trim [read [set nets_file [open $dir/7_metal.
       set layer [[$shape getTechLayer] getName]
       set dx [expr {[$shape xMax] - [$shape xMin]}]
       set dy [expr {[$shape yMax] - [$shape yMin]}]
-      set length($layer) [expr {[info exists length($layer)] ? $length($layer) : 0}]
-      set length($layer) [expr {$length($layer) + max($dx, $dy) - min($dx, $dy)}]
+      incr length($layer) [expr {max($dx, $dy) - min($dx, $dy)}]
       lappend changed_layers $layer
     }
   }

@@ -7,28 +7,19 @@ ECO_HANDOFF := $(ECO_DIR)/handoff
 ECO_LAYOUT_DONE := $(ECO_METAL_DIR)/7_metal.done
 ECO_PART_VIEW_FILES := $(foreach view,cqp_part.lef $(foreach corner,slow typ fast,cqp_part_$(corner).lib),$(ECO_PART_VIEWS)/$(view))
 
-.PHONY: eco-check-partition eco-own-checks $(addprefix eco-floorplan-,$(LEVELS)) eco-fourstate \
+.PHONY: eco-own-checks $(addprefix eco-floorplan-,$(LEVELS)) eco-fourstate \
 	eco-stop-restart eco-wrap eco-wrap-probes eco-depths eco-handoff check-handoff-partition test-check-handoff-partition
 
 # Patched RTL, package first. The shell lists the files, since make writes the tree during the run.
 ECO_RTL_FILES = $$(ls $(ECO_TREE)/rtl/cqp_pkg.sv) $$(ls $(ECO_TREE)/rtl/*.sv | grep -v '/cqp_pkg\.sv$$' | tr '\n' ' ')
 
-# Release partition
-# The ECO takes the partition of the release as it stands, so every partition view of the
-# start reference must still match it
-ECO_PART_REFERENCE := $(ECO_CHECKS_DIR)/partition.sha256
-
-eco-check-partition:
-	mkdir -p $(ECO_CHECKS_DIR)
-	grep ' cqp_part/' $(RELEASE_REFERENCE) > $(ECO_PART_REFERENCE)
-	python3 scripts/release_reference.py check --reference $(ECO_PART_REFERENCE) --build $(BUILD)
-
 # Own checks
-# The release's checks run on the ECO's routed top and the partition of the release. The
-# chain lists come from the placed netlists, which a metal-only ECO does not change. Every
-# check runs (-k) before the target fails.
+# The release's checks run on the ECO's routed top and the partition of the release, which
+# must still match the start reference (eco-check-start). The chain lists come from the
+# placed netlists, which a metal-only ECO does not change. Every check runs (-k) before the
+# target fails.
 ECO_CHECKS = $(MAKE) --no-print-directory CHECK_NEEDS= CHECKS_DIR=$(ECO_CHECKS_DIR) ROUTED_cqp_top=$(ECO_METAL_DIR)
-ECO_OWN_CHECKS := eco-check-partition flat-timing removal-5ns test-removal-5ns clock-report \
+ECO_OWN_CHECKS := eco-check-start flat-timing removal-5ns test-removal-5ns clock-report \
 	scan-shift-cqp_part scan-shift-cqp_top test-scan-shift test-scan-spare $(addprefix eco-floorplan-,$(LEVELS)) eco-fourstate
 
 eco-own-checks: $(ECO_LAYOUT_DONE) $(ECO_TREE)/.applied
@@ -80,7 +71,7 @@ ECO_HANDOFF_NOTE := The partition is that of release 2.0. Its netlist, LEF and L
 	start reference of release 2.0 byte for byte and its GDS equals it by content, with the dates of the merge \
 	cleared. Its DEF, which is not handed off, matches too. Its SPEF has no entry in the reference.
 
-eco-handoff: $(ECO_METAL_DIR)/final.gds $(ECO_TREE)/.applied eco-check-partition
+eco-handoff: $(ECO_METAL_DIR)/final.gds $(ECO_TREE)/.applied eco-check-start
 	$(ECO_BENCH) handoff HANDOFF=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_NEEDS= \
 		HANDOFF_LAYOUT_cqp_top=$(ECO_METAL_DIR) HANDOFF_PART_VIEWS=$(ECO_PART_VIEWS) \
 		HANDOFF_NEEDS="check-handoff-partition test-check-handoff-partition" \
