@@ -115,6 +115,13 @@ On the same build, after the run, at commit bcc17d1:
   ``doc/figures/cqp_top_eco21.png``.
 * ``signoff lock``: LOCK PASS.
 
+Commit a96c693 then made the metal step call the level check's spare part in
+place of its own loop, and the own checks and hand-off call ``eco-check-start``
+(all ten views of the reference) in place of a copy cut down to the
+partition's. Rerun on the working build, the metal step gave the same DEF,
+netlist, SPEF and reports byte for byte, and ``make eco-own-checks`` and ``make
+eco-handoff`` passed.
+
 CI (``.ci/run`` in a fresh clone with an empty HOME) on commit bcc17d1, from 21:37 to
-21:55 UTC: 20 passed, 0 failed. Later commits change documents and record
-excerpts only.
+21:55 UTC: 20 passed, 0 failed; on commit a96c693, from 22:31 to 22:47 UTC: 20
+passed, 0 failed. The commits after a96c693 change documents only.
