@@ -33,6 +33,7 @@ module cqp_ingress
   output logic [7:0]           config_address,
   output logic [7:0]           config_value,
   input  logic                 config_error,
+  input  logic                 config_clear,
 
   output logic                 command_valid,
   output logic                 command_close,
@@ -249,7 +250,11 @@ module cqp_ingress
       end
       open_wait <= open_wait_next;
 
-      // Format errors
+      // Format errors. A clear of the flag by the clear register gives way to a format
+      // error taken at the same edge.
+      if (config_clear) begin
+        st_proto_err <= 1'b0;
+      end
       if ((first_pair && discard == '0 && (request_count == '0 || mismatch)) || first_unknown
           || config_error || (command_valid && command_accept && command_error)) begin
         st_proto_err <= 1'b1;

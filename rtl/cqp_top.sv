@@ -117,6 +117,7 @@ module cqp_top
   logic [7:0]              config_address;
   logic [7:0]              config_value;
   logic                    config_error;
+  logic                    config_clear;
   logic [3:0]              cfg_offset;
   logic [5:0]              cfg_distance;
   logic [C1_BITS-1:0]      cfg_threshold;
@@ -129,6 +130,7 @@ module cqp_top
     .write_address(config_address),
     .write_value(config_value),
     .write_error(config_error),
+    .clear_error(config_clear),
     .offset(cfg_offset),
     .distance(cfg_distance),
     .threshold(cfg_threshold),
@@ -168,6 +170,7 @@ module cqp_top
     .config_address(config_address),
     .config_value(config_value),
     .config_error(config_error),
+    .config_clear(config_clear),
     .command_valid(command_valid),
     .command_close(command_close),
     .command_slot(command_slot),
