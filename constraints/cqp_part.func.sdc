@@ -1,6 +1,4 @@
-# Channel partition, functional mode
-set core_period 7.14
-set write_period 22.72
-set read_period 22.72
+# Channel partition, functional mode at the speed grade
+source [file join [file dirname [info script]] grade.tcl]
 set scan_value 0
 source [file join [file dirname [info script]] cqp_part.sdc]

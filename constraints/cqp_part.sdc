@@ -25,6 +25,9 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Transition limit on every net, clocks included
+set_max_transition 1.0 [current_design]
+
 # Port delays count from the mean clock arrival at the registers, as the top's do
 set mean [dict create]
 foreach clock [list core_clk wclk rclk] {
@@ -88,11 +91,11 @@ foreach clock $chain_clocks {
 # Crossings
 #
 # Every path between two clocks ends in a two-flop synchronizer or in data
-# that a synchronized pointer qualifies. We bound each one to 7.0 ns, under
+# that a synchronized pointer qualifies. We bound each one to 6.0 ns, under
 # one core_clk period, so the bits of a Gray count settle before the next
 # count can follow and a qualified word is stable before its pointer arrives.
 # Hold is not checked because the two ends are never in phase.
-set crossing_bound 7.0
+set crossing_bound 6.0
 
 # Write FIFO CQ counts and the write-side clear into wclk
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks wclk]

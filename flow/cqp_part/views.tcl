@@ -5,7 +5,7 @@ file mkdir $view_dir/sdc_$corner
 
 # The model is written from the constraints without their driving cells, which would
 # otherwise be counted into every arc of the model
-foreach source [glob constraints/cqp_part*.sdc] {
+foreach source [glob constraints/cqp_part*.sdc constraints/grade.tcl] {
   set in [open $source]
   set out [open $view_dir/sdc_$corner/[file tail $source] w]
   foreach line [split [read $in] "\n"] {
