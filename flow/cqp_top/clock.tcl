@@ -32,8 +32,10 @@ foreach synchronizer $late_synchronizers {
 detailed_placement
 
 # Repair against the built trees
+source flow/lib/trees.tcl
+release_planned_trees
 estimate_parasitics -placement
-repair_design -cap_margin $load_margin -slew_margin $load_margin
+repair_level_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -23,9 +23,15 @@ global_route -congestion_report_file $dir/4_groute.congestion.rpt -verbose
 # Repair on global routes, whose edits are routed again incrementally
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -cap_margin $load_margin -slew_margin $load_margin
+repair_level_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Scan shift times the south symbols from the mean clock arrival, where function takes the
+# clock pins, so their output hold is repaired in shift too
+read_constraints_with_trees constraints/$top.shift.sdc
+repair_timing -hold -hold_margin $hold_margin
+read_constraints_with_trees [env_or SDC constraints/$top.func.sdc]
 detailed_placement
 global_route -end_incremental
 

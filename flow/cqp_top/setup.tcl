@@ -30,6 +30,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 # Planned fan-out: reset, scan enable and tie nets, at the kit's fanout limit of 8
 set fanout_limit 8
 set tree_leaf_buffer sg13g2_buf_2
+
+# A tie cell's loads lie within 200 um, because a group that spanned the strip from the
+# rewrite queue to the bitmap reached 0.41 ns at the fast corner, where the SRAM pins'
+# limit is 0.38 ns
+set tie_group_size $fanout_limit
+set tie_group_span 200
 set tree_trunk_buffer sg13g2_buf_8
 
 # The configuration registers that every partition reads, with one buffer at each partition
@@ -69,9 +75,16 @@ set late_synchronizers {
 set delay_buffer sg13g2_buf_2
 set removal_margin 0.1
 
-# The partitions' outputs drive long nets across the strip, and the router's estimate
-# of their load falls about 2% short of extraction, so repairs keep 10% of each limit in hand
+# The partitions' outputs and the scan enable branches drive long nets across the strip, and
+# the sign-off's extraction reads their transitions up to 11% above the router's. Repairs keep
+# 10% of each limit in hand, and the flow holds every net to 0.85 ns where the constraints
+# give 1.0 ns, so that the routed ECO round also finds those nets.
 set load_margin 10
+set flow_max_transition 0.85
+
+# The sign-off judges the nets of the scan ports in every mode, though case analysis holds
+# them constant, so the flow times those ports free and repairs their nets
+set free_case_ports {scan_en 0 scan_mode 0}
 
 # Routing capacity and fill
 # Metal3 and Metal5 carry every east-west wire of the strip, which is 242 um high, so Metal3

@@ -68,6 +68,34 @@ proc read_constraints {sdc} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # A level may hold every net to a tighter transition than the constraints give
+  if {[info exists ::flow_max_transition]} {
+    set_max_transition $::flow_max_transition [current_design]
+  }
+}
+
+# Case analysis holds the scan ports' nets constant, so the timer gives them no transition
+# and repair passes them by, though the sign-off judges them. A level that lists its scan
+# ports and their values (free_case_ports) has them freed while repair and its count run.
+proc free_case_ports {} {
+  if {[info exists ::free_case_ports]} {
+    unset_case_analysis [get_ports [dict keys $::free_case_ports]]
+  }
+}
+
+proc hold_case_ports {} {
+  if {[info exists ::free_case_ports]} {
+    dict for {port value} $::free_case_ports {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+}
+
+proc repair_level_design {args} {
+  free_case_ports
+  repair_design {*}$args
+  hold_case_ports
 }
 
 # Routing tracks on the cells' grid, 0.48 um in x and 0.42 um in y up to Metal5.
@@ -521,9 +549,11 @@ proc routed_violations {hold_margin} {
         -group_path_count 1000000 -endpoint_path_count 1]]
     }
   }
+  free_case_ports
   incr count [sta::max_slew_violation_count]
   incr count [sta::max_capacitance_violation_count]
   incr count [sta::max_fanout_violation_count]
+  hold_case_ports
   return $count
 }
 
@@ -538,7 +568,7 @@ proc repair_routed_level {fill_cells hold_margin repair_design_args} {
   puts "eco: $violations ends or pins to repair"
   remove_fillers
   global_route -start_incremental
-  repair_design {*}$repair_design_args
+  repair_level_design {*}$repair_design_args
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -24,26 +24,27 @@ proc pin_xy {iterm} {
 # Groups of at most size pins that lie close together. The box of the pins is halved across
 # its longer side, with whole groups on each side, until each part holds one group; so every
 # group is full but the last, and all leaves of a tree built from them are at one depth.
-proc pin_groups {pins size} {
+# With a span (database units), a group whose box is longer than that is halved further.
+proc pin_groups {pins size {span 0}} {
   set points [lmap pin $pins {concat [list $pin] [pin_xy $pin]}]
-  return [point_groups $points $size]
+  return [point_groups $points $size $span]
 }
 
-proc point_groups {points size} {
+proc point_groups {points size span} {
   set count [llength $points]
-  if {$count <= $size} {
-    return [list [lmap point $points {lindex $point 0}]]
-  }
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $size && ($span == 0 || $count == 1 || max($width, $height) <= $span)} {
+    return [list [lmap point $points {lindex $point 0}]]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
-  set groups [expr {($count + $size - 1) / $size}]
-  set cut [expr {($groups / 2) * $size}]
-  return [concat [point_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-    [point_groups [lrange $sorted $cut end] $size]]
+  set groups [expr {max(($count + $size - 1) / $size, 2)}]
+  set cut [expr {$count <= $size ? $count / 2 : ($groups / 2) * $size}]
+  return [concat [point_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [point_groups [lrange $sorted $cut end] $size $span]]
 }
 
 proc group_center {pins} {
@@ -161,7 +162,7 @@ proc plan_buffer_tree {net size leaf_buffer trunk_buffer prefix} {
 }
 
 # Tie cells of a tie net in groups of at most size loads, each tie at its group's middle
-proc plan_tie_groups {net size prefix} {
+proc plan_tie_groups {net size prefix {span 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set tie [driver_cell $net]
@@ -175,7 +176,7 @@ proc plan_tie_groups {net size prefix} {
   set loads [net_loads $net]
   set index 0
   set held {}
-  foreach group [pin_groups $loads $size] {
+  foreach group [pin_groups $loads $size $span] {
     set name ${prefix}_$index
     set cell [new_cell_at $master $name [group_center $group]]
     set tie_net [odb::dbNet_create $block ${name}_net]
@@ -241,19 +242,39 @@ proc hold_planned_nets {planned} {
   }
 }
 
-proc build_planned_nets {planned size leaf_buffer trunk_buffer} {
+proc build_planned_nets {planned size leaf_buffer trunk_buffer {tie_size 0} {tie_span_um 0}} {
+  if {$tie_size == 0} {
+    set tie_size $size
+  }
+  set tie_span [expr {round($tie_span_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set index 0
   foreach entry $planned {
     lassign $entry kind net
     unset_dont_touch [get_nets [$net getName]]
     if {$kind eq "tie"} {
-      plan_tie_groups $net $size planned_tie_$index
+      plan_tie_groups $net $tie_size planned_tie_$index $tie_span
     } else {
       plan_buffer_tree $net $size $leaf_buffer $trunk_buffer planned_${kind}_$index
     }
     incr index
   }
   global_connect
+}
+
+# Once the clock trees stand, the branches of the reset and scan enable trees and the trunks
+# to the blocks' pins are freed, so that repair can buffer a branch or trunk that misses the
+# transition limit or takes a diode
+proc release_planned_trees {} {
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {([regexp {^planned_(reset|enable)_[0-9_]+_net$} $name] || [string match *_trunk_net $name])
+        && [$net isDoNotTouch]} {
+      unset_dont_touch [get_nets [$net getName]]
+      incr released
+    }
+  }
+  puts "trees: $released branch and trunk nets freed for repair"
 }
 
 # Drive of a register that several hardened blocks read, planned per block: a trunk buffer
