@@ -1,11 +1,10 @@
-# Functional ECO on the routed databases of the release in this tree.
+# Metal-only ECO on the routed databases of the release in this tree
 # The tree's RTL and scripts stay as released, so that make rebuilds the start. ECO_PATCHES
-# names the patches of rtl/ and tb/, in order, that make applies to a copy under
-# build/eco; the cones that they change are put into the routed databases with every
-# start cell held (functional ECO) or wired from spare cells alone (metal-only ECO).
-# Release 2.1 adds the clear register, a patch of the top's RTL alone.
+# names the patches of rtl/ and tb/, in order, that make applies to a copy under build/eco,
+# which synthesis reads as the reference of the change; ECO_MAP names the committed mapping
+# that wires the change from spare cells alone.
 
-ECO_PATCHES ?= eco/rtl-2.1-clear.patch
+ECO_PATCHES ?=
 
 .PHONY: FORCE eco-tree eco-start eco-check-start release-reference
 
@@ -50,56 +49,15 @@ eco-start: $(ECO_DIR)/start.checked
 eco-check-start:
 	python3 scripts/release_reference.py check --reference $(RELEASE_REFERENCE) --build $(BUILD)
 
-# Cone step: edits for the routed database of a level, from its released synthesis and the
-# patched tree synthesized again (tools/tools.mk). At the top, only gates that the routed
-# top still holds may be taken over, and buffers are left to repair.
-ECO_CONE_ARGS_cqp_top = --layout $(BUILD)/cqp_top/layout/final.v --skip-buffers
-ECO_LIBERTY_cqp_part := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach macro,$(LAYOUT_MACROS_cqp_part),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
-ECO_LIBERTY_cqp_top := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach macro,$(LAYOUT_MACROS_cqp_top),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
-	$(ECO_PART_VIEWS)/cqp_part_slow.lib
-
-# The last layout step of each level's ECO: release 2.1 changes the top in metal alone
-ECO_DONE_cqp_part := 6_eco.done
-ECO_DONE_cqp_top := 7_metal.done
-
-# Step of the router on a copy of a level's routed database: level, script, database, log
-eco_step = LEVEL=$(1) LAYOUT_DIR=$(ECO_DIR)/$(1)/layout THREADS=8 NETLIST=$(ECO_SYNTH)/$(1)/synth/$(1).v \
-	PART_VIEWS=$(ECO_PART_VIEWS) SDC=constraints/$(1).func.sdc DATABASE=$(3) ECO_EDITS=$(ECO_DIR)/$(1)/edits/$(1).edits.tcl \
-	$(PNR) $(2) > $(ECO_DIR)/$(1)/layout/$(4).log 2>&1 || { tail -n 25 $(ECO_DIR)/$(1)/layout/$(4).log; exit 1; }
-
 # The frozen check's start is the released DEF written as a database by the open OpenROAD,
 # since the check reads no database of the router's newer schema and takes a start DEF
 # equal to the final DEF for a mistake
 RELEASE_DB_WRITER ?= openroad -no_init -no_splash -threads 1 -exit
 
 define eco_level
-.PHONY: eco-edits-$(1) eco-layout-$(1) eco-gds-$(1) eco-frozen-start-$(1)
+.PHONY: eco-gds-$(1) eco-frozen-start-$(1)
 
-$(ECO_DIR)/$(1)/edits/$(1).edits.tcl: scripts/eco_cones.py $(BUILD)/$(1)/synth/$(1).v $(ECO_SYNTH)/$(1)/synth/$(1).v \
-		$(BUILD)/$(1)/layout/final.v
-	mkdir -p $$(@D)
-	$$(PYTHON) scripts/eco_cones.py --old $(BUILD)/$(1)/synth/$(1).v --new $(ECO_SYNTH)/$(1)/synth/$(1).v \
-		$$(addprefix --liberty ,$(ECO_LIBERTY_$(1))) $(ECO_CONE_ARGS_$(1)) \
-		--tcl $$@ --changes $(ECO_DIR)/$(1)/edits/$(1).changes.txt || { rm -f $$@; exit 1; }
-
-eco-edits-$(1): $(ECO_DIR)/$(1)/edits/$(1).edits.tcl
-	cat $(ECO_DIR)/$(1)/edits/$(1).changes.txt
-
-# The layout step, with its thread count pinned so that no setting changes the result
-$(ECO_DIR)/$(1)/layout/6_eco.done: $(ECO_DIR)/start.checked $(ECO_DIR)/$(1)/edits/$(1).edits.tcl \
-		flow/functional_eco.tcl flow/$(1)/setup.tcl $(FLOW_LIBRARY) constraints/$(1).func.sdc constraints/$(1).sdc
-	rm -f $$@
-	mkdir -p $(ECO_DIR)/$(1)/layout
-	$$(call eco_step,$(1),flow/functional_eco.tcl,$(BUILD)/$(1)/layout/final.odb,6_eco)
-	grep "^eco:" $(ECO_DIR)/$(1)/layout/6_eco.log
-	cat $(ECO_DIR)/$(1)/layout/6_eco.rpt
-	touch $$@
-
-eco-layout-$(1): $(ECO_DIR)/$(1)/layout/6_eco.done
-
-$(ECO_DIR)/$(1)/layout/final.gds: $(ECO_DIR)/$(1)/layout/$(ECO_DONE_$(1)) scripts/merge_gds.py
+$(ECO_DIR)/$(1)/layout/final.gds: $(ECO_DIR)/$(1)/layout/7_metal.done scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR)/$(1)/layout/final.def --map $(PLATFORM_DIR)/sg13g2.map \
 		--lef $$(patsubst $(BUILD)/cqp_part/views/%,$(ECO_PART_VIEWS)/%,$$(call layout_lefs,$(1))) \
 		--gds $$(patsubst $(BUILD)/cqp_part/views/%,$(ECO_PART_VIEWS)/%,$$(call layout_gds,$(1))) \
@@ -120,21 +78,24 @@ eco-frozen-start-$(1): $(ECO_DIR)/$(1)/release/start.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
 
-# Metal-only ECO of the top: the spare cells that the mapping names are wired on the released
+# Metal-only ECO of a level: the spare cells that the mapping names are wired on the released
 # routed DEF, only the nets whose pins change are routed, on the opened layers, and every
 # other wire, cell and fill stays as released. The thread count is pinned, as in the layout.
-ECO_MAP ?= eco/clear-2.1.map
+ECO_LEVEL ?= cqp_top
+ECO_MAP ?=
 ECO_ROUTE_LAYERS ?= Metal1 Metal5
 ECO_GUIDE_LAYERS ?= Metal2 Metal3
-ECO_METAL_DIR := $(ECO_DIR)/cqp_top/layout
-metal_step = LEVEL=cqp_top LAYOUT_DIR=$(ECO_METAL_DIR) THREADS=8 PART_VIEWS=$(ECO_PART_VIEWS) \
-	ECO_MAP=$(ECO_MAP) ECO_ROUTE_LAYERS="$(ECO_ROUTE_LAYERS)" ECO_GUIDE_LAYERS="$(ECO_GUIDE_LAYERS)" START_DEF=$(BUILD)/cqp_top/layout/final.def \
-	START_SPARES=$(BUILD)/cqp_top/layout/final.spare_cells.txt SDC=constraints/cqp_top.func.sdc METAL_STAGE=$(1) $(PNR) flow/metal_eco.tcl > $(ECO_METAL_DIR)/7_metal_$(1).log 2>&1 \
+ECO_METAL_DIR := $(ECO_DIR)/$(ECO_LEVEL)/layout
+metal_step = LEVEL=$(ECO_LEVEL) LAYOUT_DIR=$(ECO_METAL_DIR) THREADS=8 PART_VIEWS=$(ECO_PART_VIEWS) \
+	ECO_MAP=$(ECO_MAP) ECO_ROUTE_LAYERS="$(ECO_ROUTE_LAYERS)" ECO_GUIDE_LAYERS="$(ECO_GUIDE_LAYERS)" \
+	START_DEF=$(BUILD)/$(ECO_LEVEL)/layout/final.def START_SPARES=$(BUILD)/$(ECO_LEVEL)/layout/final.spare_cells.txt \
+	SDC=constraints/$(ECO_LEVEL).func.sdc METAL_STAGE=$(1) $(PNR) flow/metal_eco.tcl > $(ECO_METAL_DIR)/7_metal_$(1).log 2>&1 \
 	|| { tail -n 25 $(ECO_METAL_DIR)/7_metal_$(1).log; exit 1; }
 
-.PHONY: eco-metal-cqp_top
+.PHONY: eco-metal
 $(ECO_METAL_DIR)/7_metal.done: $(ECO_DIR)/start.checked $(ECO_MAP) flow/metal_eco.tcl scripts/splice_def.py \
-		$(FLOW_LIBRARY) constraints/cqp_top.func.sdc constraints/cqp_top.sdc $(PART_VIEWS)
+		$(FLOW_LIBRARY) constraints/$(ECO_LEVEL).func.sdc constraints/$(ECO_LEVEL).sdc $(PART_VIEWS)
+	@[ -n "$(ECO_MAP)" ] || { echo "ECO_MAP names no spare mapping"; exit 1; }
 	rm -f $@
 	mkdir -p $(ECO_METAL_DIR)
 	$(call metal_step,route)
@@ -146,13 +107,14 @@ $(ECO_METAL_DIR)/7_metal.done: $(ECO_DIR)/start.checked $(ECO_MAP) flow/metal_ec
 	cat $(ECO_METAL_DIR)/7_metal.rpt $(ECO_METAL_DIR)/7_metal.wires.rpt $(ECO_METAL_DIR)/7_metal.paths.rpt
 	touch $@
 
-eco-metal-cqp_top: $(ECO_METAL_DIR)/7_metal.done
+eco-metal: $(ECO_METAL_DIR)/7_metal.done
 
-# Picture of the ECO's area with the changed nets' wires alone, for doc/figures
-ECO_PICTURE_AREA ?= 2120 1670 2360 1880
-.PHONY: eco-picture-cqp_top
-eco-picture-cqp_top: $(ECO_METAL_DIR)/7_metal.done scripts/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(patsubst $(BUILD)/cqp_part/views/%,$(ECO_PART_VIEWS)/%,$(call layout_lefs,cqp_top))" \
+# Picture of the ECO's area (ECO_PICTURE_AREA, x0 y0 x1 y1 in um) with the changed nets' wires alone
+ECO_PICTURE_AREA ?=
+.PHONY: eco-picture
+eco-picture: $(ECO_METAL_DIR)/7_metal.done scripts/eco_picture.tcl
+	@[ -n "$(ECO_PICTURE_AREA)" ] || { echo "ECO_PICTURE_AREA names no area"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(patsubst $(BUILD)/cqp_part/views/%,$(ECO_PART_VIEWS)/%,$(call layout_lefs,$(ECO_LEVEL)))" \
 		PICTURE_DEF=$(ECO_METAL_DIR)/final.def PICTURE_PNG=$(ECO_METAL_DIR)/eco_area.png \
 		PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_NETS=$(ECO_METAL_DIR)/7_metal.nets.txt \
 		$(VIEWER) scripts/eco_picture.tcl > $(ECO_METAL_DIR)/eco_picture.log 2>&1 \
@@ -161,3 +123,16 @@ eco-picture-cqp_top: $(ECO_METAL_DIR)/7_metal.done scripts/eco_picture.tcl
 
 # Views that the metal-only step writes
 $(addprefix $(ECO_METAL_DIR)/final.,v def spef odb spare_cells.txt): $(ECO_METAL_DIR)/7_metal.done ;
+
+# Setup and hold of every path through a new net, at both corners, flat with the partitions,
+# on the layout's extraction
+.PHONY: eco-paths
+eco-paths: $(ECO_METAL_DIR)/7_metal.done
+	mkdir -p $(ECO_DIR)/checks
+	@for corner in slow fast; do \
+		FLAT_LEVEL=$(ECO_LEVEL) FLAT_MODE=func FLAT_CORNER=$$corner BUILD=$(BUILD) ECO_NETS=$(ECO_METAL_DIR)/7_metal.nets.txt \
+			NETLIST_$(ECO_LEVEL)=$(ECO_METAL_DIR)/final.v SPEF_$(ECO_LEVEL)=$(ECO_METAL_DIR)/final.spef \
+			$(TIMER) scripts/eco_paths.tcl > $(ECO_DIR)/checks/paths_$$corner.log 2>&1 \
+			|| { tail -n 5 $(ECO_DIR)/checks/paths_$$corner.log; exit 1; }; \
+		grep -v '^Warning' $(ECO_DIR)/checks/paths_$$corner.log | sed -n '/^net /,$$p'; \
+	done

@@ -1,4 +1,4 @@
-# Metal-only ECO of the top: spare cells wired by a committed mapping, every cell held
+# Metal-only ECO of a level: spare cells wired by a committed mapping, every cell held
 #
 # The route stage reads the released DEF, applies the mapping and routes only the nets whose
 # pins changed. The router also moves neighbouring wires, whatever their wire type, so every
@@ -8,13 +8,19 @@
 # No cell is added, removed, moved or resized, fill and ties included, and nothing is repaired.
 source flow/lib/common.tcl
 
-set top cqp_top
-set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set top [env_or LEVEL cqp_top]
 set part_views [env_or PART_VIEWS build/cqp_part/views]
+if {$top eq "cqp_part"} {
+  set macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
+  set block_views {}
+} else {
+  set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+  set block_views [list $part_views/cqp_part_CORNER.lib]
+}
 set dir [layout_dir]
 set stage [env_or METAL_STAGE route]
 set ::spare_mapping [read_spare_mapping $::env(ECO_MAP)]
-set new_net_prefix [env_or ECO_NEW_NETS eco21_]
+set new_net_prefix [env_or ECO_NEW_NETS eco_]
 set route_layers [env_or ECO_ROUTE_LAYERS {Metal1 Metal5}]
 set guide_layers [env_or ECO_GUIDE_LAYERS {Metal2 Metal3}]
 
@@ -22,7 +28,9 @@ set guide_layers [env_or ECO_GUIDE_LAYERS {Metal2 Metal3}]
 set spare_tie_fanout 8
 
 read_kit_lefs $macros
-read_lef $part_views/cqp_part.lef
+if {[llength $block_views]} {
+  read_lef $part_views/cqp_part.lef
+}
 
 proc mapping_nets {mapping} {
   set nets {}
@@ -158,7 +166,7 @@ if {$stage eq "route"} {
   exit
 }
 
-# Final stage: the spliced DEF as the routed top
+# Final stage: the spliced DEF as the routed level
 read_def $dir/7_metal_spliced.def
 set block [ord::get_db_block]
 
@@ -174,7 +182,7 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 odb::dbIntProperty_create $block spare_cells $released_spares
-read_kit_libs $macros [list $part_views/cqp_part_CORNER.lib]
+read_kit_libs $macros $block_views
 set sdc [env_or SDC constraints/$top.func.sdc]
 read_constraints $sdc
 set_thread_count [env_or THREADS 8]

@@ -35,6 +35,8 @@ verdict() {
 step lock signoff lock
 step function-top verdict function-top signoff/cqp_top.toml --only lock,design,bench,coverage,mutants
 step function-part verdict function-part signoff/cqp_part.toml --only lock,design
+step design-part-g160 verdict design-part-g160 signoff/cqp_part_g160.toml --only lock,design
+step design-top-g160 verdict design-top-g160 signoff/cqp_top_g160.toml --only lock,design
 step unit-residency make unit-residency
 step synth-part make synth-cqp_part
 step place-part make place-cqp_part
@@ -51,7 +53,7 @@ step wrap-probes make wrap-probes
 step depths-short make depths-short
 step depths-fixed make depths-fixed
 step clear-rtl make clear-rtl
-step clear-rtl-2.0 make clear-rtl-2.0
+step clear-mutants make clear-mutants
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set stream [open $::env(ECO_NETS)]
 set nets [split [string trim [read $stream]] "\n"]
 close $stream
-set prefix [env_or ECO_NEW_NETS eco21_]
+set prefix [env_or ECO_NEW_NETS eco_]
 
 puts [format "%-32s %-6s %-5s %9s  %s -> %s" net corner check slack_ns startpoint endpoint]
 foreach name $nets {

@@ -1,14 +1,13 @@
 # The clear register's case (tests/clear/clear.mk) on routed netlists of the top, in poppy
 # from X with the kit's cell models and no timing. Include it after tests/clear/clear.mk.
 
-CLEAR_NETLIST ?= $(BUILD)/eco/cqp_top/layout/final.v
-CLEAR_NETLIST_RELEASE ?= $(BUILD)/cqp_top/layout/final.v
+CLEAR_NETLIST ?= $(BUILD)/cqp_top/layout/final.v
 CLEAR_PART_NETLIST ?= $(BUILD)/cqp_part/layout/final.v
 CLEAR_CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CLEAR_SRAM_MODELS := $(filter-out tb/models/%,$(BENCH_MODELS))
 CLEAR_POPPY_TIMEOUT := 1800
 
-.PHONY: clear-netlist clear-netlist-2.0
+.PHONY: clear-netlist
 
 # One run on a top netlist ($(1)) into a folder ($(2)), its exit status in $(2)/exit
 define clear_netlist_run
@@ -30,15 +29,3 @@ clear-netlist: $(CLEAR_NETLIST) $(CLEAR_PART_NETLIST) $(CLEAR_FILES)
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|^ERROR' $$log; then \
 		echo "pass  clear-netlist"; \
 	else echo "FAIL  clear-netlist (exit $$status): $$(grep -m 1 -E 'BENCH FAIL|^ERROR' $$log)"; exit 1; fi
-
-# Passes only on a case that ran to its end and failed on the clear register, as
-# clear-rtl-2.0 asks, with no ERROR line, watchdog or time-out
-clear-netlist-2.0: $(CLEAR_NETLIST_RELEASE) $(CLEAR_PART_NETLIST) $(CLEAR_FILES)
-	$(call clear_netlist_run,$(CLEAR_NETLIST_RELEASE),$(CLEAR_DIR)/netlist-2.0)
-	@log=$(CLEAR_DIR)/netlist-2.0/clear.log; status=$$(cat $(CLEAR_DIR)/netlist-2.0/exit); \
-	last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	if [ $$status -eq 0 ] && [ "$${last%%:*}" = "BENCH FAIL" ] && [ "$$last" != "BENCH FAIL: watchdog" ] \
-		&& ! grep -q '^ERROR' $$log && grep -q '^clear: step unknown_address pass$$' $$log \
-		&& grep -q -E '^clear: step [a-z0-9_]+ FAIL$$' $$log; then \
-		echo "pass  clear-netlist-2.0: the case fails on release 2.0: $$(grep -m 1 'BENCH FAIL' $$log)"; \
-	else echo "FAIL  clear-netlist-2.0 (exit $$status): the case did not fail on the clear register as expected"; exit 1; fi

@@ -6,7 +6,7 @@ CLEAR_FILES := tb/cqp_tb_pkg.sv tb/cqp_tb_buffer_manager.sv tb/cqp_tb_write_phy.
 CLEAR_PLUSARGS := +seed=1 +period_ns=$(BENCH_PERIOD_NS)
 CLEAR_TIMEOUT := 300
 
-.PHONY: clear-rtl clear-rtl-2.0
+.PHONY: clear-rtl
 
 # The case built on the RTL of a folder ($(1)), package first, into a folder ($(2))
 define clear_build
@@ -30,37 +30,29 @@ clear_pass = \
 	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $(1)
 
 # Passes only on a case that ran to its end and failed on the clear register: BENCH FAIL as
-# the last line, a failed step of the clear, the unknown address step passed (it holds in
-# every release), and no failed assertion, crash or time-out
+# the last line, a failed step of the clear, the unknown address step passed (it holds with
+# or without the register), and no failed assertion, crash or time-out
 clear_expected_fail = \
 	last=$$(grep -v '^- ' $(1) | tail -n 1); \
 	[ $$status -eq 0 ] && [ "$${last%%:*}" = "BENCH FAIL" ] && ! grep -q '%Error' $(1) \
 	&& grep -q '^clear: step unknown_address pass$$' $(1) && grep -q -E '^clear: step [a-z0-9_]+ FAIL$$' $(1)
 
-clear-rtl: $(ECO_TREE)/.applied $(CLEAR_FILES) $(BENCH_MODELS)
-	$(call clear_build,$(ECO_TREE)/rtl,$(CLEAR_DIR)/rtl)
+clear-rtl: $(TREE_SOURCES) $(CLEAR_FILES) $(BENCH_MODELS)
+	$(call clear_build,rtl,$(CLEAR_DIR)/rtl)
 	@$(call clear_run,$(CLEAR_DIR)/rtl); \
 	if $(call clear_pass,$(CLEAR_DIR)/rtl/clear.log); then echo "pass  clear-rtl"; \
 	else echo "FAIL  clear-rtl: $$(grep -m 1 -E 'BENCH FAIL|%Error' $(CLEAR_DIR)/rtl/clear.log)"; exit 1; fi
 
-# Release 2.0 has no clear register, so the case must fail there
-clear-rtl-2.0: $(CLEAR_FILES) $(BENCH_MODELS)
-	$(call clear_build,rtl,$(CLEAR_DIR)/rtl-2.0)
-	@$(call clear_run,$(CLEAR_DIR)/rtl-2.0); \
-	if $(call clear_expected_fail,$(CLEAR_DIR)/rtl-2.0/clear.log); then \
-		echo "pass  clear-rtl-2.0: the case fails on release 2.0: $$(grep -m 1 'BENCH FAIL' $(CLEAR_DIR)/rtl-2.0/clear.log)"; \
-	else echo "FAIL  clear-rtl-2.0: the case did not fail on the clear register as expected"; exit 1; fi
-
-# Mutants of the patch's lines, which the locked bench never reaches since it never writes
-# 0x05. Each is applied to a copy of the patched tree, and the case must fail on each.
+# Mutants of the clear register's lines, which the locked bench never reaches since it never
+# writes 0x05. Each is applied to a copy of the tree, and the case must fail on each.
 CLEAR_MUTANTS := $(wildcard tests/cases/clear_mutants/*.patch)
 
 .PHONY: clear-mutants
-clear-mutants: $(ECO_TREE)/.applied $(CLEAR_FILES) $(BENCH_MODELS) $(CLEAR_MUTANTS)
+clear-mutants: $(TREE_SOURCES) $(CLEAR_FILES) $(BENCH_MODELS) $(CLEAR_MUTANTS)
 	@[ -n "$(CLEAR_MUTANTS)" ] || { echo "FAIL  no mutants in tests/cases/clear_mutants"; exit 1; }
 	@missed=0; for patch in $(CLEAR_MUTANTS); do \
 		name=$$(basename $$patch .patch); dir=$(CLEAR_DIR)/mutants/$$name; \
-		rm -rf $$dir && mkdir -p $$dir/tree && cp -r $(ECO_TREE)/rtl $$dir/tree/ \
+		rm -rf $$dir && mkdir -p $$dir/tree && cp -r rtl $$dir/tree/ \
 			&& patch -s -p1 -d $$dir/tree < $$patch || exit 1; \
 		$(MAKE) --no-print-directory clear-mutant-run CLEAR_MUTANT_RTL=$$dir/tree/rtl CLEAR_MUTANT_DIR=$$dir/run \
 			> $$dir/make.log 2>&1; status=$$?; \
@@ -68,7 +60,7 @@ clear-mutants: $(ECO_TREE)/.applied $(CLEAR_FILES) $(BENCH_MODELS) $(CLEAR_MUTAN
 		else echo "MISSED  $$name ($$dir/make.log)"; missed=$$((missed + 1)); fi; \
 	done; [ $$missed -eq 0 ]
 
-# One mutant's run: passes only when the case fails on the clear register, as on release 2.0
+# One mutant's run: passes only when the case fails on the clear register
 .PHONY: clear-mutant-run
 clear-mutant-run:
 	$(call clear_build,$(CLEAR_MUTANT_RTL),$(CLEAR_MUTANT_DIR))
