@@ -4,9 +4,22 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 set failures {}
 
-# Targets of the specification in ns, by clock name
-set insertion_limits {core_clk 5.1 wclk 5.1 rclk* 3.0}
-set skew_limits {core_clk 0.8 wclk 0.8 rclk* 0.6}
+# Targets in ns by speed grade and clock name: the specification's at 140 MHz, and at
+# 160 MHz the same shares of the shorter periods (plan, "Clock trees")
+set grade [env_or GRADE 160]
+array set insertion_targets {
+  140 {core_clk 5.1 wclk 5.1 rclk* 3.0}
+  160 {core_clk 4.4 wclk 4.4 rclk* 2.6}
+}
+array set skew_targets {
+  140 {core_clk 0.8 wclk 0.8 rclk* 0.6}
+  160 {core_clk 0.7 wclk 0.7 rclk* 0.5}
+}
+if {![info exists insertion_targets($grade)]} {
+  error "no clock targets for speed grade $grade"
+}
+set insertion_limits $insertion_targets($grade)
+set skew_limits $skew_targets($grade)
 
 proc limit_of {limits clock} {
   foreach {pattern value} $limits {
@@ -80,15 +93,16 @@ foreach clock_object [all_clocks] {
 }
 
 # Clock-tree slew
-# The limit is read from the level's constraints. Every pin that carries a clock
-# counts: ports, buffers, inverters, gates, muxes and the sinks' clock pins.
+# The limit is the lowest set_max_transition of the level's constraints, for the whole
+# design or for clock paths. Every pin that carries a clock counts: ports, buffers,
+# inverters, gates, muxes and the sinks' clock pins.
 set slew_limit ""
 foreach sdc [glob -nocomplain $constraints/$level*.sdc] {
   set stream [open $sdc]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*set_max_transition\s} $line] && [string match "*-clock_path*" $line]} {
+    if {[regexp {^\s*set_max_transition\s} $line] && ![string match "*-data_path*" $line]} {
       if {![regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)} $line -> value]} {
-        error "can't read the clock-path slew limit in $sdc: $line"
+        error "can't read the slew limit in $sdc: $line"
       }
       if {$slew_limit eq "" || $value < $slew_limit} {
         set slew_limit $value
@@ -157,7 +171,7 @@ foreach clock_object [all_clocks] {
 
 puts ""
 if {$slew_limit eq ""} {
-  puts "clock-tree slew: the constraints set no set_max_transition -clock_path, so the figures are not judged"
+  puts "clock-tree slew: the constraints set no set_max_transition, so the figures are not judged"
   set shown_limit "none"
 } else {
   set shown_limit [format %.3f $slew_limit]
@@ -180,8 +194,8 @@ if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL $failure"
   }
-  puts "clock_report: FAIL ($level $mode $corner)"
+  puts "clock_report: FAIL ($level $mode $corner, grade $grade)"
   exit 1
 }
-puts "clock_report: PASS ($level $mode $corner)"
+puts "clock_report: PASS ($level $mode $corner, grade $grade)"
 exit 0

@@ -143,8 +143,8 @@ if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL $failure"
   }
-  puts "flat_timing: FAIL ($level $mode $corner)"
+  puts "flat_timing: FAIL ($level $mode $corner, grade [env_or GRADE 160])"
   exit 1
 }
-puts "flat_timing: PASS ($level $mode $corner)"
+puts "flat_timing: PASS ($level $mode $corner, grade [env_or GRADE 160])"
 exit 0
