@@ -16,10 +16,11 @@ define tree_bench_build
 		|| { tail -n 30 $(2)/build.log; exit 1; }
 endef
 
-# One run of $$run with the bench $(1), its log in $(2); extra plusargs in $$args
+# One run of $$run with the bench $(1), its log in $(2); extra plusargs in $$args. The core
+# period is $(3), or BENCH_PERIOD_NS without it.
 tree_bench_run = \
 	start=$$(date +%s%N); \
-	$(1) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) $$args > $(2)/$$run.log 2>&1; \
+	$(1) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(or $(3),$(BENCH_PERIOD_NS)) $$args > $(2)/$$run.log 2>&1; \
 	last=$$(grep -v '^- ' $(2)/$$run.log | tail -n 1); \
 	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2)/$$run.log; then \
@@ -59,30 +60,40 @@ WRAP_NOMOD_DIR := $(BENCH_CHECKS_DIR)/nomod
 WRAP_NOMOD_PATCHES := $(wildcard tests/cases/set_wrap/*.patch)
 $(eval $(call scratch_tree,$(WRAP_NOMOD_DIR),$(WRAP_NOMOD_PATCHES)))
 
-wrap-nomod: $(WRAP_NOMOD_DIR)/run/obj/cqp_tb
-	@failed=0; run=set_wrap; args="$(WRAP_ARGS)"; \
-	$(call tree_bench_run,$<,$(WRAP_NOMOD_DIR)/run) > /dev/null; \
-	first=$$(grep -E 'BENCH FAIL [0-9]' $(WRAP_NOMOD_DIR)/run/set_wrap.log | grep -v ': return: ' | head -n 1); \
+# set_wrap on that copy, its log in $(1)/run, at the core period $(2)
+wrap_nomod_run = \
+	mkdir -p $(1)/run; failed=0; run=set_wrap; args="$(WRAP_ARGS)"; \
+	$(call tree_bench_run,$(WRAP_NOMOD_DIR)/run/obj/cqp_tb,$(1)/run,$(2)) > /dev/null; \
+	first=$$(grep -E 'BENCH FAIL [0-9]' $(1)/run/set_wrap.log | grep -v ': return: ' | head -n 1); \
 	if [ -n "$$first" ]; then echo "pass  set_wrap caught the compare without the modulus:"; echo "$$first"; \
 	else echo "FAIL  set_wrap did not catch the compare without the modulus"; exit 1; fi
+
+wrap-nomod: $(WRAP_NOMOD_DIR)/run/obj/cqp_tb
+	@$(call wrap_nomod_run,$(WRAP_NOMOD_DIR))
 
 # Each patch in tests/cases/set_wrap_probes is a mutant of the sign-off draw that its twelve
 # runs leave, and set_wrap must catch it with a fail of its own checks (a return check does
 # not count). WRAP_PROBE_PATCHES can name others.
 WRAP_PROBE_DIR := $(BENCH_CHECKS_DIR)/probes
 WRAP_PROBE_PATCHES ?= $(wildcard tests/cases/set_wrap_probes/*.patch)
+WRAP_PROBE_NAMES = $(foreach patch,$(WRAP_PROBE_PATCHES),$(basename $(notdir $(patch))))
 wrap_probe_dir = $(WRAP_PROBE_DIR)/$(basename $(notdir $(1)))
 
 $(foreach patch,$(WRAP_PROBE_PATCHES),$(eval $(call scratch_tree,$(call wrap_probe_dir,$(patch)),$(patch))))
 
-wrap-probes: wrap-nomod $(foreach patch,$(WRAP_PROBE_PATCHES),$(call wrap_probe_dir,$(patch))/run/obj/cqp_tb)
-	@missed=0; run=set_wrap; args="$(WRAP_ARGS)"; \
-	for dir in $(foreach patch,$(WRAP_PROBE_PATCHES),$(call wrap_probe_dir,$(patch))); do \
-		$(call tree_bench_run,$$dir/run/obj/cqp_tb,$$dir/run) > /dev/null; \
-		first=$$(grep -E 'BENCH FAIL [0-9]' $$dir/run/set_wrap.log | grep -v ': return: ' | head -n 1); \
-		if [ -n "$$first" ]; then echo "caught  $$(basename $$dir): $$first"; \
-		else echo "FAIL  $$(basename $$dir): set_wrap did not catch it"; missed=$$((missed + 1)); fi; \
+# set_wrap on every probe's bench, the logs in $(1)/NAME/run, at the core period $(2)
+wrap_probes_run = \
+	missed=0; run=set_wrap; args="$(WRAP_ARGS)"; \
+	for name in $(WRAP_PROBE_NAMES); do \
+		mkdir -p $(1)/$$name/run; \
+		$(call tree_bench_run,$(WRAP_PROBE_DIR)/$$name/run/obj/cqp_tb,$(1)/$$name/run,$(2)) > /dev/null; \
+		first=$$(grep -E 'BENCH FAIL [0-9]' $(1)/$$name/run/set_wrap.log | grep -v ': return: ' | head -n 1); \
+		if [ -n "$$first" ]; then echo "caught  $$name: $$first"; \
+		else echo "FAIL  $$name: set_wrap did not catch it"; missed=$$((missed + 1)); fi; \
 	done; [ $$missed -eq 0 ]
+
+wrap-probes: wrap-nomod $(foreach patch,$(WRAP_PROBE_PATCHES),$(call wrap_probe_dir,$(patch))/run/obj/cqp_tb)
+	@$(call wrap_probes_run,$(WRAP_PROBE_DIR))
 
 # The bench at every LOG_DEPTH that the specification accepts. Each depth gets a copy of
 # DEPTH_RTL_TREE's rtl/ with only the package's LOG_DEPTH changed and a copy of
@@ -95,6 +106,11 @@ DEPTH_DIR ?= $(BENCH_CHECKS_DIR)/depths
 DEPTH_RUNS ?= $(BENCH_RUNS)
 DEPTH_WRAP_SEEDS ?= 1 2 3 4
 DEPTH_STOP_SEEDS ?= $(shell sed 's/#.*//' tests/cases/stop_restart_seeds.txt)
+
+# The bench's own stop_restart.py runs at 7.14 ns alone. At another period the seeds need a
+# script that takes DEPTH_STOP_PERIOD_NS, or log_depths.py stops the depth.
+DEPTH_STOP_SCRIPT ?= $(DEPTH_DIR)/$*/tb/stop_restart.py
+DEPTH_STOP_PERIOD_NS ?=
 
 # Depths side by side, and simulations at once within a depth: 3 x 4 single-threaded runs,
 # or 3 x 4 threads of the bench builds
@@ -119,7 +135,8 @@ depth-%:
 	python3 scripts/log_depths.py run --depth $* --bench $(DEPTH_DIR)/$*/run/obj/cqp_tb \
 		--out $(DEPTH_DIR)/$*/run --runs $(DEPTH_RUNS) --seed $(BENCH_SEED) --period-ns $(BENCH_PERIOD_NS) \
 		--wrap-seeds $(DEPTH_WRAP_SEEDS) --wrap-args $(WRAP_ARGS) \
-		--stop-restart $(DEPTH_DIR)/$*/tb/stop_restart.py --stop-seeds $(DEPTH_STOP_SEEDS) --jobs $(DEPTH_JOBS)
+		--stop-restart $(DEPTH_STOP_SCRIPT) $(if $(DEPTH_STOP_PERIOD_NS),--stop-period-ns $(DEPTH_STOP_PERIOD_NS)) \
+		--stop-seeds $(DEPTH_STOP_SEEDS) --jobs $(DEPTH_JOBS)
 
 # Every depth runs before the summary is written, so one table shows all misses
 depths:
@@ -154,3 +171,39 @@ depths-fixed:
 		&& ! grep -q '^FAIL  LOG_DEPTH 24  [a-z_0-9]*  (' $(DEPTH_FIXED_DIR)/depths.log; then \
 		echo "pass  the fixed distance fails at LOG_DEPTH 24 for want of aged entries alone"; \
 	else echo "FAIL  the fixed distance did not fail on the aged-entry check alone"; exit 1; fi
+
+# The 160 MHz grade: core_clk at GRADE_PERIOD_NS, while the bench keeps wclk at 22.72 ns. The
+# runs reuse the builds above and log under folders of the period, apart from the 7.14 ns runs.
+GRADE_PERIOD_NS ?= 6.25
+GRADE_BENCH_DIR = $(BENCH_DIR)/period_$(GRADE_PERIOD_NS)
+GRADE_CHECKS_DIR = $(BENCH_CHECKS_DIR)/period_$(GRADE_PERIOD_NS)
+GRADE_CLOCKS = core_clk $(GRADE_PERIOD_NS) ns, wclk 22.72 ns
+
+.PHONY: bench-grade stop-restart-grade wrap-grade wrap-nomod-grade wrap-probes-grade depths-grade
+
+bench-grade: $(BENCH_BIN)
+	@mkdir -p $(GRADE_BENCH_DIR); failed=0; args=; \
+	for run in $(BENCH_RUNS); do $(call tree_bench_run,$(BENCH_BIN),$(GRADE_BENCH_DIR),$(GRADE_PERIOD_NS)); done; \
+	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed ($(GRADE_CLOCKS))"; [ $$failed -eq 0 ]
+
+stop-restart-grade: $(BENCH_BIN)
+	python3 scripts/stop_restart_period.py --bench $(BENCH_BIN) --period-ns $(GRADE_PERIOD_NS) \
+		--out $(GRADE_BENCH_DIR)/stop_restart
+
+wrap-grade: $(BENCH_BIN)
+	@mkdir -p $(GRADE_BENCH_DIR); echo "set_wrap at $(GRADE_CLOCKS)"; \
+	failed=0; run=set_wrap; args="$(WRAP_ARGS)"; \
+	$(call tree_bench_run,$(BENCH_BIN),$(GRADE_BENCH_DIR),$(GRADE_PERIOD_NS)); \
+	grep '^wrap:' $(GRADE_BENCH_DIR)/set_wrap.log; [ $$failed -eq 0 ]
+
+wrap-nomod-grade: $(WRAP_NOMOD_DIR)/run/obj/cqp_tb
+	@echo "set_wrap without the modulus at $(GRADE_CLOCKS)"; \
+	$(call wrap_nomod_run,$(GRADE_CHECKS_DIR)/nomod,$(GRADE_PERIOD_NS))
+
+wrap-probes-grade: wrap-nomod-grade $(foreach patch,$(WRAP_PROBE_PATCHES),$(call wrap_probe_dir,$(patch))/run/obj/cqp_tb)
+	@echo "set_wrap on the probes at $(GRADE_CLOCKS)"; \
+	$(call wrap_probes_run,$(GRADE_CHECKS_DIR)/probes,$(GRADE_PERIOD_NS))
+
+depths-grade:
+	$(MAKE) --no-print-directory depths BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) DEPTH_DIR=$(GRADE_CHECKS_DIR)/depths \
+		DEPTH_STOP_SCRIPT=scripts/stop_restart_period.py DEPTH_STOP_PERIOD_NS=$(GRADE_PERIOD_NS)

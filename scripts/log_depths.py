@@ -17,6 +17,7 @@ AGING = re.compile(r"^aging: .*\((\d+) aged, \d+ skipped\)$", re.M)
 COUNT_NAMES = ["passes", "fails", "aged", "skipped", "write_errors"]
 WRAP_SET = 1024
 RUN_TIMEOUT_S = 1800
+BENCH_STOP_PERIOD_NS = "7.14"
 
 
 def judge_log(text, code):
@@ -70,11 +71,12 @@ def run_bench(bench, out_dir, name, test, seed, plusargs):
     return [row]
 
 
-def run_stop_restart(script, bench, out_dir, seeds):
+def run_stop_restart(script, bench, out_dir, seeds, period_ns):
     folder = out_dir / "stop_restart"
+    period = ["--period-ns", period_ns] if period_ns else []
     try:
-        output = subprocess.run([sys.executable, str(script), "--bench", bench, "--out", str(folder),
-                                 "--seeds"] + [str(s) for s in seeds],
+        output = subprocess.run([sys.executable, str(script), "--bench", bench, "--out", str(folder)]
+                                + period + ["--seeds"] + [str(s) for s in seeds],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=RUN_TIMEOUT_S * len(seeds)).stdout
     except subprocess.TimeoutExpired:
@@ -91,7 +93,7 @@ def run_stop_restart(script, bench, out_dir, seeds):
         verdict, seconds = verdicts.get(seed, ("missing", 0.0))
         if verdict != "pass" and row["passed"]:
             row["passed"] = False
-            row["failure"] = f"stop_restart.py gave {verdict} for this seed"
+            row["failure"] = f"{pathlib.Path(script).name} gave {verdict} for this seed"
         row.update(name=f"stop_restart_{seed}", test="stop_restart", seed=seed, seconds=seconds)
         rows.append(row)
     return rows
@@ -122,7 +124,8 @@ def command_run(args):
     jobs = [(run_bench, (args.bench, out_dir, f"set_wrap_{seed}", "set_wrap", seed,
                          plusargs + args.wrap_args)) for seed in args.wrap_seeds]
     if args.stop_seeds:
-        jobs.append((run_stop_restart, (args.stop_restart, args.bench, out_dir, args.stop_seeds)))
+        jobs.append((run_stop_restart, (args.stop_restart, args.bench, out_dir, args.stop_seeds,
+                                        args.stop_period_ns)))
     jobs += [(run_bench, (args.bench, out_dir, test, test, args.seed, plusargs)) for test in args.runs]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(function, *job_args) for function, job_args in jobs]
@@ -132,6 +135,7 @@ def command_run(args):
     result = {
         "depth": args.depth,
         "bench": args.bench,
+        "period_ns": args.period_ns,
         "seconds": round(time.monotonic() - start, 1),
         "rows": rows,
         "problems": problems,
@@ -176,8 +180,10 @@ def command_summary(args):
         passed = sum(1 for r in rows if r["passed"])
         body.append([depth, passed, len(rows) - passed] + [f"{s:,}" for s in sums]
                     + ["pass" if result["passed"] else "FAIL"])
+    periods = sorted({result.get("period_ns", "-") for result in results.values() if result})
     text = ["LOG_DEPTH runs", "==============", "",
-            f"Bench tree {args.bench_tree}, RTL tree {args.rtl_tree}, wall time {args.seconds} s.", ""]
+            f"Bench tree {args.bench_tree}, RTL tree {args.rtl_tree}, wall time {args.seconds} s.",
+            f"core_clk at {' and '.join(periods) or '-'} ns, wclk at the bench's 22.72 ns.", ""]
     text += table(["LOG_DEPTH", "Runs passed", "Runs failed", "Passes", "Fails", "Aged", "Skipped",
                    "Write errors", "Result"], body)
     text.append("")
@@ -218,7 +224,8 @@ def main():
     run.add_argument("--period-ns", default="7.14")
     run.add_argument("--wrap-seeds", type=int, nargs="*", default=[])
     run.add_argument("--wrap-args", nargs="*", default=[])
-    run.add_argument("--stop-restart", help="the bench's stop_restart.py")
+    run.add_argument("--stop-restart", help="the bench's stop_restart.py, or a script that takes --period-ns")
+    run.add_argument("--stop-period-ns", help="core period that the stop-restart script is given as --period-ns")
     run.add_argument("--stop-seeds", type=int, nargs="*", default=[])
     run.add_argument("--jobs", type=int, default=4)
 
@@ -232,6 +239,14 @@ def main():
     args = parser.parse_args()
     if args.command == "run" and args.stop_seeds and not args.stop_restart:
         parser.error("--stop-seeds needs --stop-restart")
+
+    # The bench's own stop_restart.py always runs at 7.14 ns, so another period needs a script
+    # that takes it, or the seeds would run at a period apart from the other runs
+    if args.command == "run" and args.stop_seeds:
+        stop_period = args.stop_period_ns or BENCH_STOP_PERIOD_NS
+        if float(stop_period) != float(args.period_ns):
+            parser.error(f"the stop-restart seeds would run at {stop_period} ns and the other runs at "
+                         f"{args.period_ns} ns; give --stop-period-ns with a script that takes it")
     return command_run(args) if args.command == "run" else command_summary(args)
 
 
