@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD := build
 LEVELS := cqp_part cqp_top
 
-# Sources of the tree, and the folders of an ECO on its release (flow/eco.mk)
+# Sources of the tree, and the folders of a metal-only ECO on its release (flow/eco.mk)
 TREE_SOURCES := $(shell git ls-files rtl tb 2>/dev/null)
 ECO_DIR := $(BUILD)/eco
 ECO_TREE := $(ECO_DIR)/tree
@@ -23,7 +23,7 @@ include scripts/checks.mk
 include scripts/bench_checks.mk
 include flow/handoff.mk
 include scripts/census.mk
-include scripts/eco_checks.mk
+include scripts/sram_reads.mk
 include tests/clear/clear.mk
 include tools/clear.mk
 
@@ -32,36 +32,50 @@ include tools/clear.mk
 ci:
 	bash scripts/ci.sh
 
-# Release 2.1 from the RTL: release 2.0's two levels rebuilt and held to the start reference,
-# the partition's sign-off, the metal-only ECO of the top and its sign-off, the project's own
-# checks on the ECO's top, the stricter antenna deck on its GDS, the bench runs outside the
-# sign-off's draw on the patched tree, the clear register's case on the patched RTL, on
-# release 2.0's RTL (where it must fail) and on the final netlist, the equivalence proof of
-# the partition's routed netlist and its bad input, the mutant proofs and the hand-off views
-# of release 2.1. Every step runs, and the target fails if any did.
+# Release 3.0 from the RTL: both levels laid out at the 160 MHz grade, the sign-off command at
+# both grades on the same layouts (each grade's partition before its top, the two grades side
+# by side), the project's own checks at both grades, the stricter antenna deck, the bench
+# runs outside the sign-off's draw with core_clk at 6.25 ns, the stop-restart seeds at both
+# periods, the clear register's case on the RTL and on the routed netlist, the equivalence
+# proof of the partition's routed netlist and its bad input, the mutant proofs, the hand-off
+# views and the start reference of the next ECO. Every step runs, and the target fails if any did.
+SIGNOFF_THREADS ?= 7
+GRADE_140_CHECKS := $(CHECKS_DIR)/grade-140
+
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	$(MAKE) gds-cqp_part views-cqp_part || failed="$$failed layout-cqp_part"; \
-	signoff run signoff/cqp_part.toml -j 8 || failed="$$failed signoff-cqp_part"; \
 	$(MAKE) gds-cqp_top || failed="$$failed layout-cqp_top"; \
-	$(MAKE) eco-start || failed="$$failed eco-start"; \
-	$(MAKE) eco-synth-cqp_top eco-metal-cqp_top eco-gds-cqp_top eco-frozen-start-cqp_top eco-picture-cqp_top \
-		|| failed="$$failed eco-layout-cqp_top"; \
-	signoff run signoff/cqp_top_eco21.toml -j 8 || failed="$$failed signoff-cqp_top-eco21"; \
-	$(MAKE) eco-own-checks || failed="$$failed eco-own-checks"; \
-	$(MAKE) antenna-strict-cqp_top ANTENNA_GDS_cqp_top=$(ECO_METAL_DIR)/final.gds CHECKS_DIR=$(ECO_DIR)/checks || failed="$$failed antenna-strict"; \
-	$(MAKE) test-antenna-strict-cqp_top ANTENNA_GDS_cqp_top=$(ECO_METAL_DIR)/final.gds CHECKS_DIR=$(ECO_DIR)/checks || failed="$$failed test-antenna-strict"; \
-	$(MAKE) eco-stop-restart || failed="$$failed eco-stop-restart"; \
-	$(MAKE) eco-wrap || failed="$$failed eco-wrap"; \
-	$(MAKE) eco-wrap-probes || failed="$$failed eco-wrap-probes"; \
-	$(MAKE) eco-depths || failed="$$failed eco-depths"; \
+	rm -f $(BUILD)/signoff-failed; \
+	{ signoff run signoff/cqp_part_g160.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-cqp_part-g160.log 2>&1 \
+		|| echo part-g160 >> $(BUILD)/signoff-failed; \
+	  signoff run signoff/cqp_top_g160.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-cqp_top-g160.log 2>&1 \
+		|| echo top-g160 >> $(BUILD)/signoff-failed; } & \
+	{ signoff run signoff/cqp_part.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-cqp_part.log 2>&1 \
+		|| echo part-140 >> $(BUILD)/signoff-failed; \
+	  signoff run signoff/cqp_top.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-cqp_top.log 2>&1 \
+		|| echo top-140 >> $(BUILD)/signoff-failed; } & \
+	wait; \
+	for run in cqp_part-g160 cqp_top-g160 cqp_part cqp_top; do tail -n 3 $(BUILD)/signoff-$$run.log; done; \
+	[ -f $(BUILD)/signoff-failed ] && failed="$$failed $$(sed 's/^/signoff-/' $(BUILD)/signoff-failed | tr '\n' ' ')"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) -k flat-timing clock-report GRADE=140 CHECKS_DIR=$(GRADE_140_CHECKS) || failed="$$failed grade-140-checks"; \
+	$(MAKE) census || failed="$$failed census"; \
+	$(MAKE) antenna-strict-cqp_top || failed="$$failed antenna-strict"; \
+	$(MAKE) test-antenna-strict-cqp_top || failed="$$failed test-antenna-strict"; \
+	$(MAKE) bench-grade || failed="$$failed bench-grade"; \
+	$(MAKE) stop-restart || failed="$$failed stop-restart"; \
+	$(MAKE) stop-restart-grade || failed="$$failed stop-restart-grade"; \
+	$(MAKE) wrap-grade || failed="$$failed wrap-grade"; \
+	$(MAKE) wrap-probes-grade || failed="$$failed wrap-probes-grade"; \
+	$(MAKE) depths-grade || failed="$$failed depths-grade"; \
 	$(MAKE) clear-rtl || failed="$$failed clear-rtl"; \
-	$(MAKE) clear-rtl-2.0 || failed="$$failed clear-rtl-2.0"; \
+	$(MAKE) clear-mutants || failed="$$failed clear-mutants"; \
 	$(MAKE) clear-netlist || failed="$$failed clear-netlist"; \
-	$(MAKE) clear-netlist-2.0 || failed="$$failed clear-netlist-2.0"; \
 	$(MAKE) equiv-cqp_part EQUIV_NETLIST=$(BUILD)/cqp_part/layout/final.v || failed="$$failed equiv-cqp_part"; \
 	$(MAKE) test-equiv-cqp_part || failed="$$failed test-equiv-cqp_part"; \
 	$(MAKE) equiv-mutants || failed="$$failed equiv-mutants"; \
-	$(MAKE) eco-handoff || failed="$$failed eco-handoff"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) release-reference || failed="$$failed release-reference"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

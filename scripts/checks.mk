@@ -21,8 +21,9 @@ routed_inputs = $(foreach level,$(LEVELS),NETLIST_$(level)=$(ROUTED_$(level))/fi
 .PHONY: own-checks flat-timing clock-report test-scan-shift test-scan-spare $(addprefix scan-shift-,$(LEVELS)) \
 	removal-5ns test-removal-5ns
 
-own-checks: flat-timing removal-5ns test-removal-5ns clock-report scan-shift-cqp_part scan-shift-cqp_top \
-		test-scan-shift test-scan-spare check-floorplan-cqp_part check-floorplan-cqp_top fourstate
+own-checks: flat-timing removal-5ns test-removal-5ns clock-report sram-reads test-sram-reads \
+		scan-shift-cqp_part scan-shift-cqp_top test-scan-shift test-scan-spare check-floorplan-cqp_part \
+		check-floorplan-cqp_top fourstate
 
 # One session a corner and a mode, each with its own log; every session runs
 # before the target fails, so one log shows all misses
