@@ -2,7 +2,7 @@
 package cqp_pkg;
 
   // Sizing
-  localparam int LOG_DEPTH = 13;
+  localparam int LOG_DEPTH = 14;
   localparam int CHANNELS = 16;
   localparam int PARTS = 4;
   localparam int PART_CHANNELS = 4;
