@@ -36,8 +36,8 @@ cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 # layout's last netlist; eqcheck refuses links and inputs in its own folder, so it
 # runs in the real build folder with copies one folder below. The job compares from
 # any start state of the netlist (mode: replace) and takes an x of the reference as
-# any value that serves (golden_x: dont_care): at LOG_DEPTH 13 the reference reads
-# the 13-entry log rings at indexes 13 to 15 as x, which only a start state that no
+# any value that serves (golden_x: dont_care): at LOG_DEPTH 14 the reference reads
+# the 14-entry log rings at indexes 14 and 15 as x, which only a start state that no
 # reset reaches selects, and with golden_x: free the job gave no answer (exit 2).
 EQUIV_NETLIST ?= $(BUILD)/cqp_part/synth/cqp_part.v
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck/cqp_part
