@@ -122,7 +122,8 @@ proc strip_repair_buffers {net {every_buffer 0}} {
 # Buffer tree of a net: its loads in groups of at most size, a buffer at the middle of each
 # group, and so up to the driver, which keeps at most size loads. Every leaf is at one depth.
 # Leaves take the leaf buffer, and the levels above, with their longer wires, the trunk buffer.
-proc plan_buffer_tree {net size leaf_buffer trunk_buffer prefix} {
+# With a leaf span (database units), no leaf group is longer than that.
+proc plan_buffer_tree {net size leaf_buffer trunk_buffer prefix {leaf_span 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set stripped [strip_repair_buffers $net]
@@ -135,7 +136,7 @@ proc plan_buffer_tree {net size leaf_buffer trunk_buffer prefix} {
     set master [$db findMaster [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]]
     set next {}
     set index 0
-    foreach group [pin_groups $loads $size] {
+    foreach group [pin_groups $loads $size [expr {$level == 0 ? $leaf_span : 0}]] {
       set name ${prefix}_${level}_$index
       set buffer [new_cell_at $master $name [group_center $group]]
       set branch [odb::dbNet_create $block ${name}_net]
@@ -242,33 +243,34 @@ proc hold_planned_nets {planned} {
   }
 }
 
-proc build_planned_nets {planned size leaf_buffer trunk_buffer {tie_size 0} {tie_span_um 0}} {
+proc build_planned_nets {planned size leaf_buffer trunk_buffer {tie_size 0} {span_um 0}} {
   if {$tie_size == 0} {
     set tie_size $size
   }
-  set tie_span [expr {round($tie_span_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set span [expr {round($span_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set index 0
   foreach entry $planned {
     lassign $entry kind net
     unset_dont_touch [get_nets [$net getName]]
     if {$kind eq "tie"} {
-      plan_tie_groups $net $tie_size planned_tie_$index $tie_span
+      plan_tie_groups $net $tie_size planned_tie_$index $span
     } else {
-      plan_buffer_tree $net $size $leaf_buffer $trunk_buffer planned_${kind}_$index
+      plan_buffer_tree $net $size $leaf_buffer $trunk_buffer planned_${kind}_$index $span
     }
     incr index
   }
   global_connect
 }
 
-# Once the clock trees stand, the branches of the reset and scan enable trees and the trunks
-# to the blocks' pins are freed, so that repair can buffer a branch or trunk that misses the
-# transition limit or takes a diode
+# Once the clock trees stand, the branches of the scan enable trees and the trunks to the
+# blocks' pins are freed, so that repair can buffer a branch or trunk that misses the
+# transition limit or takes a diode. The reset trees stay held, because repair strings
+# buffers in series on them, and the release must reach every register within a cycle.
 proc release_planned_trees {} {
   set released 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {([regexp {^planned_(reset|enable)_[0-9_]+_net$} $name] || [string match *_trunk_net $name])
+    if {([regexp {^planned_enable_[0-9_]+_net$} $name] || [string match *_trunk_net $name])
         && [$net isDoNotTouch]} {
       unset_dont_touch [get_nets [$net getName]]
       incr released
