@@ -125,7 +125,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 views-cqp_part: $(PART_VIEWS) $(BUILD)/cqp_part/views/cqp_part.gds
 
 $(PART_VIEWS) &: $(BUILD)/cqp_part/layout/6_eco.done flow/cqp_part/views.tcl $(FLOW_LIBRARY) \
-		constraints/cqp_part.sdc constraints/cqp_part.func.sdc
+		scripts/lef_antenna.py constraints/cqp_part.sdc constraints/cqp_part.func.sdc
 	mkdir -p $(BUILD)/cqp_part/views
 	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/cqp_part/views \
