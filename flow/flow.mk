@@ -38,7 +38,7 @@ layout_gds = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 
 # One step of the router: level, script, database in, log name. The layouts repeat
 # exactly only at eight threads, so the count is written here and no setting moves it.
-layout_step = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout THREADS=8 \
+layout_step = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout THREADS=8 PART_VIEWS=$(BUILD)/cqp_part/views \
 	NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=constraints/$(1).func.sdc DATABASE=$(3) \
 	$(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/layout/$(4).log 2>&1 \
 	|| { tail -n 25 $(BUILD)/$(1)/layout/$(4).log; exit 1; }

@@ -1,16 +1,10 @@
-# Top routing: diodes at the partitions, global route and repair, detailed route and fill
+# Top routing: global route and repair, antenna repair, detailed route and fill
 source flow/cqp_top/setup.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 read_constraints_with_trees [env_or SDC constraints/$top.func.sdc]
 set dir [layout_dir]
-
-# Antenna diodes at the partitions' north pins
-protect_block_pins cqp_part $antenna_cell
-global_connect
-detailed_placement
-check_placement -verbose
 
 # Global route
 # Metal2 is kept least full because the detailed router slows most where it crowds
@@ -35,6 +29,8 @@ read_constraints_with_trees [env_or SDC constraints/$top.func.sdc]
 detailed_placement
 global_route -end_incremental
 
+# The partition's abstract gives its pins' antenna values, so the repair counts the gates and
+# metal inside it, and no diode is placed by rule at its pins
 repair_antennas $antenna_cell -ratio_margin 30
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -451,54 +451,6 @@ proc delay_synchronizer_clock {clock_pins launch_cells buffer margin {limit 40}}
     $launch_cells $slack $added]
 }
 
-# Antenna diodes beside the north pins of a hardened block, whose abstract hides the gates
-# behind its inputs: one beside each input pin, and one beside each gate that an output drives.
-# Its south pins go straight to die pins over a few microns and need none.
-proc protect_block_pins {master diode} {
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $diode]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
-      continue
-    }
-    set box [$inst getBBox]
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[lindex [$iterm getAvgXY] 2] < $middle} {
-        continue
-      }
-      set targets {}
-      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-        lappend targets $iterm
-      } else {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            lappend targets $load
-          }
-        }
-      }
-      # A planned net is held against repair, and takes its diodes all the same
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      foreach target $targets {
-        lassign [$target getAvgXY] found x y
-        set cell [odb::dbInst_create $block $diode_master block_antenna_$count]
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $net
-        incr count
-      }
-      $net setDoNotTouch $held
-    }
-  }
-  puts "antenna: $count diodes beside the pins of $master"
-}
-
 # Detailed route of a level whose global routes stand, then its fill
 proc route_and_fill {name fill_cells} {
   set dir [layout_dir]
