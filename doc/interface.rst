@@ -8,15 +8,18 @@ and codes are in the package ``cqp_pkg``. Everything here is enough to write
 a testbench from. The plan (see *CQ rewrite placement unit: plan*) explains
 why the design is built this way.
 
-The page describes release 2.1. Release 2.0 differs only in the clear register
-at 0x05, which it does not have: there a write to 0x05 sets ``st_proto_err``
-like any other unknown address.
+The page describes release 3.0, which behaves as release 2.1 in both of its
+speed grades (see "Speed grades and time figures"). Release 2.0 differs only in
+the clear register at 0x05, which it does not have: there a write to 0x05 sets
+``st_proto_err`` like any other unknown address.
 
 Top-level ports
 ---------------
 
 All ``ig_``, ``fr_``, ``dr_`` and ``st_`` signals are on ``core_clk``. Every
-output is driven straight from a flip-flop.
+output is driven straight from a flip-flop. The clocks below are given for
+both speed grades, which share one layout and behave the same in clock cycles
+(see "Speed grades and time figures").
 
 Outputs that carry data with a valid bit (``fr_*``, ``dr_*``, ``st_err_id``)
 read 0 until their first event.
@@ -24,9 +27,11 @@ read 0 until their first event.
 ============== ===== ====== ===========================================================
 Port           Width Dir    Meaning
 ============== ===== ====== ===========================================================
-core_clk       1     in     Core clock, 140 MHz
-wclk           1     in     Write clock, 20 to 44 MHz, may stop
-rclk0..rclk3   1     in     Recovered clock of read group 0 to 3, 20 to 44 MHz, may stop
+core_clk       1     in     Core clock, 140 or 160 MHz by speed grade
+wclk           1     in     Write clock, may stop. 20 to 44 MHz, or 20 to 50 MHz in the
+                            160 MHz grade
+rclk0..rclk3   1     in     Recovered clock of read group 0 to 3, may stop. 20 to 44 MHz,
+                            or 20 to 50 MHz in the 160 MHz grade
 rst_n          1     in     Asynchronous reset of the whole block, active low
 write_stop     1     in     Asynchronous, high while the tape is stopped
 sig_lost       4     in     Asynchronous, bit p high while read group p has no signal
@@ -373,14 +378,9 @@ that drives ``dr_valid``. In the RTL the release comes after more than 3 rclk
 cycles and 10 core cycles, and within 3 rclk cycles and 11 core cycles. The core
 part starts at the third rclk edge after that symbol, so a slower rclk only
 lengthens the rclk part. In silicon the result's synchronizer can take one more
-core cycle to resolve, so the bound there is 3 rclk cycles and 12 core cycles:
-
-============= ============= ===============
-rclk          core_clk      Bound
-============= ============= ===============
-44 MHz        140 MHz       153.9 ns
-20 MHz        140 MHz       235.7 ns
-============= ============= ===============
+core cycle to resolve, so the bound there is 3 rclk cycles and 12 core cycles.
+"Speed grades and time figures" gives it in ns for each grade, at the fastest
+rclk and at 20 MHz.
 
 The buffer manager may count on the limit of 8 core cycles from the result FIFO
 to the bitmap instead, which allows 5 core cycles more at the ports.
@@ -486,12 +486,12 @@ sig_lost[p] high        read group p's verify units     in the window given belo
 ======================= =============================== ============================================
 
 Each input asserts its reset asynchronously. The minimum pulse is 10 ns for
-each of them. A shorter pulse is caught too as long as the flip-flops' own
-pulse-width limit is met, because the stop flag that it sets holds the domain
-in reset until the core has finished its flush. The flush clears the flag no
-earlier than the 11th core_clk edge after ``write_stop`` rises (the 10th for
-``sig_lost[p]``), so a stop of 50 core cycles is over before the domain is
-released.
+each of them in both speed grades. A shorter pulse is caught too as long as the
+flip-flops' own pulse-width limit is met, because the stop flag that it sets
+holds the domain in reset until the core has finished its flush. The flush
+clears the flag no earlier than the 11th core_clk edge after ``write_stop``
+rises (the 10th for ``sig_lost[p]``), so a stop of 50 core cycles is over
+before the domain is released.
 
 No port accepts a transfer while the logic behind it is in reset: ``ig_ready``
 is low during core reset, ``ws_sym`` is 0 during a write-domain reset, and
@@ -530,10 +530,12 @@ read group p running flag   rises at the 3rd or 4th rclk edge after the release
                             whichever is latest
 =========================== ==================================================================
 
-For example, after a long stop at 140 MHz and a 44 MHz ``wclk``, the release
-comes 14 to 29 ns after ``write_stop`` falls and the first sync mark leaves
-82 to 142 ns after it, on the 4th to 7th wclk edge. After a 10 ns pulse the
-flush decides, and the first sync mark leaves 140 to 199 ns after the rise.
+For example, after a long stop the release comes 2 to 4 core cycles after
+``write_stop`` falls, and at the fastest ``wclk`` the first sync mark leaves on
+the 4th to 7th wclk edge after the fall. After a 10 ns pulse the flush decides,
+and the first sync mark leaves 3 to 5 wclk cycles after the 11th or 12th
+core_clk edge from the rise. "Speed grades and time figures" gives both returns
+in ns.
 
 ``st_rclk_up[p]`` waits for the read group's own reset synchronizer. The
 running flag is an rclk flop that the read clock reset clears, so it rises one
@@ -541,11 +543,11 @@ rclk edge after the verify units leave reset, and the core sees it through a
 two-flop synchronizer. When ``st_rclk_up[p]`` is seen high, the verify units
 already take symbols, so a frame that starts in the next rclk cycle is verified.
 For example, after a long signal loss at a 20 MHz ``rclk`` the release comes
-14 to 29 ns after ``sig_lost[p]`` falls, the running flag rises 100 to 200 ns
-after the release, and ``st_rclk_up[p]`` rises 21 to 36 ns after the flag, at most
-about 265 ns (5.3 rclk cycles) after the fall. At 44 MHz it rises within about
-7 rclk cycles, so the read group is back in service within 16 of its cycles at
-every rclk.
+2 to 4 core cycles after ``sig_lost[p]`` falls, the running flag rises 2 to 4
+rclk cycles (100 to 200 ns) after the release, and ``st_rclk_up[p]`` rises 3 to
+5 core cycles after the flag, at most about 5.3 rclk cycles after the fall. At
+the fastest rclk of either grade it rises within about 7 rclk cycles, so the
+read group is back in service within 16 of its cycles at every rclk.
 
 Release 1.0 raised ``st_rclk_up[p]`` 4 core cycles after the release without
 waiting for the flag, up to 200 ns before the verify units took symbols, and a
@@ -569,3 +571,69 @@ when scan mode starts no longer clears the crossings, and the domain that it
 stopped leaves reset at once. When ``scan_mode`` falls with one of the three
 inputs active, that input acts from then on as if it had just been asserted.
 In the RTL ``scan_out`` reads 0, because the chains are stitched in layout.
+
+Speed grades and time figures
+-----------------------------
+
+From release 3.0 the block is built in one layout for two speed grades. The
+grades differ only in their clock frequencies, and the block does the same
+thing in the same number of clock cycles in both:
+
+========= ======== ===================== ====================== ===============
+Grade     core_clk Fastest wclk and rclk Core cycles per wclk   Sustained write
+                                         cycle at the fastest
+========= ======== ===================== ====================== ===============
+140 MHz   140 MHz  44 MHz                3.18                   704 MB/s
+160 MHz   160 MHz  50 MHz                3.2                    800 MB/s
+========= ======== ===================== ====================== ===============
+
+``wclk`` and every ``rclk`` may run as slow as 20 MHz in both grades.
+
+A time that this page gives as a count of cycles or edges scales with its
+clock. The table below gives these times in ns at the fastest write and read
+clocks of each grade, and also at 20 MHz where the slow clock gives the longer
+time. As in "Return from a stop", the Nth edge after an input change comes
+N - 1 to N cycles after it, and a window of two edges allows for a missed
+synchronizer flop. The minimum reset pulse is the one figure that no clock
+counts, because the inputs set the stop flags and clear the reset synchronizers
+asynchronously, so it is the same in both grades.
+
+======================================================== =========================== ========================= =========================
+Figure                                                   Count and clock             140 MHz, 44 MHz           160 MHz, 50 MHz
+======================================================== =========================== ========================= =========================
+core_clk period                                          \-                          7.14 ns                   6.25 ns
+wclk and rclk period at the fastest                      \-                          22.72 ns                  20.0 ns
+set                                                      140 wclk cycles             3.18 us (445.45 core      2.80 us (448 core
+                                                                                     cycles)                   cycles)
+set at a 20 MHz wclk                                     140 wclk cycles             7.0 us                    7.0 us
+minimum pulse of each reset input                        none                        10 ns                     10 ns
+``ig_ready`` high after ``rst_n`` rises                  3 core cycles               21.4 ns                   18.75 ns
+``ig_ready`` low for an open that starts at once         35 core cycles              250.0 ns                  218.75 ns
+waiting open carried out after its last CQ resolves      6 core cycles at most       42.9 ns                   37.5 ns
+pass from the result FIFO to the bitmap                  3 core cycles, limit 8      21.4 ns, limit 57.1 ns    18.75 ns, limit 50.0 ns
+release latency bound at the fastest rclk                3 rclk and 12 core cycles   153.9 ns                  135.0 ns
+release latency bound at a 20 MHz rclk                   3 rclk and 12 core cycles   235.7 ns                  225.0 ns
+``st_wclk_up`` falls after ``write_stop`` rises          3rd or 4th core edge        14.3 to 28.6 ns           12.5 to 25.0 ns
+release after the input falls, long stop                 3rd or 4th core edge        14.3 to 28.6 ns           12.5 to 25.0 ns
+earliest release after ``write_stop`` rises              11th or 12th core edge      71.4 to 85.7 ns           62.5 to 75.0 ns
+earliest release after ``sig_lost[p]`` rises             10th or 11th core edge      64.3 to 78.6 ns           56.25 to 68.75 ns
+``st_wclk_up`` rises after ``write_stop`` falls          7th or 8th core edge        42.9 to 57.1 ns           37.5 to 50.0 ns
+earliest ``st_wclk_up`` after ``write_stop`` rises       15th or 16th core edge      100.0 to 114.3 ns         87.5 to 100.0 ns
+first sync mark after the release                        4th or 5th wclk edge        68.2 to 113.6 ns          60.0 to 100.0 ns
+first sync mark after a long stop, from the fall         2 to 4 core cycles, then    82.5 to 142.2 ns          72.5 to 125.0 ns
+                                                         3 to 5 wclk cycles
+first sync mark after a 10 ns pulse, from the rise       10 to 12 core cycles,       139.6 to 199.4 ns         122.5 to 175.0 ns
+                                                         then 3 to 5 wclk cycles
+``st_rclk_up[p]`` falls after ``sig_lost[p]`` rises      4th or 5th core edge        21.4 to 35.7 ns           18.75 to 31.25 ns
+running flag after the release                           3rd or 4th rclk edge        45.5 to 90.9 ns, 100 to   40.0 to 80.0 ns, 100 to
+                                                                                     200 ns at 20 MHz          200 ns at 20 MHz
+``st_rclk_up[p]`` rises after the running flag           4th or 5th core edge        21.4 to 35.7 ns           18.75 to 31.25 ns
+``st_rclk_up[p]`` rises after ``sig_lost[p]`` falls      7th or 8th core edge        42.9 to 57.1 ns           37.5 to 50.0 ns
+earliest ``st_rclk_up[p]`` after ``sig_lost[p]`` rises   14th or 15th core edge      92.9 to 107.1 ns          81.25 to 93.75 ns
+latest ``st_rclk_up[p]`` after a long signal loss        4 core, 4 rclk and 5 core   155.2 ns (6.8 rclk        136.25 ns (6.8 rclk
+                                                         cycles after the fall       cycles)                   cycles)
+the same at a 20 MHz rclk                                as above                    264.3 ns (5.3 rclk        256.25 ns (5.1 rclk
+                                                                                     cycles)                   cycles)
+wclk or rclk domain in service after ``rst_n`` rises     16 of its cycles at most    363.6 ns, 800 ns at       320.0 ns, 800 ns at
+                                                                                     20 MHz                    20 MHz
+======================================================== =========================== ========================= =========================
