@@ -156,10 +156,10 @@ test-scan-spare: scan-shift-cqp_part
 		echo "scan shift passed a spare flop with $$pin on $$net"; exit 1; \
 	fi
 
-# The stricter antenna deck on a level's whole GDS, blocks inside. The router reads a hardened
-# block's abstract, which has no antenna values, so it can't judge nets across the block's
-# edge, and the sign-off's antenna check does not see them either. The same GDS without its
-# antenna diodes must fail with items found.
+# The stricter antenna deck on a level's whole GDS, blocks inside. The kit's deck counts a
+# driver that only a higher metal joins, and the sign-off's antenna check reads the routes
+# alone, so neither judges the nets across a block's edge as the whole GDS holds them. The
+# same GDS without its antenna diodes must fail with items found.
 ANTENNA_DIODE := sg13g2_antennanp
 
 # GDS that the deck reads; an ECO points a level at its own
