@@ -99,9 +99,10 @@ fourstate: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 		else echo "FAIL  four-state $$run (exit $$status): $$(grep -m 1 -E 'BENCH FAIL|^ERROR' $(FOURSTATE_DIR)/$$run.log)"; failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
 
-# Synthesis of the ECO's patched tree (flow/eco.mk), only as the source of the new cones. The
-# top reads the partition views that the released top was synthesized against, as copies
-# beside its folder, so that only the patch's cones differ from the gates of the routed top.
+# Synthesis of an ECO's patched tree (flow/eco.mk), the reference that a metal-only change
+# must equal. The top reads the partition views that the released top was synthesized
+# against, as copies beside its folder, so that only the patch's cones differ from the
+# gates of the routed top.
 ECO_SYNTH_NEEDS_cqp_top := $(foreach view,cqp_part.lef $(foreach corner,slow typ fast,cqp_part_$(corner).lib),$(ECO_SYNTH)/cqp_part/views/$(view))
 
 $(ECO_SYNTH)/cqp_part/views/%: $(BUILD)/cqp_part/views/%
