@@ -2,7 +2,10 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(CHECKS_DIR)/handoff
-HANDOFF_MODES := func shift
+# Hand-off modes: function at 160 MHz, function at 140 MHz, scan shift
+HANDOFF_MODES := func func_140 shift
+handoff_sdc_mode = $(firstword $(subst _, ,$(1)))
+handoff_sdc_grade = $(if $(findstring _140,$(1)),140,160)
 HANDOFF_CORNERS := slow typ fast
 
 # Where each level's views come from, and what the hand-off waits for. An ECO release points
@@ -32,7 +35,8 @@ HANDOFF_COPIES := \
 	cqp_top/cqp_top.gds:$(HANDOFF_LAYOUT_cqp_top)/final.gds:$(HANDOFF_TARGET_PREFIX_cqp_top)gds-cqp_top \
 	cqp_top/cqp_top.v:$(HANDOFF_LAYOUT_cqp_top)/final.v:$(HANDOFF_TARGET_PREFIX_cqp_top)gds-cqp_top \
 	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).spef:$(HANDOFF_LAYOUT_$(level))/final.spef:$(HANDOFF_TARGET_PREFIX_$(level))gds-$(level))) \
-	stop_restart_report.rst:$(BENCH_DIR)/stop_restart/stop_restart.rst:$(HANDOFF_TARGET_PREFIX)stop-restart
+	stop_restart_report_7.14ns.rst:$(BENCH_DIR)/stop_restart/stop_restart.rst:$(HANDOFF_TARGET_PREFIX)stop-restart \
+	stop_restart_report_6.25ns.rst:$(GRADE_BENCH_DIR)/stop_restart/stop_restart.rst:$(HANDOFF_TARGET_PREFIX)stop-restart-grade
 
 copy_field = $(word $(2),$(subst :, ,$(1)))
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level).$(mode).sdc))
@@ -49,6 +53,8 @@ handoff: $(HANDOFF_NEEDS) $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) \
 		--note "Each SDC was written by the timer from the routed database, with the slow, typical and fast corners loaded, and sources no other file." \
 		--note "Its driving cells name the slow standard-cell library, so a session that reads it must load that library." \
 		--note "Each SDC was read back alone on the netlist beside it with no warning or error, and was written back with the same commands." \
+		--note "LEVEL.func.sdc is the 160 MHz grade (core_clk 6.25 ns, wclk and rclk 20 ns), LEVEL.func_140.sdc the 140 MHz grade (7.14 and 22.72 ns), on the same layout." \
+		--note "The stop-restart reports ran the bench with core_clk at 7.14 ns and at 6.25 ns, wclk at the bench's 22.72 ns in both." \
 		$(HANDOFF_EXTRA_NOTES)
 	cat $(HANDOFF)/MANIFEST.txt
 
@@ -61,9 +67,13 @@ $(HANDOFF)/$(1): $(2) $(if $(findstring /layout/,$(2)),$(dir $(2))final.gds)
 endef
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call copy_field,$(copy),1),$(call copy_field,$(copy),2))))
 
-# The report is the one that make stop-restart writes
+# The reports are those that make stop-restart (7.14 ns) and stop-restart-grade (6.25 ns) write
 $(BENCH_DIR)/stop_restart/stop_restart.rst: $(BENCH_BIN) tb/stop_restart.py tests/cases/stop_restart_seeds.txt
 	$(MAKE) stop-restart || { rm -f $@; exit 1; }
+
+$(GRADE_BENCH_DIR)/stop_restart/stop_restart.rst: $(BENCH_BIN) tb/stop_restart.py scripts/stop_restart_period.py \
+		tests/cases/stop_restart_seeds.txt
+	$(MAKE) stop-restart-grade || { rm -f $@; exit 1; }
 
 # Stand-alone constraints, written by the timer once the constraints are read on the routed design
 HANDOFF_SDC_NEEDS_cqp_top := $(foreach view,cqp_part.lef $(foreach corner,slow typ fast,cqp_part_$(corner).lib),$(HANDOFF_PART_VIEWS)/$(view))
@@ -78,9 +88,10 @@ sdc_read_back = CHECK_LEVEL=$(1) CHECK_SDC=$(2) CHECK_NETLIST=$(HANDOFF)/$(1)/$(
 
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1).$(2).sdc: $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF_SDC_NEEDS_$(1)) flow/handoff.tcl \
-		flow/$(1)/setup.tcl $(FLOW_LIBRARY) constraints/$(1).$(2).sdc constraints/$(1).sdc
+		flow/$(1)/setup.tcl $(FLOW_LIBRARY) constraints/$(1).$(call handoff_sdc_mode,$(2)).sdc constraints/$(1).sdc \
+		constraints/grade.tcl
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
-	LEVEL=$(1) MODE=$(2) HANDOFF_SDC=$$@ DATABASE=$(HANDOFF_LAYOUT_$(1))/final.odb LAYOUT_DIR=$(HANDOFF_LAYOUT_$(1)) \
+	LEVEL=$(1) MODE=$(call handoff_sdc_mode,$(2)) GRADE=$(call handoff_sdc_grade,$(2)) HANDOFF_SDC=$$@ DATABASE=$(HANDOFF_LAYOUT_$(1))/final.odb LAYOUT_DIR=$(HANDOFF_LAYOUT_$(1)) \
 		PART_VIEWS=$(HANDOFF_PART_VIEWS) THREADS=4 $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1).$(2).write.log 2>&1 \
 		|| { tail -n 15 $(HANDOFF_LOGS)/$(1).$(2).write.log; rm -f $$@; exit 1; }
 

@@ -1,4 +1,5 @@
-# Stand-alone constraints of one routed level and mode, as the timer holds them
+# Stand-alone constraints of one routed level and mode, as the timer holds them; GRADE in
+# the environment selects the speed grade of the functional mode
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set out $::env(HANDOFF_SDC)
@@ -9,6 +10,9 @@ set out $::env(HANDOFF_SDC)
 set ::env(VIEW_CORNER) {slow typ fast}
 set ::env(SDC) constraints/$level.$mode.sdc
 source flow/$level/setup.tcl
+
+# The flow's own tighter transition is no part of the constraints handed off
+unset -nocomplain ::flow_max_transition
 
 read_routed_parasitics [layout_dir]/final.spef $::env(SDC)
 
