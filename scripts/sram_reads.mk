@@ -12,7 +12,7 @@ PYTHON ?= python3
 # The placed DEF is read by the router's timer, which has read_def
 PLACED_TIMER ?= openroad -no_init -exit
 
-.PHONY: sram-reads sram-reads-placed test-sram-reads
+.PHONY: sram-reads sram-reads-placed sram-reads-signoff test-sram-reads
 
 # One session a level, grade and corner, each with its own log; every session runs
 # before the target fails. $(1) is the stage, $(2) the timer, $(3) extra settings.
@@ -38,6 +38,22 @@ SRAM_READS_PLACED_NEEDS ?= $(foreach level,$(SRAM_READS_LEVELS),$(BUILD)/$(level
 
 sram-reads-placed: $(SRAM_READS_PLACED_NEEDS)
 	$(call sram_read_sessions,placed,$(PLACED_TIMER),PLACED=1 PLATFORM_DIR=$(PLATFORM_DIR))
+
+# The top flat on the sign-off's own extraction of each grade's runs (slow corner), for the
+# plan's table: SIGNOFF_DIR names the sign-off's output folder, whose runs are named
+# cqp_top and cqp_part at 140 MHz and with -g160 at 160 MHz
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
+sram-reads-signoff:
+	mkdir -p $(SRAM_READS_DIR)
+	@failed=0; for grade in $(SRAM_READS_GRADES); do \
+		suffix=$$( [ $$grade = 140 ] || echo -g$$grade ); log=$(SRAM_READS_DIR)/cqp_top_signoff_g$${grade}_slow.log; \
+		FLAT_LEVEL=cqp_top FLAT_MODE=$(SRAM_READS_MODE) FLAT_CORNER=slow GRADE=$$grade BUILD=$(BUILD) $(routed_inputs) \
+			SPEF_cqp_top=$(SIGNOFF_DIR)/cqp_top$$suffix/parasitics/slow_1p08V_125C.spef \
+			SPEF_cqp_part=$(SIGNOFF_DIR)/cqp_part$$suffix/parasitics/slow_1p08V_125C.spef \
+			$(TIMER) scripts/sram_reads.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+		sed -n '/^input build/p;/^flat:/,$$p' $$log | grep -v '^Warning'; echo; \
+	done; [ $$failed -eq 0 ]
 
 # The bad input clocks a capture register of the bitmap's read from the core_clk port.
 # The check must fail that pair and name the planted register as its worst.
