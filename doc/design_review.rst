@@ -14,7 +14,9 @@ block out again at its planned size: D1 to D5 come from reviewing its plan
 before any work, L1 to L6 from reading its cell count, paths and pictures, and
 F1 to F7 are faults of the flow and the checks found on the way. Release 2.1
 adds the clear register as a metal-only ECO: M1 to M5 come from reviewing its
-plan before any work, and G1 to G7 were found on the way. The last column
+plan before any work, and G1 to G7 were found on the way. Release 3.0 lays the
+block out again for the 160 MHz speed grade: V1 to V5 come from reviewing its
+work order and limits before any work, and H1 to H8 were found on the way. The last column
 names the testbench run (see *Verification plan*), the protocol model (``make
 model``, see *Protocol models*) or the layout run that covers the case.
 
@@ -553,3 +555,100 @@ model``, see *Protocol models*) or the layout run that covers the case.
      - moderate
      - It gives both edges.
      - the clear register's case (``clear-rtl``)
+
+   * - V1
+     - The grade's limits scaled the PHY and buffer-manager budgets with the
+       period. A symbol could then reach the write PHY 12.0 ns after the wclk
+       edge where it needs it by 10.9 ns, and read-back data would be taken
+       as settled at 10.0 ns while it may change until 11.4 ns.
+     - serious
+     - The port budgets stay the customer's times, as at 140 MHz.
+     - the sign-off's slack and sdc checks on ``cqp_top-g160``
+   * - V2
+     - The locked stop-restart script runs the bench at 7.14 ns whatever the
+       make variable says, so a 7.14 ns report would be handed off as the
+       160 MHz result.
+     - serious
+     - ``scripts/stop_restart_period.py`` runs the seeds at 6.25 ns, and each
+       report states its core period.
+     - ``stop-restart-grade`` in ``make signoff``, and the hand-off manifest
+   * - V3
+     - To measure throughput at a ratio no easier than 3.2, the sign-off's
+       bench runs core_clk at 7.14 ns, and the power check would then fail
+       the grade, which signs core_clk off at 6.25 ns.
+     - serious
+     - The grade's ``[power] workload`` runs core_clk at 6.25 ns. The
+       throughput figures come from the bench's own run.
+     - the power check of both grade configurations
+   * - V4
+     - Both grades judge one partition GDS, and a top takes the newest
+       partition report, so the grade's top could pass on the 140 MHz
+       partition run.
+     - serious
+     - Each top names its own grade's partition report, and each grade's
+       partition runs before its top.
+     - the levels check of each top
+   * - V5
+     - The work order took SRAM access times from the first cell of the
+       Liberty table without derate and overstated the read margin by about
+       half, and gave an earlier macro clock a hold cost where the cost is
+       setup at the macro inputs.
+     - serious
+     - Derated access times at a realistic slew, a 0.2 ns skew budget for
+       each read pair, and the setup cost counted (plan, "SRAM read paths").
+     - ``make sram-reads`` and the plan's table of read paths
+   * - H1
+     - The first layout at 6.25 ns left 52 pins over the new 1.0 ns
+       transition limit. A reset tree's leaf held the frame timer's flops
+       and two partitions' ``wclk_rst_n`` pins 1.8 mm apart (1.83 ns).
+     - serious
+     - A tree's leaf groups, and tie groups, keep their loads within 200 um.
+     - the electrical check of ``cqp_top-g160``
+   * - H2
+     - Case analysis holds ``scan_en`` and ``scan_mode`` constant in the flow,
+       so the timer gave their nets no transition and repair left them over
+       the partition pins' 0.85 ns limit, while the sign-off judges them.
+     - serious
+     - The top's repair and its count of what is left run with both freed.
+     - the electrical check of ``cqp_top-g160``
+   * - H3
+     - The sign-off's extraction reads long nets up to 11% slower than the
+       router's, so nets that the flow saw under 1.0 ns failed.
+     - moderate
+     - The top's flow holds every net to 0.85 ns.
+     - the electrical check of both top configurations
+   * - H4
+     - Freeing the reset trees for repair let it string buffers in series
+       (14 cells to the top's registers), and with 5 ns of partition
+       insertion the core reset's recovery at the top missed by 0.181 ns.
+     - serious
+     - The reset trees stay held. Only the scan enable branches and the
+       trunks to the partitions' pins are freed once the clock trees stand.
+     - ``make removal-5ns``
+   * - H5
+     - A tie group spanned the strip from the rewrite queue to the bitmap and
+       reached 0.41 ns at the fast corner, where the SRAM pins allow 0.38 ns.
+     - moderate
+     - Tie groups keep their loads within 200 um (as H1).
+     - the electrical check at the fast corner
+   * - H6
+     - Scan shift times the south symbols from the mean clock arrival, and
+       three ``ws_sym`` outputs missed output hold by 19 ps at the fast
+       corner; the flow repaired hold in function only.
+     - moderate
+     - Hold is also repaired in shift at global route.
+     - the slack check of both top configurations
+   * - H7
+     - The top's layout step read the partition views of ``build/`` whatever
+       the build folder, so a layout in another folder could use another
+       partition's abstract.
+     - moderate
+     - The layout step passes its own build's partition views.
+     - no test of its own; the release run builds in ``build/`` alone
+   * - H8
+     - The hand-off SDCs are written by the flow's session, which now holds
+       every net to 0.85 ns, and would have carried that in place of 1.0 ns.
+     - moderate
+     - The hand-off step drops the flow's own transition before it writes.
+     - read in the hand-off SDCs of run rel-3.0 (``set_max_transition 1.0``);
+       no test of its own

@@ -8,7 +8,12 @@ its north edge to the data-set buffer manager and the formatter's clock and
 reset, and on its south edge to the 16 write channels and the four read groups.
 The ports and their behaviour are given in *Interface*, and the design and its
 budgets in *CQ rewrite placement unit: plan*. The figures below come from the
-release run named in *Releases*, "Release 2.0".
+release run named in *Releases*, "Release 3.0".
+
+One layout serves two speed grades. The 160 MHz grade writes 800 MB/s over the
+16 channels at a 50 MHz wclk, and the 140 MHz grade 704 MB/s at 44 MHz. The
+block does the same in clock cycles in both, and *Interface*, "Speed grades and
+time figures", gives the times in ns for each.
 
 Views delivered
 ---------------
@@ -21,19 +26,44 @@ checksum, the make target and the commit that made it.
 File                                Level     Content
 =================================== ========= ===================================================
 ``cqp_part.gds``                    cqp_part  the hardened partition
-``cqp_part.lef``                    cqp_part  abstract: pins, blockages on Metal1 to Metal5,
-                                              supply pins on TopMetal1
+``cqp_part.lef``                    cqp_part  abstract: pins with their antenna values,
+                                              blockages on Metal1 to Metal5, supply pins on
+                                              TopMetal1
 ``cqp_part_slow.lib``, ``_typ``,    cqp_part  timing model per corner, each written in a session
 ``_fast``                                     with that corner alone
 ``cqp_part.v``                      cqp_part  routed gate netlist
 ``cqp_part_slow.spef``, ...         cqp_part  extracted parasitics, one file per corner
-``cqp_part.func.sdc``, ``.shift``   cqp_part  constraints per mode
+``cqp_part.func.sdc``,              cqp_part  constraints per mode and grade (see below)
+``.func_140``, ``.shift``
 ``cqp_top.gds``                     cqp_top   the whole block, partitions merged
 ``cqp_top.v``                       cqp_top   routed gate netlist, partitions as instances
 ``cqp_top_slow.spef``, ...          cqp_top   extracted parasitics of the top, one per corner
-``cqp_top.func.sdc``, ``.shift``    cqp_top   constraints per mode
-``stop_restart_report.rst``         cqp_top   the stop-restart simulation of five seeds
+``cqp_top.func.sdc``,               cqp_top   constraints per mode and grade
+``.func_140``, ``.shift``
+``stop_restart_report_7.14ns.rst``  cqp_top   the stop-restart simulation of five seeds with
+                                              core_clk at 7.14 ns
+``stop_restart_report_6.25ns.rst``  cqp_top   the same with core_clk at 6.25 ns
 =================================== ========= ===================================================
+
+Each level has one SDC for each mode and grade:
+
+======================== ========================= ==========================================
+File                     Mode                      Clocks
+======================== ========================= ==========================================
+``LEVEL.func.sdc``       function, 160 MHz grade   core_clk 6.25 ns, wclk and rclk 20 ns
+``LEVEL.func_140.sdc``   function, 140 MHz grade   core_clk 7.14 ns, wclk and rclk 22.72 ns
+``LEVEL.shift.sdc``      scan shift, either grade  every clock pin 40 ns (25 MHz)
+======================== ========================= ==========================================
+
+The two functional files differ only in their periods. The port delays, the
+uncertainties, the 6.0 ns bound on every clock crossing (under one core period
+of either grade) and the 1.0 ns transition limit on every net are the same in
+both. The uncertainties are 0.21 ns of setup on core_clk, 0.5 ns on wclk and
+rclk, and 0.05 ns of hold on every clock. The layout holds every net to
+0.85 ns, because the sign-off's extraction reads long nets up to 11% slower
+than the router's, but that margin is the layout's own and is not in the SDC.
+The SRAM pins have lower limits in their Liberty (0.595 ns at the slow corner,
+0.38 ns at the fast), which the timer applies from the library.
 
 Each SDC is written by the timer from the routed database after the project's
 constraints are read, so it sources no other file and holds the resolved clock
@@ -90,31 +120,12 @@ Each layout stage from placement on writes a list of the spare cells,
 corner in um and the orientation of each; ``final.spare_cells.txt`` is that of
 the routed level. A partition's list is in the partition's own coordinates.
 
-Release 2.1 uses seven of the top's spares for its clear register (see
-*Releases*): of group 6 both NAND2, both NOR2 and both MUX2, and
-``spare_19_nand2_1``. Their ties stay, and ``spare_6_high_0`` and
-``spare_6_high_2`` now drive no input. The top's spares after release 2.1:
-
-============ ===== ==== ==== ======================================================
-Master       Total Used Left Groups with none left
-============ ===== ==== ==== ======================================================
-nand2_1      21    2    19   6, 19
-nand2_2      21    1    20   6
-nor2_1       20    1    19   6
-nor2_2       20    1    19   6
-mux2_1       20    1    19   6
-mux2_2       20    1    19   6
-inv_1        20    0    20
-inv_4        20    0    20
-buf_1        20    0    20
-buf_4        20    0    20
-dfrbp_1      20    0    20
-============ ===== ==== ==== ======================================================
-
-The top has 21 groups (0 to 20). Group 20 holds only a NAND2 of each drive,
-and every group other than 6 and 19 is whole. Group 6 keeps its inverters,
-buffers and flip-flop, and group 19 all but ``nand2_1``. The partitions' spares
-are all unused.
+Release 3.0 keeps the spares of release 2.0 as they were: the same masters,
+groups, ties and share of the cells, counted apart from the design's cells.
+The layout is new, so every spare of both levels is unused. A metal-only ECO of
+release 3.0 starts from the routed views whose checksums the release run writes
+to ``flow/release.sha256``, and the ECO steps check them before they read the
+start.
 
 Pins and layers
 ---------------
@@ -135,6 +146,39 @@ order from west to east. The block routes signals on Metal2 to TopMetal1 and
 leaves TopMetal2 to the chip's supply. Over the partitions the top uses only
 TopMetal1, for its straps. No chip signal may cross the block on Metal1 to
 TopMetal1.
+
+Antennas
+--------
+
+The partition's abstract carries the antenna values of every signal pin, so
+that the top's router can judge the nets that cross the partitions' edge. The views step writes the abstract, then a table of each pin's
+values taken from the routed database, and puts them into ``cqp_part.lef``:
+
+============================= ==============================================================
+Statement                     What it counts
+============================= ==============================================================
+``ANTENNAGATEAREA``           the gate area of every cell input that an input pin's net
+                              reaches inside the partition
+``ANTENNADIFFAREA``           the drivers and diodes on the pin's net
+``ANTENNAPARTIALMETALAREA``   one per routing layer, all metal joined to the pin: the pin
+                              shapes, the wires and the via pads
+============================= ==============================================================
+
+The gate and diffusion areas carry no ``LAYER``, so they hold on every layer.
+The metal of a layer counts every piece joined to the pin, also through higher
+layers. That is more than is joined to the pin when the layer is etched, so
+the figure errs on the safe side. The step fails and leaves no LEF when a pin has no row, a row
+names no pin, a value is missing or negative, or the abstract and the table
+disagree on a pin's direction.
+
+Release 2.0's abstract had no antenna values, so the top placed a diode by rule
+beside every north input of a partition and every gate that a north output
+drives, 855 in all (the rule would have placed 823 at LOG_DEPTH 14). With the
+values, the top's antenna
+repair counts the gates and metal behind each partition pin like those of any
+other load. No diode stands at the partitions' edge by rule any more, and the
+top places about 6 where the repair finds a need. The stricter antenna deck
+passes on the top's GDS with its four partitions.
 
 Power
 -----
@@ -161,47 +205,54 @@ straps over its bands, and stacked vias down to its turned SRAMs' Metal4
 supply pins.
 
 The specification limits the static drop to 3% of the supply on each rail,
-2% within a partition and 1% in the top's grid. The sign-off runs found
-0.054% in a partition and 0.103% at the top, with ideal supplies on every
+2% within a partition and 1% in the top's grid. The sign-off runs at
+160 MHz (release run rel-3.0) found 0.102% in a partition and
+0.094% at the top, with ideal supplies on every
 TopMetal1 pin of the partition and every TopMetal2 strap of the top. The drop
 of the chip's grid up to the straps is outside these figures.
 
 Clocks
 ------
 
-============= ===================================== ================ =====================================
-Pin           Source                                Frequency        Notes
-============= ===================================== ================ =====================================
-core_clk      formatter clock generator             140 MHz          runs whenever the block is used
-wclk          write-channel synthesizer             20 to 44 MHz     one pin feeds all four partitions,
-                                                                     tracks tape speed, stops at tape
-                                                                     stops
-rclk0..rclk3  recovered clock of read group 0 to 3  20 to 44 MHz     each stops on its own signal loss
-============= ===================================== ================ =====================================
+============= ===================================== ============= ============= ===================================
+Pin           Source                                140 MHz grade 160 MHz grade Notes
+============= ===================================== ============= ============= ===================================
+core_clk      formatter clock generator             140 MHz       160 MHz       runs whenever the block is used
+wclk          write-channel synthesizer             20 to 44 MHz  20 to 50 MHz  one pin feeds all four partitions,
+                                                                                tracks tape speed, stops at tape
+                                                                                stops
+rclk0..rclk3  recovered clock of read group 0 to 3  20 to 44 MHz  20 to 50 MHz  each stops on its own signal loss
+============= ===================================== ============= ============= ===================================
 
 All clocks are asynchronous to each other, and the block synchronizes every
-crossing itself. In scan shift every clock pin runs at 25 MHz.
+crossing itself. In scan shift every clock pin runs at 25 MHz in either grade.
 
-The clock trees were measured on the routed block by ``make clock-report``,
+The clock trees were measured on the routed block by ``make clock-report``
+(release run rel-3.0),
 from each pin to every register clock pin, the partitions' included. Insertion
-is the latest arrival, skew the spread of arrivals.
+is the latest arrival, skew the spread of arrivals. The layout is the same for
+both grades, so one set of figures is judged against the targets of each:
 
-============= ======= =============== =============== =============== =============
-Clock         Sinks   Slow            Typical         Fast            Limit
-============= ======= =============== =============== =============== =============
-core_clk      12,430  1.884 / 0.571   1.183 / 0.340   0.801 / 0.228   5.1 / 0.8 ns
-wclk          1,509   1.783 / 0.467   1.132 / 0.274   0.754 / 0.165   5.1 / 0.8 ns
-rclk p        823     1.006 / 0.142   0.643 / 0.092   0.435 / 0.062   3.0 / 0.6 ns
-============= ======= =============== =============== =============== =============
+========= ====== ================ ================ ================ ============= =============
+Clock     Sinks  Slow             Typical          Fast             160 MHz       140 MHz
+                                                                    targets       targets
+========= ====== ================ ================ ================ ============= =============
+core_clk  12,878 1.989 / 0.445 ns 1.267 / 0.288 ns 0.838 / 0.182 ns 4.4 / 0.7 ns  5.1 / 0.8 ns
+wclk      1,509  1.754 / 0.507 ns 1.102 / 0.276 ns 0.738 / 0.170 ns 4.4 / 0.7 ns  5.1 / 0.8 ns
+rclk p    823    1.015 / 0.130 ns 0.650 / 0.089 ns 0.441 / 0.060 ns 2.6 / 0.5 ns  3.0 / 0.6 ns
+========= ====== ================ ================ ================ ============= =============
 
 Each entry is insertion / skew in ns. The four read groups have the same
-figures, since each rclk tree lies inside its partition.
+figures, since each rclk tree lies inside its partition. The targets at
+140 MHz are the specification's, and those at 160 MHz take the same share of
+the shorter periods (*CQ rewrite placement unit: plan*, "Clock trees at
+160 MHz").
 
 A wclk or rclk may stop and start again at any time while its stop input
 (``write_stop`` or ``sig_lost[p]``) is high, because its domain is then held in
-reset. It must be free of runt pulses at all times, and within 20 to 44 MHz
-whenever its stop input is low. A clock that stops with its stop input low
-stalls its domain without losing anything, but it leaves the write or read
+reset. It must be free of runt pulses at all times, and within its grade's
+range whenever its stop input is low. A clock that stops with its stop input
+low stalls its domain without losing anything, but it leaves the write or read
 PHY in mid-frame.
 
 Resets and stops
@@ -260,9 +311,10 @@ The buffer manager has these duties:
   the clear's edge still sets the flag (*Interface*, "Configuration
   registers"), so the flag is read again after a clear. Release 2.0 takes a
   write to 0x05 as a format error.
-* To keep the 704 MB/s rate, the answers to one set's requests must all be in
-  within about 425 core cycles of its first request (the plan, "Sustained
-  write and ingress"). A set that is late is written as filler, which costs
+* To keep the full rate (704 MB/s at 140 MHz, 800 MB/s at 160 MHz), the
+  answers to one set's requests must all be in within about 425 core cycles of
+  its first request, or 428 in the 160 MHz grade (the plan, "Sustained write
+  and ingress"). A set that is late is written as filler, which costs
   bandwidth but nothing else.
 * It keeps every CQ of a data set until the release (``dr_valid``), because a
   rewrite or a set placed again after a stop fetches the same CQ again.
@@ -281,11 +333,11 @@ another.
 
 An open of a slot that was just closed may wait until every CQ of the old
 generation has resolved. The plan (*CQ rewrite placement unit: plan*, "Open
-wait") derives the longest wait, 16.2 sets or 51.6 us at 44 MHz and LOG_DEPTH
-13 while the tape runs, and a write stop adds its length. Until ``st_open``
-rises the slot shows nothing of the wait: a close is ignored, and a second open
-either folds into the waiting one or sets ``st_proto_err`` if the wait has just
-ended. So the buffer manager sends one open, waits for ``st_open`` before it
+wait") derives the longest wait while the tape runs. At LOG_DEPTH 14 it is
+17.2 sets, 54.8 us at a 44 MHz wclk and 48.2 us at 50 MHz, and a write stop
+adds its length. Until ``st_open`` rises the slot shows nothing of the wait: a
+close is ignored, and a second open either folds into the waiting one or sets
+``st_proto_err`` if the wait has just ended. So the buffer manager sends one open, waits for ``st_open`` before it
 sends another command for that slot, and bases any time-out on that bound. For
 example, a data set aborted by a write error in slot 3 at generation 6 is
 closed, and the open that follows at once gives generation 7 only after the
@@ -300,7 +352,7 @@ Timing at the pins
 
 The north ports are timed on core_clk from the mean arrival of the clock at
 the block's port registers, which lies between the tree's earliest and latest
-arrival (1.31 and 1.88 ns after the pin at the slow corner). The hand-off SDC
+arrival ("Clocks" gives the latest and the spread). The hand-off SDC
 names the register clock pin that each port's delay counts from. The chip team
 should balance the buffer manager's clock to that arrival. The
 south ports are timed against the clock at the block's own pin.
@@ -318,13 +370,21 @@ rb0_sym to rb3_sym              rclk p    valid from 2.0 to 11.4 ns after rclk p
 rst_n, write_stop, sig_lost     none      asynchronous, 10 ns minimum pulse
 =============================== ========= ===============================================
 
+The budgets are the same in both grades, because they are the buffer
+manager's and the PHYs' own times, which do not shrink with the block's clock.
+The shorter periods of the 160 MHz grade come out of the block's share. For
+example, a north input leaves 6.25 - 3.2 - 0.21 = 2.84 ns inside the block
+against 3.73 ns at 140 MHz, and ``ws_sym`` leaves 20 - 9.1 - 0.5 = 10.4 ns for
+the wclk insertion, the clock-to-output delay and the wire against 13.1 ns.
+
 The write PHY's wclk edge is assumed to coincide with wclk at the block's pin,
 so any difference between the two must be taken from the 9.1 and 1.0 ns. The
-read-back inputs rely on the short rclk tree inside the block (1.0 ns at the
-slow corner): data that changes earlier than 2.0 ns after the rclk pin fails
-hold.
+read-back inputs rely on the short rclk tree inside the block, which the plan
+holds under 1.8 ns at the slow corner. Data that changes earlier than 2.0 ns
+after the rclk pin fails hold.
 
-The partition's constraints take their budgets from the top's:
+The partition's constraints take their budgets from the top's, and are also
+the same in both grades:
 
 =============================== ================== ==================================================
 Partition ports                 Budget             Derivation
@@ -349,17 +409,18 @@ Scan
 
 The block has 27 scan chains, and no chain mixes clocks.
 
-================== ========== ============ ==============
+================== ========== ============ ============================
 Chains             Clock      Where        Flops
-================== ========== ============ ==============
-0, 1               core_clk   top          1,874, 1,873
+================== ========== ============ ============================
+0, 1               core_clk   top          1,874 and 1,873
 2                  wclk       top          17
-3 + 6p to 6 + 6p   core_clk   partition p  542, 542, 542, 540
+3 + 6p to 6 + 6p   core_clk   partition p  570, 570, 570 and 568
 7 + 6p             wclk       partition p  369
 8 + 6p             rclk p     partition p  823
-================== ========== ============ ==============
+================== ========== ============ ============================
 
-In the ``shift`` mode every clock pin runs at 25 MHz and ``scan_en`` and
+In the ``shift`` mode, which is the same for both grades, every clock pin runs
+at 25 MHz and ``scan_en`` and
 ``scan_mode`` are 1. ``scan_mode`` holds every reset and stop flag inactive,
 also during capture, and the clock gates take ``scan_en`` as their test
 enable, so ``scan_en`` must be low outside shift. The SRAMs are not on the
@@ -371,14 +432,20 @@ delivery.
 Signed off, and what was not checked
 ------------------------------------
 
-The sign-off command judged both levels at the slow (1.08 V, 125 C), typical
-(1.2 V, 25 C) and fast (1.32 V, -40 C) corners in the ``func`` and ``shift``
-modes, with extracted parasitics and 5% on-chip variation, and ran DRC and LVS
-on the GDS with the kit's decks. The project's own checks add flat timing of
-the top with its four partitions, the clock trees, the scan shift and the
-four-state runs, the reset release against 5 ns of partition insertion and
-the stricter antenna deck. The release's verdicts and figures are in
-*Releases*, "Release 2.0".
+The sign-off command judged both levels at both grades on the one layout, in
+four runs: the partition and the top at 160 MHz and at 140 MHz. Each grade's
+partition ran before its top, and each top took its partition from the
+partition's run at its own grade. Every run judged the slow (1.08 V, 125 C),
+typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners in the ``func`` and
+``shift`` modes, with extracted parasitics and 5% on-chip variation, and ran
+DRC and LVS on the GDS with the kit's decks.
+
+The project's own checks add flat timing of the top with its four partitions,
+the clock trees and the SRAM read paths, each at both grades. They also run the
+scan shift of both levels, the floorplan rules, the four-state runs and the
+reset release against 5 ns of core_clk insertion in the partitions, and the
+stricter antenna deck on the top's GDS. The release's verdicts and figures
+are in *Releases*, "Release 3.0".
 
 These were not checked, or rest on a model that is less than the silicon:
 
@@ -389,15 +456,23 @@ These were not checked, or rest on a model that is less than the silicon:
   timing comes from the kit's Liberty at each corner.
 * The three SPEF files of a level hold one extraction; the kit gives no RC
   corners, and the sign-off scales the capacitance itself.
-* Power (48.1 mW for the block, 8.26 mW in each partition) comes from a
-  workload run without cell delays, so glitch power is left out. It is an
-  estimate.
-* Antenna diodes were checked by the router and the sign-off's antenna check.
-  A stricter copy of the kit's antenna deck, which forgives a ratio only
-  where the metals up to that layer already reach a diode, runs on the whole
-  top GDS with its four partitions (``make antenna-strict-cqp_top``), and
-  ``make test-antenna-strict-cqp_top`` must see it fail on a copy without the
-  antenna diodes. The figures are in *Releases*, "Release 2.0".
+* Power comes from a workload run without cell delays, so glitch power is
+  left out. It is an estimate: 53.5 mW for the block and
+  9.12 mW in each partition at 160 MHz, 49.3 mW and
+  8.52 mW at 140 MHz. The 160 MHz run takes core_clk at 6.25 ns
+  but keeps wclk and rclk at the bench's 22.72 ns, so the write and read
+  domains are counted at 44 MHz and not at 50 MHz.
+* No simulation runs wclk or rclk at 50 MHz. The bench holds wclk at 22.72 ns
+  and rclk at 22.4 to 25 ns, also in its runs with core_clk at 6.25 ns, so the
+  grade's fastest write and read clocks rest on timing alone.
+* The top's router judges the nets that cross the partitions' edge from the
+  antenna values in the partition's abstract, which the views step computes
+  from the routed partition with a script of our own. A stricter copy of the
+  kit's antenna deck, which forgives a ratio only where the metals up to that
+  layer already reach a diode, runs on the whole top GDS with its four
+  partitions (``make antenna-strict-cqp_top``), and ``make
+  test-antenna-strict-cqp_top`` must see it fail on a copy without the
+  antenna diodes. The figures are in *Releases*, "Release 3.0".
 * Each turned FIFO of a partition takes its supply through two TopMetal1
   straps of each net; its static drop is in the sign-off figure above, and no
   electromigration or dynamic analysis of it was made.

@@ -10,10 +10,12 @@ later, and releases a data set once all 512 of its CQs have verified. A CQ
 that fails three times is reported as a write error.
 
 The unit sustains one symbol per channel per write clock at 44 MHz (704 MB/s
-over 16 channels) with a 140 MHz core clock. Ports, formats, registers and
-the outcome of every collision are given in *Interface*. This page explains
-how the design works and derives its sizes and budgets. The test plan is in
-*Verification plan* and the model-checked protocol in *Protocol models*.
+over 16 channels) with a 140 MHz core clock. Its second speed grade, on the
+same layout, sustains 50 MHz (800 MB/s) with a 160 MHz core clock. Ports,
+formats, registers and the outcome of every collision are given in *Interface*.
+This page explains how the design works and derives its sizes and budgets. The
+test plan is in *Verification plan* and the model-checked protocol in
+*Protocol models*.
 
 Levels and units
 ----------------
@@ -151,7 +153,8 @@ follows it with the CQ's 32 payload words.
 Each channel writes one 140-symbol frame per set: four sync symbols, an 8-byte
 header (set number, session, full bit, attempt, identity, channel and a CRC-16)
 and 128 randomized payload bytes. One set therefore lasts 140 wclk cycles,
-which is 445.45 core cycles at 44 MHz. The read PHY returns each frame as
+which is 445.45 core cycles at 44 MHz in the 140 MHz grade and 448 at 50 MHz
+in the 160 MHz grade. The read PHY returns each frame as
 11-bit symbols followed by four status symbols carrying the C1 correction
 counts. Set numbers wrap at 1024 and are compared modulo 1024. The exact
 layouts are in *Interface*, "Write symbols" and "Read-back symbols".
@@ -350,13 +353,19 @@ Clocks and resets
 ============= ===================================== ================================ =================================================
 Clock         Source                                Period                           Logic
 ============= ===================================== ================================ =================================================
-core_clk      formatter clock generator             7.14 ns                          placement, queue, residency, slots, FIFO write
-                                                                                     sides, logs, log match, stop flags
-wclk          write-channel synthesizer, one pin    22.72 to 50 ns, stops at tape    frame timer, FIFO read sides, formatters
+core_clk      formatter clock generator             7.14 ns, 6.25 ns in the 160 MHz  placement, queue, residency, slots, FIFO write
+                                                    grade                            sides, logs, log match, stop flags
+wclk          write-channel synthesizer, one pin    22.72 to 50 ns, 20 to 50 ns in   frame timer, FIFO read sides, formatters
+                                                    the 160 MHz grade, stops at tape
                                                     stops
-rclk0..rclk3  read group 0 to 3, one pin each       22.72 to 50 ns, stops on signal  verify units and result FIFO write side of one
-                                                    loss                             partition
+rclk0..rclk3  read group 0 to 3, one pin each       22.72 to 50 ns, 20 to 50 ns in   verify units and result FIFO write side of one
+                                                    the 160 MHz grade, stops on      partition
+                                                    signal loss
 ============= ===================================== ================================ =================================================
+
+The two speed grades share one layout and count the same cycles.
+*Interface*, "Speed grades and time figures" gives the times at the ports for
+both.
 
 All six clocks are mutually asynchronous. The modes are ``func`` and
 ``shift``. In ``shift`` every clock pin runs at 25 MHz, ``scan_en`` and
@@ -468,7 +477,7 @@ wclk_rst_n      from the flag's set to the end of the flush (at least 10 core
                 cycles), plus two wclk edges
 rclk reset      as wclk_rst_n, with the read flush and rclk edges
 crossing clear  ``wclk_clear_n`` and ``rclk_clear_n`` low for 2 core cycles
-                (14.3 ns)
+                (14.3 ns, or 12.5 ns in the 160 MHz grade)
 =============== =============================================================
 
 Back in service
@@ -509,21 +518,23 @@ core at the 2nd or 3rd core edge after it rises, ``rclk_up`` is launched at the
 edge after that and ``st_rclk_up[p]`` one edge later, at the 4th or 5th core
 edge after the flag. At a 20 MHz rclk the flag comes 100 to 200 ns after the
 release, so the flag decides, and ``st_rclk_up[p]`` rises up to 265 ns after
-the fall of ``sig_lost[p]``. At 44 MHz the flag comes 45 to 91 ns after the
-release, so either bound can decide. Release 1.0 did not wait for the flag, and
+the fall of ``sig_lost[p]`` (257 ns in the 160 MHz grade). At the fastest rclk
+the flag comes 45 to 91 ns after the release at 44 MHz and 40 to 80 ns at
+50 MHz, so either bound can decide. Release 1.0 did not wait for the flag, and
 a frame that started before the verify units ran was lost.
 
 After a core reset the flush starts at its clear, and both releases come at the
 5th core edge after ``rst_n`` rises, with ``st_wclk_up`` and ``st_rclk_up`` at
 the 9th.
 
-In the domain's own cycles at 44 MHz, the longest return is that of a 10 ns
-pulse: the release is up to 12 core cycles (86 ns) after the rise and the
-first sync mark up to 5 wclk edges after that, 199 ns or 9 wclk cycles after
-the rise. After a long stop the first sync mark leaves on the 4th to 7th wclk
-edge after the fall, and the verify units of a read group take symbols from
-the 3rd to 6th rclk edge after it, with ``st_rclk_up[p]`` high at most about
-7 rclk cycles after the fall. Each domain is therefore back in service
+In the domain's own cycles at the fastest wclk, the longest return is that of
+a 10 ns pulse: the release is up to 12 core cycles (86 ns, or 75 ns in the
+160 MHz grade) after the rise and the first sync mark up to 5 wclk edges after
+that, 199 ns (175 ns) or 9 wclk cycles after the rise in either grade. After a
+long stop the first sync mark leaves on the 4th to 7th wclk edge after the
+fall, and the verify units of a read group take symbols from the 3rd to 6th
+rclk edge after it, with ``st_rclk_up[p]`` high at most about 7 rclk cycles
+after the fall. Each domain is therefore back in service
 within 9 of its own cycles, inside the 16 that the reset tests allow after a
 reset. The first frame after a wclk release is always an uncounted filler set,
 since all FIFOs were cleared. Counted sets follow once the sets placed again
@@ -563,7 +574,10 @@ Width     Partition          Die                Strip            Strip fill
 ========= ================== ================== ================ =============
 
 We take 750 um, which leaves a die of 5.929 mm², 3.8% less than release 1.2's
-6.162 mm². At 745 um the top still placed and routed (runs/derivative-2.0.rst, "Outline"), but its
+6.162 mm². At LOG_DEPTH 14 (release 3.0) the same rule gives a partition of
+750 x 1,670.76 um (1.253 mm², under the specification's 1.30 mm²), and the
+strip, 226.8 um high in the same die, still holds the top (94.6% of the strip's
+rows with the partitions counted as macros, as in release 2.0's 93.3%). At 745 um the top still placed and routed (runs/derivative-2.0.rst, "Outline"), but its
 core_clk setup margin fell from 1.21 to 0.40 ns and global routing overflowed
 twice as much. Each um of partition width is worth about 0.25% of the die.
 
@@ -831,21 +845,24 @@ Budgets
 Sustained write and ingress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 44 MHz a set lasts 140 / 44 MHz = 3.18 us, which is 445.45 core cycles.
-With every slot full, a set needs 8 pair answers of 33 beats, 264 beats, so the
-ingress is busy 264 / 445.45 = 593 per mille against the 625 per mille (5 of 8
-cycles) allowed. The 14 beats a set left below the limit carry configuration
-and slot commands. A slower wclk lowers the figure.
+At 44 MHz a set lasts 140 / 44 MHz = 3.18 us, which is 445.45 core cycles in
+the 140 MHz grade. In the 160 MHz grade it lasts 140 / 50 MHz = 2.80 us, which
+is 448 core cycles. With every slot full, a set needs 8 pair answers of 33
+beats, 264 beats, so the ingress is busy 264 / 445.45 = 593 per mille, or
+264 / 448 = 589 per mille in the 160 MHz grade, against the 625 per mille
+(5 of 8 cycles) allowed. The 14 beats a set left below the limit carry
+configuration and slot commands. A slower wclk lowers the figure.
 
 The answers for set n+2 must be in the FIFOs before set n+2 starts, one set
 after the requests go out. From the count of set n reaching the core (3
 cycles), the first request takes 2 cycles, the last beat needs about 2 cycles
 to be written and counted, and the CQ count needs about 4 wclk cycles (13 core
 cycles) to become ``fifo_ready`` at the frame timer. That leaves 425 core
-cycles from the first request to the last beat, of which 264 carry data. The
-buffer manager's latency, its gaps, other packets and any open stall (at most
-35 cycles) must fit in the remaining 161 cycles, or the set is written as
-filler and the bandwidth is lost.
+cycles from the first request to the last beat (428 in the 160 MHz grade), of
+which 264 carry data. The buffer manager's latency, its gaps, other packets and
+any open stall (at most 35 cycles) must fit in the remaining 161 cycles
+(1.15 us), or 164 cycles (1.025 us) in the 160 MHz grade, or the set is
+written as filler and the bandwidth is lost.
 
 Write FIFO occupancy
 ~~~~~~~~~~~~~~~~~~~~
@@ -882,13 +899,13 @@ window holds.
 In normal operation U is the number of CQs in flight, about 16 channels times
 the sets from placement to read-back. With a write-to-read distance of 5 sets,
 that is about 16 x (2 + 5 + 1) = 128 units, so the rule does not bind. At
-LOG_DEPTH 13 the logs and stores can hold 16 x 15 = 240 CQs, and at 16 they
-could hold 288, more than the queue. The rule matters there, and at any depth
+LOG_DEPTH 14 the logs and stores can hold 16 x 16 = 256 CQs, as many as the
+queue, and at 16 they could hold 288, more than the queue. The rule matters there, and at any depth
 once the queue already holds rewrites.
 
 Example: the read-back is lost on all four groups for 40 sets. No result
 arrives, so nothing passes. New CQs are placed until Q + U reaches 256, then
-new CQs stop. From the 13th set after the loss (LOG_DEPTH 13), each written set
+new CQs stop. From the 14th set after the loss (LOG_DEPTH 14), each written set
 ages its 16 oldest entries, one a channel, and these fails enter the queue, each in place of its unit. Once
 they are eligible (after the distance) they are placed again from the window,
 so rewrites keep flowing while no new CQ is placed. A CQ that ages out a third
@@ -899,17 +916,17 @@ Log coverage
 ~~~~~~~~~~~~
 
 An entry of set m enters the log when set m counts as written and ages when set
-m + LOG_DEPTH does, so it waits LOG_DEPTH set times (41.4 us at 44 MHz and
-LOG_DEPTH 13). If the read head trails the write head by d sets, the frame of
-set m has been read d sets after it counted as written, and its result reaches
-the log match after the read-back latency L (the PHY, the status symbols, the
-crossing and the wait at the head of the result FIFO). It is in time when
-d + L / T_set < LOG_DEPTH. We keep one set of margin for the crossing of the
-completed-set count and for read frames drifting against write sets. So
-LOG_DEPTH sets cover a write-to-read distance of LOG_DEPTH - 1 sets less the
-read-back latency, 12 sets less L at LOG_DEPTH 13. A CQ read later than that
-fails as aged and is rewritten, so a deeper head distance costs throughput, not
-correctness.
+m + LOG_DEPTH does, so it waits LOG_DEPTH set times (44.5 us at 44 MHz and
+39.2 us at 50 MHz, at LOG_DEPTH 14). If the read head trails the write head by
+d sets, the frame of set m has been read d sets after it counted as written,
+and its result reaches the log match after the read-back latency L (the PHY,
+the status symbols, the crossing and the wait at the head of the result FIFO).
+It is in time when d + L / T_set < LOG_DEPTH. We keep one set of margin for the
+crossing of the completed-set count and for read frames drifting against write
+sets. So LOG_DEPTH sets cover a write-to-read distance of LOG_DEPTH - 1 sets
+less the read-back latency, 13 sets less L at LOG_DEPTH 14. A CQ read later
+than that fails as aged and is rewritten, so a deeper head distance costs
+throughput, not correctness.
 
 Open wait
 ~~~~~~~~~
@@ -946,22 +963,28 @@ core_clk and the logs age within about 5 cycles. A partition has at most four
 aged entries of one set, one per channel, and each leaves within 7 cycles. The
 arbiter drops the last one 2 cycles after its take, the open starts 6 cycles
 later and the slot opens 34 cycles after the start. That is about 75 core
-cycles, and we allow 100 (0.71 us, 0.22 set times).
+cycles, and we allow 100 (0.71 us, or 0.63 us in the 160 MHz grade, 0.22 set
+times).
 
 So the longest wait is LOG_DEPTH + 2 set times plus 100 core cycles, and one
 set more when a long queue of the slot's rewrites has to drain:
 
-========= =================== ============== ======================= ==============
-LOG_DEPTH Longest wait (sets) At 44 MHz      With a long queue       At 44 MHz
-========= =================== ============== ======================= ==============
-12        14.2                45.3 us        15.2                    48.4 us
-13        15.2                48.4 us        16.2                    51.6 us
-16        18.2                58.0 us        19.2                    61.2 us
-24        26.2                83.4 us        27.2                    86.6 us
-========= =================== ============== ======================= ==============
+========= =================== ========= ========= ================= ========= =========
+LOG_DEPTH Longest wait (sets) At 44 MHz At 50 MHz With a long queue At 44 MHz At 50 MHz
+========= =================== ========= ========= ================= ========= =========
+12        14.2                45.3 us   39.8 us   15.2              48.4 us   42.6 us
+13        15.2                48.4 us   42.6 us   16.2              51.6 us   45.4 us
+14        16.2                51.6 us   45.4 us   17.2              54.7 us   48.2 us
+16        18.2                58.0 us   51.0 us   19.2              61.2 us   53.8 us
+24        26.2                83.4 us   73.4 us   27.2              86.6 us   76.2 us
+========= =================== ========= ========= ================= ========= =========
+
+The columns at 44 MHz hold for the 140 MHz grade and those at 50 MHz for the
+160 MHz grade.
 
 In normal running every CQ is read back, and the wait is about 2 + d sets plus
-L, which is 7 sets (22.3 us) at the 5-set distance of the queue example above.
+L, which is 7 sets (22.3 us at 44 MHz, 19.6 us at 50 MHz) at the 5-set
+distance of the queue example above.
 A slower wclk stretches each set, to 7.0 us at 20 MHz. A write stop adds its own
 length, because cut sets are neither written nor aged until they are placed
 again, and so does every set written as filler because answers came late. An
@@ -974,8 +997,8 @@ A channel gives at most one result per frame, so a partition gets at most four
 results per set. A result waits at the head only for the fails of the entries
 it skips, at most 15, and the arbiter takes a fail from each partition at
 least every 4 cycles. So the head leaves within about 60 cycles, and four
-results need at most 240 of the 445 cycles of a set. Eight entries hold two
-sets of results.
+results need at most 240 of the 445 cycles of a set (448 in the 160 MHz
+grade). Eight entries hold two sets of results.
 
 Result to bitmap
 ~~~~~~~~~~~~~~~~
@@ -1060,36 +1083,42 @@ Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The limits are 5.1 ns of insertion on core_clk and wclk with 0.8 ns of skew,
-and 3.0 ns on rclk with 0.6 ns of skew. ``make clock-report`` measures them on
-the routed block, from each pin to every register clock pin, the partitions'
-included (release run rel-2.0, slow corner):
+and 3.0 ns on rclk with 0.6 ns of skew, and at 160 MHz 4.4 ns and 0.7 ns, and
+2.6 ns and 0.5 ns ("Clock trees at 160 MHz"). ``make clock-report`` measures
+them on the routed block, from each pin to every register clock pin, the
+partitions' included (slow corner):
 
-========= ========= ========================= =========================
-Clock     Sinks     Release 1.2               Release 2.0
-                    (insertion / skew)        (insertion / skew)
-========= ========= ========================= =========================
-core_clk  12,430    2.304 / 0.577 ns          1.884 / 0.571 ns
-wclk      1,509     1.769 / 0.453 ns          1.783 / 0.467 ns
-rclk p    823       1.016 / 0.079 ns          1.006 / 0.142 ns
-========= ========= ========================= =========================
+========= ================ ================ ================ ================
+Clock     Release 1.2      Release 2.0      Release 3.0      Sinks in
+          (insertion /     (rel-2.0)        (rel-3.0)        release 3.0
+          skew)
+========= ================ ================ ================ ================
+core_clk  2.304 / 0.577 ns 1.884 / 0.571 ns 1.989 / 0.445 ns 12,878
+wclk      1.769 / 0.453 ns 1.783 / 0.467 ns 1.754 / 0.507 ns 1,509
+rclk p    1.016 / 0.079 ns 1.006 / 0.142 ns 1.015 / 0.130 ns 823
+========= ================ ================ ================ ================
 
-core_clk's latest sink is now the reset synchronizer itself, which is delayed
-on purpose ("Core reset release"). Release 1.2 had 13,782 core_clk sinks at
-LOG_DEPTH 16.
+In release 2.0 core_clk's latest sink was the reset synchronizer itself, which
+is delayed on purpose ("Core reset release"); in release 3.0 it is an entry
+flop of the rewrite queue. Release 1.2 had 13,782 core_clk sinks at LOG_DEPTH
+16 and release 2.0 12,430 at 13.
 
 The north ports are timed from the mean arrival of core_clk at their
 registers, so the core_clk insertion itself does not load them. Inputs have
 7.14 - 3.2 - 0.21 = 3.73 ns, which leaves about 3.4 ns from the pin to the
-first flip-flop after its setup. Outputs have 7.14 - 2.9 - 0.21 = 4.03 ns for
-the clock-to-output delay and the wire to the pin, which is why every output
-comes straight from a flip-flop.
+first flip-flop after its setup. In the 160 MHz grade they have
+6.25 - 3.2 - 0.21 = 2.84 ns, about 2.5 ns to the flip-flop. Outputs have
+7.14 - 2.9 - 0.21 = 4.03 ns, or 6.25 - 2.9 - 0.21 = 3.14 ns in the 160 MHz
+grade, for the clock-to-output delay and the wire to the pin, which is why
+every output comes straight from a flip-flop.
 
 The south ports are timed at the clock pin, so insertion counts. For
 ``ws_sym`` the wclk insertion, the clock-to-output delay and the wire must stay
-within 22.72 - 9.1 - 0.5 = 13.1 ns at the slow corner, and be at least
-1.05 ns at the fast corner. The trunk from the north pin to the south
-bands gives that minimum with room. The output flip-flops of all 16 channels
-sit on one wclk tree level, so the symbols leave together.
+within 22.72 - 9.1 - 0.5 = 13.1 ns at the slow corner, or 20 - 9.1 - 0.5 =
+10.4 ns in the 160 MHz grade, and be at least 1.05 ns at the fast corner. The
+trunk from the north pin to the south bands gives that minimum with room. The
+output flip-flops of all 16 channels sit on one wclk tree level, so the
+symbols leave together.
 
 Read-back data may change 2.0 ns after rclk at the pin. The capture flip-flop
 in the south band sees its clock after the rclk insertion L and the data after
@@ -1098,18 +1127,18 @@ hold uncertainty, hold needs 1.05 L below about 2.05 ns, so L at most 1.95 ns
 at the slow corner. We build the rclk tree near 1.5 ns and treat 1.8 ns as its
 limit. A 3.0 ns tree would fail by about 1.1 ns and need delay on all 44 inputs
 of the partition. Setup is easy: data is valid 11.4 ns after rclk, which leaves
-more than 10 ns of a 22.72 ns period. Note that the partition's timing run
-counts these inputs from its register clock and cannot show this hold
-problem. Only the top's flat timing does.
+more than 10 ns of a 22.72 ns period and more than 8 ns of a 20 ns period.
+Note that the partition's timing run counts these inputs from its register
+clock and cannot show this hold problem. Only the top's flat timing does.
 
 Core reset release
 ~~~~~~~~~~~~~~~~~~
 
 ``core_rst_n`` is released by one synchronizer at the top and must reach every
-core flip-flop of the top and the four partitions within one 7.14 ns cycle, at
-the recovery check of the next edge. Removal must hold at the fast corner at
-the same edge, also where the clock reaches the partitions with 5 ns of
-insertion.
+core flip-flop of the top and the four partitions within one core cycle
+(7.14 ns, or 6.25 ns in the 160 MHz grade), at the recovery check of the next
+edge. Removal must hold at the fast corner at the same edge, also where the
+clock reaches the partitions with 5 ns of insertion.
 
 The release runs on a planned buffer tree with no register stage, so every
 reset keeps the release edges of *Interface*. From ``u_core_reset.stage2`` it
@@ -1136,8 +1165,9 @@ reset synchronizer takes wclk the same way (6 buffers).
 For recovery, the release then leaves at 2.3 ns at the slow corner and must
 reach every register before its next edge, the earliest of which comes 1.3 ns
 after the pin (the insertion less the skew, "Clock insertion and skew"). That
-leaves 7.14 + 1.3 - 2.3 - 0.21 - 0.3 (recovery) = 5.6 ns for the tree, which
-takes 2.9 ns.
+leaves 7.14 + 1.3 - 2.3 - 0.21 - 0.3 (recovery) = 5.6 ns for the tree, and
+6.25 + 1.3 - 2.3 - 0.21 - 0.3 = 4.7 ns in the 160 MHz grade. The tree takes
+2.9 ns.
 
 ``make removal-5ns`` times the top flat at the fast corner with the trunk's
 last cell into each partition slowed until the partition's latest register
@@ -1164,20 +1194,163 @@ Summary
 ============================== ===================================== ==========================
 Item                           Planned                               Limit
 ============================== ===================================== ==========================
-ingress busy                   593 per mille                         625 per mille
+ingress busy                   593 per mille, 589 at 160 MHz         625 per mille
 write FIFO occupancy           66 words                              256 words
 rewrite queue                  Q + U at most 256                     256 entries
-log coverage                   12 sets less L                        LOG_DEPTH 12 to 24
-open wait after a close        2 + d sets plus L, 7 sets at d = 5    16.2 sets at LOG_DEPTH 13
+log coverage                   13 sets less L                        LOG_DEPTH 12 to 24
+open wait after a close        2 + d sets plus L, 7 sets at d = 5    17.2 sets at LOG_DEPTH 14
 result to bitmap               3 core cycles after the pop           8 core cycles
-core reset release             2.9 ns tree, one cycle                7.14 ns
+core reset release             2.9 ns tree, one cycle                7.14 ns, 6.25 ns at 160 MHz
 rclk insertion                 about 1.5 ns                          1.8 ns (hold at the pin)
-core_clk and wclk insertion    1.88 and 1.78 ns at the slow corner   5.1 ns, 0.8 ns skew
+core_clk and wclk insertion    1.99 and 1.75 ns at the slow corner   5.1 ns, 0.8 ns skew (4.4, 0.7)
 back in service                9 cycles at most                      16 cycles
 static drop                    2% partition, 1% top                  3% per rail
-partition                      750 x 1,648.08 um, 55.6% at placement 56% at start
+partition                      750 x 1,670.76 um, 56.1% at placement 56% at start
 block outline                  3,080 x 1,925 um                      1.6 to 1
 ============================== ===================================== ==========================
+
+Speed grade
+-----------
+
+Release 3.0 lays both levels out again for a faster drive: core_clk at
+160 MHz (6.25 ns) with wclk and every rclk at up to 50 MHz (20 ns), 3.2 core
+cycles a write cycle and 800 MB/s over the 16 channels. The units, memories,
+ports and function stay those of release 2.1, and the same layout is also
+signed off at 140 MHz against the specification's mission limits. The
+constraints take the grade from ``GRADE`` (constraints/grade.tcl), so both
+grades come from one set of SDC files.
+
+What changes with the grade and what does not:
+
+* The periods, and a transition limit of 1.0 ns on every net in every mode.
+  The SRAM pins keep their own Liberty limit of 0.595 ns at the slow corner
+  (0.38 ns at the fast one), which the flow's repair reads from the Liberty.
+* The port budgets stay as they are (``ig_*`` 3.2 ns in and 2.9 ns out,
+  ``fr_*``, ``dr_*`` and ``st_*`` 2.9 ns, ``ws_*`` -1.0 to 9.1 ns and ``rb*``
+  2.0 to 11.4 ns at the pin). They are the buffer manager's and the PHYs'
+  own times, and no faster parts come with the grade. At 6.25 ns the ingress
+  inputs keep 6.25 - 3.2 = 3.05 ns inside the block.
+* The uncertainties, cell ceilings, IR drop, routing layers, outline and
+  throughput goals are those of 140 MHz. The crossing bound is 6.0 ns in both
+  grades, under one core_clk period of either.
+* Every count of cycles stays, since none gives less time at 160 MHz than
+  *Interface* promises ("Speed grades and time figures" there lists them all).
+  The RTL changed only in ``LOG_DEPTH`` ("Sizing").
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+The grade is set by the SRAM reads. At the slow corner the kit's Liberty gives
+these macros a clock-to-output of 5.2 to 5.35 ns at 0.19 ns of clock slew and
+10 fF, and the sign-off's 5% late derate brings that to 5.4 to 5.6 ns, 5.7 to
+5.85 ns at the table's edge. At 6.25 ns a core_clk read keeps about 0.4 ns
+after 0.21 ns of uncertainty and the capture register's setup, and that must
+also cover any skew between the macro's clock pin and the register's. A read
+over two cycles would be a pipeline change, so every read stays one cycle,
+with the capture register straight behind the macro's data output.
+
+Each read pair gets a skew budget of 0.2 ns: the capture register may see its
+clock at most 0.2 ns before the macro does. A register clocked later helps
+the read but takes the same from the path that it launches, and a macro
+clocked earlier costs setup at its own inputs (enable setup is up to about
+0.6 ns at ordinary slews and 0.97 ns at the table's edge), so neither is
+taken on purpose. ``make sram-reads`` times every read port flat at both
+levels and both grades, and fails a core_clk pair over its budget.
+
+A path that did not close at placement would be mended in this order: put the
+capture register beside the macro with nothing in between, then move the
+macro's or the register's clock within the pair's budget, counting the macro
+inputs' setup and the register's own paths (and deriving "Core reset release"
+again if the tree changes), and only then change the RTL. No read needed any
+of it. Figures of the release run rel-3.0, slow corner, flat with the
+partitions (the wclk reads are each partition's worst over its four FIFOs):
+
+================== ======== =================== ========== ======== ============= ========= =========
+Read               Port     Capture register    Between    Access   Clock at      Slack at  Slack at
+                                                                    macro, reg    placement sign-off
+================== ======== =================== ========== ======== ============= ========= =========
+residency bitmap   A,       ``read_q``          nothing    5.370 ns 1.722,        +0.370 ns +0.377 ns
+(stage S3)         core_clk                                         1.845 ns
+rewrite queue      A,       ``read_entry``      nothing    5.429 ns 1.801,        +0.310 ns +0.251 ns
+                   core_clk                                         1.908 ns
+write FIFO         B, wclk  formatter ``word``  a buffer   5.601 ns 1.414,        +12.810   +12.975
+                                                and two             1.594 ns      ns        ns
+                                                gates
+================== ======== =================== ========== ======== ============= ========= =========
+
+Access is the derated clock-to-output at the pin's real load and input slew,
+and the clocks are the mean arrivals at the macro's pin and at the worst
+capture register, so every pair sees the register's clock 0.11 to 0.19 ns after
+the macro's, which helps the read. Placement times the placed DEF with ideal
+clocks (``make sram-reads-placed``), and the sign-off column times the routed
+block flat on the sign-off's own extraction of the grade's runs (``make
+sram-reads-signoff``). The write FIFO row is the worst of the 16 FIFOs,
+``u_fifo1`` of each partition. At 140 MHz the two core_clk reads keep +1.267 ns
+and +1.141 ns.
+
+Clock trees at 160 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's targets (5.1 ns of insertion and 0.8 ns of skew on
+core_clk and wclk, 3.0 ns and 0.6 ns on rclk) were set for 7.14 ns, where 0.8 ns
+is 11% of the period. At 6.25 ns the same skew would be 13%. We keep each
+target's share of its period, so at 160 MHz the targets are 4.4 ns and 0.7 ns
+on core_clk (0.875 times 5.1 and 0.8, rounded down), 4.4 ns and 0.7 ns on
+wclk (20 / 22.72 = 0.88), and 2.6 ns and 0.5 ns on rclk. ``make clock-report``
+holds the layout to these at 160 MHz and to the specification's at 140 MHz,
+and judges the clock-tree slew against the constraints' 1.0 ns. The
+insertion stays far under either set (figures in "Clock insertion and skew").
+The 5 ns of partition insertion against which removal must hold is the
+specification's and stays for both grades.
+
+Transition limit
+~~~~~~~~~~~~~~~~
+
+The first layout at 6.25 ns met setup and hold but left 52 pins over 1.0 ns,
+on nets that the flow itself plans or holds. Each cause and its fix
+(runs/closure-3.0.rst):
+
+* A reset tree's leaf had grouped the frame timer's flops with two partitions'
+  ``wclk_rst_n`` pins, 1.8 mm apart (1.83 ns). Leaf groups of the reset and
+  scan enable trees, and tie groups, now keep their loads within 200 um.
+* The scan enable branches and the trunks to the partitions' configuration
+  pins were held against repair for good. They are freed once the clock
+  trees stand. The reset trees stay held, because repair strings buffers in
+  series on them and the release must reach every register within a cycle.
+* Case analysis holds ``scan_en`` and ``scan_mode`` constant in the flow, so
+  the timer gave their nets no transition, while the sign-off judges them.
+  The top's repair and its count of what is left run with both freed.
+* The sign-off's extraction reads long nets up to 11% slower than the
+  router's, so the top's flow holds every net to 0.85 ns.
+
+Judged at each stage
+~~~~~~~~~~~~~~~~~~~~
+
+Worst setup slack of core_clk at the slow corner in the layout's own timing,
+with scan flops, clock gates, OCV and uncertainty in, and the sign-off's slack
+of the grade's configuration (release run rel-3.0). Before the tree it must lie
+within 5% of 6.25 ns (0.31 ns), and the partition's -0.260 ns does. The top's
+sign-off figure is the core reset's recovery at its own registers.
+
+============ =========== =========== ============= =========== ===========
+Level        Placement   Clock tree  Global route  Routed ECO  Sign-off
+============ =========== =========== ============= =========== ===========
+partition    -0.260 ns   +0.303 ns   +0.381 ns     +0.402 ns   +0.358 ns
+top          +0.047 ns   +0.299 ns   +0.207 ns     +0.321 ns   +0.279 ns
+============ =========== =========== ============= =========== ===========
+
+Partition abstract with antenna values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top reads the partition through its abstract, and until release 2.1 that
+gave no antenna values, so the top placed a diode beside each north pin of
+each partition and beside each top gate that a north output drives (855 in
+release 2.0, 823 at LOG_DEPTH 14). The views step now writes each pin's values
+from the routed nets: ANTENNAGATEAREA (the gates that an input reaches),
+ANTENNADIFFAREA (drivers and diodes on the net) and ANTENNAPARTIALMETALAREA
+for each layer (all metal connected to the pin). The top's antenna repair
+then counts what the partition holds, and places 6 diodes where it
+finds a need. The stricter antenna deck still passes on the top's GDS.
 
 Sizing
 ------
@@ -1209,17 +1382,34 @@ per channel and their read multiplexers) and almost nothing to the top, so
 about 1,600 to the block. The runs at 12 and 16 still counted 10% of
 placement growth in the partition's outline and the others 8%, which is why
 the steps are uneven. We set LOG_DEPTH to 13, which lies 0.9% under the planned
-size. The logs then cover a write-to-read head distance of 12 sets less the
-read-back latency (see "Log coverage"), and the bench passes at every depth
+size, for release 2.0 ("Outline" below), and the bench passes at every depth
 from 12 to 24.
 
 The outline was then derived for LOG_DEPTH 13 (see "Outline"), and with the
 FIFOs turned the partition places fewer cells, since its wires are shorter:
-the release holds 13,429 placed cells in a partition and 20,538 at the top,
+release 2.0 held 13,429 placed cells in a partition and 20,538 at the top,
 74,254 for the block, 4.8% under the planned size, with 822 spare cells and
-their 297 ties counted apart. We keep 13 rather than take 14 again: a deeper
-log adds partition area, and the 750 um width holds only the cells of 13, so
-the die would grow back.
+their 297 ties counted apart.
+
+Release 3.0 placed the block at both depths again, at 160 MHz and with the
+final flow of the release, in which the top no longer places diodes by rule at
+the partitions' pins ("Speed grade"). Placed cells as above, spares and their
+ties apart, and in brackets also without the tie cells that hold constant
+inputs (runs/rel-3.0.rst):
+
+========= ================ ============= ==================== ==========
+LOG_DEPTH Partition        Top           All levels           Against
+                                                              78,000
+========= ================ ============= ==================== ==========
+13        13,903 (13,406)  21,253        76,865 (74,489)      -1.5%
+14        14,393 (13,882)  20,956        78,528 (76,096)      +0.7%
+========= ================ ============= ==================== ==========
+
+At placement, before the trees and repair, the totals are 70,945 at 13 and
+72,506 at 14. LOG_DEPTH 14 lies nearer the planned size by either count, so
+release 3.0 takes it. The partition's turned outline holds it: 56.1% at
+placement against the 56% start, where 13 gave 55.8%. The logs then cover a
+write-to-read head distance of 13 sets less the read-back latency.
 
 Release 1.0 held 87,282 placed cells at LOG_DEPTH 16, and this plan then
 corrected the planned size to about 87,300 instead of cutting the log. That
@@ -1249,5 +1439,5 @@ total                           14,000    15,944       20,538
 
 The rewrite queue alone is 6,700 cells over its estimate, because the
 estimate counted a window of 16 entries chosen from once a set, while 16
-channels choose from it within the cycles of one placement at 140 MHz. The
+channels choose from it within the cycles of one placement. The
 other units together come to 5,400 cells, well under their 12,200.

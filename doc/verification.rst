@@ -29,9 +29,11 @@ File                            Contents
 ``tb/bench.mk``                 Make targets
 =============================== =============================================================
 
-core_clk runs at the period given by ``+period_ns`` (7.14 ns). wclk and the four
-rclk run at 22.72 ns (44 MHz) unless a run changes them, each from its own random
-phase, so all six domains are asynchronous. wclk and each rclk can stop.
+core_clk runs at the period given by ``+period_ns``, 7.14 ns for the 140 MHz
+grade and 6.25 ns for the 160 MHz grade (see "Runs at the 160 MHz grade"). wclk
+and the four rclk run at 22.72 ns (44 MHz) at either period unless a run changes
+them, each from its own random phase, so all six domains are asynchronous. wclk
+and each rclk can stop.
 
 The buffer manager answers every fetch request in order with a 33-beat pair
 packet. Payload word i of a CQ is a hash of its identity and i, so any answer can
@@ -406,11 +408,70 @@ the watchdog from its default of 700 us.
 
 The twelve runs take about 20 s together when they pass, the longest
 (``reset_write``, ``errors`` and ``bitmap``) about 2.5 to 3 s. The sign-off
-command builds and runs the same bench.
-The bench also runs in the four-state simulator (see ``tools/``) with the same
-file list, and there it also checks that no control output and no write symbol
-is unknown after reset.
+command builds and runs the same bench, with core_clk at 7.14 ns in the
+configurations of both grades. The bench also runs in the four-state simulator
+(see ``tools/``) with the same file list, and there it also checks that no
+control output and no write symbol is unknown after reset. The runs with
+core_clk at 6.25 ns have targets of their own, described next.
 
+Runs at the 160 MHz grade
+-------------------------
+
+The bench is locked, and ``tb/`` is the same for both grades. It takes its core
+period from ``+period_ns`` and holds wclk at 22.72 ns whatever the period, so
+the 160 MHz grade is simulated with core_clk at 6.25 ns beside the same write
+and read clocks as before. These targets repeat the 7.14 ns runs at
+``GRADE_PERIOD_NS`` (6.25 ns). They reuse the bench builds of the 7.14 ns runs
+and keep their logs apart, under ``build/bench/period_6.25`` and
+``build/bench_checks/period_6.25``:
+
+======================== ====================================================== ======================
+Target                   Runs                                                   At 6.25 ns
+======================== ====================================================== ======================
+``bench-grade``          the thirteen runs of ``make bench``                    13 passed
+``stop-restart-grade``   ``stop_restart`` for the seeds of                      5 of 5 seeds passed
+                         ``tests/cases/stop_restart_seeds.txt``, with its
+                         report
+``wrap-grade``           ``set_wrap``                                           passed
+``wrap-probes-grade``    ``set_wrap`` on the copy without the modulus and on    each caught
+                         every probe, each of which it must catch
+``depths-grade``         ``make depths`` at LOG_DEPTH 12, 16 and 24             22 of 22 runs at each
+                                                                                depth
+======================== ====================================================== ======================
+
+The results are those of the commit that added the targets, when the package
+still held LOG_DEPTH 13, and the release run's are in *Releases*, "Release
+3.0". ``make signoff`` runs all five beside the 7.14 ns runs, which stay as
+they were.
+
+A shorter core period changes two things that the bench sees. A write or read
+cycle holds more core cycles (3.64 at 6.25 ns against 3.18 at 7.14 ns), and the
+bench's own times in ns, such as the 10 ns reset pulses, the read PHY's 3 ns
+drive delay and the model's windows, span more core cycles. The runs show that
+every check holds with both. They do not run the grade's fastest write and
+read clocks: wclk stays at 22.72 ns and rclk at 22.72 ns (22.4 to 25.0 ns in
+``bitmap``), so 50 MHz is never simulated. The grade's tightest ratio, 3.2 core
+cycles a write cycle at 50 MHz, is covered by the 7.14 ns runs instead, whose
+3.18 is no easier. That is why the sign-off configurations of both grades run
+their bench at 7.14 ns, and only the 160 MHz grade's power run takes core_clk
+at 6.25 ns.
+
+The bench's ``tb/stop_restart.py`` passes ``+period_ns=7.14`` whatever make
+gives it, and ``tb/`` is locked, so ``stop-restart-grade`` runs the seeds
+through a step of our own, ``scripts/stop_restart_period.py``. It imports the
+bench script, keeps its seed reading, runs and report, and swaps only the
+period on each run's command line. It stops when the bench script no longer
+passes ``+period_ns=7.14``, states the core period and the bench's 22.72 ns
+wclk in the report, and fails a seed whose log has no model summary, which the
+bench script alone would pass. It was seen to fail on a bench that exits with
+1, one that prints only ``BENCH PASS``, a missing bench and a missing seed
+file. ``depths-grade`` runs its seeds through the same step, and
+``scripts/log_depths.py`` refuses a depth whose seeds would run at another
+period than its other runs, and states the period in its summary. The hand-off
+carries the stop-restart reports of both periods.
+
+Release 3.0 keeps ``tb/`` as release 2.0 left it. Its sign-off draws, at
+LOG_DEPTH 14, are in *Releases*, "Release 3.0".
 
 Release 1.1 bench
 -----------------
@@ -763,15 +824,16 @@ core_clk port), the spare flip-flops in the scan shift (``make
 test-scan-spare``, whose bad input clocks one), and the cell count by stage
 and class (``make test-census``, on a small level and four broken copies).
 
-Clear register of release 2.1
------------------------------
+Clear register
+--------------
 
-The clear register (*Interface*, "Configuration registers") has a directed
-case of its own, ``tests/clear/cqp_clear_tb.sv`` (top ``cqp_clear_tb``), since
-``tb/`` stays equal to the locked bench and the sign-off's bench already holds
-its twelve runs. The case reuses the bench's package, model, buffer manager,
-PHYs and latency monitor unchanged, and looks only at the design's ports. It
-runs in three parts:
+The clear register (*Interface*, "Configuration registers") came with release
+2.1 as a metal-only ECO and is part of ``rtl/`` from release 3.0. It has a
+directed case of its own, ``tests/clear/cqp_clear_tb.sv`` (top
+``cqp_clear_tb``), since ``tb/`` stays equal to the locked bench and the
+sign-off's bench already holds its twelve runs. The case reuses the bench's
+package, model, buffer manager, PHYs and latency monitor unchanged, and looks
+only at the design's ports. It runs in three parts:
 
 * With no slot open it drives the ingress itself and compares
   ``st_proto_err`` with the value that *Interface* gives at every edge (279
@@ -781,43 +843,44 @@ runs in three parts:
   of the table at its edge.
 * ``rst_n`` during and after clears and errors.
 * A workload on slot 0 from the bench's buffer manager and PHYs, with C1
-  faults and one set forced to fail so that rewrites are queued when the
-  clears arrive (11 of 22 clears meet a queued rewrite in Verilator, 10 in the
-  simulator), answers with a wrong
-  pair number or identity right after a clear, and refused opens before and
-  after one. The model runs to the end: 512 CQs verified, every fail
-  rewritten, the slot released, writes at 1000 per mille and every domain in
-  service throughout.
+  faults and one set forced to fail, so that some of the 22 clears meet a
+  queued rewrite, answers with a wrong pair number or identity right after a
+  clear, and refused opens before and after one. The model runs to the end:
+  512 CQs verified, every fail rewritten, the slot released, writes at 1000
+  per mille and every domain in service throughout.
 
 ============================== =========================================================
 Target                         Runs
 ============================== =========================================================
-``clear-rtl``                  the case on the patched RTL, in Verilator
-``clear-rtl-2.0``              the case on release 2.0's RTL, where it must fail on the
-                               clear register
-``clear-netlist``              the case on release 2.1's routed top with the partition's
-                               routed netlist and the kit's cell models
-``clear-netlist-2.0``          the same on release 2.0's routed top, where it must fail
-``clear-mutants``              four mutants of the patch's lines, each of which it must
-                               catch
+``clear-rtl``                  the case on ``rtl/``, in Verilator
+``clear-mutants``              the case on four mutants of the register's lines, each
+                               of which it must fail
+``clear-netlist``              the case on the routed top with the partition's routed
+                               netlist and the kit's cell models, in the simulator, from
+                               X and without timing
 ============================== =========================================================
 
-In the sign-off of release 2.1 the case is an ``[[extra_bench]]`` (seeds 1
-and 2): it counts for coverage and mutants, but not at ``--release``, and the
-sign-off runs it on the RTL alone, so ``make signoff`` runs the netlist
-targets. At ``--release`` only the locked bench judges the mutants, and it
-never writes 0x05, so a mutant of the patch's lines would survive there. The
-four hand-written mutants of ``tests/cases/clear_mutants`` (bit 0 ignored,
+``clear-rtl`` and ``clear-mutants`` are landing checks, and ``make signoff``
+runs all three. In the sign-off configurations of both tops, at either grade,
+the case is an ``[[extra_bench]]`` (seeds 1 and 2): it counts for coverage and
+mutants, but not at ``--release``, and the sign-off runs it on the RTL alone,
+so ``make signoff`` runs the netlist target. At ``--release`` only the locked
+bench judges the mutants, and it never writes 0x05, so a mutant of the
+register's lines would survive there.
+
+The four hand-written mutants of ``tests/cases/clear_mutants`` (bit 0 ignored,
 0x05 still a format error, bit 1 in place of bit 0, and a clear that wins over
-a format error) each make the case fail, and a patch that changes only a
-comment is reported as missed.
+a format error) are the case's bad input, since no build without the register
+is left to fail it. Each must make the case fail on a step of the clear, with
+the unknown-address step passed and no failed assertion, crash or time-out,
+and a patch that changes only a comment is reported as missed.
 
 The case has limits. A pair packet with a wrong pair number or identity is
 made by changing the buffer manager's own answer in place, which assumes that
 such a packet still answers the oldest request. A refused open is judged
 only against the bounds that *Interface* gives, since it gives no exact edge.
 ``rst_n`` falls a quarter cycle after the edge before the clear's edge, not at
-it.
+it. The case runs with core_clk at 7.14 ns only.
 
 Bench at every log depth
 ------------------------
@@ -887,19 +950,22 @@ fails if a run fails or has no counts line, or if the ``aging:`` line or the
 written to ``build/bench_checks/depths/summary.rst``, with each run's log beside it in
 ``DEPTH/run``.
 
-===================== ======================================= =====================================
-Variable              Default                                 Use
-===================== ======================================= =====================================
-``DEPTHS``            12 16 24                                depths to run
-``DEPTH_RTL_TREE``    the tree itself                         folder whose ``rtl/`` is copied
-``DEPTH_BENCH_TREE``  the tree itself                         folder whose ``tb/`` is the bench
-``DEPTH_RUNS``        ``BENCH_RUNS``                          runs at seed 1
-``DEPTH_WRAP_SEEDS``  1 2 3 4                                 seeds of ``set_wrap``
-``DEPTH_STOP_SEEDS``  the stop-restart seed file              seeds of the stop-restart run
-``DEPTH_PARALLEL``    3                                       depths side by side
-``DEPTH_JOBS``        4                                       simulations at once in a depth
-``DEPTH_DIR``         ``build/bench_checks/depths``           copies, logs and summary
-===================== ======================================= =====================================
+======================== ======================================= =====================================
+Variable                 Default                                 Use
+======================== ======================================= =====================================
+``DEPTHS``               12 16 24                                depths to run
+``DEPTH_RTL_TREE``       the tree itself                         folder whose ``rtl/`` is copied
+``DEPTH_BENCH_TREE``     the tree itself                         folder whose ``tb/`` is the bench
+``DEPTH_RUNS``           ``BENCH_RUNS``                          runs at seed 1
+``DEPTH_WRAP_SEEDS``     1 2 3 4                                 seeds of ``set_wrap``
+``DEPTH_STOP_SEEDS``     the stop-restart seed file              seeds of the stop-restart run
+``DEPTH_STOP_SCRIPT``    the copy's ``tb/stop_restart.py``       script that runs those seeds
+``DEPTH_STOP_PERIOD_NS`` none                                    core period of those seeds, for a
+                                                                 script that takes one
+``DEPTH_PARALLEL``       3                                       depths side by side
+``DEPTH_JOBS``           4                                       simulations at once in a depth
+``DEPTH_DIR``            ``build/bench_checks/depths``           copies, logs and summary
+======================== ======================================= =====================================
 
 A bench build takes 4 threads and a simulation one, so the default holds 12
 threads and all three depths take about 4 minutes. ``make depths-short`` is
@@ -923,7 +989,8 @@ Limits
   judges no output before a reset has acted. ``reset_core`` applies its first reset
   at its minimum length of 10 ns straight from the start state.
 - The sign-off command's bench build leaves the RTL's assertions out. They run
-  in ``make bench``, ``make stop-restart`` and the four-state runs.
+  in ``make bench``, ``make stop-restart``, their runs at 6.25 ns and the
+  four-state runs.
 - The release latency is judged only where the last result met no contention,
   which is told from the ports with a margin, so some releases that met none
   are not judged. The ``bitmap`` run, which makes passes of all groups meet on
@@ -931,6 +998,11 @@ Limits
   ``bitmap`` uses 22.4 to 25.0 ns, so the rclk part is not exercised near 20 MHz.
   A zero-delay simulation never shows the synchronizer's extra cycle, so the
   silicon bound of *Interface* is one core cycle above what the bench checks.
+- No run drives wclk or rclk faster than 44 MHz, also with core_clk at
+  6.25 ns, so the 160 MHz grade's 50 MHz write and read clocks are not
+  simulated. With core_clk at 6.25 ns a write cycle holds 3.64 core cycles,
+  so a ratio as tight as the grade's 3.2 is reached only in the runs at
+  7.14 ns, with 3.18 (see "Runs at the 160 MHz grade").
 - The last pass of a data set is the reference model's, so the latency check
   rests on the model's view of which results pass. A hold-up that the margins
   above miss, such as the fail of a skipped entry of a closed slot, which
@@ -980,6 +1052,16 @@ Limits
 
 Surviving mutants
 -----------------
+
+Release 3.0's draw (LOG_DEPTH 14, the same in the configurations of both
+grades, release run rel-3.0) catches 26 of 30 mutants of the top over all
+modules and 19 of 20 in control logic, and 28 of 30 and 20 of 20 of the
+partition. The top's survivors are 7, 13, 28 and 30, and 108 in control
+logic; the partition's are 2 and 12. Mutant 7 takes the reset off the log
+match's ``compared`` flag, which ``make equiv-mutants`` proves equivalent from
+a core reset (``log_match_compared_noreset``) while the sign-off's own proof,
+which starts from zeros, leaves it a survivor. The others are the ones in the
+table below. The paragraphs that follow give the earlier draws.
 
 The sign-off mutant draw of the top catches 27 of 30 mutants over all modules
 and 19 of 20 in control logic, against bars of 26 and 14. That of the
@@ -1121,3 +1203,63 @@ The first lines of each failure in the unit testbench:
 
 The top-level bench finds none of the four, as Limits explains for the
 forwarding and the model's table marks the other two for the unit.
+
+Checks of the layouts
+---------------------
+
+Beside the sign-off command, ``make own-checks`` judges the routed layouts at
+the 160 MHz grade, and ``make signoff`` runs flat timing and the clock report
+again at 140 MHz (``GRADE=140``, with logs in ``build/checks/grade-140``). The
+constraints take their periods from ``GRADE``, and each report names the grade
+that it judged. Each check has a bad input that it must fail:
+
+========================== ================================================ ============================================
+Target                     Checks                                           Bad input
+========================== ================================================ ============================================
+``flat-timing``            setup, hold, recovery and removal of the top     the top's hold cells made plain buffers, a
+                           flat with its four partitions, at the slow and   fault of the sign-off configuration
+                           fast corners in both modes
+``clock-report``           insertion, skew and clock-tree slew at the       two wclk trunks behind delay cells, a fault
+                           three corners against the grade's targets        of the sign-off configuration
+``removal-5ns``            the core reset's release with 5 ns of core_clk   ``test-removal-5ns``: the core synchronizer
+                           insertion in the partitions, fast corner         clocked from the core_clk port
+``sram-reads``             every SRAM read port at both grades              ``test-sram-reads``: a capture register of
+                                                                            the bitmap clocked from the core_clk port
+``scan-shift-LEVEL``       a pattern through every chain of the routed      ``test-scan-shift`` (two flops swapped in
+                           netlist, chains read from the placed one         the chain list), ``test-scan-spare``
+``check-floorplan-LEVEL``  the floorplan rules on the placed level          ``test-check-floorplan``
+``fourstate``              ``workload`` and ``reset_core`` from X, with     a fault of the sign-off configuration
+                           core_clk at 7.14 ns
+========================== ================================================ ============================================
+
+The clock targets are insertion and skew in ns:
+
+============= ================ ================
+Clock         160 MHz          140 MHz
+============= ================ ================
+core_clk      4.4 / 0.7        5.1 / 0.8
+wclk          4.4 / 0.7        5.1 / 0.8
+rclk p        2.6 / 0.5        3.0 / 0.6
+============= ================ ================
+
+At 140 MHz they are the specification's, and at 160 MHz they take the same
+share of the shorter periods (*CQ rewrite placement unit: plan*, "Clock trees
+at 160 MHz"). The clock-tree slew is judged against the lowest
+``set_max_transition`` of the constraints, which is 1.0 ns in both grades.
+
+``make sram-reads`` times every SRAM read port flat, at the top with its
+partitions and at the partition alone, at both grades and the slow corner:
+port A of the bitmap and of the rewrite queue on core_clk, and port B of each
+write FIFO on wclk. For each port it reports the worst capture register, the
+cells between DOUT and that register, the clock-to-DOUT delay at the pin's load
+and slew, the clock's arrival at the macro and at the register, and the slack.
+A core_clk read keeps about 0.4 ns of setup margin at the slow corner after the
+derates, so a capture register may see its clock at most 0.2 ns before the
+macro does. The wclk reads have the whole period and no such budget. The check
+fails a core_clk read with a register over the budget, an SRAM that its list of
+reads leaves out, and a DOUT with loads but no timed path. Its bad input must
+fail the bitmap's read and name the planted register as the worst. In the
+layout every capture register sits straight behind DOUT, with no cell between,
+and the core_clk reads keep about 0.3 to 0.4 ns of slack at 6.25 ns. ``make
+sram-reads-placed`` reports the same paths on the placed levels, with ideal
+clocks and so without skew, to show that they exist before the trees are built.
