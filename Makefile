@@ -63,7 +63,7 @@ signoff:
 	$(MAKE) -k flat-timing clock-report GRADE=140 CHECKS_DIR=$(GRADE_140_CHECKS) || failed="$$failed grade-140-checks"; \
 	$(MAKE) census || failed="$$failed census"; \
 	$(MAKE) antenna-strict-cqp_top || failed="$$failed antenna-strict"; \
-	$(MAKE) test-antenna-strict-cqp_top || failed="$$failed test-antenna-strict"; \
+	$(MAKE) test-antenna-strict || failed="$$failed test-antenna-strict"; \
 	$(MAKE) bench-grade || failed="$$failed bench-grade"; \
 	$(MAKE) stop-restart || failed="$$failed stop-restart"; \
 	$(MAKE) stop-restart-grade || failed="$$failed stop-restart-grade"; \

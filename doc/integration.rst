@@ -471,8 +471,9 @@ These were not checked, or rest on a model that is less than the silicon:
   kit's antenna deck, which forgives a ratio only where the metals up to that
   layer already reach a diode, runs on the whole top GDS with its four
   partitions (``make antenna-strict-cqp_top``), and ``make
-  test-antenna-strict-cqp_top`` must see it fail on a copy without the
-  antenna diodes. The figures are in *Releases*, "Release 3.0".
+  test-antenna-strict`` must see it fail on one inverter whose input carries a
+  300 um Metal1 wire. The top's GDS passes it even with its 7 antenna diodes
+  taken out. The figures are in *Releases*, "Release 3.0".
 * Each turned FIFO of a partition takes its supply through two TopMetal1
   straps of each net; its static drop is in the sign-off figure above, and no
   electromigration or dynamic analysis of it was made.

@@ -3,10 +3,10 @@
 
 The kit's deck (libs.tech/klayout/tech/drc/rule_decks/antenna.drc) takes a net as
 protected when any diode is on it, and so passes a gate whose lower metals reach a
-diode only through a higher one, as the router's own check does. The abstract of a
-hardened partition carries no antenna values, so nets across its edge are judged
-by neither. This script writes a run-time copy of the deck into the output folder
-(it is never kept in the repository) with three changes, made by four edits:
+diode only through a higher one, as the router's own check does, and neither reads
+the nets across a hardened partition's edge as the whole GDS holds them. This script
+writes a run-time copy of the deck into the output folder (it is never kept in the
+repository) with three changes, made by four edits:
 
 * the ratio of each layer is 0 only for a net whose metals up to that layer
   already join a diode of more than 0.16 um2, and is counted in full otherwise

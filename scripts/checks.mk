@@ -158,25 +158,29 @@ test-scan-spare: scan-shift-cqp_part
 
 # The stricter antenna deck on a level's whole GDS, blocks inside. The kit's deck counts a
 # driver that only a higher metal joins, and the sign-off's antenna check reads the routes
-# alone, so neither judges the nets across a block's edge as the whole GDS holds them. The
-# same GDS without its antenna diodes must fail with items found.
-ANTENNA_DIODE := sg13g2_antennanp
+# alone, so neither judges the nets across a block's edge as the whole GDS holds them.
 
 # GDS that the deck reads; an ECO points a level at its own
 ANTENNA_GDS_cqp_part ?= $(BUILD)/cqp_part/layout/final.gds
 ANTENNA_GDS_cqp_top ?= $(BUILD)/cqp_top/layout/final.gds
 
 define antenna_level
-.PHONY: antenna-strict-$(1) test-antenna-strict-$(1)
+.PHONY: antenna-strict-$(1)
 
 antenna-strict-$(1): $(ANTENNA_GDS_$(1)) scripts/antenna_strict.py
 	$(PYTHON_EXE) scripts/antenna_strict.py --gds $$< --top $(1) --out $(CHECKS_DIR)/antenna_strict_$(1)/final
-
-test-antenna-strict-$(1): $(ANTENNA_GDS_$(1)) scripts/antenna_strict.py scripts/strip_cells.py
-	mkdir -p $(CHECKS_DIR)/antenna_strict_$(1)/nodiode
-	$(PYTHON_EXE) scripts/strip_cells.py --cell $(ANTENNA_DIODE) $$< $(CHECKS_DIR)/antenna_strict_$(1)/nodiode/$(1).gds
-	! $(PYTHON_EXE) scripts/antenna_strict.py --gds $(CHECKS_DIR)/antenna_strict_$(1)/nodiode/$(1).gds --top $(1) \
-		--out $(CHECKS_DIR)/antenna_strict_$(1)/nodiode > $(CHECKS_DIR)/antenna_strict_$(1)/nodiode/check.log 2>&1
-	grep "items break the stricter antenna rules" $(CHECKS_DIR)/antenna_strict_$(1)/nodiode/check.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call antenna_level,$(level))))
+
+# The deck must fail a bad input: one inverter whose input carries a 300 um Metal1 wire and
+# no driver. The layouts no longer serve, since the top passes the deck even with its few
+# antenna diodes taken out.
+ANTENNA_CASE_DIR = $(CHECKS_DIR)/antenna_strict_case
+
+.PHONY: test-antenna-strict
+test-antenna-strict: scripts/antenna_strict.py scripts/antenna_case.py
+	mkdir -p $(ANTENNA_CASE_DIR)
+	$(PYTHON_EXE) scripts/antenna_case.py --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --out $(ANTENNA_CASE_DIR)/antenna_case.gds
+	! $(PYTHON_EXE) scripts/antenna_strict.py --gds $(ANTENNA_CASE_DIR)/antenna_case.gds --top antenna_case \
+		--out $(ANTENNA_CASE_DIR)/run > $(ANTENNA_CASE_DIR)/check.log 2>&1
+	grep "items break the stricter antenna rules" $(ANTENNA_CASE_DIR)/check.log
