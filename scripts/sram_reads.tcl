@@ -9,48 +9,15 @@ if {!$placed} {
   # The router writes no SPEF before routing, and its DEF holds one level only, so a
   # partition placed in the top is timed by its abstract and Liberty view. Wires are
   # estimated from the placement, and clocks stay ideal because no tree is built yet.
-  proc env_or {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-      return $::env($name)
-    }
-    return $default
-  }
-
-  proc need_file {path} {
-    if {![file readable $path]} {
-      error "missing input $path"
-    }
-    puts [format "input %-58s %s" $path [clock format [file mtime $path] -format "%Y-%m-%d %H:%M:%S" -gmt 1]]
-    return $path
-  }
+  source [file join [file dirname [info script]] timer_inputs.tcl]
 
   if {[info commands read_def] eq ""} {
     error "the placed DEF needs openroad, since this timer has no read_def"
   }
 
-  set level [env_or FLAT_LEVEL cqp_top]
-  set corner [env_or FLAT_CORNER slow]
-  set mode [env_or FLAT_MODE func]
-  set build [env_or BUILD build]
-  set constraints [env_or CONSTRAINTS constraints]
-  set pdk_ref [env_or PDK_REF $::env(PDK_ROOT)/ihp-sg13g2/libs.ref]
   set platform [env_or PLATFORM_DIR ""]
   if {$platform eq ""} {
     error "PLATFORM_DIR is not set"
-  }
-
-  array set stdcell_lib {
-    slow sg13g2_stdcell_slow_1p08V_125C
-    typ sg13g2_stdcell_typ_1p20V_25C
-    fast sg13g2_stdcell_fast_1p32V_m40C
-  }
-  array set macro_lib {
-    slow slow_1p08V_125C
-    typ typ_1p20V_25C
-    fast fast_1p32V_m55C
-  }
-  if {![info exists stdcell_lib($corner)]} {
-    error "unknown corner $corner"
   }
 
   set def [need_file [env_or DEF_$level $build/$level/layout/2_place.def]]
