@@ -1,6 +1,105 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 lays both levels out again from the RTL for a 160 MHz speed grade:
+core_clk at 6.25 ns and wclk and every rclk at up to 50 MHz (20 ns), 3.2 core
+cycles a write cycle and 800 MB/s over the 16 channels. The units, memories,
+ports and function are release 2.1's, and the same GDS is also signed off at
+140 MHz against the specification's mission limits, so one layout serves both
+grades (plan, "Speed grade").
+
+What changed:
+
+* The clear register of release 2.1 is in the RTL, which now holds one design.
+  Release 2.1's rebuild from patches has left the tree; it stays buildable from
+  its commit. The metal-only step, the start reference and the spare check stay,
+  for either level.
+* ``LOG_DEPTH`` is 14, which places the block nearer its planned 78,000 cells
+  (plan, "Sizing"). It is the one RTL change, and no count of cycles changed,
+  since none gives less time at 160 MHz than *Interface* promises (*Interface*,
+  "Speed grades and time figures").
+* One set of constraints serves both grades (``GRADE``), with a 1.0 ns
+  transition limit on every net in every mode and the port budgets unchanged.
+* The partition's abstract gives each pin its antenna values, and the top no
+  longer places a diode by rule at the partitions' pins.
+* The top's flow meets the transition limit (runs/closure-3.0.rst): tree leaves
+  and tie groups keep their loads within 200 um, the scan enable branches and
+  the trunks to the partitions are freed for repair once the clock trees stand,
+  the scan ports' nets are repaired with their case analysis lifted, the flow
+  holds nets to 0.85 ns, and hold is also repaired in shift.
+* New checks: the SRAM read paths (``make sram-reads``), the clock report's
+  targets for 160 MHz, and the bench, ``set_wrap``, its probes, the depth range
+  and the stop-restart seeds with core_clk at 6.25 ns.
+
+The release run rel-3.0b (runs/rel-3.0.rst) was one ``make signoff`` in a
+clean checkout of commit c91666b with an empty build folder. It built both
+levels from the RTL and gave SIGNOFF PASS on the four configurations on the
+same GDS: ``cqp_part-g160`` (31 checks) and ``cqp_top-g160`` (32) at 160 MHz,
+``cqp_part`` (31) and ``cqp_top`` (32) at 140 MHz. Every own check passed at both grades
+(flat timing, removal against 5 ns, the clock report, the SRAM reads, scan
+shift, the floorplan and four-state, each bad input failing as it must), with
+the stricter antenna deck on the top's GDS (0 items), the bench (13 of 13),
+``set_wrap``, its probes and the depth range (22 of 22 runs at 12, 16 and 24)
+with core_clk at 6.25 ns, the stop-restart seeds (5 of 5 at 7.14 ns and at
+6.25 ns), the clear register's case on the RTL and the routed top (52 steps)
+with its 4 mutants caught, the partition's equivalence proof and its bad
+input, the mutant proofs and the hand-off (22 views).
+``signoff run --release`` on both 160 MHz configurations in the same checkout
+then gave SIGNOFF PASS on both (31 and 32 checks). The first run, rel-3.0 at commit 94cc367, gave the
+same figures and failed only the bad input of the stricter antenna deck: with
+its 7 diodes taken out the top's GDS still passed the deck, so the bad input is
+now a cell of its own with a long wire on its input.
+
+The main figures, at 160 MHz unless marked:
+
+================================== ============================== ==============================
+Figure                             Partition                      Top
+================================== ============================== ==============================
+setup, slow (sign-off)             +0.358 ns                      +0.279 ns (+1.169 ns at 140)
+hold, fast (sign-off)              +0.052 ns                      +0.103 ns
+flat setup, hold                   \-                             +0.321 ns, +0.045 ns
+                                                                  (+1.211 ns setup at 140)
+SRAM reads, core_clk               \-                             bitmap +0.377 ns, rewrite
+                                                                  queue +0.251 ns
+removal against 5 ns insertion     \-                             removal +0.388 ns,
+                                                                  recovery +0.784 ns
+clock insertion / skew, slow       \-                             core_clk 1.989 / 0.445 ns,
+                                                                  wclk 1.754 / 0.507 ns,
+                                                                  rclk 1.015 / 0.130 ns
+placed cells                       14,393                         20,956 (78,528 for the block)
+antenna diodes                     1                              6 (855 in release 2.0)
+static drop                        0.102%                         0.094%
+power (workload, estimate)         9.12 mW                        53.5 mW for the block
+================================== ============================== ==============================
+
+
+Open points of release 3.0:
+
+* No simulation runs wclk or rclk at 50 MHz. The locked bench holds wclk at
+  22.72 ns, so its runs with core_clk at 6.25 ns have 3.64 core cycles a write
+  cycle, and the grade's 3.2 is covered only by the 7.14 ns runs (3.18). The
+  grade's power run counts the write and read domains at 44 MHz.
+* The rewrite queue's read keeps +0.251 ns at 160 MHz. A faster grade needs
+  reads over two cycles, which is a pipeline change.
+* The top's global routing ends 26 tracks over the adjusted capacity on 18
+  edges that all have free tracks (9 in release 2.0), and routes with no DRC
+  fault.
+* The antenna values of the abstract come from a script of our own; the
+  stricter deck on the whole GDS stays the check of the nets across the
+  partitions' edges.
+* The top's flow holds every net to 0.85 ns, because the sign-off's extraction
+  reads long nets up to 11% slower than the router's.
+* Release 2.0's findings are closed: every net meets 1.0 ns (the slowest edges
+  were 1.69 ns at the top and 1.28 ns in the partition), the abstract gives
+  antenna values, and LOG_DEPTH 14 was laid out on the turned floorplan and
+  taken. Release 2.1's point on metal-only changes above Metal3 stands for the
+  next ECO.
+
+
+
 Release 2.1
 -----------
 

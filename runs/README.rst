@@ -85,7 +85,31 @@ rel-2.0b cqp_top  e317730 sign-off   +1.019   0        +0.083    9        0   20
 eco-2.1  cqp_top  ab7e01e metal ECO  +1.078   0        +0.083    0        0   20,538 399,625         5.929        93.3%
 rel-2.1  cqp_part 5521db1 sign-off   +1.354   0        +0.032    5        0   13,429 319,080         1.236        57.3%
 rel-2.1  cqp_top  5521db1 sign-off   +1.019   0        +0.083    9        0   20,538 399,625         5.929        93.3%
+g160-1   cqp_part 7f75f67 ECO        +0.601   0        +0.042    -        0   13,903 324,667         1.236        57.8%
+g160-1   cqp_top  7f75f67 ECO        +0.461   0        +0.088    -        0   21,408 not recorded    5.929        93.5%
+g160-13  cqp_part 24d0299 ECO        +0.601   0        +0.042    4        0   13,903 324,667         1.236        57.8%
+g160-13  cqp_top  24d0299 ECO        +0.494   0        +0.094    19       0   21,253 413,754         5.929        93.5%
+rel-3.0  cqp_part 94cc367 placement  -0.260   -0.260   -0.093    -        -   13,216 313,703         1.253        56.1%
+rel-3.0  cqp_part 94cc367 clock tree +0.303   0        +0.100    -        -   14,206 332,387         1.253        57.6%
+rel-3.0  cqp_part 94cc367 ECO        +0.402   0        +0.046    4        0   14,393 334,399         1.253        57.8%
+rel-3.0  cqp_part 94cc367 sign-off   +0.358   0        +0.052    4        0   14,393 334,399         1.253        57.8%
+rel-3.0  cqp_top  94cc367 placement  +0.047   0        -0.173    -        -   19,478 386,253         5.929        94.2%
+rel-3.0  cqp_top  94cc367 clock tree +0.299   0        +0.100    -        -   20,438 402,218         5.929        94.5%
+rel-3.0  cqp_top  94cc367 ECO        +0.321   0        +0.072    26       0   20,956 408,864         5.929        94.6%
+rel-3.0  cqp_top  94cc367 sign-off   +0.279   0        +0.103    26       0   20,956 408,864         5.929        94.6%
+rel-3.0b cqp_part c91666b sign-off   +0.358   0        +0.052    4        0   14,393 334,399         1.253        57.8%
+rel-3.0b cqp_top  c91666b sign-off   +0.279   0        +0.103    26       0   20,956 408,864         5.929        94.6%
 ======== ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
+
+The g160 and rel-3.0 rows are at the 160 MHz grade (core_clk 6.25 ns). g160-1
+is the first layout of both levels at 6.25 ns, release 2.1's flow on the folded
+RTL at LOG_DEPTH 13; its top failed the sign-off's transition check
+(``closure-3.0.rst``). g160-13 is the final flow at LOG_DEPTH 13, laid out to
+choose the depth. The rel-3.0 rows are the first release run of release 3.0 at
+LOG_DEPTH 14, which failed only the stricter antenna deck's bad input, and the
+rel-3.0b rows the release run that signs it off, on the same layout
+(``rel-3.0.rst``); at 140 MHz their sign-off setup is +0.358 ns in the
+partition and +1.169 ns at the top, and hold is the same.
 
 The top's utilization counts the four partitions as macros. The sign-off rows
 come from the whole runs of the sign-off command, which extracts its own
@@ -194,6 +218,10 @@ Records:
   cone, its mapping onto spares, the groups, layers, wires and new paths.
 - ``rel-2.1.rst``: the release run that signs off release 2.1, and its
   ``--release`` run.
+- ``closure-3.0.rst``: the 160 MHz layout's closure by violation class:
+  transition, hold in shift, reset recovery and antenna diodes.
+- ``rel-3.0.rst``: the two release runs of release 3.0 at both grades, the
+  second of which signs it off, and their ``--release`` runs.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and
 top-4 from commit 62882da, and the release run rel-1.0 from commit 87ccd6d,

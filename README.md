@@ -1,16 +1,21 @@
 # CQ rewrite placement unit
 
 This is the codeword-quad (CQ) rewrite placement unit of a 16-channel linear
-tape formatter, in IHP SG13G2 at a 140 MHz core clock. For every CQ set it
-chooses which CQ goes into each of the 16 channel slots, fetches the CQs from
-the data-set buffer manager, frames and writes them on all channels in step,
-checks what the read heads return, rewrites each failed CQ on another channel
-a few sets later, and releases a data set once all 512 of its CQs have
-verified. It has two levels: the channel partition `cqp_part`, hardened once
-and placed four times, and the top `cqp_top` with the placement engine, the
-rewrite queue and the residency bitmap. Six clocks are mutually asynchronous
-(core_clk, wclk and rclk0 to rclk3), and the write and read domains can stop
-and restart without disturbing the others.
+tape formatter, in IHP SG13G2. For every CQ set it chooses which CQ goes into
+each of the 16 channel slots, fetches the CQs from the data-set buffer
+manager, frames and writes them on all channels in step, checks what the read
+heads return, rewrites each failed CQ on another channel a few sets later, and
+releases a data set once all 512 of its CQs have verified. It has two levels:
+the channel partition `cqp_part`, hardened once and placed four times, and the
+top `cqp_top` with the placement engine, the rewrite queue and the residency
+bitmap. Six clocks are mutually asynchronous (core_clk, wclk and rclk0 to
+rclk3), and the write and read domains can stop and restart without disturbing
+the others. One layout serves two speed grades:
+
+| Grade | core_clk | wclk and rclk, fastest | Write rate | Signed off by |
+|---|---|---|---|---|
+| 140 MHz (mission) | 7.14 ns | 44 MHz, 22.72 ns | 704 MB/s | release 2.1 at commit 5521db1 (runs/rel-2.1.rst), and release 3.0's layout under `signoff/cqp_part.toml` and `signoff/cqp_top.toml` |
+| 160 MHz | 6.25 ns | 50 MHz, 20 ns | 800 MB/s | release 3.0 under `signoff/cqp_part_g160.toml` and `signoff/cqp_top_g160.toml` |
 
 ![Floorplan of the block with its four partitions](doc/figures/floorplan.png)
 
@@ -18,94 +23,94 @@ The block, 3,080 by 1,925 um: the four partitions along the south edge, each
 with its four write FIFOs (orange) turned in one row between its north and
 south bands, and the north strip of the top's logic with the rewrite queue at
 its west end and the bitmap at its east end. Grey is the active area of the
-placed cells (release run rel-2.0). doc/figures/cqp_top.png and cqp_part.png
-show the routed layouts of release 2.0.
+placed cells (release run rel-3.0, whose layout rel-3.0b repeats). doc/figures/cqp_top.png and cqp_part.png
+show the routed layouts of release 3.0 (the same run).
 
 ## Status
 
-This is **release 2.1** (doc/release.rst), a metal-only ECO of release 2.0's
-routed top. It adds one write-only register, `clear` at 0x05, with which the
-buffer manager clears `st_proto_err` after a protocol error and goes on
-without `rst_n` (doc/interface.rst, "Configuration registers"). Seven spare
-cells of the top carry it, wired by hand (eco/clear-2.1.map); every cell of
-release 2.0 stands where it stood, fill and ties included, and the partition
-is release 2.0's. The masks that change are Metal1 to Metal5 and Via1 to
-Via4; TopVia1, TopMetal1, TopVia2, TopMetal2 and the grid are as released.
-doc/figures/cqp_top_eco21.png shows the ECO's area with the changed nets'
-wires alone.
+This is **release 3.0** (doc/release.rst), both levels laid out again from the
+RTL for the 160 MHz grade. The function is release 2.1's, with its clear
+register now in the RTL, and the one RTL change is `LOG_DEPTH` 14 in place of
+13 (plan, "Sizing"). The constraints take the grade as a variable
+(constraints/grade.tcl), every SDC sets a 1.0 ns transition limit, and the
+port budgets stay the customer's times. The partition's abstract now gives
+each pin its antenna values, so the top places 6 antenna diodes where
+release 2.0 placed 855 by rule.
 
-The tree's `rtl/`, `tb/` and layout scripts are release 2.0's, so that make
-rebuilds its databases and holds them to the committed start reference
-(flow/release.sha256). The change is a patch (eco/rtl-2.1-clear.patch) that
-make applies to a copy, and flow/metal_eco.tcl is the metal-only layout step.
-
-In the release run rel-2.1 (runs/rel-2.1.rst), one `make signoff` in a clean
-checkout of commit 5521db1 with an empty build folder rebuilt release 2.0, found
-it equal to the start reference, made the ECO and gave **SIGNOFF PASS** on
-`signoff/cqp_part.toml` (31 checks) and on release 2.1's top,
-`signoff/cqp_top_eco21.toml` (33 checks, with the frozen check: 0 cells added,
-removed, moved or resized, 20 nets rerouted, the layers above Metal5 and the
-clock trees unchanged). Every own check on release 2.1's top, the stricter
-antenna deck, the stop-restart seeds, `set_wrap` and its probes and the bench
-at LOG_DEPTH 12, 16 and 24 on the patched tree, the clear register's case on
-both releases, the equivalence proof of the partition's routed netlist and its
-bad input, the mutant proofs and the hand-off passed. `signoff run --release`
-on release 2.1's top then gave SIGNOFF PASS. signoff/pending is empty.
+In the release run rel-3.0b (runs/rel-3.0.rst), one `make signoff` in a clean
+checkout of commit c91666b with an empty build folder built both levels from
+the RTL and gave **SIGNOFF PASS** on all four configurations:
+`signoff/cqp_part_g160.toml` and `signoff/cqp_top_g160.toml` at 160 MHz, and
+`signoff/cqp_part.toml` and `signoff/cqp_top.toml` at 140 MHz, on the same
+GDS. Each top's levels check read its own grade's partition run. The project's
+own checks passed at both grades, with the stricter antenna deck, the bench,
+`set_wrap`, its probes and the depth range with core_clk at 6.25 ns, the
+stop-restart seeds at both periods, the clear register's case on the RTL, its
+mutants and the routed netlist, the equivalence proofs and the hand-off of
+release 3.0. `signoff run --release` then gave SIGNOFF PASS on both 160 MHz
+configurations. signoff/pending is empty. The first release run, rel-3.0 at
+commit 94cc367, passed the same but for the bad input of the stricter antenna
+deck, which no longer failed once the top stopped relying on its diodes; that
+bad input was replaced and the run made again.
 
 ## Targets and results
 
-Figures are from the release run rel-2.1 at commit 5521db1 (runs/rel-2.1.rst):
-the sign-off command on each level and `make eco-own-checks`, with the new
-paths from `make eco-paths` on its sign-off extraction. Rows marked release
-2.0 come from rel-2.0b and rel-2.0 (runs/rel-2.0.rst), whose layout the ECO
-keeps; release 1.2's are in doc/release.rst.
+Figures are from the release run rel-3.0b at commit c91666b (runs/rel-3.0.rst),
+which equal those of rel-3.0:
+the sign-off command on each configuration and the project's own checks
+(`make own-checks` at 160 MHz, flat timing and the clock report again at
+140 MHz, `make sram-reads-signoff` on the sign-off's extraction).
 
 | Target | Limit | Measured |
 |---|---|---|
-| core_clk 140 MHz, setup at slow with OCV | slack >= 0 | partition +1.354 ns, top +1.019 ns, flat +1.078 ns |
-| hold at fast | slack >= 0 | partition +0.032 ns, top +0.083 ns, flat +0.048 ns |
-| paths through the clear register's new nets | slack >= 0 | setup +3.087 ns (slow), hold +0.426 ns (fast), flat on the sign-off's extraction (`make eco-paths`) |
-| recovery and removal, both corners | slack >= 0 | recovery +2.882 ns (slow), removal +0.316 ns (fast), flat |
-| core reset release | one 7.14 ns cycle | reaches every core flop of the top and the four partitions that the core reset drives, recovery +3.061 ns at slow, flat |
-| removal against 5 ns of insertion | slack >= 0 at fast | core_clk +0.564 ns, wclk +0.621 ns (`make removal-5ns` on the ECO's top) |
-| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 20 nets rerouted, the 20 that the mapping touches (sign-off's frozen check) |
-| clear register | as *Interface* states | the directed case passes on the patched RTL and on release 2.1's routed netlist, fails on release 2.0's RTL and netlist, and catches 4 of 4 mutants of the patch |
-| insertion core_clk, wclk (slow) | 5.1 ns | 1.884 ns, 1.783 ns (release 2.0) |
-| insertion rclk (slow) | 3.0 ns (plan 1.8) | 1.006 ns (release 2.0) |
-| skew core_clk, wclk, rclk (slow) | 0.8, 0.8, 0.6 ns | 0.571, 0.467, 0.142 ns (release 2.0) |
-| static IR drop | 2% partition, 1% top | 0.054%, 0.103%, ideal supplies at the straps |
-| sustained write | 1000 per mille | 1000 |
+| core_clk 160 MHz, setup at slow with OCV | slack >= 0 | partition +0.358 ns, top +0.279 ns, flat +0.321 ns |
+| core_clk 140 MHz, setup at slow with OCV | slack >= 0 | partition +0.358 ns, top +1.169 ns, flat +1.211 ns |
+| hold at fast | slack >= 0 | partition +0.052 ns, top +0.103 ns, flat +0.045 ns (both grades) |
+| recovery and removal, both corners | slack >= 0 | recovery +2.560 ns (slow), removal +0.356 ns (fast), flat at 160 MHz |
+| core reset release | one 6.25 ns cycle | reaches every core flop of the top and the four partitions that the core reset drives, recovery +2.560 ns at slow, flat |
+| removal against 5 ns of insertion | slack >= 0 at fast | core_clk removal +0.388 ns and recovery +0.784 ns, wclk removal +0.382 ns (`make removal-5ns`) |
+| SRAM reads at 160 MHz | slack >= 0, pair skew within 0.2 ns | bitmap +0.377 ns, rewrite queue +0.251 ns, write FIFO +12.975 ns; every register clocked 0.11 to 0.19 ns after its macro |
+| transition | 1.0 ns on every net (SRAM pins 0.595 ns slow, 0.38 ns fast) | met in every mode and corner (sign-off's electrical check at both grades) |
+| insertion core_clk, wclk (slow) | 4.4 ns at 160 MHz, 5.1 ns at 140 MHz | 1.989 ns, 1.754 ns |
+| insertion rclk (slow) | 2.6 ns at 160 MHz, 3.0 ns at 140 MHz | 1.015 ns |
+| skew core_clk, wclk, rclk (slow) | 0.7, 0.7, 0.5 ns at 160 MHz; 0.8, 0.8, 0.6 ns at 140 MHz | 0.445, 0.507, 0.130 ns |
+| static IR drop | 2% partition, 1% top | 0.102%, 0.094% at 160 MHz, ideal supplies at the straps |
+| sustained write | 1000 per mille | 1000, at 3.18 core cycles a write cycle |
 | ingress busy | at most 625 per mille | 592 |
 | result to bitmap | 8 core cycles | 3 core cycles after the pop |
-| stop-restart simulation | every CQ as the model says, back within 16 cycles | 5 of 5 seeds pass on the patched tree |
-| partition utilization at placement | 56% | 55.8% |
-| outline | 1.6 to 1, at most 1.30 and 6.23 mm2 | 750 x 1,648.08 um (1.236 mm2), 3,080 x 1,925 um (5.929 mm2) |
-| global routing | no overflow | partition 5, top 9 single tracks on edges with free tracks (release 2.0); the ECO's 20 nets 0; routed with no DRC fault |
-| cells | about 78,000 placed | 74,254 placed (13,429 a partition, 20,538 top) at LOG_DEPTH 13, with 822 spare cells (7 used at the top) and 297 ties apart |
-| coverage | 90% lines and branches | partition 98.8%, 98.6%; top 99.2%, 99.0% |
-| mutants | 26 of 30, 14 of 20 | partition 28, 20; top 28, 19 |
-| power (workload, estimate) | - | 48.1 mW for the block, 8.26 mW a partition |
+| stop-restart simulation | every CQ as the model says, back within 16 cycles | 5 of 5 seeds pass with core_clk at 7.14 ns and at 6.25 ns |
+| partition utilization at placement | 56% | 56.1% |
+| outline | 1.6 to 1, at most 1.30 and 6.23 mm2 | partition 750 x 1,670.76 um (1.253 mm2), block 3,080 x 1,925 um (5.929 mm2) |
+| global routing | no overflow | partition 4, top 26 tracks over the adjusted capacity, on edges with free tracks; routed with no DRC fault |
+| cells | about 78,000 placed | 78,528 placed (14,393 a partition, 20,956 top) at LOG_DEPTH 14; 76,865 at 13; 870 spare cells and their 317 ties apart |
+| antenna diodes at the top | - | 6 (855 in release 2.0, placed by rule); the stricter antenna deck passes on the top's GDS |
+| coverage | 90% lines and branches | partition 98.8%, 98.6%; top 99.4%, 99.2% |
+| mutants | 26 of 30, 14 of 20 | partition 28, 20; top 26, 19 |
+| power (workload, estimate) | - | 53.5 mW for the block and 9.12 mW a partition at 160 MHz, 49.3 and 8.52 mW at 140 MHz |
 
-Flat timing, the clock report and the removal check are `make flat-timing`,
-`make clock-report` and `make removal-5ns` on the routed databases (`make
-eco-own-checks` runs them on release 2.1's top). The plan ("Sizing", "Cells
-that layout adds") explains the cell count and why the block lies 4.8% under
-its planned size. The clock figures are release 2.0's, since the ECO leaves
-the trees as they were (the sign-off's frozen check keeps them).
+The flat timing is `make flat-timing` (`GRADE=140` for 140 MHz) on both routed
+levels with the partitions placed four times; the setup figures of the top at
+either grade end on the core reset's recovery at the top's own registers. The
+plan ("Speed grade") has the SRAM read paths, the clock targets of 160 MHz, the
+slack at each stage and the log depth, and runs/closure-3.0.rst how the
+transition limit was met.
 
 ## Documents
 
 - doc/plan.rst: the plan, which is the specification, with the floorplan,
-  clocking, the cells that layout adds and the derivation of the sizes and
+  clocking, the cells that layout adds, the speed grade (SRAM read paths,
+  clock targets, the transition limit) and the derivation of the sizes and
   budgets.
 - doc/interface.rst: ports, formats, registers, collisions, resets and the
-  return windows, enough to verify from.
+  return windows, enough to verify from, with every time figure at both
+  grades.
 - doc/verification.rst, doc/models.rst: the test plan and the protocol models.
 - doc/design_review.rst: the review table.
 - doc/integration.rst: notes for chip integration.
-- doc/release.rst: what releases 1.0 to 2.1 hold and their open items.
+- doc/release.rst: what releases 1.0 to 3.0 hold and their open items.
 - runs/: the table of runs and the records of those that decided something
-  (runs/eco-2.1.rst for this release's ECO).
+  (runs/rel-3.0.rst for this release, runs/closure-3.0.rst for its closure by
+  violation class).
 - tools/README.rst: the synthesis, layout, simulation and equivalence
   programs, their versions and the step each one runs.
 
@@ -121,52 +126,51 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock comparison, the bench with coverage and mutants, the unit
-testbench of the residency pipeline, synthesis and placement of the partition
-with the floorplan check, the cell count's own test, the equivalence proof of
-the placed partition netlist and its bad input, synthesis of the top and the
-early sign-off of both levels, the equivalence proofs of the mutants in
+It runs the lock comparison, the bench with coverage and mutants, the lock and
+design checks of both grades' configurations, the unit testbench of the
+residency pipeline, synthesis and placement of the partition with the
+floorplan check, the cell count's own test, the equivalence proof of the
+placed partition netlist and its bad input, synthesis of the top and the early
+sign-off of both levels, the equivalence proofs of the mutants in
 tests/cases/equiv_mutants, `set_wrap` and its mutant probes, the bench at
 LOG_DEPTH 12 and 24 and the aged-entry check on a bench with a fixed distance,
-and the clear register's case on the patched RTL and on release 2.0's RTL,
-where it must fail, and ends with a line `N passed, N failed` (20 steps,
-about 18 minutes).
+and the clear register's case on the RTL with its four mutants, each of which
+it must catch, and ends with a line `N passed, N failed` (22 steps,
+about 20 minutes).
 
-`make signoff` builds release 2.1 from the RTL: it rebuilds both levels of
-release 2.0 to GDS, runs the sign-off command on the partition, checks the
-rebuilt release against the start reference, synthesizes the patched top as
-the equivalence reference, runs the metal-only ECO of the top and its picture,
-and runs the sign-off command on release 2.1's top
-(signoff/cqp_top_eco21.toml). It then runs the project's own checks on that
-top (`make eco-own-checks`: flat timing, removal against 5 ns of partition
-insertion and its bad input, the clock report, scan shift of both levels with
-the spare flops and its bad inputs, the floorplan of both levels, the
-four-state runs and the partition held to the reference), the stricter antenna
-deck on its GDS and its bad input, the stop-restart seeds, `set_wrap` and its
-probes and the bench at LOG_DEPTH 12, 16 and 24 on the patched tree, the clear
-register's case on the patched RTL, on release 2.0's RTL, on release 2.1's
-routed netlist and on release 2.0's, the equivalence proof of the partition's
-routed netlist and its bad input, the mutant proofs and the hand-off of
-release 2.1 (build/eco/handoff/). Every step runs, and the target fails if any
-did. The layout steps run at eight threads, a count fixed in the make rule,
-since their results repeat exactly only at that count.
+`make signoff` builds release 3.0 from the RTL: both levels to GDS at 160 MHz
+and the partition's views, then the sign-off command on the four
+configurations (each grade's partition before its top, the two grades side by
+side), the project's own checks at 160 MHz (`make own-checks`: flat timing,
+removal against 5 ns of partition insertion and its bad input, the clock
+report, the SRAM read paths and their bad input, scan shift of both levels
+with the spare flops and their bad inputs, the floorplan of both levels and
+the four-state runs), flat timing and the clock report again at 140 MHz, the
+cell census, the stricter antenna deck on the top's GDS and its bad input, the
+whole bench, `set_wrap`, its probes and the bench at LOG_DEPTH 12, 16 and 24
+with core_clk at 6.25 ns, the stop-restart seeds at 7.14 ns and at 6.25 ns,
+the clear register's case on the RTL, its mutants and the routed netlist, the
+equivalence proof of the partition's routed netlist and its bad input, the
+mutant proofs, the hand-off views (build/handoff/) and the start reference of
+the next ECO (flow/release.sha256). Every step runs, and the target fails if
+any did. The layout steps run at eight threads, a count fixed in the make
+rule, since their results repeat exactly only at that count.
 
-Other targets: `make bench` (the thirteen runs), `make unit-residency`,
-`make stop-restart` (the stop-restart report), `make model` (the two Murphi
-models, outside CI), `make fourstate`, `make census` (each level's cells by
-stage and class, in build/census/), `make crossings-LEVEL`, `make depths`,
-`make wrap`, `make wrap-probes`, `make antenna-strict-LEVEL`, `make handoff`
-(release 2.0's hand-off views), and for the ECO (flow/eco.mk,
-scripts/eco_checks.mk) `make eco-tree`, `make eco-start`, `make
-eco-metal-cqp_top`, `make eco-gds-cqp_top`, `make eco-picture-cqp_top`, `make
-eco-paths`, `make eco-own-checks`, `make eco-handoff`, `make clear-rtl`,
-`make clear-netlist`, `make clear-mutants` and `make release-reference`. The
-functional ECO step of earlier releases (`make eco-edits-LEVEL`, `make
-eco-layout-LEVEL`) stays for a change that needs new cells.
+Other targets: `make bench` (the thirteen runs), `make bench-grade`,
+`make stop-restart`, `make stop-restart-grade`, `make unit-residency`,
+`make model` (the two Murphi models, outside CI), `make fourstate`,
+`make census` (each level's cells by stage and class, in build/census/),
+`make crossings-LEVEL`, `make depths`, `make depths-grade`, `make wrap`,
+`make wrap-probes`, `make sram-reads`, `make sram-reads-placed`,
+`make antenna-strict-LEVEL` and `make handoff`. `GRADE=140` on the command
+line times a check at the mission's grade. For a metal-only ECO of this
+release (flow/eco.mk): `make eco-start`, `make eco-metal` (with `ECO_LEVEL`,
+`ECO_MAP` and `ECO_PATCHES`), `make eco-gds-LEVEL`, `make eco-picture`,
+`make eco-paths` and `make release-reference`.
 
 ## Rebuilding a release
 
-Release 2.1 is this tree. Earlier releases stay buildable from their commits,
+Release 3.0 is this tree. Earlier releases stay buildable from their commits,
 each with its own README:
 
 | Release | Commit | Build |
@@ -175,43 +179,50 @@ each with its own README:
 | 1.1 | bd772cb | `make signoff` (release 1.0, then its ECO) |
 | 1.2 | 07cc3c1, with the checks added up to dd6ed17 | `make signoff` (releases 1.0 and 1.1, then its ECO) |
 | 2.0 | e317730, with documents up to 6743827 | `make signoff` (both levels from the RTL) |
+| 2.1 | 5521db1, with records up to 0ef7db9 | `make signoff` (release 2.0, then its metal-only ECO) |
 
 At the commits of releases 1.0 to 1.2 `signoff lock`, and so CI's lock step,
 now fails on `tb/`, because the specification's lock holds release 1.2's
-bench, which those trees keep as patches in `eco/`. Every other check stands
-as recorded in doc/release.rst and runs/.
+bench, which those trees keep as patches in `eco/`. At every commit up to
+release 2.1 the lock check also fails because the 160 MHz grade's limits
+(`signoff/cqp_part_g160.limits.toml` and `signoff/cqp_top_g160.limits.toml`)
+are missing there. Every other check stands as recorded in doc/release.rst and
+runs/.
 
 ## Open items
 
 signoff/pending is empty.
 
-Release 2.1 leaves these points, each with its reason in doc/release.rst:
+Release 3.0 leaves these points, each with its reason in doc/release.rst:
 
-- Metal4, Metal5, Via3 and Via4 change for the branches of four nets of
-  release 2.0 that gain a pin. Two of them run on Metal4 and Metal5, and the
-  router rips up a net whose wires reach above its top layer; a step that
-  joins a new pin to a net's lower wires would keep those four masks.
-- Slow edges, for the next layout: the slowest signal edges are 1.69 ns at the
-  top and 1.28 ns in the partition at 140 MHz (slow corner), within the kit's
-  2.5 ns, with no transition limit of the design's own. The top's worst setup
-  path ends at the enable of `u_rewrite_queue.g_entry[26].u_gate` with a
-  0.95 ns edge, from an a21o_1 that drives 150 fF behind three buf_1 fan-out
-  buffers. A metal-only ECO changes no cell.
-- Log depth, for the next layout: LOG_DEPTH 13 was chosen on the upright
-  floorplan, and depth 14 was not laid out on the turned one, where the block
-  lies 4.8% under 78,000 placed cells.
+- No simulation runs wclk or rclk at 50 MHz. The locked bench holds wclk at
+  22.72 ns, so the runs with core_clk at 6.25 ns have 3.64 core cycles a write
+  cycle, and the grade's 3.2 is covered by the 7.14 ns runs (3.18). The
+  grade's power run also counts the write and read domains at 44 MHz.
+- The core_clk SRAM reads keep +0.251 ns (rewrite queue) and +0.377 ns
+  (bitmap) at 160 MHz on the sign-off's extraction. A faster grade needs reads
+  over two cycles, a pipeline change.
+- Global routing of the top ends with 26 tracks over the adjusted capacity
+  (9 in release 2.0), all on edges with free tracks, and routes with no DRC
+  fault.
+- The antenna values in the partition's abstract come from a script of our
+  own (gate and diffusion areas from the kit's LEF, all metal connected to the
+  pin); the open tool's abstract writer gives none.
+- The top's flow holds nets to 0.85 ns because the sign-off's extraction reads
+  long nets up to 11% slower than the router's.
+
+Release 2.1's points, where they still apply:
+
 - The clear register's case is an extra bench, which the sign-off judges on
   the RTL alone and not at `--release`; `make signoff` runs it on the routed
   netlist. It assumes that a pair packet with a wrong pair or identity still
   answers the oldest request, and judges a refused open only against bounds.
-- The metal step's own timing uses the router's extraction; the sign-off
-  judges the layout on its own.
+- A metal-only ECO that joins a new pin to a net on Metal4 or Metal5 changes
+  those masks, since the router rips up a net whose wires reach above its top
+  layer.
 
 Release 2.0's points stand:
 
-- The partition's abstract carries no antenna values, so the top puts an
-  antenna diode beside every partition pin (855); the stricter antenna deck
-  judges the whole GDS.
 - The SRAM inputs keep their hold delay cells: a designed skew at the macro
   clocks could give about 0.25 ns against the 0.9 ns they need.
 - Each turned FIFO takes its supply through two TopMetal1 straps of each net;
@@ -226,11 +237,16 @@ Release 2.0's points stand:
   don't-care, so a netlist may give any value where the RTL reads a log ring
   out of range or leaves a case default unselected; only states that no reset
   reaches select those reads (doc/release.rst, release 2.0).
-- Mutants 107 and 8 are proved equivalent only from a core reset, and 8 also
-  only with an edge of core_clk not counted as the reset's clear ends.
+- Mutants 107 and 7 (8 in release 2.0's draw) are proved equivalent only from
+  a core reset, and 7 also only with an edge of core_clk not counted as the
+  reset's clear ends.
 - `set_wrap` runs in CI and `make signoff`, not in the sign-off's bench, which
   takes twelve runs.
 - IR drop assumes ideal supplies at the straps and power leaves out glitches;
   the three SPEF files of a level hold one extraction.
-- Surviving mutants (top 28, 30, 108; partition 2, 12) have their reasons in
-  *Verification plan*, "Surviving mutants".
+- Surviving mutants have their reasons in *Verification plan*, "Surviving
+  mutants".
+
+Release 2.0's findings on slow edges, antenna values and the log depth are
+closed: every net now meets 1.0 ns, the abstract gives antenna values, and
+LOG_DEPTH 14 was laid out on the turned floorplan and taken.
