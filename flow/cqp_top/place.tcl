@@ -21,8 +21,7 @@ global_placement -timing_driven -routability_driven -density $placement_density
 release_block_drive_nets $block_nets
 set scan_step stitch
 source flow/cqp_top/scan.tcl
-build_planned_nets $planned_nets $fanout_limit $tree_leaf_buffer $tree_trunk_buffer $tie_group_size \
-  $group_span
+build_planned_nets $planned_nets $fanout_limit $tree_leaf_buffer $tree_trunk_buffer $group_span
 plan_block_drive $block_nets cqp_part $tree_trunk_buffer $block_pin_buffer
 
 global_placement -timing_driven -routability_driven -density $placement_density -incremental

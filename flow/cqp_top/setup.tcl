@@ -30,14 +30,13 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 # Planned fan-out: reset, scan enable and tie nets, at the kit's fanout limit of 8
 set fanout_limit 8
 set tree_leaf_buffer sg13g2_buf_2
+set tree_trunk_buffer sg13g2_buf_8
 
 # The loads of a tie cell or of a tree's leaf lie within 200 um. A tie group that spanned
 # the strip from the rewrite queue to the bitmap reached 0.41 ns at the fast corner, where
 # the SRAM pins' limit is 0.38 ns, and a reset leaf that held frame timer flops and two
 # partitions' pins reached 1.8 ns.
-set tie_group_size $fanout_limit
 set group_span 200
-set tree_trunk_buffer sg13g2_buf_8
 
 # The configuration registers that every partition reads, with one buffer at each partition
 set configuration_registers u_config.*

@@ -243,17 +243,14 @@ proc hold_planned_nets {planned} {
   }
 }
 
-proc build_planned_nets {planned size leaf_buffer trunk_buffer {tie_size 0} {span_um 0}} {
-  if {$tie_size == 0} {
-    set tie_size $size
-  }
+proc build_planned_nets {planned size leaf_buffer trunk_buffer {span_um 0}} {
   set span [expr {round($span_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set index 0
   foreach entry $planned {
     lassign $entry kind net
     unset_dont_touch [get_nets [$net getName]]
     if {$kind eq "tie"} {
-      plan_tie_groups $net $tie_size planned_tie_$index $span
+      plan_tie_groups $net $size planned_tie_$index $span
     } else {
       plan_buffer_tree $net $size $leaf_buffer $trunk_buffer planned_${kind}_$index $span
     }
