@@ -122,4 +122,7 @@ The pictures in doc/figures were drawn from rel-3.0's DEFs and GDS after it
 (``make picture-cqp_part picture-cqp_top floorplan-picture``, with
 ``PICTURE_RESOLUTION`` 1.7 and 3.4 um a pixel), which equal rel-3.0b's. CI ran
 on fresh clones with an empty HOME beside the runs: commit ef250bb, 22 passed,
-0 failed; commit d1197db (the last code change, after the release run: one shared input file for the timer scripts, same outputs), 22 passed, 0 failed.
+0 failed; commit d1197db (one shared input file for the timer scripts, same outputs),
+22 passed, 0 failed; commit 37a41fe (the last code change: the planned trees'
+tie group size dropped, both levels rebuilt byte for byte equal to rel-3.0b's
+and equal to the start reference), 22 passed, 0 failed.
