@@ -21,8 +21,9 @@ output is driven straight from a flip-flop. The clocks below are given for
 both speed grades, which share one layout and behave the same in clock cycles
 (see "Speed grades and time figures").
 
-Outputs that carry data with a valid bit (``fr_*``, ``dr_*``, ``st_err_id``)
-read 0 until their first event.
+``fr_pair``, ``fr_full``, ``fr_id0``, ``fr_id1``, ``dr_slot`` and ``dr_gen``
+are valid only with their valid bit. ``st_err_id`` reads 0 until the first
+write error and then keeps the last identity.
 
 ============== ===== ====== ===========================================================
 Port           Width Dir    Meaning
