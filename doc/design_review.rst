@@ -308,10 +308,12 @@ model``, see *Protocol models*) or the layout run that covers the case.
    * - B4
      - *Interface* gave ``ig_ready`` low for at most 34 cycles at an open.
        The ingress raises it one edge after the slot opens, so an open that
-       starts at once holds it low for 35 cycles.
+       starts at once holds it low for 35 cycles, or 36 when beats move in
+       both cycles after it and fill the skid buffer.
      - minor
-     - *Interface* and the plan's ingress budget give 35 cycles. The
-       testbench's check allows 40, so it does not hold the figure.
+     - *Interface* gives both figures, and the plan's ingress budget allows
+       36 cycles. The testbench's check allows 40, so it does not hold the
+       figure.
      - every run (limit of 40 cycles)
    * - D1
      - A register stage in the reset distribution would delay each release by

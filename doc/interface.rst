@@ -152,13 +152,15 @@ identity that differs from the request's, or an unknown type sets
 unknown beat is taken alone.
 
 ``ig_ready`` is low while the core is in reset and for one cycle after. An
-open that starts at once holds it low for 35 cycles, while the slot's bitmap
-words are cleared. An open that is taken but does not start (it waits, folds
-or is refused) holds it low for one cycle, or until the clears end if an open
-is clearing its words. A command that must wait for such clears stops the
-decoder, and ``ig_ready`` falls once two more beats are buffered behind it. It
-is high otherwise, also during a write stop, when the answers to requests
-issued before the stop are taken and dropped.
+open that starts at once holds it low for 35 cycles while the slot's bitmap
+words are cleared, or 36 when beats move in both cycles after it, because the
+two-entry skid buffer is then full when the decoder stops. An open that is
+taken but does not start (it waits, folds or is refused) holds it low for one
+cycle, two in that case, or until the clears end if an open is clearing its
+words. A command that must wait for such clears stops the decoder, and
+``ig_ready`` falls once two more beats are buffered behind it. It is high
+otherwise, also during a write stop, when the answers to requests issued
+before the stop are taken and dropped.
 
 Fetch requests
 --------------
@@ -609,7 +611,7 @@ set                                                      140 wclk cycles        
 set at a 20 MHz wclk                                     140 wclk cycles             7.0 us                    7.0 us
 minimum pulse of each reset input                        none                        10 ns                     10 ns
 ``ig_ready`` high after ``rst_n`` rises                  3 core cycles               21.4 ns                   18.75 ns
-``ig_ready`` low for an open that starts at once         35 core cycles              250.0 ns                  218.75 ns
+``ig_ready`` low for an open that starts at once         36 core cycles at most      257.1 ns                  225.0 ns
 waiting open carried out after its last CQ resolves      6 core cycles at most       42.9 ns                   37.5 ns
 pass from the result FIFO to the bitmap                  3 core cycles, limit 8      21.4 ns, limit 57.1 ns    18.75 ns, limit 50.0 ns
 release latency bound at the fastest rclk                3 rclk and 12 core cycles   153.9 ns                  135.0 ns

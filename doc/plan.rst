@@ -860,7 +860,7 @@ to be written and counted, and the CQ count needs about 4 wclk cycles (13 core
 cycles) to become ``fifo_ready`` at the frame timer. That leaves 425 core
 cycles from the first request to the last beat (428 in the 160 MHz grade), of
 which 264 carry data. The buffer manager's latency, its gaps, other packets and
-any open stall (at most 35 cycles) must fit in the remaining 161 cycles
+any open stall (at most 36 cycles) must fit in the remaining 161 cycles
 (1.15 us), or 164 cycles (1.025 us) in the 160 MHz grade, or the set is
 written as filler and the bandwidth is lost.
 
@@ -988,7 +988,7 @@ distance of the queue example above.
 A slower wclk stretches each set, to 7.0 us at 20 MHz. A write stop adds its own
 length, because cut sets are neither written nor aged until they are placed
 again, and so does every set written as filler because answers came late. An
-open of another slot that starts first adds its 35 cycles.
+open of another slot that starts first adds up to 36 cycles.
 
 Result FIFO
 ~~~~~~~~~~~

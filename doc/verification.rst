@@ -116,7 +116,7 @@ Release latency                   Never sooner than the pipeline allows, and wit
 No CQ lost                        At the end every CQ is verified, a write error, or dropped with
                                   its slot, and the rewrite queue is empty
 Ingress                           ``ig_ready`` low in core reset, high exactly 3 cycles after
-                                  ``rst_n`` rises, low at most 35 cycles for an open; requests
+                                  ``rst_n`` rises, low at most 36 cycles for an open; requests
                                   name no identity in an empty half; ``st_proto_err`` only after
                                   a malformed beat
 Write domain                      ``ws_sym`` is 0 during a write stop or core reset and
