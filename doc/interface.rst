@@ -339,7 +339,7 @@ set n counts as written, every log entry of set n - LOG_DEPTH or earlier fails
 as aged, and then the full slots of set n are logged. So a channel holds at most
 LOG_DEPTH entries, one for each set in which it carried a CQ.
 
-LOG_DEPTH is 13. The logs then cover a write-to-read head distance of up to 12
+LOG_DEPTH is 14. The logs then cover a write-to-read head distance of up to 13
 sets less the read-back latency: a CQ whose read head trails its write head by
 more fails as aged and is rewritten.
 
