@@ -55,7 +55,7 @@ the four partitions. The cell figures are synthesized estimates.
      - 3,200
    * -
      - result FIFO and log match (``cqp_result_fifo``, ``cqp_log_match``)
-     - eight results from rclk into core_clk, head resolved against the logs,
+     - seven results from rclk into core_clk, head resolved against the logs,
        log aging, pass and fail ports
      - 1,200
    * -
@@ -240,7 +240,8 @@ rclk edge the staged result is written into the result FIFO slot at the write
 pointer, and the Gray write pointer advances only if the valid bit is still
 set. Because that slot is not yet visible to the core, a signal loss at any
 instant publishes either a whole, correct result or nothing. The result FIFO
-holds eight results for the four channels and takes one write per rclk cycle.
+has eight slots, and one is always kept for this write, so it holds seven
+results for the four channels. It takes one write per rclk cycle.
 
 Log match
 ~~~~~~~~~
@@ -998,7 +999,7 @@ results per set. A result waits at the head only for the fails of the entries
 it skips, at most 15, and the arbiter takes a fail from each partition at
 least every 4 cycles. So the head leaves within about 60 cycles, and four
 results need at most 240 of the 445 cycles of a set (448 in the 160 MHz
-grade). Eight entries hold two sets of results.
+grade). Seven entries hold a set's four results with three to spare.
 
 Result to bitmap
 ~~~~~~~~~~~~~~~~
