@@ -346,7 +346,8 @@ more fails as aged and is rewritten.
 A stop of the write domain cuts the set in progress and every placed set that
 does not yet count as written. Cut sets are placed again before any new set,
 with the same CQs, attempts and slot order, and with new set numbers that no cut
-set used.
+set used. A cut CQ whose slot is no longer open in its generation is left out,
+its slot is empty, and it stops being outstanding.
 
 Results, fails and the bitmap
 -----------------------------

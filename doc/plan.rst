@@ -188,7 +188,9 @@ The engine keeps a record of the placed sets that are not yet written, which
 are the set in progress and the one after it. When the write domain stops, both
 are cut, and after the restart they are placed again before any new set, with
 the same CQs, attempts and slot order. They get new set numbers, because the
-set counter only counts up.
+set counter only counts up. A cut CQ whose slot has been closed since is not
+fetched again. Its slot is left empty, and the CQ stops being outstanding and
+frees its unit.
 
 Every CQ in flight holds one *unit* of the rewrite queue's 256 entries. A new
 CQ takes a unit when it is placed and keeps it until it resolves. A pass, a

@@ -104,7 +104,8 @@ Rewrite order                     Per target channel in the order of the fails; 
                                   slot (only where its position in the queue is certain)
 Empty slots                       None while an open slot has CQs to fetch and fewer than 200
                                   units are held
-Cut sets                          Placed again first, with the same CQs, attempts and slot order
+Cut sets                          Placed again first, with the same CQs, attempts and slot order,
+                                  but a CQ of a slot closed since the cut may be left out
 Write errors                      Only for a third failure, and always within 5 us of it
 Releases                          Only when all 512 CQs of the slot's generation verified, and
                                   within 600 ns of the sampling of the last pass plus 8 core
