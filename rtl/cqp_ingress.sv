@@ -4,7 +4,9 @@
 // after it falls. The decoder takes one beat a cycle from the buffer. A pair packet answers
 // the oldest outstanding fetch request and is steered to that request's partition. At a cut
 // the outstanding requests become a discard count, and their answers, which still arrive in
-// order, are taken and dropped. An open holds the decoder until its bitmap clears are done.
+// order, are taken and dropped. The answers owed, dropped or awaited, never exceed what the
+// buffer manager holds, because the placement engine starts a set only while a whole set of
+// requests still fits. An open holds the decoder until its bitmap clears are done.
 module cqp_ingress
   import cqp_pkg::*;
 (
@@ -23,6 +25,7 @@ module cqp_ingress
 
   input  logic                 halt,
   input  logic                 cut,
+  output logic                 owed_room,
 
   output logic [PARTS-1:0]     beat_valid,
   output logic                 beat_first,
@@ -46,6 +49,7 @@ module cqp_ingress
 );
 
   localparam int REQUESTS = 16;
+  localparam int SET_REQUESTS = CHANNELS / 2;
 
   typedef struct packed {
     logic [2:0]         pair;
@@ -94,7 +98,7 @@ module cqp_ingress
   logic        packet_pair;
   logic        open_wait;
   logic        open_wait_next;
-  logic [6:0]  discard;
+  logic [4:0]  discard;
 
   // Outstanding fetch requests
   request_t            request [REQUESTS];
@@ -156,17 +160,37 @@ module cqp_ingress
   // Counts are worked out from registers for each outcome, so that the beat decode only picks
   // one. At a cut every outstanding request joins the discard count, and a pair packet that
   // starts in the same cycle takes one off, either as a discard or as an answer.
-  logic [6:0] discard_less;
-  logic [6:0] cut_discard;
-  logic [6:0] cut_discard_less;
+  logic [4:0] discard_less;
+  logic [4:0] cut_discard;
+  logic [4:0] cut_discard_less;
   logic [4:0] request_more;
   logic [4:0] request_less;
 
-  assign discard_less = discard - 7'd1;
-  assign cut_discard = discard + 7'(request_count);
-  assign cut_discard_less = cut_discard - 7'd1;
+  assign discard_less = discard - 5'd1;
+  assign cut_discard = discard + request_count;
+  assign cut_discard_less = cut_discard - 5'd1;
   assign request_more = request_count + 5'd1;
   assign request_less = request_count - 5'd1;
+
+  // Answers owed
+  // The flag is a cycle late, which is safe because only a placed set raises the count, and
+  // the engine looks at the flag only once its last set's requests have been counted.
+  logic [5:0] owed;
+
+  assign owed = 6'(discard) + 6'(request_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_room <= 1'b0;
+    end else begin
+      owed_room <= owed <= 6'(REQUESTS - SET_REQUESTS);
+    end
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  owed_within_manager: assert property (@(posedge clk) disable iff (!rst_n)
+    owed <= 6'(REQUESTS));
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

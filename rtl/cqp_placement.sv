@@ -15,6 +15,7 @@ module cqp_placement
 
   input  logic                        halt,
   input  logic                        cut,
+  input  logic                        owed_room,
   input  logic                        count_enable,
   input  logic                        count_clear,
   input  logic [3:0]                  completed_gray,
@@ -150,8 +151,9 @@ module cqp_placement
     end
   end
 
-  // A new set also waits for the rewrite queue to bring its oldest entries into the window
-  assign start = state == IDLE && !halt && store_all_ready && !written_now
+  // A new set also waits for the rewrite queue to bring its oldest entries into the window.
+  // Every set, new or cut, waits until the answers owed leave room for its requests.
+  assign start = state == IDLE && !halt && store_all_ready && owed_room && !written_now
                  && (start_resend || (!record_used[start_record] && window_ready));
 
   // Sequencer
@@ -393,7 +395,7 @@ module cqp_placement
     place_desc.id <= chosen.id;
   end
 
-  // Request ports read 0 until the first request
+  // Request ports follow each placed pair and carry a request only with fr_valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fr_pair <= '0;

@@ -57,6 +57,7 @@ module cqp_top
   logic write_clear_n;
   logic halt;
   logic cut;
+  logic owed_room;
   logic count_enable;
   logic count_clear;
 
@@ -162,6 +163,7 @@ module cqp_top
     .fr_id1(fr_id1),
     .halt(halt),
     .cut(cut),
+    .owed_room(owed_room),
     .beat_valid(beat_valid),
     .beat_first(beat_first),
     .beat_pair(beat_pair),
@@ -260,6 +262,7 @@ module cqp_top
     .scan_en(scan_en),
     .halt(halt),
     .cut(cut),
+    .owed_room(owed_room),
     .count_enable(count_enable),
     .count_clear(count_clear),
     .completed_gray(completed_core),
