@@ -259,9 +259,9 @@ Write symbols
 -------------
 
 ``ws_sym`` changes on the rising edge of ``wclk``. A symbol is a control flag
-(bit 8) and a byte. While the write domain is in reset every symbol is 0.
-Each set lasts 140 wclk cycles on all 16 channels together, and each channel
-writes one frame in it:
+(bit 8) and a byte. While the write domain is in reset, and until the first
+sync mark after its release, every symbol is 0. Each set lasts 140 wclk cycles
+on all 16 channels together, and each channel writes one frame in it:
 
 ========== ======= ============================================================
 Symbols    Control Content
@@ -290,8 +290,9 @@ output bit o = s[6] xor s[5] is XORed into the bit and s becomes {s[5:0], o}.
 
 A frame with full = 0 is a filler frame: its payload is 128 randomized zero
 bytes. An empty slot of a counted set gives a filler frame with its own
-descriptor's set, session and attempt and an identity of 0. A set that is not
-counted writes filler frames with every header field 0 but the channel.
+descriptor's set and session, attempt 0 and an identity of 0. A set that is not
+counted writes filler frames with H0 to H5 0 but the channel, and their CRC in
+H6 and H7.
 
 Read-back symbols
 -----------------
