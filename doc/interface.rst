@@ -51,7 +51,7 @@ st_err_valid   1     out    Write error, one cycle per CQ
 st_err_id      16    out    Identity of the CQ that failed for the third time
 st_wclk_up     1     out    The write domain is in service
 st_rclk_up     4     out    Read group p is in service
-st_queue       9     out    Rewrite queue entries
+st_queue       9     out    Queued rewrites (units of placed CQs are not counted)
 st_proto_err   1     out    Sticky: an ingress beat broke the stream format. Cleared by
                             ``rst_n`` and by the clear register (0x05)
 ws_sym         144   out    Write symbol of channel c in bits 9c+8 to 9c, on wclk
