@@ -146,3 +146,20 @@ test-check-floorplan:
 	else \
 		echo "check_floorplan rejected the bad layout, as it must"; \
 	fi
+
+# The floorplan check must reject a partition grid without Metal5 straps: the placed
+# partition with its straps moved to Metal4, every other rule still met
+.PHONY: test-check-floorplan-grid
+test-check-floorplan-grid: $(BUILD)/cqp_part/layout/2_place.done
+	mkdir -p $(BUILD)/checks
+	sed -E 's/(ROUTED|NEW) Metal5 ([1-9][0-9]*) \+ SHAPE STRIPE/\1 Metal4 \2 + SHAPE STRIPE/' \
+		$(BUILD)/cqp_part/layout/2_place.def > $(BUILD)/checks/no_metal5_straps.def
+	@CHECK_LEVEL=cqp_part CHECK_DEF=$(BUILD)/checks/no_metal5_straps.def CHECK_LEFS="$(call layout_lefs,cqp_part)" \
+		$(VIEWER) scripts/check_floorplan.tcl > $(BUILD)/checks/no_metal5_straps.log 2>&1; status=$$?; \
+	grep '^FAIL' $(BUILD)/checks/no_metal5_straps.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c '^FAIL  Metal5 straps' $(BUILD)/checks/no_metal5_straps.log) -eq 8 ] \
+		&& [ $$(grep -c '^FAIL' $(BUILD)/checks/no_metal5_straps.log) -eq 8 ]; then \
+		echo "check_floorplan rejected the grid without Metal5 straps on exactly its 8 strap rules, as it must"; \
+	else \
+		echo "check_floorplan did not reject the grid without Metal5 straps on its strap rules alone"; exit 1; \
+	fi

@@ -38,6 +38,7 @@ if {$level eq "cqp_part"} {
   set south_ports {rclk sig_lost ws_sym* rb_sym*}
   set fifo_orient {R90 MXR90 R90 MXR90}
   set chain_clocks {core_clk core_clk core_clk core_clk wclk rclk}
+  set band_strap_pitch 75.6
 } else {
   set utilization_range {}
   set top_layer TopMetal1
@@ -45,6 +46,7 @@ if {$level eq "cqp_part"} {
   set south_ports {rclk* sig_lost* ws_sym* rb*_sym*}
   set fifo_orient {}
   set chain_clocks {core_clk core_clk wclk}
+  set band_strap_pitch {}
 }
 set pin_halo 7.5
 set back_halo 3.7
@@ -271,6 +273,84 @@ if {[llength $fifo_orient] > 0} {
     set read_clock [clock_port [$inst findITerm B_CLK]]
     judge [expr {$write_clock eq "core_clk" && $read_clock eq "wclk"}] \
       "FIFO $channel port A on core_clk and port B on wclk (found: $write_clock, $read_clock)"
+  }
+}
+
+# Partition grid: Metal5 straps of both nets over the north and south bands and over each
+# column between the FIFOs, at the strap pitch, each joined to a TopMetal1 strap of its net
+proc strap_via_on {net strap} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal5" || [[$via getTopLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= [$strap xMin] && $x <= [$strap xMax] && $y >= [$strap yMin] && $y <= [$strap yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+if {$band_strap_pitch ne "" && [llength $fifos] > 0} {
+  set row_boxes {}
+  foreach entry $fifos {
+    set box [[lindex $entry 1] getBBox]
+    lappend row_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+  set row_boxes [lsort -integer -index 0 $row_boxes]
+  set row_y0 [tcl::mathfunc::min {*}[lmap box $row_boxes {lindex $box 2}]]
+  set row_y1 [tcl::mathfunc::max {*}[lmap box $row_boxes {lindex $box 3}]]
+  set regions [list [list "the north band" [$core xMin] [$core xMax] $row_y1 [$core yMax]] \
+    [list "the south band" [$core xMin] [$core xMax] [$core yMin] $row_y0]]
+  set column_names {A B C D}
+  set column 0
+  for {set index 1} {$index < [llength $row_boxes]} {incr index} {
+    set x0 [lindex $row_boxes [expr {$index - 1}] 1]
+    set x1 [lindex $row_boxes $index 0]
+    if {[um [expr {$x1 - $x0}]] >= 10.0} {
+      lappend regions [list "column [lindex $column_names $column]" $x0 $x1 $row_y0 $row_y1]
+      incr column
+    }
+  }
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box getDX] > [$box getDY]
+              && [um [$box getDY]] >= 1.0} {
+            lappend straps $box
+          }
+        }
+      }
+    }
+    foreach region $regions {
+      lassign $region name x0 x1 y0 y1
+      set found 0
+      set joined 0
+      foreach strap $straps {
+        set y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+        set overlap [expr {min([$strap xMax], $x1) - max([$strap xMin], $x0)}]
+        if {$y > $y0 && $y < $y1 && 2 * $overlap >= $x1 - $x0} {
+          incr found
+          incr joined [strap_via_on $net $strap]
+        }
+      }
+      set needed [expr {max(1, int([um [expr {$y1 - $y0}]] / $band_strap_pitch))}]
+      judge [expr {$found >= $needed && $joined == $found}] \
+        "Metal5 straps of $net_name over $name: $found, $joined joined to TopMetal1, at least $needed"
+    }
   }
 }
 

@@ -23,7 +23,7 @@ routed_inputs = $(foreach level,$(LEVELS),NETLIST_$(level)=$(ROUTED_$(level))/fi
 
 own-checks: flat-timing removal-5ns test-removal-5ns clock-report sram-reads test-sram-reads \
 		scan-shift-cqp_part scan-shift-cqp_top test-scan-shift test-scan-spare check-floorplan-cqp_part \
-		check-floorplan-cqp_top fourstate
+		check-floorplan-cqp_top test-check-floorplan test-check-floorplan-grid fourstate
 
 # One session a corner and a mode, each with its own log; every session runs
 # before the target fails, so one log shows all misses

@@ -41,6 +41,7 @@ step unit-residency make unit-residency
 step synth-part make synth-cqp_part
 step place-part make place-cqp_part
 step floorplan-part make check-floorplan-cqp_part
+step floorplan-grid-bad make test-check-floorplan-grid
 step census-test make test-census
 step equiv-part make equiv-cqp_part EQUIV_NETLIST=build/cqp_part/layout/2_place.v
 step equiv-part-bad make test-equiv-cqp_part
