@@ -44,6 +44,19 @@ buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer
 estimate_parasitics -placement
 repair_design
+
+# Setup repair at the trees once took an input's buffer out and joined the port to its loads
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] isBlock] || ![string match *buf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set_dont_touch [get_cells [$inst getName]]
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
