@@ -25,6 +25,7 @@ include flow/handoff.mk
 include scripts/census.mk
 include scripts/sram_reads.mk
 include tests/clear/clear.mk
+include tests/owed/owed.mk
 include tools/clear.mk
 
 # Landing checks (the README's test command)
@@ -32,11 +33,12 @@ include tools/clear.mk
 ci:
 	bash scripts/ci.sh
 
-# Release 3.0 from the RTL: both levels laid out at the 160 MHz grade, the sign-off command at
+# A release from the RTL: both levels laid out at the 160 MHz grade, the sign-off command at
 # both grades on the same layouts (each grade's partition before its top, the two grades side
 # by side), the project's own checks at both grades, the stricter antenna deck, the bench
 # runs outside the sign-off's draw with core_clk at 6.25 ns, the stop-restart seeds at both
-# periods, the clear register's case on the RTL and on the routed netlist, the equivalence
+# periods, the clear register's case on the RTL and on the routed netlist, the answers-owed
+# bench on the RTL and on its mutants, the equivalence
 # proof of the partition's routed netlist and its bad input, the mutant proofs, the hand-off
 # views and the start reference of the next ECO. Every step runs, and the target fails if any did.
 SIGNOFF_THREADS ?= 7
@@ -72,6 +74,8 @@ signoff:
 	$(MAKE) depths-grade || failed="$$failed depths-grade"; \
 	$(MAKE) clear-rtl || failed="$$failed clear-rtl"; \
 	$(MAKE) clear-mutants || failed="$$failed clear-mutants"; \
+	$(MAKE) owed-rtl || failed="$$failed owed-rtl"; \
+	$(MAKE) owed-mutants || failed="$$failed owed-mutants"; \
 	$(MAKE) clear-netlist || failed="$$failed clear-netlist"; \
 	$(MAKE) equiv-cqp_part EQUIV_NETLIST=$(BUILD)/cqp_part/layout/final.v || failed="$$failed equiv-cqp_part"; \
 	$(MAKE) test-equiv-cqp_part || failed="$$failed test-equiv-cqp_part"; \

@@ -55,6 +55,8 @@ step depths-short make depths-short
 step depths-fixed make depths-fixed
 step clear-rtl make clear-rtl
 step clear-mutants make clear-mutants
+step owed-rtl make owed-rtl
+step owed-mutants make owed-mutants
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -120,6 +120,13 @@ files = ["tb/cqp_tb_pkg.sv", "tb/cqp_tb_buffer_manager.sv", "tb/cqp_tb_write_phy
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
 
+[[extra_bench]]
+top = "cqp_owed_tb"
+files = ["tb/cqp_tb_pkg.sv", "tb/cqp_tb_write_phy.sv", "tb/cqp_tb_read_phy.sv", "tb/cqp_tb_latency.sv",
+  "tests/owed/cqp_owed_buffer_manager.sv", "tests/owed/cqp_owed_tb.sv"]
+plusargs = ["+case=one_stop", "+case=one_stop_slow", "+case=stops_in_row", "+case=late_answers"]
+timescale = "1ns/1ps"
+
 # Bad inputs of the project's own checks, each planted in a copy of the project and its build.
 # needs lists the large built files that the check reads, which a large build copies only if named.
 [[fault]]
