@@ -201,8 +201,8 @@ straps where they reach the block's west and east edges, at the same pitch and
 offsets, or runs its own straps over the block on exactly these tracks. Below
 them the top has TopMetal1 straps in the strip and in the channels, and each
 partition has its own grid of TopMetal1 straps (its supply pins), Metal5
-straps over its bands, and stacked vias down to its turned SRAMs' Metal4
-supply pins.
+straps over its bands and columns, and stacked vias down to its turned SRAMs'
+Metal4 supply pins.
 
 The specification limits the static drop to 3% of the supply on each rail,
 2% within a partition and 1% in the top's grid. The sign-off runs at
@@ -302,7 +302,10 @@ The buffer manager has these duties:
 * It answers every fetch request, in the order of the requests, with exactly
   one pair packet of 33 beats carrying the requested identities. This holds
   across a write stop too. The answers to requests issued before a stop are
-  taken and dropped by the block with ``ig_ready`` high.
+  taken and dropped by the block with ``ig_ready`` high. They count as
+  unanswered until their first beat is taken, and the block places the cut
+  sets again only as old answers come in, so that no more than 16 are ever
+  unanswered.
 * Fetch requests have no back-pressure. The buffer manager must take a request
   in any cycle and hold up to 16 unanswered ones.
 * From release 2.1, once it has logged a protocol error it can clear

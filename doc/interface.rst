@@ -170,7 +170,12 @@ least one half carries a CQ. Requests come in placement order, at most one a
 cycle, and are answered in the same order. Room in both write FIFOs of the pair
 is guaranteed by construction (see the plan, *Write FIFO occupancy*), so a
 request has no back-pressure. After a write stop, the answers to requests
-issued before it still arrive and are dropped by count.
+issued before it still arrive and are dropped by count. The block starts a
+set, new or placed again after a stop, only while at most 8 answers are owed
+(to be dropped or awaited), and a set issues at most 8 requests, so no more
+than 16 are ever owed. After a stop the cut sets may therefore wait for old
+answers to come in, while the release of the stop does not (see "Return from
+a stop").
 
 Configuration registers
 -----------------------

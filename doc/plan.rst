@@ -425,8 +425,19 @@ The write flush runs in the top on core_clk:
 
 Steps 1 to 4 take 10 core cycles. The flush does not wait for the
 answers to old fetch requests. They arrive in order and are dropped by the
-discard count, also after the restart, with ``ig_ready`` high. After a core
-reset the flush starts at step 4, because reset sets the flags.
+discard count, also after the restart, with ``ig_ready`` high. The buffer
+manager holds 16 unanswered requests, and the dropped answers count among
+them. So the placement engine starts a set, new or cut, only while the
+answers owed (the discard count plus the outstanding requests) are at most 8,
+which leaves room for the set's 8 requests. The ingress gives this as a flag
+from a register, a cycle late, which is safe because the count only rises
+with a placed set's requests and falls in between. Cut sets are then placed
+again as soon as enough old answers have come in, and stops in a row can
+never raise the count past 16, so the discard count needs 5 bits. Without a
+stop a record is freed only when its set is written with all its answers in,
+so at most 8 are owed whenever a set could start, and the engine waits for
+room only after a stop. After a core reset the flush starts at step 4,
+because reset sets the flags.
 
 The read flush in each partition has the same shape: it stops reading the
 result FIFO, waits 4 cycles, clears both sides of the result FIFO with
@@ -654,13 +665,18 @@ Routing and power
 
 The partitions route on Metal1 to Metal5. Their power grid is Metal1 rails on
 the rows, horizontal Metal5 straps, and vertical TopMetal1 straps, which are the
-partition's supply pins. A turned FIFO's Metal4 supply pins run east to west,
-along Metal5, so its grid is stacks of vias from the TopMetal1 straps down to
-those pins. The straps' offset is chosen so that every supply pin of the four
-FIFOs lies under a strap of its net (448 pins), and each FIFO is fed by two
-straps of each net. The top's strip straps divide the partition pitch, 77 um
-at 770 um. The top routes up to TopMetal1 in the strip and the
-channels and adds TopMetal1 straps there. TopMetal2 straps carry the chip's
+partition's supply pins. The rails and the Metal5 straps each join the
+TopMetal1 straps of their net where they cross. The Metal5 straps are 1.2 um
+wide, VSS and VDD half a pitch apart at a pitch of 75.6 um (20 rows), each in
+the middle of a row, which keeps them clear of the rails' via stacks. They run
+over the north and south bands and across the columns between the FIFOs. A
+turned FIFO's Metal4 supply pins run east to west, along Metal5, so there are
+no straps over the FIFOs, and their grid is stacks of vias from the TopMetal1
+straps down to those pins. The TopMetal1 straps' offset is chosen so that
+every supply pin of the four FIFOs lies under a strap of its net (448 pins),
+and each FIFO is fed by two straps of each net. The top's strip straps divide
+the partition pitch, 77 um at 770 um. The top routes up to TopMetal1 in the
+strip and the channels and adds TopMetal1 straps there. TopMetal2 straps carry the chip's
 supply over the whole block and connect to the TopMetal1 straps below them.
 
 The static drop on each rail is limited to 3% of the supply. The drops of the

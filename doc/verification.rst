@@ -883,6 +883,53 @@ only against the bounds that *Interface* gives, since it gives no exact edge.
 ``rst_n`` falls a quarter cycle after the edge before the clear's edge, not at
 it. The case runs with core_clk at 7.14 ns only.
 
+Answers owed across write stops
+-------------------------------
+
+The buffer manager holds up to 16 unanswered fetch requests (integration
+notes, "Resets and stops"), and the answers that the block drops after a stop
+count among them. The locked bench's manager holds any number, so it cannot
+see the limit. ``tests/owed/cqp_owed_tb.sv`` (top ``cqp_owed_tb``) drives
+``cqp_top`` with the bench's package, PHYs, model and latency monitor and a
+buffer manager of its own, which takes the first beat of each answer a fixed
+number of core cycles after its request and answers back to back. A monitor at
+the ports counts a request as unanswered from ``fr_valid`` until the first
+beat of its answer is taken. A count above 16, ``st_proto_err`` rising, a CQ
+on tape with another CQ's data, or a failed read-back fails the run. Each case
+runs with core_clk at 7.14 ns and wclk at 22.72 ns:
+
+================= ================================================================
+Case              Stimulus
+================= ================================================================
+``one_stop``      all eight slots, answers 2 cycles late; a 77-cycle stop while
+                  5 answers of the last set are still to come
+``one_stop_slow`` the same with answers 140 cycles late
+``stops_in_row``  slots 0 and 1, 64 stops of 50 cycles, each 20 to 80 cycles
+                  after ``st_wclk_up`` rises, with no counted set between them
+``late_answers``  answers 1400 cycles late; a stop with 8 answers owed, after
+                  which a new set, not a cut one, must wait for room
+================= ================================================================
+
+On the RTL before the limit was kept, the first three cases reached 18
+unanswered requests, and ``stops_in_row`` raised ``st_proto_err`` at its 57th
+stop and then wrote a CQ with another CQ's payload. ``make owed-rtl`` runs the
+four cases on ``rtl/``. ``make owed-mutants`` applies each of five
+hand-written mutants in ``tests/cases/owed_mutants`` (the limit taken out, the
+room figure one too large, no wait for cut sets, no wait for new sets, the
+discard count left out of the answers owed), and each must make a case fail.
+Only ``late_answers`` catches the mutant without a wait for new sets, because
+without a stop a set record is freed only once its answers are all in. Both
+targets are landing checks and run in ``make signoff``, and both tops' sign-off
+configurations list the bench as an extra bench, one run per case.
+
+The mutant runs let the ingress's own assertion on the answers owed fail
+without stopping, since it fires one edge after the monitor. The manager
+answers only at the full beat rate after its delay, and the wclk phase at the
+start does not follow the seed. The reference model requires a set's session
+to equal the register's when the set is written, which is stricter than
+*Interface*, so ``late_answers`` writes the session before the first set is
+placed.
+
 Bench at every log depth
 ------------------------
 
@@ -1228,7 +1275,10 @@ Target                     Checks                                           Bad 
                                                                             the bitmap clocked from the core_clk port
 ``scan-shift-LEVEL``       a pattern through every chain of the routed      ``test-scan-shift`` (two flops swapped in
                            netlist, chains read from the placed one         the chain list), ``test-scan-spare``
-``check-floorplan-LEVEL``  the floorplan rules on the placed level          ``test-check-floorplan``
+``check-floorplan-LEVEL``  the floorplan rules on the placed level, with    ``test-check-floorplan``;
+                           the partition's Metal5 straps over each band     ``test-check-floorplan-grid``: the placed
+                           and column, each joined to TopMetal1             partition with its Metal5 straps moved to
+                                                                            Metal4
 ``fourstate``              ``workload`` and ``reset_core`` from X, with     a fault of the sign-off configuration
                            core_clk at 7.14 ns
 ========================== ================================================ ============================================
