@@ -23,11 +23,12 @@ read_constraints_with_trees [env_or SDC constraints/$top.func.sdc]
 # partitions. Its clock is taken from the trunk's net into the nearest partition's clock
 # pin, late in the tree, so that the release moves with the insertion into the partitions,
 # and delayed where needed, so that it reaches the latest partition register after that
-# register's clock edge at the fast corner. The write domain's synchronizer is treated alike.
+# register's clock edge at the fast corner and takes its own edge with the top's registers.
+# The write domain's synchronizer is treated alike.
 foreach synchronizer $late_synchronizers {
   lassign $synchronizer clock_pins launch_cells port
   clock_from_block_pin $clock_pins cqp_part $port
-  delay_synchronizer_clock $clock_pins $launch_cells $delay_buffer $removal_margin
+  delay_synchronizer_clock $clock_pins $launch_cells $port $delay_buffer $removal_margin
 }
 detailed_placement
 

@@ -424,31 +424,54 @@ proc clock_from_block_pin {clock_pins master port} {
     [[$best getInst] getName] $port [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
 }
 
-# Delays a reset synchronizer's clock, one buffer at a time in front of its clock pins,
-# until the release that it launches meets hold and removal with the margin at the fast corner
-proc delay_synchronizer_clock {clock_pins launch_cells buffer margin {limit 40}} {
+# Delays a reset synchronizer's clock, one buffer at a time in front of its clock pins, until
+# the release that it launches meets hold and removal with the margin at the fast corner and
+# its edge comes no earlier than the level's other registers of the clock see theirs. The
+# synchronizer then adds no skew of its own to the tree. The scan chain's hop from the
+# synchronizer into the next flop's scan input is no part of the release and is left to hold
+# repair: it once set the count alone, at 15 buffers where the release needed 3.
+proc delay_synchronizer_clock {clock_pins launch_cells clock buffer margin {limit 40}} {
   set pins [get_pins $clock_pins]
   set launch [get_cells $launch_cells]
   if {[llength $pins] == 0 || [llength $launch] == 0} {
     error "clock: no synchronizer matches $clock_pins"
   }
   set name [regsub -all {[^A-Za-z0-9]+} [lindex [split $launch_cells .] 0] _]
+  set own [lmap pin $pins {get_full_name $pin}]
+  set others {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_full_name $pin] ni $own && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend others $pin
+    }
+  }
+  if {[llength $others] == 0} {
+    error "clock: no register of $clock beside the synchronizer"
+  }
+  estimate_parasitics -placement
+  set earliest [tcl::mathfunc::min {*}[lmap pin $others {get_property $pin arrival_max_rise}]]
   set added 0
   while 1 {
     estimate_parasitics -placement
-    set paths [find_timing_paths -from $launch -path_delay min -corner fast -group_path_count 1]
+    set paths {}
+    foreach path [find_timing_paths -from $launch -path_delay min -corner fast -group_path_count 1000 \
+        -endpoint_path_count 1] {
+      if {[get_property [get_property $path endpoint] lib_pin_name] ne "SCD"} {
+        lappend paths $path
+      }
+    }
     if {[llength $paths] == 0} {
       error "clock: no timed path from $launch_cells"
     }
     set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-    if {$slack >= $margin || $added >= $limit} {
+    set arrival [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    if {($slack >= $margin && $arrival >= $earliest) || $added >= $limit} {
       break
     }
     insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
     incr added
   }
-  puts [format "clock: %s released with %.3f ns of hold and removal slack at the fast corner, %d delay buffers" \
-    $launch_cells $slack $added]
+  puts [format "clock: %s released with %.3f ns of hold and removal slack at the fast corner, clocked at %.3f ns against the other registers' earliest %.3f ns at the slow corner, %d delay buffers" \
+    $launch_cells $slack $arrival $earliest $added]
 }
 
 # Detailed route of a level whose global routes stand, then its fill
