@@ -6,7 +6,7 @@ set_dont_use $dont_use_cells
 set sdc [env_or SDC constraints/$top.func.sdc]
 read_routed_parasitics [layout_dir]/5_route.spef $sdc
 
-repair_routed_level $fill_cells $eco_hold_margin [list -cap_margin $load_margin -slew_margin $load_margin]
+repair_routed_level $fill_cells $eco_hold_margin [list -cap_margin $load_margin -slew_margin $load_margin -max_wire_length $max_wire_length]
 
 write_routed_stage final $sdc
 report_stage 6_eco

@@ -47,7 +47,7 @@ foreach blockage [$block getBlockages] {
 }
 buffer_ports
 estimate_parasitics -placement
-repair_level_design -cap_margin $load_margin -slew_margin $load_margin
+repair_level_design -cap_margin $load_margin -slew_margin $load_margin -max_wire_length $max_wire_length
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -17,7 +17,7 @@ global_route -congestion_report_file $dir/4_groute.congestion.rpt -verbose
 # Repair on global routes, whose edits are routed again incrementally
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_level_design -cap_margin $load_margin -slew_margin $load_margin
+repair_level_design -cap_margin $load_margin -slew_margin $load_margin -max_wire_length $max_wire_length
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

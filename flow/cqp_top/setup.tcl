@@ -82,6 +82,10 @@ set removal_margin 0.1
 set load_margin 10
 set flow_max_transition 0.85
 
+# No wire runs longer than 1.5 mm between repeaters. A 1.75 mm branch of scan_mode on an
+# inverter of size 4 read 0.70 ns here and 1.18 ns at the sign-off.
+set max_wire_length 1500
+
 # The sign-off judges the nets of the scan ports in every mode, though case analysis holds
 # them constant, so the flow times those ports free and repairs their nets
 set free_case_ports {scan_en 0 scan_mode 0}
