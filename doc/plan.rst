@@ -1177,9 +1177,14 @@ would then reach their reset pins before their edge of the same cycle, and
 removal would fail by what the trunk adds. We therefore take the
 synchronizer's clock from the trunk's net into the nearest partition's clock
 pin (``u_part2``), so that its edge moves with any insertion of the trunk, and
-delay it from there until removal holds with 0.1 ns at the fast corner on the
-built trees (12 buffers, 2.0 ns after the pin at the slow corner). The write
-reset synchronizer takes wclk the same way (6 buffers).
+delay it from there until the release holds removal and hold with 0.1 ns at
+the fast corner on the built trees, and until its edge comes no earlier than
+that of any other top register of the clock, so that it adds no skew to the
+tree. The hop of the scan chain from the synchronizer into the next flop's
+scan input is no part of the release and is left to hold repair. The core
+synchronizer takes 13 buffers (2.14 ns at the slow corner, against 2.05 ns
+for the earliest top register, with 0.49 ns of removal slack at the fast
+corner). The write reset synchronizer takes wclk the same way (9 buffers).
 
 For recovery, the release then leaves at 2.3 ns at the slow corner and must
 reach every register before its next edge, the earliest of which comes 1.3 ns
