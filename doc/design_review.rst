@@ -16,7 +16,9 @@ F1 to F7 are faults of the flow and the checks found on the way. Release 2.1
 adds the clear register as a metal-only ECO: M1 to M5 come from reviewing its
 plan before any work, and G1 to G7 were found on the way. Release 3.0 lays the
 block out again for the 160 MHz speed grade: V1 to V5 come from reviewing its
-work order and limits before any work, and H1 to H8 were found on the way. The last column
+work order and limits before any work, and H1 to H8 were found on the way.
+Release 3.1 is a new layout for two repairs, W1 to W3, and W4 to W6 are faults
+of the flow that its sign-off found. The last column
 names the testbench run (see *Verification plan*), the protocol model (``make
 model``, see *Protocol models*) or the layout run that covers the case.
 
@@ -654,3 +656,55 @@ model``, see *Protocol models*) or the layout run that covers the case.
      - The hand-off step drops the flow's own transition before it writes.
      - read in the hand-off SDCs of run rel-3.0 (``set_max_transition 1.0``);
        no test of its own
+   * - W1
+     - All eight slots fetching, answers 2 core cycles after each request, and
+       a 77-cycle write stop while 5 answers of the last set are still to come.
+       The cut sets are placed again while the old answers are still being
+       dropped, and 18 requests are unanswered at once, also with a buffer
+       manager that answers 140 cycles late, past the 16 that it holds.
+     - serious
+     - The placement engine starts a set, new or cut, only while at most 8
+       answers are owed, so a set's 8 requests never take them past 16
+       (plan, the write flush).
+     - ``one_stop``, ``one_stop_slow`` and ``late_answers`` of the
+       answers-owed bench
+   * - W2
+     - Stops of 50 cycles in a row, each 20 to 80 cycles after
+       ``st_wclk_up`` rises, with slots 0 and 1 fetching. About 4 answers more
+       are owed after each stop, and the 7-bit discard count wraps (at the
+       57th stop in the bench's seed 1): ``st_proto_err`` rises on a correct
+       stream, answers are steered to the wrong requests, and a CQ is written
+       with another CQ's payload.
+     - serious
+     - As W1, which bounds the discard count at 16, and the count has 5 bits.
+     - ``stops_in_row`` of the answers-owed bench (64 stops)
+   * - W3
+     - The partition's grid had no Metal5 straps, where the specification
+       puts it on Metal5 and TopMetal1, and the floorplan check read only the
+       supply pin layer.
+     - moderate
+     - Metal5 straps over the bands and the columns (plan, "Routing and
+       power"), and a floorplan rule that requires them.
+     - ``check-floorplan-cqp_part`` and ``test-check-floorplan-grid``
+   * - W4
+     - Setup repair after the partition's clock trees took an input port's
+       buffer out and joined the port to two gates.
+     - moderate
+     - Each port's own buffer is dont_touch from placement on.
+     - the electrical check of both partition configurations
+   * - W5
+     - The delay of the core reset synchronizer's clock was set by every path
+       from it, the scan chain's hop into the next scan input included, which
+       took 15 buffers and made the synchronizer the latest core_clk sink:
+       0.731 ns of skew at 160 MHz against 0.7 ns.
+     - moderate
+     - The delay serves the release alone, and keeps the synchronizer's edge
+       no earlier than the top's other registers of its clock (plan, "Core
+       reset release").
+     - ``make clock-report`` at both grades
+   * - W6
+     - A 1.75 mm branch of ``scan_mode`` on an inverter of size 4 read
+       0.70 ns of transition in the flow and 1.18 ns at the sign-off.
+     - moderate
+     - No wire of the top runs over 1.5 mm between repeaters.
+     - the electrical check of both top configurations

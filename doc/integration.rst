@@ -8,7 +8,7 @@ its north edge to the data-set buffer manager and the formatter's clock and
 reset, and on its south edge to the 16 write channels and the four read groups.
 The ports and their behaviour are given in *Interface*, and the design and its
 budgets in *CQ rewrite placement unit: plan*. The figures below come from the
-release run named in *Releases*, "Release 3.0".
+release run named in *Releases*, "Release 3.1".
 
 One layout serves two speed grades. The 160 MHz grade writes 800 MB/s over the
 16 channels at a 50 MHz wclk, and the 140 MHz grade 704 MB/s at 44 MHz. The
@@ -120,10 +120,10 @@ Each layout stage from placement on writes a list of the spare cells,
 corner in um and the orientation of each; ``final.spare_cells.txt`` is that of
 the routed level. A partition's list is in the partition's own coordinates.
 
-Release 3.0 keeps the spares of release 2.0 as they were: the same masters,
+Release 3.1 keeps the spares of release 2.0 as they were: the same masters,
 groups, ties and share of the cells, counted apart from the design's cells.
 The layout is new, so every spare of both levels is unused. A metal-only ECO of
-release 3.0 starts from the routed views whose checksums the release run writes
+release 3.1 starts from the routed views whose checksums the release run writes
 to ``flow/release.sha256``, and the ECO steps check them before they read the
 start.
 
@@ -206,8 +206,8 @@ Metal4 supply pins.
 
 The specification limits the static drop to 3% of the supply on each rail,
 2% within a partition and 1% in the top's grid. The sign-off runs at
-160 MHz (release run rel-3.0) found 0.102% in a partition and
-0.094% at the top, with ideal supplies on every
+160 MHz (release run rel-3.1) found 0.098% in a partition and
+0.096% at the top, with ideal supplies on every
 TopMetal1 pin of the partition and every TopMetal2 strap of the top. The drop
 of the chip's grid up to the straps is outside these figures.
 
@@ -228,7 +228,7 @@ All clocks are asynchronous to each other, and the block synchronizes every
 crossing itself. In scan shift every clock pin runs at 25 MHz in either grade.
 
 The clock trees were measured on the routed block by ``make clock-report``
-(release run rel-3.0),
+(release run rel-3.1),
 from each pin to every register clock pin, the partitions' included. Insertion
 is the latest arrival, skew the spread of arrivals. The layout is the same for
 both grades, so one set of figures is judged against the targets of each:
@@ -237,9 +237,9 @@ both grades, so one set of figures is judged against the targets of each:
 Clock     Sinks  Slow             Typical          Fast             160 MHz       140 MHz
                                                                     targets       targets
 ========= ====== ================ ================ ================ ============= =============
-core_clk  12,878 1.989 / 0.445 ns 1.267 / 0.288 ns 0.838 / 0.182 ns 4.4 / 0.7 ns  5.1 / 0.8 ns
-wclk      1,509  1.754 / 0.507 ns 1.102 / 0.276 ns 0.738 / 0.170 ns 4.4 / 0.7 ns  5.1 / 0.8 ns
-rclk p    823    1.015 / 0.130 ns 0.650 / 0.089 ns 0.441 / 0.060 ns 2.6 / 0.5 ns  3.0 / 0.6 ns
+core_clk  12,877 1.947 / 0.564 ns 1.244 / 0.353 ns 0.839 / 0.232 ns 4.4 / 0.7 ns  5.1 / 0.8 ns
+wclk      1,509  1.805 / 0.516 ns 1.151 / 0.306 ns 0.774 / 0.194 ns 4.4 / 0.7 ns  5.1 / 0.8 ns
+rclk p    823    1.069 / 0.075 ns 0.683 / 0.052 ns 0.464 / 0.037 ns 2.6 / 0.5 ns  3.0 / 0.6 ns
 ========= ====== ================ ================ ================ ============= =============
 
 Each entry is insertion / skew in ns. The four read groups have the same
@@ -448,7 +448,7 @@ the clock trees and the SRAM read paths, each at both grades. They also run the
 scan shift of both levels, the floorplan rules, the four-state runs and the
 reset release against 5 ns of core_clk insertion in the partitions, and the
 stricter antenna deck on the top's GDS. The release's verdicts and figures
-are in *Releases*, "Release 3.0".
+are in *Releases*, "Release 3.1".
 
 These were not checked, or rest on a model that is less than the silicon:
 
@@ -475,8 +475,7 @@ These were not checked, or rest on a model that is less than the silicon:
   layer already reach a diode, runs on the whole top GDS with its four
   partitions (``make antenna-strict-cqp_top``), and ``make
   test-antenna-strict`` must see it fail on one inverter whose input carries a
-  300 um Metal1 wire. The top's GDS passes it even with its 7 antenna diodes
-  taken out. The figures are in *Releases*, "Release 3.0".
+  300 um Metal1 wire. The figures are in *Releases*, "Release 3.1".
 * Each turned FIFO of a partition takes its supply through two TopMetal1
   straps of each net; its static drop is in the sign-off figure above, and no
   electromigration or dynamic analysis of it was made.

@@ -8,8 +8,10 @@ and codes are in the package ``cqp_pkg``. Everything here is enough to write
 a testbench from. The plan (see *CQ rewrite placement unit: plan*) explains
 why the design is built this way.
 
-The page describes release 3.0, which behaves as release 2.1 in both of its
-speed grades (see "Speed grades and time figures"). Release 2.0 differs only in
+The page describes release 3.1, which behaves as release 2.1 in both of its
+speed grades (see "Speed grades and time figures"), except that after a write
+stop it places a set only while at most 8 fetch answers are owed ("Fetch
+requests"). Release 2.0 differs only in
 the clear register at 0x05, which it does not have: there a write to 0x05 sets
 ``st_proto_err`` like any other unknown address.
 

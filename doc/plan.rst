@@ -1107,20 +1107,22 @@ and 3.0 ns on rclk with 0.6 ns of skew, and at 160 MHz 4.4 ns and 0.7 ns, and
 them on the routed block, from each pin to every register clock pin, the
 partitions' included (slow corner):
 
-========= ================ ================ ================ ================
-Clock     Release 1.2      Release 2.0      Release 3.0      Sinks in
-          (insertion /     (rel-2.0)        (rel-3.0)        release 3.0
+========= ================ ================ ================ ================ ================
+Clock     Release 1.2      Release 2.0      Release 3.0      Release 3.1      Sinks in
+          (insertion /     (rel-2.0)        (rel-3.0)        (rel-3.1)        release 3.1
           skew)
-========= ================ ================ ================ ================
-core_clk  2.304 / 0.577 ns 1.884 / 0.571 ns 1.989 / 0.445 ns 12,878
-wclk      1.769 / 0.453 ns 1.783 / 0.467 ns 1.754 / 0.507 ns 1,509
-rclk p    1.016 / 0.079 ns 1.006 / 0.142 ns 1.015 / 0.130 ns 823
-========= ================ ================ ================ ================
+========= ================ ================ ================ ================ ================
+core_clk  2.304 / 0.577 ns 1.884 / 0.571 ns 1.989 / 0.445 ns 1.947 / 0.564 ns 12,877
+wclk      1.769 / 0.453 ns 1.783 / 0.467 ns 1.754 / 0.507 ns 1.805 / 0.516 ns 1,509
+rclk p    1.016 / 0.079 ns 1.006 / 0.142 ns 1.015 / 0.130 ns 1.069 / 0.075 ns 823
+========= ================ ================ ================ ================ ================
 
 In release 2.0 core_clk's latest sink was the reset synchronizer itself, which
-is delayed on purpose ("Core reset release"); in release 3.0 it is an entry
-flop of the rewrite queue. Release 1.2 had 13,782 core_clk sinks at LOG_DEPTH
-16 and release 2.0 12,430 at 13.
+is delayed on purpose ("Core reset release"); in release 3.1 it is a flop of
+the ingress's skid buffer, and wclk's latest is the write reset synchronizer,
+which is delayed only until it takes its edge with the top's other wclk
+registers. Release 1.2 had 13,782 core_clk sinks at LOG_DEPTH 16 and
+release 2.0 12,430 at 13.
 
 The north ports are timed from the mean arrival of core_clk at their
 registers, so the core_clk insertion itself does not load them. Inputs have
@@ -1182,8 +1184,8 @@ the fast corner on the built trees, and until its edge comes no earlier than
 that of any other top register of the clock, so that it adds no skew to the
 tree. The hop of the scan chain from the synchronizer into the next flop's
 scan input is no part of the release and is left to hold repair. The core
-synchronizer takes 13 buffers (2.14 ns at the slow corner, against 2.05 ns
-for the earliest top register, with 0.49 ns of removal slack at the fast
+synchronizer takes 12 buffers (1.92 ns at the slow corner, against 1.87 ns
+for the earliest top register, with 0.51 ns of removal slack at the fast
 corner). The write reset synchronizer takes wclk the same way (9 buffers).
 
 For recovery, the release then leaves at 2.3 ns at the slow corner and must
@@ -1226,7 +1228,7 @@ open wait after a close        2 + d sets plus L, 7 sets at d = 5    17.2 sets a
 result to bitmap               3 core cycles after the pop           8 core cycles
 core reset release             2.9 ns tree, one cycle                7.14 ns, 6.25 ns at 160 MHz
 rclk insertion                 about 1.5 ns                          1.8 ns (hold at the pin)
-core_clk and wclk insertion    1.99 and 1.75 ns at the slow corner   5.1 ns, 0.8 ns skew (4.4, 0.7)
+core_clk and wclk insertion    1.95 and 1.81 ns at the slow corner   5.1 ns, 0.8 ns skew (4.4, 0.7)
 back in service                9 cycles at most                      16 cycles
 static drop                    2% partition, 1% top                  3% per rail
 partition                      750 x 1,670.76 um, 56.1% at placement 56% at start
@@ -1286,31 +1288,31 @@ capture register beside the macro with nothing in between, then move the
 macro's or the register's clock within the pair's budget, counting the macro
 inputs' setup and the register's own paths (and deriving "Core reset release"
 again if the tree changes), and only then change the RTL. No read needed any
-of it. Figures of the release run rel-3.0, slow corner, flat with the
+of it. Figures of the release run rel-3.1, slow corner, flat with the
 partitions (the wclk reads are each partition's worst over its four FIFOs):
 
 ================== ======== =================== ========== ======== ============= ========= =========
 Read               Port     Capture register    Between    Access   Clock at      Slack at  Slack at
                                                                     macro, reg    placement sign-off
 ================== ======== =================== ========== ======== ============= ========= =========
-residency bitmap   A,       ``read_q``          nothing    5.370 ns 1.722,        +0.370 ns +0.377 ns
-(stage S3)         core_clk                                         1.845 ns
-rewrite queue      A,       ``read_entry``      nothing    5.429 ns 1.801,        +0.310 ns +0.251 ns
-                   core_clk                                         1.908 ns
-write FIFO         B, wclk  formatter ``word``  a buffer   5.601 ns 1.414,        +12.810   +12.975
-                                                and two             1.594 ns      ns        ns
+residency bitmap   A,       ``read_q``          nothing    5.371 ns 1.713,        +0.363 ns +0.549 ns
+(stage S3)         core_clk                                         1.948 ns
+rewrite queue      A,       ``read_entry``      nothing    5.435 ns 1.747,        +0.310 ns +0.404 ns
+                   core_clk                                         1.963 ns
+write FIFO         B, wclk  formatter ``word``  a buffer   5.597 ns 1.444,        +12.807   +12.887
+                                                and two             1.632 ns      ns        ns
                                                 gates
 ================== ======== =================== ========== ======== ============= ========= =========
 
 Access is the derated clock-to-output at the pin's real load and input slew,
 and the clocks are the mean arrivals at the macro's pin and at the worst
-capture register, so every pair sees the register's clock 0.11 to 0.19 ns after
+capture register, so every pair sees the register's clock 0.16 to 0.24 ns after
 the macro's, which helps the read. Placement times the placed DEF with ideal
 clocks (``make sram-reads-placed``), and the sign-off column times the routed
 block flat on the sign-off's own extraction of the grade's runs (``make
 sram-reads-signoff``). The write FIFO row is the worst of the 16 FIFOs,
-``u_fifo1`` of each partition. At 140 MHz the two core_clk reads keep +1.267 ns
-and +1.141 ns.
+``u_fifo1`` of each partition. At 140 MHz the two core_clk reads keep +1.439 ns
+and +1.294 ns.
 
 Clock trees at 160 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1352,15 +1354,16 @@ Judged at each stage
 
 Worst setup slack of core_clk at the slow corner in the layout's own timing,
 with scan flops, clock gates, OCV and uncertainty in, and the sign-off's slack
-of the grade's configuration (release run rel-3.0). Before the tree it must lie
-within 5% of 6.25 ns (0.31 ns), and the partition's -0.260 ns does. The top's
-sign-off figure is the core reset's recovery at its own registers.
+of the grade's configuration (release run rel-3.1). Before the tree it should
+lie within 5% of 6.25 ns (0.31 ns). The partition's -0.493 ns does not, since
+the Metal5 straps came in (release 3.0 had -0.260 ns), and the tree stage
+recovers it. The top's sign-off figure is the rewrite queue's read.
 
 ============ =========== =========== ============= =========== ===========
 Level        Placement   Clock tree  Global route  Routed ECO  Sign-off
 ============ =========== =========== ============= =========== ===========
-partition    -0.260 ns   +0.303 ns   +0.381 ns     +0.402 ns   +0.358 ns
-top          +0.047 ns   +0.299 ns   +0.207 ns     +0.321 ns   +0.279 ns
+partition    -0.493 ns   +0.269 ns   +0.362 ns     +0.428 ns   +0.522 ns
+top          +0.245 ns   +0.406 ns   +0.389 ns     +0.420 ns   +0.428 ns
 ============ =========== =========== ============= =========== ===========
 
 Partition abstract with antenna values
@@ -1373,8 +1376,8 @@ release 2.0, 823 at LOG_DEPTH 14). The views step now writes each pin's values
 from the routed nets: ANTENNAGATEAREA (the gates that an input reaches),
 ANTENNADIFFAREA (drivers and diodes on the net) and ANTENNAPARTIALMETALAREA
 for each layer (all metal connected to the pin). The top's antenna repair
-then counts what the partition holds, and places 6 diodes where it
-finds a need. The stricter antenna deck still passes on the top's GDS.
+then counts what the partition holds, and places 23 diodes where it
+finds a need (6 in release 3.0). The stricter antenna deck still passes on the top's GDS.
 
 Sizing
 ------

@@ -1,6 +1,111 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1 is a new layout of release 3.0 for two repairs, at the same two
+speed grades and on the same floorplan, outline and pins.
+
+* Fetch answers owed across write stops. At a stop the ingress turns every
+  outstanding fetch request into its discard count, and the placement engine
+  placed the cut sets again, and issued their requests, as soon as the write
+  domain ran. One stop at full rate could leave 18 requests
+  unanswered, past the 16 that the buffer manager holds (integration notes,
+  "Resets and stops"), and stops in a row wrapped the 7-bit discard count, so
+  that answers were steered to the wrong requests and a CQ could be written
+  with another CQ's payload. The engine now starts a set, new or cut, only
+  while at most 8 answers are owed, so no more than 16 ever are, and the
+  discard count has 5 bits. The release of a stop does not wait; only the
+  next placement does (*Interface*, "Fetch requests"). The answers-owed bench
+  (``tests/owed``) holds the block to 16 in four cases of stops and late
+  answers, and fails on the RTL of release 3.0 and on five mutants of the
+  mend.
+* The partition's grid has the Metal5 straps that the specification asks for:
+  1.2 um wide at a 75.6 um pitch, in the middle of a row, over the north and
+  south bands and across the columns between the FIFOs, each joined to the
+  TopMetal1 straps of its net (plan, "Routing and power"). The floorplan check
+  requires them, and ``make test-check-floorplan-grid`` sees it fail on the
+  placed partition with its straps moved to Metal4.
+
+The new layout needed three changes of the flow, each found at sign-off:
+
+* Setup repair after the partition's clock trees took out the buffer of one
+  input port, which the sign-off's electrical check refuses. Each port's own
+  buffer is now dont_touch from placement on.
+* The reset synchronizers' clocks were delayed until every path from the
+  synchronizer held 0.1 ns at the fast corner, the scan chain's hop into the
+  next flop included. That hop set the count at 15 buffers, and core_clk's skew
+  at 160 MHz was then 0.731 ns against 0.7 ns. The delay now serves the
+  release alone and keeps the synchronizer's edge no earlier than the top's
+  other registers of its clock (plan, "Core reset release").
+* A 1.75 mm branch of ``scan_mode`` on a small inverter read 0.70 ns of
+  transition in the flow and 1.18 ns at the sign-off. The top's repairs now
+  keep every wire under 1.5 mm between repeaters.
+
+The release run rel-3.1 (runs/rel-3.1.rst) was one ``make signoff`` in a
+clean checkout of commit 5a57ada with an empty build folder. It built both
+levels from the RTL and gave SIGNOFF PASS on the four configurations on the
+same GDS: ``cqp_part-g160`` (31 checks) and ``cqp_top-g160`` (32) at 160 MHz,
+``cqp_part`` (31) and ``cqp_top`` (32) at 140 MHz. Every own check passed at both grades
+(flat timing, removal against 5 ns, the clock report, the SRAM reads, scan
+shift, the floorplan with its Metal5 strap rule and four-state, each bad input
+failing as it must), with the stricter antenna deck on the top's GDS (0
+items), the bench (13 of 13), ``set_wrap``, its probes and the depth range (22
+of 22 runs at 12, 16 and 24) with core_clk at 6.25 ns, the stop-restart seeds
+(5 of 5 at 7.14 ns and at 6.25 ns), the clear register's case on the RTL and
+the routed top (52 steps) with its 4 mutants caught, the answers-owed bench (4
+of 4 cases, at most 16 owed) with its 5 mutants caught, the partition's
+equivalence proof and its bad input, the mutant proofs and the hand-off (22
+views).
+``signoff run --release`` on both 160 MHz configurations in the same checkout
+then gave SIGNOFF PASS on both (31 and 32 checks).
+
+The main figures, at 160 MHz unless marked:
+
+================================== ============================== ==============================
+Figure                             Partition                      Top
+================================== ============================== ==============================
+setup, slow (sign-off)             +0.522 ns                      +0.428 ns (+1.318 ns at 140)
+hold, fast (sign-off)              +0.038 ns                      +0.090 ns
+flat setup, hold                   \-                             +0.420 ns, +0.030 ns
+                                                                  (+1.310 ns setup at 140)
+SRAM reads, core_clk               \-                             bitmap +0.549 ns, rewrite
+                                                                  queue +0.404 ns
+removal against 5 ns insertion     \-                             removal +0.338 ns,
+                                                                  recovery +0.901 ns
+clock insertion / skew, slow       \-                             core_clk 1.947 / 0.564 ns,
+                                                                  wclk 1.805 / 0.516 ns,
+                                                                  rclk 1.069 / 0.075 ns
+placed cells                       14,520                         21,212 (79,292 for the block)
+antenna diodes                     2                              23
+Metal5 straps                      26 over the bands, 36 over     \-
+                                   the columns
+static drop                        0.098%                         0.096%
+power (workload, estimate)         9.15 mW                        53.8 mW for the block
+mutants (all, control)             28 of 30, 20 of 20             28 of 30, 19 of 20
+================================== ============================== ==============================
+
+Open points of release 3.1:
+
+* The partition's setup slack at placement is -0.493 ns (release 3.0:
+  -0.260 ns), outside the 5% of the period by which the plan judges a
+  placement. The clock tree stage recovers it.
+* pdngen drops every Metal5 strap that would cross the FIFO row, so the
+  columns' straps are drawn by a database loop with pdngen's own via. Only
+  their static drop was analysed.
+* The sign-off's extraction read one 1.75 mm net 69% slower than the router's,
+  which the top's wire length limit now covers; other long nets read up to
+  11% slower.
+* The answers-owed bench answers at the full beat rate once its delay has
+  passed, and its wclk phase does not follow the seed. The locked bench's
+  model requires a set's session to equal the register's when the set is
+  written, which is stricter than *Interface*.
+* Release 3.0's points on 50 MHz simulation, the rewrite queue's read, the
+  antenna values and the 0.85 ns that the top's flow holds stand. The top's
+  global routing now ends 10 tracks over the adjusted capacity (26 in
+  release 3.0), the partition's 5.
+
 Release 3.0
 -----------
 

@@ -471,8 +471,8 @@ file. ``depths-grade`` runs its seeds through the same step, and
 period than its other runs, and states the period in its summary. The hand-off
 carries the stop-restart reports of both periods.
 
-Release 3.0 keeps ``tb/`` as release 2.0 left it. Its sign-off draws, at
-LOG_DEPTH 14, are in *Releases*, "Release 3.0".
+Release 3.1 keeps ``tb/`` as release 2.0 left it. Its sign-off draws, at
+LOG_DEPTH 14, are in *Releases*, "Release 3.1".
 
 Release 1.1 bench
 -----------------
@@ -1101,15 +1101,15 @@ Limits
 Surviving mutants
 -----------------
 
-Release 3.0's draw (LOG_DEPTH 14, the same in the configurations of both
-grades, release run rel-3.0) catches 26 of 30 mutants of the top over all
-modules and 19 of 20 in control logic, and 28 of 30 and 20 of 20 of the
-partition. The top's survivors are 7, 13, 28 and 30, and 108 in control
-logic; the partition's are 2 and 12. Mutant 7 takes the reset off the log
-match's ``compared`` flag, which ``make equiv-mutants`` proves equivalent from
-a core reset (``log_match_compared_noreset``) while the sign-off's own proof,
-which starts from zeros, leaves it a survivor. The others are the ones in the
-table below. The paragraphs that follow give the earlier draws.
+Release 3.1's draw (LOG_DEPTH 14, the same in the configurations of both
+grades, release run rel-3.1, with the clear register's case and the
+answers-owed bench as extra benches) catches 28 of 30 mutants of the top over
+all modules and 19 of 20 in control logic, and 28 of 30 and 20 of 20 of the
+partition. The sign-off proved mutants 1, 7 and 13 of the top equivalent, and
+103, 107 and 111 in control logic, and set one aside by its rule. The top's
+survivors are 28 and 30, and 108 in control logic; the partition's are 2 and
+12. They are the ones in the table below. The paragraphs that follow give the
+earlier draws.
 
 The sign-off mutant draw of the top catches 27 of 30 mutants over all modules
 and 19 of 20 in control logic, against bars of 26 and 14. That of the

@@ -99,6 +99,14 @@ rel-3.0  cqp_top  94cc367 ECO        +0.321   0        +0.072    26       0   20
 rel-3.0  cqp_top  94cc367 sign-off   +0.279   0        +0.103    26       0   20,956 408,864         5.929        94.6%
 rel-3.0b cqp_part c91666b sign-off   +0.358   0        +0.052    4        0   14,393 334,399         1.253        57.8%
 rel-3.0b cqp_top  c91666b sign-off   +0.279   0        +0.103    26       0   20,956 408,864         5.929        94.6%
+rel-3.1  cqp_part 5a57ada placement  -0.493   -1.798   -0.086    -        -   13,238 313,559         1.253        56.1%
+rel-3.1  cqp_part 5a57ada clock tree +0.269   0        +0.100    -        -   14,293 334,193         1.253        57.8%
+rel-3.1  cqp_part 5a57ada ECO        +0.428   0        +0.030    5        0   14,520 336,457         1.253        57.9%
+rel-3.1  cqp_part 5a57ada sign-off   +0.522   0        +0.038    5        0   14,520 336,457         1.253        57.9%
+rel-3.1  cqp_top  5a57ada placement  +0.245   0        -0.199    -        -   19,424 384,979         5.929        94.2%
+rel-3.1  cqp_top  5a57ada clock tree +0.406   0        +0.100    -        -   20,459 403,746         5.929        94.5%
+rel-3.1  cqp_top  5a57ada ECO        +0.420   0        +0.087    10       0   21,212 411,580         5.929        94.7%
+rel-3.1  cqp_top  5a57ada sign-off   +0.428   0        +0.090    10       0   21,212 411,580         5.929        94.7%
 ======== ======== ======= ========== ======== ======== ========= ======== === ====== =============== ============ =====
 
 The g160 and rel-3.0 rows are at the 160 MHz grade (core_clk 6.25 ns). g160-1
@@ -110,6 +118,10 @@ LOG_DEPTH 14, which failed only the stricter antenna deck's bad input, and the
 rel-3.0b rows the release run that signs it off, on the same layout
 (``rel-3.0.rst``); at 140 MHz their sign-off setup is +0.358 ns in the
 partition and +1.169 ns at the top, and hold is the same.
+The rel-3.1 rows are the release run of release 3.1, with the partition's
+Metal5 straps and the bounded answers owed (``rel-3.1.rst``), also at
+160 MHz; at 140 MHz their sign-off setup is +0.653 ns in the partition (the
+core reset's recovery) and +1.318 ns at the top, and hold is the same.
 
 The top's utilization counts the four partitions as macros. The sign-off rows
 come from the whole runs of the sign-off command, which extracts its own
@@ -222,6 +234,9 @@ Records:
   transition, hold in shift, reset recovery and antenna diodes.
 - ``rel-3.0.rst``: the two release runs of release 3.0 at both grades, the
   second of which signs it off, and their ``--release`` runs.
+- ``rel-3.1.rst``: the release run of release 3.1 at both grades, its
+  ``--release`` runs, and the sign-off failures of the new layout that changed
+  the flow before it.
 
 part-2 and top-3 are built from the sources of commit 58d5d4d, part-3 and
 top-4 from commit 62882da, and the release run rel-1.0 from commit 87ccd6d,

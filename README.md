@@ -14,8 +14,8 @@ the others. One layout serves two speed grades:
 
 | Grade | core_clk | wclk and rclk, fastest | Write rate | Signed off by |
 |---|---|---|---|---|
-| 140 MHz (mission) | 7.14 ns | 44 MHz, 22.72 ns | 704 MB/s | release 2.1 at commit 5521db1 (runs/rel-2.1.rst), and release 3.0's layout under `signoff/cqp_part.toml` and `signoff/cqp_top.toml` |
-| 160 MHz | 6.25 ns | 50 MHz, 20 ns | 800 MB/s | release 3.0 under `signoff/cqp_part_g160.toml` and `signoff/cqp_top_g160.toml` |
+| 140 MHz (mission) | 7.14 ns | 44 MHz, 22.72 ns | 704 MB/s | release 3.1 under `signoff/cqp_part.toml` and `signoff/cqp_top.toml` |
+| 160 MHz | 6.25 ns | 50 MHz, 20 ns | 800 MB/s | release 3.1 under `signoff/cqp_part_g160.toml` and `signoff/cqp_top_g160.toml` |
 
 ![Floorplan of the block with its four partitions](doc/figures/floorplan.png)
 
@@ -23,77 +23,80 @@ The block, 3,080 by 1,925 um: the four partitions along the south edge, each
 with its four write FIFOs (orange) turned in one row between its north and
 south bands, and the north strip of the top's logic with the rewrite queue at
 its west end and the bitmap at its east end. Grey is the active area of the
-placed cells (release run rel-3.0, whose layout rel-3.0b repeats). doc/figures/cqp_top.png and cqp_part.png
-show the routed layouts of release 3.0 (the same run).
+placed cells (release run rel-3.1). doc/figures/cqp_top.png and cqp_part.png
+show the routed layouts of release 3.1 (the same run).
 
 ## Status
 
-This is **release 3.0** (doc/release.rst), both levels laid out again from the
-RTL for the 160 MHz grade. The function is release 2.1's, with its clear
-register now in the RTL, and the one RTL change is `LOG_DEPTH` 14 in place of
-13 (plan, "Sizing"). The constraints take the grade as a variable
-(constraints/grade.tcl), every SDC sets a 1.0 ns transition limit, and the
-port budgets stay the customer's times. The partition's abstract now gives
-each pin its antenna values, so the top places 6 antenna diodes where
-release 2.0 placed 855 by rule.
+This is **release 3.1** (doc/release.rst), a new layout of release 3.0 for
+two repairs. The block now never owes the buffer manager more than the 16
+fetch answers that the integration notes give it: after a write stop it
+places the cut sets again only as old answers come in, and stops in a row
+can no longer wrap the discard count and steer answers to the wrong
+requests. The partition's grid has its Metal5 straps, over the bands and
+across the columns between the FIFOs, and the floorplan check requires them.
+The layout also needed three changes of the flow: each partition port keeps
+its own buffer, the reset synchronizers' clocks are delayed for the release
+alone and no earlier than the tree, and no wire of the top runs over 1.5 mm
+between repeaters. An extra bench (tests/owed) holds the block to 16 answers
+owed in four cases of stops and late answers.
 
-In the release run rel-3.0b (runs/rel-3.0.rst), one `make signoff` in a clean
-checkout of commit c91666b with an empty build folder built both levels from
+In the release run rel-3.1 (runs/rel-3.1.rst), one `make signoff` in a clean
+checkout of commit 5a57ada with an empty build folder built both levels from
 the RTL and gave **SIGNOFF PASS** on all four configurations:
 `signoff/cqp_part_g160.toml` and `signoff/cqp_top_g160.toml` at 160 MHz, and
 `signoff/cqp_part.toml` and `signoff/cqp_top.toml` at 140 MHz, on the same
-GDS. Each top's levels check read its own grade's partition run. The project's
-own checks passed at both grades, with the stricter antenna deck, the bench,
-`set_wrap`, its probes and the depth range with core_clk at 6.25 ns, the
-stop-restart seeds at both periods, the clear register's case on the RTL, its
-mutants and the routed netlist, the equivalence proofs and the hand-off of
-release 3.0. `signoff run --release` then gave SIGNOFF PASS on both 160 MHz
-configurations. signoff/pending is empty. The first release run, rel-3.0 at
-commit 94cc367, passed the same but for the bad input of the stricter antenna
-deck, which no longer failed once the top stopped relying on its diodes; that
-bad input was replaced and the run made again.
+GDS. Each top's levels check read its own grade's partition run. The
+project's own checks passed at both grades, with the stricter antenna deck,
+the bench, `set_wrap`, its probes and the depth range with core_clk at
+6.25 ns, the stop-restart seeds at both periods, the clear register's case on
+the RTL, its mutants and the routed netlist, the answers-owed bench and its
+mutants, the equivalence proofs and the hand-off. `signoff run --release`
+then gave SIGNOFF PASS on both 160 MHz configurations. signoff/pending is
+empty.
 
 ## Targets and results
 
-Figures are from the release run rel-3.0b at commit c91666b (runs/rel-3.0.rst),
-which equal those of rel-3.0:
+Figures are from the release run rel-3.1 at commit 5a57ada (runs/rel-3.1.rst):
 the sign-off command on each configuration and the project's own checks
 (`make own-checks` at 160 MHz, flat timing and the clock report again at
-140 MHz, `make sram-reads-signoff` on the sign-off's extraction).
+140 MHz, `make sram-reads-signoff` on the sign-off's extraction, the
+answers-owed bench).
 
 | Target | Limit | Measured |
 |---|---|---|
-| core_clk 160 MHz, setup at slow with OCV | slack >= 0 | partition +0.358 ns, top +0.279 ns, flat +0.321 ns |
-| core_clk 140 MHz, setup at slow with OCV | slack >= 0 | partition +0.358 ns, top +1.169 ns, flat +1.211 ns |
-| hold at fast | slack >= 0 | partition +0.052 ns, top +0.103 ns, flat +0.045 ns (both grades) |
-| recovery and removal, both corners | slack >= 0 | recovery +2.560 ns (slow), removal +0.356 ns (fast), flat at 160 MHz |
-| core reset release | one 6.25 ns cycle | reaches every core flop of the top and the four partitions that the core reset drives, recovery +2.560 ns at slow, flat |
-| removal against 5 ns of insertion | slack >= 0 at fast | core_clk removal +0.388 ns and recovery +0.784 ns, wclk removal +0.382 ns (`make removal-5ns`) |
-| SRAM reads at 160 MHz | slack >= 0, pair skew within 0.2 ns | bitmap +0.377 ns, rewrite queue +0.251 ns, write FIFO +12.975 ns; every register clocked 0.11 to 0.19 ns after its macro |
+| core_clk 160 MHz, setup at slow with OCV | slack >= 0 | partition +0.522 ns, top +0.428 ns, flat +0.420 ns |
+| core_clk 140 MHz, setup at slow with OCV | slack >= 0 | partition +0.653 ns (the core reset's recovery; setup +1.412 ns), top +1.318 ns, flat +1.310 ns |
+| hold at fast | slack >= 0 | partition +0.038 ns, top +0.090 ns, flat +0.030 ns (both grades) |
+| recovery and removal, both corners | slack >= 0 | recovery +2.644 ns (slow), removal +0.364 ns (fast), flat at 160 MHz |
+| core reset release | one 6.25 ns cycle | reaches every core flop of the top and the four partitions that the core reset drives, recovery +2.705 ns at slow, flat |
+| removal against 5 ns of insertion | slack >= 0 at fast | core_clk removal +0.338 ns and recovery +0.901 ns, wclk removal +0.474 ns (`make removal-5ns`) |
+| SRAM reads at 160 MHz | slack >= 0, pair skew within 0.2 ns | bitmap +0.549 ns, rewrite queue +0.404 ns, write FIFO +12.887 ns; every register clocked 0.16 to 0.24 ns after its macro |
 | transition | 1.0 ns on every net (SRAM pins 0.595 ns slow, 0.38 ns fast) | met in every mode and corner (sign-off's electrical check at both grades) |
-| insertion core_clk, wclk (slow) | 4.4 ns at 160 MHz, 5.1 ns at 140 MHz | 1.989 ns, 1.754 ns |
-| insertion rclk (slow) | 2.6 ns at 160 MHz, 3.0 ns at 140 MHz | 1.015 ns |
-| skew core_clk, wclk, rclk (slow) | 0.7, 0.7, 0.5 ns at 160 MHz; 0.8, 0.8, 0.6 ns at 140 MHz | 0.445, 0.507, 0.130 ns |
-| static IR drop | 2% partition, 1% top | 0.102%, 0.094% at 160 MHz, ideal supplies at the straps |
+| insertion core_clk, wclk (slow) | 4.4 ns at 160 MHz, 5.1 ns at 140 MHz | 1.947 ns, 1.805 ns |
+| insertion rclk (slow) | 2.6 ns at 160 MHz, 3.0 ns at 140 MHz | 1.069 ns |
+| skew core_clk, wclk, rclk (slow) | 0.7, 0.7, 0.5 ns at 160 MHz; 0.8, 0.8, 0.6 ns at 140 MHz | 0.564, 0.516, 0.075 ns |
+| partition grid | Metal5 and TopMetal1 | Metal5 straps over both bands and both columns (26 and 36), TopMetal1 straps as supply pins (floorplan check) |
+| static IR drop | 2% partition, 1% top | 0.098%, 0.096% at 160 MHz, ideal supplies at the straps |
+| fetch answers owed | at most 16 (integration notes) | 16 at most in the four cases of the answers-owed bench; 18, and a wrapped discard count at the 57th stop in a row, on release 3.0's RTL |
 | sustained write | 1000 per mille | 1000, at 3.18 core cycles a write cycle |
 | ingress busy | at most 625 per mille | 592 |
 | result to bitmap | 8 core cycles | 3 core cycles after the pop |
 | stop-restart simulation | every CQ as the model says, back within 16 cycles | 5 of 5 seeds pass with core_clk at 7.14 ns and at 6.25 ns |
 | partition utilization at placement | 56% | 56.1% |
 | outline | 1.6 to 1, at most 1.30 and 6.23 mm2 | partition 750 x 1,670.76 um (1.253 mm2), block 3,080 x 1,925 um (5.929 mm2) |
-| global routing | no overflow | partition 4, top 26 tracks over the adjusted capacity, on edges with free tracks; routed with no DRC fault |
-| cells | about 78,000 placed | 78,528 placed (14,393 a partition, 20,956 top) at LOG_DEPTH 14; 76,865 at 13; 870 spare cells and their 317 ties apart |
-| antenna diodes at the top | - | 6 (855 in release 2.0, placed by rule); the stricter antenna deck passes on the top's GDS |
-| coverage | 90% lines and branches | partition 98.8%, 98.6%; top 99.4%, 99.2% |
-| mutants | 26 of 30, 14 of 20 | partition 28, 20; top 26, 19 |
-| power (workload, estimate) | - | 53.5 mW for the block and 9.12 mW a partition at 160 MHz, 49.3 and 8.52 mW at 140 MHz |
+| global routing | no overflow | partition 5, top 10 tracks over the adjusted capacity, on edges with free tracks; routed with no DRC fault |
+| cells | about 78,000 placed | 79,292 placed (14,520 a partition, 21,212 top) at LOG_DEPTH 14; 868 spare cells and their 317 ties apart |
+| antenna diodes at the top | - | 23 (855 in release 2.0, placed by rule); the stricter antenna deck passes on the top's GDS |
+| coverage | 90% lines and branches | partition 98.8%, 98.6%; top 99.5%, 99.4% |
+| mutants | 26 of 30, 14 of 20 | partition 28, 20; top 28, 19 |
+| power (workload, estimate) | - | 53.8 mW for the block and 9.15 mW a partition at 160 MHz, 49.6 and 8.55 mW at 140 MHz |
 
 The flat timing is `make flat-timing` (`GRADE=140` for 140 MHz) on both routed
-levels with the partitions placed four times; the setup figures of the top at
-either grade end on the core reset's recovery at the top's own registers. The
-plan ("Speed grade") has the SRAM read paths, the clock targets of 160 MHz, the
-slack at each stage and the log depth, and runs/closure-3.0.rst how the
-transition limit was met.
+levels with the partitions placed four times. The top's sign-off setup
+figures end on the rewrite queue's read at both grades. The plan ("Speed grade") has the SRAM read paths,
+the clock targets of 160 MHz, the slack at each stage and the log depth, and
+runs/closure-3.0.rst how the transition limit was met in release 3.0.
 
 ## Documents
 
@@ -107,10 +110,10 @@ transition limit was met.
 - doc/verification.rst, doc/models.rst: the test plan and the protocol models.
 - doc/design_review.rst: the review table.
 - doc/integration.rst: notes for chip integration.
-- doc/release.rst: what releases 1.0 to 3.0 hold and their open items.
+- doc/release.rst: what releases 1.0 to 3.1 hold and their open items.
 - runs/: the table of runs and the records of those that decided something
-  (runs/rel-3.0.rst for this release, runs/closure-3.0.rst for its closure by
-  violation class).
+  (runs/rel-3.1.rst for this release, runs/closure-3.0.rst for release 3.0's
+  closure by violation class).
 - tools/README.rst: the synthesis, layout, simulation and equivalence
   programs, their versions and the step each one runs.
 
@@ -134,23 +137,24 @@ placed partition netlist and its bad input, synthesis of the top and the early
 sign-off of both levels, the equivalence proofs of the mutants in
 tests/cases/equiv_mutants, `set_wrap` and its mutant probes, the bench at
 LOG_DEPTH 12 and 24 and the aged-entry check on a bench with a fixed distance,
-and the clear register's case on the RTL with its four mutants, each of which
-it must catch, and ends with a line `N passed, N failed` (22 steps,
-about 20 minutes).
+the clear register's case on the RTL with its four mutants, each of which it
+must catch, the floorplan check's bad input of a grid without Metal5 straps,
+and the answers-owed bench on the RTL with its five mutants, and ends with a
+line `N passed, N failed` (25 steps, about 35 minutes).
 
-`make signoff` builds release 3.0 from the RTL: both levels to GDS at 160 MHz
+`make signoff` builds release 3.1 from the RTL: both levels to GDS at 160 MHz
 and the partition's views, then the sign-off command on the four
 configurations (each grade's partition before its top, the two grades side by
 side), the project's own checks at 160 MHz (`make own-checks`: flat timing,
 removal against 5 ns of partition insertion and its bad input, the clock
 report, the SRAM read paths and their bad input, scan shift of both levels
-with the spare flops and their bad inputs, the floorplan of both levels and
-the four-state runs), flat timing and the clock report again at 140 MHz, the
+with the spare flops and their bad inputs, the floorplan of both levels with
+its two bad inputs and the four-state runs), flat timing and the clock report again at 140 MHz, the
 cell census, the stricter antenna deck on the top's GDS and its bad input, the
 whole bench, `set_wrap`, its probes and the bench at LOG_DEPTH 12, 16 and 24
 with core_clk at 6.25 ns, the stop-restart seeds at 7.14 ns and at 6.25 ns,
 the clear register's case on the RTL, its mutants and the routed netlist, the
-equivalence proof of the partition's routed netlist and its bad input, the
+answers-owed bench on the RTL and its mutants, the equivalence proof of the partition's routed netlist and its bad input, the
 mutant proofs, the hand-off views (build/handoff/) and the start reference of
 the next ECO (flow/release.sha256). Every step runs, and the target fails if
 any did. The layout steps run at eight threads, a count fixed in the make
@@ -162,15 +166,19 @@ Other targets: `make bench` (the thirteen runs), `make bench-grade`,
 `make census` (each level's cells by stage and class, in build/census/),
 `make crossings-LEVEL`, `make depths`, `make depths-grade`, `make wrap`,
 `make wrap-probes`, `make sram-reads`, `make sram-reads-placed`,
+`make owed-rtl`, `make owed-mutants`, `make test-check-floorplan-grid`,
 `make antenna-strict-LEVEL` and `make handoff`. `GRADE=140` on the command
 line times a check at the mission's grade. For a metal-only ECO of this
 release (flow/eco.mk): `make eco-start`, `make eco-metal` (with `ECO_LEVEL`,
 `ECO_MAP` and `ECO_PATCHES`), `make eco-gds-LEVEL`, `make eco-picture`,
-`make eco-paths` and `make release-reference`.
+`make eco-paths` and `make release-reference`. These ECO steps stay outside
+`make signoff` and CI, since release 3.1 is a new layout and needed none of
+them. They ran last in release 2.1's form, at commit 5521db1
+(runs/eco-2.1.rst).
 
 ## Rebuilding a release
 
-Release 3.0 is this tree. Earlier releases stay buildable from their commits,
+Release 3.1 is this tree. Earlier releases stay buildable from their commits,
 each with its own README:
 
 | Release | Commit | Build |
@@ -180,6 +188,7 @@ each with its own README:
 | 1.2 | 07cc3c1, with the checks added up to dd6ed17 | `make signoff` (releases 1.0 and 1.1, then its ECO) |
 | 2.0 | e317730, with documents up to 6743827 | `make signoff` (both levels from the RTL) |
 | 2.1 | 5521db1, with records up to 0ef7db9 | `make signoff` (release 2.0, then its metal-only ECO) |
+| 3.0 | c91666b, with records up to 7c0adf8 | `make signoff` (both levels from the RTL) |
 
 At the commits of releases 1.0 to 1.2 `signoff lock`, and so CI's lock step,
 now fails on `tb/`, because the specification's lock holds release 1.2's
@@ -193,23 +202,35 @@ runs/.
 
 signoff/pending is empty.
 
-Release 3.0 leaves these points, each with its reason in doc/release.rst:
+Release 3.1 leaves these points, each with its reason in doc/release.rst:
 
 - No simulation runs wclk or rclk at 50 MHz. The locked bench holds wclk at
   22.72 ns, so the runs with core_clk at 6.25 ns have 3.64 core cycles a write
   cycle, and the grade's 3.2 is covered by the 7.14 ns runs (3.18). The
   grade's power run also counts the write and read domains at 44 MHz.
-- The core_clk SRAM reads keep +0.251 ns (rewrite queue) and +0.377 ns
-  (bitmap) at 160 MHz on the sign-off's extraction. A faster grade needs reads
-  over two cycles, a pipeline change.
-- Global routing of the top ends with 26 tracks over the adjusted capacity
-  (9 in release 2.0), all on edges with free tracks, and routes with no DRC
-  fault.
+- The core_clk SRAM reads keep +0.404 ns (rewrite queue) and +0.549 ns (bitmap) at 160 MHz on the sign-off's
+  extraction. A faster grade needs reads over two cycles, a pipeline change.
+- The partition's setup slack at placement is -0.493 ns, outside the 5% of
+  the period by which the plan judges a placement; the clock tree stage
+  recovers it (+0.269 ns).
+- Global routing ends with 10 tracks over the adjusted capacity at the top and
+  5 in the partition, all on edges with free tracks, and both levels route
+  with no DRC fault.
 - The antenna values in the partition's abstract come from a script of our
   own (gate and diffusion areas from the kit's LEF, all metal connected to the
   pin); the open tool's abstract writer gives none.
-- The top's flow holds nets to 0.85 ns because the sign-off's extraction reads
-  long nets up to 11% slower than the router's.
+- The sign-off's extraction reads long nets slower than the router's, by up to
+  11% on most and 69% on one 1.75 mm branch. The top's flow therefore holds
+  nets to 0.85 ns and wires to 1.5 mm between repeaters.
+- pdngen drops every Metal5 strap that would cross the partition's FIFO row,
+  so the straps of the two columns are drawn by a short database loop with
+  pdngen's own via; the sign-off's DRC, LVS and grid checks pass on them, and
+  only the static drop was analysed.
+- The answers-owed bench answers at the full beat rate once its delay has
+  passed, its wclk phase at the start does not follow the seed, and its
+  mutant runs let the ingress's own assertion fail without stopping. The
+  locked bench's reference model requires a set's session to equal the
+  register's when the set is written, which is stricter than *Interface*.
 
 Release 2.1's points, where they still apply:
 
