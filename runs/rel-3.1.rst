@@ -118,8 +118,10 @@ bitmap +0.549 ns, rewrite queue +0.404 ns and the worst write FIFO +12.887 ns
 on the sign-off's extraction at 160 MHz (+0.363, +0.310 and +12.807 ns at
 placement). The excerpts in ``signoff/reports/`` come from this run.
 
-CI (``.ci/run`` in a fresh clone of commit 5a57ada with an empty HOME,
-16:22 to 16:56 UTC): 25 passed, 0 failed.
+CI (``.ci/run`` in a fresh clone with an empty HOME): commit 5a57ada, 16:22
+to 16:56 UTC, 25 passed, 0 failed; commit 7e0cdc3, which adds only the
+release's pictures, excerpts, start reference and documents, 17:37 to 18:18
+UTC, 25 passed, 0 failed.
 
 Not checked: the release run's GDS files were not compared with the working
 build's, since their headers carry a time stamp; the DEFs of both levels were
